@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. The table lists each fault found, its
+severity, the fix that the specification now carries, and the test or run that
+covers it. A second review of the plan added the cases R2-1 to R2-5. The last
+column says what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two 32x46 register files hold 64 words, and the plan's triangles with
+       every right-hand side needed far more (36 words in mem0 alone).
+     - serious
+     - Only the matrix being solved is resident (30 + 25 words for the
+       10x10, the 4x4 in the same words). Right-hand sides live in two
+       10-entry register vectors, solved in place.
+     - An RTL assertion that no matrix address reaches 32, exercised by every
+       bench run, and taps equal to the model's on every workload burst.
+   * - DR-2
+     - The TRS symbols sit at OFDM symbols 4, 8, 18 and 22, so a "lag 1" sum
+       mixes separations of 4 and 10. A pure 1 kHz shift read a large false
+       spread and a mean Doppler near 1.46 kHz.
+     - serious
+     - Time sums are filed by separation class from the configured positions.
+       Mean Doppler comes from the shortest class, and the time matrix from
+       the actual separations.
+     - Model test and bench case ``uneven``: a pure shift and a spread channel
+       at the example positions.
+   * - DR-3
+     - One product reaches 2^23, so a 32-bit sum wraps after 256 full-scale
+       REs.
+     - serious
+     - 36-bit lane accumulators, a rounding shift by 4 at the flush, and a
+       fold that cannot grow.
+     - Bench case ``levels``: a full-scale constant-pilot burst and a -6 dBFS
+       burst against the model.
+   * - DR-4
+     - A table load right after a burst's last symbol writes the single-port
+       table RAM while the design reads it.
+     - serious
+     - Table loads are held at their header from a burst's last TRS header to
+       its design-done event.
+     - Bench case ``holds``.
+   * - DR-5
+     - Up to 17 REs remain when the last word is accepted, about 210 cycles at
+       LANES = 4 and 360 at LANES = 2.
+     - minor
+     - The latency table counts from the port's last word (2,080 cycles at
+       LANES = 4).
+     - The workload's ``filter_cycles`` figure, and the lane-count test at
+       LANES = 2.
+   * - DR-6
+     - ICGx1 reaches 60 ps of slew at about 4 fF, and one register file's two
+       clock pins (50 fF) exceed what a BUFx12 drives within 60 ps.
+     - serious
+     - ICGx4 or larger leaf gates with a load cap, and each macro clock pin on
+       its own strong buffer.
+     - The clock-slew script at every corner and mode (not yet run).
+   * - DR-7
+     - About 52.8 mW over 190 x 127 um, about 2.2 W/mm2, which scales to 3.7 %
+       of drop with one feed point a bump.
+     - serious
+     - Bumps modelled as 16 um pads on a 50 um grid, grid designed for 1.6 %
+       by strap width and pitch on M7 to M9.
+     - The sign-off drop check with those sources (not yet run).
+   * - DR-8
+     - The macros' early clock is about 50 ps at SS but 20 ps at FF, so hold
+       into a macro input reads about -2 ps at FF with B0's 10 ps.
+     - minor
+     - The hold budget uses the FF offset, and registers and gates feeding
+       macro pins stay RVT.
+     - A hold report at FF on every macro input pin with 10 ps of uncertainty
+       (not yet run).
+   * - DR-9
+     - A reset of one domain mid-packet desynchronizes the parser: a restarted
+       parser reads a payload word as a header, or swallows the next header.
+     - serious
+     - A first-word mark in each FIFO entry, discard until the mark after a
+       core reset, and an abort through the bridge after a front-end reset.
+     - Bench run ``resets``.
+   * - DR-10
+     - A flat noiseless channel with no noise floor makes the second pivot 0
+       or -1 LSB, and an all-zero burst gives 0/0 in the divider and CORDIC.
+     - serious
+     - A fixed minimum diagonal load, each pivot clamped and counted, and a
+       power threshold below which the last estimates and filters are kept.
+     - Bench case ``degenerate``.
+   * - DR-11
+     - Macro inputs are 5 fF, and an SDFHx1 into 5.2 fF at SS already gives
+       90 ps, so B0 would need about 840 new buffers.
+     - serious
+     - Every macro input pin is driven by a register or buffer close to it,
+       so those nets stay under 80 ps at SS in A0.
+     - The macro-input transition report at SS (not yet run).
+   * - R2-1
+     - A table load held behind a low-power burst waits for a bank swap that
+       never comes, and every later symbol queues behind it.
+     - serious
+     - Holds end on a design-done event that every burst produces, whatever
+       its outcome.
+     - Bench case ``holds``.
+   * - R2-2
+     - Noise in lag-0 power reads as spread: a flat channel at 10 dB SNR
+       normalizes to 0.91 and 0.968, about 400 Hz and 76 ns of false spread.
+     - serious
+     - The noise share is taken as RE power less the frequency correlation
+       extrapolated to lag 0, and removed before normalizing.
+     - Model test of a flat channel at 10 dB SNR.
+   * - R2-3
+     - A dropped symbol leaves partial averages in a store slot that later
+       time products use, and a cut table load leaves a mixed table.
+     - serious
+     - A dropped or missing symbol cancels its burst. A cut table load marks
+       the table invalid until a full reload.
+     - Bench case ``cancel``.
+   * - R2-4
+     - A configuration change queued in the shadow copy takes effect at the
+       next burst's first header while the previous burst is still being
+       designed.
+     - serious
+     - A position-0 header waits while a change is pending and an earlier
+       burst has not reached its design-done event.
+     - Bench case ``holds``.
+   * - R2-5
+     - A front-end reset clears the write pointer while the abort crosses on
+       another synchronizer, so the core can read a stale FIFO entry for one
+       cycle.
+     - serious
+     - Both sides stop through a synchronized request and acknowledge before
+       the pointers are cleared, and the FIFO shows empty until then.
+     - The crossing unit's own bench and bench run ``resets``.

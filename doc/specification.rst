@@ -1,0 +1,294 @@
+Hatvan-TRS specification
+========================
+
+Hatvan-TRS estimates the Doppler spread, the mean Doppler shift and the delay
+spread of a 5G downlink from its tracking reference signal (TRS), and designs
+the Wiener interpolation filters that the channel estimator uses in
+high-speed-train mode. It sits between the front end's pilot extractor on the
+west and the channel estimator on the east. The block is one flat level,
+``hatvan_trs``, implemented in ASAP7 at 900 MHz. Revision A0 is the first
+tapeout and revision B0 is a hold and slew ECO on A0's routed database.
+
+The behaviour at the ports is given in the interface document, the unit
+boundaries in Unit interfaces, and each unit's pipeline and numbers in its own
+section below.
+
+Data flow
+---------
+
+The front end sends per-RE least-squares estimates for four antennas (12-bit
+I and Q) on a 96-bit stream in ``clk_fe``, together with configuration
+packets and table loads. The words cross into ``clk_core`` through an
+asynchronous FIFO. The input unit parses packets, averages each resource block
+of three REs and forms the lag-0 powers.
+
+The correlator forms two kinds of products. A frequency product multiplies an
+RE by the conjugate of the RE ``k`` pilots earlier on the same antenna, for
+``k`` from 1 to ``K`` (``NUM_LAGS``, at most 8). A time product multiplies an RB
+average by the conjugate of the same RB's average in each earlier TRS symbol
+of the burst. The four TRS symbols of a burst are not evenly spaced (OFDM
+symbols 4, 8, 18 and 22 of two slots, for example), so time products are filed
+by the separation of their two symbols in OFDM symbols, in four classes
+(4, 10, 14 and 18 in the example). At each symbol's end the lane sums are
+rounded into the accumulator RAM, and at a burst's end the accumulator is
+folded into the across-burst history as ``h + a(s - h)``.
+
+The spread estimator normalizes the smoothed correlations by lag-0 power after
+removing the noise share, takes the mean Doppler from the phase of the
+shortest class, and finds the Doppler and delay spread codes by bisection in
+the model tables. The covariance builder forms the 10x10 frequency model
+matrix and the 4x4 time model matrix with their right-hand sides from the
+tables, and the Cholesky solver factors each matrix and substitutes the
+right-hand sides. The 96 taps go to the idle bank of the coefficient buffer,
+which then swaps and sends the set on the coefficient stream. A report with
+the estimates and counters follows every burst.
+
+Units
+-----
+
+============= ======== =======================================================
+Unit          Clock    Contents
+============= ======== =======================================================
+trs_fe_cdc    both     input register, 8-entry asynchronous FIFO of 98 bits,
+                       Gray pointers, two-stage synchronizers, reset bridge
+trs_input     clk_core packet parser, configuration writes and reads, table
+                       loads, RB averager, lag-0 squarers
+trs_cfg       clk_core configuration registers with shadow copies, readback,
+                       table RAM port
+trs_corr      clk_core RE window, symbol store, task schedule, ``LANES`` lanes
+                       of ``trs_corr_lane``
+trs_acc       clk_core lane flush into the accumulator RAM, fold into the
+                       history RAM
+trs_spread    clk_core normalization, CORDIC, iterative divider, table
+                       bisection
+trs_cov       clk_core 10x10 frequency and 4x4 time matrices and right-hand
+                       sides
+trs_chol      clk_core complex Cholesky factorization, forward and back
+                       substitution
+trs_coef      clk_core ping-pong coefficient buffer, coefficient stream
+trs_report    clk_core report formatter and output FIFO
+trs_ctrl      clk_core burst sequencer, holds, counters
+============= ======== =======================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``trs_sram_*``,
+``trs_clock_gate``, ``trs_sync`` and ``trs_reset_sync``. The symbol-store writer
+sits in ``trs_corr`` rather than in ``trs_input``, because it shares the
+single-port store macros with the reader.
+
+``LANES`` in package ``trs_pkg`` sets the number of correlator lanes. Any value
+from 2 to 6 is legal, and the cycles a symbol takes scale as ``1 / LANES``.
+
+Memories
+--------
+
+============================ ==================== ===== ======================================
+Instance                     Macro                Count Use
+============================ ==================== ===== ======================================
+u_sym_mem0 to u_sym_mem5     fakeram_256x64       6     symbol store, three slots of two
+                                                        macros, two RBs in three words
+u_acc_mem                    fakeregfile_128x64   1     burst sums (56 words)
+u_hist_mem                   fakeregfile_128x64   1     smoothed sums (56 words)
+u_table_mem                  fakeram7_256x32      1     model tables
+u_matrix_mem0, u_matrix_mem1 fakeregfile_32x46    2     working matrix, even and odd columns
+u_coef_mem                   fakeregfile_128x64   1     two coefficient banks of 64 words
+============================ ==================== ===== ======================================
+
+A slot holds 137 RB pairs of three words, 411 words interleaved between its
+two macros (206 addresses each). Only the matrix being solved is resident: the
+10x10 lower triangle takes 30 even-column words and 25 odd-column words, and
+the 4x4 reuses them. No RAM content is assumed after reset. Every word is
+written before it is read, and valid flags live in registers.
+
+The kit ships no usable simulation model for the register files, so the
+project's models (``sim/macros``) follow the macros' LEF pins and Liberty
+timing. Read data appears 218 ps after the clock at the typical corner, 240 ps
+with the 10 % derate that a typical-only view takes, and is registered before
+any arithmetic.
+
+Cycle budgets
+-------------
+
+At ``K = 8`` a 273-RB symbol needs ``819 * 32 + 273 * 12 = 29,484`` complex
+multiply-accumulates. The work alone takes ``29,484 / LANES`` cycles against
+the requirement of ``32,000 / LANES``. The remaining 8 % covers the flush,
+window fill and lane skew. ``SYMBOL_CYCLES`` measures it from the first RE read
+out of the FIFO to the last product accumulated, with ``fe_valid`` held high.
+
+The filter latency counts from the burst's last word accepted at the front-end
+port to the commit of the new coefficient set, against the requirement of
+4,000 cycles.
+
+======================================================== ====================
+Step after the burst's last word                         Cycles at LANES = 4
+======================================================== ====================
+Correlator drain (17 REs at 36 / LANES cycles) and flush 210
+Fold into the history                                    60
+Spread estimation                                        250
+10x10 and 4x4 builds and factorizations                  600
+Substitution of 4 + 14 right-hand sides, two in flight   900
+Coefficient write and bank swap                          60
+Total                                                    2,080
+======================================================== ====================
+
+At ``LANES = 2`` the drain grows by about 150 cycles.
+
+Solver loop
+-----------
+
+The column step of the factorization is a dependent loop. From the cycle in
+which a pivot becomes final to the cycle in which its column's first scaled
+entry is written takes at most 14 cycles. The schedule is one cycle to
+register the pivot, one to normalize, one for the reciprocal square root seed
+table, six for one Newton step (three two-stage multiplies), one to round, two
+for the scaling multiply and one to write, with one spare in which the pivot is
+clamped. The numerator of the first off-diagonal entry is formed while the
+reciprocal square root is computed. The inner-product accumulator is two
+48-bit adders that close in one cycle behind a two-stage multiplier. Matrix
+RAM read data is registered and then multiplied, so the read and the multiply
+never share a cycle. Loop registers take their enables from clock gates rather
+than from feedback multiplexers. An assertion in ``trs_chol`` checks the bound
+on every column in every simulation.
+
+Clocks
+------
+
+========= ========== ======== ==================================================
+Clock     Frequency  Period   Source
+========= ========== ======== ==================================================
+clk_core  900 MHz    1.111 ns port ``clk_core``, middle of the south edge
+clk_fe    491.52 MHz 2.0345 ns port ``clk_fe``, middle of the south edge
+========= ========== ======== ==================================================
+
+The clocks are asynchronous. The only crossings are the input FIFO (Gray
+pointers through two-stage synchronizers, data qualified by the synchronized
+pointer) and the reset bridge. Crossing paths are bounded by
+``set_max_delay -ignore_clock_latency`` at one ``clk_fe`` period with
+``set_false_path -hold``.
+
+Each clock has its own tree of LVT buffers on M5 and M6 under a double-width,
+double-spacing rule, with clock gates at the leaf level (ICGx4 or larger, test
+enable from ``scan_en``). A gate's load is capped at what its size drives
+within 60 ps at the slow corner (about 24 flip-flops for ICGx4). Both trees
+stay within 350 ps of insertion delay at the slow corner and within 60 ps of
+slew on every clock pin at every corner. The 17 macro clock pins (each
+register file has a read and a write clock) are taken off before tree
+synthesis and hung on the register tree one stage above the leaves, each on
+its own strong buffer, so the macros are clocked a gate delay before their
+registers. That offset is about 50 ps at the slow corner and about 20 ps at the
+fast corner, which sets the hold budget at the macro inputs. Registers and
+gates that feed macro pins stay RVT.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fe_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Registers other
+than the reset synchronizers have synchronous resets, because ASAP7 scan
+flip-flops have no asynchronous reset. The minimum reset length is 4 cycles
+of ``clk_fe`` (8.2 ns), long enough for both synchronizers and for the FIFO's
+reset handshake to start. The handshake finishes after the reset has ended if
+need be, and ``fe_ready`` stays low until it has.
+
+A reset of either domain clears both sides of the FIFO through the reset
+bridge, so the pointers never disagree. Before the pointers are cleared, the
+write side stops and the read side stops through a synchronized request and
+acknowledge. A core reset alone leaves the front end mid-packet, and the
+parser discards words until the next first-word mark. A front-end reset alone
+sends an abort through the bridge, and the parser drops and counts its open
+packet. The interface document gives each case's outcome at the ports.
+
+Test modes
+----------
+
+======= ========= ======= ====================================================
+Mode    test_mode scan_en Clocks
+======= ========= ======= ====================================================
+func    0         0       clk_core 1.111 ns, clk_fe 2.0345 ns
+shift   1         1       both at 10 ns
+======= ========= ======= ====================================================
+
+In ``shift`` the clock gates are open and ``test_mode`` bypasses the reset
+synchronizers. There are 8 chains. Chain 0 holds the ``clk_fe`` registers and
+chains 1 to 7 the ``clk_core`` registers, so no chain crosses a clock. Chains
+are stitched by location after global placement, and none ends on a
+synchronizer's first stage. Every register is scanned except the reset
+synchronizers.
+
+Ports and budgets
+-----------------
+
+Every port budget counts from the mean clock arrival at the registers, because
+the neighbours balance their trees against the same 350 ps insertion cap.
+Minimum input and output delays are 0 ps. Every input is driven by
+BUFx4_ASAP7_75t_R and every output carries 4 fF.
+
+=================== ========= ========= =======================================
+Ports               Clock     Budget    Side
+=================== ========= ========= =======================================
+fe_*                clk_fe    915 ps    west
+coef_*              clk_core  445 ps    east
+rpt_*               clk_core  610 ps    north, 55 % to 90 % of the edge
+clk_core, clk_fe                        south, middle
+rst_*, test_mode,             50 % of   south
+scan_en, scan_*               period
+=================== ========= ========= =======================================
+
+In ``shift`` every port has 2.5 ns against its 10 ns clock. Every output port is
+driven directly by a register, and every ready input reaches only one
+skid-buffer register stage.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wide from east to west, sized so that the
+synthesized cells and the macros fill 53 % of the core. The six symbol-store
+macros stand in two rows of three, flush with the west, north and south core
+edges, each mirrored so that its pins face east into a 10 um channel that
+holds its read and write registers. The FIFO and the input unit sit between
+the rows next to the west pins, and the lanes fill the rest of that band and
+the area east of the rows. The accumulator and history RAMs sit on the north
+edge east of the lanes. The table RAM, the two matrix RAMs and the solver sit
+in the east half, with the matrix RAMs' pins facing the solver datapath. The
+coefficient RAM sits near the east edge with its pins facing the coefficient
+port. Macros keep 2 um halos on their other sides, and soft blockages keep
+logic out of the mouths of the channels. Signals route on M1 to M7, and M8 and
+M9 carry power only. The floorplan document gives the sizes as built.
+
+Power
+-----
+
+Power enters on M9 straps. The grid has M1 and M2 rails, M5, M6 and M7 straps,
+and M8 and M9 straps that carry power only. M5 straps cross every macro's M4
+supply pins. The estimated power is 22.8 mW in the macros (2.5 mW for each
+256x64, 1.8 mW for each 128x64, 1.2 mW for the 256x32 and 0.6 mW for each 32x46)
+plus about 30 mW of logic at the typical corner, about 2.2 W/mm2. The feed is
+modelled as one 16 um bump pad a rail on each 50 um grid point, with its
+source points on the M9 straps under the pad. The grid is designed for 1.6 %
+static drop against the 2 % limit, by strap width and pitch on M7 to M9.
+
+Revisions
+---------
+
+A0 signs off against the specification's limits: 5 ps of hold uncertainty and
+120 ps of data transition. B0 keeps A0's RTL, clock tree, macros, flip-flops and
+pins. Its script starts from A0's routed database, tightens hold uncertainty to
+10 ps and the data transition limit to 90 ps in its own constraints, fixes
+transition by resizing first and hold by buffers on the short branch of each
+path, and reroutes only the nets that it touched. It changes at most 3 % of the
+instances and is proved equal to the unchanged RTL.
+
+Targets
+-------
+
+These targets are measured by the project's own scripts, because the sign-off
+command does not measure them: starting and final utilization, SLVT share of
+cells (at most 32 %), hold-buffer share of cell area (under 8 % in both
+revisions), insertion delay (at most 350 ps on both clocks), clock-pin slew at
+every corner and mode (at most 60 ps), transition on macro-input nets at the
+slow corner (at most 80 ps), hold at the fast corner on every macro input pin
+with 10 ps of uncertainty, the scan shift through every chain, and a
+four-state simulation in which no control output is unknown after reset.
+
+The design is one level, so flat timing across a hierarchy does not apply.
+
+.. include:: spec/internal.rst
