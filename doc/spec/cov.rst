@@ -1,0 +1,116 @@
+Covariance builder
+==================
+
+``trs_cov`` forms the model matrices and right-hand sides of a design from the
+model tables and the estimates, and hands them to the solver. It reads one
+table word for every entry it writes, one request a cycle, and converts each
+word in the cycle in which it arrives. Entries leave in a fixed order, each
+block after the solver has room for it.
+
+Ports
+-----
+
+================ ===== ===== ===================================================
+Port             Dir   Width Meaning
+================ ===== ===== ===================================================
+start            in    1     begin a design, ignored while one runs
+done             out   1     one-cycle pulse when the solver is idle after the
+                             last right-hand side
+doppler_code     in    8     Doppler code ``D``
+delay_code       in    8     delay code ``S``
+noise            in    16    noise share, Q1.15
+noise_floor      in    16    active ``NOISE_FLOOR``, Q1.15
+trs_pos          in    20    OFDM symbol of burst position ``i`` in bits
+                             ``5i+4:5i``
+target_start     in    5     OFDM symbol of time target 0
+tbl_rd_valid     out   1     table read request
+tbl_rd_addr      out   8     table word
+tbl_rd_data      in    32    table word, three cycles after the request
+mat_wr_*, mat_go out         matrix entries and launch (Unit interfaces,
+mat_size                     Builder and solver)
+rhs_wr_*, rhs_go out         right-hand side entries and launch
+rhs_go_*
+rhs_free         in    2     solver vector free
+chol_idle        in    1     solver idle
+================ ===== ===== ===================================================
+
+All outputs are registers. The inputs must hold still from ``start`` to
+``done``.
+
+Entries
+-------
+
+Every entry is complex with 23-bit two's complement Q2.20 parts, the real part
+in bits 45:23. A Q1.15 table value becomes Q2.20 by a left shift of 5, which is
+exact. The diagonal load is ``λ = max(noise, NOISE_FLOOR, MIN_LOAD)``, with all
+three taken as unsigned 16-bit Q1.15 values and ``MIN_LOAD = 0x0020``.
+
+A frequency entry at a distance of ``d`` subcarriers reads word
+``128 + min(127, (S * |d|) >> 4)`` and takes its conjugate when ``d < 0``. A time
+entry at a separation of ``s`` OFDM symbols reads word ``min(127, (D * |s|) >>
+3)`` and has imaginary part 0 (Interface, Model tables).
+
+=================== =========================== ================================
+Block               Entry                       Value
+=================== =========================== ================================
+frequency matrix    ``(i, j)``, ``9 >= i >= j``  frequency at ``d = 4(i - j)``
+frequency RHS ``p`` ``i``, 0 to 9               frequency at ``d = 16 + p - 4i``
+time matrix         ``(i, j)``, ``3 >= i >= j``  time at ``s = TRS_POS[i] - TRS_POS[j]``
+time RHS ``t``      ``i``, 0 to 3               time at
+                                                ``s = TARGET_START + t - TRS_POS[i]``
+=================== =========================== ================================
+
+A diagonal entry of either matrix has ``λ`` added to its real part, and its
+imaginary part is written as 0, since a Hermitian matrix has a real diagonal.
+The largest diagonal value is ``(32767 + 65535) << 5``, within the 23-bit part.
+
+Order
+-----
+
+========================================== =======================================
+Step                                       Condition to begin
+========================================== =======================================
+frequency matrix, 55 entries, row by row   ``chol_idle``
+(``i`` = 0 to 9, ``j`` = 0 to ``i``), then
+``mat_go`` with ``mat_size`` 0
+frequency RHS ``p`` = 0 to 3 into vector   ``rhs_free[p mod 2]``
+``p mod 2``, entries 0 to 9, then
+``rhs_go`` with ``rhs_go_tap = 10p``
+time matrix, 10 entries row by row, then   ``chol_idle``
+``mat_go`` with ``mat_size`` 1
+time RHS ``t`` = 0 to 13 into vector       ``rhs_free[t mod 2]``
+``t mod 2``, entries 0 to 3, then
+``rhs_go`` with ``rhs_go_tap = 40 + 4t``
+``done``                                   ``chol_idle``
+========================================== =======================================
+
+A block's entries are requested on consecutive cycles and written six cycles
+after their request slot was formed: one cycle to form the distance, one for
+the table address, three for the table and one to convert. ``mat_go`` and
+``rhs_go`` follow in the cycle after the block's last write. A vector's free
+bit is tested before its first request, and it stays high until the first
+write because only the builder writes the vector.
+
+The builder never samples ``chol_idle`` in the two cycles after a ``mat_go`` or
+``rhs_go``. The solver must drop ``chol_idle`` by the second cycle after a
+launch, or the builder could take the idle of the previous work for the end of
+the new one.
+
+Timing
+------
+
+The builder spends 61 cycles on the frequency matrix, 19 on each frequency
+right-hand side, 16 on the time matrix and 13 on each time right-hand side, so
+about 340 cycles of a design outside the waits for the solver. The longest
+path is the table conversion: sign extension, a 23-bit negation or addition of
+``λ``, and the output register.
+
+Verification
+------------
+
+The models of both units follow these definitions bit for bit. The unit
+testbenches feed history and tables from the models' vectors and compare every
+estimate, matrix entry and right-hand-side entry with them. They run in
+Verilator from ``tests/unit/spread/run.sh``, which regenerates the vectors and
+fails when the committed ones differ, runs both benches, and then runs the
+tracking check. Results are recorded below when the benches exist.
