@@ -1,0 +1,13 @@
+# team tools: synthesis, place and route, simulation, equivalence
+SYNTHESIS = gatesyn tools/synth.tcl
+PLACE_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE = tools/eqcheck.sh
+SIMULATOR = poppy
+
+# a stage log fails on messages that mean a constraint matched nothing or a step gave up
+LOG_CHECK = tools/check_log.sh
+
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/check_log.sh
+
+# a new tool version reruns every stage
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck --version 2>&1)
