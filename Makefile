@@ -1,0 +1,82 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-fault flow-ci picture pad-sources ir-estimate clean FORCE
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD = build/flow
+STAMPS = $(BUILD)/stamps
+HASH = scripts/input_hash.sh
+SYNTH_DIR = $(BUILD)/1_synth
+FLOORPLAN_DIR = $(BUILD)/2_floorplan
+PLACE_DIR = $(BUILD)/3_place
+
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export FLOORPLAN_DB = $(FLOORPLAN_DIR)/floorplan.odb
+export PLACED_DB = $(PLACE_DIR)/placed.odb
+export PLACED_DEF = $(PLACE_DIR)/placed.def
+export SDC_FUNC SDC_SHIFT
+
+LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
+LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
+
+all: place
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: FORCE
+	@$(HASH) $@ $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(LIBRARY_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)"
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(LOG_CHECK) $(SYNTH_DIR)/synth.log
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
+
+# floorplan, pins, taps, power grid and scan swap
+floorplan: $(FLOORPLAN_DB)
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	@$(HASH) $@ $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
+	  PLANNED_LOGIC_AREA=$(PLANNED_LOGIC_AREA) CORE_MARGIN_Y=$(CORE_MARGIN_Y) MACRO_CHANNEL=$(MACRO_CHANNEL) \
+	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	STAGE_DIR=$(FLOORPLAN_DIR) $(PLACE_ROUTE) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	$(LOG_CHECK) $(FLOORPLAN_DIR)/floorplan.log
+
+# global placement, scan stitch, repair and detailed placement
+place: $(PLACED_DB)
+
+$(STAMPS)/place: $(FLOORPLAN_DB) FORCE
+	@$(HASH) $@ $(FLOORPLAN_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(PLACE_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED)
+
+$(PLACED_DB): $(STAMPS)/place
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	STAGE_DIR=$(PLACE_DIR) $(PLACE_ROUTE) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	$(LOG_CHECK) $(PLACE_DIR)/place.log
+
+# the placed netlist against the RTL
+eqcheck: $(PLACED_DB)
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(PLACE_DIR)/placed.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+
+# the sign-off command's early checks on the placed layout
+early: $(PLACED_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED_DB)
+	CHECK_DB=$(PLACED_DB) SIZING=$(FLOORPLAN_DIR)/sizing.tcl $(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+
+flow-ci: place check-floorplan eqcheck early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,36 @@
+export DESIGN_NAME = hatvan_trs
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS = 8
+
+# sources
+RTL_FILES = rtl/trs_pkg.sv $(filter-out rtl/trs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/hatvan_trs_func.sdc
+SDC_SHIFT = constraints/hatvan_trs_shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/hatvan_trs_electrical.sdc
+
+# kit views at the slow corner (SS, 0.63 V, 100 C), macros last
+VT_FLAVORS = R L SL
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+MACROS = fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeregfile_32x46
+LIB_KINDS = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+            OA_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib \
+            SIMPLE_%VT_SS_nldm_211120.lib.gz
+export SLOW_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
+                        $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export LEF_FILES = $(TECH_LEF) $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# floorplan
+export CORE_UTILIZATION = 0.53
+export CORE_ASPECT = 1.5
+export PLANNED_LOGIC_AREA = 7000
+export CORE_MARGIN_Y = 2.16
+export MACRO_CHANNEL = 10
+export MACRO_HALO = 2
+export TAP_DISTANCE = 25
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1

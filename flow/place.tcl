@@ -1,0 +1,37 @@
+set flow_dir [file dirname [info script]]
+set out_dir $::env(STAGE_DIR)
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC_FUNC)
+
+# a quick placement without timing, for stitching the chains by location
+global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable_tree.tcl
+
+# test_mode is held by case analysis in both modes, so the port buffering below passes it by
+set test_mode_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+if {[llength [$test_mode_net getITerms]]} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+check_macros
+check_supplies
+check_constraints
+
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
+source $flow_dir/place_report.tcl

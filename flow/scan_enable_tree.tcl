@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set leaf_fanout 24
+set branch_fanout 8
+
+# split sinks {x y term} by the wider spread into as few groups as fit, each near the limit
+proc split_sinks {sinks limit} {
+  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_sinks [lrange $sorted $cut end] $limit]
+}
+
+proc term_place {term} {
+  set box [[$term getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# one buffer for each group, at the group's centre, then the same one level up
+set root [[$block findBTerm scan_en] getNet]
+set sinks {}
+foreach term [$root getITerms] {
+  if {[$term isInputSignal]} {
+    lappend sinks [concat [term_place $term] [list $term]]
+  }
+}
+set sink_count [llength $sinks]
+set level 0
+set buffers 0
+set limit $leaf_fanout
+while {[llength $sinks] > $branch_fanout} {
+  set parents {}
+  set group_index 0
+  foreach group [split_sinks $sinks $limit] {
+    set name "scan_en_tree_${level}_$group_index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach sink $group {
+      set term [lindex $sink 2]
+      $term disconnect
+      $term connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root
+    lappend parents [list $x $y [$buffer findITerm A]]
+    incr group_index
+    incr buffers
+  }
+  set sinks $parents
+  set limit $branch_fanout
+  incr level
+}
+global_connect
+puts "scan enable tree: $sink_count pins under $buffers buffers in $level levels"

@@ -1,0 +1,337 @@
+read_db $::env(CHECK_DB)
+source $::env(SIZING)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+set tolerance 0.05
+
+proc result {name ok detail} {
+  puts [format "%-12s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# outline and utilization
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.005}] \
+  [format "die %.2f x %.2f um, %.4f:1 wide east-west" [um [$die dx]] [um [$die dy]] $aspect]
+set planned [expr {($sizing_area + $macro_area) / $core_area}]
+result utilization [expr {$planned <= $::env(CORE_UTILIZATION) + 0.002 && $planned >= $::env(CORE_UTILIZATION) - 0.01}] \
+  [format "core %.1f um2 holds %.1f %% at the sizing area (cells %.1f, planned floor %.1f, macros %.1f um2)" \
+    $core_area [expr {100 * $planned}] $cell_area $::env(PLANNED_LOGIC_AREA) $macro_area]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+result density [expr {$placed_area / $core_area <= 0.70}] \
+  [format "placed cells, taps and macros fill %.1f %% of the core" [expr {100 * $placed_area / $core_area}]]
+
+# macros: side their pins face, orientation, keep-outs
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set mid [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set shape [$term getBBox]
+    set sum [expr {$sum + ([$shape xMin] + [$shape xMax]) / 2.0}]
+    incr count
+  }
+  expr {$sum / $count > $mid ? "east" : "west"}
+}
+
+set expected {
+  u_sym_mem*    {MY east}
+  u_acc_mem*    {MY east}
+  u_hist_mem*   {R0 west}
+  u_coef_mem*   {MY east}
+  u_table_mem*  {R0 west}
+  u_matrix_mem0* {MY east}
+  u_matrix_mem1* {R0 west}
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set want ""
+  foreach {pattern orientation} $expected {
+    if {[string match $pattern $name]} {
+      set want $orientation
+      break
+    }
+  }
+  set have [list [$inst getOrient] [pin_side $inst]]
+  result orientation [expr {$have eq $want}] "$name is [lindex $have 0] with pins facing [lindex $have 1], planned $want"
+}
+
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_y1 [$core yMax]
+set slack_dbu [expr {round($tolerance * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  if {![string match u_sym_mem* $name]} continue
+  set box [$inst getBBox]
+  set flush_y [expr {abs([$box yMin] - $core_y0) <= $slack_dbu || abs($core_y1 - [$box yMax]) <= $slack_dbu}]
+  result flush $flush_y [format "%s spans y %.3f to %.3f in a core of %.3f to %.3f" $name [um [$box yMin]] [um [$box yMax]] [um $core_y0] [um $core_y1]]
+}
+foreach inst $macros {
+  if {![string match {u_sym_mem[03]*} [$inst getName]]} continue
+  set x [[$inst getBBox] xMin]
+  result flush [expr {abs($x - $core_x0) <= $slack_dbu}] [format "%s starts at x %.3f, core edge %.3f" [$inst getName] [um $x] [um $core_x0]]
+}
+
+# keep-outs: no standard cell within the halo of a closed side or on a macro, and the
+# pin side keeps its channel clear of other macros
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  set x0 [expr {[$box xMin] - ($side eq "east" ? $halo : 0)}]
+  set x1 [expr {[$box xMax] + ($side eq "west" ? $halo : 0)}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set intruders 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} continue
+    set cbox [$cell getBBox]
+    if {[$cbox xMin] < $x1 && [$cbox xMax] > $x0 && [$cbox yMin] < $y1 && [$cbox yMax] > $y0} {
+      incr intruders
+    }
+  }
+  set lane_x0 [expr {$side eq "east" ? [$box xMax] : [$box xMin] - $channel}]
+  set lane_x1 [expr {$side eq "east" ? [$box xMax] + $channel : [$box xMin]}]
+  set blocked 0
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox xMin] < $lane_x1 && [$obox xMax] > $lane_x0 && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      incr blocked
+    }
+  }
+  result keep-out [expr {!$intruders && !$blocked}] \
+    "[$inst getName]: $intruders cells in the macro or its halo, $blocked macros in its [um $channel] um channel"
+}
+
+# pins by edge, as shares of the edge length
+proc pin_place {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {[$box xMin] <= [$die xMin]} { return [list west [expr {$y / [$die dy]}]] }
+  if {[$box xMax] >= [$die xMax]} { return [list east [expr {$y / [$die dy]}]] }
+  if {[$box yMin] <= [$die yMin]} { return [list south [expr {$x / [$die dx]}]] }
+  if {[$box yMax] >= [$die yMax]} { return [list north [expr {$x / [$die dx]}]] }
+  return [list inside 0]
+}
+
+set pin_plan {
+  fe_*        west  0.00 1.00
+  coef_*      east  0.00 1.00
+  rpt_*       north 0.55 0.90
+  clk_*       south 0.45 0.55
+  rst_*       south 0.30 0.70
+  test_mode   south 0.30 0.70
+  scan_*      south 0.30 0.70
+}
+foreach {pattern edge from to} $pin_plan {
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    incr count
+    lassign [pin_place $name] have share
+    if {$have ne $edge || $share < $from || $share > $to} {
+      lappend wrong "$name ($have [format %.2f $share])"
+    }
+  }
+  result pins [expr {$count > 0 && ![llength $wrong]}] \
+    "$count $pattern pins on the $edge edge between [expr {round(100 * $from)}] and [expr {round(100 * $to)}] %[expr {[llength $wrong] ? ", not: [join [lrange $wrong 0 4] {, }]" : ""}]"
+}
+
+# routing layers: signal pins at M7 or below, M8 and M9 hold supply straps only
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > 7 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+set supply_layers {}
+set signal_high 0
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer eq "NULL"} continue
+      if {$supply} {
+        dict set supply_layers [$layer getName] 1
+      } elseif {[$layer getRoutingLevel] > 7} {
+        incr signal_high
+      }
+    }
+  }
+}
+result layers [expr {![llength $high_pins] && !$signal_high && [dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
+  "signal pins above M7: [llength $high_pins], signal shapes on M8 or M9: $signal_high, supply straps on [lsort [dict keys $supply_layers]]"
+
+# scan chains: walk each from scan_out back through QN and SI to scan_in; repair may
+# have put buffers or inverter pairs on the way
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc through_buffers {net {passing {^(BUF|INV|HB)}}} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list $net ""]
+    }
+    set inst [$driver getInst]
+    if {![regexp $passing [[$inst getMaster] getName]]} {
+      return [list $net $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net ""]
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
+  }
+}
+
+set in_chain {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set want [expr {$chain == 0 ? "clk_fe" : "clk_core"}]
+  lassign [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] net inst
+  set order {}
+  set fault ""
+  while {$inst ne ""} {
+    set name [$inst getName]
+    if {![dict exists $scan_flops $name]} {
+      set fault "reaches $name, no scan flop"
+      break
+    }
+    if {[dict exists $in_chain $name]} {
+      set fault "meets $name twice"
+      break
+    }
+    dict set in_chain $name $chain
+    lappend order $name
+    lassign [through_buffers [[$inst findITerm SI] getNet]] net inst
+  }
+  set start [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : "no port"}]
+  if {$fault eq "" && [llength $order] && $start ne "scan_in\[$chain\]"} {
+    set fault "starts at $start"
+  }
+  set foreign [llength [lmap name $order { expr {[dict get $scan_flops $name] ne $want ? $name : [continue]} }]]
+  set ends_first 0
+  if {[llength $order]} {
+    set last [$block findInst [lindex $order 0]]
+    lassign [through_buffers [[$last findITerm D] getNet]] d_net d_inst
+    if {$d_inst ne "" && [dict exists $scan_flops [$d_inst getName]] && [dict get $scan_flops [$d_inst getName]] ne $want} {
+      set ends_first 1
+    }
+  }
+  lappend lengths [llength $order]
+  result chain [expr {$fault eq "" && !$foreign && !$ends_first}] \
+    "chain $chain on $want: [llength $order] flops, $foreign of another clock[expr {$ends_first ? ", ends on a first synchronizer stage" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
+}
+set core_lengths [lrange $lengths 1 end]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+set missing [expr {[dict size $scan_flops] - [dict size $in_chain]}]
+result chains [expr {$spread <= 1 && !$missing && [dict size $scan_flops] > 0}] \
+  "[dict size $scan_flops] scan flops, $missing outside every chain, clk_core chains within $spread flop of each other"
+
+set unscanned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] || [string match SDFH* [$master getName]]} continue
+  lappend unscanned [$inst getName]
+}
+result unscanned [expr {[llength [lsearch -all -inline -not $unscanned {u_*_reset.*}]] == 0}] \
+  "flops without scan: [llength $unscanned] ([join [lsort $unscanned] {, }])"
+
+set test_enables [dict keys $scan_flops]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend test_enables [$inst getName]
+  }
+}
+set loose 0
+foreach name $test_enables {
+  set port ""
+  set net [[[$block findInst $name] findITerm SE] getNet]
+  for {set depth 0} {$depth < 16 && $port eq ""} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+    }
+    if {$port ne ""} break
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$port ne "scan_en"} {
+    incr loose
+  }
+}
+result scan_enable [expr {!$loose}] "[llength $test_enables] scan flops and clock gates, $loose of them with an SE that does not reach scan_en through buffers"
+
+puts "floorplan check: $failures failures"
+if {$failures} {
+  exit 1
+}
