@@ -31,21 +31,304 @@ module trs_cov
   input  logic chol_idle
 );
 
-  assign done = '0;
-  assign tbl_rd_valid = '0;
-  assign tbl_rd_addr = '0;
-  assign mat_wr_valid = '0;
-  assign mat_wr_row = '0;
-  assign mat_wr_col = '0;
-  assign mat_wr_data = '0;
-  assign mat_go = '0;
-  assign mat_size = '0;
-  assign rhs_wr_valid = '0;
-  assign rhs_wr_vec = '0;
-  assign rhs_wr_index = '0;
-  assign rhs_wr_data = '0;
-  assign rhs_go = '0;
-  assign rhs_go_vec = '0;
-  assign rhs_go_tap = '0;
+  typedef enum logic [1:0] {
+    B_FREQ_MATRIX,
+    B_FREQ_RHS,
+    B_TIME_MATRIX,
+    B_TIME_RHS
+  } block_t;
+
+  typedef enum logic [2:0] {
+    C_IDLE,
+    C_WAIT,
+    C_ISSUE,
+    C_DRAIN,
+    C_END
+  } state_t;
+
+  // one table read in flight
+  typedef struct packed {
+    logic valid;
+    logic freq;
+    logic matrix;
+    logic diagonal;
+    logic conjugate;
+    logic vec;
+    logic [3:0] row;
+    logic [3:0] col;
+  } entry_t;
+
+  state_t state;
+  block_t block;
+  logic [3:0] number;
+  logic [3:0] row;
+  logic [3:0] col;
+  logic [1:0] settle;
+  logic [15:0] load;
+  logic [15:0] load_next;
+  logic [3:0] last_row;
+  logic last_entry;
+  logic block_ready;
+  logic pipe_busy;
+
+  logic signed [6:0] distance;
+  logic [4:0] position [4];
+  logic [4:0] position_row;
+  logic [4:0] position_col;
+
+  entry_t issue;
+  entry_t stage1;
+  entry_t stage2;
+  entry_t stage3;
+  entry_t stage4;
+  entry_t stage5;
+  logic signed [6:0] stage1_distance;
+  logic [5:0] magnitude;
+  logic [13:0] index;
+  logic [10:0] index_shifted;
+  logic [6:0] entry_index;
+
+  logic signed [22:0] value_re;
+  logic signed [22:0] value_im;
+  logic signed [22:0] entry_re;
+  logic signed [22:0] entry_im;
+
+  // diagonal load
+  always_comb begin
+    load_next = noise;
+    if (noise_floor > load_next) begin
+      load_next = noise_floor;
+    end
+    if (MIN_LOAD > load_next) begin
+      load_next = MIN_LOAD;
+    end
+  end
+
+  // entry distance
+  assign position[0] = trs_pos[4:0];
+  assign position[1] = trs_pos[9:5];
+  assign position[2] = trs_pos[14:10];
+  assign position[3] = trs_pos[19:15];
+  assign position_row = position[row[1:0]];
+  assign position_col = position[col[1:0]];
+
+  always_comb begin
+    case (block)
+      B_FREQ_MATRIX: distance = 7'(signed'({1'b0, row - col, 2'b00}));
+      B_FREQ_RHS: distance = 7'sd16 + 7'(signed'({1'b0, number})) - 7'(signed'({1'b0, row, 2'b00}));
+      B_TIME_MATRIX: distance = 7'(signed'({2'b00, position_row})) - 7'(signed'({2'b00, position_col}));
+      default: distance = 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position_row}));
+    endcase
+  end
+
+  always_comb begin
+    issue.valid = state == C_ISSUE;
+    issue.freq = block == B_FREQ_MATRIX || block == B_FREQ_RHS;
+    issue.matrix = block == B_FREQ_MATRIX || block == B_TIME_MATRIX;
+    issue.diagonal = issue.matrix && row == col;
+    issue.conjugate = distance < 0;
+    issue.vec = number[0];
+    issue.row = row;
+    issue.col = col;
+  end
+
+  // block limits
+  always_comb begin
+    case (block)
+      B_FREQ_MATRIX: last_row = 4'd9;
+      B_FREQ_RHS: last_row = 4'd9;
+      default: last_row = 4'd3;
+    endcase
+  end
+
+  assign last_entry = row == last_row && (!issue.matrix || col == last_row);
+  assign pipe_busy = stage1.valid || stage2.valid || stage3.valid || stage4.valid || stage5.valid
+                     || mat_wr_valid || rhs_wr_valid;
+
+  always_comb begin
+    case (block)
+      B_FREQ_MATRIX: block_ready = chol_idle;
+      B_TIME_MATRIX: block_ready = chol_idle;
+      default: block_ready = rhs_free[number[0]];
+    endcase
+  end
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= C_IDLE;
+      block <= B_FREQ_MATRIX;
+      number <= '0;
+      row <= '0;
+      col <= '0;
+      settle <= '0;
+      done <= 1'b0;
+      mat_go <= 1'b0;
+      mat_size <= 1'b0;
+      rhs_go <= 1'b0;
+      rhs_go_vec <= 1'b0;
+      rhs_go_tap <= '0;
+    end else begin
+      done <= 1'b0;
+      mat_go <= 1'b0;
+      rhs_go <= 1'b0;
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+      case (state)
+        C_IDLE: begin
+          if (start) begin
+            block <= B_FREQ_MATRIX;
+            number <= '0;
+            state <= C_WAIT;
+          end
+        end
+
+        C_WAIT: begin
+          row <= '0;
+          col <= '0;
+          if (block_ready && settle == 2'd0) begin
+            state <= C_ISSUE;
+          end
+        end
+
+        C_ISSUE: begin
+          if (issue.matrix && col != row) begin
+            col <= col + 4'd1;
+          end else begin
+            col <= '0;
+            row <= row + 4'd1;
+          end
+          if (last_entry) begin
+            state <= C_DRAIN;
+          end
+        end
+
+        C_DRAIN: begin
+          if (!pipe_busy) begin
+            settle <= 2'd3;
+            state <= C_WAIT;
+            case (block)
+              B_FREQ_MATRIX: begin
+                mat_go <= 1'b1;
+                mat_size <= 1'b0;
+                block <= B_FREQ_RHS;
+                number <= '0;
+              end
+              B_FREQ_RHS: begin
+                rhs_go <= 1'b1;
+                rhs_go_vec <= number[0];
+                rhs_go_tap <= 7'({number, 3'b000}) + 7'({number, 1'b0});
+                number <= number + 4'd1;
+                if (number == 4'd3) begin
+                  block <= B_TIME_MATRIX;
+                  number <= '0;
+                end
+              end
+              B_TIME_MATRIX: begin
+                mat_go <= 1'b1;
+                mat_size <= 1'b1;
+                block <= B_TIME_RHS;
+                number <= '0;
+              end
+              default: begin
+                rhs_go <= 1'b1;
+                rhs_go_vec <= number[0];
+                rhs_go_tap <= 7'd40 + 7'({number, 2'b00});
+                number <= number + 4'd1;
+                if (number == 4'd13) begin
+                  state <= C_END;
+                end
+              end
+            endcase
+          end
+        end
+
+        default: begin
+          if (chol_idle && settle == 2'd0) begin
+            done <= 1'b1;
+            state <= C_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == C_IDLE && start) begin
+      load <= load_next;
+    end
+  end
+
+  // read pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+      stage4 <= '0;
+      stage5 <= '0;
+      tbl_rd_valid <= 1'b0;
+    end else begin
+      stage1 <= issue;
+      stage2 <= stage1;
+      stage3 <= stage2;
+      stage4 <= stage3;
+      stage5 <= stage4;
+      tbl_rd_valid <= stage1.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_distance <= distance;
+  end
+
+  // table address
+  assign magnitude = stage1_distance < 0 ? 6'(-stage1_distance) : 6'(stage1_distance);
+  assign index = 14'(stage1.freq ? delay_code : doppler_code) * 14'(magnitude);
+  assign index_shifted = stage1.freq ? 11'(index[13:4]) : index[13:3];
+  assign entry_index = index_shifted > 11'd127 ? 7'd127 : 7'(index_shifted);
+
+  always_ff @(posedge clk) begin
+    tbl_rd_addr <= {stage1.freq, entry_index};
+  end
+
+  // table word to Q2.20
+  always_comb begin
+    if (stage5.freq) begin
+      value_re = 23'(signed'(tbl_rd_data[31:16])) <<< 5;
+      value_im = 23'(signed'(tbl_rd_data[15:0])) <<< 5;
+    end else begin
+      value_re = 23'(signed'(tbl_rd_data[15:0])) <<< 5;
+      value_im = '0;
+    end
+    entry_re = value_re;
+    entry_im = stage5.conjugate ? -value_im : value_im;
+    if (stage5.diagonal) begin
+      entry_re = value_re + 23'({load, 5'd0});
+      entry_im = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mat_wr_valid <= 1'b0;
+      rhs_wr_valid <= 1'b0;
+    end else begin
+      mat_wr_valid <= stage5.valid && stage5.matrix;
+      rhs_wr_valid <= stage5.valid && !stage5.matrix;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage5.valid) begin
+      mat_wr_row <= stage5.row;
+      mat_wr_col <= stage5.col;
+      mat_wr_data <= {entry_re, entry_im};
+      rhs_wr_vec <= stage5.vec;
+      rhs_wr_index <= stage5.row;
+      rhs_wr_data <= {entry_re, entry_im};
+    end
+  end
 
 endmodule
