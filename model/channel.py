@@ -2,7 +2,7 @@ import math
 
 import numpy as np
 
-from model.numbers import ANTENNAS, pack_word
+from model.fixed import ANTENNAS, pack_word
 from model.tables import SUBCARRIER_HZ, SYMBOL_SECONDS
 
 FULL_SCALE = 2048

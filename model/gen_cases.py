@@ -107,15 +107,19 @@ readbacks of ID, SYMBOL_CYCLES and FILTER_CYCLES after every report.
 def backpressure():
     case = Case("backpressure", """
 Two bursts of 50 RBs under the default configuration otherwise. The testbench
-adds random fe_valid gaps and coef_ready and rpt_ready stalls. Channel: Jakes
-Doppler 300 Hz, 300 ns rms, 20 dB SNR, -12 dBFS, seed 202.
+adds random fe_valid gaps and coef_ready and rpt_ready stalls. Readbacks right
+behind the first burst may leave before or after its report, so the bits that
+wait on its design are masked. Channel: Jakes Doppler 300 Hz, 300 ns rms,
+20 dB SNR, -12 dBFS, seed 202.
 """)
     case.table()
     case.write(NUM_RB, 50)
     channel = moderate(202)
-    for _ in range(2):
-        case.note(f"burst {case.burst_index}")
-        case.burst(channel, 50)
+    case.note("burst 0 and readbacks while its design runs")
+    case.burst(channel, 50)
+    case.read(STATUS, BURST_COUNT, DROPPED, SPREAD)
+    case.note("burst 1")
+    case.burst(channel, 50)
     case.wait()
     case.read(*COUNTERS)
     return case
@@ -140,6 +144,7 @@ counter readbacks. Channel: Jakes Doppler 200 Hz, 200 ns rms, 25 dB SNR, seed 30
     case.note("every register")
     case.read(*range(0x00, 0x1C))
     case.read(0x20, 0x7F, 0x80, 0xFF)
+    case.idle(20)
 
     case.note("configuration for the burst")
     case.write(NUM_RB, 20, 12, 0x140B0502, 0x12090603, 0, 0x2000, 5, 7)
@@ -221,6 +226,7 @@ the way. NUM_RB = 10. Channel: Jakes Doppler 300 Hz, 300 ns rms, 20 dB SNR, seed
     case.symbol(0, symbols[0])
     case.symbol(1, symbols[1])
     case.symbol(3, symbols[3])
+    case.wait()
     case.symbol(2, symbols[2])
     case.wait()
     case.read(SEQUENCE_ERRORS, BURST_COUNT)
@@ -340,22 +346,42 @@ rms, 20 dB SNR, seed 808.
     return case
 
 
+def step_table(time_edge=16, freq_edge=8):
+    """Tables that fall in magnitude but are no correlation, so model matrices are indefinite."""
+    words = [0x7FFF if n < time_edge else 0 for n in range(128)]
+    words += [0x7FFF << 16 if n < freq_edge else 0 for n in range(128)]
+    return words
+
+
 def degenerate():
     case = Case("degenerate", """
 A flat static noiseless channel (seed 909) with NOISE_FLOOR at its minimum
-0x0020, which leaves the model matrices singular but for the load, so pivots
-clamp; then ALPHA = 256 and an all-zero burst, which is LOW_POWER and keeps the
-filters (no coefficient set). NUM_RB = 20.
+0x0020. Its model matrices are all ones but for the load, and the load keeps
+every pivot above the clamp level, so it designs without a clamp. Then a table
+of steps (time 1.0 below index 16, frequency 1.0 below index 8, 0 beyond),
+whose matrices are indefinite, and a burst of a channel with Jakes Doppler
+300 Hz, 300 ns rms, 20 dB SNR (seed 910), whose design clamps pivots (CLAMPED,
+CLAMP_COUNT). Last ALPHA = 256 and an all-zero burst, which is LOW_POWER and
+keeps the filters (no coefficient set). NUM_RB = 20.
 """)
     num_rb = 20
     case.table()
     case.write(NUM_RB, num_rb)
     case.write(NOISE_FLOOR, 0x0020)
+    case.note("flat noiseless channel")
     flat = Channel(909)
     for _ in range(2):
         case.burst(flat, num_rb)
     case.wait()
     case.read(*COUNTERS)
+
+    case.note("indefinite model matrices")
+    case.table(step_table())
+    case.burst(moderate(910), num_rb)
+    case.wait()
+    case.read(*COUNTERS)
+
+    case.note("all-zero burst")
     case.write(ALPHA, 256)
     zero = [0] * (3 * num_rb)
     for pos in range(4):
@@ -381,15 +407,18 @@ TABLE_INVALID, a full reload and a good burst. Channel: Jakes Doppler 300 Hz,
     case.note("second symbol cut after 100 RBs")
     symbols = case.burst(channel, num_rb, positions=(0,))
     case.send(pk.packet(pk.header(pk.TRS, 1, 3 * num_rb), symbols[1][:300]))
+    case.wait()
     case.note("out of sequence")
     case.symbol(2, symbols[2])
     case.symbol(3, symbols[3])
     case.note("good burst")
     case.burst(channel, num_rb)
+    case.wait()
 
     case.note("table load cut by early fe_last")
     case.send(pk.packet(pk.header(pk.TABLE_LOAD, 0, 256, 0), tables.table_words()[:128]))
     case.burst(channel, num_rb)
+    case.wait()
     case.note("full reload")
     case.table()
     case.burst(channel, num_rb)

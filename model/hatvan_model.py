@@ -1,4 +1,5 @@
-from model import numbers as nb
+from model import chol, cov, spread
+from model import fixed
 from model import packets as pk
 
 LANES = 4
@@ -63,7 +64,7 @@ def active_config(shadow):
     class_sep = bytes_of(shadow[CLASS_SEP])
     pair_class = []
     pair_valid = []
-    for later, earlier in nb.PAIRS:
+    for later, earlier in fixed.PAIRS:
         separation = trs_pos[later] - trs_pos[earlier]
         matches = [c for c in range(4) if class_sep[c] == separation]
         pair_valid.append(bool(matches))
@@ -112,7 +113,7 @@ class HatvanModel:
         self.change_pending = False
         self.table = [0] * 256
         self.table_valid = False
-        self.history = [(0, 0)] * nb.ACC_WORDS
+        self.history = [(0, 0)] * fixed.ACC_WORDS
         self.history_valid = False
         self.filters_valid = False
         self.estimates = {"doppler_code": 0, "delay_code": 0, "mean_doppler": 0, "noise": 0}
@@ -120,7 +121,7 @@ class HatvanModel:
                          ("burst_count", "dropped", "sequence_errors", "clamp_count", "low_power_count")}
         self.burst_open = False
         self.next_pos = 0
-        self.acc = [(0, 0)] * nb.ACC_WORDS
+        self.acc = [(0, 0)] * fixed.ACC_WORDS
         self.stored = [None] * 4
         self.state = "header"
         self.packet = None
@@ -318,22 +319,22 @@ class HatvanModel:
 
     def symbol_end(self, pos, words):
         cfg = self.active
-        res = nb.words_to_array(words)
-        averages = nb.rb_averages(res)
-        flush, powers = nb.symbol_flush(res, averages, self.stored, pos, cfg["num_lags"],
+        res = fixed.words_to_array(words)
+        averages = fixed.rb_averages(res)
+        flush, powers = fixed.symbol_flush(res, averages, self.stored, pos, cfg["num_lags"],
                                         cfg["pair_class"], cfg["pair_valid"])
         self.stored[pos] = averages
 
         new = []
         for address, (re, im) in enumerate(flush):
             for part in (re, im):
-                if nb.wrap(part, nb.LANE_BITS) != part:
+                if fixed.wrap(part, fixed.LANE_BITS) != part:
                     self.overflows.append(f"lane sum {address} of symbol {pos}: {part}")
-            new.append((nb.acc_word(nb.wrap(re, nb.LANE_BITS)), nb.acc_word(nb.wrap(im, nb.LANE_BITS))))
+            new.append((fixed.acc_word(fixed.wrap(re, fixed.LANE_BITS)), fixed.acc_word(fixed.wrap(im, fixed.LANE_BITS))))
         for address, power in enumerate(powers):
-            if power >= 1 << nb.LANE_BITS:
+            if power >= 1 << fixed.LANE_BITS:
                 self.overflows.append(f"power {address} of symbol {pos}: {power}")
-            new.append((nb.acc_word(power & ((1 << nb.LANE_BITS) - 1)), 0))
+            new.append((fixed.acc_word(power & ((1 << fixed.LANE_BITS) - 1)), 0))
 
         if pos == 0:
             self.acc = new
@@ -341,9 +342,9 @@ class HatvanModel:
             summed = []
             for (re, im), (add_re, add_im) in zip(self.acc, new):
                 for part in (re + add_re, im + add_im):
-                    if nb.wrap(part, nb.WORD_BITS) != part:
+                    if fixed.wrap(part, fixed.WORD_BITS) != part:
                         self.overflows.append(f"accumulator word at symbol {pos}: {part}")
-                summed.append((nb.wrap(re + add_re, nb.WORD_BITS), nb.wrap(im + add_im, nb.WORD_BITS)))
+                summed.append((fixed.wrap(re + add_re, fixed.WORD_BITS), fixed.wrap(im + add_im, fixed.WORD_BITS)))
             self.acc = summed
 
         self.next_pos = pos + 1
@@ -354,7 +355,7 @@ class HatvanModel:
     def end_burst(self):
         cfg = self.active
         first = not self.history_valid
-        self.history = [(nb.fold(h_re, s_re, cfg["alpha"], first), nb.fold(h_im, s_im, cfg["alpha"], first))
+        self.history = [(fixed.fold(h_re, s_re, cfg["alpha"], first), fixed.fold(h_im, s_im, cfg["alpha"], first))
                         for (h_re, h_im), (s_re, s_im) in zip(self.history, self.acc)]
         self.history_valid = True
         record = {"acc": list(self.acc), "history": list(self.history), "cfg": dict(cfg)}
@@ -368,8 +369,6 @@ class HatvanModel:
         self.burst_report(flags)
 
     def design(self, cfg):
-        from model import chol, cov, spread
-
         estimate = spread.estimate(list(self.history), dict(cfg), list(self.table), dict(self.estimates))
         if estimate["low_power"]:
             self.count("low_power_count")
