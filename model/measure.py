@@ -2,11 +2,14 @@ import argparse
 import sys
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
+from model import cov, tables
 from model.channel import Channel
 from model.gen_cases import Case
-from model.hatvan_model import DESIGNED, NUM_RB
+from model.hatvan_model import DESIGNED, NOISE_FLOOR, NUM_RB, WRITABLE, active_config
 from model.tables import SYMBOL_SECONDS
 
 SCENARIOS = {
@@ -31,11 +34,41 @@ def estimate(seed, channel_args, bursts, num_rb=50):
     return result
 
 
+def least_eigenvalue(matrix, size):
+    full = np.zeros((size, size), dtype=complex)
+    for (i, j), (re, im) in matrix.items():
+        full[i, j] = complex(re, im) / (1 << 20)
+        full[j, i] = full[i, j].conjugate()
+    return np.linalg.eigvalsh(full)[0]
+
+
+def matrices():
+    """Least eigenvalue of the model matrices over the codes, with the least load."""
+    shadow = {address: value for address, (_, value) in WRITABLE.items()}
+    shadow[NOISE_FLOOR] = 0x0020
+    cfg = active_config(shadow)
+    table = tables.table_words()
+    print(f"{'matrix':9} {'codes':>8} {'least eigenvalue':>17} {'at code':>8}")
+    for name, key, size, code in (("frequency", "freq_matrix", 10, "delay_code"),
+                                  ("time", "time_matrix", 4, "doppler_code")):
+        values = []
+        for value in range(256):
+            est = {"doppler_code": 0, "delay_code": 0, "noise": 0, code: value}
+            values.append((least_eigenvalue(cov.build(est, cfg, table)[key], size), value))
+        for low, high in ((0, 60), (0, 255)):
+            worst = min(values[low:high + 1])
+            print(f"{name:9} {low:3} {high:3} {worst[0]:17.4f} {worst[1]:8}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="estimation error over channel seeds")
     parser.add_argument("--seeds", type=int, default=20)
     parser.add_argument("--first", type=int, default=1000)
+    parser.add_argument("--matrices", action="store_true", help="least eigenvalue of the model matrices")
     args = parser.parse_args()
+    if args.matrices:
+        matrices()
+        return
     print(f"{'scenario':8} {'quantity':13} {'truth':>6} {'min':>8} {'max':>8} {'mean':>8} {'worst':>7}")
     for name, (channel_args, bursts, truths) in SCENARIOS.items():
         results = [estimate(seed, channel_args, bursts) for seed in range(args.first, args.first + args.seeds)]

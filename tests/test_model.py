@@ -211,5 +211,6 @@ def test_designed_filters_interpolate(doppler_hz, delay_seconds):
         power += np.sum(np.abs(truth) ** 2)
     time_nmse = nmse_db(error, power)
 
-    assert time_nmse <= FILTER_NMSE_DB, f"time filters {time_nmse:.1f} dB"
-    assert freq_nmse <= FILTER_NMSE_DB, f"frequency filters {freq_nmse:.1f} dB"
+    figures = f"time filters {time_nmse:.1f} dB, frequency filters {freq_nmse:.1f} dB"
+    assert time_nmse <= FILTER_NMSE_DB, figures
+    assert freq_nmse <= FILTER_NMSE_DB, figures
