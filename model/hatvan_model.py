@@ -162,7 +162,7 @@ class HatvanModel:
             self.trs_header(last, head["symbol"], length)
         elif kind in (pk.CFG_WRITE, pk.TABLE_LOAD):
             if length == 0 or address + length > 256 or last:
-                self.drop(kind, last)
+                self.drop(kind, last, applied=False)
             else:
                 self.open_packet(kind, 0, length, address)
         elif kind == pk.CFG_READ:
@@ -175,17 +175,14 @@ class HatvanModel:
 
     def trs_header(self, last, pos, length):
         num_rb = active_config(self.shadow)["num_rb"] if pos == 0 else self.active["num_rb"]
-        if length != 3 * num_rb:
+        if length != 3 * num_rb or last:
             self.drop(pk.TRS, last)
             return
         if pos != 0 and not (self.burst_open and pos == self.next_pos):
             self.count("sequence_errors")
             if self.burst_open:
                 self.cancel()
-            self.state = "header" if last else "discard"
-            return
-        if last:
-            self.drop(pk.TRS, last)
+            self.state = "discard"
             return
         if pos == 0:
             if self.burst_open:
@@ -218,11 +215,11 @@ class HatvanModel:
             elif packet["kind"] == pk.TRS:
                 self.symbol_end(packet["pos"], packet["words"])
 
-    def drop(self, kind, last):
+    def drop(self, kind, last, applied=True):
         self.count("dropped")
         if kind == pk.TRS and self.burst_open:
             self.cancel()
-        if kind == pk.TABLE_LOAD:
+        if kind == pk.TABLE_LOAD and applied:
             self.table_valid = False
         self.state = "header" if last else "discard"
 
@@ -231,10 +228,8 @@ class HatvanModel:
     def write_register(self, address, value):
         if address not in WRITABLE:
             return
-        value &= WRITABLE[address][0]
-        if value != self.shadow[address]:
-            self.change_pending = True
-        self.shadow[address] = value
+        self.shadow[address] = value & WRITABLE[address][0]
+        self.change_pending = active_config(self.shadow) != self.active
 
     def register(self, address):
         """Readback value and the mask of its bits that do not depend on timing."""

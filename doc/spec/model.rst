@@ -69,9 +69,9 @@ Readback of a writable  the shadow value in its field's width, as last
 register                written, not the limited active value
 Range limits            a field outside its range is saturated to the nearer
                         end (``NUM_RB`` 0 becomes 1 and 511 becomes 273)
-Header checks           in order: type, length and address range, then for a
-                        TRS symbol its sequence, then ``fe_last`` on the
-                        header. A TRS header of the wrong length counts in
+Header checks           in order: type, then length, address range and
+                        ``fe_last`` on the header, then for a TRS symbol its
+                        sequence. A TRS header that fails a check counts in
                         ``DROPPED`` even when it is also out of sequence
 Dropped TRS symbol      cancels an open burst whatever its position. A
                         position-0 header dropped at the header starts no
@@ -82,8 +82,11 @@ Payload word checks     a payload word is applied only when its ``fe_last`` is
 Missing ``fe_last``     one drop. The words discarded up to the next
                         ``fe_last`` are not counted again, even when they hold
                         a whole packet
-Dropped table load      every dropped table load marks the table invalid,
-                        including one rejected at its header
+Dropped table load      a table load dropped after its header was accepted
+                        marks the table invalid, even before its first word
+                        is written. One rejected at its header has written
+                        nothing and leaves the flag as it was (Interface,
+                        Packets)
 Out-of-sequence symbol  discarded through its ``fe_last``, counted only in
                         ``SEQUENCE_ERRORS``
 Invalid table           the burst is folded into the history, but no estimate
@@ -99,14 +102,13 @@ Time classes            the separation is the integer difference of the two
 ``STATUS`` history      cleared when a position-0 header applies a change of
 valid                   the limited ``NUM_RB``, ``NUM_LAGS``, ``TRS_POS`` or
                         ``CLASS_SEP``, and set by the next fold
-``STATUS`` change       set by a write that changes a shadow value, cleared
-pending                 when a position-0 header applies the shadow copy
+``STATUS`` change       high while the limited shadow copy of any writable
+pending                 register differs from the active copy
 ======================= =======================================================
 
 Unit interfaces, Design, starts the spread estimator before the table check.
-The reading above needs ``trs_ctrl`` to skip ``spread_start`` for an invalid
-table, or ``trs_spread`` to keep its outputs, since the table RAM holds no
-defined content after a reset.
+The invalid-table reading above skips it instead, since the table RAM holds no
+defined content after a reset, and so does ``trs_ctrl``.
 
 Masks
 -----
