@@ -20,8 +20,8 @@ def rms_delay(delays, decay):
     return math.sqrt((powers * (delays - mean) ** 2).sum()), powers
 
 
+# the decay is found by bisection, so the discrete profile has exactly the rms asked for
 def delay_profile(rms_seconds, taps=80):
-    """Exponential profile on a grid of rms / 10, decay set so the rms is exact."""
     if rms_seconds <= 0:
         return np.zeros(1), np.ones(1)
     delays = np.arange(taps) * rms_seconds / 10
@@ -37,8 +37,6 @@ def delay_profile(rms_seconds, taps=80):
 
 
 class Channel:
-    """Tapped delay line with a Jakes spectrum on every tap of every antenna."""
-
     def __init__(self, seed, doppler_hz=0.0, delay_seconds=0.0, shift_hz=0.0,
                  snr_db=None, level_dbfs=-12.0, sinusoids=32):
         rng = np.random.default_rng(seed)

@@ -95,8 +95,8 @@ def power_sum(x):
     return (x[..., 0] * x[..., 0] + x[..., 1] * x[..., 1]).sum(axis=0)
 
 
+# exact lane sums of one symbol, 48 flush words and 8 powers
 def symbol_flush(res, averages, stored, pos, num_lags, pair_class, pair_valid):
-    """Exact lane sums of one symbol: 48 (re, im) flush words and 8 powers."""
     flush = [(0, 0)] * 48
     n_re = res.shape[0]
     for lag in range(1, num_lags + 1):

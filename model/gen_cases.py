@@ -1,4 +1,5 @@
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -299,9 +300,8 @@ peaks.
     return case
 
 
+# 40 Hz Doppler step and 5 ns delay step
 def second_table():
-    """Tables for a 40 Hz Doppler step and a 5 ns delay step, both still falling."""
-    import math
     time = [tables.q15(tables.bessel_j0(2 * math.pi * 40 * SYMBOL_SECONDS * n)) for n in range(128)]
     freq = [1 / complex(1, 2 * math.pi * 0.0024 * n) for n in range(128)]
     words = [value & 0xFFFF for value in time]
@@ -346,8 +346,8 @@ rms, 20 dB SNR, seed 808.
     return case
 
 
+# these fall in magnitude but are no correlation, so the model matrices are indefinite
 def step_table(time_edge=16, freq_edge=8):
-    """Tables that fall in magnitude but are no correlation, so model matrices are indefinite."""
     words = [0x7FFF if n < time_edge else 0 for n in range(128)]
     words += [0x7FFF << 16 if n < freq_edge else 0 for n in range(128)]
     return words

@@ -59,7 +59,6 @@ def bytes_of(value):
 
 
 def active_config(shadow):
-    """Active copy of the shadow registers, each field limited to its range."""
     trs_pos = bytes_of(shadow[TRS_POS])
     class_sep = bytes_of(shadow[CLASS_SEP])
     pair_class = []
@@ -231,8 +230,8 @@ class HatvanModel:
         self.shadow[address] = value & WRITABLE[address][0]
         self.change_pending = active_config(self.shadow) != self.active
 
+    # readback value, and the mask of its bits that do not depend on timing
     def register(self, address):
-        """Readback value and the mask of its bits that do not depend on timing."""
         in_flight = bool(self.pending)
         counters = self.counters
         if address == ID:

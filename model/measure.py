@@ -42,8 +42,8 @@ def least_eigenvalue(matrix, size):
     return np.linalg.eigvalsh(full)[0]
 
 
+# least eigenvalue over all codes, with the least load
 def matrices():
-    """Least eigenvalue of the model matrices over the codes, with the least load."""
     shadow = {address: value for address, (_, value) in WRITABLE.items()}
     shadow[NOISE_FLOOR] = 0x0020
     cfg = active_config(shadow)
