@@ -20,7 +20,7 @@ export PLACED_DEF = $(PLACE_DIR)/placed.def
 export SDC_FUNC SDC_SHIFT
 
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
 LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
 
@@ -34,7 +34,8 @@ $(STAMPS)/synth: FORCE
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	start=$$SECONDS; $(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	  echo "synthesis $$((SECONDS - start)) s" > $(SYNTH_DIR)/runtime.txt
 	$(LOG_CHECK) $(SYNTH_DIR)/synth.log
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
 
@@ -47,9 +48,13 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	  PLANNED_LOGIC_AREA=$(PLANNED_LOGIC_AREA) CORE_MARGIN_Y=$(CORE_MARGIN_Y) MACRO_CHANNEL=$(MACRO_CHANNEL) \
 	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE)
 
+# the layout runs in func; the shift constraints are checked on the netlist first
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
-	STAGE_DIR=$(FLOORPLAN_DIR) $(PLACE_ROUTE) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	CHECK_SDC=$(SDC_SHIFT) $(PLACE_ROUTE) flow/sdc_check.tcl 2>&1 | tee $(FLOORPLAN_DIR)/sdc_shift.log
+	$(LOG_CHECK) $(FLOORPLAN_DIR)/sdc_shift.log
+	start=$$SECONDS; STAGE_DIR=$(FLOORPLAN_DIR) $(PLACE_ROUTE) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; \
+	  echo "floorplan $$((SECONDS - start)) s" > $(FLOORPLAN_DIR)/runtime.txt
 	$(LOG_CHECK) $(FLOORPLAN_DIR)/floorplan.log
 
 # global placement, scan stitch, repair and detailed placement
@@ -61,7 +66,8 @@ $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
 
 $(PLACED_DB): $(STAMPS)/place
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
-	STAGE_DIR=$(PLACE_DIR) $(PLACE_ROUTE) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+	start=$$SECONDS; STAGE_DIR=$(PLACE_DIR) $(PLACE_ROUTE) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; \
+	  echo "placement $$((SECONDS - start)) s" > $(PLACE_DIR)/runtime.txt
 	$(LOG_CHECK) $(PLACE_DIR)/place.log
 
 # the placed netlist against the RTL

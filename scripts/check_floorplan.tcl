@@ -211,6 +211,9 @@ proc driver_of {net} {
 
 proc through_buffers {net {passing {^(BUF|INV|HB)}}} {
   for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list NULL ""]
+    }
     set driver [driver_of $net]
     if {$driver eq ""} {
       return [list $net ""]
@@ -274,7 +277,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend order $name
     lassign [through_buffers [[$inst findITerm SI] getNet]] net inst
   }
-  set start [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : "no port"}]
+  set start [expr {$net ne "NULL" && [llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : "no port"}]
   if {$fault eq "" && [llength $order] && $start ne "scan_in\[$chain\]"} {
     set fault "starts at $start"
   }
