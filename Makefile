@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-fault flow-ci picture pad-sources ir-estimate clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan flow-ci congestion record picture pad-sources ir-estimate clean FORCE
 
 include flow/config.mk
 include tools/tools.mk
@@ -83,6 +83,33 @@ check-floorplan: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) SIZING=$(FLOORPLAN_DIR)/sizing.tcl $(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
 
 flow-ci: place check-floorplan eqcheck early
+
+# bump feed points on the M9 straps, as the sign-off [power] sources
+POWER_DIR = $(BUILD)/power
+pad-sources: $(FLOORPLAN_DB)
+	mkdir -p $(POWER_DIR)
+	SOURCE_DB=$(FLOORPLAN_DB) VSRC_DIR=$(POWER_DIR) SOURCES_TOML=$(POWER_DIR)/sources.toml \
+	  $(PLACE_ROUTE) flow/pad_sources.tcl 2>&1 | tee $(POWER_DIR)/pad_sources.log
+	$(LOG_CHECK) $(POWER_DIR)/pad_sources.log
+
+# static drop of the grid at the design power, fed from those points
+ir-estimate: pad-sources $(PLACED_DB)
+	SOURCE_DB=$(PLACED_DB) VSRC_DIR=$(POWER_DIR) $(PLACE_ROUTE) flow/ir_estimate.tcl 2>&1 | tee $(POWER_DIR)/ir_estimate.log
+	$(LOG_CHECK) $(POWER_DIR)/ir_estimate.log
+
+# a trial global route of the placed layout, for its overflow
+congestion: $(PLACED_DB)
+	mkdir -p $(PLACE_DIR)/congestion
+	STAGE_DIR=$(PLACE_DIR)/congestion $(PLACE_ROUTE) flow/congestion.tcl 2>&1 | tee $(PLACE_DIR)/congestion/congestion.log
+	$(LOG_CHECK) $(PLACE_DIR)/congestion/congestion.log
+
+# one row of runs/runs.csv from the last flow run
+record: $(PLACED_DB) congestion
+	python3 scripts/record_run.py $(BUILD) runs/runs.csv $(RUN)
+
+picture: $(PLACED_DB)
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -34,3 +34,10 @@ export TAP_DISTANCE = 25
 # placement
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
+
+# power grid estimate at the typical corner (TT, 0.7 V)
+TYPICAL_LIB_KINDS = $(subst _SS_,_TT_,$(LIB_KINDS))
+export TYPICAL_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(TYPICAL_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
+                           $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SUPPLY_VOLTS = 0.7
+export LOGIC_POWER_MW = 30
