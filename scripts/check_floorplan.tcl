@@ -263,10 +263,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lassign [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] net inst
   set order {}
   set fault ""
+  set domain_flops [llength [lmap {name port} $scan_flops { expr {$port eq $want ? $name : [continue]} }]]
   while {$inst ne ""} {
     set name [$inst getName]
     if {![dict exists $scan_flops $name]} {
-      set fault "reaches $name, no scan flop"
+      if {!$domain_flops && [string match TIELO* [[$inst getMaster] getName]]} {
+        set fault ""
+      } else {
+        set fault "reaches $name, no scan flop"
+      }
       break
     }
     if {[dict exists $in_chain $name]} {
@@ -291,8 +296,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   lappend lengths [llength $order]
+  set empty [expr {!$domain_flops ? ", $want has no scan flop and scan_out\[$chain\] stays tied low" : ""}]
   result chain [expr {$fault eq "" && !$foreign && !$ends_first}] \
-    "chain $chain on $want: [llength $order] flops, $foreign of another clock[expr {$ends_first ? ", ends on a first synchronizer stage" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
+    "chain $chain on $want: [llength $order] flops, $foreign of another clock$empty[expr {$ends_first ? ", ends on a first synchronizer stage" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
 }
 set core_lengths [lrange $lengths 1 end]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
