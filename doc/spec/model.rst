@@ -315,3 +315,8 @@ builder and the index formulas change. The cases must then be generated again.
 The spread estimator takes the Doppler spread from class 0 alone. At
 positions 2, 5, 11 and 20 (a 3-symbol class 0) the ``config`` burst at 200 Hz
 reads a Doppler code of 0.
+
+The parser, counters, holds and masks of the model have no test of their own.
+They were compared by reading with the parser, configuration and sequencer
+RTL, and they meet the RTL only when the testbench runs the cases, which was
+not done for this revision of the model.
