@@ -73,7 +73,7 @@ def class0_pairs(cfg):
 
 
 def effective_lag(cfg):
-    return min(cfg["num_lags"], 3 * cfg["num_rb"] - 1)
+    return max(1, min(cfg["num_lags"], 8, 3 * cfg["num_rb"] - 1))
 
 
 def trace(hist, cfg, table):

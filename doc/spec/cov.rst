@@ -99,18 +99,24 @@ the new one.
 Timing
 ------
 
-The builder spends 61 cycles on the frequency matrix, 19 on each frequency
-right-hand side, 16 on the time matrix and 13 on each time right-hand side, so
-about 340 cycles of a design outside the waits for the solver. The longest
-path is the table conversion: sign extension, a 23-bit negation or addition of
-``λ``, and the output register.
+With a solver that is always ready, the unit testbench measures 64 cycles
+from ``start`` to the frequency ``mat_go``, 21 cycles for each frequency
+right-hand side and for the time matrix, 15 for each time right-hand side,
+and 383 cycles to ``done``. Right-hand sides are written while the solver
+factors or solves, so the builder adds to the design's latency only where
+the solver waits for it: before the first factorization, before the time
+matrix, and wherever the solver finishes a vector in fewer cycles than the
+builder takes to write the next one. A block's reads do not start until the
+previous block's last entry has been written and launched, which costs 10
+cycles a block and is the first thing to overlap if that last case arises.
+
+The longest path is the table conversion: sign extension, a 23-bit negation
+or addition of ``λ``, and the output register. The address path has its own
+cycle for the 8 by 6 bit product.
 
 Verification
 ------------
 
-The models of both units follow these definitions bit for bit. The unit
-testbenches feed history and tables from the models' vectors and compare every
-estimate, matrix entry and right-hand-side entry with them. They run in
-Verilator from ``tests/unit/spread/run.sh``, which regenerates the vectors and
-fails when the committed ones differ, runs both benches, and then runs the
-tracking check. Results are recorded below when the benches exist.
+The model follows these definitions bit for bit. The cov bench, the vector
+check and the broken copies that were seen to fail are described with the
+spread estimator's (Spread estimator, Verification).

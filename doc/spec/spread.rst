@@ -8,7 +8,7 @@ brings them to a common scale, takes magnitudes and the class-0 phase with a
 CORDIC, removes the noise from the lag-0 powers, normalizes the two
 correlations it needs with an iterative divider, and finds both codes by
 bisection in the model tables. One CORDIC, one divider and one multiplier
-serve every step in turn. A run takes 228 cycles from ``start`` to ``done``,
+serve every step in turn. ``done`` comes at most 230 cycles after ``start``,
 against the 250 that the latency budget allows.
 
 Ports
@@ -66,13 +66,15 @@ Group Words             Sum        Content
 
 ``L = min(NUM_LAGS, 3 * NUM_RB - 1)`` is the largest lag that has products.
 It equals ``NUM_LAGS`` except at ``NUM_RB = 1`` (``L`` at most 2) and
-``NUM_RB = 2`` (at most 5), where the higher lags have no products.
+``NUM_RB = 2`` (at most 5), where the higher lags have no products. A
+``num_lags`` input outside 1 to 8, which the active copy never gives, is
+taken as the nearer of the two.
 
 If ``P < max(POWER_MIN, 1)``, with ``P`` taken as signed, the burst is low in
-power. The unit then finishes its reads and pulses ``done`` with
-``low_power`` high, and neither the CORDIC nor the divider sees the data. This
-keeps an all-zero burst away from a zero divisor and from the phase of a zero
-vector.
+power. The unit then finishes its reads and its count ratios and pulses
+``done`` with ``low_power`` high 72 cycles after ``start``. Neither the CORDIC
+nor the divider sees the data, which keeps an all-zero burst away from a zero
+divisor and from the phase of a zero vector.
 
 Otherwise every sum is shifted right by ``e = max(0, bitlen(P) - 18)``, so the
 scaled RE power ``p = P >> e`` has at most 18 bits. The other parts are shifted
@@ -193,29 +195,31 @@ magnitude, as the Interface requires.
 Schedule
 --------
 
-Three threads start together and the rest runs in sequence. The cycles are
-counted from the ``start`` cycle and hold for every configuration.
+Three threads start together and the rest runs in sequence. Cycles count
+from the ``start`` cycle, as measured in the unit testbench.
 
 ========================================================== ============
 Step                                                       Cycles
 ========================================================== ============
-History reads, one a cycle, data three cycles later        1 to 27
-Count ratios on the divider                                1 to 69
-CORDIC on ``t``, ``f1``, ``f2``, ``fl``, 18 cycles each    13 to 84
-Multiplies for ``GP`` and ``A``, then ``X`` and ``Y``      85 to 92
-Noise division                                             93 to 111
-Multiplies for ``NP`` and ``DF``, then ``QC``              112 to 117
-``ρf`` division, with ``DT`` on the multiplier             118 to 137
-``ρt`` division, with ``ρf^2`` on the multiplier           138 to 157
-Bisection, 9 cycles a step, both codes together            158 to 229
+History read requests, data three cycles later             2 to 25
+Count ratios on the divider, 23 cycles each                1 to 69
+CORDIC on ``t``, ``f1``, ``f2``, ``fl``, 18 cycles each    14 to 85
+Multiplies for ``GP`` and ``A``, then ``X`` and ``Y``      87 to 94
+Noise division                                             95 to 112
+Multiplies for ``NP`` and ``DF``, then ``QC``              113 to 118
+``ρf`` division, with ``DT`` on the multiplier             119 to 137
+``ρt`` division, with ``ρf^2`` on the multiplier           138 to 156
+Bisection, 9 cycles a step, both codes together            157 to 228
+``done``                                                   230
 ========================================================== ============
 
-In a bisection step the frequency word is read in the step's first cycle and
-the time word in its second. The time probe is compared when its word
-arrives. The frequency word's two squares go through the multiplier in the
-fourth and fifth cycles and are subtracted from ``ρf^2`` in the seventh and
-eighth, and the next probes' addresses are formed in the ninth. A low-power
-burst ends when the count ratios are done, 70 cycles after ``start``.
+A division that overflows ends after its test cycle, so a run with a
+saturated ``ρ`` ends 16 or 32 cycles sooner. In a bisection step the
+frequency word is requested in the step's second cycle and the time word in
+its third. The time probe is compared when its word arrives. The frequency
+word's squares enter the multiplier in the fifth and sixth cycles and are
+subtracted from ``ρf^2`` in the eighth and ninth, and the next step forms its
+probe addresses in its first cycle.
 
 Timing
 ------
@@ -226,9 +230,113 @@ levels at 900 MHz at the slow corner. The two long paths are the sum, scale
 and saturate of a finished group (one cycle) and the multiplier's second stage
 (a 43-bit add).
 
+Limits
+------
+
+These follow from the definitions above and are measured by the tracking
+check below.
+
+* The noise extrapolation assumes that the correlation magnitude is
+  quadratic in the lag. An exponential profile bends away from that, so the
+  noise share reads high by 0.003 at 300 ns and 0.07 at 800 ns of delay
+  spread, and the corrected time correlation then reads high, which pulls
+  the Doppler code down (to 0 for 100 Hz at 600 ns).
+* With ``L = 1`` the signal power is ``m1`` alone, which reads the decay to lag
+  1 as noise. At 300 ns the noise share is 0.025 high and the Doppler code up
+  to 200 Hz low.
+* Below about 100 Hz the class-0 correlation differs from 1 by less than
+  0.001 at a 4-symbol separation, so a noise share error of 0.003 moves the
+  Doppler code by up to 50 Hz.
+* ``n = (S * 4L) >> 4`` reaches 127 at ``S = 508 / L``. Beyond that every code
+  reads the last entry, so at ``L = 8`` a delay spread whose lag-8 magnitude is
+  below ``|F[127]|`` (about 630 ns with the standard table) gives code 255.
+
 Verification
 ------------
 
-The model ``model/spread.py`` follows every definition above bit for bit. The
-unit testbench and its checks are described with the covariance builder's
-(Covariance builder, Verification).
+``tests/unit/spread/run.sh`` runs four checks and exits non-zero when one
+fails. It uses Verilator with every register started at a random value.
+
+================================ ==========================================================
+Check                            Content
+================================ ==========================================================
+vectors match the models         regenerates the vector files from the models and compares
+                                 them with the committed ones
+spread bench                     43 cases: all-zero history with ``POWER_MIN`` 0 and the
+                                 default, power one below and at ``POWER_MIN``, negative
+                                 power, a flat noiseless channel, 10 dB SNR, ``K = 1`` and
+                                 ``2``, ``NUM_RB = 1`` and ``2``, no class-0 pair, a zero
+                                 class-0 correlation, full-scale and unscaled history,
+                                 phases near a half turn, a class-0 separation of 0,
+                                 random and extreme tables, random history words and
+                                 random channels, run back to back
+cov bench                        47 cases: the estimates of the spread cases, codes 0 and
+                                 255, the largest floor, unsorted positions and random
+                                 codes, against a solver model with random factorization
+                                 and solve times and ``chol_idle`` one or two cycles late
+tracking check                   the model's estimates on expected correlations of 2,400
+                                 channels
+================================ ==========================================================
+
+The spread bench compares the four estimates and ``low_power`` of every case,
+and fails on a run over 250 cycles, a history word above 55, a read outside a
+run, a division started with divisor 0, a CORDIC start on a low-power burst,
+or an estimate that changes outside a ``done`` without ``low_power``. The cov
+bench compares every matrix and right-hand-side entry, and fails on a matrix
+write while the solver is busy or above the diagonal, a ``mat_go`` after the
+wrong number of entries or with the wrong size, a write into a launched
+vector, an ``rhs_go`` for a vector that was not written or with a tap out of
+order, and a ``done`` before all 18 launches and an idle solver. Both fail
+when ``done`` does not come within their time-out.
+
+The tracking check builds the history of channels with a Jakes time
+correlation and an exponential delay profile, at Doppler spreads 0 to 1,000 Hz,
+delay spreads 0 to 300 ns, no noise and 20 to 0 dB SNR, shifts of -400 and
+250 Hz, ``K`` of 2, 4 and 8, and 273 RBs at high level or 24 RBs at low level.
+It holds the codes, read as 10 Hz and 10 ns, to the tolerances below, and a
+flat channel at 10 dB SNR to codes 0 at ``K`` of 1, 2 and 8. It prints the worst
+errors for ``K = 1`` and for 400 to 800 ns without holding them.
+
+================== ============================ ===================
+Estimate           Tolerance                    Worst in the check
+================== ============================ ===================
+Doppler spread     30 Hz, 50 Hz below 100 Hz    20 Hz, 50 Hz
+Delay spread       25 ns                        20 ns
+Noise share        0.005                        0.0032
+Mean Doppler       4 LSB                        1.1 LSB
+================== ============================ ===================
+
+Each check was seen to fail on a deliberately broken copy:
+
+====================================================== ==========================================
+Broken copy                                            Failure seen
+====================================================== ==========================================
+phase rounding constant 8 changed to 0                 spread bench, estimate mismatch
+low-power compare ``<`` changed to ``<=``               spread bench, estimate mismatch
+CORDIC started on low-power bursts                     spread bench, CORDIC start on low power
+clamp of ``DT`` to 1 removed                           spread bench, division by zero started
+estimates written on low-power bursts                  spread bench, estimates changed outside
+                                                       ``done`` (seen only once registers start
+                                                       at random values)
+RB power read from words 56 to 59                      spread bench, history word above 55
+table read request held while idle                     spread bench, read outside a run
+multiplier wait on the wrong tag                       spread bench, time-out
+bench budget lowered to 228 cycles                     spread bench, over the budget
+conjugate dropped for negative distances               cov bench, entry mismatch
+settle after a launch shortened to one cycle           cov bench, matrix write while busy
+``rhs_free`` ignored                                   cov bench, write into a launched vector
+row and column swapped                                 cov bench, write above the diagonal
+time matrix launched with size 0                       cov bench, ``mat_go`` size
+time taps offset by 1                                  cov bench, tap out of order
+last time right-hand side taken as 3                   cov bench, ``done`` after 8 launches
+time matrix never ready                                cov bench, time-out
+``MIN_LOAD`` changed in the covariance model           vectors match the models
+noise share forced to 0 in a copy of the model         tracking check, every estimate but the
+                                                       mean Doppler, and the flat channel reads
+                                                       420 Hz and 80 ns
+class-0 phase conjugated in a copy of the model        tracking check, mean Doppler
+====================================================== ==========================================
+
+Both benches were also run once in the four-state simulator and passed, the
+spread bench with the same estimates and cycle counts as in Verilator. No
+formal proof covers either unit.
