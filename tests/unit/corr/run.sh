@@ -25,18 +25,23 @@ compile() {
 compile tb_corr "$rtl/trs_pkg.sv" "$rtl/trs_corr_lane.sv" "$rtl/trs_corr.sv" \
   "$rtl/trs_sram_256x64.sv" "$root/sim/macros/fakeram_256x64.sv" "$here/tb_corr.sv"
 
+compile tb_acc "$rtl/trs_pkg.sv" "$rtl/trs_acc_buffer.sv" "$rtl/trs_acc.sv" \
+  "$rtl/trs_sram_128x64.sv" "$root/sim/macros/fakeregfile_128x64.sv" "$here/tb_acc.sv"
+
 passed=0
 failed=0
-for seed in $seeds; do
-  log=$build/tb_corr.$seed.log
-  if "$build/tb_corr/tb_corr" +seed="$seed" >"$log" 2>&1 && grep -q '^PASS' "$log"; then
-    passed=$((passed + 1))
-    tail -n 2 "$log" | head -n 1
-  else
-    failed=$((failed + 1))
-    grep -m 5 -E 'Error|error|FAIL' "$log" || tail -n 5 "$log"
-    echo "tb_corr seed $seed failed, log $log"
-  fi
+for bench in tb_corr tb_acc; do
+  for seed in $seeds; do
+    log=$build/$bench.$seed.log
+    if "$build/$bench/$bench" +seed="$seed" >"$log" 2>&1 && grep -q '^PASS$' "$log"; then
+      passed=$((passed + 1))
+      echo "$bench seed $seed: $(grep -B 1 '^PASS$' "$log" | head -n 1)"
+    else
+      failed=$((failed + 1))
+      grep -m 5 -E 'Error|FAIL' "$log" || tail -n 5 "$log"
+      echo "$bench seed $seed failed, log $log"
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"
