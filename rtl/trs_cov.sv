@@ -88,10 +88,14 @@ module trs_cov
   logic [10:0] index_shifted;
   logic [6:0] entry_index;
 
-  logic signed [22:0] value_re;
-  logic signed [22:0] value_im;
-  logic signed [22:0] entry_re;
-  logic signed [22:0] entry_im;
+  logic signed [17:0] value_re;
+  logic signed [17:0] value_im;
+  logic signed [17:0] entry_re;
+  logic signed [17:0] entry_im;
+  logic signed [17:0] entry_re_held;
+  logic signed [16:0] entry_im_held;
+  logic [3:0] entry_row;
+  logic [5:0] go_tap;
 
   // diagonal load
   always_comb begin
@@ -103,6 +107,8 @@ module trs_cov
       load_next = MIN_LOAD;
     end
   end
+
+  assign rhs_go_tap = {go_tap, 1'b0};
 
   // entry distance
   assign position[0] = trs_pos[4:0];
@@ -167,7 +173,7 @@ module trs_cov
       mat_size <= 1'b0;
       rhs_go <= 1'b0;
       rhs_go_vec <= 1'b0;
-      rhs_go_tap <= '0;
+      go_tap <= '0;
     end else begin
       done <= 1'b0;
       mat_go <= 1'b0;
@@ -218,7 +224,7 @@ module trs_cov
               B_FREQ_RHS: begin
                 rhs_go <= 1'b1;
                 rhs_go_vec <= number[0];
-                rhs_go_tap <= 7'({number, 3'b000}) + 7'({number, 1'b0});
+                go_tap <= 6'({number, 2'b00}) + 6'(number);
                 number <= number + 4'd1;
                 if (number == 4'd3) begin
                   block <= B_TIME_MATRIX;
@@ -234,7 +240,7 @@ module trs_cov
               default: begin
                 rhs_go <= 1'b1;
                 rhs_go_vec <= number[0];
-                rhs_go_tap <= 7'd40 + 7'({number, 2'b00});
+                go_tap <= 6'd20 + 6'({number, 1'b0});
                 number <= number + 4'd1;
                 if (number == 4'd13) begin
                   state <= C_END;
@@ -268,14 +274,12 @@ module trs_cov
       stage3 <= '0;
       stage4 <= '0;
       stage5 <= '0;
-      tbl_rd_valid <= 1'b0;
     end else begin
       stage1 <= issue;
       stage2 <= stage1;
       stage3 <= stage2;
       stage4 <= stage3;
       stage5 <= stage4;
-      tbl_rd_valid <= stage1.valid;
     end
   end
 
@@ -293,22 +297,30 @@ module trs_cov
     tbl_rd_addr <= {stage1.freq, entry_index};
   end
 
-  // table word to Q2.20
+  assign tbl_rd_valid = stage2.valid;
+
+  // table word, Q1.15 with two more integer bits; Q2.20 adds five zero bits
   always_comb begin
     if (stage5.freq) begin
-      value_re = 23'(signed'(tbl_rd_data[31:16])) <<< 5;
-      value_im = 23'(signed'(tbl_rd_data[15:0])) <<< 5;
+      value_re = 18'(signed'(tbl_rd_data[31:16]));
+      value_im = 18'(signed'(tbl_rd_data[15:0]));
     end else begin
-      value_re = 23'(signed'(tbl_rd_data[15:0])) <<< 5;
+      value_re = 18'(signed'(tbl_rd_data[15:0]));
       value_im = '0;
     end
     entry_re = value_re;
     entry_im = stage5.conjugate ? -value_im : value_im;
     if (stage5.diagonal) begin
-      entry_re = value_re + 23'({load, 5'd0});
+      entry_re = value_re + 18'(load);
       entry_im = '0;
     end
   end
+
+  // one held entry serves both write ports
+  assign mat_wr_data = {entry_re_held, 5'd0, entry_im_held[16], entry_im_held, 5'd0};
+  assign rhs_wr_data = mat_wr_data;
+  assign mat_wr_row = entry_row;
+  assign rhs_wr_index = entry_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,12 +334,11 @@ module trs_cov
 
   always_ff @(posedge clk) begin
     if (stage5.valid) begin
-      mat_wr_row <= stage5.row;
+      entry_row <= stage5.row;
       mat_wr_col <= stage5.col;
-      mat_wr_data <= {entry_re, entry_im};
+      entry_re_held <= entry_re;
+      entry_im_held <= 17'(entry_im);
       rhs_wr_vec <= stage5.vec;
-      rhs_wr_index <= stage5.row;
-      rhs_wr_data <= {entry_re, entry_im};
     end
   end
 

@@ -63,7 +63,7 @@ module trs_spread
   // configuration of this run
   logic [10:0] terms;
   logic [3:0] lag;
-  logic [19:0] gain_pairs;
+  logic [18:0] half_gain_pairs;
   logic [4:0] sep0;
   logic [10:0] terms_next;
   logic [3:0] lag_next;
@@ -129,7 +129,7 @@ module trs_spread
   // divider
   logic div_start;
   logic [27:0] div_remainder;
-  logic [19:0] div_bits;
+  logic [3:0] div_bits;
   logic [27:0] div_divisor;
   logic [4:0] div_count;
   logic div_done;
@@ -142,7 +142,7 @@ module trs_spread
   logic [19:0] mul_b;
   logic mul_out_valid;
   logic [3:0] mul_out_tag;
-  logic [42:0] mul_product;
+  logic [41:0] mul_product;
   logic [1:0] mul_step;
 
   // noise and normalization
@@ -150,16 +150,17 @@ module trs_spread
   logic [25:0] a_lag1;
   logic [25:0] a_lag2;
   logic [25:0] a_lag;
-  logic signed [29:0] x;
+  logic signed [28:0] x;
   logic [23:0] y;
-  logic signed [30:0] y_minus_x;
+  logic signed [29:0] y_minus_x;
   logic [14:0] noise_share;
+  logic [14:0] noise_out;
   logic [17:0] noise_power;
   logic [21:0] freq_den;
   logic signed [22:0] q9;
   logic signed [22:0] rb_corrected;
   logic [27:0] time_den;
-  logic [27:0] time_num;
+  logic [26:0] time_num;
   logic [15:0] rho_freq;
   logic [15:0] rho_time;
   logic [31:0] rho_freq_sq;
@@ -172,8 +173,8 @@ module trs_spread
   logic [7:0] probe_mask;
   logic [7:0] doppler_code_work;
   logic [7:0] delay_code_work;
-  logic [7:0] time_address;
-  logic [7:0] time_address_next;
+  logic [6:0] time_address;
+  logic [6:0] time_address_next;
   logic [7:0] freq_address_next;
   logic [12:0] time_index;
   logic [11:0] freq_index;
@@ -181,9 +182,11 @@ module trs_spread
   logic [15:0] fr_magnitude;
   logic [15:0] fi_magnitude;
   logic [15:0] fi_held;
-  logic signed [33:0] freq_margin;
-  logic signed [33:0] freq_margin_held;
-  logic [33:0] freq_final;
+  logic signed [32:0] freq_margin;
+  logic signed [32:0] freq_margin_held;
+  logic [32:0] freq_final;
+
+  assign noise = {1'b0, noise_out};
 
   // setup
   assign terms_next = 11'(num_rb) + 11'({num_rb, 1'b0});
@@ -213,7 +216,7 @@ module trs_spread
     if (start && !active) begin
       terms <= terms_next;
       lag <= lag_next;
-      gain_pairs <= 20'(pairs0) * 20'(GAIN);
+      half_gain_pairs <= 19'(pairs0) * 19'(GAIN >> 1);
       sep0 <= class_sep[4:0];
     end
   end
@@ -453,7 +456,7 @@ module trs_spread
   end
 
   // divider operands
-  assign y_minus_x = 31'(signed'({1'b0, y})) - 31'(x);
+  assign y_minus_x = 30'(signed'({1'b0, y})) - 30'(x);
 
   always_comb begin
     div_start = 1'b0;
@@ -464,23 +467,22 @@ module trs_spread
     if (ratio_start) begin
       div_start = 1'b1;
       div_remainder = 28'(terms[10:4]);
-      div_bits = {terms[3:0], 16'd0};
+      div_bits = terms[3:0];
       div_divisor = 28'(terms - 11'(ratio_lag));
       div_count = 5'd20;
     end else if (state == S_NOISE) begin
       div_start = 1'b1;
-      div_remainder = y_minus_x[30] ? 28'd0 : y_minus_x[27:0];
+      div_remainder = y_minus_x[29] ? 28'd0 : y_minus_x[27:0];
       div_divisor = 28'(y);
       div_count = 5'd15;
     end else if (state == S_RHO_F) begin
       div_start = 1'b1;
       div_remainder = 28'(a_lag[25:1]);
-      div_bits = {a_lag[0], 19'd0};
+      div_bits = {a_lag[0], 3'd0};
       div_divisor = 28'(freq_den);
     end else if (state == S_RHO_T) begin
       div_start = 1'b1;
-      div_remainder = 28'(time_num[27:1]);
-      div_bits = {time_num[0], 19'd0};
+      div_remainder = {time_num, 1'b0};
       div_divisor = time_den;
     end
   end
@@ -548,7 +550,7 @@ module trs_spread
         mul_valid = 1'b1;
         mul_tag = TAG_DT;
         mul_a = rb_corrected[22] ? 23'd0 : 23'(rb_corrected);
-        mul_b = gain_pairs;
+        mul_b = {half_gain_pairs, 1'b0};
       end
       S_RHO_T: begin
         mul_valid = 1'b1;
@@ -587,8 +589,8 @@ module trs_spread
   );
 
   // products
-  assign freq_margin = 34'(rho_freq_sq) - 34'(mul_product[31:0]);
-  assign freq_final = freq_margin_held - 34'(mul_product[31:0]);
+  assign freq_margin = 33'(rho_freq_sq) - 33'(mul_product[31:0]);
+  assign freq_final = freq_margin_held - 33'(mul_product[31:0]);
 
   always_ff @(posedge clk) begin
     if (mul_out_valid) begin
@@ -613,7 +615,7 @@ module trs_spread
   assign delay_probe = delay_code_work | probe_mask;
   assign time_index = 13'(doppler_probe) * 13'(sep0);
   assign freq_index = 12'(delay_probe) * 12'(lag);
-  assign time_address_next = time_index[12:3] > 10'd127 ? 8'd127 : 8'(time_index[12:3]);
+  assign time_address_next = time_index[12:3] > 10'd127 ? 7'd127 : 7'(time_index[12:3]);
   assign freq_address_next = 8'd128 + (freq_index[11:2] > 10'd127 ? 8'd127 : 8'(freq_index[11:2]));
   assign time_magnitude = tbl_rd_data[15] ? 17'(-signed'({tbl_rd_data[15], tbl_rd_data[15:0]})) : 17'(tbl_rd_data[15:0]);
 
@@ -632,7 +634,7 @@ module trs_spread
       doppler_code <= '0;
       delay_code <= '0;
       mean_doppler <= '0;
-      noise <= '0;
+      noise_out <= '0;
     end else begin
       done <= 1'b0;
       tbl_rd_valid <= 1'b0;
@@ -731,7 +733,7 @@ module trs_spread
             end
             4'd1: begin
               tbl_rd_valid <= 1'b1;
-              tbl_rd_addr <= time_address;
+              tbl_rd_addr <= {1'b0, time_address};
             end
             4'd8: begin
               slot <= '0;
@@ -752,7 +754,7 @@ module trs_spread
             doppler_code <= doppler_code_work;
             delay_code <= delay_code_work;
             mean_doppler <= phase;
-            noise <= {1'b0, noise_share};
+            noise_out <= noise_share;
           end
           active <= 1'b0;
           state <= S_IDLE;
@@ -765,10 +767,10 @@ module trs_spread
   always_ff @(posedge clk) begin
     case (state)
       S_XY: begin
-        x <= lag == 4'd1 ? 30'(a_lag1) + 30'({a_lag1, 1'b0}) : 30'({a_lag1, 2'b00}) - 30'(a_lag2);
+        x <= lag == 4'd1 ? 29'(a_lag1) + 29'({a_lag1, 1'b0}) : 29'({a_lag1, 2'b00}) - 29'(a_lag2);
         y <= 24'(gp) + 24'({gp, 1'b0});
         q9 <= 23'(q) + (23'(q) <<< 3);
-        time_num <= 28'({w_time, 5'd0}) + 28'({w_time, 2'd0});
+        time_num <= 27'({w_time, 3'd0}) + 27'(w_time);
       end
       S_WAIT_NOISE: begin
         if (div_done) begin
@@ -809,7 +811,7 @@ module trs_spread
         end
         4'd7: freq_margin_held <= freq_margin;
         4'd8: begin
-          if (freq_final[33]) begin
+          if (freq_final[32]) begin
             delay_code_work[bit_index] <= 1'b1;
           end
         end

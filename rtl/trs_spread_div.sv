@@ -3,7 +3,7 @@ module trs_spread_div (
   input  logic rst_n,
   input  logic start,
   input  logic [27:0] in_remainder,
-  input  logic [19:0] in_bits,
+  input  logic [3:0] in_bits,
   input  logic [27:0] in_divisor,
   input  logic [4:0] in_count,
   output logic done,
@@ -12,14 +12,14 @@ module trs_spread_div (
 
   logic [27:0] remainder;
   logic [27:0] divisor;
-  logic [19:0] bits;
+  logic [3:0] bits;
   logic [4:0] count;
   logic checking;
   logic running;
   logic [29:0] trial;
   logic [19:0] all_ones;
 
-  assign trial = {1'b0, remainder, bits[19]} - {2'b00, divisor};
+  assign trial = {1'b0, remainder, bits[3]} - {2'b00, divisor};
   assign all_ones = 20'hfffff >> (5'd20 - count);
 
   always_ff @(posedge clk) begin
@@ -29,8 +29,8 @@ module trs_spread_div (
       bits <= in_bits;
       count <= in_count;
     end else if (running) begin
-      remainder <= trial[29] ? {remainder[26:0], bits[19]} : trial[27:0];
-      bits <= {bits[18:0], 1'b0};
+      remainder <= trial[29] ? {remainder[26:0], bits[3]} : trial[27:0];
+      bits <= {bits[2:0], 1'b0};
       count <= count - 5'd1;
     end
   end

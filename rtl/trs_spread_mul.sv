@@ -7,13 +7,13 @@ module trs_spread_mul (
   input  logic [19:0] in_b,
   output logic out_valid,
   output logic [3:0] out_tag,
-  output logic [42:0] out_product
+  output logic [41:0] out_product
 );
 
   logic [22:0] a;
   logic [19:0] b;
   logic [32:0] low;
-  logic [32:0] high;
+  logic [31:0] high;
   logic [2:0] valid;
   logic [3:0] tag [3];
 
@@ -26,12 +26,12 @@ module trs_spread_mul (
   // two half products
   always_ff @(posedge clk) begin
     low <= a * b[9:0];
-    high <= a * b[19:10];
+    high <= 32'(a * b[19:10]);
   end
 
   // sum
   always_ff @(posedge clk) begin
-    out_product <= {10'd0, low} + {high, 10'd0};
+    out_product <= {9'd0, low} + {high, 10'd0};
   end
 
   always_ff @(posedge clk) begin
