@@ -36,5 +36,7 @@ sim/macros/fakeram7_256x32.sv
 sim/macros/fakeregfile_128x64.sv
 sim/macros/fakeregfile_32x46.sv
 sim/cells/ICGx4_ASAP7_75t_R.sv
+-y rtl
++libext+.sv
 +incdir+tb
 tb/hatvan_trs_tb.sv
