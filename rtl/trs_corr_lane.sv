@@ -200,13 +200,17 @@ module trs_corr_lane
     end
   end
 
-  // multiply, first stage: partial products
+  // multiply, first stage: each 12 x 12 product as two 12 x 6 halves of y
   logic s2_valid;
   logic [SLOT_BITS-1:0] s2_slot;
-  logic signed [23:0] p_ii;
-  logic signed [23:0] p_qq;
-  logic signed [23:0] p_qi;
-  logic signed [23:0] p_iq;
+  logic signed [17:0] ii_high;
+  logic signed [17:0] ii_low;
+  logic signed [17:0] qq_high;
+  logic signed [17:0] qq_low;
+  logic signed [17:0] qi_high;
+  logic signed [17:0] qi_low;
+  logic signed [17:0] iq_high;
+  logic signed [17:0] iq_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -219,10 +223,14 @@ module trs_corr_lane
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       s2_slot <= s1_slot;
-      p_ii <= xi * yi;
-      p_qq <= xq * yq;
-      p_qi <= xq * yi;
-      p_iq <= xi * yq;
+      ii_high <= xi * $signed(yi[11:6]);
+      ii_low <= xi * $signed({1'b0, yi[5:0]});
+      qq_high <= xq * $signed(yq[11:6]);
+      qq_low <= xq * $signed({1'b0, yq[5:0]});
+      qi_high <= xq * $signed(yi[11:6]);
+      qi_low <= xq * $signed({1'b0, yi[5:0]});
+      iq_high <= xi * $signed(yq[11:6]);
+      iq_low <= xi * $signed({1'b0, yq[5:0]});
     end
   end
 
@@ -243,8 +251,8 @@ module trs_corr_lane
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_slot <= s2_slot;
-      prod_re <= 25'(p_ii) + 25'(p_qq);
-      prod_im <= 25'(p_qi) - 25'(p_iq);
+      prod_re <= ((25'(ii_high) + 25'(qq_high)) <<< 6) + 25'(ii_low) + 25'(qq_low);
+      prod_im <= ((25'(qi_high) - 25'(iq_high)) <<< 6) + 25'(qi_low) - 25'(iq_low);
     end
   end
 

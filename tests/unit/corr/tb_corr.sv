@@ -424,6 +424,31 @@ module tb_corr;
     end
   end
 
+  // ev_products_done falls in the cycle of the symbol's last accumulation
+  logic [LANES-1:0] accumulating;
+  bit products_over = 1'b0;
+  int done_errors = 0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_probe
+    assign accumulating[l] = u_dut.g_lane[l].u_lane.accumulating;
+  end
+
+  always_ff @(posedge clk) begin
+    if (u_dut.start) begin
+      products_over = 1'b0;
+    end
+    if (ev_products_done) begin
+      if (accumulating == '0) begin
+        $error("ev_products_done without an accumulation in its cycle");
+        done_errors++;
+      end
+      products_over = 1'b1;
+    end else if (products_over && accumulating != '0) begin
+      $error("accumulation after ev_products_done");
+      done_errors++;
+    end
+  end
+
   // the store is read only where this burst has written
   bit [255:0] store_written [6];
 
@@ -520,7 +545,7 @@ module tb_corr;
       errors++;
     end
 
-    errors += flush_errors + store_errors;
+    errors += flush_errors + store_errors + done_errors;
     if (lanes_mode) begin
       for (int s = 0; s < 4; s++) begin
         $display("symbol %0d position %0d: %0d cycles, x LANES = %0d", s, symbol_pos[s], symbol_done[s] - symbol_start[s], (symbol_done[s] - symbol_start[s]) * LANES);
