@@ -52,12 +52,13 @@ mtx_wmask        out   92    write mask, all ones
 
 Every output is a register except ``rhs_free``, ``chol_idle`` and
 ``mtx_wmask``, which are decoded from state registers or tied. Every
-register-file input pin is driven from a register. The builder's side of the
+register-file input pin but the write mask, which is tied high, is driven
+from a register. The builder's side of the
 protocol is in the unit interfaces (Builder and solver). In addition,
 ``rhs_go_tap`` must be even, every entry of a vector must be written before
 its launch, and a matrix entry must lie in the lower triangle of a 10x10
-matrix. A write outside it forms a word address of 32 or more, which an
-assertion reports.
+matrix. A write outside it either forms a word address of 32 or more, which
+an assertion reports, or overwrites another entry.
 
 Working matrix
 --------------
@@ -130,8 +131,8 @@ Step           First value and terms                 Product    Then
 pivot          ``A(j, j)``; ``L(j, k), L(j, k)``,    a conj(b)  clamp, then
                ``k < j``                                        reciprocal
                                                                 square root
-off-diagonal   ``A(i, j)``; ``L(i, k), L(j, k)``,    a conj(b)  ``L(i, j) =
-``i > j``      ``k < j``                                        scale(N)``
+off-diagonal   ``A(i, j)``; ``L(i, k), L(j, k)``,    a conj(b)  ``L(i, j)``
+``i > j``      ``k < j``                                        ``= scale(N)``
 ============== ===================================== ========== ==============
 
 The pivot is the real part ``p`` of the pivot job's result. The imaginary
@@ -239,9 +240,9 @@ P + 4    seed table
 P + 6    ``S`` registered (first Newton multiply)
 P + 8    ``T`` registered (second Newton multiply)
 P + 10   ``q`` registered (third Newton multiply)
-P + 11   ``m`` registered, queue head scaled if it belongs to column ``j``
-P + 12   diagonal word written
-P + 13   scaled ``L(j + 1, j)`` registered
+P + 11   ``m`` registered, the head of the queue enters the scaling multiply
+P + 12   diagonal word written, scaling partial products registered
+P + 13   scaled product registered, then shifted, rounded and saturated
 P + 14   ``L(j + 1, j)`` written
 ======== ======================================================================
 
@@ -301,15 +302,32 @@ first, and the two then alternate job by job.
 Cycle counts
 ------------
 
-The counts below follow from the schedule and are checked by the unit
-testbench. The factorization of the 10x10 issues 220 slots and of the 4x4 20
-slots. Its columns cannot be shorter than 20 cycles, so the 4x4 takes about
-85 cycles and the 10x10 about 260. A solution chain steps once per 8 cycles,
-so two 4-entry vectors in flight take about 70 cycles for a pair and the two
-10-entry pairs about 260 cycles each. The substitution of the 4 + 14
-right-hand sides then takes about 1,030 cycles, against the 900 that the
-plan's latency table allows. The difference is within the 4,000-cycle
-requirement, which the table meets with 1,790 cycles to spare.
+The testbench's paced run (``mode=paced``) writes each matrix one entry a
+cycle and each right-hand side 8 cycles after its vector is free, as the
+covariance builder does, and launches right-hand side ``r`` into vector
+``r mod 2``. The factorization counts from ``mat_go`` to the write of the last
+diagonal word, and the substitution from there to the last tap word.
+
+=================================== ======= ======= ===================
+Step                                10x10   4x4     Plan
+=================================== ======= ======= ===================
+matrix writes                       56      11
+factorization                       270     78
+build and factorization, both                       600 (415 measured)
+substitution, 4 and 14 vectors      514     616
+substitution, both                                  900 (1,130 measured)
+=================================== ======= ======= ===================
+
+The factorization issues 220 slots for the 10x10 and 20 for the 4x4, and no
+column is shorter than 20 cycles, so the 4x4 and the short columns of the
+10x10 are set by the loop. A solution chain steps once per 8 cycles. Two
+4-entry vectors in flight therefore take about 64 cycles for a pair, and the
+builder's refill and the tap words add about 24. The substitution exceeds the
+plan's row by 230 cycles, while the build and factorization row has 185 to
+spare. With the plan's other rows the filter latency is about 2,310 cycles,
+within the requirement of 4,000. The random runs, with gaps in the builder's
+writes, take 524 to 668 cycles for the 10x10 substitution and 670 to 845 for
+the 4x4.
 
 Assertions
 ----------
@@ -326,3 +344,84 @@ Assertion                        Fails when
                                  final
 ``write_port_single``            two writes meet at one register-file port
 ================================ ==============================================
+
+Verification
+------------
+
+``tests/unit/chol/run.sh`` regenerates the testbench vectors and the seed
+table from the model and fails if either differs from the committed file. It
+then runs the model's numerical checks and the unit testbench in Verilator.
+With ``--mutants`` it also runs the testbench on broken copies of the RTL,
+under ``build/chol``, each of which must fail.
+
+The vectors hold 24 cases: the covariance model's matrices and right-hand
+sides for four sets of estimates, random Toeplitz Hermitian matrices of both
+sizes, an all-ones 10x10 without a load (second pivot 0), an all-zero 4x4,
+4x4 matrices whose second pivot rounds to -1, 0, 1023 and 1024, a case in
+which every first forward step rounds a tie, and random Hermitian matrices
+that are not positive definite, which saturate ``L``, the vectors and the
+taps. The testbench plays the builder's side, compares every tap word and
+the clamp count of every case with the model, checks that every read hits a
+word written for the current matrix and that word addresses stay within the
+layout, and checks the ``chol_idle`` and ``rhs_free`` handshakes. Random runs
+write entries in any order with gaps, choose either free vector, and one run
+of each mode resets the unit in the middle of a case and goes on.
+
+================================ =============================================
+Run                              Result
+================================ =============================================
+vectors and seed table           equal to the model's
+``rsqrt``                        largest relative error 6.67e-6, limit 1e-5
+``taps``                         973 solutions with condition below 1,000:
+                                 largest relative error 7.2e-4 against the
+                                 floating-point solution rounded to Q2.13,
+                                 limit 1e-3, and 1.07e-3 against the exact
+                                 one
+testbench, six runs              every tap word and clamp count equal to the
+                                 model's, no assertion failed
+four-state simulator             the paced run prints the same lines as in
+                                 Verilator, a random run passes, and the
+                                 late-reciprocal copy fails
+================================ =============================================
+
+The 1.07e-3 against the exact solution comes from the tap format alone: in
+that case the taps equal the rounded floating-point solution, whose norm is
+0.14. The covariance model's frequency matrices for the estimates (50, 30,
+0x0100) and (200, 100, 0x0040) are not positive definite (smallest
+eigenvalues -0.026 and -0.013), so those cases clamp 6 and 2 pivots and
+saturate taps. The unit reproduces the model there, but the filters are not
+Wiener solutions.
+
+The broken copies and what caught each:
+
+=================================== ==========================================
+Change                              Caught by
+=================================== ==========================================
+rounding constant of the job result tap mismatch in the rounding-tie case
+tap rounding constant               tap mismatch
+clamp at ``p <= 1024``              clamp count of the 1024 pivot case
+reciprocal ready one cycle late     ``pivot_to_first_entry``
+column 8 base 31                    the testbench's layout address check
+column 8 base 60 (wraps to 28)      ``matrix_write_address``
+Newton error bits moved by one      tap mismatch
+conjugate on the wrong term         tap mismatch
+five queue credits for four entries tap mismatch
+one expected tap bit flipped        tap mismatch
+one seed table entry edited         seed table comparison
+=================================== ==========================================
+
+The model checks were seen to fail on a seed entry moved by 6 (``rsqrt``,
+1.52e-5) and on a scaling mantissa raised by 64 (``taps``, 2.05e-3). The
+rounding-tie case was added because the first draw of vectors let the
+rounding-constant copy pass.
+
+Not run here: the project's mutation and coverage checks of the sign-off
+command, simulation of a netlist, scan shift with ``test_enable`` high, and
+builder inputs that break the protocol (an odd ``rhs_go_tap``, a vector
+launched with entries unwritten, entries outside the triangle). A synthesis
+of the unit alone at the slow corner, with 100 ps at its ports and 240 ps on
+the read data, gave 18,143 cells (3,359 registers) and 2,743 um2, and met
+1,111 ps by its layout estimate with 3 ps to spare. The closest paths are the
+accumulator loop, the first stage of the operand multiplier and the first
+stages of the second and third Newton multiplies. The figure rests on the
+typical-only register-file view and is an estimate.
