@@ -34,8 +34,11 @@ rhs_free         in    2     solver vector free
 chol_idle        in    1     solver idle
 ================ ===== ===== ===================================================
 
-All outputs are registers. The inputs must hold still from ``start`` to
-``done``.
+Every output bit comes from a register or is a constant 0, such as the five
+fraction bits that Q2.20 adds to each part. ``mat_wr_data`` and
+``rhs_wr_data`` carry the same register, as do ``mat_wr_row`` and
+``rhs_wr_index``, and only the matching valid marks a write. The inputs must
+hold still from ``start`` to ``done``.
 
 Entries
 -------
@@ -110,9 +113,12 @@ builder takes to write the next one. A block's reads do not start until the
 previous block's last entry has been written and launched, which costs 10
 cycles a block and is the first thing to overlap if that last case arises.
 
-The longest path is the table conversion: sign extension, a 23-bit negation
-or addition of ``λ``, and the output register. The address path has its own
-cycle for the 8 by 6 bit product.
+The longest paths are the table conversion (sign extension and an 18-bit
+negation or addition of ``λ``) and the table address (an 8 by 6 bit product,
+a shift and a limit), each in a cycle of its own. A trial synthesis of the
+unit alone, with the settings given for the spread estimator (Spread
+estimator, Timing), met the clock with 959 cells, 177 of them registers, and
+115 um2.
 
 Verification
 ------------

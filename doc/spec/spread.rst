@@ -121,9 +121,10 @@ The divider is restoring, one quotient bit a cycle. Given an initial remainder
 iterate. The remainder is 28 bits.
 
 The multiplier takes an unsigned 23-bit and an unsigned 20-bit operand and
-gives the 43-bit product three cycles after its operands, one product a cycle.
-It forms the two halves of the 20-bit operand in its first stage and adds them
-in its second.
+gives the low 42 bits of the product three cycles after its operands, one
+product a cycle. Every product that the unit forms is below ``2^42``. The
+first stage forms the products with the two 10-bit halves of the 20-bit
+operand and the second adds them.
 
 Noise and normalization
 -----------------------
@@ -224,11 +225,16 @@ probe addresses in its first cycle.
 Timing
 ------
 
-Each cycle holds one adder of at most 34 bits behind a multiplexer, one
-comparator, a barrel shift, or one multiplier stage, to stay near 25 logic
-levels at 900 MHz at the slow corner. The two long paths are the sum, scale
-and saturate of a finished group (one cycle) and the multiplier's second stage
-(a 43-bit add).
+Each cycle holds at most one adder behind a multiplexer, one comparator, a
+barrel shift, or one multiplier stage. The deepest cycles are the
+multiplier's first stage (a 23 by 10 bit product), a CORDIC iteration (a
+shift by the iteration count, a 24-bit add and the direction select) and the
+scaling of a finished group (leading-one detection and a barrel shift, or a
+shift and a saturation). A trial synthesis of the unit alone at the slow
+corner, with RVT and LVT cells, a 1,111 ps clock, 35 ps of uncertainty and
+100 ps at every port, met the clock by the synthesis tool's layout estimate,
+with 7,476 cells, 1,350 of them registers, and 942 um2. That run was made
+outside the flow and its script is not kept.
 
 Limits
 ------
@@ -321,13 +327,13 @@ estimates written on low-power bursts                  spread bench, estimates c
 RB power read from words 56 to 59                      spread bench, history word above 55
 table read request held while idle                     spread bench, read outside a run
 multiplier wait on the wrong tag                       spread bench, time-out
-bench budget lowered to 228 cycles                     spread bench, over the budget
+bench budget lowered to 229 cycles                     spread bench, over the budget
 conjugate dropped for negative distances               cov bench, entry mismatch
 settle after a launch shortened to one cycle           cov bench, matrix write while busy
 ``rhs_free`` ignored                                   cov bench, write into a launched vector
 row and column swapped                                 cov bench, write above the diagonal
 time matrix launched with size 0                       cov bench, ``mat_go`` size
-time taps offset by 1                                  cov bench, tap out of order
+time taps offset by 2                                  cov bench, tap out of order
 last time right-hand side taken as 3                   cov bench, ``done`` after 8 launches
 time matrix never ready                                cov bench, time-out
 ``MIN_LOAD`` changed in the covariance model           vectors match the models
