@@ -25,7 +25,8 @@ module trs_report
   output logic rpt_last
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   typedef struct packed {
     logic is_burst;
@@ -43,9 +44,9 @@ module trs_report
 
   // a readback keeps its address and value in the counter fields
   packet_t entries [DEPTH];
-  logic [1:0] head;
-  logic [1:0] tail;
-  logic [2:0] count;
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [INDEX_BITS:0] count;
 
   packet_t burst_entry;
   packet_t readback_entry;
@@ -75,8 +76,8 @@ module trs_report
   logic readback_push;
   logic pop;
 
-  assign br_ready = (count < 3'(DEPTH));
-  assign rb_ready = (count + 3'(br_valid) < 3'(DEPTH));
+  assign br_ready = (count < (INDEX_BITS+1)'(DEPTH));
+  assign rb_ready = (count + (INDEX_BITS+1)'(br_valid) < (INDEX_BITS+1)'(DEPTH));
   assign burst_push = br_valid && br_ready;
   assign readback_push = rb_valid && rb_ready;
 
@@ -86,7 +87,7 @@ module trs_report
       entries[tail] <= burst_entry;
     end
     if (readback_push) begin
-      entries[burst_push ? tail + 2'd1 : tail] <= readback_entry;
+      entries[burst_push ? tail + 1'b1 : tail] <= readback_entry;
     end
   end
 
@@ -96,9 +97,9 @@ module trs_report
       tail <= '0;
       count <= '0;
     end else begin
-      tail <= tail + 2'(burst_push) + 2'(readback_push);
-      head <= head + 2'(pop);
-      count <= count + 3'(burst_push) + 3'(readback_push) - 3'(pop);
+      tail <= tail + INDEX_BITS'(burst_push) + INDEX_BITS'(readback_push);
+      head <= head + INDEX_BITS'(pop);
+      count <= count + (INDEX_BITS+1)'(burst_push) + (INDEX_BITS+1)'(readback_push) - (INDEX_BITS+1)'(pop);
     end
   end
 

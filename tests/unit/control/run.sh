@@ -77,7 +77,7 @@ mutants=(
   "tb_ctrl|trs_ctrl.sv|s/slot_last\[burst_tail\] <= open_last || push_complete;/slot_last[burst_tail] <= push_complete;/"
   "tb_control|trs_ctrl.sv|s/assign hold_burst = (change_pending \&\& ((burst_queued != '0) || open_last))/assign hold_burst = (change_pending \&\& open_last)/"
   "tb_control|trs_ctrl.sv|s/table_user = table_user || (slot_valid\[slot\] \&\& slot_last\[slot\]);/table_user = table_user;/"
-  "tb_report|trs_report.sv|s/entries\[burst_push ? tail + 2'd1 : tail\] <= readback_entry;/entries[tail] <= readback_entry;/"
+  "tb_report|trs_report.sv|s/entries\[burst_push ? tail + 1'b1 : tail\] <= readback_entry;/entries[tail] <= readback_entry;/"
   "tb_report|trs_report.sv|s/assign send = (count != '0) \&\& !skid_valid;/assign send = (count != '0);/"
   "tb_coef|trs_coef.sv|s/assign commit = commit_waiting \&\& stream_idle \&\& !mem_wen;/assign commit = commit_waiting \&\& !mem_wen;/"
   "tb_coef|trs_coef.sv|s/assign issue = reading \&\& (occupancy <= 3'd1);/assign issue = reading \&\& (occupancy <= 3'd2);/"
