@@ -107,9 +107,11 @@ congestion: $(PLACED_DB)
 record: $(PLACED_DB) congestion
 	python3 scripts/record_run.py $(BUILD) runs/runs.csv $(RUN)
 
+# placed cells with the supply nets hidden, and a 640 pixel copy for the documents
 picture: $(PLACED_DB)
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/picture.log 2>&1
+	convert $(PLACE_DIR)/placed.png -resize 640x -colors 64 $(PLACE_DIR)/placed_small.png
 
 clean:
 	rm -rf $(BUILD)

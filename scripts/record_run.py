@@ -2,9 +2,11 @@
 """Append one row to the run table from the flow's build folder.
 
 usage: record_run.py BUILD_DIR TABLE RUN_ID
+RUN_COMMIT names the commit of a run made in an exported copy of the repository.
 """
 import csv
 import datetime
+import os
 import pathlib
 import re
 import subprocess
@@ -59,6 +61,8 @@ def overflow(path):
 
 
 def commit():
+    if os.environ.get('RUN_COMMIT'):
+        return os.environ['RUN_COMMIT']
     head = subprocess.run(['git', 'rev-parse', '--short', 'HEAD'], capture_output=True, text=True, check=True).stdout.strip()
     dirty = subprocess.run(['git', 'status', '--porcelain', 'rtl'], capture_output=True, text=True, check=True).stdout.strip()
     return head + ('+rtl' if dirty else '')

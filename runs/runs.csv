@@ -1,0 +1,3 @@
+# written by scripts/record_run.py (make record RUN=id) from build/flow; one row a run
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
+r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
