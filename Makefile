@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan flow-ci congestion record picture pad-sources ir-estimate clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan flow-ci ci congestion record picture pad-sources ir-estimate clean FORCE
 
 include flow/config.mk
 include tools/tools.mk
@@ -83,6 +83,8 @@ check-floorplan: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) SIZING=$(FLOORPLAN_DIR)/sizing.tcl $(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
 
 flow-ci: place check-floorplan eqcheck early
+
+ci: flow-ci
 
 # bump feed points on the M9 straps, as the sign-off [power] sources
 POWER_DIR = $(BUILD)/power
