@@ -46,7 +46,7 @@ def build(est, cfg, table):
     freq_matrix = {}
     for i in range(FREQ_SIZE):
         for j in range(i + 1):
-            re, im = freq_entry(table, delay_code, 4 * (i - j))
+            re, im = freq_entry(table, delay_code, 4 * (j - i))
             if i == j:
                 re, im = re + diagonal, 0
             freq_matrix[(i, j)] = (re, im)

@@ -56,7 +56,7 @@ entry at a separation of ``s`` OFDM symbols reads word ``min(127, (D * |s|) >>
 =================== =========================== ================================
 Block               Entry                       Value
 =================== =========================== ================================
-frequency matrix    ``(i, j)``, ``9 >= i >= j``  frequency at ``d = 4(i - j)``
+frequency matrix    ``(i, j)``, ``9 >= i >= j``  frequency at ``d = 4(j - i)``
 frequency RHS ``p`` ``i``, 0 to 9               frequency at ``d = 16 + p - 4i``
 time matrix         ``(i, j)``, ``3 >= i >= j``  time at ``s = TRS_POS[i] - TRS_POS[j]``
 time RHS ``t``      ``i``, 0 to 3               time at
@@ -66,6 +66,29 @@ time RHS ``t``      ``i``, 0 to 3               time at
 A diagonal entry of either matrix has ``λ`` added to its real part, and its
 imaginary part is written as 0, since a Hermitian matrix has a real diagonal.
 The largest diagonal value is ``(32767 + 65535) << 5``, within the 23-bit part.
+
+The frequency matrix holds ``E[h_j conj(h_i)]`` at ``(i, j)``, which is the
+conjugate of the table value at ``4(i - j)``. With the right-hand side
+``E[h_t conj(h_i)]`` for target ``t``, the solution is the set of weights that
+multiply the pilots directly, as the Interface reads the taps (Interface,
+Coefficient stream). The orientation ``E[h_i conj(h_j)]`` solves for the
+transposed system instead. For a channel of 300 Hz and 300 ns at 20 dB SNR
+with both codes at 30, a floating-point solve of the model's matrices gives
+frequency filters of -17.8 dB NMSE this way and +32.6 dB transposed. The time
+matrix and its right-hand sides are real, so their orientation does not
+matter.
+
+The table index ``(S * |d|) >> 4`` samples the frequency table unevenly
+whenever ``S`` is not a multiple of 4 (``S = 10`` reads entries 2, 5, 7, 10 and
+so on for pilot lags 1, 2, 3, 4). The sampled sequence is then not a valid
+correlation, and the frequency matrix is indefinite before the load: its
+least eigenvalue with the standard table is below -0.02 for most codes, -0.064
+at ``S = 3`` and -0.245 at ``S = 255``, against a load of 0.001 to 0.002 at the
+default floor. The solver's pivot clamp then acts and the taps saturate. The
+time matrix shows the same effect more weakly (-0.025 at ``D = 80``).
+
+The figures of this section are printed by ``tests/unit/spread/conditioning.py``
+from the covariance model and the standard table.
 
 Order
 -----
