@@ -120,7 +120,7 @@ module trs_cov
 
   always_comb begin
     case (block)
-      B_FREQ_MATRIX: distance = 7'(signed'({1'b0, row - col, 2'b00}));
+      B_FREQ_MATRIX: distance = 7'sd0 - 7'(signed'({1'b0, row - col, 2'b00}));
       B_FREQ_RHS: distance = 7'sd16 + 7'(signed'({1'b0, number})) - 7'(signed'({1'b0, row, 2'b00}));
       B_TIME_MATRIX: distance = 7'(signed'({2'b00, position_row})) - 7'(signed'({2'b00, position_col}));
       default: distance = 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position_row}));
