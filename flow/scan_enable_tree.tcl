@@ -34,6 +34,8 @@ foreach term [$root getITerms] {
 set sink_count [llength $sinks]
 set level 0
 set buffers 0
+set tree_cells {}
+set tree_nets [list [$root getName]]
 set limit $leaf_fanout
 while {[llength $sinks] > $branch_fanout} {
   set parents {}
@@ -54,6 +56,8 @@ while {[llength $sinks] > $branch_fanout} {
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $root
     lappend parents [list $x $y [$buffer findITerm A]]
+    lappend tree_cells $name
+    lappend tree_nets "${name}_net"
     incr group_index
     incr buffers
   }
@@ -62,4 +66,11 @@ while {[llength $sinks] > $branch_fanout} {
   incr level
 }
 global_connect
+
+# the timing-driven placer would take the tree apart and rebuffer the net as a chain,
+# since scan_en is constant in both modes and nothing times it
+if {[llength $tree_cells]} {
+  set_dont_touch [get_cells $tree_cells]
+}
+set_dont_touch [get_nets $tree_nets]
 puts "scan enable tree: $sink_count pins under $buffers buffers in $level levels"

@@ -31,12 +31,22 @@ result utilization [expr {$planned <= $::env(CORE_UTILIZATION) + 0.002 && $plann
     $core_area [expr {100 * $planned}] $cell_area $::env(PLANNED_LOGIC_AREA) $macro_area]
 
 set placed_area 0.0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
 }
 result density [expr {$placed_area / $core_area <= 0.70}] \
   [format "placed cells, taps and macros fill %.1f %% of the core" [expr {100 * $placed_area / $core_area}]]
+result vt_mix [expr {$slvt_cells <= 0.32 * $logic_cells}] \
+  [format "%d of %d cells are SLVT (%.1f %%, at most 32 %%)" $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]]
 
 # macros: side their pins face, orientation, keep-outs
 proc pin_side {inst} {
@@ -325,7 +335,7 @@ set loose 0
 foreach name $test_enables {
   set port ""
   set net [[[$block findInst $name] findITerm SE] getNet]
-  for {set depth 0} {$depth < 16 && $port eq ""} {incr depth} {
+  for {set depth 0} {$depth < 32 && $port eq ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       set port [$bterm getName]
     }
