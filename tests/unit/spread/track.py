@@ -69,7 +69,7 @@ def main():
     table = tables.table_words()
     failures = 0
 
-    # second review, case 2: a flat channel at 10 dB SNR reads as no spread
+    # design review R2-2: a flat channel at 10 dB SNR reads as no spread
     for lags in (1, 2, 8):
         cfg = synth.config(num_lags=lags)
         est = model.estimate(synth.history(cfg, snr_db=10), cfg, table, {})
