@@ -22,7 +22,7 @@ module trs_coef
   output logic [63:0] mem_wmask
 );
 
-  // bank that holds the committed set; the solver writes the other one
+  // the solver writes the bank that is not being sent
   logic send_bank;
 
   // solver writes

@@ -75,9 +75,8 @@ module trs_input
   assign header_length = in_data[89:80];
   assign header_address = in_data[79:72];
 
-  // symbol lengths, three REs an RB. The active length is taken from each
-  // accepted position-0 header, whose length becomes the active NUM_RB at the
-  // apply, so the num_rb port is not needed here.
+  // The active length is copied from each accepted position-0 header, whose
+  // length becomes the active NUM_RB at the apply, so num_rb is not read here.
   logic [9:0] active_length;
   logic [9:0] next_length;
 
@@ -260,7 +259,7 @@ module trs_input
       end
 
       if (in_abort) begin
-        // front-end reset: drop the open packet and resynchronize
+        // front-end reset
         if ((mode == WRITE) || (mode == TABLE) || (mode == SYMBOL)) begin
           ev_dropped <= 1'b1;
         end

@@ -48,8 +48,8 @@ module trs_input_stream
   item_t stage1;
   item_t stage2;
 
-  // the whole pipeline moves together; a whole symbol's end waits in stage 2
-  // until the power words of the symbol before it have left
+  // The whole pipeline moves together. A whole symbol's end item waits in
+  // stage 2 until the power words of the symbol before it have left.
   logic advance;
   logic power_busy;
   logic power_block;
@@ -190,7 +190,7 @@ module trs_input_stream
     end
   end
 
-  // RB power: squares of each new average, then sums, two cycles behind the output register
+  // RB power, two cycles behind the output register
   logic average_new;
   logic average_first;
   logic whole_new;
@@ -234,8 +234,8 @@ module trs_input_stream
     end
   end
 
-  // power words: RE sums taken as the end leaves stage 2, RB sums two cycles
-  // later, then shifted out on pw
+  // power words, RE sums taken as the end item leaves stage 2 and RB sums
+  // two cycles later
   typedef enum logic [1:0] {
     POWER_IDLE,
     POWER_FILL,

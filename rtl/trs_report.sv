@@ -81,7 +81,7 @@ module trs_report
   assign burst_push = br_valid && br_ready;
   assign readback_push = rb_valid && rb_ready;
 
-  // a burst report and a readback in the same cycle: the burst report goes first
+  // a burst report goes ahead of a readback of the same cycle
   always_ff @(posedge clk) begin
     if (burst_push) begin
       entries[tail] <= burst_entry;
@@ -125,7 +125,7 @@ module trs_report
 
   assign word_last = !head_entry.is_burst || (word_index == 2'd2);
 
-  // output register and skid register; rpt_ready reaches only these
+  // output and skid registers, the only ones that rpt_ready reaches
   logic skid_valid;
   logic [63:0] skid_data;
   logic skid_last;
