@@ -8,9 +8,10 @@ rtl=${RTL_DIR:-$root/rtl}
 here=$root/tests/unit/corr
 jobs=${JOBS:-3}
 limit=32000
+counts=${LANES_LIST:-"2 3 4 5 6"}
 
 status=0
-for lanes in 2 3 4 5 6; do
+for lanes in $counts; do
   copy=$build/lanes$lanes
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
@@ -56,7 +57,7 @@ for lanes in 2 3 4 5 6; do
 done
 
 if [ "$status" -eq 0 ]; then
-  echo "5 passed, 0 failed"
+  echo "$(echo $counts | wc -w) passed, 0 failed"
 else
   echo "lane-count test failed"
 fi

@@ -30,18 +30,30 @@ compile tb_acc "$rtl/trs_pkg.sv" "$rtl/trs_acc_buffer.sv" "$rtl/trs_acc.sv" \
 
 passed=0
 failed=0
-for bench in tb_corr tb_acc; do
-  for seed in $seeds; do
-    log=$build/$bench.$seed.log
-    if "$build/$bench/$bench" +seed="$seed" >"$log" 2>&1 && grep -q '^PASS$' "$log"; then
-      passed=$((passed + 1))
-      echo "$bench seed $seed: $(grep -B 1 '^PASS$' "$log" | head -n 1)"
-    else
-      failed=$((failed + 1))
-      grep -m 5 -E 'Error|FAIL' "$log" || tail -n 5 "$log"
-      echo "$bench seed $seed failed, log $log"
-    fi
-  done
+if python3 "$here/lane_tables.py" --check --rtl "$rtl/trs_corr.sv"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
+# each seed on both benches, and one run with the flush stalled most of the time
+runs=()
+for seed in $seeds; do
+  runs+=("tb_corr $seed" "tb_acc $seed")
+done
+runs+=("tb_corr 11 +stall=60 +bursts=40")
+
+for entry in "${runs[@]}"; do
+  read -r bench seed options <<<"$entry"
+  log=$build/$bench.$seed.log
+  if "$build/$bench/$bench" +seed="$seed" $options >"$log" 2>&1 && grep -q '^PASS$' "$log"; then
+    passed=$((passed + 1))
+    echo "$bench seed $seed $options: $(grep -B 1 '^PASS$' "$log" | head -n 1)"
+  else
+    failed=$((failed + 1))
+    grep -m 5 -E 'Error|FAIL' "$log" || tail -n 5 "$log"
+    echo "$bench seed $seed $options failed, log $log"
+  fi
 done
 
 echo "$passed passed, $failed failed"

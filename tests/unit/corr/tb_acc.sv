@@ -283,8 +283,8 @@ module tb_acc;
   always_ff @(posedge clk) begin
     read_pipe[2] <= read_pipe[1];
     read_pipe[1] <= read_pipe[0];
-    read_pipe[0] <= hist_rd_valid ? int'(hist_rd_addr) : -1;
-    if (check_reads && read_pipe[2] >= 0) begin
+    read_pipe[0] <= (hist_rd_valid && check_reads) ? int'(hist_rd_addr) : -1;
+    if (read_pipe[2] >= 0) begin
       if (hist_rd_data != hist_model[read_pipe[2]]) begin
         $error("history word %0d is %h, expected %h", read_pipe[2], hist_rd_data, hist_model[read_pipe[2]]);
         errors++;
@@ -306,8 +306,8 @@ module tb_acc;
     end
     @(negedge clk);
     hist_rd_valid = 1'b0;
-    repeat (4) @(negedge clk);
     check_reads = 1'b0;
+    repeat (4) @(negedge clk);
   endtask
 
   // the sequencer's part: fold after each burst's position-3 symbol is flushed

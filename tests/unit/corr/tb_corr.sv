@@ -424,9 +424,12 @@ module tb_corr;
     end
   end
 
-  // ev_products_done falls in the cycle of the symbol's last accumulation
+  // ev_products_done falls in the cycle of the symbol's last accumulation, or in
+  // the cycle after the end item where the lanes had finished before it came
   logic [LANES-1:0] accumulating;
   bit products_over = 1'b0;
+  bit end_before = 1'b0;
+  bit end_late = 1'b0;
   int done_errors = 0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_probe
@@ -437,8 +440,10 @@ module tb_corr;
     if (u_dut.start) begin
       products_over = 1'b0;
     end
+    end_late = end_before;
+    end_before = re_valid && re_ready && re_kind != 2'd0;
     if (ev_products_done) begin
-      if (accumulating == '0) begin
+      if (accumulating == '0 && !end_late) begin
         $error("ev_products_done without an accumulation in its cycle");
         done_errors++;
       end
