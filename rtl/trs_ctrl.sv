@@ -174,7 +174,7 @@ module trs_ctrl
   end
 
   // lane flushes of position-3 symbols not yet folded
-  logic [1:0] flushes_ready;
+  logic [2:0] flushes_ready;
   logic flush_taken;
 
   assign flush_taken = (phase == FLUSH) && (flushes_ready != '0);
@@ -183,7 +183,7 @@ module trs_ctrl
     if (!rst_n) begin
       flushes_ready <= '0;
     end else begin
-      flushes_ready <= flushes_ready + 2'(ev_symbol_flushed && (ev_flushed_pos == 2'd3)) - 2'(flush_taken);
+      flushes_ready <= flushes_ready + 3'(ev_symbol_flushed && (ev_flushed_pos == 2'd3)) - 3'(flush_taken);
     end
   end
 
