@@ -448,8 +448,8 @@ Unit        Cells  Registers Area, um2  Closest path, spare
 =========== ====== ========= ========== =======================================
 trs_input   11,980     1,986      1,457 RB sum to partial product, 4 ps
 trs_cfg      1,724       326        203 ``rd_addr`` to ``rd_data``, 1 ps
-trs_ctrl     1,901       375        224 ``ev_symbol_end`` to a symbol counter,
-                                        2 ps
+trs_ctrl     1,913       376        225 ``ev_symbol_end`` to a symbol counter,
+                                        4 ps
 trs_report   1,324       412        193 ``br_valid`` to the queue, 71 ps
 trs_coef       839       226        107 reset to the skid register, 23 ps
 =========== ====== ========= ========== =======================================
