@@ -9,15 +9,15 @@ not committed.
 ============================== ================================================ ==========================================
 Check                          Bad input                                        Seen
 ============================== ================================================ ==========================================
-Unconstrained endpoint         func SDC without the two ``set_output_delay``   ``Warning: There are 66 unconstrained
-                               lines of the report stream                       endpoints.`` then ``the constraints leave
+Unconstrained endpoint         func SDC without the two ``set_output_delay``   66 open endpoints (the report stream's
+                               lines of the report stream                       outputs), then ``the constraints leave
                                                                                 endpoints, clocks or loops open``; make
                                                                                 exit 2 at the floorplan
-Constraint that matches        ``[get_ports coef_redy]`` in place of            synthesis log: ``get_ports: nothing is
-nothing                        ``coef_ready``                                   named coef_redy``; the log check stops the
-                                                                                flow after synthesis, make exit 2
-Illegal macro placement        ``MACRO_CHANNEL=-10`` (overlapping rows)         place_macro refuses the overlap; make
-                                                                                exit 2
+Constraint that matches        ``[get_ports coef_redy]`` in place of            synthesis warned that nothing is named
+nothing                        ``coef_ready``                                   coef_redy, and the log check stopped the
+                                                                                flow after synthesis; make exit 2
+Illegal macro placement        ``MACRO_CHANNEL=-10`` (overlapping rows)         the macro placement command refused the
+                                                                                overlap; make exit 2
 Illegal macro placement        copy of ``flow/macros.tcl`` that moves           ``macro check: u_hist_mem.u_ram overlaps
 (own check)                    u_hist_mem onto u_acc_mem after placement        u_acc_mem.u_ram``, stage exit 1
 Unconnected supply             copy of ``flow/pdn.tcl`` without the VSS         ``47549 supply pins are not connected``,
@@ -25,9 +25,12 @@ Unconnected supply             copy of ``flow/pdn.tcl`` without the VSS         
 Floorplan and scan check       placed database with u_sym_mem4 turned to R0     4 failures: orientation, keep-out, chain 6
                                and the SI of one flop cut                       starts at no port, 144 flops outside every
                                                                                 chain; exit 1
-Equivalence                    placed netlist of r01 with one AND2 cell made    ``INCONCLUSIVE (exit 2)``, reported as
+Equivalence                    placed netlist of r01 with one AND2 cell made    no answer (exit 2), reported as
                                an OR2                                           ``equivalence: FAIL``; make would stop
 ============================== ================================================ ==========================================
+
+The tools' own lines for these runs are kept with the tool layer, in
+``tools/logs/flow_checks.txt``.
 
 Each good input passed the same check in r01. The equivalence fault ended with
 no answer rather than a counterexample. Only exit 0 passes, so it fails all

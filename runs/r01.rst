@@ -87,7 +87,7 @@ Not run or not checked
 
 Clock tree, routing, parasitic extraction, fast-corner hold and the full
 sign-off are later stages and were not run. Hold is read with ideal clocks
-only. The drop figure is ``make ir-estimate`` (laypnr's grid solver, logic
+only. The drop figure is ``make ir-estimate`` (the layout tool's grid solver, logic
 power of 30 mW spread by cell area, SRAMs at the specification's figures,
 M8 and M9 at 0.4 ohm a square), not the sign-off ir check. The picture
 (``r01_placed.png``) shows the placed cells with the supply nets hidden.
