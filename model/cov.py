@@ -1,10 +1,16 @@
 """Covariance builder: bit-exact model of trs_cov."""
 
 MIN_LOAD = 0x0020
+TAIL_LOAD = 0x1000
 FREQ_SIZE = 10
 TIME_SIZE = 4
 FREQ_PHASES = 4
 TIME_TARGETS = 14
+LAST = 127
+
+# largest codes whose matrix positions stay inside the tables
+DELAY_LIMIT = (LAST << 4) // (4 * (FREQ_SIZE - 1))
+TIME_REACH = LAST << 3
 
 # Q1.15 to Q2.20
 WIDEN = 5
@@ -21,25 +27,48 @@ def load(est, cfg):
     return max(est["noise"] & 0xFFFF, cfg["noise_floor"] & 0xFFFF, MIN_LOAD)
 
 
+def interpolate(low, high, fraction, bits):
+    return low + (((high - low) * fraction + (1 << (bits - 1))) >> bits)
+
+
 def freq_entry(table, delay_code, distance):
-    n = min(127, (delay_code * abs(distance)) >> 4)
-    word = table[128 + n]
-    re = signed(word >> 16, 16)
-    im = signed(word, 16)
+    position = delay_code * abs(distance)
+    n = position >> 4
+    fraction = position & 15
+    if n >= LAST:
+        n, fraction = LAST, 0
+    low = table[128 + n]
+    high = table[128 + min(n + 1, LAST)]
+    re = interpolate(signed(low >> 16, 16), signed(high >> 16, 16), fraction, 4)
+    im = interpolate(signed(low, 16), signed(high, 16), fraction, 4)
     if distance < 0:
         im = -im
     return re << WIDEN, im << WIDEN
 
 
 def time_entry(table, doppler_code, separation):
-    n = min(127, (doppler_code * abs(separation)) >> 3)
-    return signed(table[n], 16) << WIDEN, 0
+    position = doppler_code * abs(separation)
+    n = position >> 3
+    fraction = position & 7
+    if n >= LAST:
+        n, fraction = LAST, 0
+    value = interpolate(signed(table[n], 16), signed(table[min(n + 1, LAST)], 16), fraction, 3)
+    return value << WIDEN, 0
+
+
+def time_load(est, cfg):
+    positions = cfg["trs_pos"]
+    extent = max(positions) - min(positions)
+    if est["doppler_code"] * extent > TIME_REACH:
+        return max(load(est, cfg), TAIL_LOAD)
+    return load(est, cfg)
 
 
 def build(est, cfg, table):
-    delay_code = est["delay_code"]
+    delay_code = min(est["delay_code"], DELAY_LIMIT)
     doppler_code = est["doppler_code"]
     diagonal = load(est, cfg) << WIDEN
+    time_diagonal = time_load(est, cfg) << WIDEN
     positions = cfg["trs_pos"]
     start = cfg["target_start"]
 
@@ -60,7 +89,7 @@ def build(est, cfg, table):
         for j in range(i + 1):
             re, im = time_entry(table, doppler_code, positions[i] - positions[j])
             if i == j:
-                re += diagonal
+                re += time_diagonal
             time_matrix[(i, j)] = (re, im)
 
     time_rhs = []

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Least eigenvalues of the model matrices and frequency filter error of both orientations."""
+"""Least eigenvalues of the model matrices over every code, and frequency filter error of both orientations."""
 
 import os
 import sys
@@ -13,7 +13,9 @@ from model import cov, tables  # noqa: E402
 from model.channel import Channel  # noqa: E402
 
 ONE = float(1 << 20)
-CFG = {"noise_floor": 0, "trs_pos": [4, 8, 18, 22], "target_start": 0}
+Q15 = float(1 << 15)
+CFG = {"noise_floor": cov.MIN_LOAD, "trs_pos": [4, 8, 18, 22], "target_start": 0}
+CODES = range(256)
 
 
 def matrix(entries, size):
@@ -24,9 +26,52 @@ def matrix(entries, size):
     return values
 
 
-def least_eigenvalue(entries, size):
-    load = cov.MIN_LOAD / 32768
-    return np.linalg.eigvalsh(matrix(entries, size) - load * np.eye(size)).min()
+def least(values):
+    return np.linalg.eigvalsh(values).min()
+
+
+def worst(pairs):
+    value, code = min(pairs)
+    return f"{value:+.5f} at code {code}"
+
+
+def frequency(table):
+    built = []
+    unlimited = []
+    for code in CODES:
+        est = {"doppler_code": 0, "delay_code": code, "noise": 0}
+        built.append((least(matrix(cov.build(est, CFG, table)["freq_matrix"], 10)), code))
+        entries = {(i, j): cov.freq_entry(table, code, 4 * (j - i)) for i in range(10) for j in range(i + 1)}
+        plain = matrix(entries, 10) + cov.MIN_LOAD / Q15 * np.eye(10)
+        unlimited.append((least(plain), code))
+    first = next(code for value, code in unlimited if value <= 0)
+    print(f"  frequency, as built: {worst(built)}")
+    print(f"  frequency, codes past {cov.DELAY_LIMIT} not limited: {worst(unlimited)}, first at or below 0 at code {first}")
+
+
+def time(table):
+    # every set of four positions, the first at 0, in any order
+    sets = np.array([(0, a, b, c) for a in range(32) for b in range(a, 32) for c in range(b, 32)])
+    separations = np.abs(sets[:, :, None] - sets[:, None, :])
+    extent = separations.max(axis=(1, 2))
+    values = np.array([cov.time_entry(table, 1, p)[0] for p in range(256 * 32)]) / ONE
+    default = [i for i, s in enumerate(sets) if tuple(s) == (0, 4, 14, 18)][0]
+    results = {"default built": [], "default plain": [], "every built": [], "every plain": []}
+    for code in CODES:
+        tail = code * extent > cov.TIME_REACH
+        plain_load = cov.MIN_LOAD / Q15
+        built_load = np.where(tail, max(cov.MIN_LOAD, cov.TAIL_LOAD) / Q15, plain_load)
+        base = values[code * separations]
+        plain = np.linalg.eigvalsh(base + plain_load * np.eye(4))[:, 0]
+        built = np.linalg.eigvalsh(base + built_load[:, None, None] * np.eye(4))[:, 0]
+        results["default plain"].append((plain[default], code))
+        results["default built"].append((built[default], code))
+        results["every plain"].append((plain.min(), code))
+        results["every built"].append((built.min(), code))
+    print(f"  time, positions 4, 8, 18, 22, as built: {worst(results['default built'])}")
+    print(f"  time, positions 4, 8, 18, 22, without the tail load: {worst(results['default plain'])}")
+    print(f"  time, {len(sets)} sets of positions, as built: {worst(results['every built'])}")
+    print(f"  time, {len(sets)} sets of positions, without the tail load: {worst(results['every plain'])}")
 
 
 def filter_nmse(channel, built, transpose):
@@ -47,15 +92,9 @@ def filter_nmse(channel, built, transpose):
 
 def main():
     table = tables.table_words()
-    print("least eigenvalue without load, standard table")
-    for name, key, size, codes in [("freq", "delay_code", 10, [1, 2, 3, 5, 8, 10, 15, 25, 30, 50, 100, 255]),
-                                   ("time", "doppler_code", 4, [1, 5, 17, 30, 50, 80, 100, 255])]:
-        row = []
-        for code in codes:
-            est = {"doppler_code": 0, "delay_code": 0, "noise": 0, key: code}
-            built = cov.build(est, CFG, table)
-            row.append(f"{code}: {least_eigenvalue(built[name + '_matrix'], size):+.4f}")
-        print(f"  {name}: " + ", ".join(row))
+    print("least eigenvalue with the least load, standard table, codes 0 to 255")
+    frequency(table)
+    time(table)
 
     channel = Channel(19, doppler_hz=300, delay_seconds=300e-9, snr_db=20)
     built = cov.build({"doppler_code": 30, "delay_code": 30, "noise": 328}, CFG, table)
