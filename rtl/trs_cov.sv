@@ -46,9 +46,14 @@ module trs_cov
     C_END
   } state_t;
 
-  // one table read in flight
+  localparam logic [15:0] TAIL_LOAD = 16'h1000;
+  localparam logic [7:0] DELAY_LIMIT = 8'd56;
+  localparam logic [12:0] TIME_REACH = 13'd1016;
+
+  // one table read in flight, two for each entry
   typedef struct packed {
     logic valid;
+    logic upper;
     logic freq;
     logic matrix;
     logic diagonal;
@@ -64,7 +69,9 @@ module trs_cov
   logic [3:0] row;
   logic [3:0] col;
   logic [1:0] settle;
+  logic half;
   logic [15:0] load;
+  logic [7:0] delay_limited;
   logic [15:0] load_next;
   logic [3:0] last_row;
   logic last_entry;
@@ -75,6 +82,10 @@ module trs_cov
   logic [4:0] position [4];
   logic [4:0] position_row;
   logic [4:0] position_col;
+  logic [4:0] high_next;
+  logic [4:0] low_next;
+  logic [4:0] extent;
+  logic time_tail;
 
   entry_t issue;
   entry_t stage1;
@@ -82,14 +93,29 @@ module trs_cov
   entry_t stage3;
   entry_t stage4;
   entry_t stage5;
+  entry_t stage6;
   logic signed [6:0] stage1_distance;
   logic [5:0] magnitude;
   logic [13:0] index;
   logic [10:0] index_shifted;
+  logic index_past;
   logic [6:0] entry_index;
+  logic [6:0] next_index;
+  logic [3:0] fraction;
+  logic [3:0] fraction2;
+  logic [3:0] fraction3;
+  logic [3:0] fraction4;
+  logic [3:0] fraction5;
+  logic [4:0] remainder;
 
-  logic signed [17:0] value_re;
-  logic signed [17:0] value_im;
+  logic signed [15:0] word_re;
+  logic signed [15:0] word_im;
+  logic signed [15:0] low_re;
+  logic signed [15:0] low_im;
+  logic signed [21:0] weighted_re;
+  logic signed [21:0] weighted_im;
+  logic signed [15:0] value_re;
+  logic signed [15:0] value_im;
   logic signed [17:0] entry_re;
   logic signed [17:0] entry_im;
   logic signed [17:0] entry_re_held;
@@ -129,6 +155,7 @@ module trs_cov
 
   always_comb begin
     issue.valid = state == C_ISSUE;
+    issue.upper = half;
     issue.freq = block == B_FREQ_MATRIX || block == B_FREQ_RHS;
     issue.matrix = block == B_FREQ_MATRIX || block == B_TIME_MATRIX;
     issue.diagonal = issue.matrix && row == col;
@@ -149,7 +176,7 @@ module trs_cov
 
   assign last_entry = row == last_row && (!issue.matrix || col == last_row);
   assign pipe_busy = stage1.valid || stage2.valid || stage3.valid || stage4.valid || stage5.valid
-                     || mat_wr_valid || rhs_wr_valid;
+                     || stage6.valid || mat_wr_valid || rhs_wr_valid;
 
   always_comb begin
     case (block)
@@ -168,6 +195,7 @@ module trs_cov
       row <= '0;
       col <= '0;
       settle <= '0;
+      half <= 1'b0;
       done <= 1'b0;
       mat_go <= 1'b0;
       mat_size <= 1'b0;
@@ -199,14 +227,17 @@ module trs_cov
         end
 
         C_ISSUE: begin
-          if (issue.matrix && col != row) begin
-            col <= col + 4'd1;
-          end else begin
-            col <= '0;
-            row <= row + 4'd1;
-          end
-          if (last_entry) begin
-            state <= C_DRAIN;
+          half <= !half;
+          if (half) begin
+            if (issue.matrix && col != row) begin
+              col <= col + 4'd1;
+            end else begin
+              col <= '0;
+              row <= row + 4'd1;
+            end
+            if (last_entry) begin
+              state <= C_DRAIN;
+            end
           end
         end
 
@@ -260,9 +291,33 @@ module trs_cov
     end
   end
 
+  // time matrix reach
+  always_comb begin
+    high_next = position[0];
+    low_next = position[0];
+    for (int i = 1; i < 4; i++) begin
+      if (position[i] > high_next) begin
+        high_next = position[i];
+      end
+      if (position[i] < low_next) begin
+        low_next = position[i];
+      end
+    end
+  end
+
+  // these settle a few cycles after start, long before the time matrix, because the inputs hold still
+  always_ff @(posedge clk) begin
+    extent <= high_next - low_next;
+    time_tail <= 13'(doppler_code) * 13'(extent) > TIME_REACH;
+  end
+
+  // a time matrix that reads past its table gets the larger load
   always_ff @(posedge clk) begin
     if (state == C_IDLE && start) begin
       load <= load_next;
+      delay_limited <= delay_code > DELAY_LIMIT ? DELAY_LIMIT : delay_code;
+    end else if (block == B_TIME_MATRIX && time_tail && load < TAIL_LOAD) begin
+      load <= TAIL_LOAD;
     end
   end
 
@@ -274,44 +329,72 @@ module trs_cov
       stage3 <= '0;
       stage4 <= '0;
       stage5 <= '0;
+      stage6 <= '0;
     end else begin
       stage1 <= issue;
       stage2 <= stage1;
       stage3 <= stage2;
       stage4 <= stage3;
       stage5 <= stage4;
+      stage6 <= stage5;
     end
   end
 
   always_ff @(posedge clk) begin
     stage1_distance <= distance;
+    fraction2 <= fraction;
+    fraction3 <= fraction2;
+    fraction4 <= fraction3;
+    fraction5 <= fraction4;
   end
 
-  // table address
+  // table position, in 1/16 of an entry for both tables
   assign magnitude = stage1_distance < 0 ? 6'(-stage1_distance) : 6'(stage1_distance);
-  assign index = 14'(stage1.freq ? delay_code : doppler_code) * 14'(magnitude);
+  assign index = 14'(stage1.freq ? delay_limited : doppler_code) * 14'(magnitude);
   assign index_shifted = stage1.freq ? 11'(index[13:4]) : index[13:3];
-  assign entry_index = index_shifted > 11'd127 ? 7'd127 : 7'(index_shifted);
+  assign index_past = index_shifted >= 11'd127;
+  assign entry_index = index_past ? 7'd127 : 7'(index_shifted);
+  assign fraction = index_past ? 4'd0 : stage1.freq ? index[3:0] : {index[2:0], 1'b0};
+
+  // the upper read is the next entry; at entry 127 the fraction is 0 and the second word is unused
+  assign next_index = tbl_rd_addr[6:0] == 7'd127 ? 7'd127 : tbl_rd_addr[6:0] + 7'd1;
 
   always_ff @(posedge clk) begin
-    tbl_rd_addr <= {stage1.freq, entry_index};
+    if (stage1.upper) begin
+      tbl_rd_addr <= {tbl_rd_addr[7], next_index};
+    end else begin
+      tbl_rd_addr <= {stage1.freq, entry_index};
+    end
   end
 
   assign tbl_rd_valid = stage2.valid;
 
-  // table word, Q1.15 with two more integer bits; Q2.20 adds five zero bits
-  always_comb begin
-    if (stage5.freq) begin
-      value_re = 18'(signed'(tbl_rd_data[31:16]));
-      value_im = 18'(signed'(tbl_rd_data[15:0]));
-    end else begin
-      value_re = 18'(signed'(tbl_rd_data[15:0]));
-      value_im = '0;
+  // table words
+  assign word_re = stage5.freq ? tbl_rd_data[31:16] : tbl_rd_data[15:0];
+  assign word_im = stage5.freq ? tbl_rd_data[15:0] : 16'd0;
+
+  // interpolation, low * (16 - f) + high * f, rounded
+  assign remainder = 5'd16 - 5'(fraction5);
+  assign weighted_re = 22'(word_re) * 22'(signed'({1'b0, fraction5})) + 22'(low_re) * 22'(signed'({1'b0, remainder})) + 22'sd8;
+  assign weighted_im = 22'(word_im) * 22'(signed'({1'b0, fraction5})) + 22'(low_im) * 22'(signed'({1'b0, remainder})) + 22'sd8;
+
+  always_ff @(posedge clk) begin
+    if (stage5.valid && !stage5.upper) begin
+      low_re <= word_re;
+      low_im <= word_im;
     end
-    entry_re = value_re;
-    entry_im = stage5.conjugate ? -value_im : value_im;
-    if (stage5.diagonal) begin
-      entry_re = value_re + 18'(load);
+    if (stage5.valid && stage5.upper) begin
+      value_re <= weighted_re[19:4];
+      value_im <= weighted_im[19:4];
+    end
+  end
+
+  // Q1.15 with two more integer bits; Q2.20 adds five zero bits
+  always_comb begin
+    entry_re = 18'(value_re);
+    entry_im = stage6.conjugate ? -18'(value_im) : 18'(value_im);
+    if (stage6.diagonal) begin
+      entry_re = 18'(value_re) + 18'(load);
       entry_im = '0;
     end
   end
@@ -327,18 +410,18 @@ module trs_cov
       mat_wr_valid <= 1'b0;
       rhs_wr_valid <= 1'b0;
     end else begin
-      mat_wr_valid <= stage5.valid && stage5.matrix;
-      rhs_wr_valid <= stage5.valid && !stage5.matrix;
+      mat_wr_valid <= stage6.valid && stage6.upper && stage6.matrix;
+      rhs_wr_valid <= stage6.valid && stage6.upper && !stage6.matrix;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage5.valid) begin
-      entry_row <= stage5.row;
-      mat_wr_col <= stage5.col;
+    if (stage6.valid && stage6.upper) begin
+      entry_row <= stage6.row;
+      mat_wr_col <= stage6.col;
       entry_re_held <= entry_re;
       entry_im_held <= 17'(entry_im);
-      rhs_wr_vec <= stage5.vec;
+      rhs_wr_vec <= stage6.vec;
     end
   end
 

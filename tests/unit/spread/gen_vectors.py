@@ -161,6 +161,16 @@ def main():
          synth.config(noise_floor=0xFFFF), 2),
         ("unsorted positions", {"doppler_code": 90, "delay_code": 33, "noise": 0x900},
          synth.config(trs_pos=(22, 4, 31, 0), target_start=9), 1),
+        ("last codes inside the tables", {"doppler_code": 56, "delay_code": 56, "noise": 0x30},
+         synth.config(noise_floor=0x20), 0),
+        ("first codes past the tables", {"doppler_code": 57, "delay_code": 57, "noise": 0x30},
+         synth.config(noise_floor=0x20), 0),
+        ("time positions at entries 126 and 127", {"doppler_code": 46, "delay_code": 55, "noise": 0x400},
+         synth.config(trs_pos=(0, 22, 23, 17), target_start=0), 1),
+        ("time matrix reaching the last entry", {"doppler_code": 127, "delay_code": 40, "noise": 0x100},
+         synth.config(trs_pos=(3, 7, 11, 5), target_start=2), 0),
+        ("noise above the tail load", {"doppler_code": 200, "delay_code": 120, "noise": 0x5000},
+         synth.config(noise_floor=0x40, target_start=20), 2),
     ]
     for name, est, cfg, table in extra:
         cov_lines.extend(cov_record(cov_count, name, est, cfg, table))

@@ -5,7 +5,7 @@ set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 rtl="${RTL_DIR:-$root/rtl}"
-build="$root/build/spread"
+build="${BUILD_DIR:-$root/build/spread}"
 passed=0
 failed=0
 
