@@ -6,7 +6,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import fixed
+from model import chol, cov, fixed
 from model.channel import BURST_PERIOD_SECONDS, Channel, constant_symbol
 from model.fixed import PAIRS, WORD_RE_POWER
 from model.gen_cases import Case, moderate, step_table
@@ -21,6 +21,7 @@ SPREAD_DELAY_CODES = 7
 FLAT_DOPPLER_CODE = 15
 FLAT_DELAY_CODE = 3
 FILTER_NMSE_DB = -15
+TAP_LIMIT = 32767 / 8192
 
 
 def taps_of(words):
@@ -90,12 +91,19 @@ def test_full_scale_sums_fit():
     assert 0x800 in rails
 
 
-def test_flat_noiseless_clamps():
+def test_flat_noiseless_keeps_pivots():
     model = run(Channel(14), 2, num_rb=20, writes=[(NOISE_FLOOR, 0x0020)])
     record = model.bursts[-1]
-    assert record["flags"] & CLAMPED
-    assert record["clamps"] > 0
-    assert model.counters["clamp_count"] >= record["clamps"]
+    built = cov.build(record["estimate"], record["cfg"], list(model.table))
+    freq_clamps = chol.factor(built["freq_matrix"], 10)[2]
+    time_clamps = chol.factor(built["time_matrix"], 4)[2]
+    assert freq_clamps == time_clamps == 0
+    assert record["clamps"] == freq_clamps + time_clamps
+    assert record["flags"] == DESIGNED
+    assert model.counters["clamp_count"] == 0
+    taps = taps_of(model.coef_sets[-1])
+    assert np.all(np.isfinite(taps))
+    assert np.max(np.abs(np.concatenate([taps.real, taps.imag]))) < TAP_LIMIT
 
 
 def test_zero_burst_is_low_power():

@@ -258,8 +258,10 @@ Test                                           Check                            
 ``test_full_scale_sums_fit`` (DR-3)            constant -2048 - 2048j burst of    no wrap    no wrap, RE power
                                                273 RBs, then a -6 dBFS burst that            word 1,717,567,488
                                                clips
-``test_flat_noiseless_clamps`` (DR-10)         flat noiseless channel,            a clamp    no clamp, fails
-                                               ``NOISE_FLOOR`` 0x0020
+``test_flat_noiseless_keeps_pivots`` (DR-10)   flat noiseless channel,            no clamp,  no clamp, largest
+                                               ``NOISE_FLOOR`` 0x0020: pivots     no         tap 0.25
+                                               against the clamp level, taps      saturated
+                                               against saturation                 tap
 ``test_indefinite_table_clamps``               table of steps, 300 Hz, 300 ns     a clamp    2 clamps
 ``test_zero_burst_is_low_power``               all-zero burst, ``ALPHA`` 256      LOW_POWER, LOW_POWER, no set
                                                                                   no set
@@ -274,20 +276,24 @@ Each passing test was seen to fail once, in a run of this revision with one
 bad input put into the model in its place. In the order of the table these
 were products that conjugate the later RE, a channel built with twice the RMS
 delay, a flat channel given 300 Hz of Doppler, a flush without its rounding
-shift, a solver that clamps without reporting it, a fold that ignores
-``ALPHA``, and an RB average without its rounding term. The two failing tests
-fail on the good input.
+shift, a diagonal load of the noise share alone without ``NOISE_FLOOR`` and
+``MIN_LOAD`` (12 clamps), a solver that clamps without reporting it, a fold
+that ignores ``ALPHA``, and an RB average without its rounding term.
+
+``test_flat_noiseless_keeps_pivots`` checks what the specification states for
+DR-10. A flat noiseless channel reads codes of 0, so its model matrices are
+all ones plus the load ``e`` on the diagonal, and pivot ``k`` is about
+``e (k + 1) / k``, above the clamp level ``e``. The fixed minimum diagonal
+load therefore keeps every pivot of this channel above the clamp level, and
+the test holds the clamp count to the model's factorization, which is 0. The
+clamp path is reached only through an indefinite matrix, which
+``test_indefinite_table_clamps`` and the ``degenerate`` case build with a table
+of steps.
+
+The test listed as failing fails on the good input.
 
 Known misses
 ------------
-
-``test_flat_noiseless_clamps`` fails. A flat noiseless channel reads codes of
-0, so its model matrices are all ones plus the load ``e`` on the diagonal.
-Pivot ``k`` of such a matrix is about ``e (k + 1) / k``, above the clamp level
-``e``, so the minimum diagonal load that fixed DR-10 also keeps this channel
-from ever clamping. The clamp path is reached only through an indefinite
-matrix, which ``test_indefinite_table_clamps`` and the ``degenerate`` case build
-with a table of steps.
 
 ``test_designed_filters_interpolate`` fails. Its time filters meet the bound
 (-28.3 dB at 300 Hz and 300 ns, -35.9 dB at 100 Hz and 100 ns), but its
