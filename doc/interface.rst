@@ -202,11 +202,59 @@ the frequency table ``F[n]``, complex, with the real part in bits 31:16 and the
 imaginary part in bits 15:0, both Q1.15. Both tables must fall in magnitude as
 ``n`` grows, since the estimator searches them by bisection.
 
-A Doppler code ``D`` and a separation of ``s`` OFDM symbols read the time table
-at ``n = min(127, (D * s) >> 3)``. A delay code ``S`` and a distance of ``d``
-subcarriers read the frequency table at ``n = min(127, (S * |d|) >> 4)``, and
-take the complex conjugate for a negative ``d``. Pilots are four subcarriers
-apart, so pilot lag ``k`` is a distance of ``4k``.
+The spread estimator searches the tables by a plain index. A Doppler code
+``D`` reads the time table at ``n = min(127, (D * CLASS_SEP[0]) >> 3)``, and a
+delay code ``S`` reads the frequency table at ``n = min(127, (S * L) >> 2)``,
+where ``L`` is the pilot lag that the estimator uses (specification, Spread
+estimator). The index needs only to grow with the code.
+
+The filter design interpolates between two entries. A frequency value at a
+distance of ``d`` subcarriers has the position ``p = S' * |d|`` in 1/16 of an
+entry, with ``S' = min(S, 56)``. A time value at a separation of ``s`` OFDM
+symbols has the position ``p = D * |s|`` in 1/8 of an entry. Each part
+(real and imaginary for ``F``) is
+
+========= ========================= ==========================================
+Table     Entry and fraction        Value
+========= ========================= ==========================================
+frequency ``n = p >> 4``,           ``F[n] + (((F[n+1] - F[n]) * f + 8) >>> 4)``
+          ``f = p & 15``
+time      ``n = p >> 3``,           ``T[n] + (((T[n+1] - T[n]) * f + 4) >>> 3)``
+          ``f = p & 7``
+========= ========================= ==========================================
+
+with ``>>>`` an arithmetic shift, and ``n >= 127`` gives ``F[127]`` or
+``T[127]``. A frequency value at a negative ``d`` is the complex conjugate of
+the one at ``|d|``, and a time value is real. Pilots are four subcarriers
+apart, so pilot lag ``k`` is a distance of ``4k``. The limit on ``S`` keeps
+every frequency matrix position inside the table, since the largest matrix
+distance is 36.
+
+The design solves ``A w = b`` for each filter, with these entries:
+
+================== ===================== =====================================
+Filter             Entry                 Value
+================== ===================== =====================================
+frequency matrix   ``A[i][j]``,          frequency value at ``d = 4(j - i)``,
+                   ``i``, ``j`` = 0 to 9 plus ``λ`` on the diagonal
+frequency phase    ``b[i]``              frequency value at
+``p``                                    ``d = 16 + p - 4i``
+time matrix        ``A[i][j]``,          time value at
+                   ``i``, ``j`` = 0 to 3 ``s = TRS_POS[i] - TRS_POS[j]``, plus
+                                         ``λt`` on the diagonal
+time target ``t``  ``b[i]``              time value at
+                                         ``s = TARGET_START + t - TRS_POS[i]``
+================== ===================== =====================================
+
+``A[i][j]`` is ``E[h_j conj(h_i)]`` and ``b[i]`` is ``E[h_target conj(h_i)]``,
+where ``h_i`` is the channel at pilot (or TRS symbol) ``i``, so the solution
+holds the weights of the Coefficient stream. The load is
+``λ = max(noise, NOISE_FLOOR, 0x0020)`` in Q1.15. The time matrix takes
+``λt = max(λ, 0x1000)`` when ``D * (max(TRS_POS) - min(TRS_POS)) > 1016``, so
+that one of its positions passes entry 127, and ``λt = λ`` otherwise. A
+diagonal entry has imaginary part 0. With the standard tables both matrices
+are then positive definite for every code and every ``TRS_POS``
+(specification, Covariance builder).
 
 The table is valid after a table load with address 0 and length 256 ends
 without error. A table load that is dropped, or cut by a reset of either
@@ -229,9 +277,14 @@ Taps         Filter
              ``40 + 4t + i``
 ============ ==========================================================
 
-Frequency tap ``i`` weighs the pilot at subcarrier ``4i`` of the ten-pilot
-window, for the target subcarrier ``16 + p``. Time tap ``i`` weighs the TRS
-symbol at burst position ``i``, for OFDM symbol ``TARGET_START + t``.
+The taps weigh the pilots directly, with no conjugate:
+``h(target) = sum over i of w_i * h(pilot i)``. Frequency tap ``i`` of phase
+``p`` weighs the pilot at subcarrier ``4i`` of the ten-pilot window, for the
+target subcarrier ``16 + p``. Time tap ``i`` of target ``t`` weighs the TRS
+estimate at burst position ``i`` on the same subcarrier, for OFDM symbol
+``TARGET_START + t``. The taps are the solution ``w`` of the system in Model
+tables, in the solver's arithmetic (specification, Cholesky solver), rounded
+to Q2.13 and saturated.
 
 The coefficient RAM has two banks. A design writes the bank that is not being
 sent and commits it when every tap is written. If the other bank's set is still

@@ -2,9 +2,9 @@ Covariance builder
 ==================
 
 ``trs_cov`` forms the model matrices and right-hand sides of a design from the
-model tables and the estimates, and hands them to the solver. It reads one
-table word for every entry it writes, one request a cycle, and converts each
-word in the cycle in which it arrives. Entries leave in a fixed order, each
+model tables and the estimates, and hands them to the solver. It reads two
+table words for every entry it writes, one request a cycle, interpolates
+between them and converts the result. Entries leave in a fixed order, each
 block after the solver has room for it.
 
 Ports
@@ -48,10 +48,25 @@ in bits 45:23. A Q1.15 table value becomes Q2.20 by a left shift of 5, which is
 exact. The diagonal load is ``λ = max(noise, NOISE_FLOOR, MIN_LOAD)``, with all
 three taken as unsigned 16-bit Q1.15 values and ``MIN_LOAD = 0x0020``.
 
-A frequency entry at a distance of ``d`` subcarriers reads word
-``128 + min(127, (S * |d|) >> 4)`` and takes its conjugate when ``d < 0``. A time
-entry at a separation of ``s`` OFDM symbols reads word ``min(127, (D * |s|) >>
-3)`` and has imaginary part 0 (Interface, Model tables).
+Each entry lies between two table entries and is interpolated from them
+(Interface, Model tables). A frequency entry at a distance of ``d``
+subcarriers has the position ``p = S' * |d|`` in 1/16 of an entry, with
+``S' = min(S, 56)``, so ``n = p >> 4`` and ``f = p & 15``. A time entry at a
+separation of ``s`` OFDM symbols has the position ``p = D * |s|`` in 1/8 of an
+entry, so ``n = p >> 3`` and ``f = p & 7``. Each part of the value is
+
+============= ==============================================================
+Table         Value of each part
+============= ==============================================================
+frequency     ``F[n] + (((F[n+1] - F[n]) * f + 8) >>> 4)``
+time          ``T[n] + (((T[n+1] - T[n]) * f + 4) >>> 3)``
+============= ==============================================================
+
+where ``>>>`` is an arithmetic shift, and ``n >= 127`` gives ``F[127]`` or
+``T[127]``. A frequency entry takes its conjugate when ``d < 0``, and a time
+entry has imaginary part 0. The unit reads both words of an entry and forms
+``(low * (16 - f) + high * f + 8) >>> 4``, which is the same integer, with a
+time fraction counted in 1/16 as ``2f``.
 
 =================== =========================== ================================
 Block               Entry                       Value
@@ -63,9 +78,12 @@ time RHS ``t``      ``i``, 0 to 3               time at
                                                 ``s = TARGET_START + t - TRS_POS[i]``
 =================== =========================== ================================
 
-A diagonal entry of either matrix has ``λ`` added to its real part, and its
+A diagonal entry of either matrix has a load added to its real part, and its
 imaginary part is written as 0, since a Hermitian matrix has a real diagonal.
-The largest diagonal value is ``(32767 + 65535) << 5``, within the 23-bit part.
+The frequency matrix takes ``λ``. The time matrix takes ``max(λ, TAIL_LOAD)``,
+with ``TAIL_LOAD = 0x1000``, when ``D * (max(TRS_POS) - min(TRS_POS)) > 1016``,
+which is when one of its positions passes entry 127, and ``λ`` otherwise. The
+largest diagonal value is ``(32767 + 65535) << 5``, within the 23-bit part.
 
 The frequency matrix holds ``E[h_j conj(h_i)]`` at ``(i, j)``, which is the
 conjugate of the table value at ``4(i - j)``. With the right-hand side
@@ -74,21 +92,74 @@ multiply the pilots directly, as the Interface reads the taps (Interface,
 Coefficient stream). The orientation ``E[h_i conj(h_j)]`` solves for the
 transposed system instead. For a channel of 300 Hz and 300 ns at 20 dB SNR
 with both codes at 30, a floating-point solve of the model's matrices gives
-frequency filters of -17.8 dB NMSE this way and +32.6 dB transposed. The time
+frequency filters of -35.4 dB NMSE this way and +38.0 dB transposed. The time
 matrix and its right-hand sides are real, so their orientation does not
 matter.
 
-The table index ``(S * |d|) >> 4`` samples the frequency table unevenly
-whenever ``S`` is not a multiple of 4 (``S = 10`` reads entries 2, 5, 7, 10 and
-so on for pilot lags 1, 2, 3, 4). The sampled sequence is then not a valid
-correlation, and the frequency matrix is indefinite before the load: its
-least eigenvalue with the standard table is below -0.02 for most codes, -0.064
-at ``S = 3`` and -0.245 at ``S = 255``, against a load of 0.001 to 0.002 at the
-default floor. The solver's pivot clamp then acts and the taps saturate. The
-time matrix shows the same effect more weakly (-0.025 at ``D = 80``).
+Conditioning
+------------
+
+The matrix of one correlation function at the pilots' distances is positive
+semidefinite, and the straight line between the entries of a table of such
+values is again a correlation function, so interpolated entries keep that
+property. The floored index ``(S * |d|) >> 4`` that the builder used before
+did not: it read the correlation at a lag that is not proportional to ``d``
+whenever ``S`` was not a multiple of 4 (``S = 10`` read entries 2, 5, 7 and 10
+for pilot lags 1 to 4), and both matrices were indefinite for most codes.
+The previous revision of this section measured least eigenvalues before the
+load of -0.064 for the frequency matrix (``S = 3``) and -0.025 for the time
+matrix (``D = 80``), far below the load, so pivots clamped and taps saturated.
+
+Interpolation alone leaves one cause, the constant value past entry 127. A
+frequency matrix with ``S`` of 57 or more, or a time matrix with
+``D * (max(TRS_POS) - min(TRS_POS)) > 1016``, reads ``F[127]`` or ``T[127]`` at
+its longest lags, and a constant tail is not a correlation. The spread
+estimator produces every code from 0 to 255 (at ``L = 8`` it gives 255 for a
+delay spread above about 630 ns, Spread estimator, Limits), so both cases
+occur. The two matrices are treated differently because the costs differ:
+
+* The delay code is limited to 56 for the design, so every frequency index
+  stays inside the table. A channel above 560 ns is then designed as one of
+  560 ns. A load that hides the tail instead would have to be 0.25, which
+  flattens every such design.
+* The Doppler code is kept. A limit that keeps the time matrix inside the
+  table would depend on the positions and would be 56 at the default ones
+  (560 Hz), a fifth of the range of the code. The load is raised to
+  ``TAIL_LOAD`` (0.125) instead, which covers the worst tail, -0.106.
+
+The spread estimator's bisection keeps its plain index ``n = min(127, (code *
+lag) >> 2)`` or ``n = min(127, (code * CLASS_SEP[0]) >> 3)``, since it needs only
+a key that is monotone in the code.
+
+The least eigenvalue of each matrix, with the least load ``MIN_LOAD``
+(0.00098) and the standard table, over every code from 0 to 255:
+
+================================================= ==========================
+Matrix                                            Least eigenvalue
+================================================= ==========================
+frequency, as built                               +0.00089 at ``S = 6``
+frequency, ``S`` not limited                      -0.249 at ``S = 255``,
+                                                  first at or below 0 at
+                                                  ``S = 66``
+time, positions 4, 8, 18, 22, as built            +0.00093 at ``D = 20``
+time, positions 4, 8, 18, 22, no ``TAIL_LOAD``    -0.099 at ``D = 72``
+time, all 5,984 sets of positions, as built       +0.00090 at ``D = 18``
+time, all 5,984 sets of positions, no             -0.106 at ``D = 127``
+``TAIL_LOAD``
+================================================= ==========================
+
+Both matrices are therefore positive definite for every code and
+configuration. A larger load only raises these figures. The least
+eigenvalue lies about 0.0001 below the load because of the Q1.15 rounding of
+the table and of the interpolation, so a pivot can still fall just below the
+clamp level and be clamped by the solver, which then changes it by about
+0.0001 at most, apart from the solver's own rounding. The sets of positions are every sorted set with the first at 0, which
+covers every configuration because the matrix depends only on the
+separations, up to order.
 
 The figures of this section are printed by ``tests/unit/spread/conditioning.py``
-from the covariance model and the standard table.
+from the covariance model and the standard table, in the run made for this
+revision.
 
 Order
 -----
@@ -110,12 +181,14 @@ time RHS ``t`` = 0 to 13 into vector       ``rhs_free[t mod 2]``
 ``done``                                   ``chol_idle``
 ========================================== =======================================
 
-A block's entries are requested on consecutive cycles and written six cycles
-after their request slot was formed: one cycle to form the distance, one for
-the table address, three for the table and one to convert. ``mat_go`` and
-``rhs_go`` follow in the cycle after the block's last write. A vector's free
-bit is tested before its first request, and it stays high until the first
-write because only the builder writes the vector.
+Each entry is requested in two consecutive cycles, entry ``n`` then entry
+``n + 1`` (entry 127 again when ``n`` is 127, where ``f`` is 0), and a block's
+entries follow each other without a gap. An entry is written seven cycles
+after its second request slot was formed: one cycle to form the distance,
+one for the table address, three for the table, one to interpolate and one
+to convert. ``mat_go`` and ``rhs_go`` follow in the cycle after the block's
+last write. A vector's free bit is tested before its first request, and it
+stays high until the first write because only the builder writes the vector.
 
 The builder never samples ``chol_idle`` in the two cycles after a ``mat_go`` or
 ``rhs_go``. The solver must drop ``chol_idle`` by the second cycle after a
@@ -125,27 +198,80 @@ the new one.
 Timing
 ------
 
-With a solver that is always ready, the unit testbench measures 64 cycles
-from ``start`` to the frequency ``mat_go``, 21 cycles for each frequency
-right-hand side and for the time matrix, 15 for each time right-hand side,
-and 383 cycles to ``done``. Right-hand sides are written while the solver
-factors or solves, so the builder adds to the design's latency only where
-the solver waits for it: before the first factorization, before the time
-matrix, and wherever the solver finishes a vector in fewer cycles than the
-builder takes to write the next one. A block's reads do not start until the
-previous block's last entry has been written and launched, which costs 10
-cycles a block and is the first thing to overlap if that last case arises.
+In a copy of the unit testbench whose solver model finishes every job at
+once, the builder takes 120 cycles from ``start`` to the frequency
+``mat_go``, 32 cycles for each frequency right-hand side and for the time
+matrix, 20 for each time right-hand side, and 564 cycles to ``done`` (64, 21,
+15 and 383 before interpolation). Right-hand sides are written while the
+solver factors or solves, so the builder adds to the design's latency only
+where the solver waits for it: before the first factorization (56 cycles
+more than before), before the time matrix (11 more), and wherever the solver
+finishes a vector in fewer cycles than the builder takes to write the next
+one, which the solver's measured pace of about 32 cycles a 4-entry vector
+does not reach (Cholesky solver, Cycle counts). A block's reads do not start
+until the previous block's last entry has been written and launched, which
+costs 12 cycles a block and is the first thing to overlap if that last case
+arises.
 
-The longest paths are the table conversion (sign extension and an 18-bit
-negation or addition of ``λ``) and the table address (an 8 by 6 bit product,
-a shift and a limit), each in a cycle of its own. A trial synthesis of the
-unit alone, with the settings given for the spread estimator (Spread
-estimator, Timing), met the clock with 959 cells, 177 of them registers, and
-115 um2.
+Each cycle holds one adder or one multiply-add. The deepest are the
+interpolation (two 16 by 5 bit products and the rounding constant summed
+into 22 bits), the table address (an 8 by 6 bit product, a shift and a
+limit), the conversion (sign extension and an 18-bit negation or addition of
+the load) and the spread of the positions (the largest and smallest of four
+5-bit positions and their difference). The spread of the positions and the
+test of ``D`` against it run on registers without an enable. They settle
+within three cycles of the inputs, which hold still from ``start``, and are
+first used by the time matrix more than 200 cycles later.
+
+A trial synthesis of the unit alone at the slow corner, with RVT and LVT
+cells, a 1,111 ps clock, 35 ps of uncertainty and 100 ps at every port, met
+the clock by the synthesis tool's layout estimate with 1,859 cells, 291 of
+them registers, and 244 um2. The same run on the unit before interpolation
+gives 1,012 cells, 177 registers and 132 um2. The tool trades spare time for
+area, so its longest paths are near the period in both runs; its estimate
+for a build for speed leaves about 340 ps to spare. That run was made outside
+the flow and its script is not kept.
 
 Verification
 ------------
 
-The model follows these definitions bit for bit. The cov bench, the vector
-check and the broken copies that were seen to fail are described with the
-spread estimator's (Spread estimator, Verification).
+The model follows these definitions bit for bit. The cov bench and the
+vector check are described with the spread estimator's (Spread estimator,
+Verification). The bench now runs 52 cases. The five added for
+interpolation are codes of 56 (the last inside both tables at the default
+positions) and 57, a time matrix with positions at entries 126 and 127, a
+time matrix that reaches exactly entry 127 (``D = 127`` with a spread of 8
+symbols), and a noise share above ``TAIL_LOAD`` with the time matrix past
+its table. ``tests/unit/spread/run.sh`` passes with them.
+
+Each broken copy of the unit below was seen to fail the cov bench with an
+entry mismatch:
+
+=============================================================== =========================
+Broken copy                                                     First mismatch
+=============================================================== =========================
+rounding constant 8 changed to 0                                frequency matrix (1, 0)
+second request reads entry ``n`` again                          frequency matrix (1, 0)
+``TAIL_LOAD`` never applied                                     time matrix (0, 0)
+delay code not limited                                          frequency matrix (1, 0)
+time fraction taken as ``f`` instead of ``2f``                   time matrix (2, 0)
+tail test ``>`` changed to ``>=``                               time matrix (0, 0)
+smallest position never updated                                 time matrix (0, 0)
+``16 - f`` taken from the previous stage's fraction             frequency matrix (0, 0)
+``16 - f`` changed to ``15 - f``                                frequency matrix (0, 0)
+=============================================================== =========================
+
+The tail test first survived, and the case that reaches exactly entry 127
+was added for it. Two broken copies pass and cannot fail, because they
+compute the same values: the low word also loaded on the second request
+(the interpolation reads it in that same cycle, before the load), and the
+index limit taken at 128 instead of 127 (entry 127 is then read twice and
+the fraction multiplies a difference of 0). The cov bench was also run once
+in the four-state simulator, from unknown register values, and passed all
+52 cases. No formal proof covers the unit.
+
+In the top-level bench of the sign-off command (design and bench checks),
+every run but ``resets`` passed with the regenerated cases, and the workload
+measured 2,215 ``clk_core`` cycles of filter latency against the
+specification's 4,000. The ``resets`` run fails on ``fe_ready`` during a core
+reset, outside this unit.
