@@ -63,6 +63,17 @@ module trs_cov
     logic [3:0] col;
   } entry_t;
 
+  // one interpolated entry
+  typedef struct packed {
+    logic valid;
+    logic matrix;
+    logic diagonal;
+    logic conjugate;
+    logic vec;
+    logic [3:0] row;
+    logic [3:0] col;
+  } result_t;
+
   state_t state;
   block_t block;
   logic [3:0] number;
@@ -93,7 +104,7 @@ module trs_cov
   entry_t stage3;
   entry_t stage4;
   entry_t stage5;
-  entry_t stage6;
+  result_t stage6;
   logic signed [6:0] stage1_distance;
   logic [5:0] magnitude;
   logic [13:0] index;
@@ -336,7 +347,13 @@ module trs_cov
       stage3 <= stage2;
       stage4 <= stage3;
       stage5 <= stage4;
-      stage6 <= stage5;
+      stage6.valid <= stage5.valid && stage5.upper;
+      stage6.matrix <= stage5.matrix;
+      stage6.diagonal <= stage5.diagonal;
+      stage6.conjugate <= stage5.conjugate;
+      stage6.vec <= stage5.vec;
+      stage6.row <= stage5.row;
+      stage6.col <= stage5.col;
     end
   end
 
@@ -410,13 +427,13 @@ module trs_cov
       mat_wr_valid <= 1'b0;
       rhs_wr_valid <= 1'b0;
     end else begin
-      mat_wr_valid <= stage6.valid && stage6.upper && stage6.matrix;
-      rhs_wr_valid <= stage6.valid && stage6.upper && !stage6.matrix;
+      mat_wr_valid <= stage6.valid && stage6.matrix;
+      rhs_wr_valid <= stage6.valid && !stage6.matrix;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage6.valid && stage6.upper) begin
+    if (stage6.valid) begin
       entry_row <= stage6.row;
       mat_wr_col <= stage6.col;
       entry_re_held <= entry_re;

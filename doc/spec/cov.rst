@@ -225,8 +225,8 @@ first used by the time matrix more than 200 cycles later.
 
 A trial synthesis of the unit alone at the slow corner, with RVT and LVT
 cells, a 1,111 ps clock, 35 ps of uncertainty and 100 ps at every port, met
-the clock by the synthesis tool's layout estimate with 1,859 cells, 291 of
-them registers, and 244 um2. The same run on the unit before interpolation
+the clock by the synthesis tool's layout estimate with 1,867 cells, 290 of
+them registers, and 245 um2. The same run on the unit before interpolation
 gives 1,012 cells, 177 registers and 132 um2. The tool trades spare time for
 area, so its longest paths are near the period in both runs; its estimate
 for a build for speed leaves about 340 ps to spare. That run was made outside
