@@ -98,8 +98,9 @@ A packet that breaks one of these rules is dropped whole and counted in
 address range past 255, ``fe_last`` earlier than the header's length, and a
 missing ``fe_last`` on the word at which the length ends. After a missing
 ``fe_last`` the block discards words up to and including the next ``fe_last``.
-A packet that was already partly applied when it was dropped keeps what it
-wrote (configuration) or marks the table invalid (table load, below). A dropped
+The word at which an error shows is not applied. A packet that was already
+partly applied when it was dropped keeps what it wrote (configuration) or
+marks the table invalid (table load, below). A dropped
 TRS symbol cancels its burst.
 
 Bursts
@@ -137,8 +138,15 @@ FIFO is full, in two cases:
   that burst's design-done event. The design therefore reads one table
   throughout, the one in force when the burst's last symbol arrived.
 * A TRS symbol with position 0 waits while a configuration change is pending
-  and an earlier burst has not reached its design-done event. The pending
-  change is then applied before the new burst starts.
+  and an earlier burst whose fourth header was accepted has not reached its
+  design-done event. The pending change is then applied before the new burst
+  starts. A burst that is still open does not hold the header, which cancels
+  it.
+* A TRS symbol with position 0 also waits while four ended bursts wait for
+  their design, so that the sequencer's queue never overflows.
+
+A hold looks only at a header's type and position. The header's other checks
+follow once it is taken.
 
 Configuration writes are never held. They go to shadow copies, which become
 active at the start of the next burst, so a burst uses one configuration from
@@ -147,15 +155,16 @@ its first symbol to its report.
 Configuration registers
 -----------------------
 
-Writable registers hold the written value in their field's width. Bits outside
-the fields read as 0. The active copy limits a field to its range as shown.
+Writable registers hold the written value in their field's width, and a
+readback returns that value rather than the range-limited active one. Bits
+outside the fields read as 0. The active copy limits a field to its range as shown.
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return 0.
 
 =========== ================ ==== ========================================= ===========
 Address     Name             Kind Fields                                    Reset
 =========== ================ ==== ========================================= ===========
-0x00        ID               RO   31:16 0x4854, 15:8 version 1,            0x4854_010L
+0x00        ID               RO   31:16 0x4854, 15:8 version 1,             as fields
                                   3:0 LANES
 0x01        NUM_RB           RW   8:0 resource blocks a symbol, 1 to 273    273
 0x02        NUM_LAGS         RW   3:0 frequency lags K, 1 to 8              8
@@ -171,7 +180,7 @@ Address     Name             Kind Fields                                    Rese
 0x10        STATUS           RO   0 table valid, 1 burst open, 2 design     0
                                   running, 3 change pending, 4 history
                                   valid, 5 filters valid
-0x11        BURST_COUNT      RO   15:0 bursts ended                         0
+0x11        BURST_COUNT      RO   15:0 bursts ended, cancelled ones too     0
 0x12        DROPPED          RO   15:0 packets dropped                      0
 0x13        SEQUENCE_ERRORS  RO   15:0 symbols out of sequence              0
 0x14        CLAMP_COUNT      RO   15:0 pivots clamped                       0
@@ -337,7 +346,8 @@ cleared after it.
 Core reset alone
    Clears every register of the core domain, the counters included, and marks
    the table and the history invalid. The input FIFO is emptied. Words that the
-   front end sends afterwards are discarded until the first word of a packet.
+   front end sends afterwards are discarded until the first word of a packet,
+   and are not counted in ``DROPPED``.
 
 Front-end reset alone
    Empties the input FIFO. An open packet is dropped and counted, and an open
