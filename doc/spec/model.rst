@@ -268,8 +268,8 @@ Test                                           Check                            
 ``test_symbol_sums_follow_definitions``        vector sums against Unit           exact      exact
                                                interfaces, Numbers, one term at a
                                                time
-``test_designed_filters_interpolate``          NMSE of the last set's taps on the -15 dB     fails, see below
-                                               true channel
+``test_designed_filters_interpolate``          NMSE of the last set's taps on the -15 dB     -32.5 / -28.5 dB
+                                               true channel, frequency / time                (300 Hz, 300 ns)
 ============================================== ================================== ========== ====================
 
 Each passing test was seen to fail once, in a run of this revision with one
@@ -290,33 +290,19 @@ clamp path is reached only through an indefinite matrix, which
 ``test_indefinite_table_clamps`` and the ``degenerate`` case build with a table
 of steps.
 
-The test listed as failing fails on the good input.
-
 Known misses
 ------------
 
-``test_designed_filters_interpolate`` fails. Its time filters meet the bound
-(-28.3 dB at 300 Hz and 300 ns, -35.9 dB at 100 Hz and 100 ns), but its
-frequency filters give +29.1 dB and +19.9 dB, worse than no filter. Two causes
-were found.
-
-* The covariance builder's lower-triangle entries are the conjugate of what a
-  filter that weighs the pilots needs, so the solution is not the Wiener filter
-  of the stated channel. In a one-off run with those entries conjugated (not
-  kept), the 300 ns channel, which clamps no pivot, reached -22.9 dB.
-* The floored table indices ``(S * |d|) >> 4`` and ``(D * s) >> 3`` and the
-  saturation at index 127 make the model matrices indefinite.
-  ``python3 model/measure.py --matrices`` gives least eigenvalues, with the
-  least load, of -0.063 for delay codes up to 60 and -0.245 over all codes in
-  the frequency matrix, and -0.021 for Doppler codes up to 60 and -0.103 over
-  all codes in the time matrix. That is far below the load, so pivots clamp on
-  ordinary channels (5 clamps in each of the first two ``workload`` bursts) and
-  the clamped columns saturate. The 100 ns channel, whose design clamps 5
-  pivots, still failed with the entries conjugated.
-
-The cases hold both effects bit for bit, as the unit models give them, so the
-filters in their expected files are not useful filters until the covariance
-builder and the index formulas change. The cases must then be generated again.
+``test_designed_filters_interpolate`` failed on the first set of cases, with
+frequency filters worse than no filter. Two causes were found and fixed in the
+covariance builder: its frequency matrix was the conjugate of the one whose
+solution weighs the pilots, and the floored table indices made the model
+matrices indefinite. The builder now interpolates between table entries and
+keeps every frequency index inside the table (Covariance builder).
+``python3 model/measure.py --matrices`` then gives a least eigenvalue of
++0.0009 for both matrices over all codes, with the least load. The test gives
+-32.5 dB (frequency) and -28.5 dB (time) at 300 Hz and 300 ns, and -36.3 dB and
+-36.8 dB at 100 Hz and 100 ns, by the test's own computation run separately.
 
 The spread estimator takes the Doppler spread from class 0 alone. At
 positions 2, 5, 11 and 20 (a 3-symbol class 0) the ``config`` burst at 200 Hz

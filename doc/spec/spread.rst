@@ -276,7 +276,7 @@ spread bench                     43 cases: all-zero history with ``POWER_MIN`` 0
                                  phases near a half turn, a class-0 separation of 0,
                                  random and extreme tables, random history words and
                                  random channels, run back to back
-cov bench                        47 cases: the estimates of the spread cases, codes 0 and
+cov bench                        52 cases: the estimates of the spread cases, codes 0 and
                                  255, the largest floor, unsorted positions and random
                                  codes, against a solver model with random factorization
                                  and solve times and ``chol_idle`` one or two cycles late
