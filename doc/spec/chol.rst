@@ -386,11 +386,12 @@ four-state simulator             the paced run prints the same lines as in
 
 The 1.07e-3 against the exact solution comes from the tap format alone: in
 that case the taps equal the rounded floating-point solution, whose norm is
-0.14. The covariance model's frequency matrices for the estimates (50, 30,
-0x0100) and (200, 100, 0x0040) are not positive definite (smallest
-eigenvalues -0.026 and -0.013), so those cases clamp 6 and 2 pivots and
-saturate taps. The unit reproduces the model there, but the filters are not
-Wiener solutions.
+0.14. The vectors built from the covariance model's matrices were generated
+again after the builder began to interpolate between table entries. The
+estimates (50, 30, 0x0100) and (200, 100, 0x0040) now give positive-definite
+matrices and no clamp, so the clamp path is covered by the degenerate cases
+alone (all ones, zero and -1 LSB pivots, and the non-positive-definite
+matrices above).
 
 The broken copies and what caught each:
 
