@@ -315,6 +315,7 @@ module tb_acc;
   int longest_fold = 0;
   int bursts;
   int next_fold = 0;
+  int fold_reads;
 
   task automatic fold_burst();
     int start_cycle;
@@ -340,7 +341,7 @@ module tb_acc;
     waited = 0;
     // spread reads that meet the fold take the port first
     while (!fold_done && waited < 1000) begin
-      hist_rd_valid = ($urandom_range(0, 9) == 0);
+      hist_rd_valid = fold_reads && ($urandom_range(0, 9) == 0);
       hist_rd_addr = 6'($urandom_range(0, ACC_WORDS - 1));
       @(negedge clk);
       waited++;
@@ -396,6 +397,9 @@ module tb_acc;
     end
     if (!$value$plusargs("bursts=%d", bursts)) begin
       bursts = 40;
+    end
+    if (!$value$plusargs("fold_reads=%d", fold_reads)) begin
+      fold_reads = 1;
     end
     void'($urandom(seed));
     gap_percent = 20;
