@@ -6,11 +6,18 @@ module trs_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage1;
+  // the first stage may go metastable, so it feeds nothing but the second
+  logic [WIDTH-1:0] sync_first;
+  logic [WIDTH-1:0] sync_second;
 
   always_ff @(posedge clk) begin
-    stage1 <= d;
-    q <= stage1;
+    sync_first <= d;
   end
+
+  always_ff @(posedge clk) begin
+    sync_second <= sync_first;
+  end
+
+  assign q = sync_second;
 
 endmodule
