@@ -356,8 +356,9 @@ word is checked there too), prints the position-3 cycles and cycles x
 LANES, and fails at 32,000 or more.
 
 ``tests/unit/corr/faults.sh`` copies the RTL, puts one known fault into each
-copy and runs the check that must catch it. On commit ``b2aab78`` with its
-testbenches the result was as follows.
+copy and runs the check that must catch it. On the RTL of commit
+``b2aab78`` with the testbenches of commit ``7ff2695`` the result was as
+follows.
 
 ================ ========================================= =====================
 Copy             Fault                                     Result
@@ -383,6 +384,14 @@ schedule above the reader is never behind the writer. The write of pair
 space allows the read of pair ``q``, and while any write is pending no RE is
 taken. That argument has not been proved, and the hold on the write remains
 in the RTL as a guard.
+
+The top-level testbench, built from the block's file list on commit
+``d2c04bf``, passed its cases ``small``, ``uneven``, ``workload``,
+``backpressure``, ``config``, ``errors``, ``levels``, ``holds``,
+``degenerate`` and ``cancel`` with these units, which compares every
+coefficient set and report with the reference model. Its ``resets`` case
+failed on ``fe_ready`` during a core reset, which these units do not drive.
+The ``workload`` case gave ``SYMBOL_CYCLES`` 7,482 at ``LANES = 4``.
 
 Both testbenches also passed once in the four-state simulator (seed 1, four
 and ten bursts). Not run: a formal proof of the store order, coverage,
