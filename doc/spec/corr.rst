@@ -317,6 +317,22 @@ register-to-register path (the accumulate stage). The unit alone is larger
 than two thirds of the 7,000 um2 of logic that the floorplan plans for the
 whole block.
 
+The same trial synthesis on the copies that the lane-count test builds gave
+the sizes below. Each met the 1,111 ps clock by its estimate.
+
+====== ====== ========= ======
+LANES  Cells  Registers um2
+====== ====== ========= ======
+2      21,998 8,450     4,170
+3      24,882 8,736     4,598
+4      26,942 9,030     4,872
+5      30,806 9,308     5,395
+6      33,660 9,594     5,792
+====== ====== ========= ======
+
+Most of the registers do not depend on the lane count (accumulators, window,
+RB records, store pins), so two lanes save only about 14 % against four.
+
 Differences from the plan
 -------------------------
 
