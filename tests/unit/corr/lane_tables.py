@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Lane tables of the correlator: loads at K = 8 and 273 RBs, and the tables
-of the correlator section of the specification.
-
-Reads the OWNER_<lanes> tables from rtl/trs_corr.sv. With --check it only
-checks the load limit and exits 1 on a miss or an unreadable table.
-"""
-
 import argparse
 import re
 import sys
