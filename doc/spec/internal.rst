@@ -82,7 +82,8 @@ After the end item of a whole symbol, ``trs_corr`` sends 48 flush words to
 ``c`` of antenna ``a`` at ``32 + 4c + a``. Unused words (lags above ``NUM_LAGS``,
 classes without products) are sent as 0. ``fl_last`` marks the last word and
 ``fl_pos`` is the symbol's position. ``ev_products_done`` pulses in the cycle in
-which the symbol's last product is accumulated.
+which the symbol's last product is accumulated, or in the cycle after the end
+item when the lanes had already finished before it arrived.
 
 ``trs_acc`` signals ``ev_symbol_flushed`` with ``ev_flushed_pos`` once both the
 lane flush and the power words of a symbol are in the accumulator RAM.
@@ -91,9 +92,13 @@ Fold and history
 ----------------
 
 ``fold_start`` makes ``trs_acc`` fold the accumulator RAM into the history RAM
-and pulse ``fold_done``. ``trs_acc`` holds the flush of a position-0 symbol
-(``fl_ready`` and ``pw_ready`` low) while a fold is waiting or running, so the
-next burst never overwrites sums that are still to be folded. ``trs_ctrl``
+and pulse ``fold_done``. ``trs_ctrl`` starts a fold after every position-3
+symbol's ``ev_symbol_flushed``, whatever the design then does with it. Each of
+the two flush streams of ``trs_acc`` holds the next position-0 symbol's words
+(``fl_ready`` or ``pw_ready`` low) from the end of its own position-3 words
+until ``fold_done``, so the next burst never overwrites sums that are still to
+be folded. One hold shared by both streams would deadlock, because the power
+words of position 3 could then block the lane words of the same burst. ``trs_ctrl``
 starts a fold only after the previous burst's design-done event, so the
 history never changes under a running spread estimate. A history read
 request in cycle ``t`` returns the word on ``hist_rd_data`` in cycle ``t + 3``.
