@@ -1,7 +1,7 @@
 package trs_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int ANTENNAS = 4;
   localparam int MAX_LAGS = 8;
   localparam int MAX_RB = 273;
