@@ -84,7 +84,9 @@ check-floorplan: $(PLACED_DB)
 
 flow-ci: place check-floorplan eqcheck early
 
-ci: flow-ci
+# model, unit benches, the sign-off function checks and the flow; one summary line
+ci:
+	scripts/ci.sh
 
 # bump feed points on the M9 straps, as the sign-off [power] sources
 POWER_DIR = $(BUILD)/power

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# each step runs to the end; the summary line counts steps
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off verdict line must be read, since a partial run exits 0
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/hatvan_trs.toml "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+# reference model
+step model python3 -m pytest -q tests/test_model.py
+
+# unit benches, two at a time
+unit_benches() {
+  local status=0
+  for unit in cdc control corr spread chol; do
+    tests/unit/$unit/run.sh > build/ci/unit_$unit.log 2>&1 &
+    if [ "$(jobs -rp | wc -l)" -ge 3 ]; then
+      wait -n || status=1
+    fi
+  done
+  while [ "$(jobs -rp | wc -l)" -gt 0 ]; do
+    wait -n || status=1
+  done
+  for unit in cdc control corr spread chol; do
+    echo "== $unit"
+    tail -n 3 build/ci/unit_$unit.log
+  done
+  return $status
+}
+step units unit_benches
+
+# the sign-off command's function checks on the RTL
+step signoff_function signoff_step build/ci/signoff_function.txt --only lock,design,bench,mutants
+
+# flow through placement with its checks, the proof and the early sign-off
+step flow make flow-ci
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
