@@ -64,6 +64,18 @@ module trs_fe_cdc
   logic                 fe_stop_core;
   logic                 fe_cut_core;
 
+  // The core reset also reaches clk_fe through a reset synchronizer, so
+  // fe_ready falls at the first clk_fe edge of a core reset instead of
+  // waiting for the request to cross.
+  logic core_reset_fe_n;
+
+  trs_reset_sync u_core_reset_fe (
+    .clk       (clk_fe),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_enable),
+    .rst_out_n (core_reset_fe_n)
+  );
+
   // crossings into clk_fe
   trs_sync #(
     .WIDTH (ADDR_BITS + 1)
@@ -253,7 +265,7 @@ module trs_fe_cdc
   assign fill = write_pointer_next - read_pointer_fe;
 
   always_ff @(posedge clk_fe) begin
-    if (!rst_fe_n) begin
+    if (!rst_fe_n || !core_reset_fe_n) begin
       fe_ready <= 1'b0;
     end else if (fe_state_next != FE_RUN) begin
       fe_ready <= 1'b0;
