@@ -66,8 +66,8 @@ else
 fi
 
 if build_bench "$build/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
-  run_bench "$build/sim_late" "+late_sync"
-  record "bench, late synchronizers, seeds $seeds" $?
+  run_bench "$build/sim_late" "+wire_delay"
+  record "bench, synchronizers with wire delay and late resolution, seeds $seeds" $?
 else
   record "bench build (see $build/sim_late/build.log)" 1
 fi
@@ -78,7 +78,7 @@ run_proof() {
   local folder=$2
   local limit=$3
   rm -rf "$folder"
-  timeout "$limit" sby -f -d "$folder" tests/unit/cdc/trs_fe_cdc.sby "$task" > "$folder.log" 2>&1
+  (cd tests/unit/cdc && timeout "$limit" sby -f -d "$root/$folder" trs_fe_cdc.sby "$task") > "$folder.log" 2>&1
   grep -q "DONE (PASS" "$folder.log"
 }
 
@@ -104,7 +104,7 @@ if [ "$mutants" -eq 1 ]; then
       message="build failed"
     fi
     if [ "$caught" -eq 0 ] && build_bench "$folder/late" tests/unit/cdc/sim_sync.sv "$folder/trs_fe_cdc.sv"; then
-      message=$(run_bench "$folder/late" "+late_sync") || caught=1
+      message=$(run_bench "$folder/late" "+wire_delay") || caught=1
     fi
     echo "$name: $effect: ${message%%$'\n'*}"
     if [ "$caught" -eq 1 ]; then

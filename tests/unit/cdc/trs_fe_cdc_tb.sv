@@ -10,8 +10,8 @@ module trs_fe_cdc_tb;
 
   logic clk_fe = 1'b0;
   logic clk_core = 1'b0;
-  logic rst_fe_in_n = 1'b0;
-  logic rst_core_in_n = 1'b0;
+  logic rst_fe_in_n = 1'b1;
+  logic rst_core_in_n = 1'b1;
   logic rst_fe_n;
   logic rst_core_n;
 
@@ -150,7 +150,6 @@ module trs_fe_cdc_tb;
   int fe_resets = 0;
   int aborts = 0;
   int core_reset_fe_edges = 0;
-  int fe_ready_late_limit = 5;
   int release_fe_edges = 0;
   int longest_release = 0;
   logic last_rst_fe_n = 1'b0;
@@ -178,10 +177,10 @@ module trs_fe_cdc_tb;
     end
     last_rst_fe_n = rst_fe_n;
 
-    // and within a few edges of a core reset, until the clear is done
+    // and at the second clk_fe edge of a core reset
     if (!rst_core_n) begin
       core_reset_fe_edges = core_reset_fe_edges + 1;
-      if (core_reset_fe_edges >= fe_ready_late_limit && fe_ready) begin
+      if (core_reset_fe_edges >= 2 && fe_ready) begin
         fail("fe_ready high during a core reset");
       end
     end else begin
@@ -221,6 +220,32 @@ module trs_fe_cdc_tb;
       last_accepted = seq;
       words_in++;
       expect_first = fe_last;
+    end
+  end
+
+  // no unknown control output once the resets have acted (four-state runs)
+  logic fe_reset_acted = 1'b0;
+  logic core_reset_acted = 1'b0;
+
+  always @(posedge clk_fe) begin
+    if (fe_reset_acted && core_reset_acted && $isunknown(fe_ready)) begin
+      fail("fe_ready unknown");
+    end
+    if (!rst_fe_n) begin
+      fe_reset_acted <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_reset_acted && fe_reset_acted) begin
+      if ($isunknown({out_valid, out_abort})) begin
+        fail("out_valid or out_abort unknown");
+      end else if (out_valid && $isunknown({out_first, out_last, out_data})) begin
+        fail("output word unknown while valid");
+      end
+    end
+    if (!rst_core_n) begin
+      core_reset_acted <= 1'b1;
     end
   end
 
@@ -386,11 +411,10 @@ module trs_fe_cdc_tb;
   endtask
 
   initial begin
-    if ($test$plusargs("late_sync")) begin
-      fe_ready_late_limit = 7;
-    end
-
-    // power-up with both resets
+    // power-up with both resets, asserted by an edge so that the reset
+    // synchronizers take them in a four-state run as well
+    rst_fe_in_n = 1'b0;
+    rst_core_in_n = 1'b0;
     #(RESET_MIN + 3.0);
     rst_fe_in_n = 1'b1;
     #(($urandom % 3000) / 1000.0);
@@ -402,6 +426,27 @@ module trs_fe_cdc_tb;
       valid_percent = 30 + $urandom % 71;
       ready_percent = 20 + $urandom % 81;
       repeat (300) @(posedge clk_core);
+    end
+
+    // full rate: with the core always ready the FIFO never throttles
+    begin
+      int low_cycles;
+      valid_percent = 100;
+      ready_percent = 100;
+      repeat (100) @(posedge clk_fe);
+      low_cycles = 0;
+      repeat (2000) begin
+        @(posedge clk_fe);
+        if (!fe_ready) begin
+          low_cycles++;
+        end
+      end
+      $display("full rate: fe_ready low in %0d of 2000 clk_fe cycles", low_cycles);
+      // The wire-delay model stretches the pointer round trip past what eight
+      // entries cover, so the figure is only printed there.
+      if (low_cycles != 0 && !$test$plusargs("wire_delay")) begin
+        fail("the FIFO throttled a full-rate stream");
+      end
     end
 
     // the case of a drained FIFO with both pointers at 5
