@@ -7,6 +7,10 @@ SIMULATOR = poppy
 # a stage log fails on messages that mean a constraint matched nothing or a step gave up
 LOG_CHECK = tools/check_log.sh
 
+# the tree builder's own bounds on slew and skew, from the settings in flow/config.mk;
+# without a skew bound it spends skew on timing
+CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+
 TOOL_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/check_log.sh
 
 # a new tool version reruns every stage
