@@ -1,7 +1,9 @@
 SHELL := /bin/bash
+PYTHON_EXE ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan flow-ci ci congestion record picture pad-sources ir-estimate clean FORCE
+.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan flow-ci ci congestion record picture \
+  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks clean FORCE
 
 include flow/config.mk
 include tools/tools.mk
@@ -17,14 +19,26 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export FLOORPLAN_DB = $(FLOORPLAN_DIR)/floorplan.odb
 export PLACED_DB = $(PLACE_DIR)/placed.odb
 export PLACED_DEF = $(PLACE_DIR)/placed.def
+CTS_DIR = $(BUILD)/4_cts
+ROUTE_DIR = $(BUILD)/5_route
+FINAL_DIR = $(BUILD)/6_final
+export CTS_DB = $(CTS_DIR)/cts.odb
+export ROUTE_DB = $(ROUTE_DIR)/route.odb
+export FINAL_DB = $(FINAL_DIR)/final.odb
+FINAL_DEF = $(FINAL_DIR)/final.def
+FINAL_GDS = $(FINAL_DIR)/final.gds
 export SDC_FUNC SDC_SHIFT
 
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/macro_inputs.tcl flow/macro_clocks.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/stage_report.tcl
+FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
 LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
+CORNER_SETTINGS = FAST_LIB_FILES="$(FAST_LIB_FILES)" CORNERS="$(CORNERS)"
 
-all: place
+all: final
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -46,7 +60,8 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	@$(HASH) $@ $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
 	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  PLANNED_LOGIC_AREA=$(PLANNED_LOGIC_AREA) CORE_MARGIN_Y=$(CORE_MARGIN_Y) MACRO_CHANNEL=$(MACRO_CHANNEL) \
-	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE)
+	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) \
+	  M5_STRAP_PITCH=$(M5_STRAP_PITCH) M5_STRAP_OFFSET=$(M5_STRAP_OFFSET)
 
 # the layout runs in func; the shift constraints are checked on the netlist first
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
@@ -69,6 +84,53 @@ $(PLACED_DB): $(STAMPS)/place
 	start=$$SECONDS; STAGE_DIR=$(PLACE_DIR) $(PLACE_ROUTE) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; \
 	  echo "placement $$((SECONDS - start)) s" > $(PLACE_DIR)/runtime.txt
 	$(LOG_CHECK) $(PLACE_DIR)/place.log
+
+# clock trees, sram input buffers and repair at both corners
+cts: $(CTS_DB)
+
+$(STAMPS)/cts: $(PLACED_DB) FORCE
+	@$(HASH) $@ $(PLACED_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(CTS_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) \
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(CTS_DB): $(STAMPS)/cts
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	start=$$SECONDS; $(CORNER_SETTINGS) CTS_ARGS="$(CTS_ARGS)" STAGE_DIR=$(CTS_DIR) $(PLACE_ROUTE) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; \
+	  echo "clock tree $$((SECONDS - start)) s" > $(CTS_DIR)/runtime.txt
+	$(LOG_CHECK) $(CTS_DIR)/cts.log
+
+# global route, repair on it, detailed route
+route: $(ROUTE_DB)
+
+$(STAMPS)/route: $(CTS_DB) FORCE
+	@$(HASH) $@ $(CTS_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(ROUTE_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) \
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
+	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(ROUTE_DB): $(STAMPS)/route
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	start=$$SECONDS; $(CORNER_SETTINGS) STAGE_DIR=$(ROUTE_DIR) $(PLACE_ROUTE) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; \
+	  echo "routing $$((SECONDS - start)) s" > $(ROUTE_DIR)/runtime.txt
+	$(LOG_CHECK) $(ROUTE_DIR)/route.log
+
+# fill, the final database and its GDS
+final: $(FINAL_GDS)
+
+GDS_FILES = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+
+$(STAMPS)/final: $(ROUTE_DB) FORCE
+	@$(HASH) $@ $(ROUTE_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(FINAL_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) \
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" FILL_CELLS="$(FILL_CELLS)" GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)"
+
+$(FINAL_GDS): $(STAMPS)/final
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	start=$$SECONDS; $(CORNER_SETTINGS) STAGE_DIR=$(FINAL_DIR) $(PLACE_ROUTE) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log; \
+	  echo "final $$((SECONDS - start)) s" > $(FINAL_DIR)/runtime.txt
+	$(LOG_CHECK) $(FINAL_DIR)/final.log
+	GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  $(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@.tmp $(PLATFORM_DIR)/KLayout/asap7.lyt 2>&1 | tee $(FINAL_DIR)/gds.log
+	mv $@.tmp $@
 
 # the placed netlist against the RTL
 eqcheck: $(PLACED_DB)

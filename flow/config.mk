@@ -22,6 +22,11 @@ export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export LEF_FILES = $(TECH_LEF) $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
+# fast corner (FF, 0.77 V, 25 C) for the stages from the clock tree on; the SRAMs have one view
+FAST_LIB_KINDS = $(subst _SS_,_FF_,$(LIB_KINDS))
+export FAST_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(FAST_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
+                        $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
 # floorplan
 export CORE_UTILIZATION = 0.53
 export CORE_ASPECT = 1.5
@@ -30,6 +35,10 @@ export CORE_MARGIN_Y = 2.16
 export MACRO_CHANNEL = 10
 export MACRO_HALO = 2
 export TAP_DISTANCE = 25
+
+# M5 straps of the grid, which the macro places keep clear of the pin edges
+export M5_STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.3
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -41,3 +50,21 @@ export TYPICAL_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(TYPICAL_L
                            $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export SUPPLY_VOLTS = 0.7
 export LOGIC_POWER_MW = 30
+
+# clock trees, and repair at both corners behind them (times in ps)
+CORNERS = slow fast
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SLEW = 48
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# routing: layer shares held back from the global router, and the least setup slack
+# (ps) after repair on the global routes that goes on to detailed routing
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.15
+export ROUTE_MIN_SLACK = -25
+
+# fill after routing, in every flavour, since a gap takes the implant of its neighbours
+export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -37,16 +37,50 @@ set pin_side {}
 set north_y0 [expr {$core_y1 - 0.048}]
 proc put_macro {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set side [expr {$orient eq "MY" ? "east" : "west"}]
+
+  # an M5 strap pair just outside the pin edge leaves the router no way into the pins, so
+  # a macro moves by the least step that leaves 0.6 um of clear M5 beside its pins; a
+  # macro flush with the west edge stays, since its pair lies over the macro itself
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch $::env(M5_STRAP_PITCH)
+  set first [expr {$::core_x0 + $::env(M5_STRAP_OFFSET)}]
+  for {set try 0} {$try < 3} {incr try} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    if {abs($x0 - $::core_x0) < 0.01} break
+    if {$side eq "east"} {
+      set clear_x0 [expr {[$box xMax] / double($dbu)}]
+    } else {
+      set clear_x0 [expr {$x0 - 0.6}]
+    }
+    set clear_x1 [expr {$clear_x0 + 0.6}]
+    set step 0
+    set nearest [expr {round(($clear_x0 - $first) / $pitch)}]
+    foreach strap [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
+      set pair_x0 [expr {$first + $pitch * $strap - 0.06}]
+      set pair_x1 [expr {$pair_x0 + 0.312}]
+      if {$pair_x1 <= $clear_x0 || $pair_x0 >= $clear_x1} continue
+      set west [expr {$clear_x1 - $pair_x0 + 0.1}]
+      set east [expr {$pair_x1 - $clear_x0 + 0.1}]
+      set step [expr {$west < $east ? -$west : $east}]
+    }
+    if {$step == 0} break
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [expr {$x0 + $step}] [expr {[$box yMin] / double($dbu)}]] -orientation $orient
+  }
   $inst setPlacementStatus FIRM
-  dict set ::pin_side [$inst getName] [expr {$orient eq "MY" ? "east" : "west"}]
+  dict set ::pin_side [$inst getName] $side
 }
 
-# symbol store: two rows of three on the west edge, pins east into a channel each
+# symbol store: two rows of three on the west edge, pins east into a channel each; each
+# slot has 0.5 um to spare, so a macro that steps back from a strap keeps the channel
+# behind it whole
 set column 0
 foreach inst [macros_matching u_sym_mem*] {
   lassign [macro_size $inst] width height
   set slot [expr {$column % 3}]
-  set x [expr {$core_x0 + $slot * ($width + $channel)}]
+  set x [expr {$core_x0 + $slot * ($width + $channel + 0.5)}]
   set y [expr {$column < 3 ? $core_y0 : $north_y0 - $height}]
   put_macro $inst $x $y MY
   incr column
@@ -125,12 +159,15 @@ proc cut_rows_around {boxes} {
   }
 }
 
+# the pin side keeps 0.1 um, so the rails of the channel rows stop short of the macro's
+# first-metal obstruction
 set halo_dbu [expr {round($halo * $dbu)}]
+set clearance_dbu [expr {round(0.1 * $dbu)}]
 set keep_out {}
 dict for {name side} $pin_side {
   set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - ($side eq "east" ? $halo_dbu : 0)}]
-  set x1 [expr {[$box xMax] + ($side eq "west" ? $halo_dbu : 0)}]
+  set x0 [expr {[$box xMin] - ($side eq "east" ? $halo_dbu : $clearance_dbu)}]
+  set x1 [expr {[$box xMax] + ($side eq "west" ? $halo_dbu : $clearance_dbu)}]
   lappend keep_out [list $x0 [expr {[$box yMin] - $halo_dbu}] $x1 [expr {[$box yMax] + $halo_dbu}]]
 }
 cut_rows_around $keep_out

@@ -58,7 +58,7 @@ global_connect
 # only the reset synchronizers stay out of the chains
 set unscanned {}
 foreach {name cell} $kept {
-  if {![string match {u_*_reset.*} $name]} {
+  if {![regexp {(^|\.)u_\w*reset\w*\.stage[12]\$} $name]} {
     lappend unscanned "$name ($cell)"
   }
 }

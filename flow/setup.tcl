@@ -3,8 +3,19 @@ set_thread_count $::env(THREADS)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+
+# stages from the clock tree on time every corner in CORNERS, each from its own libraries
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # kept out of repair: scan flops only come in by the swap, DFFHQx4 has no scan twin,

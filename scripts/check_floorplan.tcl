@@ -322,7 +322,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] || [string match SDFH* [$master getName]]} continue
   lappend unscanned [$inst getName]
 }
-result unscanned [expr {[llength [lsearch -all -inline -not $unscanned {u_*_reset.*}]] == 0}] \
+result unscanned [expr {[llength [lsearch -all -inline -not -regexp $unscanned {(^|\.)u_\w*reset\w*\.stage[12]\$}]] == 0}] \
   "flops without scan: [llength $unscanned] ([join [lsort $unscanned] {, }])"
 
 set test_enables [dict keys $scan_flops]

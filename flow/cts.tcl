@@ -1,0 +1,81 @@
+set flow_dir [file dirname [info script]]
+set out_dir $::env(STAGE_DIR)
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+
+read_db $::env(PLACED_DB)
+read_sdc $::env(SDC_FUNC)
+
+# shift runs on the same tree, so scan_en stays free in the layout stages and the chains
+# get hold repair with the functional paths; its own paths are timed in shift at sign-off,
+# against the tester cycle, and would fail the functional one here
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# sram inputs
+source $flow_dir/macro_inputs.tcl
+detailed_placement
+
+# sram clock pins come off before the tree is built and go back on their own buffers
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || ![get_property [sta_pin $term] is_clock]} continue
+    set port [[lindex [[$term getNet] getBTerms] 0] getName]
+    lappend macro_clock_pins [list [$inst getName] [[$term getMTerm] getName] $port]
+    $term disconnect
+  }
+}
+
+# clock trees
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M6
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -apply_ndr none {*}$::env(CTS_ARGS)
+source $flow_dir/macro_clocks.tcl
+detailed_placement
+
+# double width and spacing on every tree net above the leaves
+create_ndr -name clock_double -width *2 -spacing *2
+set ruled 0
+foreach port {clk_core clk_fe} {
+  foreach net [ungated_tree $port] {
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      assign_ndr -ndr clock_double -net [$net getName]
+      incr ruled
+    }
+  }
+}
+puts "clock rule: $ruled trunk nets"
+report_cts -out_file $out_dir/cts.rpt
+
+# port budgets follow the tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+check_constraints
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# cells that feed the sram pins keep their size and threshold from here on
+set_dont_touch [get_cells [dict keys $macro_feeders]]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+check_macros
+check_supplies
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+write_verilog $out_dir/cts.v
+source $flow_dir/stage_report.tcl

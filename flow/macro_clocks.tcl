@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# nets of a clock reached from its port through buffers and inverters, without the gated ones
+proc ungated_tree {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+  }
+  return $nets
+}
+
+# a buffer, inverter or clock gate whose output reaches register clock pins
+proc is_leaf_driver {inst} {
+  if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[[$load getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# nets one stage above the leaves: those that feed the buffers in front of the leaf
+# gates and leaf buffers
+proc above_leaves {port} {
+  set tree [ungated_tree $port]
+  set leaf_inputs {}
+  foreach net $tree {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_leaf_driver [$load getInst]]} {
+        dict set leaf_inputs [$net getName] $net
+        break
+      }
+    }
+  }
+  set above {}
+  dict for {name net} $leaf_inputs {
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input in $tree} {
+        dict set above [$input getName] $input
+      }
+    }
+  }
+  dict values $above
+}
+
+# each SRAM clock pin gets its own strong buffer on the nearest of those nets, so the
+# SRAM is clocked about one gate delay before its registers
+set clock_buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set macro_clock_buffers {}
+set macro_clock_nets {}
+set candidates {}
+set index 0
+foreach entry $macro_clock_pins {
+  lassign $entry inst_name pin_name port
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre_of [$term getBBox]] pin_x pin_y
+  if {![dict exists $candidates $port]} {
+    dict set candidates $port [above_leaves $port]
+  }
+
+  set best ""
+  set best_distance 0
+  foreach net [dict get $candidates $port] {
+    foreach load [$net getITerms] {
+      lassign [centre_of [[$load getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no net one stage above the leaves of $port for $inst_name/$pin_name"
+  }
+
+  set name "macro_clock_$index"
+  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  set box [[$term getInst] getBBox]
+  set width [$clock_buffer_master getWidth]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + round(0.2 * $dbu)}]
+  } else {
+    set x [expr {[$box xMin] - round(0.2 * $dbu) - $width}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend macro_clock_buffers $name
+  lappend macro_clock_nets "${name}_net"
+  puts [format "macro clock: %s/%s on %s from %s, %.1f um away" $inst_name $pin_name $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+global_connect
+set_dont_touch [get_cells $macro_clock_buffers]
+set_dont_touch [get_nets $macro_clock_nets]
