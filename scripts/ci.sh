@@ -36,7 +36,10 @@ signoff_step() {
 # reference model
 step model python3 -m pytest -q tests/test_model.py
 
-# unit benches, two at a time
+# top-level bench in the four-state simulator
+step bench tools/bench.sh
+
+# unit benches, three at a time
 unit_benches() {
   local status=0
   for unit in cdc control corr spread chol; do
