@@ -30,7 +30,7 @@ FINAL_GDS = $(FINAL_DIR)/final.gds
 export SDC_FUNC SDC_SHIFT
 
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/macro_inputs.tcl flow/macro_clocks.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/stage_report.tcl

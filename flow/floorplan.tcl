@@ -50,6 +50,7 @@ close $sizing
 source $flow_dir/checks.tcl
 check_constraints
 
+source $flow_dir/reset_bypass.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/taps.tcl
