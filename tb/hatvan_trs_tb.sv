@@ -539,10 +539,17 @@ module hatvan_trs_tb;
     wait_outputs();
   endtask
 
-  // the base sequence from its start until a word has moved, outputs checked as far as they come
+  // the base sequence from a core reset until a word has moved, outputs checked as far as they come.
+  // the expected words hold only from reset, so the counters, history and configuration that the last
+  // replay left are cleared first
   task automatic replay_until(int packet, int beat);
     fe_item_t items[$];
+    readings_t readings;
     int index;
+    core_reset_pulse();
+    probe_after_reset(reset_probe_addresses, readings);
+    void'(check_reset_values("core reset before a cut replay", readings, 0));
+
     index = base_packets[packet].first + beat;
     for (int i = 0; i <= base_packets[packet].last; i++) items.push_back(base_items[i]);
     expect_case(base_coef, base_coef_lines, base_bursts, base_readbacks, 0);
