@@ -27,7 +27,7 @@ step() {
 signoff_step() {
   local log=$1
   shift
-  signoff run signoff/hatvan_trs.toml "$@" > "$log" 2>&1
+  signoff run signoff/hatvan_trs.toml --out build/ci/signoff "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
