@@ -84,7 +84,8 @@
       "+test=holds",
       "+test=degenerate",
       "+test=cancel",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=lags"
     ],
     "timescale": "1ns/1ps"
   },

@@ -397,9 +397,14 @@ module hatvan_trs_tb;
     int lanes;
     int symbol_cycles;
     longint filter_cycles;
+    longint symbol_span;
     int designed;
     designed = 0;
     foreach (bursts[i]) designed += bursts[i].data[0][40 + FLAG_DESIGNED];
+    symbol_span = 0;
+    foreach (u_fe.symbol_spans[i]) begin
+      if (u_fe.symbol_spans[i] > symbol_span) symbol_span = u_fe.symbol_spans[i];
+    end
 
     if (!u_rpt_sb.readback_values.exists(int'(ADDR_ID))) begin
       fail("lanes: the ID register was not read back");
@@ -413,6 +418,14 @@ module hatvan_trs_tb;
         symbol_cycles = int'(u_rpt_sb.readback_values[int'(ADDR_SYMBOL_CYCLES)][15:0]);
         figure("symbol_cycles", symbol_cycles);
         if (symbol_cycles == 0) fail("symbol_cycles: SYMBOL_CYCLES reads 0 after three bursts");
+        note($sformatf("SYMBOL_CYCLES %0d, longest symbol payload after its word %0d: %0d clk_core cycles",
+                       symbol_cycles, SURE_BEATS + 1, symbol_span));
+        if (symbol_span == 0) begin
+          fail($sformatf("symbol_cycles: no whole TRS symbol of %0d or more payload words to bound SYMBOL_CYCLES with", SURE_BEATS + 1));
+        end else if (symbol_cycles < symbol_span - 2) begin
+          fail($sformatf("symbol_cycles: SYMBOL_CYCLES reads %0d, but a symbol's payload took %0d clk_core cycles to enter after its word %0d",
+                         symbol_cycles, symbol_span, SURE_BEATS + 1));
+        end
         if (symbol_cycles * lanes >= SYMBOL_LIMIT_LANE_CYCLES) begin
           fail($sformatf("symbol_cycles: %0d cycles at %0d lanes is %0d lane-cycles, not under the specification's %0d",
                          symbol_cycles, lanes, symbol_cycles * lanes, SYMBOL_LIMIT_LANE_CYCLES));
@@ -442,7 +455,6 @@ module hatvan_trs_tb;
   // reset tests
   localparam int CORE_SWEEP_POINTS = 12;
   localparam int FE_SWEEP_POINTS = 8;
-  localparam int SURE_BEATS = 16;
 
   typedef bit [31:0] readings_t[int];
 
@@ -844,7 +856,7 @@ module hatvan_trs_tb;
     case (test_name)
       "workload": run_case("workload", 1'b0);
       "backpressure": run_case("backpressure", 1'b1);
-      "config", "errors", "small", "uneven", "levels", "holds", "degenerate", "cancel": run_case(test_name, 1'b0);
+      "config", "errors", "small", "uneven", "levels", "holds", "degenerate", "cancel", "lags": run_case(test_name, 1'b0);
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

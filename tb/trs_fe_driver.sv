@@ -31,6 +31,8 @@ module trs_fe_driver
   bit [95:0] header = '0;
   realtime offered_since = 0;
   longint burst_end_cycles[$];
+  longint sure_cycle = 0;
+  longint symbol_spans[$];
   event word_accepted;
 
   // reset tracking for the port checks
@@ -186,7 +188,13 @@ module trs_fe_driver
       if (header_type(data) == TYPE_CFG_READ && header_length(data) == 0 && last) readback_requests++;
     end
     beat++;
+    if (header_type(header) == TYPE_TRS && beat == SURE_BEATS + 2) sure_cycle = core_cycle;
+
+    // a symbol's first payload word has left the FIFO by the time its payload word 17 is taken
     if (last) begin
+      if (header_type(header) == TYPE_TRS && beat == header_length(header) + 1 && beat >= SURE_BEATS + 2) begin
+        symbol_spans.push_back(core_cycle - sure_cycle);
+      end
       if (header_type(header) == TYPE_TRS && header_symbol(header) == 3 && beat > 1) begin
         burst_end_cycles.push_back(core_cycle);
       end

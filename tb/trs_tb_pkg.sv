@@ -47,6 +47,9 @@ package trs_tb_pkg;
                                        + BACKLOG_WORDS * RE_CYCLES_WORST + SYMBOL_END_CYCLES;
   localparam int WATCHDOG_CYCLES = 2 * DESIGN_WORST_CYCLES;
 
+  // words that the input register, the 8-entry FIFO and the parser hold at most, with margin
+  localparam int SURE_BEATS = 16;
+
   typedef enum int {
     FE_WORD,
     FE_IDLE,
