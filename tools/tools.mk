@@ -4,6 +4,9 @@ PLACE_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
 EQUIVALENCE = tools/eqcheck.sh
 SIMULATOR = poppy
 
+# four-state simulation of the final netlist from X
+XPROP = tools/xprop.sh
+
 # a stage log fails on messages that mean a constraint matched nothing or a step gave up
 LOG_CHECK = tools/check_log.sh
 
