@@ -3,7 +3,8 @@ PYTHON_EXE ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final eqcheck early check-floorplan flow-ci ci congestion record picture \
-  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks clean FORCE
+  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks check-area check-clocks check-macro-pins \
+  check-scan-shift check-xprop clean FORCE
 
 include flow/config.mk
 include tools/tools.mk
@@ -32,8 +33,8 @@ export SDC_FUNC SDC_SHIFT
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/macro_inputs.tcl flow/macro_clocks.tcl flow/stage_report.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/stage_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_clocks.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/stage_report.tcl
 FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
 LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
 CORNER_SETTINGS = FAST_LIB_FILES="$(FAST_LIB_FILES)" CORNERS="$(CORNERS)"
@@ -178,6 +179,65 @@ picture: $(PLACED_DB)
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(PLACE_DIR))/placed.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/picture.log 2>&1
 	convert $(PLACE_DIR)/placed.png -resize 640x -colors 64 $(PLACE_DIR)/placed_small.png
+
+# routed layout with the supply nets hidden
+final-picture: $(FINAL_GDS)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(abspath $(FINAL_DIR))/final.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/final.png -resize 640x -colors 64 $(FINAL_DIR)/final_small.png
+
+# the project's own sign-off checks on the final layout; each runs, and any failure fails the target
+CHECK_DIR = $(BUILD)/checks
+CHECK_SETTINGS = CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/final.spef
+SIM_MODELS = $(CHECK_DIR)/cells.v sim/cells/ICGx4_ASAP7_75t_R.sv $(sort $(wildcard sim/macros/*.sv))
+
+check-area: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_area.py $(SYNTH_NETLIST) $(FLOORPLAN_DIR)/floorplan.def $(FINAL_DEF) 2>&1 | tee $(CHECK_DIR)/area.log
+
+check-clocks: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	status=0; for mode in func shift; do for corner in slow typical fast; do \
+	  $(CHECK_SETTINGS) CHECK_MODE=$$mode CHECK_SDC=constraints/hatvan_trs_$$mode.sdc CORNERS=$$corner \
+	    $(PLACE_ROUTE) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clock_slew|insertion|macro_clock|clock check) ' $(CHECK_DIR)/clocks_$${mode}_$$corner.log \
+	    || { echo "check-clocks: $$mode $$corner gave no result"; status=1; }; \
+	done; done; exit $$status
+
+check-macro-pins: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in slow fast; do \
+	  $(CHECK_SETTINGS) CHECK_SDC=$(SDC_FUNC) CORNERS=$$corner $(PLACE_ROUTE) scripts/check_macro_pins.tcl \
+	    > $(CHECK_DIR)/macro_pins_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(macro_slew|macro_rvt|macro_hold|macro pin check) ' $(CHECK_DIR)/macro_pins_$$corner.log \
+	    || { echo "check-macro-pins: $$corner gave no result"; status=1; }; \
+	done; exit $$status
+
+$(CHECK_DIR)/cells.v: scripts/cell_models.sh
+	mkdir -p $(CHECK_DIR)
+	scripts/cell_models.sh $@ $(filter-out %/fakeram_256x64.lib %/fakeregfile_128x64.lib %/fakeram7_256x32.lib %/fakeregfile_32x46.lib,$(SLOW_LIB_FILES))
+
+check-scan-shift: $(FINAL_GDS) $(CHECK_DIR)/cells.v
+	scripts/scan_shift.sh $(CHECK_DIR)/scan_shift $(FINAL_DIR)/final.v $(PLACE_DIR)/scan_chains.txt $(SIM_MODELS)
+
+check-xprop: $(FINAL_GDS) $(CHECK_DIR)/cells.v
+	$(XPROP) $(CHECK_DIR)/xprop $(FINAL_DIR)/final.v $(SIM_MODELS)
+
+CHECKS = check-area check-clocks check-macro-pins check-scan-shift check-xprop
+signoff-checks:
+	failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
+
+# the sign-off command on the final layout; a partial or failing verdict fails the target
+signoff-a0: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log
+	grep -qE '^SIGNOFF (PASS|OPEN) ' $(BUILD)/signoff.log
+
+# a clean rebuild to GDS, then the sign-off command and the own checks, both run whatever the other gives
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	status=0; $(MAKE) signoff-a0 || status=1; $(MAKE) signoff-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

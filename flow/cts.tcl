@@ -5,15 +5,17 @@ source $flow_dir/checks.tcl
 
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FUNC)
-
-# shift runs on the same tree, so scan_en stays free in the layout stages and the chains
-# get hold repair with the functional paths; its own paths are timed in shift at sign-off,
-# against the tester cycle, and would fail the functional one here
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source $flow_dir/layout_modes.tcl
 
 # sram inputs
 source $flow_dir/macro_inputs.tcl
+detailed_placement
+
+# test_mode is constant in both modes, so repair passes its nets by unless it is freed
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # sram clock pins come off before the tree is built and go back on their own buffers
@@ -60,8 +62,7 @@ report_cts -out_file $out_dir/cts.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 check_constraints
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source $flow_dir/layout_modes.tcl
 
 # cells that feed the sram pins keep their size and threshold from here on
 set_dont_touch [get_cells [dict keys $macro_feeders]]

@@ -69,7 +69,8 @@ proc above_leaves {port} {
 }
 
 # each SRAM clock pin gets its own strong buffer on the nearest of those nets, so the
-# SRAM is clocked about one gate delay before its registers
+# SRAM is clocked about one gate delay before its registers; the buffer stands halfway
+# between the net's nearest load and the pin, so neither wire slows the edge
 set clock_buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set macro_clock_buffers {}
 set macro_clock_nets {}
@@ -92,6 +93,7 @@ foreach entry $macro_clock_pins {
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_place [list $x $y]
       }
     }
   }
@@ -106,14 +108,8 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $term connect $net
-  set box [[$term getInst] getBBox]
-  set width [$clock_buffer_master getWidth]
-  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMax] + round(0.2 * $dbu)}]
-  } else {
-    set x [expr {[$box xMin] - round(0.2 * $dbu) - $width}]
-  }
-  $buffer setLocation $x $pin_y
+  lassign $best_place tap_x tap_y
+  $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   lappend macro_clock_buffers $name
   lappend macro_clock_nets "${name}_net"

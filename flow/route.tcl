@@ -7,8 +7,7 @@ read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 check_constraints
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source $flow_dir/layout_modes.tcl
 
 # global route: signals on M2 to M7, clock trunks on M5 and M6; M8 and M9 are the grid's
 set_routing_layers -signal M2-M7 -clock M5-M6
@@ -22,7 +21,9 @@ file rename -force $out_dir/metrics.tsv $out_dir/groute_metrics.tsv
 
 # repair on the global routes
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement

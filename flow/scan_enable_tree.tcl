@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set leaf_fanout 24
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set leaf_fanout 12
 set branch_fanout 8
 
 # split sinks {x y term} by the wider spread into as few groups as fit, each near the limit

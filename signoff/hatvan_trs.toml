@@ -32,10 +32,10 @@ name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.sv"]
 
 # the grid is fed from 16 um bump pads on a 50 um grid for each rail; these points are
-# written by flow/pad_sources.tcl (make pad-sources) for the die as built
+# written by flow/pad_sources.tcl (make pad-sources) for the die and M9 straps as built
 [power]
-sources.VDD = [["M9", 60.740, 8.990], ["M9", 60.740, 12.990], ["M9", 60.740, 16.990], ["M9", 60.740, 20.990], ["M9", 50.740, 8.990], ["M9", 50.740, 12.990], ["M9", 50.740, 16.990], ["M9", 50.740, 20.990], ["M9", 60.740, 58.990], ["M9", 60.740, 62.990], ["M9", 60.740, 66.990], ["M9", 60.740, 70.990], ["M9", 50.740, 58.990], ["M9", 50.740, 62.990], ["M9", 50.740, 66.990], ["M9", 50.740, 70.990], ["M9", 60.740, 108.990], ["M9", 60.740, 112.990], ["M9", 60.740, 116.990], ["M9", 60.740, 120.990], ["M9", 50.740, 108.990], ["M9", 50.740, 112.990], ["M9", 50.740, 116.990], ["M9", 50.740, 120.990], ["M9", 110.740, 8.990], ["M9", 110.740, 12.990], ["M9", 110.740, 16.990], ["M9", 110.740, 20.990], ["M9", 100.740, 8.990], ["M9", 100.740, 12.990], ["M9", 100.740, 16.990], ["M9", 100.740, 20.990], ["M9", 110.740, 58.990], ["M9", 110.740, 62.990], ["M9", 110.740, 66.990], ["M9", 110.740, 70.990], ["M9", 100.740, 58.990], ["M9", 100.740, 62.990], ["M9", 100.740, 66.990], ["M9", 100.740, 70.990], ["M9", 110.740, 108.990], ["M9", 110.740, 112.990], ["M9", 110.740, 116.990], ["M9", 110.740, 120.990], ["M9", 100.740, 108.990], ["M9", 100.740, 112.990], ["M9", 100.740, 116.990], ["M9", 100.740, 120.990], ["M9", 160.740, 8.990], ["M9", 160.740, 12.990], ["M9", 160.740, 16.990], ["M9", 160.740, 20.990], ["M9", 150.740, 8.990], ["M9", 150.740, 12.990], ["M9", 150.740, 16.990], ["M9", 150.740, 20.990], ["M9", 160.740, 58.990], ["M9", 160.740, 62.990], ["M9", 160.740, 66.990], ["M9", 160.740, 70.990], ["M9", 150.740, 58.990], ["M9", 150.740, 62.990], ["M9", 150.740, 66.990], ["M9", 150.740, 70.990], ["M9", 160.740, 108.990], ["M9", 160.740, 112.990], ["M9", 160.740, 116.990], ["M9", 160.740, 120.990], ["M9", 150.740, 108.990], ["M9", 150.740, 112.990], ["M9", 150.740, 116.990], ["M9", 150.740, 120.990], ["M9", 210.740, 8.990], ["M9", 210.740, 12.990], ["M9", 210.740, 16.990], ["M9", 210.740, 20.990], ["M9", 200.740, 8.990], ["M9", 200.740, 12.990], ["M9", 200.740, 16.990], ["M9", 200.740, 20.990], ["M9", 210.740, 58.990], ["M9", 210.740, 62.990], ["M9", 210.740, 66.990], ["M9", 210.740, 70.990], ["M9", 200.740, 58.990], ["M9", 200.740, 62.990], ["M9", 200.740, 66.990], ["M9", 200.740, 70.990], ["M9", 210.740, 108.990], ["M9", 210.740, 112.990], ["M9", 210.740, 116.990], ["M9", 210.740, 120.990], ["M9", 200.740, 108.990], ["M9", 200.740, 112.990], ["M9", 200.740, 116.990], ["M9", 200.740, 120.990]]
-sources.VSS = [["M9", 35.740, 33.990], ["M9", 35.740, 37.990], ["M9", 35.740, 41.990], ["M9", 35.740, 45.990], ["M9", 25.740, 33.990], ["M9", 25.740, 37.990], ["M9", 25.740, 41.990], ["M9", 25.740, 45.990], ["M9", 35.740, 83.990], ["M9", 35.740, 87.990], ["M9", 35.740, 91.990], ["M9", 35.740, 95.990], ["M9", 25.740, 83.990], ["M9", 25.740, 87.990], ["M9", 25.740, 91.990], ["M9", 25.740, 95.990], ["M9", 35.740, 133.990], ["M9", 35.740, 137.990], ["M9", 35.740, 141.990], ["M9", 35.740, 145.990], ["M9", 25.740, 133.990], ["M9", 25.740, 137.990], ["M9", 25.740, 141.990], ["M9", 25.740, 145.990], ["M9", 85.740, 33.990], ["M9", 85.740, 37.990], ["M9", 85.740, 41.990], ["M9", 85.740, 45.990], ["M9", 75.740, 33.990], ["M9", 75.740, 37.990], ["M9", 75.740, 41.990], ["M9", 75.740, 45.990], ["M9", 85.740, 83.990], ["M9", 85.740, 87.990], ["M9", 85.740, 91.990], ["M9", 85.740, 95.990], ["M9", 75.740, 83.990], ["M9", 75.740, 87.990], ["M9", 75.740, 91.990], ["M9", 75.740, 95.990], ["M9", 85.740, 133.990], ["M9", 85.740, 137.990], ["M9", 85.740, 141.990], ["M9", 85.740, 145.990], ["M9", 75.740, 133.990], ["M9", 75.740, 137.990], ["M9", 75.740, 141.990], ["M9", 75.740, 145.990], ["M9", 135.740, 33.990], ["M9", 135.740, 37.990], ["M9", 135.740, 41.990], ["M9", 135.740, 45.990], ["M9", 125.740, 33.990], ["M9", 125.740, 37.990], ["M9", 125.740, 41.990], ["M9", 125.740, 45.990], ["M9", 135.740, 83.990], ["M9", 135.740, 87.990], ["M9", 135.740, 91.990], ["M9", 135.740, 95.990], ["M9", 125.740, 83.990], ["M9", 125.740, 87.990], ["M9", 125.740, 91.990], ["M9", 125.740, 95.990], ["M9", 135.740, 133.990], ["M9", 135.740, 137.990], ["M9", 135.740, 141.990], ["M9", 135.740, 145.990], ["M9", 125.740, 133.990], ["M9", 125.740, 137.990], ["M9", 125.740, 141.990], ["M9", 125.740, 145.990], ["M9", 185.740, 33.990], ["M9", 185.740, 37.990], ["M9", 185.740, 41.990], ["M9", 185.740, 45.990], ["M9", 175.740, 33.990], ["M9", 175.740, 37.990], ["M9", 175.740, 41.990], ["M9", 175.740, 45.990], ["M9", 185.740, 83.990], ["M9", 185.740, 87.990], ["M9", 185.740, 91.990], ["M9", 185.740, 95.990], ["M9", 175.740, 83.990], ["M9", 175.740, 87.990], ["M9", 175.740, 91.990], ["M9", 175.740, 95.990], ["M9", 185.740, 133.990], ["M9", 185.740, 137.990], ["M9", 185.740, 141.990], ["M9", 185.740, 145.990], ["M9", 175.740, 133.990], ["M9", 175.740, 137.990], ["M9", 175.740, 141.990], ["M9", 175.740, 145.990]]
+sources.VDD = [["M9", 58.240, 8.990], ["M9", 58.240, 12.990], ["M9", 58.240, 16.990], ["M9", 58.240, 20.990], ["M9", 51.240, 8.990], ["M9", 51.240, 12.990], ["M9", 51.240, 16.990], ["M9", 51.240, 20.990], ["M9", 58.240, 58.990], ["M9", 58.240, 62.990], ["M9", 58.240, 66.990], ["M9", 58.240, 70.990], ["M9", 51.240, 58.990], ["M9", 51.240, 62.990], ["M9", 51.240, 66.990], ["M9", 51.240, 70.990], ["M9", 58.240, 108.990], ["M9", 58.240, 112.990], ["M9", 58.240, 116.990], ["M9", 58.240, 120.990], ["M9", 51.240, 108.990], ["M9", 51.240, 112.990], ["M9", 51.240, 116.990], ["M9", 51.240, 120.990], ["M9", 107.240, 8.990], ["M9", 107.240, 12.990], ["M9", 107.240, 16.990], ["M9", 107.240, 20.990], ["M9", 100.240, 8.990], ["M9", 100.240, 12.990], ["M9", 100.240, 16.990], ["M9", 100.240, 20.990], ["M9", 107.240, 58.990], ["M9", 107.240, 62.990], ["M9", 107.240, 66.990], ["M9", 107.240, 70.990], ["M9", 100.240, 58.990], ["M9", 100.240, 62.990], ["M9", 100.240, 66.990], ["M9", 100.240, 70.990], ["M9", 107.240, 108.990], ["M9", 107.240, 112.990], ["M9", 107.240, 116.990], ["M9", 107.240, 120.990], ["M9", 100.240, 108.990], ["M9", 100.240, 112.990], ["M9", 100.240, 116.990], ["M9", 100.240, 120.990], ["M9", 156.240, 8.990], ["M9", 156.240, 12.990], ["M9", 156.240, 16.990], ["M9", 156.240, 20.990], ["M9", 149.240, 8.990], ["M9", 149.240, 12.990], ["M9", 149.240, 16.990], ["M9", 149.240, 20.990], ["M9", 156.240, 58.990], ["M9", 156.240, 62.990], ["M9", 156.240, 66.990], ["M9", 156.240, 70.990], ["M9", 149.240, 58.990], ["M9", 149.240, 62.990], ["M9", 149.240, 66.990], ["M9", 149.240, 70.990], ["M9", 156.240, 108.990], ["M9", 156.240, 112.990], ["M9", 156.240, 116.990], ["M9", 156.240, 120.990], ["M9", 149.240, 108.990], ["M9", 149.240, 112.990], ["M9", 149.240, 116.990], ["M9", 149.240, 120.990], ["M9", 212.240, 8.990], ["M9", 212.240, 12.990], ["M9", 212.240, 16.990], ["M9", 212.240, 20.990], ["M9", 205.240, 8.990], ["M9", 205.240, 12.990], ["M9", 205.240, 16.990], ["M9", 205.240, 20.990], ["M9", 198.240, 8.990], ["M9", 198.240, 12.990], ["M9", 198.240, 16.990], ["M9", 198.240, 20.990], ["M9", 212.240, 58.990], ["M9", 212.240, 62.990], ["M9", 212.240, 66.990], ["M9", 212.240, 70.990], ["M9", 205.240, 58.990], ["M9", 205.240, 62.990], ["M9", 205.240, 66.990], ["M9", 205.240, 70.990], ["M9", 198.240, 58.990], ["M9", 198.240, 62.990], ["M9", 198.240, 66.990], ["M9", 198.240, 70.990], ["M9", 212.240, 108.990], ["M9", 212.240, 112.990], ["M9", 212.240, 116.990], ["M9", 212.240, 120.990], ["M9", 205.240, 108.990], ["M9", 205.240, 112.990], ["M9", 205.240, 116.990], ["M9", 205.240, 120.990], ["M9", 198.240, 108.990], ["M9", 198.240, 112.990], ["M9", 198.240, 116.990], ["M9", 198.240, 120.990]]
+sources.VSS = [["M9", 33.740, 33.990], ["M9", 33.740, 37.990], ["M9", 33.740, 41.990], ["M9", 33.740, 45.990], ["M9", 26.740, 33.990], ["M9", 26.740, 37.990], ["M9", 26.740, 41.990], ["M9", 26.740, 45.990], ["M9", 19.740, 33.990], ["M9", 19.740, 37.990], ["M9", 19.740, 41.990], ["M9", 19.740, 45.990], ["M9", 33.740, 83.990], ["M9", 33.740, 87.990], ["M9", 33.740, 91.990], ["M9", 33.740, 95.990], ["M9", 26.740, 83.990], ["M9", 26.740, 87.990], ["M9", 26.740, 91.990], ["M9", 26.740, 95.990], ["M9", 19.740, 83.990], ["M9", 19.740, 87.990], ["M9", 19.740, 91.990], ["M9", 19.740, 95.990], ["M9", 33.740, 133.990], ["M9", 33.740, 137.990], ["M9", 33.740, 141.990], ["M9", 33.740, 145.990], ["M9", 26.740, 133.990], ["M9", 26.740, 137.990], ["M9", 26.740, 141.990], ["M9", 26.740, 145.990], ["M9", 19.740, 133.990], ["M9", 19.740, 137.990], ["M9", 19.740, 141.990], ["M9", 19.740, 145.990], ["M9", 82.740, 33.990], ["M9", 82.740, 37.990], ["M9", 82.740, 41.990], ["M9", 82.740, 45.990], ["M9", 75.740, 33.990], ["M9", 75.740, 37.990], ["M9", 75.740, 41.990], ["M9", 75.740, 45.990], ["M9", 82.740, 83.990], ["M9", 82.740, 87.990], ["M9", 82.740, 91.990], ["M9", 82.740, 95.990], ["M9", 75.740, 83.990], ["M9", 75.740, 87.990], ["M9", 75.740, 91.990], ["M9", 75.740, 95.990], ["M9", 82.740, 133.990], ["M9", 82.740, 137.990], ["M9", 82.740, 141.990], ["M9", 82.740, 145.990], ["M9", 75.740, 133.990], ["M9", 75.740, 137.990], ["M9", 75.740, 141.990], ["M9", 75.740, 145.990], ["M9", 131.740, 33.990], ["M9", 131.740, 37.990], ["M9", 131.740, 41.990], ["M9", 131.740, 45.990], ["M9", 124.740, 33.990], ["M9", 124.740, 37.990], ["M9", 124.740, 41.990], ["M9", 124.740, 45.990], ["M9", 131.740, 83.990], ["M9", 131.740, 87.990], ["M9", 131.740, 91.990], ["M9", 131.740, 95.990], ["M9", 124.740, 83.990], ["M9", 124.740, 87.990], ["M9", 124.740, 91.990], ["M9", 124.740, 95.990], ["M9", 131.740, 133.990], ["M9", 131.740, 137.990], ["M9", 131.740, 141.990], ["M9", 131.740, 145.990], ["M9", 124.740, 133.990], ["M9", 124.740, 137.990], ["M9", 124.740, 141.990], ["M9", 124.740, 145.990], ["M9", 180.740, 33.990], ["M9", 180.740, 37.990], ["M9", 180.740, 41.990], ["M9", 180.740, 45.990], ["M9", 173.740, 33.990], ["M9", 173.740, 37.990], ["M9", 173.740, 41.990], ["M9", 173.740, 45.990], ["M9", 180.740, 83.990], ["M9", 180.740, 87.990], ["M9", 180.740, 91.990], ["M9", 180.740, 95.990], ["M9", 173.740, 83.990], ["M9", 173.740, 87.990], ["M9", 173.740, 91.990], ["M9", 173.740, 95.990], ["M9", 180.740, 133.990], ["M9", 180.740, 137.990], ["M9", 180.740, 141.990], ["M9", 180.740, 145.990], ["M9", 173.740, 133.990], ["M9", 173.740, 137.990], ["M9", 173.740, 141.990], ["M9", 173.740, 145.990]]
 
 # scan flops, their enable and the chain ports come in with the layout
 [[inserted]]
