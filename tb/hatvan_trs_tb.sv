@@ -455,6 +455,10 @@ module hatvan_trs_tb;
   // reset tests
   localparam int CORE_SWEEP_POINTS = 12;
   localparam int FE_SWEEP_POINTS = 8;
+  localparam int AGAIN_SWEEP_POINTS = 24;
+  localparam int SHORT_SYMBOLS_MAX = 7;
+  localparam int SHORT_RB = 4;
+  localparam int SYMBOL_CYCLES_SLACK = 8;
 
   typedef bit [31:0] readings_t[int];
 
@@ -649,6 +653,81 @@ module hatvan_trs_tb;
     end
   endtask
 
+  // a core reset while the bridge still finishes the previous one
+  task automatic core_reset_again_sweep();
+    readings_t readings;
+    real delta_ns;
+    delta_ns = (0.05 + 0.9 * rng.fraction()) * fe_period_ns;
+    for (int i = 0; i < AGAIN_SWEEP_POINTS; i++) begin
+      core_reset_pulse();
+      #((delta_ns + i * fe_period_ns) * 1ns);
+      core_reset_pulse();
+      probe_after_reset(reset_probe_addresses, readings);
+      void'(check_reset_values($sformatf("core reset %0d clk_fe cycles after the release of another", i), readings, 0));
+    end
+  endtask
+
+  // one symbol's SYMBOL_CYCLES after 0 to 7 shorter symbols, each cancelled by the next
+  task automatic symbol_count_sweep(int symbol_packet);
+    fe_item_t items[$];
+    fe_item_t probe[$];
+    readings_t readings;
+    report_packet packet;
+    bit [7:0] count_address[$];
+    bit [95:0] word;
+    int first;
+    int reference;
+    int value;
+    count_address = '{ADDR_SYMBOL_CYCLES};
+    first = base_packets[symbol_packet].first;
+    reference = 0;
+    for (int shorter = 0; shorter <= SHORT_SYMBOLS_MAX; shorter++) begin
+      core_reset_pulse();
+      probe_after_reset(reset_probe_addresses, readings);
+      void'(check_reset_values("core reset before a symbol count", readings, 0));
+
+      items.delete();
+      word = make_header(TYPE_CFG_WRITE, 0, 1, ADDR_NUM_RB);
+      word[31:0] = SHORT_RB;
+      items.push_back(word_item(make_header(TYPE_CFG_WRITE, 0, 1, ADDR_NUM_RB), 1'b0));
+      items.push_back(word_item(word, 1'b1));
+      for (int n = 0; n < shorter; n++) begin
+        items.push_back(word_item(make_header(TYPE_TRS, 0, 3 * SHORT_RB, 0), 1'b0));
+        for (int j = 1; j <= 3 * SHORT_RB; j++) items.push_back(word_item(base_items[first + j].data, j == 3 * SHORT_RB));
+        packet = new($sformatf("cancelled burst report of short symbol %0d", n + 1));
+        packet.data.push_back({REPORT_BURST, 8'h00, 8'(1 << FLAG_CANCELLED), 8'h00, 16'(n + 1), 16'h0});
+        packet.mask.push_back('1);
+        packet.data.push_back(64'h0);
+        packet.mask.push_back('1);
+        packet.data.push_back(64'h0);
+        packet.mask.push_back('1);
+        u_rpt_sb.expect_burst(packet);
+      end
+      word[31:0] = base_packets[symbol_packet].length / 3;
+      items.push_back(word_item(make_header(TYPE_CFG_WRITE, 0, 1, ADDR_NUM_RB), 1'b0));
+      items.push_back(word_item(word, 1'b1));
+      items.push_back(idle_item(SYMBOL_QUIET_CYCLES));
+      for (int i = first; i <= base_packets[symbol_packet].last; i++) items.push_back(base_items[i]);
+      items.push_back(idle_item(SYMBOL_QUIET_CYCLES));
+      extend_deadline(items);
+      u_fe.start(items, reports_received);
+      make_probe(count_address, probe);
+      u_fe.append(probe);
+      collect(count_address, readings);
+      value = int'(readings[int'(ADDR_SYMBOL_CYCLES)]);
+      note($sformatf("SYMBOL_CYCLES %0d after %0d shorter symbols", value, shorter));
+      if (shorter == 0) begin
+        reference = value;
+        if (value == 0) fail("SYMBOL_CYCLES reads 0 after a whole symbol");
+      end else if (value > reference + SYMBOL_CYCLES_SLACK || value + SYMBOL_CYCLES_SLACK < reference) begin
+        fail($sformatf("SYMBOL_CYCLES reads %0d after %0d shorter symbols, but %0d after none", value, shorter, reference));
+      end
+    end
+    core_reset_pulse();
+    probe_after_reset(reset_probe_addresses, readings);
+    void'(check_reset_values("core reset after the symbol counts", readings, 0));
+  endtask
+
   task automatic fe_reset_sweep(inout readings_t earlier);
     fe_item_t items[$];
     readings_t later;
@@ -769,6 +848,12 @@ module hatvan_trs_tb;
 
     // core reset in each cycle of a FIFO transfer
     core_reset_sweep();
+
+    // core reset in each cycle of the bridge's recovery from another
+    core_reset_again_sweep();
+
+    // one symbol's count after 0 to 7 shorter ones
+    symbol_count_sweep(first_symbol);
 
     // front-end reset alone in a TRS symbol: dropped, burst cancelled with the last estimates, core state kept
     replay_full(0);

@@ -50,6 +50,9 @@ package trs_tb_pkg;
   // words that the input register, the 8-entry FIFO and the parser hold at most, with margin
   localparam int SURE_BEATS = 16;
 
+  // clk_fe cycles around a symbol whose SYMBOL_CYCLES is read, more than a symbol's drain
+  localparam int SYMBOL_QUIET_CYCLES = 1000;
+
   typedef enum int {
     FE_WORD,
     FE_IDLE,
@@ -201,6 +204,14 @@ package trs_tb_pkg;
     item.data = data;
     item.count = 0;
     item.line = 0;
+    return item;
+  endfunction
+
+  function automatic fe_item_t idle_item(int cycles);
+    fe_item_t item;
+    item = word_item('0, 1'b0);
+    item.kind = FE_IDLE;
+    item.count = cycles;
     return item;
   endfunction
 
