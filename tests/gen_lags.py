@@ -14,11 +14,11 @@ NUM_RB_LAGS = 40
 
 def lags():
     case = Case("lags", f"""
-NUM_LAGS = 3, 5 and 7 with NUM_RB = {NUM_RB_LAGS}, two bursts each, so that the spread
-estimator takes its lag L from each of the lags that no other case gives it,
-then NUM_RB = 2 with NUM_LAGS = 8, where L is limited to 5. Channel: Jakes
-Doppler 300 Hz, 1 us rms, so the longer lags turn past a quarter turn and their
-sums go negative, 20 dB SNR, -6 dBFS, seed 1212.
+NUM_LAGS = 3, 5 and 7 with NUM_RB = {NUM_RB_LAGS}, two bursts each, so that the
+spread estimator takes its lag L from each of the lags that no other case
+gives it, then NUM_RB = 2 with NUM_LAGS = 8, where L is limited to 5.
+Channel: Jakes Doppler 300 Hz, 1 us rms, so the longer lags turn past a
+quarter turn and their sums go negative, 20 dB SNR, -6 dBFS, seed 1212.
 """)
     channel = Channel(1212, doppler_hz=300, delay_seconds=1e-6, snr_db=20, level_dbfs=-6)
     case.table()
