@@ -56,7 +56,9 @@ Plusarg           Use
 Case files
 ----------
 
-The reference model writes four files for each case. Lines that start with
+The reference model writes four files for each case. The lags case is
+written by ``tests/gen_lags.py`` with the generator's own functions and
+channel model. Lines that start with
 ``#`` are comments. A line that cannot be parsed, a missing file or a packet
 left open at the end of an expected file fails the run.
 
@@ -126,7 +128,7 @@ Runs
 ----
 
 Each run starts from reset and ends after the drain and the quiet window. The
-first ten runs use the case folder of the same name.
+runs other than ``resets`` use the case folder of the same name.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +158,8 @@ first ten runs use the case folder of the same name.
      - R2-3. A cut symbol, symbols out of sequence, a cut table load and a full reload.
    * - ``+test=resets +seed=1``
      - DR-9 and R2-5, described below.
+   * - ``+test=lags``
+     - NUM_LAGS 3, 5 and 7 at NUM_RB 40, then NUM_RB 2 at NUM_LAGS 8. The spread estimator uses lags 1, 2 and ``L = min(NUM_LAGS, 3 NUM_RB - 1)``, and no other run gives it ``L`` = 3, 5 or 7, so the sums of those lags reach an output only here. The channel has a 1 us rms delay spread, so the sums of the longer lags go negative.
 
 The pass criterion of every run is the same: all expected words arrive in
 order, nothing else arrives, no protocol or reset check fails, no watchdog
@@ -194,6 +198,10 @@ replies are checked by the sequence, not against the case files.
      - Words before the reset match. Reset values with DROPPED 0 or 1, then the whole base sequence with that DROPPED added to every DROPPED field.
    * - Core reset at 12 consecutive ``clk_core`` cycles from beat 2 of a 7-word configuration write.
      - Reset values after each. The payload of the write looks like a write of NUM_RB, so a stale payload word taken as a header shows up in NUM_RB.
+   * - Core reset at 24 consecutive ``clk_fe`` cycles from the release of another core reset, between packets.
+     - Reset values with DROPPED 0 after each. The second reset reaches the crossing's reset bridge while it still recovers from the first.
+   * - After a core reset, 0 to 7 position-0 symbols of 4 RBs, each cancelled by the next, then the base sequence's first symbol (20 RBs) with 1,000 idle ``clk_fe`` cycles before and after it, and a readback of SYMBOL_CYCLES.
+     - A cancelled burst report for each short symbol, with BURST_COUNT counting from 1 and zero estimates and counters. SYMBOL_CYCLES within 8 cycles of its value after no short symbol, since the same symbol under the same conditions takes the same time wherever it falls in the count.
    * - Front-end reset at beat 30 of the second symbol of a burst.
      - A cancelled burst report with BURST_COUNT one higher, the last estimates and SEQUENCE_ERRORS unchanged. DROPPED and BURST_COUNT one higher, table, history and filters still valid, configuration kept.
    * - Front-end reset at beat 100 of a table load.
@@ -274,7 +282,9 @@ Figure                     Source                   Limit
 ``lanes``                  LANES field of the ID    2 to 6
                            readback
 ``symbol_cycles``          last SYMBOL_CYCLES       ``symbol_cycles`` x ``lanes``
-                           readback                 under the specification's 32,000
+                           readback                 under the specification's 32,000,
+                                                    and at least the entry span
+                                                    less 2
 ``filter_cycles``          measured by the bench,   under the specification's 4,000
                            largest over the bursts
 ``reset_recovery_cycles``  ``clk_fe`` edges from    none, reported only
@@ -286,6 +296,81 @@ burst's last payload word at the front-end port to the first edge at which
 ``coef_valid`` is high for that burst's set. The bench pairs the n-th fourth
 symbol with the n-th set, and fails the figure when the counts of fourth
 symbols, designed burst reports and sets differ.
+
+SYMBOL_CYCLES is also bounded from below. A symbol's first payload word has
+left the input FIFO by the time its payload word 17 is accepted at the port,
+and its last payload word leaves the FIFO after it is accepted, so the
+reading cannot be less than the ``clk_core`` cycles between the acceptance of
+payload word 17 and of the last payload word. The entry span is the largest of
+these over the whole symbols of the run, and 2 cycles are allowed for
+sampling one clock's counter on the other's edge. The run prints both numbers
+in a ``NOTE`` line.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 in
+control logic, and passes when at least 26 and 14 of them make a run fail.
+The figures below come from
+``signoff run signoff/hatvan_trs.toml --only mutants -j 4``, each with its own
+output folder. The first three runs read the working copy at the commit
+named, and the last one a clean export of its commit. In every run one more
+mutant of the draw (``rtl/trs_coef.sv:108``) was proved equivalent and
+replaced.
+
+======================================== ================ ================ ========
+Bench                                    All modules      Control          Commit
+======================================== ================ ================ ========
+eleven runs                              24 of 30, 80 %   17 of 20, 85 %   c890423
+lags run, SYMBOL_CYCLES lower bound      26 of 30, 86.7 % 18 of 20, 90 %   bbdb30d
+two reset run steps                      27 of 30, 90 %   18 of 20, 90 %   7770269
+the same, clean export                   27 of 30, 90 %   18 of 20, 90 %   7770269
+======================================== ================ ================ ========
+
+Four survivors of the first run now fail a run. Each check was seen to fail
+on its mutant with the values given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Mutant
+     - Why no run failed
+     - Check that fails now
+   * - 5 (all), ``rtl/trs_input.sv:204``, the parser's first-word event ``ev_symbol_first`` stuck at 1
+     - The symbol time restarts at every payload word, so SYMBOL_CYCLES holds only the drain after the last word. The workload run only asked for a reading above 0.
+     - SYMBOL_CYCLES lower bound (section Figures). The reading is 218 against an entry span of 14,291 cycles.
+   * - 102 (control), ``rtl/trs_input.sv:332``, the same event inverted on payload words
+     - As mutant 5.
+     - As mutant 5, with the same reading.
+   * - 6 (all), ``rtl/trs_corr_lane.sv:282``, bit 31 of the old sum stuck at 0 in lane 1's adder for lag 5, antenna 2, real part
+     - The spread estimator reads only lags 1, 2 and ``L``, and no run had ``L`` = 5, so the sum of lag 5 reached no output. The full-scale levels burst sets that bit, but at ``L`` = 8.
+     - The lags run. At NUM_LAGS 5 the third burst's delay code reads 0 instead of 0x64 and its taps differ.
+   * - 8 (all), ``rtl/trs_ctrl.sv:338``, the clear of one valid flag of the symbol time queue enabled in every cycle instead of in reset only
+     - The fifth symbol after a reset, and every eighth one after it, stops counting at its last word and so misses the correlator's drain. SYMBOL_CYCLES keeps the largest count, which an earlier symbol always set.
+     - The symbol count step of the reset run. SYMBOL_CYCLES reads 708 after 4 shorter symbols against 898 after none.
+
+Five survivors remain. Mutants 1 and 23 change no port output, mutant 0
+changes none in any state that LANES = 2 reaches, and mutants 91 and 94
+change only timing that no stated limit bounds. The check's own proof did not
+finish within its time limit for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Mutant
+     - Reason
+   * - 0 (all), ``rtl/trs_corr.sv:343``, a term of the stored-RB limit inverted
+     - The limit matters only while the current symbol's RB averages are ahead of the stored RB records that the symbol store has delivered, with no store read in flight. At LANES = 2 both lanes carry the same pattern of accumulators and move in step, and the store reader delivers one RB a cycle as far ahead of them as the input may write, while a new RB average takes at least three cycles. A probe on a scratch copy of the RTL saw current RBs ahead of stored ones at the start of symbols (18 cycles in the workload run), always with a read in flight, and not once a cycle in which the mutated limit differs, in any of the twelve runs. Lanes of unequal load (LANES 3, 5 or 6) might reach that state, which a bench run cannot set.
+   * - 1 (all), ``rtl/trs_chol.sv:595``, bit 2 of a solution entry stuck at 0 on the read for the odd tap of a word
+     - A tap is bits 23:7 of the entry plus 64, and no carry from bits 5:0 reaches bit 7, so no coefficient word changes.
+   * - 23 (all), ``rtl/trs_sram_128x64.sv:13``, the accumulator RAM's write enable stuck at 1
+     - The write address and data registers keep the last write, so the extra writes repeat it. The one write that the design leaves out is the word in the last pipeline stage when a core reset begins, and after a core reset the next burst's first symbol writes every word before any is read.
+   * - 91 (control), ``rtl/trs_fe_cdc.sv:149``, the reset bridge leaves its release state on a new core reset without waiting for the last acknowledge to fall
+     - Only the recovery time changes. The back-to-back core reset step reaches the state, and the mutant shortens the longest recovery of the resets run (``reset_recovery_cycles``) from 14 to 11 ``clk_fe`` edges, with every word and register the same. The interface document states no bound on that time (section Gaps).
+   * - 94 (control), ``rtl/trs_chol_issue.sv:128``, one input of the solver's choice between its two right-hand-side vectors stuck
+     - The choice changes only when vector 0 was picked last and is settled while vector 1 is not, with no job running. A probe on a scratch copy of the RTL saw that state in none of the twelve runs, and with the mutant every coefficient set started and every report packet ended at the same time as without it. If reached, it would change only the order of substitution jobs, which the specification bounds by the 4,000-cycle filter limit alone.
 
 Gaps
 ----
@@ -306,10 +391,13 @@ be, with the reason.
 * The DROPPED field of the cancelled burst report after a front-end reset is
   not checked, because the order of the drop and the report is not stated.
 * No bound is stated for ``fe_ready`` to rise after a reset. It is reported,
-  and only the front-end watchdog limits it.
+  and only the front-end watchdog limits it, which leaves mutant 91 uncaught.
+* SYMBOL_CYCLES is bounded from below only, and the FILTER_CYCLES readback is
+  masked and not compared with the bench's own ``filter_cycles``.
 * Bits 47:32 of a readback are not stated and not checked.
 * The DR-5 test at 2 lanes needs LANES changed in the package, which a bench
-  run cannot do.
+  run cannot do. For the same reason this bench never runs lanes of unequal
+  load (LANES 3, 5 and 6), which leaves mutant 0 uncaught.
 * The DR-1 check on matrix addresses and the 14-cycle loop bound are inside the
   solver and belong to RTL assertions, since the bench does not reach inside
   the design.
@@ -334,6 +422,8 @@ simulators, except ``errors`` and ``cancel``, whose packet errors it does not
 model.
 
 Against the RTL as first committed, with stub units, every run fails at the
-front-end watchdog because ``fe_ready`` stays low. That is the expected result
-until the units land. The four-state simulator that also runs this bench is
-named in tools/.
+front-end watchdog because ``fe_ready`` stays low. With every unit in, all
+twelve runs pass in ``signoff run signoff/hatvan_trs.toml --only bench``
+(about 4 s of simulation together) and in the four-state simulator, whose
+runner and name are in tools/. The checks added for the mutants were seen to
+fail on the mutants listed in the section Mutants.
