@@ -172,9 +172,11 @@ Reset run
 The resets case holds a base sequence (a table load, a configuration write and
 two bursts of 20 RBs). The run repeats it around the resets below. Every reset
 is held for exactly the minimum length. A replay of the whole base sequence
-must give exactly the case's expected words. Where a replay is cut by a core
-reset, the words that arrived before the reset must match the expected words
-so far.
+must give exactly the case's expected words. A replay that a reset cuts
+starts from a core reset between packets, whose register probe must give the
+reset values with DROPPED 0, because the case's expected words hold only from
+reset. The words that arrived before the cut must match the expected words so
+far.
 
 After a front-end reset the driver holds ``fe_valid`` low, because the front
 end shares ``rst_fe_n``, and offers the next word in the first ``clk_fe``
@@ -382,10 +384,13 @@ be, with the reason.
   discarded after a core reset counts in DROPPED. The plan says it does. The
   bench accepts 0 or 1 and carries the count into the replay that follows.
 * The interface document says that ``fe_ready`` is low while either domain is
-  in reset. The plan stops the FIFO's write side through a synchronized
-  request, which leaves ``fe_ready`` high for a few ``clk_fe`` edges after
-  ``rst_core_n`` falls. The bench holds to the interface document and allows
-  one edge.
+  in reset. The crossing unit drops it at the first ``clk_fe`` edge of a core
+  reset through a reset synchronizer of its own, and the bench allows that one
+  edge.
+* The base sequence's configuration write changes NUM_RB and NUM_LAGS, so
+  every burst after a core reset restarts the history whether or not the
+  reset cleared it. Only bit 4 of STATUS in the register probe shows that the
+  history was cleared.
 * Whether a front-end reset counts a packet whose header was still in the FIFO
   is open, so fewer than 16 accepted words allow either count.
 * The DROPPED field of the cancelled burst report after a front-end reset is
