@@ -1,6 +1,8 @@
 module trs_fe_cdc
   import trs_pkg::*;
-(
+#(
+  parameter int DEPTH = 8
+) (
   input  logic clk_fe,
   input  logic clk_core,
   input  logic rst_fe_n,
@@ -18,8 +20,7 @@ module trs_fe_cdc
   output logic out_abort
 );
 
-  localparam int DEPTH = 8;
-  localparam int ADDR_BITS = 3;
+  localparam int ADDR_BITS = $clog2(DEPTH);
   localparam int WORD_BITS = 98;
   localparam logic [ADDR_BITS:0] ROOM_FOR_TWO = (ADDR_BITS + 1)'(DEPTH - 2);
   localparam logic [ADDR_BITS:0] ROOM_FOR_ONE = (ADDR_BITS + 1)'(DEPTH - 1);
@@ -64,9 +65,8 @@ module trs_fe_cdc
   logic                 fe_stop_core;
   logic                 fe_cut_core;
 
-  // The core reset also reaches clk_fe through a reset synchronizer, so
-  // fe_ready falls at the first clk_fe edge of a core reset instead of
-  // waiting for the request to cross.
+  // the core reset also reaches clk_fe through a reset synchronizer, so that
+  // fe_ready falls at the first clk_fe edge of a core reset
   logic core_reset_fe_n;
 
   trs_reset_sync u_core_reset_fe (
@@ -163,11 +163,10 @@ module trs_fe_cdc
     endcase
   end
 
-  // The stop request rises only while the acknowledge is low. A reset that
-  // comes while the last acknowledge is still high waits for it to fall, or
-  // the core could take the old acknowledge for the new request. The write
-  // pointer is already clear in that state, except after power-up, so it is
-  // cleared there too.
+  // the stop request rises only while the acknowledge is seen low, or the
+  // core could take the last acknowledge for the new request. a reset that
+  // comes while it is still high waits in FE_RELEASE_RESET, where the write
+  // pointer is already clear except after power-up and is cleared again.
   always_ff @(posedge clk_fe) begin
     if (!rst_fe_n) begin
       if (fe_stop) begin
@@ -186,8 +185,8 @@ module trs_fe_cdc
     end
   end
 
-  // The cut mark of a reset that waits for the last acknowledge to fall is
-  // raised only after it fell, so the ending sequence does not report it.
+  // a reset that waits for the last acknowledge raises its cut mark only
+  // after that, so the sequence then ending does not report it
   always_ff @(posedge clk_fe) begin
     if (!rst_fe_n) begin
       if (fe_stop | ~core_ack_fe) begin
@@ -231,8 +230,8 @@ module trs_fe_cdc
 
   assign write_pointer_step = write_pointer + 1'b1;
 
-  // The pointers have no reset of their own. The bridge clears them once
-  // both sides have stopped, so the far side never sees a jump.
+  // the pointers have no reset. the bridge clears them once both sides have
+  // stopped, so the far side never compares a pointer that jumped.
   always_ff @(posedge clk_fe) begin
     if (fe_clear) begin
       write_pointer <= '0;
@@ -285,9 +284,8 @@ module trs_fe_cdc
   assign fifo_empty = read_gray == write_gray_core;
   assign core_read = rst_core_n & ~core_ack & ~core_req & ~fe_stop_core & ~fifo_empty & (~out_valid | out_ready);
 
-  // The acknowledge has no reset and holds while the core is in reset. A
-  // reset value would break a sequence under way, and a change in reset could
-  // act on synchronizers that still hold their power-up state.
+  // the acknowledge has no reset and holds while the core is in reset. a
+  // reset value would end a sequence that the front end is still in.
   always_ff @(posedge clk_core) begin
     if (rst_core_n & fe_stop_core) begin
       core_ack <= 1'b1;
@@ -305,7 +303,7 @@ module trs_fe_cdc
     end
   end
 
-  // Abort only for a front-end reset that the core did not share. A release
+  // abort only for a front-end reset that the core did not share. a release
   // while the core's own request is still open ends an older sequence.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
