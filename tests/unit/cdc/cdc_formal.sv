@@ -1,4 +1,6 @@
-module cdc_formal (
+module cdc_formal #(
+  parameter int DEPTH = 8
+) (
   input logic clk_fe,
   input logic clk_core,
   input logic rst_fe_n,
@@ -18,7 +20,9 @@ module cdc_formal (
   logic        out_first;
   logic        out_abort;
 
-  trs_fe_cdc dut (
+  trs_fe_cdc #(
+    .DEPTH (DEPTH)
+  ) dut (
     .clk_fe      (clk_fe),
     .clk_core    (clk_core),
     .rst_fe_n    (rst_fe_n),
@@ -159,37 +163,49 @@ module cdc_formal (
     held_tag <= out_data[1:0];
   end
 
-  // checks at clk_core
+  // checks at clk_core, in groups that are proved one at a time
   always @(posedge clk_core) begin
     if (started) begin
+`ifdef CHECK_DUPLICATES
       // each tracked word leaves at most once, and only after it was accepted
       assert (!(out_fire && out_data[0]) || (a_sent && !a_left));
       assert (!(out_fire && out_data[1]) || (b_sent && !b_left));
+`endif
+`ifdef CHECK_ORDER
       // order, and no word lost without a reset
       assert (!(out_fire && out_data[0]) || !b_left);
       assert (!(out_fire && out_data[1]) || a_left || fe_reset_after_a || a_core_cut || a_doomed);
+`endif
+`ifdef CHECK_STALE
       // nothing from before a front-end reset after its abort
       assert (!(out_fire && out_data[0]) || !a_aborted);
       // nothing from before a core reset
       assert (!(out_fire && out_data[0]) || !a_core_cut);
+`endif
+`ifdef CHECK_ABORTS
       // once a word has left, a front-end reset is answered by an abort
       // before any later word, unless the core was reset in between
       assert (!(out_fire && out_data[1] && b_after_reset) || a_left_aborted || reset_core_after_a_left);
       // no abort without a front-end reset to answer
       assert (!core_abort || abort_credit != 3'd0 || fe_reset_starts != fe_reset_seen);
+`endif
+`ifdef CHECK_STREAM
       // a held word stays until it moves, unless a front-end reset cut it
       if (held && rst_core_n) begin
         assert ((out_valid && out_data[1:0] == held_tag) || abort_credit != 3'd0 || fe_reset_starts != fe_reset_seen);
       end
+`endif
     end
   end
 
+`ifdef CHECK_STREAM
   // checks at clk_fe
   always @(posedge clk_fe) begin
     if (started && fe_reset_last) begin
       assert (!fe_ready);
     end
   end
+`endif
 
   // Both resets start asserted and stay so for the minimum length, counted
   // from the first edge of the other clock, which flushes the synchronizers

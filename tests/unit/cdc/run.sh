@@ -1,7 +1,8 @@
 #!/bin/bash
-# usage: tests/unit/cdc/run.sh [--no-proof] [--mutants]
-#   --no-proof  leave out the formal proof and cover runs (listed as not run)
-#   --mutants   also check that every broken copy from mutants.py is rejected
+# usage: tests/unit/cdc/run.sh [--no-proof] [--mutants | --only-mutants]
+#   --no-proof      leave out the proofs and the cover run (listed as not run)
+#   --mutants       also check that every broken copy from mutants.py is rejected
+#   --only-mutants  check the broken copies and nothing else
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -12,10 +13,12 @@ build=build/cdc
 seeds="1 2 3 4 5 6"
 proof=1
 mutants=0
+main=1
 for arg in "$@"; do
   case "$arg" in
     --no-proof) proof=0 ;;
     --mutants) mutants=1 ;;
+    --only-mutants) mutants=1; main=0 ;;
     *) echo "unknown option $arg"; exit 2 ;;
   esac
 done
@@ -57,19 +60,22 @@ record() {
   fi
 }
 
-# testbench with plain synchronizers and with randomly late ones
-if build_bench "$build/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
-  run_bench "$build/sim_plain" ""
-  record "bench, plain synchronizers, seeds $seeds" $?
+# testbench with plain synchronizers and with delayed, randomly late ones
+if [ "$main" -eq 0 ]; then
+  echo "not run: testbench, proofs and cover (--only-mutants)"
 else
-  record "bench build (see $build/sim_plain/build.log)" 1
-fi
-
-if build_bench "$build/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
-  run_bench "$build/sim_late" "+wire_delay"
-  record "bench, synchronizers with wire delay and late resolution, seeds $seeds" $?
-else
-  record "bench build (see $build/sim_late/build.log)" 1
+  if build_bench "$build/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
+    run_bench "$build/sim_plain" ""
+    record "bench, plain synchronizers, seeds $seeds" $?
+  else
+    record "bench build (see $build/sim_plain/build.log)" 1
+  fi
+  if build_bench "$build/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
+    run_bench "$build/sim_late" "+wire_delay"
+    record "bench, synchronizers with wire delay and late resolution, seeds $seeds" $?
+  else
+    record "bench build (see $build/sim_late/build.log)" 1
+  fi
 fi
 
 # proof and cover; anything but PASS fails
@@ -82,14 +88,18 @@ run_proof() {
   grep -q "DONE (PASS" "$folder.log"
 }
 
-if [ "$proof" -eq 1 ]; then
-  run_proof prove "$build/proof" 3600
-  record "proof (abc pdr), log $build/proof.log" $?
+if [ "$main" -eq 0 ]; then
+  :
+elif [ "$proof" -eq 1 ]; then
+  for group in stale duplicates order aborts stream; do
+    run_proof "$group" "$build/proof_$group" 3600
+    record "proof of the $group checks (abc pdr), log $build/proof_$group.log" $?
+  done
   run_proof cover "$build/cover" 3600
   record "cover (smtbmc z3), log $build/cover.log" $?
 else
-  echo "not run: proof and cover (--no-proof)"
-  not_run=$((not_run + 2))
+  echo "not run: proofs and cover (--no-proof)"
+  not_run=$((not_run + 6))
 fi
 
 # every broken copy must be rejected by the bench
@@ -105,6 +115,23 @@ if [ "$mutants" -eq 1 ]; then
     fi
     if [ "$caught" -eq 0 ] && build_bench "$folder/late" tests/unit/cdc/sim_sync.sv "$folder/trs_fe_cdc.sv"; then
       message=$(run_bench "$folder/late" "+wire_delay") || caught=1
+    fi
+    if [ "$caught" -eq 0 ] && [ "$proof" -eq 1 ]; then
+      sed -e "s#^\.\./\.\./\.\./rtl/trs_fe_cdc.sv#$root/$folder/trs_fe_cdc.sv#" \
+          -e "s#^\.\./\.\./\.\./#$root/#" \
+          -e "s#^formal_sync.sv#$root/tests/unit/cdc/formal_sync.sv#" \
+          -e "s#^cdc_formal.sv#$root/tests/unit/cdc/cdc_formal.sv#" \
+          tests/unit/cdc/trs_fe_cdc.sby > "$folder/proof.sby"
+      rm -rf "$folder/proof"
+      timeout 3600 sby -f -d "$folder/proof" "$folder/proof.sby" all > "$folder/proof.log" 2>&1
+      if grep -q "DONE (FAIL" "$folder/proof.log"; then
+        caught=1
+        message="proof: $(grep -m1 'failed assertion' "$folder/proof.log" | sed 's/.*failed assertion //')"
+      elif grep -q "DONE (PASS" "$folder/proof.log"; then
+        message="proof passes on this copy"
+      else
+        message="proof undecided (see $folder/proof.log)"
+      fi
     fi
     echo "$name: $effect: ${message%%$'\n'*}"
     if [ "$caught" -eq 1 ]; then
