@@ -3,7 +3,7 @@ PYTHON_EXE ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final eqcheck early check-floorplan flow-ci ci congestion record picture \
-  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks check-area check-clocks check-macro-pins \
+  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks record-final check-area check-clocks check-macro-pins \
   check-scan-shift check-xprop clean FORCE
 
 include flow/config.mk
@@ -170,8 +170,11 @@ congestion: $(PLACED_DB)
 	STAGE_DIR=$(PLACE_DIR)/congestion $(PLACE_ROUTE) flow/congestion.tcl 2>&1 | tee $(PLACE_DIR)/congestion/congestion.log
 	$(LOG_CHECK) $(PLACE_DIR)/congestion/congestion.log
 
-# one row of runs/runs.csv from the last flow run
+# one row of runs/runs.csv from the last flow run: the final stage where it exists
 record: $(PLACED_DB) congestion
+	python3 scripts/record_run.py $(BUILD) runs/runs.csv $(RUN)
+
+record-final: $(FINAL_GDS) congestion
 	python3 scripts/record_run.py $(BUILD) runs/runs.csv $(RUN)
 
 # placed cells with the supply nets hidden, and a 640 pixel copy for the documents

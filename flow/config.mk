@@ -62,7 +62,7 @@ export HOLD_MARGIN = 10
 
 # routing: layer shares held back from the global router, and the least setup slack
 # (ps) after repair on the global routes that goes on to detailed routing
-export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4-M7 0.15
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.25 M4-M7 0.1
 export ROUTE_MIN_SLACK = -25
 
 # fill after routing, in every flavour, since a gap takes the implant of its neighbours

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Append one row to the run table from the flow's build folder.
+"""Append one row to the run table from the flow's build folder: the final stage's
+figures where the flow has reached it, else those of detailed placement.
 
 usage: record_run.py BUILD_DIR TABLE RUN_ID
 RUN_COMMIT names the commit of a run made in an exported copy of the repository.
@@ -14,7 +15,7 @@ import sys
 
 HEADER = ['run', 'date', 'commit', 'stage', 'wns_ps', 'tns_ps', 'hold_ps', 'overflow', 'drc',
           'cell_area_um2', 'cells', 'synth_cells', 'synth_area_um2', 'record']
-NOTE = '# written by scripts/record_run.py (make record RUN=id) from build/flow; one row a run\n'
+NOTE = '# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run\n'
 
 
 def fail(message):
@@ -68,6 +69,27 @@ def commit():
     return head + ('+rtl' if dirty else '')
 
 
+def routed(build):
+    """Slack, overflow, router markers and cells of the final stage, where there is one."""
+    final = metrics(build / '6_final' / 'metrics.tsv')
+    log = build / '5_route' / 'route.log'
+    markers = re.search(r'^routing: (\d+) violations$', log.read_text() if log.is_file() else '', re.M)
+    if not markers:
+        fail(f'{log} has no routing line')
+    setup = [float(final[f'setup_slow_{clock}']) for clock in ('clk_core', 'clk_fe')]
+    hold = min(float(final['hold_slow']), float(final['hold_fast']))
+    return {
+        'stage': 'final, extracted',
+        'wns_ps': f'{min(setup):.1f}',
+        'tns_ps': f"{float(final['tns_slow_clk_core']) + float(final['tns_slow_clk_fe']):.1f}",
+        'hold_ps': f'{hold:.1f} (both corners)',
+        'overflow': overflow(log),
+        'drc': markers.group(1),
+        'cell_area_um2': final['cell_area_um2'],
+        'cells': final['cells'],
+    }
+
+
 def main():
     if len(sys.argv) != 4 or not sys.argv[3]:
         fail('usage: record_run.py BUILD_DIR TABLE RUN_ID')
@@ -93,6 +115,8 @@ def main():
         'synth_area_um2': synth['area'],
         'record': f'runs/{run}.rst' if pathlib.Path(f'runs/{run}.rst').is_file() else '',
     }
+    if (build / '6_final' / 'metrics.tsv').is_file():
+        row.update(routed(build))
     new = not table.exists()
     with table.open('a', newline='') as out:
         if new:
