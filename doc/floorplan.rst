@@ -5,10 +5,10 @@ Hatvan-TRS is laid out flat as one block. The die is a 3:2 rectangle, wide
 from east to west, with the symbol store on the west edge next to the front
 end, the solver and coefficient store in the east half next to the channel
 estimator, and the report stream on the north edge. This document gives the
-layout as built by the flow (``make place``), with figures from run r04
-(commit d2c04bf, the first with every unit in) unless another run is named.
-A placed layout of r04 is shown in ``runs/r04_placed.png``. The scripts are in ``flow/`` and the settings in
-``flow/config.mk``. The tools that run each step are listed in
+layout as built by the flow (``make final``), with figures from run r12
+(LANES = 2) unless another run is named. The routed layout of r12 is shown in
+``runs/r12_final.png``. The scripts are in ``flow/`` and the
+settings in ``flow/config.mk``. The tools that run each step are listed in
 ``tools/README.rst``.
 
 Die and core
@@ -24,20 +24,20 @@ Quantity                          Value        Derivation
 ================================= ============ ===============================
 SRAM area (LEF)                   5,611.5 um2  6 x 702.2 + 3 x 280.9 + 351.1
                                                + 2 x 102.1
-Synthesized cell area             13,150 um2   SRAMs aside, 84,676 cells
-Sizing area for the cells         13,150 um2   larger of the netlist and the
+Synthesized cell area             12,418 um2   SRAMs aside, 80,967 cells
+Sizing area for the cells         12,418 um2   larger of the netlist and the
                                                plan's 7,000 um2
-Core area target                  35,400 um2   (13,150 + 5,611.5) / 0.53
-Core height                       153.90 um    sqrt(35,400 / 1.5) = 153.62,
-                                               up to 285 rail pairs
-Core width                        230.85 um    1.5 x 153.90
-Core area                         35,528 um2   52.8 % at the sizing area
-Die                               237.33 x     core + 2 x 3.24, core + 2 x
-                                  158.22 um    2.16
+Core area target                  34,018 um2   (12,418 + 5,611.5) / 0.53
+Core height                       150.66 um    sqrt(34,018 / 1.5) = 150.59,
+                                               up to 279 rail pairs
+Core width                        225.99 um    1.5 x 150.66
+Core area                         34,048 um2   53.0 % at the sizing area
+Die                               232.47 x     core + 2 x 3.24, core + 2 x
+                                  154.98 um    2.16
 ================================= ============ ===============================
 
-The synthesized logic is 1.9 times the plan's estimate of 7,000 um2, so the
-core is 231 x 154 um rather than the plan's 190 x 127 um. While units were
+The synthesized logic is 1.8 times the plan's estimate of 7,000 um2, so the
+core is 226 x 151 um rather than the plan's 190 x 127 um. While units were
 stubs the netlist was far below the plan's figure, and a core sized from it
 could not hold the two symbol-store rows, so the plan's figure stands as a
 floor (``PLANNED_LOGIC_AREA``); r01 was sized by it (190 x 126 um). The core
@@ -55,25 +55,25 @@ pins faces a channel of 10 um of placement rows. The other three sides keep a
 Instance        Macro              Orientation   Lower left (um)         Pins
 =============== ================== ============= ======================= ======
 u_sym_mem0      fakeram_256x64     MY            3.240, 2.160            east
-u_sym_mem1      fakeram_256x64     MY            29.960, 2.160           east
-u_sym_mem2      fakeram_256x64     MY            56.680, 2.160           east
-u_sym_mem3      fakeram_256x64     MY            3.240, 114.048          east
-u_sym_mem4      fakeram_256x64     MY            29.960, 114.048         east
-u_sym_mem5      fakeram_256x64     MY            56.680, 114.048         east
-u_acc_mem       fakeregfile_128x64 MY            111.848, 122.448        east
-u_hist_mem      fakeregfile_128x64 R0            140.208, 122.448        west
-u_coef_mem      fakeregfile_128x64 MY            215.730, 122.448        east
-u_table_mem     fakeram7_256x32    R0            137.133, 2.160          west
-u_matrix_mem0   fakeregfile_32x46  MY            176.378, 2.160          east
-u_matrix_mem1   fakeregfile_32x46  R0            202.458, 2.160          west
+u_sym_mem1      fakeram_256x64     MY            30.460, 2.160           east
+u_sym_mem2      fakeram_256x64     MY            57.680, 2.160           east
+u_sym_mem3      fakeram_256x64     MY            3.240, 110.784          east
+u_sym_mem4      fakeram_256x64     MY            30.460, 110.784         east
+u_sym_mem5      fakeram_256x64     MY            57.680, 110.784         east
+u_acc_mem       fakeregfile_128x64 MY            109.175, 119.184        east
+u_hist_mem      fakeregfile_128x64 R0            137.534, 119.184        west
+u_coef_mem      fakeregfile_128x64 MY            210.420, 119.184        east
+u_table_mem     fakeram7_256x32    R0            134.314, 2.160          west
+u_matrix_mem0   fakeregfile_32x46  MY            172.733, 2.160          east
+u_matrix_mem1   fakeregfile_32x46  R0            198.813, 2.160          west
 =============== ================== ============= ======================= ======
 
 The six symbol-store macros (16.72 x 42 um) stand in two rows of three, flush
-with the west edge and with the south and north edges. With a 10 um channel
-behind each, a row is 3 x (16.72 + 10) = 80.2 um long and 42 um tall, so the
-rows take 84 of the 153.9 um of core height. The band between them is
-69.9 um tall (65.9 um between the halos) and holds the FIFO, the input unit and
-the lanes, next to the front-end pins.
+with the west edge and with the south and north edges. Each slot is the macro,
+its 10 um channel and 0.5 um to spare, so a row is 3 x 27.22 = 81.7 um long
+and 42 um tall, and the rows take 84 of the 150.66 um of core height. The
+band between them is 66.6 um tall (62.6 um between the halos) and holds the
+FIFO, the input unit and the lanes, next to the front-end pins.
 
 The accumulator and history RAMs (8.36 x 33.6 um) stand on the north edge
 east of the lanes, their pins facing one shared channel of 20 um in which the
@@ -92,6 +92,14 @@ grid can otherwise lift them past the edge. Soft blockages 3 um deep lie
 across the open end of each channel, on the side facing the middle of the
 core, to keep its mouth free for wires.
 
+Two rules keep the pins routable (runs r06 and r07). The rows on the pin side
+stop 0.1 um short of the macro, so the M1 and M2 rails of the channel rows
+keep their spacing to the macro's first-metal obstruction. A macro whose pin
+edge has an M5 strap pair within 0.6 um outside it moves by the least step
+that clears that band, because such a pair leaves the router no way into a
+row of pins 48 nm apart. In r12 only u_coef_mem moved (0.45 um west). A macro
+flush with the west edge stays, since its pair lies over the macro itself.
+
 Pins
 ----
 
@@ -101,7 +109,7 @@ are given as shares of the edge, from the south-west corner.
 =========================== ====== =================== ========================
 Ports                       Edge   Span                Note
 =========================== ====== =================== ========================
-fe_valid, fe_ready,         west   46.16 to 112.05 um  between the symbol-store
+fe_valid, fe_ready,         west   46.16 to 108.78 um  between the symbol-store
 fe_last, fe_data[95:0]                                 rows, fe_data in order
 coef_valid, coef_ready,     east   45 % to 95 %        beside the coefficient
 coef_last, coef_data[63:0]                             RAM, coef_data in order
@@ -119,26 +127,28 @@ Rows and taps
 
 Rows use the site asap7sc7p5t (0.054 x 0.27 um). The rows are cut around each
 macro and its halo, and every row piece gets a TAPCELL_ASAP7_75t_R at both
-ends and every 25 um in between (3,846 at row ends, 1,742 inside the rows),
+ends and every 25 um in between (3,822 at row ends, 1,688 inside the rows),
 so the 10 um channel rows are tapped as well and no cell lies farther than
 the kit's 30 um from a tap.
 
 Power grid
 ----------
 
-The grid is one mesh for the whole core, fed from the M9 straps. The M5 straps
-run over the SRAMs and connect to their M4 supply pins.
+The grid is one mesh for the whole core, fed from the M9 straps. Over each
+SRAM a grid of its own adds M5 straps every 0.54 um, which cross the SRAM's
+M4 supply pins and join the core grid's M6 straps.
 
 ====== ========== ======== ========== ======== =====================================
 Layer  Direction  Width    Spacing    Pitch    Use
 ====== ========== ======== ========== ======== =====================================
 M1     horizontal 0.018 um rails      0.54 um  cell rails
 M2     horizontal 0.018 um rails      0.54 um  cell rails, doubled
-M5     vertical   0.12 um  0.072 um   5.4 um   over the rails and the SRAM pins
+M5     vertical   0.12 um  0.072 um   5.4 um   over the rails, 0.54 um over the
+                                               SRAMs
 M6     horizontal 0.288 um 0.096 um   5.4 um
-M7     vertical   0.544 um 0.544 um   10.8 um
-M8     horizontal 2.0 um   3.0 um     10 um    power only
-M9     vertical   2.0 um   3.0 um     10 um    power only, block pins
+M7     vertical   0.544 um 0.544 um   5.4 um
+M8     horizontal 2.0 um   1.5 um     7 um     power only
+M9     vertical   2.0 um   1.5 um     7 um     power only, block pins
 ====== ========== ======== ========== ======== =====================================
 
 The vias between M6 and M7 straps have a cut pitch of 0.078 um and those
@@ -148,45 +158,86 @@ spacing rules there.
 The feed is modelled as 16 um bump pads on a 50 um grid for each rail. The VSS
 grid is offset from the VDD grid by 25 um in both directions, and the pattern
 is centred on the die. Only pads that lie wholly on the die count: 12 for VDD
-(x 56.2, 106.2, 156.2, 206.2 um, y 16.6, 66.6 and 116.6 um) and 12 for VSS
-(x 31.2, 81.2, 131.2, 181.2 um, y 41.6, 91.6 and 141.6 um). Each pad feeds
+(x 53.7, 103.7, 153.7, 203.7 um, y 15.0, 65.0 and 115.0 um) and 12 for VSS
+(x 28.7, 78.7, 128.7, 178.7 um, y 40.0, 90.0 and 140.0 um). Each pad feeds
 the M9 straps of its own rail that run under it, at points 4 um apart along
-the strap, which gives 96 source points a rail. ``make pad-sources`` prints them as the
-sign-off ``[power]`` sources for the die as built.
+the strap, which gives 108 source points a rail. ``make pad-sources`` prints
+them, and they stand as the sign-off ``[power]`` sources in the configuration.
 
-With the M9 straps 10 um apart for each rail, every pad covers one or two
-straps of its rail. The grid is designed for 1.6 % static drop against the
-specification's 2 % limit at 52.8 mW (22.8 mW in the SRAMs and about 30 mW of
-logic at the typical corner, 0.7 V). ``make ir-estimate`` solves both rails
-from the pad points, with the SRAMs at the specification's power and the
-logic power shared out by cell area:
+The sign-off power of the workload is 86.2 mW at the typical corner, 65.5 mW
+of it in the SRAMs: their Liberty power at 900 MHz plus the specification's
+figure for each, which the sign-off adds. The plan assumed 52.8 mW. The two
+32x46 register files on the south edge draw about 5.6 mW each in 6 x 17 um, as
+25 to 35 um from the nearest VSS pad, and set the worst drop. The static drop
+read by the sign-off command:
 
-========= ========= ========= ========= ========= =========
-Rail      r01       r02       r03       r04       Limit
-========= ========= ========= ========= ========= =========
-VDD       1.52 %    1.79 %    1.54 %    1.41 %    2 %
-VSS       1.51 %    1.27 %    1.13 %    1.07 %    2 %
-========= ========= ========= ========= ========= =========
+=========================================== ========= ========= ============
+Grid                                        VDD       VSS       Run
+=========================================== ========= ========= ============
+r08: M7 at 10.8 um, M8 and M9 at 10 um,     3.35 %    4.76 %    r08
+core M5 straps alone over the SRAMs
+r09: M5 at 1.08 um over the SRAMs           2.23 %    2.46 %    r09
+r11: M5 at 0.54 um over the SRAMs, M7 at    1.24 %    1.75 %    r11, r12
+5.4 um, M8 and M9 at 7 um
+Limit                                       2 %       2 %
+=========================================== ========= ========= ============
 
-r01 had a 196 x 131 um die and M8 and M9 straps of 1.6 um. In r02 the die
-grew to 233 x 156 um, the centred pad pattern left the north-west corner of
-the symbol store, with 10 mW in its two rows, farther from a VDD pad, and the
-drop rose to 1.79 %. r03 widens the M8 and M9 straps to 2.0 um at the same
-pitch (runs/r03.rst). These are estimates from the layout tool's grid solver
-at 0.7 V, not the sign-off ir check, which reads its own resistances and the
-workload's power.
+The runs are compared in runs/r09.rst, with estimates from the layout tool's
+solver for the grids that were not routed. ``make ir-estimate`` still models
+the logic at 30 mW and the SRAMs at the specification's power alone, so it
+reads lower than the sign-off.
 
 Clocks
 ------
 
-Both clocks enter at the middle of the south edge. Up to placement they are
-ideal: the tree is built in the clock tree stage, which follows. Clock gating
-is at the leaves, with ICGx4_ASAP7_75t_R or larger (488 gates, those
-that the RTL instantiates and those that synthesis inferred for enables of at
-least 4 register bits, at most 24 bits a gate). The test enable of every gate
-is on the ``scan_en`` tree, so the gates are open in shift. The planned tree
-(LVT buffers on M5 and M6, macro clock pins one stage above the leaves) is
-given in the specification and is not built yet.
+Both clocks enter at the middle of the south edge, and each has its own tree,
+built after placement (``make cts``). Clock gating is at the leaves, with
+ICGx4_ASAP7_75t_R (460 gates, those that the RTL instantiates and those that
+synthesis inferred for enables of at least 4 register bits, at most 24 bits a
+gate). The test enable of every gate is on the ``scan_en`` tree, so the gates
+are open in shift.
+
+The trees are built from LVT buffers (BUFx4 to BUFx16f, a BUFx16f at each
+root), aiming at 48 ps of slew at the register pins and at most 30 ps of skew.
+Clock wires are estimated at the resistance of M5, and the trunk nets (every
+tree net that drives only tree buffers) route on M5 and M6 under a rule of
+double width and double spacing. The nets at the register pins route on the
+signal layers.
+
+The 17 SRAM clock pins are taken off before the tree is built. Each then gets
+its own BUFx16f_ASAP7_75t_L, fed from the nearest tree net one stage above
+the leaves (the nets that feed the buffers in front of the leaf gates and leaf
+buffers). The buffer stands halfway between that net's nearest load and the
+pin, since at either end one of the two wires broke the 60 ps slew limit
+(run r11).
+
+================================= ============ ============
+Figure (r12, slow corner)         clk_core     clk_fe
+================================= ============ ============
+Sinks                             18,188       914
+Tree buffers                      1,044        52
+Levels                            8            4
+Latency before routing            254 to 279   122 to 124 ps
+Insertion delay, extracted        193 to 288   103 to 126 ps
+================================= ============ ============
+
+The extracted figures come from ``make check-clocks`` on the final layout,
+with the 5 % derates of the constraints. The worst slew on any pin of either
+tree is 57.0 ps at the slow corner, 51.3 ps at the typical and 50.6 ps at the
+fast one, in both modes. The SRAM clock pins arrive 224 to 273 ps after the
+clock at the slow corner, against 263 ps on average at the registers, so the
+SRAMs lead their registers by -10 to +39 ps (-12 to +22 ps at the fast
+corner). The specification plans about one gate delay, some 50 ps at
+the slow corner. The lead is smaller, and some SRAMs are clocked slightly after
+the average register. Hold at every SRAM input still holds with 10 ps of
+uncertainty at the fast corner (``make check-macro-pins``).
+
+Repair after the tree runs with both corners loaded, the constraints read again
+with the tree built, a hold margin of 10 ps on top of the 5 ps of hold
+uncertainty, and two additions that hold only in the layout stages
+(``flow/layout_modes.tcl``). ``scan_en`` is free, so the shift paths from QN
+to SI get hold repair with the functional ones, and the reset pins get their
+shift-mode timing, so the synchronizers' removal checks are repaired too.
 
 Scan
 ----
@@ -197,19 +248,40 @@ synchronizers, which have an asynchronous reset. After a first placement
 without timing the flops are stitched by location in a serpentine over 10 um
 bands: chain 0 takes every ``clk_fe`` flop, and chains 1 to 7 share the
 ``clk_core`` flops within one flop of each other. A chain never ends on the
-first stage of a synchronizer (r04 found 12 first stages and kept them off
-the chain ends). ``scan_en`` drives a tree of BUFx4 buffers,
-24 pins a leaf and 8 a branch, placed at the centre of their loads (963
-buffers in 4 levels for 20,164 pins in r04), and its buffers and nets are
-dont_touch so that the placer does not rebuild it. The chain
+first stage of a synchronizer (r12 found 12 first stages and kept them off
+the chain ends). ``scan_en`` drives a tree of BUFx6f buffers, 12 pins a leaf and 8 a branch,
+placed at the centre of their loads (1,864 buffers in 4 levels for 19,558 pins
+in r12; r08's tree of BUFx4 leaves with 24 pins broke the 120 ps data slew
+limit). Its buffers and nets are dont_touch, so that neither the placer nor
+any later repair rebuilds it. The chain
 order is written to ``scan_chains.txt`` in the placement folder.
 
 ===== ========= ==============================================================
 Chain Clock     Flops
 ===== ========= ==============================================================
 0     clk_fe    910
-1-7   clk_core  2,680 or 2,681 each, 18,766 in all
+1-7   clk_core  2,598 each, 18,186 in all
 ===== ========= ==============================================================
+
+Routing and fill
+----------------
+
+Signals route on M2 to M7 and the clock trunks on M5 and M6. The global router
+holds back a share of each layer for detailed routing: 0.5 of M2, which the
+cell pins crowd, 0.25 of M3 and 0.1 of M4 to M7. r12 used 25.4 % of the
+tracks with no overflow, and detailed routing ended with no marker. Repair
+runs once more on the global routes (slew, setup, then hold at both corners),
+and the flow stops before detailed routing if setup is then worse than
+-25 ps.
+
+After routing every gap in the rows is filled with decap and filler cells of
+the flavour of its neighbours (``FILL_CELLS``), so every n-well reaches a tap.
+The final database and DEF are written before extraction. ``flow/gds.py``
+streams the DEF with KLayout, using the kit's layer map (pins on datatype 251,
+labels on datatype 2) and the LEF files named in full, and puts the kit's cell
+layouts in place of their abstracts. The four SRAM views have no layout and
+stay empty cells (``GDS_ALLOW_EMPTY = fake.*``), which the sign-off takes as
+black boxes with their LEF pins.
 
 Checks
 ------
@@ -222,3 +294,18 @@ pins at M7 or below and supply straps on M8 and M9, and the chains (clock,
 order from scan_in to scan_out, balance, ends, unscanned flops and the
 ``scan_en`` tree). Signals route on M2 to M7 (M1 carries pins and rails), and
 M8 and M9 carry power only.
+
+``make signoff-checks`` runs the project's own checks on the final layout, each
+failing the target when over its limit: starting and final utilization (52 to
+53.2 % and at most 70 %), the SLVT share (at most 32 % of cells), the share of
+hold buffers in cell area (under 8 %), insertion delay at the slow corner (at
+most 350 ps), slew at every pin of both clock trees at every corner and mode
+(at most 60 ps), transition into every SRAM input at the slow corner (at most
+80 ps, design review DR-11), that the cells driving SRAM inputs and the first
+register or gate behind them are RVT and hold at every SRAM input at the fast
+corner with 10 ps of uncertainty (DR-8), a scan shift through all 8 chains on
+the final netlist, and a four-state run from X in which no valid, ready or
+last output may be unknown after reset. Their results on r12 are in
+``runs/r12.rst``, and ``runs/own_checks.rst`` shows each of them failing on a
+bad input.
+

@@ -1,6 +1,13 @@
-# written by scripts/record_run.py (make record RUN=id) from build/flow; one row a run
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10 typed in from their stage reports
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
 r03,2026-12-25,904fb6c,detailed placement,-4.8,-5.0,33.9 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r03.rst
 r04,2026-12-25,d2c04bf,detailed placement,20.4,0.0,8.4 (ideal clocks),0,not routed,16625.7,118475,84676,13150.5,
+r05,2026-12-25,abc6477,detailed placement,-7.5,-9.5,12.1 (ideal clocks),0,not routed,15672.8,111246,81120,12447.0,runs/r05.rst
+r06,2026-12-25,abc6477+flow,"final, extracted",25.6,0.0,9.9 (both corners),not kept,"1494, then 0 after the floorplan fixes",16087.8,114065,81120,12447.0,runs/r06.rst
+r07,2026-12-25,7d684d4+flow,"final, extracted",15.0,0.0,9.4 (both corners),not kept,317,16135.6,113377,80967,12418.1,runs/r06.rst
+r08,2026-12-25,895eb00,"final, extracted",30.3,0.0,9.0 (both corners),not kept,0,16151.2,115572,80967,12418.1,runs/r08.rst
+r09,2026-12-25,895eb00+flow,"final, extracted",20.1,0.0,10.1 (both corners),not kept,0,16348.1,116165,80967,12418.1,runs/r09.rst
+r10,2026-12-25,895eb00+flow,"final, extracted",18.8,0.0,8.4 (both corners),"6 on M3 and M6, against the adjusted capacity",0,16389.2,116097,80967,12418.1,runs/r09.rst
+r12,2026-12-25,8c3d9ef,"final, extracted",30.4,0.0,8.8 (both corners),0,0,16418.2,116784,80967,12418.1,runs/r12.rst

@@ -1,0 +1,19 @@
+name,figure,value
+hatvan_trs,bench_filter_cycles,2404
+hatvan_trs,bench_lanes,2
+hatvan_trs,bench_reset_recovery_cycles,14
+hatvan_trs,bench_symbol_cycles,14904
+hatvan_trs,cell_area_um2,16418.2
+hatvan_trs,core_area_um2,34047.7
+hatvan_trs,die_area_um2,36028.2
+hatvan_trs,excepted_endpoints,466
+hatvan_trs,exceptions,16
+hatvan_trs,hold_slack_ns,0.008719
+hatvan_trs,max_delays_ns,13.6073
+hatvan_trs,period_ns,1.111
+hatvan_trs,power_mw,86.2209
+hatvan_trs,setup_slack_ns,0.040393
+hatvan_trs,symbol_cycles_times_lanes,29808
+hatvan_trs,synth_cells,80967
+hatvan_trs,timed_endpoints,79120
+hatvan_trs,wire_length_um,664520
