@@ -76,7 +76,11 @@ sits in ``trs_corr`` rather than in ``trs_input``, because it shares the
 single-port store macros with the reader.
 
 ``LANES`` in package ``trs_pkg`` sets the number of correlator lanes. Any value
-from 2 to 6 is legal, and the cycles a symbol takes scale as ``1 / LANES``.
+from 2 to 6 is legal, and the cycles a symbol takes scale as ``1 / LANES``. The
+block is built with ``LANES = 2``, the value nearest the planned 50,000 cells:
+the first full synthesis gave 80,322 cells at ``LANES = 4``, and most of the
+correlator (accumulators, RE window, RB records) does not scale with the lane
+count.
 
 Memories
 --------
@@ -130,7 +134,11 @@ Coefficient write and bank swap                          60
 Total                                                    2,080
 ======================================================== ====================
 
-At ``LANES = 2`` the drain grows by about 150 cycles.
+At ``LANES = 2`` the drain grows by about 150 cycles. As built, the solver
+takes 415 cycles for both factorizations and 1,130 for the substitutions, and
+the bench's workload measures 2,404 cycles from the last word to the first
+coefficient word at ``LANES = 2``, and 14,904 cycles for a 273-RB symbol
+(run r12).
 
 Solver loop
 -----------
@@ -152,12 +160,12 @@ on every column in every simulation.
 Clocks
 ------
 
-========= ========== ======== ==================================================
-Clock     Frequency  Period   Source
-========= ========== ======== ==================================================
-clk_core  900 MHz    1.111 ns port ``clk_core``, middle of the south edge
+========= ========== ========= =================================================
+Clock     Frequency  Period    Source
+========= ========== ========= =================================================
+clk_core  900 MHz    1.111 ns  port ``clk_core``, middle of the south edge
 clk_fe    491.52 MHz 2.0345 ns port ``clk_fe``, middle of the south edge
-========= ========== ======== ==================================================
+========= ========== ========= =================================================
 
 The clocks are asynchronous. The only crossings are the input FIFO (Gray
 pointers through two-stage synchronizers, data qualified by the synchronized
@@ -292,3 +300,17 @@ four-state simulation in which no control output is unknown after reset.
 The design is one level, so flat timing across a hierarchy does not apply.
 
 .. include:: spec/internal.rst
+
+.. include:: spec/control.rst
+
+.. include:: spec/corr.rst
+
+.. include:: spec/acc.rst
+
+.. include:: spec/spread.rst
+
+.. include:: spec/cov.rst
+
+.. include:: spec/chol.rst
+
+.. include:: spec/model.rst
