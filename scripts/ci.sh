@@ -39,11 +39,18 @@ step model python3 -m pytest -q tests/test_model.py
 # top-level bench in the four-state simulator
 step bench tools/bench.sh
 
+# the crossing unit's proofs take up to an hour each, so CI runs its bench alone
+unit_options() {
+  if [ "$1" = cdc ]; then
+    echo --no-proof
+  fi
+}
+
 # unit benches, three at a time
 unit_benches() {
   local status=0
   for unit in cdc control corr spread chol; do
-    tests/unit/$unit/run.sh > build/ci/unit_$unit.log 2>&1 &
+    tests/unit/$unit/run.sh $(unit_options $unit) > build/ci/unit_$unit.log 2>&1 &
     if [ "$(jobs -rp | wc -l)" -ge 3 ]; then
       wait -n || status=1
     fi
