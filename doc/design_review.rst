@@ -64,22 +64,24 @@ column says what has been run so far.
      - serious
      - ICGx4 or larger leaf gates with a load cap, and each macro clock pin on
        its own strong buffer.
-     - The clock-slew script at every corner and mode (not yet run).
+     - The clock-slew check at every corner and mode: 57.0 ps worst at SS
+       (run r12).
    * - DR-7
      - About 52.8 mW over 190 x 127 um, about 2.2 W/mm2, which scales to 3.7 %
        of drop with one feed point a bump.
      - serious
      - Bumps modelled as 16 um pads on a 50 um grid, grid designed for 1.6 %
        by strap width and pitch on M7 to M9.
-     - The sign-off drop check with those sources (not yet run).
+     - The sign-off drop check with those sources: VDD 1.24 %, VSS 1.75 %
+       (run r12).
    * - DR-8
      - The macros' early clock is about 50 ps at SS but 20 ps at FF, so hold
        into a macro input reads about -2 ps at FF with B0's 10 ps.
      - minor
      - The hold budget uses the FF offset, and registers and gates feeding
        macro pins stay RVT.
-     - A hold report at FF on every macro input pin with 10 ps of uncertainty
-       (not yet run).
+     - A hold report at FF on every macro input pin with 10 ps of uncertainty:
+       +7.8 ps worst (run r12).
    * - DR-9
      - A reset of one domain mid-packet desynchronizes the parser: a restarted
        parser reads a payload word as a header, or swallows the next header.
@@ -93,14 +95,17 @@ column says what has been run so far.
      - serious
      - A fixed minimum diagonal load, each pivot clamped and counted, and a
        power threshold below which the last estimates and filters are kept.
-     - Bench case ``degenerate``.
+     - Bench case ``degenerate`` (a flat noiseless channel clamps nothing,
+       because the minimum load keeps every pivot above the clamp level; a
+       table of steps reaches the clamp) and the model test of a flat
+       noiseless channel.
    * - DR-11
      - Macro inputs are 5 fF, and an SDFHx1 into 5.2 fF at SS already gives
        90 ps, so B0 would need about 840 new buffers.
      - serious
      - Every macro input pin is driven by a register or buffer close to it,
        so those nets stay under 80 ps at SS in A0.
-     - The macro-input transition report at SS (not yet run).
+     - The macro-input transition report at SS: 34.3 ps worst (run r12).
    * - R2-1
      - A table load held behind a low-power burst waits for a bank swap that
        never comes, and every later symbol queues behind it.
@@ -114,7 +119,8 @@ column says what has been run so far.
      - serious
      - The noise share is taken as RE power less the frequency correlation
        extrapolated to lag 0, and removed before normalizing.
-     - Model test of a flat channel at 10 dB SNR.
+     - Model test of a flat channel at 10 dB SNR (Doppler code at most 12, that
+       is 120 Hz, against about 400 Hz before the fix).
    * - R2-3
      - A dropped symbol leaves partial averages in a store slot that later
        time products use, and a cut table load leaves a mixed table.
