@@ -6,7 +6,8 @@ r12 is r11 with lighter global-route adjustments (M2 0.5, M3 0.25 and M4 to M7
 overflow even against the adjusted capacity, with 25.4 % of the tracks used,
 and detailed routing with no marker. The clock tree and everything before it
 are r11's. The flow ran in the main checkout as ``make final``, and its inputs
-are those of commit 8c3d9ef. The layout is shown in ``runs/r12_final.png``.
+are those of commit 8c3d9ef. The layout is shown in ``runs/r12_final.png``
+(``make final-picture``, the 640 pixel copy).
 
 ``signoff run signoff/hatvan_trs.toml --record`` took 22 minutes and ended
 SIGNOFF PASS, with 28 checks passed and 6 not applicable (frozen, antenna,
@@ -77,3 +78,9 @@ The SRAMs lead their registers by -10 to +39 ps at the slow corner and -12 to
 +22 ps at the fast one, less than the plan's one gate delay, and some of the
 17 SRAM clock pins arrive after the mean register. Hold into the SRAMs still
 passes with 10 ps of uncertainty.
+
+``make signoff`` then rebuilt everything from an empty build folder and ran
+the sign-off and the own checks again, in 32.6 minutes. The layout came out
+the same (116,784 cells, 16,418.2 um2), the sign-off passed with its record
+check too (29 passed, the figures within 2 % of ``runs/signoff.csv``), and the
+target exited non-zero on the four-state miss alone.
