@@ -189,7 +189,7 @@ module cdc_formal #(
       // no abort without a front-end reset to answer
       assert (!core_abort || abort_credit != 3'd0 || fe_reset_starts != fe_reset_seen);
 `endif
-`ifdef CHECK_STREAM
+`ifdef CHECK_HELD
       // a held word stays until it moves, unless a front-end reset cut it
       if (held && rst_core_n) begin
         assert ((out_valid && out_data[1:0] == held_tag) || abort_credit != 3'd0 || fe_reset_starts != fe_reset_seen);
@@ -198,7 +198,7 @@ module cdc_formal #(
     end
   end
 
-`ifdef CHECK_STREAM
+`ifdef CHECK_READY
   // checks at clk_fe
   always @(posedge clk_fe) begin
     if (started && fe_reset_last) begin
@@ -270,12 +270,14 @@ module cdc_formal #(
     end
   end
 
-  // progress
+  // progress: the reach task must find a trace that breaks this, a word
+  // moving after a front-end reset that an abort answered
+`ifdef CHECK_REACH
   always @(posedge clk_core) begin
     if (started) begin
-      cover (out_fire && out_data[1] && b_after_reset);
-      cover (core_abort && fe_reset_after_a);
+      assert (!(out_fire && out_data[1] && b_after_reset && a_left_aborted));
     end
   end
+`endif
 
 endmodule

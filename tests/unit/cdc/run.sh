@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/unit/cdc/run.sh [--no-proof] [--mutants | --only-mutants]
-#   --no-proof      leave out the proofs and the cover run (listed as not run)
+#   --no-proof      leave out the proofs and the reach run (listed as not run)
 #   --mutants       also check that every broken copy from mutants.py is rejected
 #   --only-mutants  check the broken copies and nothing else
 set -u
@@ -62,7 +62,7 @@ record() {
 
 # testbench with plain synchronizers and with delayed, randomly late ones
 if [ "$main" -eq 0 ]; then
-  echo "not run: testbench, proofs and cover (--only-mutants)"
+  echo "not run: testbench, proofs and reach run (--only-mutants)"
 else
   if build_bench "$build/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
     run_bench "$build/sim_plain" ""
@@ -78,7 +78,7 @@ else
   fi
 fi
 
-# proof and cover; anything but PASS fails
+# proofs; anything but PASS fails
 run_proof() {
   local task=$1
   local folder=$2
@@ -91,14 +91,17 @@ run_proof() {
 if [ "$main" -eq 0 ]; then
   :
 elif [ "$proof" -eq 1 ]; then
-  for group in stale duplicates order aborts stream; do
+  for group in stale duplicates order aborts ready held; do
     run_proof "$group" "$build/proof_$group" 3600
     record "proof of the $group checks (abc pdr), log $build/proof_$group.log" $?
   done
-  run_proof cover "$build/cover" 3600
-  record "cover (smtbmc z3), log $build/cover.log" $?
+  # the reach task passes when abc bmc3 finds its trace, which shows that the
+  # assumptions leave a reset, an abort and a later word possible
+  run_proof reach "$build/proof_reach" 3600
+  grep -q "DONE (FAIL" "$build/proof_reach.log"
+  record "reach trace (abc bmc3), log $build/proof_reach.log" $?
 else
-  echo "not run: proofs and cover (--no-proof)"
+  echo "not run: proofs and reach run (--no-proof)"
   not_run=$((not_run + 6))
 fi
 
@@ -123,7 +126,7 @@ if [ "$mutants" -eq 1 ]; then
           -e "s#^cdc_formal.sv#$root/tests/unit/cdc/cdc_formal.sv#" \
           tests/unit/cdc/trs_fe_cdc.sby > "$folder/proof.sby"
       rm -rf "$folder/proof"
-      timeout 3600 sby -f -d "$folder/proof" "$folder/proof.sby" all > "$folder/proof.log" 2>&1
+      timeout 1200 sby -f -d "$folder/proof" "$folder/proof.sby" all > "$folder/proof.log" 2>&1
       if grep -q "DONE (FAIL" "$folder/proof.log"; then
         caught=1
         message="proof: $(grep -m1 'failed assertion' "$folder/proof.log" | sed 's/.*failed assertion //')"
