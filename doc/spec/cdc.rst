@@ -1,0 +1,480 @@
+Front-end crossing
+==================
+
+``trs_fe_cdc`` carries the front-end stream from ``clk_fe`` into
+``clk_core``. A word accepted at the front-end port passes an input register
+and is written into an 8-entry FIFO of 98-bit words (96 data bits,
+``fe_last`` and the first-beat mark). The FIFO is built from flip-flops,
+written in ``clk_fe`` and read in ``clk_core`` through a multiplexer that the
+core-side read pointer selects. Both pointers are 4-bit Gray codes and cross
+through two-stage synchronizers (``trs_sync``). A reset bridge between the
+two domains stops both sides after either reset and only then clears both
+pointers, so the core never sees a pointer that jumps. The unit passes the
+words unchanged and has no reference model of its own. The depth is the
+parameter ``DEPTH``, 8 in the block, and the proofs also run it at 2 and 4.
+
+Ports
+-----
+
+============= ===== ===== ========== ==========================================
+Port          Dir   Width Clock      Meaning
+============= ===== ===== ========== ==========================================
+clk_fe        in    1                front-end clock
+clk_core      in    1                core clock
+rst_fe_n      in    1     clk_fe     front-end reset, synchronized, used
+                                     synchronously
+rst_core_n    in    1     clk_core   core reset, synchronized, used
+                                     synchronously
+test_enable   in    1                ``scan_en``, bypasses the unit's own reset
+                                     synchronizer in scan shift
+fe_valid      in    1     clk_fe     front-end word valid
+fe_ready      out   1     clk_fe     front-end word accepted
+fe_data       in    96    clk_fe     front-end word
+fe_last       in    1     clk_fe     last word of a packet
+out_valid     out   1     clk_core   word valid
+out_ready     in    1     clk_core   word accepted
+out_data      out   96    clk_core   word
+out_last      out   1     clk_core   ``fe_last`` of the word
+out_first     out   1     clk_core   first-beat mark of the word
+out_abort     out   1     clk_core   pulse, a front-end reset cut the stream
+============= ===== ===== ========== ==========================================
+
+Every output is driven by a register. ``out_valid``, ``out_data``,
+``out_last`` and ``out_first`` form a valid/ready stream. A word stays on the
+outputs until it moves, except that ``out_valid`` falls without a transfer
+when the core side learns of a reset (Reset bridge).
+
+Registers
+---------
+
+================== ======== ===== ==============================================
+Register           Clock    Reset Contents
+================== ======== ===== ==============================================
+fe_ready           clk_fe   0     room for the input register's word and one
+                                  more
+in_valid           clk_fe   0     input register holds a word
+in_data, in_last,  clk_fe   none  the word, ``fe_last`` and its first-beat mark
+in_first
+first_next         clk_fe   1     the next accepted word is a first beat
+write_pointer,     clk_fe   none  binary and Gray write pointer, cleared by the
+write_gray                        bridge
+memory             clk_fe   none  8 words of 98 bits
+fe_state           clk_fe   see   front-end bridge state
+                            below
+fe_stop            clk_fe   see   stop request to the core side
+                            below
+fe_cut             clk_fe   1     the current sequence contains a front-end
+                                  reset (held in FE_RELEASE_RESET)
+read_pointer,      clk_core none  binary and Gray read pointer, cleared by the
+read_gray                         bridge
+out_valid          clk_core 0     output word valid
+out_data,          clk_core none  output word
+out_last,
+out_first
+core_ack           clk_core none  acknowledge of the stop request, held while
+                                  the core is in reset
+core_req           clk_core 1     the core was reset and waits for a sequence
+core_cut           clk_core 1     the current sequence contains a core reset
+abort_owed         clk_core 0     a front-end reset was seen in this sequence
+out_abort          clk_core 0     abort pulse
+================== ======== ===== ==============================================
+
+The six synchronizers carry ``read_gray``, ``core_ack`` and ``core_req`` into
+``clk_fe`` and ``write_gray``, ``fe_stop`` and ``fe_cut`` into ``clk_core``.
+A seventh synchronizer, a ``trs_reset_sync`` clocked by ``clk_fe``, takes the
+core reset into the front-end side. No register has an asynchronous reset
+except the two stages of that reset synchronizer.
+
+Write side
+----------
+
+A word moves at the front-end port in a cycle in which ``fe_valid`` and
+``fe_ready`` are high, and enters the input register. In the next cycle it is
+written into the entry that ``write_pointer`` selects, and both write
+pointers advance at the same edge. ``fe_ready`` is computed one cycle ahead
+from the fill seen by the front end,
+
+``fill = write_pointer_next - read_pointer_fe``,
+
+where ``read_pointer_fe`` is the synchronized Gray read pointer converted to
+binary and ``write_pointer_next`` includes a write in the current cycle. A
+stale read pointer only overstates the fill.
+
+======================================= =======================================
+Condition at the clk_fe edge            fe_ready after the edge
+======================================= =======================================
+either reset, or the bridge not running 0
+a word accepted in this cycle           1 if ``fill`` is at most 6
+no word accepted                        1 if ``fill`` is at most 7
+======================================= =======================================
+
+The input register's word and one more word therefore always have an entry.
+With ``out_ready`` high, a word accepted at a ``clk_fe`` edge appears on
+``out_valid`` after one more ``clk_fe`` edge and three to four ``clk_core``
+edges.
+
+Read side
+---------
+
+The core side compares ``read_gray`` with the synchronized ``write_gray``.
+When they differ, the bridge is running and the output register is empty or
+its word moves, the register loads the entry that ``read_pointer`` selects and
+both read pointers advance. The FIFO words are read only under that
+condition, which follows from the synchronized write pointer. One word can
+leave every ``clk_core`` cycle.
+
+First-beat mark
+---------------
+
+The front-end side marks the first word accepted after each word with
+``fe_last`` and the first word accepted after its own reset. A core reset
+alone does not change the mark, because the front end goes on with its
+packet. The parser discards words after a core reset until a marked one
+arrives.
+
+Reset bridge
+------------
+
+Four signals carry the bridge between the domains. ``fe_stop`` asks the core
+side to stop, ``core_ack`` answers it, ``core_req`` asks the front-end side
+for a sequence after a core reset, and ``fe_cut`` tells the core side that a
+front-end reset took part in the sequence. A sequence is a four-phase
+handshake on ``fe_stop`` and ``core_ack``.
+
+================= ======= ========================================================
+State (clk_fe)    fe_stop Leaves when
+================= ======= ========================================================
+FE_RUN            0       ``core_req`` is seen (to FE_STOP)
+FE_STOP           1       ``core_ack`` is seen, and the write pointers are cleared
+                          (to FE_CLEAR)
+FE_CLEAR          1       the read pointer is seen at 0 and ``core_req`` low (to
+                          FE_RELEASE)
+FE_RELEASE        0       ``core_ack`` is seen low, to FE_STOP if ``core_req`` is
+                          seen, else to FE_RUN
+FE_RELEASE_RESET  0       ``core_ack`` is seen low (to FE_STOP)
+================= ======= ========================================================
+
+A front-end reset holds the state at FE_STOP, or at FE_RELEASE_RESET when
+``fe_stop`` was low and ``core_ack`` is still seen high. The write pointers
+are cleared in FE_RELEASE_RESET as well, where they are already 0 except
+after power-up. ``fe_ready`` can be high only in FE_RUN.
+
+============= ======== ======== =================================================
+State         core_ack core_req Core side
+(clk_core)
+============= ======== ======== =================================================
+run           0        0        reads the FIFO
+stopped       1        0        reads nothing, ``out_valid`` low
+requesting    either   1        reads nothing, ``out_valid`` low
+============= ======== ======== =================================================
+
+``core_ack`` rises when ``fe_stop`` is seen high and the core is not in reset.
+It falls when ``fe_stop`` is seen low, the synchronized write pointer is 0 and
+the core is not in reset. It has no reset and holds its value during a core
+reset. ``read_pointer`` is cleared in every cycle in which ``fe_stop`` is seen
+high. ``core_req`` is set by the core reset and cleared when ``fe_stop`` is
+seen high after the reset.
+
+These rules keep the sequence safe whatever the two clocks and resets do:
+
+* ``fe_stop`` rises only after ``core_ack`` has been seen low since the last
+  sequence, so the front end cannot take an acknowledge of an earlier
+  sequence for the new request.
+* Each side clears its pointer only while both sides are stopped. The front
+  end stops writing before it raises ``fe_stop``, and the core stops reading
+  in the cycle in which it sees it.
+* Each side resumes only after it has seen the other side's pointer at 0, so
+  a pointer that changed several bits at once is never compared while running.
+* ``core_ack`` is never forced by the core reset. A reset value would end a
+  sequence that the front end is still in (the copy ``ack_reset`` under Fault
+  copies).
+
+Front-end reset alone
+   ``fe_ready`` falls at the first ``clk_fe`` edge of the reset. Words already
+   in the FIFO can still leave until the core side sees ``fe_stop``. From then
+   on ``out_valid`` is low and the word in the output register is dropped.
+   ``out_abort`` is high for one ``clk_core`` cycle, the first in which
+   ``core_ack`` is low again, before any word that the front end offers after
+   the reset. The FIFO is empty afterwards.
+
+Core reset alone
+   The unit's own reset synchronizer takes ``rst_core_n`` into ``clk_fe``, so
+   ``fe_ready`` falls at the first ``clk_fe`` edge of the core reset. The core
+   side reads nothing from the first ``clk_core`` edge of the reset, and
+   ``core_req`` starts a sequence that ends after the reset. No word accepted
+   before ``fe_ready`` fell leaves the unit, and no abort is sent.
+
+Both resets
+   As a core reset. A front-end reset that falls into a sequence in which the
+   core was reset gives no abort, because no word has left since the core
+   reset and no packet can be open.
+
+A front-end reset that comes while a sequence is running, before ``fe_ready``
+has risen again, joins that sequence and shares its pulse. One that comes
+while ``fe_stop`` is being withdrawn starts a sequence of its own after the
+first one ends, and each sends its pulse. ``out_abort`` is also sent when no
+packet is open, and the parser then ignores it.
+
+At power-up both resets are asserted for at least the minimum length of the
+interface document (Resets), 4 cycles of ``clk_fe``. That flushes the
+synchronizers, whose power-up state is arbitrary, before either side acts on
+them. The first sequence then clears both pointers, and no abort is sent
+because the core was in reset.
+
+In the testbench runs of commit ``777b4e3`` (seeds 1 to 6), ``fe_ready`` rose
+again at most 13 ``clk_fe`` cycles after both synchronized resets had ended,
+and at most 20 cycles with the random wire delay and late resolution.
+
+Crossings
+---------
+
+=================================== =========== ===============================
+From                                Into        Scheme
+=================================== =========== ===============================
+``write_gray[3:0]``                 clk_core    synchronizer, Gray coded
+``fe_stop``, ``fe_cut``             clk_core    synchronizer
+``read_gray[3:0]``                  clk_fe      synchronizer, Gray coded
+``core_ack``, ``core_req``          clk_fe      synchronizer
+``memory`` to ``out_data``,         clk_core    qualified by the synchronized
+``out_last``, ``out_first``                     ``write_gray``
+``rst_core_n`` to                   clk_fe      reset synchronizer, asserted
+``u_core_reset_fe``                             at once, released after two
+                                                ``clk_fe`` edges
+=================================== =========== ===============================
+
+The synchronizer stages are separate registers (``sync_first`` and
+``sync_second`` in ``trs_sync``), and each first stage feeds only its second
+stage. The crossing paths are bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``clk_fe`` period (2.0345 ns) and have
+``set_false_path -hold``. A FIFO word is written at the same ``clk_fe`` edge
+as the write pointer advances, and the earliest read of it follows the
+pointer's capture by two ``clk_core`` edges (2.222 ns), which leaves 188 ps
+over the bound for the difference in clock arrival and setup. The bridge does
+not rely on any relation between the delays of different crossings. Each
+side waits for the pointer value it needs, and every other step is a
+handshake.
+
+Timing
+------
+
+On the core side the longest path runs from the synchronized write pointer
+through a 4-bit Gray compare, the read enable and its fan-out to the 98
+enables of the output register. The read multiplexer is selected by
+``read_pointer`` directly from its register. On the front-end side
+``fe_valid`` (915 ps input budget) passes two gates to ``fe_ready`` and the
+input register's enable, and the fill is computed from registers in the same
+cycle.
+
+A trial synthesis of the unit alone against the slow-corner RVT and LVT
+libraries (commit ``8230568``, not part of the flow, with 300 ps assumed on
+``out_ready``, ``out_*`` and the resets) gave 3,553 cells, of them 1,035
+registers, and 525 um2. By its estimate of the layout it met the 1,111 ps
+clock with 49 ps to spare. The latest path ran from ``rst_core_n`` to the
+enable of ``out_data``.
+
+Verification
+------------
+
+``tests/unit/cdc/run.sh`` runs the unit testbench in Verilator for seeds 1 to
+6 with two builds, then the six proof tasks and the reach run below. It prints
+``N passed, N failed`` and exits non-zero on a miss. ``--no-proof`` leaves the
+formal runs out and says so, and ``--mutants`` adds the fault copies below.
+The proof tasks take up to an hour each.
+
+The testbench uses the specified clock periods with a random phase per seed,
+the two reset synchronizers of the top level, and words that carry a sequence
+number in their low 32 bits. One build uses ``trs_sync`` as it is. The other
+replaces it with a model in which every change reaches the first stage after
+a wire delay of 0 to 2.0 ns, mostly at either extreme, and then resolves to
+the old value for one edge at random, as a metastable stage can. The
+testbench runs random traffic and back-pressure, a full-rate stream, the
+drained FIFO with both pointers at entry 5 followed by a front-end reset,
+each kind of reset (front end, core, both in either order) at 40 points
+0.4 ns apart after a word is accepted, a second reset of each kind in each
+state of the bridge sequence, 20 isolated front-end resets and 60 random
+resets of random length, some in close succession. Every reset is at least
+the minimum length, and a third of them exactly that.
+
+==================================== ==========================================
+Check                                Rule
+==================================== ==========================================
+order and integrity                  every word that leaves was accepted, in
+                                     order, with its data, ``out_last`` and
+                                     ``out_first`` unchanged
+no loss                              a word that does not leave was accepted
+                                     before ``fe_ready`` fell for a reset
+no stale word                        nothing accepted before a core reset
+                                     leaves after it, and nothing accepted
+                                     before a front-end reset leaves after
+                                     its abort
+abort needed                         once a word has left, a front-end reset
+                                     is answered by ``out_abort`` before any
+                                     later word, unless the core is reset
+no spurious abort                    every abort answers a front-end reset
+                                     that no other abort answered
+one abort each                       20 isolated front-end resets give 20
+                                     aborts
+``fe_ready`` in reset                low from the second ``clk_fe`` edge of
+                                     either reset
+``fe_ready`` after reset             rises within 200 ``clk_fe`` cycles of the
+                                     end of the resets
+held word                            unchanged until it moves, unless a reset
+                                     is being handled
+``out_valid`` after a stop           low from the cycle after the core side
+                                     saw ``fe_stop`` (the only check that
+                                     looks inside the unit)
+full rate                            no back-pressure on a full-rate stream
+                                     with ``out_ready`` high (plain build)
+unknown outputs                      ``fe_ready``, ``out_valid`` and
+                                     ``out_abort`` never unknown after the
+                                     resets acted, nor the word while valid
+                                     (four-state runs only)
+==================================== ==========================================
+
+On commit ``777b4e3`` both builds passed for seeds 1 to 6 (``run.sh
+--no-proof``, 25 seconds). Each seed moved about 14,500 words through about
+270 front-end resets. The plain build also passed in the four-state simulator
+for seeds 1 to 3, by hand and outside ``run.sh``. Its unknown-output check
+was seen to fail there on a copy whose ``out_abort`` had no reset.
+
+The proofs (``tests/unit/cdc/trs_fe_cdc.sby``, abc pdr) run the unit with
+both clocks free and a synchronizer model whose first stage may resolve each
+changed bit one edge late. They assume one or two ``clk_core`` edges between
+two ``clk_fe`` edges, as the two frequencies give, and both resets asserted at
+power-up for 4 ``clk_fe`` edges and 7 ``clk_core`` edges after the other
+clock's first edge. Later resets may be as short as one edge, which is
+shorter than the specification allows. The harness marks two words, A and
+then B, and the checks fall into five groups, each proved as a task of its
+own. ``DEPTH`` is the FIFO depth that the task sets.
+
+============ ===== ============================================================
+Task         DEPTH Proved
+============ ===== ============================================================
+stale        4     A never leaves after a core reset that followed its
+                   acceptance, nor after the abort of a front-end reset that
+                   followed it
+duplicates   4     A and B each leave at most once, and only after acceptance
+order        2     A never leaves after B, and B leaves only after A unless a
+                   reset came in between or A was accepted in the four
+                   ``clk_fe`` edges in which a core reset reaches the front end
+aborts       2     B accepted after a front-end reset that followed A's
+                   departure leaves only after an abort, unless the core was
+                   reset, and no abort comes without a front-end reset to
+                   answer
+ready        2     ``fe_ready`` is low after each front-end reset edge
+held         2     a held word stays until it moves unless a front-end reset
+                   cut it
+============ ===== ============================================================
+
+The bridge does not depend on the depth, which sets only the pointer width and
+the ``fe_ready`` limits, and the testbench runs the depth of 8. The task
+``reach`` (abc bmc3) must find a trace in which B leaves after a front-end
+reset that an abort answered, which shows that the assumptions leave resets,
+aborts and later words possible. The model has no wire delay beyond the late
+edge, and the proofs do not show that a sequence ends, which the testbench
+checks.
+
+The runs below were made on the RTL of commit ``8230568``, which the later
+commits leave unchanged. Each task was run on its own with ``sby -f
+trs_fe_cdc.sby TASK``, as ``run.sh`` runs it, but not in one ``run.sh`` run.
+The ``stale`` and ``duplicates`` runs used the task file before ``stream``
+was split into ``ready`` and ``held``, with the same checks in those tasks.
+
+============ ===== ============================== ============================
+Task         DEPTH Result                         Seen to fail on
+============ ===== ============================== ============================
+stale        4     proved in 7 minutes            ``no_release_reset``
+duplicates   4     proved in 59 minutes           ``ack_reset``
+order        2     proved in 14 minutes           ``overfill``
+aborts       2     proved in 19 minutes           ``stale_cut``
+ready        2     proved in under a second       ``ready_in_reset``
+held         2     undecided after 60 minutes     ``overwrite_held``
+reach        4     trace found at step 70 in one  \-
+                   minute
+============ ===== ============================== ============================
+
+Runs that did not finish: all checks together at the depth of 8 (3 of 12
+assertions proved when stopped after 60 minutes), ``stale`` at the depth of 8
+(stopped after 20 minutes), ``order`` at the depth of 4 and ``ready`` and
+``held`` together at the depth of 2 (each stopped after 60 minutes). These,
+and ``held`` above, count as undecided, not as passed, so ``run.sh`` fails on
+``held`` until that proof closes. The testbench checks the held word in every
+run. The fault copies in the last column were
+checked with all checks together in the mutant run, except ``overfill`` and
+``overwrite_held``, which were checked by hand with a bounded search (abc
+bmc3, depth 120) of the task's checks.
+
+Fault copies
+------------
+
+``tests/unit/cdc/mutants.py`` writes each broken copy under
+``build/cdc/mutants``, and ``run.sh --mutants`` runs both testbench builds on
+each. A copy that both builds pass then goes to the task ``all`` (every check
+together, ``DEPTH`` 4, 20 minutes at most).
+
+The run of ``run.sh --only-mutants`` on commit ``777b4e3`` gave the results
+below, with the testbench first and the proof of all checks for the copies
+that the testbench passed. The summary line of that run was lost, because the
+script was edited while it ran. ``run.sh --no-proof --only-mutants`` on commit
+``82a70f3`` then gave 10 copies rejected by the testbench and 6 not, the same
+split as below, with ``overwrite_held`` added.
+
+=================== ============================================ ==============================
+Copy                Fault                                        Result
+=================== ============================================ ==============================
+naive_clear         write pointer cleared at once by the         word repeated (testbench)
+                    front-end reset, the drained-FIFO case
+no_write_zero_wait  core resumes without seeing the cleared      not caught, proof undecided
+                    write pointer
+no_read_zero_wait   front end releases without seeing the        not caught, proof undecided
+                    cleared read pointer
+no_release_reset    stop request raised again while the last     word after its abort (proof,
+                    acknowledge is high                          stale)
+ack_reset           acknowledge cleared by the core reset        word left twice (proof,
+                                                                 duplicates)
+abort_never         no abort                                     word before abort (testbench)
+abort_always        abort at every release                       abort without reset (testbench)
+first_after_reset   no first-beat mark after a front-end reset   first mark (testbench)
+overfill            ``fe_ready`` ignores the input register      word lost (testbench)
+keep_valid_on_stop  ``out_valid`` kept after the stop is seen    ``out_valid`` check (testbench)
+ready_in_reset      ``fe_ready`` not cleared by the reset        ``fe_ready`` check (testbench)
+core_reset_late     ``fe_ready`` ignores the unit's copy of the  ``fe_ready`` check (testbench)
+                    core reset
+overwrite_held      output register reloaded while its word      held word changed (testbench)
+                    waits
+binary_pointer      write pointer crosses in binary              word repeated (testbench)
+read_while_stopping core reads in the cycle it sees the stop     not caught, proof undecided
+stale_cut           cut mark cleared only in FE_RUN              abort without reset (proof, aborts)
+=================== ============================================ ==============================
+
+The copies that nothing caught stay listed as misses. ``no_write_zero_wait``
+and ``no_read_zero_wait`` remove the waits for the cleared pointers. The write
+pointer is cleared at least one ``clk_fe`` edge before ``fe_stop`` falls, and
+the read pointer in the same ``clk_core`` edge in which ``core_ack`` rises,
+so within the crossing bound each wait only guards against a skew of more
+than one edge between two crossings. No test here produces such a skew, and
+the waits stay in the RTL. ``read_while_stopping`` starts a read in the cycle
+in which the stop request is seen, and that read is overridden in the same
+cycle by the pointer clear and by ``out_valid`` falling, so it has no effect
+at the ports. Its 20-minute proof was undecided, and it has not been proved
+equivalent.
+
+Limits and open points
+----------------------
+
+* ``fe_ready`` is a register, so it is still high in the ``clk_fe`` cycle in
+  which a core reset is asserted. A word that moves in that cycle is
+  discarded. From the second edge on ``fe_ready`` is low.
+* Eight entries cover the pointer round trip only when the crossing wires are
+  short. With up to 2.0 ns on every crossing and late resolution, a full-rate
+  stream saw ``fe_ready`` low in 144 to 160 of 2,000 ``clk_fe`` cycles. The
+  testbench fails on any back-pressure in the plain build only.
+* Front-end resets that fall into one clear sequence share one
+  ``out_abort``, and a pulse is also sent when no packet is open. The parser
+  must count a dropped packet only when one is open.
+* ``rst_core_n`` is both a synchronous reset in ``clk_core`` and the
+  asynchronous reset of ``u_core_reset_fe``, which lint reports.
+* The proofs run at a depth of 2 or 4, not 8. They do not show that a
+  sequence ends, and they allow no more than one late edge on a crossing.
+* Not run for this unit: gate-level simulation, coverage, and timing of the
+  crossing constraints, which wait for the first layout.
