@@ -344,7 +344,7 @@ two ``clk_fe`` edges, as the two frequencies give, and both resets asserted at
 power-up for 4 ``clk_fe`` edges and 7 ``clk_core`` edges after the other
 clock's first edge. Later resets may be as short as one edge, which is
 shorter than the specification allows. The harness marks two words, A and
-then B, and the checks fall into five groups, each proved as a task of its
+then B, and the checks fall into six groups, each proved as a task of its
 own. ``DEPTH`` is the FIFO depth that the task sets.
 
 ============ ===== ============================================================
@@ -399,10 +399,12 @@ assertions proved when stopped after 60 minutes), ``stale`` at the depth of 8
 ``held`` together at the depth of 2 (each stopped after 60 minutes). These,
 and ``held`` above, count as undecided, not as passed, so ``run.sh`` fails on
 ``held`` until that proof closes. The testbench checks the held word in every
-run. The fault copies in the last column were
-checked with all checks together in the mutant run, except ``overfill`` and
-``overwrite_held``, which were checked by hand with a bounded search (abc
-bmc3, depth 120) of the task's checks.
+run.
+
+The fault copies in the last column were checked with all checks together in
+the mutant run, except three that were checked by hand: ``ready_in_reset``
+with the task ``ready``, and ``overfill`` and ``overwrite_held`` with a
+bounded search (abc bmc3, depth 120) of their task's checks.
 
 Fault copies
 ------------
