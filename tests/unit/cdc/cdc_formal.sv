@@ -40,7 +40,7 @@ module cdc_formal #(
     .out_abort   (out_abort)
   );
 
-  // Two words are tracked, A and then B. Bit 0 marks A and bit 1 marks B,
+  // two words are tracked, A and then B. bit 0 marks A and bit 1 marks B,
   // every other word carries zeros there.
   logic a_sent = 1'b0;
   logic b_sent = 1'b0;
@@ -67,8 +67,8 @@ module cdc_formal #(
 
   assign fe_accept = fe_valid & fe_ready & rst_fe_n;
 
-  // The front end learns of a core reset through the request synchronizer,
-  // so words accepted in the next four clk_fe edges may still be discarded.
+  // a word accepted in the four clk_fe edges after a core reset began may
+  // still be discarded, since the clear sequence follows the reset
   assign core_reset_recent = core_in_reset || (core_reset_toggle != core_reset_toggle_fe) || (fe_edges_since_core_reset < 3'd4);
 
   always_ff @(posedge clk_fe) begin
@@ -207,9 +207,9 @@ module cdc_formal #(
   end
 `endif
 
-  // Both resets start asserted and stay so for the minimum length, counted
+  // both resets start asserted and stay so for the minimum length, counted
   // from the first edge of the other clock, which flushes the synchronizers
-  // that power up at random. Later resets may be as short as one edge.
+  // that power up at random. later resets may be as short as one edge.
   logic fe_clocked = 1'b0;
   logic core_clocked = 1'b0;
   logic [2:0] power_up_fe_edges = 3'd0;
@@ -232,7 +232,7 @@ module cdc_formal #(
     end
   end
 
-  // At 900 and 491.52 MHz one or two clk_core edges fall between two clk_fe
+  // at 900 and 491.52 MHz one or two clk_core edges fall between two clk_fe
   // edges.
   logic [1:0] core_edges_in_fe_cycle = 2'd0;
   logic fe_edge_parity = 1'b0;

@@ -9,7 +9,7 @@ module trs_sync #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Each change reaches the first stage after a random wire delay of up to
+  // each change reaches the first stage after a random wire delay of up to
   // one clk_fe period, the bound that the crossing constraints set, and
   // changes of one bit arrive in order.
   localparam real MAX_DELAY = 2.0;

@@ -132,8 +132,8 @@ module trs_fe_cdc_tb;
   int unsigned words_in = 0;
   logic expect_first = 1'b1;
 
-  // Words up to discard_limit may be missing at the output, because a reset
-  // came before they left. Words up to stale_limit must never appear again.
+  // words up to discard_limit may be missing at the output, because a reset
+  // came before they left. words up to stale_limit must never appear again.
   int unsigned discard_limit = 0;
   int unsigned stale_limit = 0;
   int unsigned fe_cut_seq = 0;
@@ -442,7 +442,7 @@ module trs_fe_cdc_tb;
         end
       end
       $display("full rate: fe_ready low in %0d of 2000 clk_fe cycles", low_cycles);
-      // The wire-delay model stretches the pointer round trip past what eight
+      // the wire-delay model stretches the pointer round trip past what eight
       // entries cover, so the figure is only printed there.
       if (low_cycles != 0 && !$test$plusargs("wire_delay")) begin
         fail("the FIFO throttled a full-rate stream");
