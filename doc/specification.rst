@@ -301,6 +301,8 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 .. include:: spec/internal.rst
 
+.. include:: spec/cdc.rst
+
 .. include:: spec/control.rst
 
 .. include:: spec/corr.rst
