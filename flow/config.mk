@@ -27,10 +27,12 @@ FAST_LIB_KINDS = $(subst _SS_,_FF_,$(LIB_KINDS))
 export FAST_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(FAST_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
                         $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# floorplan
+# floorplan; the outline is fixed at RTL freeze: the frozen netlist's 18,012 um2 of
+# cells and SRAMs at 53 %, 3:2, with the height on whole rail pairs
 export CORE_UTILIZATION = 0.53
 export CORE_ASPECT = 1.5
-export PLANNED_LOGIC_AREA = 7000
+export CORE_WIDTH = 225.99
+export CORE_HEIGHT = 150.66
 export CORE_MARGIN_Y = 2.16
 export MACRO_CHANNEL = 10
 export MACRO_HALO = 2

@@ -6,7 +6,7 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FUNC)
 
-# core size from the netlist: cells and macros at the starting utilization, 3:2
+# cells and macros of the netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -21,15 +21,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a netlist with stub units is far below the planned logic, which then sizes the core
-set sizing_area [expr {max($cell_area, $::env(PLANNED_LOGIC_AREA))}]
-set core_target [expr {($sizing_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-
-# rail pairs are 0.54 um, so the height snaps to them and the width follows at 3:2
-set aspect $::env(CORE_ASPECT)
-set rail_pitch 0.54
-set core_height [expr {ceil(sqrt($core_target / $aspect) / $rail_pitch) * $rail_pitch}]
-set core_width [expr {$aspect * $core_height}]
+# the outline is fixed; the areas are kept for the floorplan check
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set aspect [expr {$core_width / $core_height}]
 set margin_y $::env(CORE_MARGIN_Y)
 set margin_x [expr {$aspect * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -42,7 +37,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 set sizing [open $out_dir/sizing.tcl w]
-foreach name {cell_area macro_area sizing_area core_target core_width core_height die_width die_height margin_x margin_y} {
+foreach name {cell_area macro_area core_width core_height die_width die_height margin_x margin_y} {
   puts $sizing [list set $name [set $name]]
 }
 close $sizing

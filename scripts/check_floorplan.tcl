@@ -25,10 +25,10 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.005}] \
   [format "die %.2f x %.2f um, %.4f:1 wide east-west" [um [$die dx]] [um [$die dy]] $aspect]
-set planned [expr {($sizing_area + $macro_area) / $core_area}]
+set planned [expr {($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$planned <= $::env(CORE_UTILIZATION) + 0.002 && $planned >= $::env(CORE_UTILIZATION) - 0.01}] \
-  [format "core %.1f um2 holds %.1f %% at the sizing area (cells %.1f, planned floor %.1f, macros %.1f um2)" \
-    $core_area [expr {100 * $planned}] $cell_area $::env(PLANNED_LOGIC_AREA) $macro_area]
+  [format "core %.1f um2 holds %.1f %% of the netlist (cells %.1f, macros %.1f um2)" \
+    $core_area [expr {100 * $planned}] $cell_area $macro_area]
 
 set placed_area 0.0
 set logic_cells 0

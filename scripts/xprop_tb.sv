@@ -55,6 +55,7 @@ module xprop_tb;
     end
   end
 
+  // bridge start state
   initial begin
     repeat (4) @(posedge clk_fe);
     checking = 1'b1;
