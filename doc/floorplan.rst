@@ -14,34 +14,35 @@ settings in ``flow/config.mk``. The tools that run each step are listed in
 Die and core
 ------------
 
-The core holds the synthesized cells and the SRAMs at 53 % starting
-utilization. Its height is rounded up to whole pairs of rows (0.54 um), and
-the width follows at 3:2. The margins are 2.16 um north and south and 3.24 um
-east and west, so the die is exactly 3:2 as well.
+The outline was fixed at RTL freeze from the frozen netlist: the core holds
+its cells and the SRAMs at 53 % starting utilization, its height rounded up to
+whole pairs of rows (0.54 um), and the width follows at 3:2. The margins are
+2.16 um north and south and 3.24 um east and west, so the die is exactly 3:2
+as well. ``flow/config.mk`` now gives the core size (``CORE_WIDTH``,
+``CORE_HEIGHT``), and the floorplan check holds the netlist's share of it.
 
 ================================= ============ ===============================
 Quantity                          Value        Derivation
 ================================= ============ ===============================
 SRAM area (LEF)                   5,611.5 um2  6 x 702.2 + 3 x 280.9 + 351.1
                                                + 2 x 102.1
-Synthesized cell area             12,418 um2   SRAMs aside, 80,967 cells
-Sizing area for the cells         12,418 um2   larger of the netlist and the
-                                               plan's 7,000 um2
-Core area target                  34,018 um2   (12,418 + 5,611.5) / 0.53
-Core height                       150.66 um    sqrt(34,018 / 1.5) = 150.59,
+Synthesized cell area             12,401 um2   frozen netlist, SRAMs aside,
+                                               80,979 cells
+Core area target                  33,986 um2   (12,401 + 5,611.5) / 0.53
+Core height                       150.66 um    sqrt(33,986 / 1.5) = 150.52,
                                                up to 279 rail pairs
 Core width                        225.99 um    1.5 x 150.66
-Core area                         34,048 um2   53.0 % at the sizing area
+Core area                         34,048 um2   52.9 % at the frozen netlist
 Die                               232.47 x     core + 2 x 3.24, core + 2 x
-                                  154.98 um    2.16
+                                  154.98 um    2.16, 36,028 um2
 ================================= ============ ===============================
 
 The synthesized logic is 1.8 times the plan's estimate of 7,000 um2, so the
 core is 226 x 151 um rather than the plan's 190 x 127 um. While units were
-stubs the netlist was far below the plan's figure, and a core sized from it
-could not hold the two symbol-store rows, so the plan's figure stands as a
-floor (``PLANNED_LOGIC_AREA``); r01 was sized by it (190 x 126 um). The core
-follows the netlist until the outline is fixed at RTL freeze.
+stubs the netlist was far below the plan's figure, so the plan's figure stood
+as a floor for the core size; r01 was sized by it (190 x 126 um). From r02 to
+r12 the core followed the netlist, and r12's netlist gave the same outline as
+the frozen one.
 
 SRAMs
 -----
@@ -304,8 +305,9 @@ most 350 ps), slew at every pin of both clock trees at every corner and mode
 80 ps, design review DR-11), that the cells driving SRAM inputs and the first
 register or gate behind them are RVT and hold at every SRAM input at the fast
 corner with 10 ps of uncertainty (DR-8), a scan shift through all 8 chains on
-the final netlist, and a four-state run from X in which no valid, ready or
-last output may be unknown after reset. Their results on r12 are in
+the final netlist, and a four-state run in which no valid, ready or last
+output may be unknown after reset (from X, but for the two handshake registers
+of the front-end reset bridge, which start in each of their four states). Their results on r12 are in
 ``runs/r12.rst``, and ``runs/own_checks.rst`` shows each of them failing on a
 bad input.
 

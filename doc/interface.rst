@@ -340,8 +340,10 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously in their
 own domain. Each must stay low for at least 4 cycles of ``clk_fe`` (8.2 ns).
-``fe_ready`` is low while either domain is in reset and until the input FIFO is
-cleared after it.
+``fe_ready`` is a register: it falls at the first ``clk_fe`` edge after either
+reset is asserted, and stays low while that domain is in reset and until the
+input FIFO is cleared after it. A word that moves at that first edge of a core
+reset is discarded with the rest of the FIFO.
 
 Core reset alone
    Clears every register of the core domain, the counters included, and marks

@@ -383,10 +383,8 @@ be, with the reason.
 * The interface document does not say whether the packet tail that is
   discarded after a core reset counts in DROPPED. The plan says it does. The
   bench accepts 0 or 1 and carries the count into the replay that follows.
-* The interface document says that ``fe_ready`` is low while either domain is
-  in reset. The crossing unit drops it at the first ``clk_fe`` edge of a core
-  reset through a reset synchronizer of its own, and the bench allows that one
-  edge.
+* ``fe_ready`` falls at the first ``clk_fe`` edge after a reset is asserted,
+  so the bench allows that one edge.
 * The base sequence's configuration write changes NUM_RB and NUM_LAGS, so
   every burst after a core reset restarts the history whether or not the
   reset cleared it. Only bit 4 of STATUS in the register probe shows that the
@@ -408,6 +406,11 @@ be, with the reason.
   the design.
 * A random start state comes from the simulator (random register contents in
   the netlist runs), not from the bench.
+* The project's four-state check of the final netlist starts the reset
+  bridge's ``core_ack`` and ``fe_stop`` in each of their four states rather
+  than at X, because neither has an unconditional reset. It cannot catch a
+  missing reset on those two registers. Their settling from any start state
+  rests on the crossing unit's proofs and its random-start testbench.
 
 Status
 ------

@@ -4,8 +4,8 @@ Own sign-off checks seen to fail
 Each check that ``make signoff-checks`` runs was run once on a deliberately
 bad input, made from the final layout of r11 or r12, to see it fail with a non-zero exit.
 The bad inputs were scratch copies under ``build/route/faults`` and were not
-committed. Each good input passed the same check (runs/r12.rst), but for the
-four-state run.
+committed. Each good input passed the same check (runs/r12.rst, and for the
+four-state run runs/r13.rst).
 
 ============================ ============================================ =====================================================
 Check                        Bad input                                    Seen
@@ -30,11 +30,16 @@ scan shift                   final netlist with the SI pin of the 101st   ``chai
                              flop of chain 3 tied low                     ``SCAN SHIFT FAIL: 1 chains do not shift``, exit 1
 four-state run from X        RTL copy whose report register rpt_valid     ``XPROP FAIL: 19 unknown control outputs in 215
                              lost its reset                               samples``, exit 1
+four-state run, four bridge  r12's final netlist with the D input of the  ``XPROP FAIL: 194 unknown control outputs in 215
+start states                 crossing's ``out_valid`` register tied to X  samples`` in each run, ``xprop: 0 of 4 start states
+                                                                          pass``, exit 1
 ============================ ============================================ =====================================================
 
-The four-state check also fails on the final netlist itself (runs/r12.rst).
-The same testbench passes on the unchanged RTL, so the bad input above was
-taken on the RTL.
+The four-state check, run from all-X, also failed on r12's final netlist
+itself (runs/r12.rst), because the reset bridge's acknowledge and stop request
+have no unconditional reset. Since then it runs once for each of their four
+start states, with every other register at X (doc/verification.rst), and the
+second bad input above was taken on that form of the check.
 
 The dont_touch mark on the SRAM input buffers refused the swap at first
 (``tools/logs/route_runs.txt``), so the bad database clears the mark first.

@@ -66,8 +66,8 @@ unit_benches() {
 }
 step units unit_benches
 
-# the sign-off command's function checks on the RTL
-step signoff_function signoff_step build/ci/signoff_function.txt --only lock,design,bench,mutants
+# the sign-off command's function checks on the RTL, coverage since RTL freeze
+step signoff_function signoff_step build/ci/signoff_function.txt --only lock,design,bench,mutants,coverage
 
 # flow through placement with its checks, the proof and the early sign-off
 step flow make flow-ci

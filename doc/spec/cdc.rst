@@ -219,7 +219,11 @@ At power-up both resets are asserted for at least the minimum length of the
 interface document (Resets), 4 cycles of ``clk_fe``. That flushes the
 synchronizers, whose power-up state is arbitrary, before either side acts on
 them. The first sequence then clears both pointers, and no abort is sent
-because the core was in reset.
+because the core was in reset. ``core_ack`` and ``fe_stop`` have no
+unconditional reset, so a four-state simulation from all-X cannot resolve
+them: each side's reset branch chooses by the other's value. The four-state
+check of the final netlist therefore starts these two registers in each of
+their four states, and every other register at X.
 
 In the testbench runs of commit ``777b4e3`` (seeds 1 to 6), ``fe_ready`` rose
 again at most 13 ``clk_fe`` cycles after both synchronized resets had ended,
