@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 
 include flow/config.mk
 include tools/tools.mk
+include flow/handoff.mk
 
 BUILD = build/flow
 STAMPS = $(BUILD)/stamps
