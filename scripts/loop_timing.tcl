@@ -69,14 +69,15 @@ proc stage {label cycle from to {kind data}} {
 
 puts "loop_corner\t$corner\t[expr {$delay eq "max" ? "setup" : "hold"}]"
 
-# slot pipeline of the pivot job, cycles from its issue in X
+# slot pipeline of the pivot job, by the cycle in which each stage ends, from its issue in X
+# to its result in P = X + 6
 stage "issue" "X" {u_chol.u_issue.* u_chol.u_scale.*} {u_chol.u_issue.slot_* u_chol.u_issue.mtx_r*}
-stage "register-file read address" "X" {u_chol.u_issue.*} {u_matrix_mem*.u_ram}
-stage "register-file read data" "X + 1" {u_matrix_mem*.u_ram} {u_chol.*}
+stage "register-file read address" "X + 1" {u_chol.u_issue.*} {u_matrix_mem*.u_ram}
+stage "register-file read data" "X + 2" {u_matrix_mem*.u_ram} {u_chol.*}
 stage "complex multiply, partial products" "X + 3" {u_chol.operand_*} {u_chol.u_cmul.*}
 stage "complex multiply, final add" "X + 4" {u_chol.u_cmul.rr_* u_chol.u_cmul.ii_* u_chol.u_cmul.ri_* u_chol.u_cmul.ir_* u_chol.u_cmul.negate_*} {u_chol.u_cmul.p_*}
 stage "accumulator" "X + 5" {u_chol.u_cmul.p_* u_chol.acc_*} {u_chol.acc_*}
-stage "job result" "X + 6 = P" {u_chol.acc_* u_chol.snap_* u_chol.result_*} {u_chol.u_rsqrt.* u_chol.u_scale.* u_chol.snap_*}
+stage "job result" "P + 1" {u_chol.acc_* u_chol.snap_* u_chol.result_*} {u_chol.u_rsqrt.* u_chol.u_scale.* u_chol.snap_*}
 
 # reciprocal square root, cycles from the pivot's result in P
 stage "pivot clamp" "P + 2" {u_chol.u_rsqrt.pivot_reg* u_chol.u_rsqrt.valid*} {u_chol.u_rsqrt.clamped* u_chol.u_rsqrt.clamp*}
@@ -88,7 +89,7 @@ stage "Newton round" "P + 11" {u_chol.u_rsqrt.u_correction.* u_chol.u_rsqrt.seed
 # scaling and the write of the first entry
 stage "scale, partial products" "P + 12" {u_chol.u_rsqrt.* u_chol.u_scale.*} {u_chol.u_scale.u_scale_re.*_part* u_chol.u_scale.u_scale_im.*_part*}
 stage "scale, final add" "P + 13" {u_chol.u_scale.u_scale_re.*_part* u_chol.u_scale.u_scale_im.*_part*} {u_chol.u_scale.u_scale_re.product* u_chol.u_scale.u_scale_im.product*}
-stage "write back" "P + 14" {u_chol.u_scale.* u_chol.u_rsqrt.*} {u_chol.write_* u_chol.mtx_wen*}
+stage "write back" "P + 14" {u_chol.u_scale.* u_chol.u_rsqrt.*} {u_chol.write_* u_chol.mtx_wen* u_chol.u_issue.written_*}
 stage "register-file write" "P + 15" {u_chol.write_* u_chol.mtx_wen*} {u_matrix_mem*.u_ram}
 
 # chain hops into the solver registers, which share their flops with the loop
