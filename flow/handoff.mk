@@ -15,7 +15,7 @@ HANDOFF_A0_FUNC_SDC = $(SDC_FUNC)
 # revision b0, from the final database of the ECO, under its own constraints, which
 # source a0's by their place in the repository
 HANDOFF_B0_DIR = build/b0/3_final
-HANDOFF_B0_PARASITICS = build/signoff/$(DESIGN_NAME)_b0/parasitics
+HANDOFF_B0_PARASITICS = build/b0/signoff/parasitics
 HANDOFF_B0_SDC = eco/$(DESIGN_NAME)_b0_func.sdc eco/$(DESIGN_NAME)_b0_shift.sdc $(SDC_FILES)
 HANDOFF_B0_FUNC_SDC = eco/$(DESIGN_NAME)_b0_func.sdc
 
