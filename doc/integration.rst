@@ -79,6 +79,10 @@ Variable                    Default
 ``HANDOFF_B0_SDC``          B0's two mode files in ``eco/`` and A0's files
 =========================== ===================================================
 
+The area in the timing views (21,880 um2 in run r12) is that of the block's
+cells and SRAMs, not the die's 36,028 um2, so the outline must be taken from
+the abstract.
+
 For run r12 the views were written from a copy of its final folder and its
 sign-off parasitics in 38 s with 3 threads. The GDS is 137 MB, the abstract
 43 kB with 257 pins, each timing view 0.67 to 0.69 MB and each SPEF 174 MB.

@@ -21,7 +21,9 @@ constraints. Stages are found by instance name under ``u_chol`` and
 at their functional data pins. The tables give run r12 (9 s with 3 threads).
 Names drop the ``u_chol.`` prefix and the register suffix that synthesis
 adds. The Ends column is the cycle in which the stage's registers hold their
-result.
+result. The script stops with an error when a name pattern matches no
+register or a stage has no timed path, and it was seen to do both on edited
+copies.
 
 Setup at SS
 -----------
