@@ -81,9 +81,8 @@ Least margin
 
 Setup is tightest in the final add of the scaling multiply (P + 13, 35.9 ps),
 where the 48-bit sum passes a carry chain of 22 majority and full-adder
-cells. Its capture register is
-clocked 43 ps before its launch register, and clock reconvergence gives
-9.8 ps of that back. The first stages of the complex multiply (41.5 ps) and
+cells. Its capture register is clocked 43 ps before its launch register, and
+clock reconvergence gives 9.8 ps of that back. The first stages of the complex multiply (41.5 ps) and
 of the scaling multiply (41.8 ps) come next. The accumulator closes its
 one-cycle feedback with 65.6 ps to spare.
 
