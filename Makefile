@@ -9,6 +9,7 @@ PYTHON_EXE ?= python3
 include flow/config.mk
 include tools/tools.mk
 include flow/handoff.mk
+include eco/b0.mk
 
 BUILD = build/flow
 STAMPS = $(BUILD)/stamps
