@@ -26,13 +26,13 @@ Quantity                          Value        Derivation
 ================================= ============ ===============================
 SRAM area (LEF)                   5,611.5 um2  6 x 702.2 + 3 x 280.9 + 351.1
                                                + 2 x 102.1
-Synthesized cell area             12,401 um2   frozen netlist, SRAMs aside,
-                                               80,979 cells
-Core area target                  33,986 um2   (12,401 + 5,611.5) / 0.53
-Core height                       150.66 um    sqrt(33,986 / 1.5) = 150.52,
+Synthesized cell area             12,418 um2   frozen netlist, SRAMs aside,
+                                               80,967 cells
+Core area target                  34,018 um2   (12,418 + 5,611.5) / 0.53
+Core height                       150.66 um    sqrt(34,018 / 1.5) = 150.59,
                                                up to 279 rail pairs
 Core width                        225.99 um    1.5 x 150.66
-Core area                         34,048 um2   52.9 % at the frozen netlist
+Core area                         34,048 um2   53.0 % at the frozen netlist
 Die                               232.47 x     core + 2 x 3.24, core + 2 x
                                   154.98 um    2.16, 36,028 um2
 ================================= ============ ===============================
@@ -41,8 +41,8 @@ The synthesized logic is 1.8 times the plan's estimate of 7,000 um2, so the
 core is 226 x 151 um rather than the plan's 190 x 127 um. While units were
 stubs the netlist was far below the plan's figure, so the plan's figure stood
 as a floor for the core size; r01 was sized by it (190 x 126 um). From r02 to
-r12 the core followed the netlist, and r12's netlist gave the same outline as
-the frozen one.
+r12 the core followed the netlist. The frozen netlist is r12's, so the fixed
+outline is r12's.
 
 SRAMs
 -----

@@ -22,12 +22,12 @@ export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export LEF_FILES = $(TECH_LEF) $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
-# fast corner (FF, 0.77 V, 25 C) for the stages from the clock tree on; the SRAMs have one view
+# fast corner (FF, 0.77 V, 0 C) for the stages from the clock tree on; the SRAMs have one view
 FAST_LIB_KINDS = $(subst _SS_,_FF_,$(LIB_KINDS))
 export FAST_LIB_FILES = $(foreach vt,$(VT_FLAVORS),$(foreach kind,$(FAST_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(kind)))) \
                         $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# floorplan; the outline is fixed at RTL freeze: the frozen netlist's 18,012 um2 of
+# floorplan; the outline is fixed at RTL freeze: the frozen netlist's 18,030 um2 of
 # cells and SRAMs at 53 %, 3:2, with the height on whole rail pairs
 export CORE_UTILIZATION = 0.53
 export CORE_ASPECT = 1.5
