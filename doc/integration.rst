@@ -6,8 +6,9 @@ die is 232.47 x 154.98 um with the core 3.24 um inside it east and west and
 2.16 um north and south. Revision A0 is the first tapeout. Revision B0 is an
 ECO on A0's routed database that keeps the outline, pins, macros, flops and
 clock tree, so both revisions fit the same place in the chip. The figures in
-this document come from run r12 of A0 and will be replaced by those of the
-next A0 run and of B0 as they are built.
+this document come from run r12 of A0. Run r13, the clean rebuild at RTL
+freeze, gave the same final DEF byte for byte, and ``make handoff`` on r13
+wrote the same views, so they hold for r13 as well.
 
 Views
 -----
@@ -222,7 +223,6 @@ Not provided
 
 The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
-view. The abstract carries no antenna data on its pins. B0's views are not
-written yet, because B0's final database does not exist. A0's views of run
-r12 are not signed off: the project's own four-state check still fails
-(README, Status).
+view. The abstract carries no antenna data on its pins. A0's views of run r13
+are signed off (runs/r13.rst). B0's views are written by ``make handoff-b0``
+from B0's final database and its sign-off parasitics.

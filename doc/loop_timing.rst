@@ -18,7 +18,8 @@ once at the slow corner for setup and once at the fast corner for hold, each
 session with that corner's sign-off parasitics and the functional
 constraints. Stages are found by instance name under ``u_chol`` and
 ``u_matrix_mem*``, and each row is the worst path into the stage's registers
-at their functional data pins. The tables give run r12 (9 s with 3 threads).
+at their functional data pins. The tables give run r12 (9 s with 3 threads);
+run r13, whose layout is r12's, printed the same table.
 Names drop the ``u_chol.`` prefix and the register suffix that synthesis
 adds. The Ends column is the cycle in which the stage's registers hold their
 result. The script stops with an error when a name pattern matches no
