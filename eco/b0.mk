@@ -1,6 +1,6 @@
 # revision B0, the hold and transition ECO on the routed A0 layout
 .PHONY: b0 b0-start b0-repair b0-route signoff-b0 signoff-checks-b0 check-area-b0 check-clocks-b0 \
-  check-macro-pins-b0 check-targets-b0 check-scan-shift-b0 check-xprop-b0 check-changes-b0
+  check-macro-pins-b0 check-targets-b0 check-scan-shift-b0 check-xprop-b0 check-changes-b0 clean-b0
 
 b0_default_goal := $(.DEFAULT_GOAL)
 
@@ -159,5 +159,8 @@ B0_CHECKS = check-area-b0 check-clocks-b0 check-macro-pins-b0 check-targets-b0 c
 signoff-checks-b0:
 	failed=""; for check in $(B0_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed"; exit 1; fi; echo "B0 own checks: all passed"
+
+clean-b0:
+	rm -rf $(B0)
 
 .DEFAULT_GOAL := $(b0_default_goal)
