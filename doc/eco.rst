@@ -1,0 +1,179 @@
+Revision B0
+===========
+
+B0 is the second revision of Hatvan-TRS. It is made by a script that starts
+from A0's routed database and changes only what the tighter hold margin and
+data transition limit of B0 need. The RTL, the clock trees, the SRAMs, every
+register and every pin are A0's, and B0's netlist is proved equal to the
+unchanged RTL. The script is in ``eco/`` and its make targets are in
+``eco/b0.mk``, which the Makefile includes. Figures in this document come from
+the run "B0 on r12" (``runs/b0_r12.rst``) unless another run is named.
+
+Targets
+-------
+
+B0 is held to every target of A0 and to two tighter ones.
+
+=============================== ================ ================ ============================
+Target                          A0               B0               Judged by
+=============================== ================ ================ ============================
+Hold uncertainty, both clocks,  5 ps             10 ps            sign-off slack with the B0
+every mode, every corner                                          constraints, and
+                                                                  ``make check-targets-b0``
+Data transition                 120 ps           90 ps            sign-off electrical with the
+                                                                  B0 constraints, and
+                                                                  ``make check-targets-b0``
+Clock transition                60 ps            60 ps            sign-off, ``check-clocks-b0``
+Cells added, removed, resized   none             at most 3 % of   sign-off goal
+or moved                                         A0's cells       ``changed_cells_pct``
+Hold buffers                    under 8 % of     under 8 % of     ``check-area-b0``
+                                cell area        cell area
+SLVT share of cells             at most 32 %     at most 32 %     ``check-area-b0``
+=============================== ================ ================ ============================
+
+Setup, insertion delay, clock slew, IR drop and the other targets of A0 stand
+unchanged, with the same limits file.
+
+The constraints of B0 are ``eco/hatvan_trs_b0_func.sdc`` and
+``eco/hatvan_trs_b0_shift.sdc``. Each reads A0's file for its mode from
+``constraints/`` and then sets 10 ps of hold uncertainty on both clocks, 90 ps
+of maximum transition on the design and 60 ps on the clock paths.
+
+The sign-off configuration cannot raise its own bars above those of the shared
+limits file, which already sets 5 ps of hold uncertainty and 120 ps of
+transition. The slack and electrical checks judge the B0 constraints, so a
+layout that misses 10 ps or 90 ps fails them. That the constraints keep these
+values is checked by ``make check-targets-b0``, which sets 10 ps itself and
+judges hold at the slow, typical and fast corners and 90 ps at every data pin
+at the slow corner. The row ``b0_bars`` in ``signoff/pending`` says so.
+
+What is frozen
+--------------
+
+============================== ============================================ =============================
+Object                         How the script keeps it                      How it is checked
+============================== ============================================ =============================
+Registers and SRAMs            dont_touch, and an error if any changes      [frozen] placement, logic
+Clock trees, their gates and   dont_touch on every cell and net of both     [frozen] clock_tree
+buffers                        trees
+Ports, pins, outline           not edited                                   [frozen] ports, pins,
+                                                                            pin_order, outline
+Cells not changed by repair    locked while new and resized cells are       [frozen] placement
+                               legalized
+Wires of unchanged nets        kept; only changed nets lose their wires     figure ``nets_rerouted``
+============================== ============================================ =============================
+
+The [frozen] table of ``signoff/hatvan_trs_b0.toml`` compares the final layout
+with A0's ``final.def`` and keeps ports, clock tree, logic, placement, pins,
+pin order and outline, with no exception. Fill is not compared. The share of
+changed cells is a goal of the same configuration, computed from the figures
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+against A0's placed cells. ``make check-changes-b0`` lists the same changes by
+name from the two DEF files.
+
+The scan enable tree keeps its buffers, but its nets lose the dont_touch that
+A0 gave them against the placer. The net from the ``scan_en`` port to the four
+top buffers of the tree spans 126 um and was the worst transition of A0 under
+B0's limit (118.5 ps at the slow corner), so it needs a buffer of its own.
+
+Flow
+----
+
+``make b0`` runs four stages. Each writes its output under ``build/b0/`` and
+is run again only when the content of an input changes, as in A0's flow.
+
+======== ===================== ========================================= ==============================
+Stage    Script                Work                                      Output
+======== ===================== ========================================= ==============================
+0_start  ``eco/b0_start.tcl``  A0's layout under the B0 constraints and  ``b0_metrics.tsv``,
+                               A0's parasitics, before any change        ``transition_over.txt``,
+                                                                         ``hold_near.txt``
+1_repair ``eco/b0_repair.tcl`` frozen cells held, fill removed,          ``repair.odb``,
+                               transition repair, hold repair, changed   ``rerouted_nets.txt``
+                               cells legalized, changed nets stripped
+                               of their wires and routed globally
+2_route  ``eco/b0_route.tcl``  detailed routing of the nets without      ``route.odb``,
+                               wires                                     ``route_drc.rpt``
+3_final  ``eco/b0_final.tcl``  fill, placement, supply and antenna       ``final.odb``, ``final.def``,
+                               checks, extraction, reports, GDS          ``final.v``, ``final.spef``,
+                                                                         ``final.gds``
+======== ===================== ========================================= ==============================
+
+The A0 layout is read from ``A0_DIR`` (default ``build/flow/6_final``), with
+the parasitics of each corner from ``A0_SPEF_SLOW`` and ``A0_SPEF_FAST``
+(default A0's ``final.spef``). A copy of A0 elsewhere is given on the command
+line, for example ``make b0 A0_DIR=build/a0_r12/6_final``. The checks also take
+``A0_SYNTH``, ``A0_FLOORPLAN_DEF`` and ``A0_CHAINS``.
+
+=========================== ======= ===============================================
+Setting                     Value   Use
+=========================== ======= ===============================================
+``B0_SLEW_MARGIN``          5       percent of each transition limit kept in hand
+                                    by the transition repair (85.5 ps for data)
+``B0_HOLD_MARGIN``          5       ps of hold slack aimed for beyond the 10 ps of
+                                    uncertainty
+``B0_MAX_BUFFER_PERCENT``   1       cap on hold buffers, percent of the instances
+=========================== ======= ===============================================
+
+Transition is repaired first, because a resized driver or a new buffer changes
+the delays that hold repair works on. Given a margin of its own, the hold
+repair also pads endpoints that already meet it, which added 466 to 1,223
+buffers in trials on r12. The script therefore adds the margin to the
+hold uncertainty for the repair (15 ps) and gives the repair a margin just
+under zero, so only the endpoints under 5 ps of slack with 10 ps of
+uncertainty are buffered. The uncertainty is set back to 10 ps before the
+reports.
+
+The repair reads A0's own extraction. That extraction reads data transition a
+few picoseconds higher than the sign-off command's (45 nets over 90 ps against
+25 on r12), so it repairs a superset of the nets that sign-off sees, and the
+5 % margin covers the rest.
+
+Checks
+------
+
+=========================== ========================================================
+Command                     Checks
+=========================== ========================================================
+``make signoff-b0``         the sign-off command with ``signoff/hatvan_trs_b0.toml``,
+                            output in ``build/b0/signoff``
+``make signoff-checks-b0``  ``check-area-b0``, ``check-clocks-b0``,
+                            ``check-macro-pins-b0``, ``check-targets-b0``,
+                            ``check-scan-shift-b0``, ``check-xprop-b0``
+``make check-changes-b0``   the changed cells by name, against A0's DEF
+=========================== ========================================================
+
+The own checks are the project's scripts in ``scripts/``, run on B0's final
+database with B0's constraints, and ``eco/check_targets.tcl``. The area check
+takes its starting utilization from A0's synthesized netlist and floorplan.
+The scan shift simulation takes A0's chain list, because B0 adds no register
+and leaves every chain as it was.
+
+Results
+-------
+
+B0 on r12 changed 119 of A0's 116,784 cells (0.10 %): 83 buffers for
+transition, 13 hold buffers and 23 resized cells. No cell moved, and 224 nets
+were rerouted. Every hold buffer drives the scan input of a register, so none
+lies on a functional path and the solver's column loop keeps A0's setup slack.
+The figures below are the sign-off command's, with its own extraction.
+
+=================================== ==================== ====================
+Figure                              A0 r12, B0 limits    B0 on r12
+=================================== ==================== ====================
+Worst hold slack, SS / TT / FF      18.2 / 10.1 / 3.7 ps 20.3 / 11.0 / 5.9 ps
+Worst data transition, SS           118.5 ps, 74 pins    86.3 ps, none over
+                                    over 90 ps           90 ps
+Setup WNS, SS                       40.4 ps              40.4 ps
+Hold-buffer share of cell area      1.41 %               1.42 %
+Cells added, resized, moved         none                 96, 23, 0
+Sign-off checks passed              not run              29 of 30 (record)
+=================================== ==================== ====================
+
+The one check that failed, record, found no row of B0's figures in
+``runs/signoff.csv``, because the run was the first of B0. The figures
+were then recorded, and a whole run that compares against them has not been
+made yet (``runs/b0_r12.rst``).
+
+The r13 rebuild of A0 gave a database, parasitics and synthesized netlist
+equal byte for byte to r12's, so these are B0's figures on r13 as well.
