@@ -238,11 +238,14 @@ signoff-a0: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log
 	grep -qE '^SIGNOFF (PASS|OPEN) ' $(BUILD)/signoff.log
 
-# a clean rebuild to GDS, then the sign-off command and the own checks, both run whatever the other gives
+# a clean rebuild to GDS of A0 and of the B0 ECO, then for each the sign-off command and the own checks,
+# each run whatever the others give
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean clean-b0
 	$(MAKE) final
-	status=0; $(MAKE) signoff-a0 || status=1; $(MAKE) signoff-checks || status=1; exit $$status
+	$(MAKE) b0
+	status=0; $(MAKE) signoff-a0 || status=1; $(MAKE) signoff-checks || status=1; \
+	  $(MAKE) signoff-b0 || status=1; $(MAKE) signoff-checks-b0 || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
