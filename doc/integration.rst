@@ -224,5 +224,6 @@ Not provided
 The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
 view. The abstract carries no antenna data on its pins. A0's views of run r13
-are signed off (runs/r13.rst). B0's views are written by ``make handoff-b0``
-from B0's final database and its sign-off parasitics.
+are signed off (runs/r13.rst). B0's views were written by ``make handoff-b0``
+from B0's final database of run b0_r13 and its sign-off parasitics, and B0 is
+signed off too (runs/b0_r13.rst).

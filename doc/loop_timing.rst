@@ -93,8 +93,12 @@ with the register-file read address close behind (18.5 ps). The scan chain's
 hops into the same registers are shorter. The least of them is 8.7 ps, into
 ``u_rsqrt.clamped[0]``, the same figure as the block's worst hold slack in the
 sign-off of run r12 (README, Status). B0 raises hold uncertainty from 5 to
-10 ps, which on the A0 layout would leave 13.1 ps on the loop and 3.7 ps on
-that hop. These two figures are subtractions and were not run.
+10 ps. On B0's final layout (``make loop-timing-b0``, run b0_r13, with B0's
+sign-off parasitics) the least functional hold is 13.1 ps, again on the write
+back and the register-file write, and the least scan hop 5.9 ps, into
+``u_scale.queue[2][63]``. The ECO's hold buffers all sit on scan inputs, so
+every functional hold figure of the loop is A0's less the 5 ps, and every
+setup figure is A0's but the write back (172.7 ps, against 170.8 ps).
 
 Caveats
 -------
@@ -104,5 +108,4 @@ view and are estimates. The slacks come from the layout tool's timer, not
 from the sign-off command. On run r12 the sign-off reads +40.4 ps as the worst
 ``clk_core`` setup slack of the whole block, while this timer reads 35.9 ps
 on the scaling add, so the two differ by at least 4.5 ps there. Not run: the
-typical corner, the ``shift`` mode, setup at FF and hold at SS, and B0
-(``make loop-timing-b0``, once B0 has been signed off).
+typical corner, the ``shift`` mode, and setup at FF and hold at SS.

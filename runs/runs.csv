@@ -13,3 +13,4 @@ r10,2026-12-25,895eb00+flow,"final, extracted",18.8,0.0,8.4 (both corners),"6 on
 r12,2026-12-25,8c3d9ef,"final, extracted",30.4,0.0,8.8 (both corners),0,0,16418.2,116784,80967,12418.1,runs/r12.rst
 r13,2026-12-25,9554775,"final, extracted",30.4,0.0,8.8 (both corners),0,0,16418.2,116784,80967,12418.1,runs/r13.rst
 b0_r12,2026-12-25,257082a,"B0 final, extracted",30.4,0.0,"6.1 (both corners, 10 ps)",not kept,0,16425.2,116880,80967,12418.1,runs/b0_r12.rst
+b0_r13,2026-12-25,e7a6769,"B0 final, extracted",30.4,0.0,"6.1 (both corners, 10 ps)",not kept,0,16425.2,116880,80967,12418.1,runs/b0_r13.rst
