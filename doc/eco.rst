@@ -7,7 +7,8 @@ data transition limit of B0 need. The RTL, the clock trees, the SRAMs, every
 register and every pin are A0's, and B0's netlist is proved equal to the
 unchanged RTL. The script is in ``eco/`` and its make targets are in
 ``eco/b0.mk``, which the Makefile includes. Figures in this document come from
-the run "B0 on r12" (``runs/b0_r12.rst``) unless another run is named.
+the run "B0 on r12" (``runs/b0_r12.rst``), which run b0_r13 repeated on A0's
+r13 layout, unless another run is named.
 
 Targets
 -------
@@ -139,7 +140,9 @@ Command                     Checks
                             output in ``build/b0/signoff``
 ``make signoff-checks-b0``  ``check-area-b0``, ``check-clocks-b0``,
                             ``check-macro-pins-b0``, ``check-targets-b0``,
-                            ``check-scan-shift-b0``, ``check-xprop-b0``
+                            ``check-scan-shift-b0``, ``check-xprop-b0``,
+                            ``eqcheck-b0`` (the team's equivalence job on B0's
+                            final netlist against the RTL)
 ``make check-changes-b0``   the changed cells by name, against A0's DEF
 =========================== ========================================================
 
@@ -172,8 +175,9 @@ Sign-off checks passed              not run              29 of 30 (record)
 
 The one check that failed, record, found no row of B0's figures in
 ``runs/signoff.csv``, because the run was the first of B0. The figures
-were then recorded, and a whole run that compares against them has not been
-made yet (``runs/b0_r12.rst``).
+were then recorded (``runs/b0_r12.rst``).
 
-The r13 rebuild of A0 gave a database, parasitics and synthesized netlist
-equal byte for byte to r12's, so these are B0's figures on r13 as well.
+Run b0_r13 then made B0 on A0's r13 layout, as ``make signoff`` does, with the
+same changes. Its sign-off ended SIGNOFF PASS with 30 checks passed, the record
+check among them, and every own check passed, including the team's
+equivalence job on B0's final netlist (``runs/b0_r13.rst``). B0 is signed off.
