@@ -40,7 +40,7 @@ The constraints of B0 are ``eco/hatvan_trs_b0_func.sdc`` and
 ``constraints/`` and then sets 10 ps of hold uncertainty on both clocks, 90 ps
 of maximum transition on the design and 60 ps on the clock paths.
 
-The sign-off configuration cannot raise its own bars above those of the shared
+The sign-off configuration cannot raise its own bars above those of the
 limits file, which already sets 5 ps of hold uncertainty and 120 ps of
 transition. The slack and electrical checks judge the B0 constraints, so a
 layout that misses 10 ps or 90 ps fails them. That the constraints keep these

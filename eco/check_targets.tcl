@@ -18,7 +18,7 @@ proc result {name ok detail} {
 }
 
 # the B0 hold uncertainty is set here, whatever the constraints give, since the sign-off
-# configuration cannot raise its bar above the shared limits
+# configuration cannot raise its bar above the limits file
 set hold_uncertainty 10.0
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set failing [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]

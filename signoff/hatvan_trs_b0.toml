@@ -21,7 +21,7 @@ name = "shift"
 sdc = ["eco/hatvan_trs_b0_shift.sdc"]
 
 # B0's 10 ps of hold uncertainty and 90 ps of data transition stand in its constraints; the
-# shared limits already set both bars, so this file cannot raise them (signoff/pending, b0_bars)
+# the limits file already sets both bars, so this file cannot raise them (signoff/pending, b0_bars)
 
 # what B0 keeps of A0: no start cell moves, so registers, macros and the trees stay put
 [frozen]
