@@ -42,7 +42,7 @@ for start in 00 01 10 11; do
       print ""
     }' scripts/xprop_tb.sv > "$bench"
   set +e
-  poppy sim "$work/netlist.v" "$@" "$bench" --top xprop_tb --seed 1 -nospecify --threads 8 > "$work/run_$start.log" 2>&1
+  poppy sim "$work/netlist.v" "$@" "$bench" --top xprop_tb --seed 1 -nospecify --threads "${THREADS:-8}" > "$work/run_$start.log" 2>&1
   status=$?
   set -e
   echo "start state: core_ack QN ${start:0:1}, fe_stop QN ${start:1:1}"
