@@ -26,7 +26,7 @@ if [ ${#plusargs[@]} -ne 8 ]; then
   exit 1
 fi
 
-verilator --binary --timing -j 8 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-8}" --build-jobs "${THREADS:-8}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module scan_shift_tb --Mdir "$work/obj" -o scan_shift \
   "$work/netlist.v" "${models[@]}" scripts/scan_shift_tb.sv > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log" >&2
