@@ -405,6 +405,14 @@ and ``held`` above, count as undecided, not as passed, so ``run.sh`` fails on
 ``held`` until that proof closes. The testbench checks the held word in every
 run.
 
+At RTL freeze every task was run again on the same RTL, each under a 60-minute
+limit while layout and sign-off runs shared the machine. ``stale`` (4
+minutes), ``aborts`` (7 minutes), ``ready`` (under a second) and ``order`` (47
+minutes) were proved again and ``reach`` found its trace. ``duplicates`` was
+undecided after 60 minutes in two runs, against 59 minutes when it was proved,
+and ``held`` again after 60 minutes, so both stand as undecided for the frozen
+RTL.
+
 The fault copies in the last column were checked with all checks together in
 the mutant run, except three that were checked by hand: ``ready_in_reset``
 with the task ``ready``, and ``overfill`` and ``overwrite_held`` with a
