@@ -92,9 +92,9 @@ Open: the `b0_bars` row above; the surviving mutants and the bench
 gaps listed in doc/verification.rst; the four-state check starts the reset
 bridge's two handshake registers in each of their four states instead of X,
 because they have no unconditional reset (runs/r13.rst); the crossing unit's
-held proof is undecided, and its duplicates and order proofs did not finish
-within an hour on a loaded machine in this freeze's rerun (stale, aborts and
-ready passed); the SRAMs' early clock is smaller than the plan's one gate
+held and duplicates proofs were undecided within an hour in the rerun at
+freeze (duplicates had been proved in 59 minutes before; stale, order, aborts
+and ready were proved again); the SRAMs' early clock is smaller than the plan's one gate
 delay (runs/r12.rst).
 
 ## Documents
