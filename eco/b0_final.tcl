@@ -30,5 +30,4 @@ write_spef $out_dir/final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out_dir/final.spef
 }
-source $flow_dir/stage_report.tcl
 source [file join [file dirname [info script]] b0_report.tcl]

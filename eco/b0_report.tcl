@@ -1,13 +1,6 @@
-set block [ord::get_db_block]
-set figures {}
-
-# hold and setup at every corner
-foreach corner $::env(CORNERS) {
-  dict set figures setup_$corner [format %.1f [worst_slack -max -corner $corner]]
-  dict set figures hold_$corner [format %.1f [worst_slack -min -corner $corner]]
-  set failing [find_timing_paths -corner $corner -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  dict set figures hold_failing_$corner [llength $failing]
-}
+# the stage figures of the A0 flow: slack, failing endpoints, cells, Vt and hold buffers
+source $flow_dir/stage_report.tcl
+set figures $metrics
 
 # setup at the registers of the solver, whose column loop shares endpoints with hold fixes
 set worst ""
@@ -37,24 +30,6 @@ if {"fast" in $::env(CORNERS)} {
 }
 
 source [file join [file dirname [info script]] transition.tcl]
-
-# hold buffers, by the repair's names
-set cell_area 0.0
-set hold_area 0.0
-set hold_cells 0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $size}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + $size}]
-  }
-}
-dict set figures hold_buffers $hold_cells
-dict set figures hold_area_pct [format %.2f [expr {100 * $hold_area / $cell_area}]]
 
 set report [open $out_dir/b0_metrics.tsv w]
 dict for {key value} $figures {
