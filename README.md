@@ -10,7 +10,7 @@ is one flat level, `hatvan_trs`, with 12 SRAMs. Revision A0 is the first
 tapeout; revision B0 is a hold and slew ECO on A0's routed database
 (doc/eco.rst).
 
-![Routed layout of run r12](runs/r12_final.png)
+![Routed layout of A0, runs r12 and r13 (the same layout)](runs/r12_final.png)
 
 ## Status
 
