@@ -1,4 +1,4 @@
-# Hatvan-TRS, the specification's limits for the level hatvan_trs (revision A0 and every later one).
+# Hatvan-TRS, the specification's limits for the level hatvan_trs, revision A0.
 # SS 0.63 V 100 C, TT and FF are the kit's default corners; derates stay at the 5 % bar.
 
 kind = "block"
@@ -110,3 +110,9 @@ max = 6
 [[goal]]
 figure = "bench_max_filter_cycles"
 max = 4000
+
+# the outline fixed at RTL freeze: a 3:2 die at 53 % starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 36020
+max = 36030

@@ -1,4 +1,4 @@
-include = "signoff/hatvan_trs.limits.toml"
+include = "signoff/hatvan_trs_b0.limits.toml"
 design = "design.json"
 
 # the A0 layout that B0 starts from; a snapshot is given with -D
@@ -19,9 +19,6 @@ sdc = ["eco/hatvan_trs_b0_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["eco/hatvan_trs_b0_shift.sdc"]
-
-# B0's 10 ps of hold uncertainty and 90 ps of data transition stand in its constraints; the
-# the limits file already sets both bars, so this file cannot raise them (signoff/pending, b0_bars)
 
 # what B0 keeps of A0: no start cell moves, so registers, macros and the trees stay put
 [frozen]
