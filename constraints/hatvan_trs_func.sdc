@@ -61,16 +61,17 @@ set_input_delay {*}$fe_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$fe_outside -max [expr {0.5 * $fe_period}] [get_ports {scan_out[0]}]
 set_output_delay {*}$fe_outside -min 0 [get_ports {scan_out[0]}]
 
-# resets are asserted asynchronously and reach only their two-stage synchronizer here,
-# so each is bounded at half a period of its own clock, like the other test-side pins, and has no hold check
+# resets are asserted asynchronously and released through a two-stage synchronizer, whose stages
+# must both see the release within a period of their clock. each path is held to half of that and
+# has no hold check, as are the crossing classes below.
 set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency [expr {0.5 * $fe_period}] -from [get_ports rst_fe_n]
 set_false_path -hold -from [get_ports rst_fe_n]
 
-# the clocks are asynchronous: the FIFO pointers and the reset bridge cross through
-# synchronizers, so crossing paths are held to one clk_fe period and have no hold check
-set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_core] -to [get_clocks clk_fe]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
+# the synchronized core reset is synchronized again into clk_fe
+set core_reset_fe [get_pins u_fe_cdc.u_core_reset_fe.stage*/RESETN]
+set_max_delay -ignore_clock_latency [expr {0.5 * $fe_period}] -from [get_clocks clk_core] -to $core_reset_fe
+set_false_path -hold -from [get_clocks clk_core] -to $core_reset_fe
+
+source [file join $sdc_dir hatvan_trs_crossings.sdc]

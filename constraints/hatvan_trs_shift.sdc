@@ -45,9 +45,10 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $tester_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# the clocks stay asynchronous in shift, and no chain crosses between them, so only
-# capture paths through the FIFO synchronizers cross: held to one clk_fe period, no hold check
-set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency $fe_period -from [get_clocks clk_core] -to [get_clocks clk_fe]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
+# test_mode takes rst_core_n straight to the clk_fe registers in shift, and the tester holds it for
+# the whole shift, so the path is bounded at a tester cycle and has no hold check
+set_max_delay -ignore_clock_latency $fe_period -from [get_ports rst_core_n] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_fe]
+
+# no chain crosses between the clocks, so only the capture paths of the front-end crossing do
+source [file join $sdc_dir hatvan_trs_crossings.sdc]
