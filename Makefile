@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON_EXE ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan flow-ci ci congestion record picture \
+.PHONY: all synth floorplan place cts route final equivalence early check-floorplan flow-ci ci congestion record picture \
   final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks record-final check-area check-clocks check-macro-pins \
   check-scan-shift check-xprop clean FORCE
 
@@ -136,8 +136,8 @@ $(FINAL_GDS): $(STAMPS)/final
 	mv $@.tmp $@
 
 # the placed netlist against the RTL
-eqcheck: $(PLACED_DB)
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(PLACE_DIR)/placed.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+equivalence: $(PLACED_DB)
+	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACE_DIR)/placed.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
 
 # the sign-off command's early checks on the placed layout
 early: $(PLACED_DB)
@@ -147,7 +147,7 @@ early: $(PLACED_DB)
 check-floorplan: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) SIZING=$(FLOORPLAN_DIR)/sizing.tcl $(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
 
-flow-ci: place check-floorplan eqcheck early
+flow-ci: place check-floorplan equivalence early
 
 # model, unit benches, the sign-off function checks and the flow; one summary line
 ci:

@@ -1,6 +1,6 @@
 # revision B0, the hold and transition ECO on the routed A0 layout
 .PHONY: b0 b0-start b0-repair b0-route signoff-b0 signoff-checks-b0 check-area-b0 check-clocks-b0 \
-  check-macro-pins-b0 check-scan-shift-b0 check-xprop-b0 check-changes-b0 clean-b0 eqcheck-b0
+  check-macro-pins-b0 check-scan-shift-b0 check-xprop-b0 check-changes-b0 clean-b0 equivalence-b0
 
 b0_default_goal := $(.DEFAULT_GOAL)
 
@@ -144,7 +144,7 @@ check-changes-b0: $(B0_FINAL_GDS)
 	mkdir -p $(B0_CHECK_DIR)
 	python3 eco/changes.py $(A0_DIR)/final.def $(B0_FINAL_DIR)/final.def 2>&1 | tee $(B0_CHECK_DIR)/changes.log
 
-B0_CHECKS = check-area-b0 check-clocks-b0 check-macro-pins-b0 check-scan-shift-b0 check-xprop-b0 eqcheck-b0
+B0_CHECKS = check-area-b0 check-clocks-b0 check-macro-pins-b0 check-scan-shift-b0 check-xprop-b0 equivalence-b0
 signoff-checks-b0:
 	failed=""; for check in $(B0_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed"; exit 1; fi; echo "B0 own checks: all passed"
@@ -155,7 +155,7 @@ clean-b0:
 .DEFAULT_GOAL := $(b0_default_goal)
 
 # B0's final netlist against the unchanged RTL, fill and decap left out
-eqcheck-b0: $(B0_FINAL_GDS)
-	mkdir -p $(B0)/eqcheck_in
-	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(B0_FINAL_DIR)/final.v > $(B0)/eqcheck_in/final.v
-	$(EQUIVALENCE) $(B0)/eqcheck $(B0)/eqcheck_in/final.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+equivalence-b0: $(B0_FINAL_GDS)
+	mkdir -p $(B0)/equivalence_in
+	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(B0_FINAL_DIR)/final.v > $(B0)/equivalence_in/final.v
+	$(EQUIVALENCE) $(B0)/equivalence $(B0)/equivalence_in/final.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"

@@ -18,7 +18,8 @@ applicable: antenna, rebuilt, levels and faults) in 32 minutes, with the
 record check comparing 21 figures with the rows of ``runs/signoff.csv`` that
 b0_r12 wrote. ``make signoff-checks-b0`` ended "B0 own checks: all passed",
 now with the team's equivalence job on B0's final netlist against the
-unchanged RTL (``make eqcheck-b0``, 54 s, EQUIVALENT). The lines are in
+unchanged RTL (``make equivalence-b0``, 54 s, proved equal, with the log lines in
+``tools/logs/equivalence.txt``). The lines are in
 ``runs/b0_r13_signoff.txt``.
 
 =================================== ==================== ====================

@@ -2,7 +2,8 @@ r01: first full flow through detailed placement
 ===============================================
 
 The flow ran from a clean export of commit 748a8bb, with 8 threads, as
-``make place congestion check-floorplan eqcheck ir-estimate picture``. At that
+``make place congestion check-floorplan equivalence ir-estimate picture``
+(the equivalence target as now named). At that
 commit the correlator, parser, configuration, spread estimator, covariance
 builder, control and report units are in, while the front-end FIFO
 (``trs_fe_cdc``) and the solver (``trs_chol``) are still stubs. No register

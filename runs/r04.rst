@@ -2,8 +2,8 @@ r04: every unit in, early sign-off passes
 =========================================
 
 The flow ran from a clean export of commit d2c04bf, the first with the
-front-end FIFO in, as ``make place congestion check-floorplan eqcheck
-ir-estimate picture``, followed by the early sign-off on the placed DEF.
+front-end FIFO in, as ``make place congestion check-floorplan equivalence
+ir-estimate picture`` (the equivalence target as now named), followed by the early sign-off on the placed DEF.
 
 =================================== ============== ==============
 Figure                              r03            r04
