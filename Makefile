@@ -233,6 +233,19 @@ signoff-checks:
 	failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
+# where the final layout's cells come from, by class against the synthesis netlist
+ACCOUNT_DIR = $(BUILD)/account
+
+cell-account: $(FINAL_GDS)
+	mkdir -p $(ACCOUNT_DIR)
+	ACCOUNT_DIR=$(ACCOUNT_DIR) $(PLACE_ROUTE) scripts/cell_account.tcl 2>&1 | tee $(ACCOUNT_DIR)/cell_account.out
+
+# clock insertion by group and the worst skew pairs, slow corner, functional mode
+clock-spread: $(FINAL_GDS)
+	mkdir -p $(ACCOUNT_DIR)
+	$(CHECK_SETTINGS) CHECK_SDC=$(SDC_FUNC) CORNERS=slow SPREAD_DIR=$(ACCOUNT_DIR) \
+	  $(PLACE_ROUTE) scripts/clock_spread.tcl 2>&1 | tee $(ACCOUNT_DIR)/clock_spread.out
+
 # the sign-off command on the final layout; a partial or failing verdict fails the target
 signoff-a0: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log

@@ -18,12 +18,9 @@ B0 is held to every target of A0 and to two tighter ones.
 =============================== ================ ================ ============================
 Target                          A0               B0               Judged by
 =============================== ================ ================ ============================
-Hold uncertainty, both clocks,  5 ps             10 ps            sign-off slack with the B0
-every mode, every corner                                          constraints, and
-                                                                  ``make check-targets-b0``
-Data transition                 120 ps           90 ps            sign-off electrical with the
-                                                                  B0 constraints, and
-                                                                  ``make check-targets-b0``
+Hold uncertainty, both clocks,  5 ps             10 ps            sign-off sdc and slack
+every mode, every corner
+Data transition                 120 ps           90 ps            sign-off sdc and electrical
 Clock transition                60 ps            60 ps            sign-off, ``check-clocks-b0``
 Cells added, removed, resized   none             at most 3 % of   sign-off goal
 or moved                                         A0's cells       ``changed_cells_pct``
@@ -33,20 +30,17 @@ SLVT share of cells             at most 32 %     at most 32 %     ``check-area-b
 =============================== ================ ================ ============================
 
 Setup, insertion delay, clock slew, IR drop and the other targets of A0 stand
-unchanged, with the same limits file.
+unchanged. B0's limits file (``signoff/hatvan_trs_b0.limits.toml``) is
+A0's with the two tighter bars, and ``signoff/hatvan_trs_b0.toml`` includes it.
 
 The constraints of B0 are ``eco/hatvan_trs_b0_func.sdc`` and
 ``eco/hatvan_trs_b0_shift.sdc``. Each reads A0's file for its mode from
 ``constraints/`` and then sets 10 ps of hold uncertainty on both clocks, 90 ps
 of maximum transition on the design and 60 ps on the clock paths.
 
-The sign-off configuration cannot raise its own bars above those of the
-limits file, which already sets 5 ps of hold uncertainty and 120 ps of
-transition. The slack and electrical checks judge the B0 constraints, so a
-layout that misses 10 ps or 90 ps fails them. That the constraints keep these
-values is checked by ``make check-targets-b0``, which sets 10 ps itself and
-judges hold at the slow, typical and fast corners and 90 ps at every data pin
-at the slow corner. The row ``b0_bars`` in ``signoff/pending`` says so.
+The sign-off command's sdc check holds the constraints to at least 10 ps of
+hold uncertainty and at most 90 ps of transition, and its slack and
+electrical checks judge the layout against them at every corner.
 
 What is frozen
 --------------
@@ -139,15 +133,14 @@ Command                     Checks
 ``make signoff-b0``         the sign-off command with ``signoff/hatvan_trs_b0.toml``,
                             output in ``build/b0/signoff``
 ``make signoff-checks-b0``  ``check-area-b0``, ``check-clocks-b0``,
-                            ``check-macro-pins-b0``, ``check-targets-b0``,
-                            ``check-scan-shift-b0``, ``check-xprop-b0``,
-                            ``eqcheck-b0`` (the team's equivalence job on B0's
-                            final netlist against the RTL)
+                            ``check-macro-pins-b0``, ``check-scan-shift-b0``,
+                            ``check-xprop-b0``, ``equivalence-b0`` (B0's final
+                            netlist against the RTL)
 ``make check-changes-b0``   the changed cells by name, against A0's DEF
 =========================== ========================================================
 
 The own checks are the project's scripts in ``scripts/``, run on B0's final
-database with B0's constraints, and ``eco/check_targets.tcl``. The area check
+database with B0's constraints. The area check
 takes its starting utilization from A0's synthesized netlist and floorplan.
 The scan shift simulation takes A0's chain list, because B0 adds no register
 and leaves every chain as it was.

@@ -169,9 +169,10 @@ clk_fe    491.52 MHz 2.0345 ns port ``clk_fe``, middle of the south edge
 
 The clocks are asynchronous. The only crossings are the input FIFO (Gray
 pointers through two-stage synchronizers, data qualified by the synchronized
-pointer) and the reset bridge. Crossing paths are bounded by
-``set_max_delay -ignore_clock_latency`` at one ``clk_fe`` period with
-``set_false_path -hold``.
+pointer) and the reset bridge. Each class of crossing path is held by
+``set_max_delay -ignore_clock_latency`` to half of a bound derived from the
+crossing's scheme, from 555.5 ps for the Gray pointers to 1,111 ps for the
+FIFO words, and has ``set_false_path -hold`` (Front-end crossing, section Crossings).
 
 Each clock has its own tree of LVT buffers on M5 and M6 under a double-width,
 double-spacing rule, with clock gates at the leaf level (ICGx4 or larger, test

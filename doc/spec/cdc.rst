@@ -248,15 +248,83 @@ From                                Into        Scheme
 
 The synchronizer stages are separate registers (``sync_first`` and
 ``sync_second`` in ``trs_sync``), and each first stage feeds only its second
-stage. The crossing paths are bounded by ``set_max_delay
--ignore_clock_latency`` of one ``clk_fe`` period (2.0345 ns) and have
-``set_false_path -hold``. A FIFO word is written at the same ``clk_fe`` edge
-as the write pointer advances, and the earliest read of it follows the
-pointer's capture by two ``clk_core`` edges (2.222 ns), which leaves 188 ps
-over the bound for the difference in clock arrival and setup. The bridge does
-not rely on any relation between the delays of different crossings. Each
-side waits for the pointer value it needs, and every other step is a
-handshake.
+stage. The bridge does not rely on any relation between the delays of
+different crossings. Each side waits for the pointer value it needs, and
+every other step is a handshake.
+
+Each class of crossing path has a bound of its own, derived below with
+Tc = 1,111 ps for ``clk_core`` and Tf = 2,034.5 ps for
+``clk_fe``.
+
+Gray pointers
+   A pointer changes at most once a period of its launching clock, and a
+   first stage must never sample two of its bits in transition. The arrivals
+   of the bits, with the spread of their launching clock pins, must therefore
+   lie within one launching period. The synchronizer model of the proofs
+   also takes a changed bit at the first or the second capture edge, which
+   holds only for a delay under one capture period. The bound is the shorter
+   period, Tc, in both directions.
+
+Bridge flags
+   Each flag is a level that holds until the far side answers with its own
+   flag, so a late flag only delays the handshake. The proofs allow that
+   delay up to one capture period: Tf into ``clk_fe`` and
+   Tc into ``clk_core``.
+
+FIFO words
+   A word is written at the ``clk_fe`` edge that advances ``write_gray``.
+   The first stage of ``u_write_gray_sync`` can take the new pointer at the
+   first ``clk_core`` edge after that, the second stage one period later,
+   and the output register captures the word at the next edge, when the
+   read that the new pointer allows takes place. A word therefore has at
+   least 2 Tc = 2,222 ps from its write to its first capture.
+
+Reset synchronizers
+   A reset is asserted asynchronously, with no bound. Its release reaches
+   both stages of a synchronizer, and the second stage must leave reset
+   before the first can pass it a 1, which is one period of the
+   synchronizer's clock after the release reaches the first. The release
+   paths are bounded by that period: Tc for ``u_core_reset``,
+   Tf for ``u_fe_reset`` and for ``u_core_reset_fe``, which takes
+   the synchronized core reset into ``clk_fe``.
+
+Every class is held to half of its bound by ``set_max_delay
+-ignore_clock_latency``, and has ``set_false_path -hold``. The other half
+covers the spread of the clock pins within a domain and the setup time.
+
+=============================== ================ ============ ============
+Class                           Endpoints        Bound        Constraint
+=============================== ================ ============ ============
+Gray pointers, both directions  ``sync_first``   1,111 ps     555.5 ps
+                                of the pointers
+Flags into ``clk_fe``           ``sync_first``   2,034.5 ps   1,017.25 ps
+                                of ``core_ack``,
+                                ``core_req``
+Flags into ``clk_core``         ``sync_first``   1,111 ps     555.5 ps
+                                of ``fe_stop``,
+                                ``fe_cut``
+FIFO words                      ``out_data``,    2,222 ps     1,111 ps
+                                ``out_first``,
+                                ``out_last``
+``rst_core_n``                  ``u_core_reset`` 1,111 ps     555.5 ps
+``rst_fe_n``                    ``u_fe_reset``   2,034.5 ps   1,017.25 ps
+``u_core_reset.stage2``         ``u_core_reset_  2,034.5 ps   1,017.25 ps
+                                fe``
+=============================== ================ ============ ============
+
+The constraints are in ``constraints/hatvan_trs_crossings.sdc`` for the
+pointers, flags and words, which both modes read, and in the file of each
+mode for the resets. In scan shift both clocks run at the tester's 10 ns, so
+the same rules give 5,000 ps for pointers and flags and 10,000 ps for words.
+``rst_core_n`` then reaches the ``clk_fe`` registers past the synchronizers
+and is bounded at one tester cycle, since the tester holds it through the
+shift. A path between the clocks outside these classes has no exception and
+is timed as a synchronous path.
+
+The layout is timed with ``scan_en`` free (``flow/layout_modes.tcl``). The
+bypass of ``u_core_reset_fe`` follows ``scan_en``, so there the synchronized
+core reset also reaches ``fe_ready`` past that synchronizer, a path of no
+mode. The layout gives it the reset bound of 1,017.25 ps.
 
 Timing
 ------
