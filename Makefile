@@ -35,8 +35,8 @@ export SDC_FUNC SDC_SHIFT
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_clocks.tcl flow/stage_report.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/stage_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_feeders.tcl flow/macro_clocks.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/macro_feeders.tcl flow/stage_report.tcl
 FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
 LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
 CORNER_SETTINGS = FAST_LIB_FILES="$(FAST_LIB_FILES)" CORNERS="$(CORNERS)"

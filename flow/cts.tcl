@@ -65,7 +65,7 @@ check_constraints
 source $flow_dir/layout_modes.tcl
 
 # cells that feed the sram pins keep their size and threshold from here on
-set_dont_touch [get_cells [dict keys $macro_feeders]]
+source $flow_dir/macro_feeders.tcl
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

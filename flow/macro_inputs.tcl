@@ -54,28 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the buffers, and the cells behind them up to the first register or gate, stay RVT
-set macro_feeders {}
-foreach name $macro_buffers {
-  set net [[[$block findInst $name] findITerm A] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set feeder [$driver getInst]
-    dict set macro_feeders [$feeder getName] 1
-    if {![regexp {^(BUF|INV)} [[$feeder getMaster] getName]]} break
-    set net [[$feeder findITerm A] getNet]
-  }
-}
-set swapped 0
-foreach name [dict keys $macro_feeders] {
-  set inst [$block findInst $name]
-  set cell [[$inst getMaster] getName]
-  if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $cell -> stem]} {
-    $inst swapMaster [$db findMaster ${stem}R]
-    incr swapped
-  }
-}
 set_dont_touch [get_cells $macro_buffers]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $macro_buffers] -filter "direction == output"]]
-puts "macro inputs: [llength $macro_buffers] buffers, $tied_pins tied pins left alone, [dict size $macro_feeders] feeding cells, $swapped of them swapped to RVT"
+puts "macro inputs: [llength $macro_buffers] buffers, $tied_pins tied pins left alone"
+source [file join [file dirname [info script]] macro_feeders.tcl]

@@ -26,6 +26,7 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+source $flow_dir/macro_feeders.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
