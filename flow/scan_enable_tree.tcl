@@ -65,6 +65,28 @@ while {[llength $sinks] > $branch_fanout} {
   set limit $branch_fanout
   incr level
 }
+
+# the top of the tree spreads over the die, so the port drives a single strong buffer by its
+# pin, which drives the top level; from the port alone that net reached 134 ps at SS
+set name scan_en_tree_root
+set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] $name]
+set net [odb::dbNet_create $block "${name}_net"]
+set pin_box [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+foreach sink $sinks {
+  set term [lindex $sink 2]
+  $term disconnect
+  $term connect $net
+}
+[$buffer findITerm Y] connect $net
+[$buffer findITerm A] connect $root
+lappend tree_cells $name
+lappend tree_nets "${name}_net"
+incr buffers
 global_connect
 
 # the timing-driven placer would take the tree apart and rebuffer the net as a chain,
