@@ -91,7 +91,7 @@ run_proof() {
 if [ "$main" -eq 0 ]; then
   :
 elif [ "$proof" -eq 1 ]; then
-  for group in stale duplicates order aborts ready held; do
+  for group in stale duplicates order aborts ready held held_depth8 duplicates_depth8; do
     run_proof "$group" "$build/proof_$group" 3600
     record "proof of the $group checks (abc pdr), log $build/proof_$group.log" $?
   done
@@ -102,7 +102,7 @@ elif [ "$proof" -eq 1 ]; then
   record "reach trace (abc bmc3), log $build/proof_reach.log" $?
 else
   echo "not run: proofs and reach run (--no-proof)"
-  not_run=$((not_run + 6))
+  not_run=$((not_run + 8))
 fi
 
 # every broken copy must be rejected by the bench
