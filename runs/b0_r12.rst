@@ -147,3 +147,6 @@ a probe run passed A0's 5 ps under them). The team's own equivalence job was
 not run on B0; the sign-off command's equiv and rtl checks passed. The
 typical corner is not timed by the script, only by the sign-off command and
 ``check-targets-b0``.
+
+``check-targets-b0`` was removed once B0's own limits file was locked, since
+the sign-off command then judges both bars itself (``runs/b0_r14.rst``).

@@ -3,36 +3,36 @@ hatvan_trs,bench_filter_cycles,2404
 hatvan_trs,bench_lanes,2
 hatvan_trs,bench_reset_recovery_cycles,14
 hatvan_trs,bench_symbol_cycles,14904
-hatvan_trs,cell_area_um2,16418.2
+hatvan_trs,cell_area_um2,16245.4
 hatvan_trs,core_area_um2,34047.7
 hatvan_trs,die_area_um2,36028.2
-hatvan_trs,excepted_endpoints,466
-hatvan_trs,exceptions,16
-hatvan_trs,hold_slack_ns,0.008719
-hatvan_trs,max_delays_ns,13.6073
+hatvan_trs,excepted_endpoints,464
+hatvan_trs,exceptions,22
+hatvan_trs,hold_slack_ns,0.008199
+hatvan_trs,max_delays_ns,17.6837
 hatvan_trs,period_ns,1.111
-hatvan_trs,power_mw,86.2209
-hatvan_trs,setup_slack_ns,0.040393
+hatvan_trs,power_mw,85.9257
+hatvan_trs,setup_slack_ns,0.040256
 hatvan_trs,symbol_cycles_times_lanes,29808
-hatvan_trs,synth_cells,80967
-hatvan_trs,timed_endpoints,79120
-hatvan_trs,wire_length_um,664520
+hatvan_trs,synth_cells,80579
+hatvan_trs,timed_endpoints,79119
+hatvan_trs,wire_length_um,645804
 hatvan_trs_b0,bench_filter_cycles,2404
 hatvan_trs_b0,bench_lanes,2
 hatvan_trs_b0,bench_reset_recovery_cycles,14
 hatvan_trs_b0,bench_symbol_cycles,14904
-hatvan_trs_b0,cell_area_um2,16425.2
-hatvan_trs_b0,changed_cells_pct,0.101898
+hatvan_trs_b0,cell_area_um2,16247.4
+hatvan_trs_b0,changed_cells_pct,0.0234283
 hatvan_trs_b0,core_area_um2,34047.7
 hatvan_trs_b0,die_area_um2,36028.2
-hatvan_trs_b0,excepted_endpoints,466
-hatvan_trs_b0,exceptions,16
-hatvan_trs_b0,hold_slack_ns,0.005881
-hatvan_trs_b0,max_delays_ns,13.6073
+hatvan_trs_b0,excepted_endpoints,464
+hatvan_trs_b0,exceptions,22
+hatvan_trs_b0,hold_slack_ns,0.006384
+hatvan_trs_b0,max_delays_ns,17.6837
 hatvan_trs_b0,period_ns,1.111
-hatvan_trs_b0,power_mw,86.2224
-hatvan_trs_b0,setup_slack_ns,0.040394
+hatvan_trs_b0,power_mw,85.9262
+hatvan_trs_b0,setup_slack_ns,0.040254
 hatvan_trs_b0,symbol_cycles_times_lanes,29808
-hatvan_trs_b0,synth_cells,80967
-hatvan_trs_b0,timed_endpoints,79120
-hatvan_trs_b0,wire_length_um,664560
+hatvan_trs_b0,synth_cells,80579
+hatvan_trs_b0,timed_endpoints,79119
+hatvan_trs_b0,wire_length_um,645851

@@ -55,7 +55,7 @@ set rules {
   tie             synthesis          {.}                                 {^TIE}
   tie             placed             {\.}                                {^TIE}
   tap             floorplan          {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}  {^TAPCELL}
-  scan_enable     placed             {^scan_en_tree_\d+_\d+$}            {^BUF}
+  scan_enable     placed             {^scan_en_tree_(\d+_\d+|root)$}     {^BUF}
   port            placed             {^(input|output)\d+$}               {^BUF}
   port            placed             {^test_mode_buffer\d*$}             {^BUF}
   placement       placed             {^rebuffer\d+$}                     {^(BUF|INV|CKINV)}

@@ -348,7 +348,7 @@ Verification
 ------------
 
 ``tests/unit/cdc/run.sh`` runs the unit testbench in Verilator for seeds 1 to
-6 with two builds, then the six proof tasks and the reach run below. It prints
+6 with two builds, then the eight proof tasks and the reach run below. It prints
 ``N passed, N failed`` and exits non-zero on a miss. ``--no-proof`` leaves the
 formal runs out and says so, and ``--mutants`` adds the fault copies below.
 The proof tasks take up to an hour each.
@@ -480,6 +480,36 @@ minutes) were proved again and ``reach`` found its trace. ``duplicates`` was
 undecided after 60 minutes in two runs, against 59 minutes when it was proved,
 and ``held`` again after 60 minutes, so both stand as undecided for the frozen
 RTL.
+
+Both checks are proved at the built depth of 8 by the tasks ``held_depth8``
+and ``duplicates_depth8``. Each asserts, together with its check, lemmas on
+the same model under the defines ``LEMMA_BRIDGE``, ``LEMMA_CREDIT``,
+``LEMMA_POINTERS`` and ``LEMMA_DATA`` of ``cdc_formal.sv``. The lemmas cover
+the bridge's state machine, the stop and acknowledge handshake through each
+synchronizer stage, the abort credit, the pointers and their Gray codes, the
+fill limit and the copies of the marked words. abc proves the OR of all
+assertions as one property (``orpos; pdr``), so no lemma is assumed. Taken
+one at a time, pdr left 3 of 83 assertions of ``duplicates_depth8`` open
+after 26 minutes. The fill lemma bounds the accepted words by the read
+pointer that the front end sampled two ``clk_fe`` edges earlier, because
+late bits can put its latest sample up to three steps ahead of the pointer.
+Every one of the 85 lemma assertions was seen to fail on at least one of 49
+broken copies: 56 on a copy of the RTL, the others, which describe the
+synchronizer model or the harness, on a copy of those.
+
+============================ ===== ============================= ==============
+Task                         DEPTH Result                        PDR frames
+============================ ===== ============================= ==============
+``held_depth8``              8     proved in 17 to 24 s          49
+``duplicates_depth8``        8     proved in 451 to 768 s        79 to 81
+============================ ===== ============================= ==============
+
+The lemma-free tasks ``held`` and ``duplicates`` stay in ``run.sh`` at their
+depths of 2 and 4 and stay undecided within their hour, so ``run.sh`` with
+the proofs still fails on them. The proofs hold only under the model's
+one-edge late resolution, which the crossing constraints keep true (section
+Crossings), and its ratio of one or two ``clk_core`` edges per ``clk_fe``
+cycle, which the two frequencies give.
 
 The fault copies in the last column were checked with all checks together in
 the mutant run, except three that were checked by hand: ``ready_in_reset``
