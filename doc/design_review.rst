@@ -64,16 +64,16 @@ column says what has been run so far.
      - serious
      - ICGx4 or larger leaf gates with a load cap, and each macro clock pin on
        its own strong buffer.
-     - The clock-slew check at every corner and mode: 57.0 ps worst at SS
-       (runs r12 and r13, and B0 in run b0_r13).
+     - The clock-slew check at every corner and mode: 49.0 ps worst at SS
+       in A0 and in B0 (runs r14 and b0_r14, rebuilt as release 1.0).
    * - DR-7
      - About 52.8 mW over 190 x 127 um, about 2.2 W/mm2, which scales to 3.7 %
        of drop with one feed point a bump.
      - serious
      - Bumps modelled as 16 um pads on a 50 um grid, grid designed for 1.6 %
        by strap width and pitch on M7 to M9.
-     - The sign-off drop check with those sources: VDD 1.24 %, VSS 1.75 %
-       (runs r12 and r13); 1.75 % worst in B0 (run b0_r13).
+     - The sign-off drop check with those sources: VDD 1.47 %, VSS 1.73 %
+       in A0 (run r14), 1.73 % worst in B0 (run b0_r14).
    * - DR-8
      - The macros' early clock is about 50 ps at SS but 20 ps at FF, so hold
        into a macro input reads about -2 ps at FF with B0's 10 ps.
@@ -81,7 +81,7 @@ column says what has been run so far.
      - The hold budget uses the FF offset, and registers and gates feeding
        macro pins stay RVT.
      - A hold report at FF on every macro input pin with 10 ps of uncertainty:
-       +7.8 ps worst (runs r12 and r13, and B0 in run b0_r13).
+       +7.1 ps worst in A0 and +7.4 ps in B0 (runs r14 and b0_r14).
    * - DR-9
      - A reset of one domain mid-packet desynchronizes the parser: a restarted
        parser reads a payload word as a header, or swallows the next header.
@@ -105,9 +105,8 @@ column says what has been run so far.
      - serious
      - Every macro input pin is driven by a register or buffer close to it,
        so those nets stay under 80 ps at SS in A0.
-     - The macro-input transition report at SS: 34.3 ps worst (runs r12 and
-       r13), and 34.3 ps in B0 (run b0_r13), whose cells feeding SRAM pins
-       are all RVT.
+     - The macro-input transition report at SS: 34.3 ps worst in A0 and in
+       B0 (runs r14 and b0_r14), whose cells feeding SRAM pins are all RVT.
    * - R2-1
      - A table load held behind a low-power burst waits for a bank swap that
        never comes, and every later symbol queues behind it.

@@ -67,7 +67,7 @@ Setup WNS, SS (sign-off)             +40.4 ps         +40.3 ps
 Hold WNS, FF (sign-off)              +8.7 ps          +8.2 ps
 Worst clock-pin slew                 57.0 ps          49.0 ps
 Insertion, SS, clk_core / clk_fe     288 / 126 ps     303 / 133 ps
-SRAM lead on registers, SS           -10 to +39 ps    -3 to +26 ps
+SRAM lead on clk_core registers, SS  see below        +4 to +33 ps
 Hold buffers, share of cell area     2,922, 1.41 %    2,382, 1.16 %
 SLVT share of cells                  4.7 %            4.9 %
 Starting / final utilization         53.0 / 64.7 %    52.9 / 64.2 %
@@ -76,6 +76,17 @@ Path exceptions, excepted endpoints  16, 466          22, 464
 Global route overflow, router        0, 0             1, 0
 markers
 ==================================== ================ ================
+
+The SRAM lead is the ``macro_clock`` note of ``make check-clocks``, which
+until r14 averaged the registers of both clocks and read the lead about 7 ps
+too small (r13's -10 to +39 ps; -3 to +26 ps on r14's layout). The note now
+takes the clk_core registers alone, and the figure above comes from the
+corrected script run on r14's final database; the note in
+``runs/r14_signoff.txt`` is from the run itself.
+
+The floorplan stage warns that it drops the crossing exceptions whose
+endpoints the scan swap replaces (STA-3294). Nothing after the swap in that
+stage times a path, and every later stage reads the constraints again.
 
 The global route left one gcell edge over its tracks on M2 or above (the
 total line of ``5_route/route.log``), and detailed routing ended with no

@@ -78,7 +78,8 @@ foreach clock [get_clocks *] {
   }
 }
 
-# how far ahead of their registers the SRAMs are clocked
+# how far ahead of their registers the SRAMs are clocked; every SRAM is on clk_core, so only
+# clk_core registers count
 set flop_sum 0.0
 set flop_count 0
 set macro_arrivals {}
@@ -88,14 +89,15 @@ dict for {name pin} $pins {
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
   if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
     lappend macro_arrivals [get_property $pin arrival_max_rise]
-  } elseif {[get_property $pin is_register_clock] && ![string match ICG* [get_property $cell ref_name]]} {
+  } elseif {[get_property $pin is_register_clock] && ![string match ICG* [get_property $cell ref_name]]
+      && "clk_core" in [lmap each [get_property $pin clocks] {get_full_name $each}]} {
     set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}]
     incr flop_count
   }
 }
 if {$flop_count && [llength $macro_arrivals]} {
   set mean [expr {$flop_sum / $flop_count}]
-  puts [format "%-14s note  %s %s: %d SRAM clock pins at %.1f to %.1f ps, registers at %.1f ps on average, so the SRAMs lead by %.1f to %.1f ps" \
+  puts [format "%-14s note  %s %s: %d SRAM clock pins at %.1f to %.1f ps, clk_core registers at %.1f ps on average, so the SRAMs lead by %.1f to %.1f ps" \
     macro_clock $mode $corner [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $mean \
     [expr {$mean - [tcl::mathfunc::max {*}$macro_arrivals]}] [expr {$mean - [tcl::mathfunc::min {*}$macro_arrivals]}]]
 }
