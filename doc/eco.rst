@@ -7,8 +7,8 @@ data transition limit of B0 need. The RTL, the clock trees, the SRAMs, every
 register and every pin are A0's, and B0's netlist is proved equal to the
 unchanged RTL. The script is in ``eco/`` and its make targets are in
 ``eco/b0.mk``, which the Makefile includes. Figures in this document come from
-the run "B0 on r12" (``runs/b0_r12.rst``), which run b0_r13 repeated on A0's
-r13 layout, unless another run is named.
+run b0_r14 (``runs/b0_r14.rst``) on A0's run r14, which the release build
+repeated byte for byte, unless another run is named.
 
 Targets
 -------
@@ -67,9 +67,9 @@ against A0's placed cells. ``make check-changes-b0`` lists the same changes by
 name from the two DEF files.
 
 The scan enable tree keeps its buffers, but its nets lose the dont_touch that
-A0 gave them against the placer. The net from the ``scan_en`` port to the four
-top buffers of the tree spans 126 um and was the worst transition of A0 under
-B0's limit (118.5 ps at the slow corner), so it needs a buffer of its own.
+A0 gave them against the placer, so that transition repair can buffer them
+if B0's limit needs it. Since r14 the tree's root buffer sits by the
+``scan_en`` pin, and no tree net needed a buffer in b0_r14.
 
 Flow
 ----
@@ -148,29 +148,27 @@ and leaves every chain as it was.
 Results
 -------
 
-B0 on r12 changed 119 of A0's 116,784 cells (0.10 %): 83 buffers for
-transition, 13 hold buffers and 23 resized cells. No cell moved, and 224 nets
-were rerouted. Every hold buffer drives the scan input of a register, so none
-lies on a functional path and the solver's column loop keeps A0's setup slack.
-The figures below are the sign-off command's, with its own extraction.
+B0 on r14 added 27 of A0's 115,245 cells (0.02 %): 19 buffers for
+transition and 8 hold buffers. No cell was resized or moved, and 54 nets were
+rerouted. Seven hold buffers drive the scan input of a register and one the
+input buffer of an SRAM pin, so the solver's column loop keeps A0's setup
+slack. The figures below are the sign-off command's, with its own extraction,
+but for transition (see the record).
 
 =================================== ==================== ====================
-Figure                              A0 r12, B0 limits    B0 on r12
+Figure                              A0 r14, B0 limits    B0 on r14
 =================================== ==================== ====================
-Worst hold slack, SS / TT / FF      18.2 / 10.1 / 3.7 ps 20.3 / 11.0 / 5.9 ps
-Worst data transition, SS           118.5 ps, 74 pins    86.3 ps, none over
+Worst hold slack, SS / TT / FF      14.3 / 9.0 / 3.2 ps  23.3 / 12.2 / 6.4 ps
+Worst data transition, SS           100.3 ps, 15 pins    89.3 ps, none over
                                     over 90 ps           90 ps
-Setup WNS, SS                       40.4 ps              40.4 ps
-Hold-buffer share of cell area      1.41 %               1.42 %
-Cells added, resized, moved         none                 96, 23, 0
-Sign-off checks passed              not run              29 of 30 (record)
+Setup WNS, SS                       40.3 ps              40.3 ps
+Hold-buffer share of cell area      1.16 %               1.16 %
+Cells added, resized, moved         none                 27, 0, 0
+Sign-off                            not run              SIGNOFF PASS, 29
+                                                         passed
 =================================== ==================== ====================
 
-The one check that failed, record, found no row of B0's figures in
-``runs/signoff.csv``, because the run was the first of B0. The figures
-were then recorded (``runs/b0_r12.rst``).
-
-Run b0_r13 then made B0 on A0's r13 layout, as ``make signoff`` does, with the
-same changes. Its sign-off ended SIGNOFF PASS with 30 checks passed, the record
-check among them, and every own check passed, including the team's
-equivalence job on B0's final netlist (``runs/b0_r13.rst``). B0 is signed off.
+B0 on r13 had needed 96 buffers and 23 resized cells, most of them for the
+net from the ``scan_en`` port (``runs/b0_r12.rst``). The first B0 runs were
+judged under A0's limits file, since B0 had none of its own, and a stand-in
+check held the two tighter bars; b0_r14 is the first under B0's own limits.

@@ -6,8 +6,8 @@ from east to west, with the symbol store on the west edge next to the front
 end, the solver and coefficient store in the east half next to the channel
 estimator, and the report stream on the north edge. This document gives the
 layout as built by the flow (``make final``), with figures from run r14
-(LANES = 2) unless another run is named. The picture ``runs/r12_final.png``
-shows the routed layout of r12 and was not redrawn for r14. The scripts are
+(LANES = 2) unless another run is named. The picture ``runs/r14_final.png``
+shows the routed layout of r14 (``make final-picture``). The scripts are
 in ``flow/`` and the settings in ``flow/config.mk``. The tools that run each
 step are listed in ``tools/README.rst``.
 

@@ -98,5 +98,6 @@ in doc/floorplan.rst.
 Not run
 -------
 
-The layout picture was not redrawn for r14 (see the release record). The
-crossing unit's proofs are not part of this run.
+The crossing unit's proofs are not part of this run. The layout picture
+``runs/r14_final.png`` was drawn afterwards from r14's final DEF
+(``make final-picture``).
