@@ -6,9 +6,8 @@ die is 232.47 x 154.98 um with the core 3.24 um inside it east and west and
 2.16 um north and south. Revision A0 is the first tapeout. Revision B0 is an
 ECO on A0's routed database that keeps the outline, pins, macros, flops and
 clock tree, so both revisions fit the same place in the chip. The figures in
-this document come from run r12 of A0. Run r13, the clean rebuild at RTL
-freeze, gave the same final DEF byte for byte, and ``make handoff`` on r13
-wrote the same views, so they hold for r13 as well.
+this document are those of release 1.0, whose layouts are those of runs r14
+(A0) and b0_r14 (B0) byte for byte. A figure that names no revision is A0's.
 
 Views
 -----
@@ -43,9 +42,10 @@ File                        Contents
                             their paths in the repository
 =========================== ========================================================
 
-The kit has one set of extraction rules, so the three SPEF files of run r12
-are identical and the corners differ only in their cell libraries. No
-parasitics are extracted for the hand-off itself.
+The kit has one set of extraction rules, so the three SPEF files of a
+revision are identical (one SHA-256 for A0's three in release 1.0) and the
+corners differ only in their cell libraries. No parasitics are extracted for
+the hand-off itself.
 
 Each timing view is written in a session of its own with one corner loaded,
 from the sign-off parasitics of that corner and the functional constraints
@@ -74,19 +74,29 @@ Variable                    Default
 =========================== ===================================================
 ``HANDOFF_A0_DIR``          ``build/flow/6_final``
 ``HANDOFF_A0_PARASITICS``   ``build/signoff/hatvan_trs/parasitics``
-``HANDOFF_A0_SDC``          the three files in ``constraints/``
+``HANDOFF_A0_SDC``          the four files in ``constraints/``
 ``HANDOFF_B0_DIR``          ``build/b0/3_final``
 ``HANDOFF_B0_PARASITICS``   ``build/b0/signoff/parasitics``
 ``HANDOFF_B0_SDC``          B0's two mode files in ``eco/`` and A0's files
 =========================== ===================================================
 
-The area in the timing views (21,880 um2 in run r12) is that of the block's
-cells and SRAMs, not the die's 36,028 um2, so the outline must be taken from
-the abstract.
+The area in the timing views is not the die's (21,707.6 um2 against
+36,028 um2 for A0), so the outline must be taken from the abstract.
 
-For run r12 the views were written from a copy of its final folder and its
-sign-off parasitics in 38 s with 3 threads. The GDS is 137 MB, the abstract
-43 kB with 257 pins, each timing view 0.67 to 0.69 MB and each SPEF 174 MB.
+The views of release 1.0 were written from the final databases of runs r14
+and b0_r14 and their sign-off parasitics, with 3 threads.
+
+=============================== ==================== ====================
+View                            A0                   B0
+=============================== ==================== ====================
+``hatvan_trs.gds``              135 MB               135 MB
+``hatvan_trs.lef``              43 kB, 257 pins      43 kB, 257 pins
+``hatvan_trs.v``,               14.5 MB, 25.7 MB     14.5 MB, 25.7 MB
+``hatvan_trs_pg.v``
+timing view, each corner        0.67 to 0.70 MB      0.68 to 0.72 MB
+SPEF, each corner               171 MB               171 MB
+time to write                   34 s                 31 s
+=============================== ==================== ====================
 
 Supplies and power grid
 -----------------------
@@ -102,38 +112,47 @@ Floorplan, Power grid.
 The grid was designed for bumps of 16 um on a 50 um pitch for each rail, the
 VSS pattern offset by 25 um in both directions from the VDD pattern and the
 whole pattern centred on the die. Each bump feeds the straps of its own rail
-under it. With those sources the sign-off read a static drop of 1.24 % on VDD
-and 1.75 % on VSS (run r12) against the specification's limit of 2 %. The
-drop of the chip's own grid and package adds to the block's, so the two
-levels must share the limit. With the block as built, the chip may add at
-most 0.76 % on VDD and 0.25 % on VSS. The sign-off power on the workload is
-86.2 mW at the typical corner, about 123 mA at 0.70 V. It rests on the SRAMs'
-typical-only views and is an estimate.
+under it. With those sources the sign-off read the static drop below against
+the specification's limit of 2 %. The drop of the chip's own grid and package
+adds to the block's, so the two levels must share the limit.
+
+=========================== ============ ============ ====================
+Figure                      VDD          VSS          Run
+=========================== ============ ============ ====================
+Block drop, A0              1.47 %       1.73 %       r14
+Block drop, B0              1.47 %       1.73 %       b0_r14
+What the chip may add       0.53 %       0.27 %       r14, b0_r14
+=========================== ============ ============ ====================
+
+The sign-off power on the workload is 85.9 mW at the typical corner in both
+runs, about 123 mA at 0.70 V. The power and the drop are estimates (see SRAM
+models).
 
 Pins
 ----
 
-Signal pins are 0.024 um wide and 0.084 um deep, at a pitch of 0.096 um
-within each group. Pins on the west and east edges are on M4, pins on the
-north and south edges on M5. Positions are the pin centres of run r12,
-measured along the edge from the south-west corner of the die. Pins keep
-these places in B0.
+Signal pins are 0.024 um wide and 0.084 um deep, at least 0.096 um apart
+between neighbours. Pins on the west and east edges are on M4, pins on the
+north and south edges on M5. Positions are the pin centres of release 1.0
+(run r14), measured along the edge from the south-west corner of the die. The
+abstract and the final DEF give the same places, and B0's final DEF has the
+same pins.
 
 ========= ===== ================================== ===========================
 Edge      Layer Ports                              Position (um)
 ========= ===== ================================== ===========================
 west      M4    ``fe_data``, ``fe_last``,           y = 46.188 to 55.596
                 ``fe_ready``, ``fe_valid``
-east      M4    ``coef_data``, ``coef_last``,       y = 121.836 to 131.148
+east      M4    ``coef_data``, ``coef_last``,       y = 121.836 to 131.052
                 ``coef_ready``, ``coef_valid``
-north     M5    ``rpt_data``, ``rpt_last``,         x = 157.932 to 166.092
+north     M5    ``rpt_data``, ``rpt_last``,         x = 165.804 to 172.140
                 ``rpt_ready``, ``rpt_valid``
 south     M5    ``scan_in``                        x = 83.724 to 84.108 and
                                                    108.780 to 108.972
 south     M5    ``test_mode``, ``scan_en``         x = 109.164, 109.260
-south     M5    ``clk_fe``, ``clk_core``           x = 118.572, 118.956
-south     M5    ``scan_out``                       x = 123.564 to 124.236
-south     M5    ``rst_fe_n``, ``rst_core_n``       x = 127.788, 128.460
+south     M5    ``clk_fe``, ``clk_core``           x = 118.668, 118.956
+south     M5    ``rst_core_n``, ``rst_fe_n``       x = 123.276, 123.372
+south     M5    ``scan_out``                       x = 123.756 to 124.428
 ========= ===== ================================== ===========================
 
 The abstract blocks every layer over the die, so the chip routes to the pins
@@ -144,24 +163,39 @@ Clocks
 
 Both clocks enter at the middle of the south edge and are asynchronous to
 each other. Each has its own tree inside the block. The insertion delay from
-the clock pin to the register and SRAM clock pins is given below for run r12.
+the clock pin to the register and SRAM clock pins is given below for A0 of
+release 1.0 (run r14).
 
-========= ======== ============ ============ ============ =========================
-Clock     Period   SS (ps)      TT (ps)      FF (ps)      Clock pins
-========= ======== ============ ============ ============ =========================
-clk_core  1.111 ns 184 to 276,  140 to 207,  115 to 171,  18,205, 17 of them on
-                   mean 239     mean 180     mean 147     SRAMs
-clk_fe    2.0345   90 to 110,   68 to 83,    55 to 68,    914
-          ns       mean 101     mean 76      mean 62
-========= ======== ============ ============ ============ =========================
+========= ========= ================ ================ ================ ==================
+Clock     Period    SS (ps)          TT (ps)          FF (ps)          Clock pins
+========= ========= ================ ================ ================ ==================
+clk_core  1.111 ns  205.2 to 288.9,  156.8 to 219.3,  129.0 to 180.6,  18,205, 17 of
+                    mean 249.4       mean 188.6       mean 154.3       them on SRAMs
+clk_fe    2.0345 ns 93.8 to 114.9,   70.5 to 87.3,    57.0 to 71.6,    914
+                    mean 104.0       mean 78.4        mean 64.0
+========= ========= ================ ================ ================ ==================
 
 The figures come from ``make handoff``, with an ideal edge at the clock pin
-and the 5 % derates (early arrival for the lower figure, late for the upper). The mean is taken midway between early and late arrival. A BUFx4
-driver at the clock pin, as the block's own constraints assume, adds 9 to
-15 ps at the slow corner (193 to 287 ps for ``clk_core`` and 102 to 125 ps for
-``clk_fe``). The specification caps the insertion delay at 350 ps at the
-slow corner, and the chip's neighbours balance their trees against the same
-cap. The timing views carry the block's clock tree delays as well.
+and the 5 % derates (early arrival for the lower figure, late for the upper).
+The mean is taken midway between early and late arrival. With a BUFx4 driver
+at the clock pin, as the block's own constraints assume, the block's clock
+check reads 214.8 to 302.8 ps for ``clk_core`` and 108.2 to 132.6 ps for
+``clk_fe`` at the slow corner, and its check of B0 reads the same but for
+302.9 ps as the latest ``clk_core`` pin. The specification caps the insertion delay at
+350 ps at the slow corner, and the chip's neighbours balance their trees
+against the same cap. The timing views carry the block's clock tree delays as
+well.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the sign-off measures with the same BUFx4 driver. A0 and B0 give the
+same figures.
+
+========= ========== ========== ==========
+Clock     SS         TT         FF
+========= ========== ========== ==========
+clk_core  259.6 ps   195.0 ps   159.0 ps
+clk_fe    118.8 ps   87.6 ps    70.4 ps
+========= ========== ========== ==========
 
 The clock uncertainty in the constraints is 35 ps for setup on ``clk_core``,
 60 ps on ``clk_fe`` and 5 ps for hold in A0. B0 takes 10 ps for hold. The
@@ -204,7 +238,7 @@ Interface, Test pins. ``test_mode`` and ``scan_en`` must be held low in
 functional use, because the timing views and the ``func`` constraints take
 them as 0. Scan shift runs both clocks at 10 ns. The block has 8 chains: chain 0
 holds the 910 ``clk_fe`` flops, and chains 1 to 7 hold 2,598 ``clk_core``
-flops each (run r12). The kit's scan flops have an inverted output only, so
+flops each (release 1.0). The kit's scan flops have an inverted output only, so
 the data inverts at every stage of a chain.
 
 SRAM models
@@ -212,18 +246,34 @@ SRAM models
 
 The kit's SRAM views (fakeram_256x64, fakeregfile_128x64, fakeram7_256x32 and
 fakeregfile_32x46) have a typical-corner timing view only, which is read at
-every corner with 10 % of derate. The arcs of the block's timing views that
-pass through an SRAM are therefore estimates, and so are the block's power
-and drop figures. The SRAMs have no layout, so the
-GDS holds their masters as empty cells. The chip's DRC and LVS take them as
-black boxes with their LEF pins, as the block's sign-off does.
+every corner with 10 % of derate. The figures below rest on those views and
+are estimates.
+
+=================================== =============================================
+Figure                              How it depends on the SRAM views
+=================================== =============================================
+arcs of the slow and fast timing    SRAM delays and their setup and hold times
+views through an SRAM               are the typical view's, derated by 10 %
+sign-off slack of paths that touch  the same views, as the sign-off notes
+an SRAM
+workload power (run r14)            42.7 mW is the SRAMs' own power from their
+                                    typical views, and 22.8 mW the
+                                    specification's assumed SRAM power, which
+                                    the sign-off adds to each instance
+static drop per rail                fed by that power, 3.75 to 6.77 mW at each
+                                    SRAM
+hold and slew at the SRAM pins      the SRAM pins' timing checks and
+(block's own check)                 capacitances are the typical view's
+=================================== =============================================
+
+The SRAMs have no layout, so the GDS holds their masters as empty cells. The
+chip's DRC and LVS take them as black boxes with their LEF pins, as the
+block's sign-off does.
 
 Not provided
 ------------
 
 The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
-view. The abstract carries no antenna data on its pins. A0's views of run r13
-are signed off (runs/r13.rst). B0's views were written by ``make handoff-b0``
-from B0's final database of run b0_r13 and its sign-off parasitics, and B0 is
-signed off too (runs/b0_r13.rst).
+view. The abstract carries no antenna data on its pins. Both revisions are
+signed off in release 1.0 (run records r14, b0_r14 and release 1.0).

@@ -18,8 +18,10 @@ once at the slow corner for setup and once at the fast corner for hold, each
 session with that corner's sign-off parasitics and the functional
 constraints. Stages are found by instance name under ``u_chol`` and
 ``u_matrix_mem*``, and each row is the worst path into the stage's registers
-at their functional data pins. The tables give run r12 (9 s with 3 threads);
-run r13, whose layout is r12's, printed the same table.
+at their functional data pins. The last row takes the scan inputs of the
+solver's registers instead, because the chain hops share those flops.
+The figures are those of release 1.0, whose layouts are those of runs r14
+and b0_r14. The tables give A0 (run r14), which took 11 s with 3 threads.
 Names drop the ``u_chol.`` prefix and the register suffix that synthesis
 adds. The Ends column is the cycle in which the stage's registers hold their
 result. The script stops with an error when a name pattern matches no
@@ -32,22 +34,23 @@ Setup at SS
 ================================== ========== ======= ================================ ================================
 Stage                              Ends       Slack   Start                            End
 ================================== ========== ======= ================================ ================================
-issue                              X          129.9   ``u_issue.vec_step[0][1]``       ``u_issue.mtx_raddr[4]``
-register-file read address         X + 1      753.8   ``u_issue.mtx_ren[0]``           ``u_matrix_mem0.u_ram/ren_in``
-register-file read data            X + 2      421.2   ``u_matrix_mem0.u_ram``          ``operand_b_im[2]``
-complex multiply, partial products X + 3      41.5    ``operand_b_im[14]``             ``u_cmul.ii_high[34]``
-complex multiply, final add        X + 4      77.9    ``u_cmul.negate_ri``             ``u_cmul.p_im[46]``
-accumulator                        X + 5      65.6    ``acc_re_low[0]``                ``acc_re_high[7]``
-job result                         P + 1      140.1   ``acc_im_low[7]``                ``u_scale.queue[1][48]``
-pivot clamp                        P + 2      674.4   ``u_rsqrt.pivot_reg[25]``        ``u_rsqrt.clamp``
-normalize                          P + 3      540.3   ``u_rsqrt.clamped[16]``          ``u_rsqrt.normalized[18]``
-seed table                         P + 4      215.7   ``u_rsqrt.normalized[21]``       ``u_rsqrt.seed[0]``
-Newton multiplies                  P + 5..10  50.5    ``u_rsqrt.u_square.product[15]`` ``u_rsqrt.u_scaled.high_part[19]``
-Newton round                       P + 11     116.9   ``u_rsqrt.u_correction.product`` ``u_rsqrt.mantissa[22]``
-scale, partial products            P + 12     41.8    ``u_rsqrt.mantissa[4]``          ``u_scale.u_scale_im.low_part[32]``
-scale, final add                   P + 13     35.9    ``u_scale.u_scale_im.low_part``  ``u_scale.u_scale_im.product[47]``
-write back                         P + 14     170.8   ``u_scale.exponent[1][0]``       ``write_data[1][34]``
-register-file write                P + 15     752.2   ``write_addr[0][2]``             ``u_matrix_mem0.u_ram/waddr_in``
+issue                              X          127.5   ``u_issue.vec_back[1]``          ``u_issue.mtx_raddr[9]``
+register-file read address         X + 1      789.8   ``u_issue.mtx_raddr[6]``         ``u_matrix_mem1.u_ram/raddr_in``
+register-file read data            X + 2      471.5   ``u_matrix_mem0.u_ram``          ``operand_b_im[18]``
+complex multiply, partial products X + 3      56.9    ``operand_b_re[13]``             ``u_cmul.rr_high[33]``
+complex multiply, final add        X + 4      72.5    ``u_cmul.ir_low[25]``            ``u_cmul.p_im[46]``
+accumulator                        X + 5      79.7    ``acc_im_low[0]``                ``acc_im_high[23]``
+job result                         P + 1      75.7    ``snap_im[25]``                  ``u_scale.queue[0][56]``
+pivot clamp                        P + 2      636.2   ``u_rsqrt.pivot_reg[12]``        ``u_rsqrt.clamp``
+normalize                          P + 3      446.3   ``u_rsqrt.clamped[16]``          ``u_rsqrt.normalized[20]``
+seed table                         P + 4      247.1   ``u_rsqrt.normalized[21]``       ``u_rsqrt.seed[4]``
+Newton multiplies                  P + 5..10  42.5    ``u_rsqrt.u_square.product[3]``  ``u_rsqrt.u_scaled.low_part``
+Newton round                       P + 11     81.3    ``u_rsqrt.u_correction.product`` ``u_rsqrt.mantissa[23]``
+scale, partial products            P + 12     48.4    ``u_scale.queue[0][36]``         ``u_scale.u_scale_re.low_part``
+scale, final add                   P + 13     58.3    ``u_scale.u_scale_re.high_part`` ``u_scale.u_scale_re.product``
+write back                         P + 14     222.0   ``u_scale.exponent[1][0]``       ``write_data[0][32]``
+register-file write                P + 15     752.2   ``write_data[0][33]``            ``u_matrix_mem0.u_ram/wdata_in``
+scan chain hops                    -          808.1   ``operand_a_im[9]``              ``operand_a_re[7]``
 ================================== ========== ======= ================================ ================================
 
 Hold at FF
@@ -56,22 +59,23 @@ Hold at FF
 ================================== ========== ======= ================================ ================================
 Stage                              Ends       Slack   Start                            End
 ================================== ========== ======= ================================ ================================
-issue                              X          24.3    ``u_issue.job_col[2]``           ``u_issue.slot_col[2]``
-register-file read address         X + 1      18.5    ``u_issue.mtx_raddr[0]``         ``u_matrix_mem0.u_ram/raddr_in``
-register-file read data            X + 2      173.1   ``u_matrix_mem1.u_ram``          ``multiply_mantissa[0][4]``
-complex multiply, partial products X + 3      29.7    ``operand_conj_b``               ``u_cmul.negate_ri``
-complex multiply, final add        X + 4      29.5    ``u_cmul.ir_low[1]``             ``u_cmul.p_im[1]``
-accumulator                        X + 5      32.6    ``u_cmul.p_im[6]``               ``acc_im_low[6]``
-job result                         P + 1      18.7    ``result_col[3]``                ``u_rsqrt.column_reg[3]``
-pivot clamp                        P + 2      19.8    ``u_rsqrt.pivot_reg[17]``        ``u_rsqrt.clamped[17]``
-normalize                          P + 3      54.2    ``u_rsqrt.clamped[0]``           ``u_rsqrt.normalized[0]``
-seed table                         P + 4      69.2    ``u_rsqrt.normalized[19]``       ``u_rsqrt.seed[9]``
-Newton multiplies                  P + 5..10  26.5    ``u_rsqrt.u_square.low_part[3]`` ``u_rsqrt.u_square.product[3]``
-Newton round                       P + 11     31.4    ``u_rsqrt.u_correction.product`` ``u_rsqrt.mantissa[2]``
-scale, partial products            P + 12     31.9    ``u_scale.queue[0][62]``         ``u_scale.u_scale_re.high_part[1]``
-scale, final add                   P + 13     22.5    ``u_scale.u_scale_re.high_part`` ``u_scale.u_scale_re.product[45]``
-write back                         P + 14     18.1    ``u_scale.row[1][2]``            ``u_issue.written_row[2]``
-register-file write                P + 15     18.1    ``write_data[1][19]``            ``u_matrix_mem1.u_ram/wdata_in``
+issue                              X          44.2    ``u_issue.factor_row[3]``        ``u_issue.slot_row[3]``
+register-file read address         X + 1      15.3    ``u_issue.mtx_raddr[3]``         ``u_matrix_mem0.u_ram/raddr_in``
+register-file read data            X + 2      182.1   ``u_matrix_mem0.u_ram``          ``row_im[7][7]``
+complex multiply, partial products X + 3      24.8    ``operand_b_im[0]``              ``u_cmul.ii_low[0]``
+complex multiply, final add        X + 4      30.7    ``u_cmul.rr_low[0]``             ``u_cmul.p_re[0]``
+accumulator                        X + 5      31.7    ``u_cmul.p_re[0]``               ``acc_re_low[0]``
+job result                         P + 1      28.2    ``acc_re_high[1]``               ``snap_re[25]``
+pivot clamp                        P + 2      35.7    ``u_rsqrt.pivot_reg[18]``        ``u_rsqrt.clamped[18]``
+normalize                          P + 3      49.7    ``u_rsqrt.clamped[20]``          ``u_rsqrt.normalized[20]``
+seed table                         P + 4      47.7    ``u_rsqrt.normalized[21]``       ``u_rsqrt.seed[9]``
+Newton multiplies                  P + 5..10  29.2    ``u_rsqrt.u_square.low_part[0]`` ``u_rsqrt.u_square.product[0]``
+Newton round                       P + 11     44.9    ``u_rsqrt.seed[11]``             ``u_rsqrt.mantissa[23]``
+scale, partial products            P + 12     56.2    ``u_scale.queue[0][61]``         ``u_scale.u_scale_re.high_part``
+scale, final add                   P + 13     34.4    ``u_scale.u_scale_re.low_part``  ``u_scale.u_scale_re.product``
+write back                         P + 14     28.2    ``u_scale.row[1][0]``            ``u_issue.written_row[0]``
+register-file write                P + 15     15.9    ``write_data[1][22]``            ``u_matrix_mem1.u_ram/wdata_in``
+scan chain hops                    -          9.8     ``u_scale.u_scale_re.low_part``  ``u_rsqrt.mantissa[6]``
 ================================== ========== ======= ================================ ================================
 
 Bit indices are left out where a name would not fit. The script's log gives
@@ -80,32 +84,36 @@ every start and end point in full.
 Least margin
 ------------
 
-Setup is tightest in the final add of the scaling multiply (P + 13, 35.9 ps),
-where the 48-bit sum passes a carry chain of 22 majority and full-adder
-cells. Its capture register is clocked 43 ps before its launch register, and
-clock reconvergence gives 9.8 ps of that back. The first stages of the complex multiply (41.5 ps) and
-of the scaling multiply (41.8 ps) come next. The accumulator closes its
-one-cycle feedback with 65.6 ps to spare.
+Setup is tightest in the Newton multiplies of the reciprocal square root
+(P + 5 to P + 10, 42.5 ps), on a path from ``u_rsqrt.u_square.product[3]`` to
+``u_rsqrt.u_scaled.low_part[19]`` through five full-adder cells and a majority
+cell. In the sign-off's report of the same path the capture register is
+clocked 33.9 ps before the launch register, and clock reconvergence gives
+10.8 ps of that back. The partial products of the scaling multiply (48.4 ps)
+and of the complex multiply (56.9 ps) come next. The accumulator closes its
+one-cycle feedback with 79.7 ps to spare.
 
-Functional hold is least at 18.1 ps, on the write of an entry of L into the
-register file and into the issue logic's record of the last entry written,
-with the register-file read address close behind (18.5 ps). The scan chain's
-hops into the same registers are shorter. The least of them is 8.7 ps, into
-``u_rsqrt.clamped[0]``, the same figure as the block's worst hold slack in the
-sign-off of run r12 (README, Status). B0 raises hold uncertainty from 5 to
-10 ps. On B0's final layout (``make loop-timing-b0``, run b0_r13, with B0's
-sign-off parasitics) the least functional hold is 13.1 ps, again on the write
-back and the register-file write, and the least scan hop 5.9 ps, into
-``u_scale.queue[2][63]``. The ECO's hold buffers all sit on scan inputs, so
-every functional hold figure of the loop is A0's less the 5 ps, and every
-setup figure is A0's but the write back (172.7 ps, against 170.8 ps).
+Functional hold is least at 15.3 ps, on the register-file read address, with
+the register-file write close behind (15.9 ps). The scan chain's hops into the
+solver's registers are shorter. The least of them is 9.8 ps, into
+``u_rsqrt.mantissa[6]``, which is also the sign-off's worst ``clk_core`` hold
+at FF. The block's worst hold in the sign-off (8.2 ps at FF) lies outside the
+loop, at the chain 0 input ``scan_in[0]``.
+
+B0 raises hold uncertainty from 5 to 10 ps and adds 27 buffers to A0's layout
+(run record b0_r14). ``make loop-timing-b0`` on release 1.0 (7 s, B0's final
+database with B0's sign-off parasitics) gave A0's setup table but for the
+seed table (247.2 ps) and the register-file write (750.7 ps), so the least
+setup stays 42.5 ps. Every hold figure at FF is 5.0 ps below A0's, the added
+uncertainty, so the least functional hold is 10.3 ps on the register-file
+read address. The scan chain's hop into ``u_rsqrt.mantissa[6]`` lost only
+3.4 ps (6.4 ps), because the ECO put one of its hold buffers on it.
 
 Caveats
 -------
 
-The three rows that pass through a register file rest on its typical-only
-view and are estimates. The slacks come from the layout tool's timer, not
-from the sign-off command. On run r12 the sign-off reads +40.4 ps as the worst
-``clk_core`` setup slack of the whole block, while this timer reads 35.9 ps
-on the scaling add, so the two differ by at least 4.5 ps there. Not run: the
-typical corner, the ``shift`` mode, and setup at FF and hold at SS.
+The three rows that pass through a register file (X + 1, X + 2 and P + 15)
+rest on its typical-only view and are estimates. The slacks come from the
+layout tool's timer, not from the sign-off command. On the Newton multiply
+path the sign-off reads 43.0 ps at SS, 0.5 ps more than this timer. Not run:
+the typical corner, the ``shift`` mode, and setup at FF and hold at SS.

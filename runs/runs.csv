@@ -16,3 +16,5 @@ b0_r12,2026-12-25,257082a,"B0 final, extracted",30.4,0.0,"6.1 (both corners, 10 
 b0_r13,2026-12-25,e7a6769,"B0 final, extracted",30.4,0.0,"6.1 (both corners, 10 ps)",not kept,0,16425.2,116880,80967,12418.1,runs/b0_r13.rst
 r14,2026-12-25,94e0b38,"final, extracted",32.6,0.0,8.4 (both corners),1,0,16245.4,115245,80579,12392.6,runs/r14.rst
 b0_r14,2026-12-25,94e0b38,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 ps)",not kept,0,16247.4,115272,80579,12392.6,runs/b0_r14.rst
+release_1.0,2026-12-25,f44570b,"final, extracted",32.6,0.0,8.4 (both corners),1,0,16245.4,115245,80579,12392.6,runs/release_1.0.rst
+release_1.0_b0,2026-12-25,f44570b,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 ps)",not kept,0,16247.4,115272,80579,12392.6,runs/release_1.0.rst

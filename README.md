@@ -10,92 +10,88 @@ is one flat level, `hatvan_trs`, with 12 SRAMs. Revision A0 is the first
 tapeout; revision B0 is a hold and slew ECO on A0's routed database
 (doc/eco.rst).
 
-![Routed layout of A0, runs r12 and r13 (the same layout)](runs/r12_final.png)
+![Routed layout of A0, run r14 (release 1.0)](runs/r14_final.png)
 
-## Status
+## Release 1.0
 
-The RTL is frozen (as of commit 8230568) and the outline is fixed: a core of
-225.99 x 150.66 um in a die of 232.47 x 154.98 um, **die_area_um2 = 36,028**
-(doc/floorplan.rst).
+Release 1.0 was built from a fresh clone of commit f44570b with an empty build
+folder (runs/release_1.0.rst). Its layouts are those of runs r14 and b0_r14
+byte for byte, and the figures below come from that build.
 
-**Revision A0 is signed off.** `make signoff` rebuilt it from an empty build
-folder in run r13 (layout inputs of commit 9554775): the sign-off command gave
-**SIGNOFF PASS** (28 checks passed, 6 not applicable; runs/r13_signoff.txt)
-and every one of the project's own checks passed (runs/r13.rst). r13's
-layout is r12's byte for byte, so r12's figures below stand for it.
+- **A0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs.toml`, both as
+  built by `make signoff` and with `--release`, and every own check passed.
+- **B0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs_b0.toml`, which
+  includes B0's own limits file, both as built and with `--release`, and
+  every own check passed, the equivalence of B0's netlist to the RTL among
+  them. B0's sign-off within `make signoff` was stopped by the machine
+  running out of memory beside the release runs, and was run again alone on
+  the same build.
+- The RTL is frozen (as of commit 8230568). The outline is fixed at
+  232.47 x 154.98 um (36,028 um2), and both limits files hold it as a goal.
 
-**Revision B0** is built by `make b0` from A0's routed database: 96 cells
-added and 23 resized (0.10 % of the cells), 224 nets rerouted, no register,
-SRAM, clock-tree cell or pin touched. **Revision B0 is signed off** as well:
-run b0_r13, made on r13's layout as `make signoff` makes it, gave
-**SIGNOFF PASS** with its own configuration (signoff/hatvan_trs_b0.toml,
-30 checks passed, 4 not applicable; runs/b0_r13_signoff.txt), and every own
-check passed, the team's equivalence job on B0's netlist among them
-(runs/b0_r13.rst).
-
-The sign-off command cannot raise B0's two tighter bars (10 ps of hold
-uncertainty, 90 ps of data transition) above those of the limits file (signoff/hatvan_trs.limits.toml),
-so B0's timing checks judge them through B0's own constraints, and
-`make check-targets-b0` stands in for the bars themselves; this stands as the
-row `b0_bars` in signoff/pending (a fault of the command, not of the design).
-
-These figures come from runs r12 and r13 (the same layout) for A0 and run
-b0_r13 for B0, at commit e7a6769 or earlier as each record states; sign-off
-figures are in runs/signoff.csv and the run table is runs/runs.csv.
-
-| Target (specification) | Limit | A0 (r13 = r12) | B0 (b0_r13) | Source |
+| Target (specification) | Limit | A0 | B0 | Judged by |
 |---|---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.4 ps (TT +220.8, FF +274.0) | +40.4 ps | sign-off slack |
-| hold, every mode and corner | 0 ps | +8.7 ps (FF) with 5 ps | +5.9 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +6,541 ps | met | sign-off slack |
-| data transition | A0 120 ps, B0 90 ps | met (118.5 ps worst) | 86.3 ps | sign-off electrical, own check (B0) |
-| clock-tree slew, every pin, corner and mode | 60 ps | 57.0 ps (SS) | 57.0 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 288 ps, clk_fe 126 ps | 288 ps, 126 ps | own check |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps (TT +202.1, FF +260.8) | +40.3 ps | sign-off slack |
+| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | sign-off slack |
+| data transition | A0 120 ps, B0 90 ps | 100.3 ps worst | 89.3 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | own check |
 | port budgets and port skew | as specified | met | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.7 % | 4.8 % | own check |
-| hold-buffer share of cell area | 8 % | 1.41 % | 1.42 % | own check |
-| instances added, resized or moved (B0) | 3 % | | 0.10 % | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.24 %, VSS 1.75 % | met | sign-off ir |
-| starting utilization | 53 % | 53.0 % | 53.0 % (A0's) | own check |
+| SLVT share of cells | 32 % | 4.9 % | 4.9 % | own check |
+| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | own check |
+| cells added, resized or moved in B0 | 3 % | | 0.02 % | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | sign-off ir |
+| starting utilization | 53 % | 52.9 % | 52.9 % (A0's) | own check |
+| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
 | SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.8 ps | +7.8 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | own check |
 | symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | bench workload |
 | filter latency | 4,000 cycles | 2,404 cycles | same RTL | bench workload |
 | LANES | 2 to 6 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,967 synthesized, 116,784 placed | 116,880 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 (beyond stock rules), pass | pass | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | sign-off equiv and rtl |
-| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | sign-off mutants |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass (unchanged RTL) | sign-off equiv, rtl; own check (B0) |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | sign-off mutants (release bars) |
 | RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 shift | all 8 shift | own check |
+| scan shift through every chain | all 8 | all 8 | all 8 | own check |
 | no control output unknown after reset | none | none (4 start states) | none | own check |
 
-The design came out larger than planned. The synthesized logic is 12,418 um2
-against the plan's estimate of 7,000 um2, so the 3:2 core at 53 % is
-226 x 151 um rather than 190 x 127 um (doc/floorplan.rst). LANES is 2, the
-value nearest the planned cell count, because most of the correlator
-(accumulators, RE window and RB records) does not scale with the lane count.
-Power (86.2 mW at the typical corner on the workload) and drop rest on the
-SRAMs' typical-only views and the specification's macro powers, so they are
-estimates.
+The transition figures are the B0 script's own reports before and after the
+ECO, with A0's extraction; the sign-off command gives only its verdict on
+that bar. Power on the workload is 85.9 mW at the typical corner. It and the
+drop rest on the SRAMs' typical-only views and the specification's macro
+powers, so they are estimates (doc/integration.rst). The design is larger
+than planned: the synthesized logic is 12,393 um2 against the plan's
+7,000 um2, so the core is 226 x 151 um rather than 190 x 127 um
+(doc/floorplan.rst).
 
-Closed: the specification and interface, the reference model, the full RTL at
-LANES 2 to 6 (the correlator's lane-count test), the testbench with twelve runs
-and every review finding's case, constraints for both modes, synthesis, the
+## Closed and open
+
+Closed: the specification and interface, the reference model, the full RTL
+at LANES 2 to 6, the testbench with twelve runs and every review finding's
+case, the crossing constraints by class with their derived bounds, synthesis,
 floorplan, grid, scan, placement, clock trees, routing and GDS, the whole
-sign-off of A0 with every own check, RTL freeze and the fixed outline, the B0
-ECO script with its own sign-off configuration and checks, the hand-off views
-(`make handoff`, `make handoff-b0`; doc/integration.rst) and the note on the
-Cholesky loop's timing (doc/loop_timing.rst).
+sign-off of A0 and of B0 under its own limits with every own check, the B0
+ECO script, the crossing proofs of held and duplicates at the built FIFO
+depth, the account of added cells and of clock skew (doc/floorplan.rst), the
+hand-off views of both revisions (`make handoff`, `make handoff-b0`) and the
+note on the Cholesky loop's timing (doc/loop_timing.rst).
 
-Open: the `b0_bars` row above; the surviving mutants and the bench
-gaps listed in doc/verification.rst; the four-state check starts the reset
-bridge's two handshake registers in each of their four states instead of X,
-because they have no unconditional reset (runs/r13.rst); the crossing unit's
-held and duplicates proofs were undecided within an hour in the rerun at
-freeze (duplicates had been proved in 59 minutes before; stale, order, aborts
-and ready were proved again); the SRAMs' early clock is smaller than the plan's one gate
-delay (runs/r12.rst).
+Open:
+
+- Five mutants survive the design's bench (3 of 30 in all logic, 2 of 20 in
+  control), and the bench gaps listed in doc/verification.rst stand.
+- The lemma-free crossing proofs `held` (depth 2) and `duplicates` (depth 4)
+  stay undecided within their hour, so `tests/unit/cdc/run.sh` with the
+  proofs fails on them; both checks are proved at depth 8 with lemmas. 3 of
+  16 crossing fault copies survive the unit's bench and proofs.
+- The four-state check starts the reset bridge's two handshake registers in
+  each of their four states instead of X, so it cannot catch a missing reset
+  on them (runs/r13.rst).
+- The SRAMs lead their clk_core registers by +4 to +33 ps at SS, less than the
+  plan's one gate delay; hold at every SRAM input holds (doc/floorplan.rst).
 
 ## Documents
 
@@ -105,35 +101,32 @@ delay (runs/r12.rst).
 | doc/interface.rst | everything seen at the ports and registers |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/verification.rst | the testbench's plan, runs and checks |
-| doc/floorplan.rst | the floorplan, grid and scan as built |
+| doc/floorplan.rst | the floorplan, grid, scan, cell account and clock skew as built |
 | doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks |
 | doc/integration.rst | the hand-off views, supplies, pins, clocks and port budgets for chip integration |
 | doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage |
-| runs/ | the run table (runs.csv) and a record of each decisive run |
+| runs/ | the run table (runs.csv), sign-off figures (signoff.csv) and a record of each decisive run |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
 ## Building and testing
 
 The project needs the installed tools listed in tools/README.rst, the
-OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, Verilator, Python 3 with
-NumPy and pytest, and the sign-off command `signoff`, which is the project's
-sign-off.
+OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, Verilator, Yosys with
+SymbiYosys, Python 3 with NumPy and pytest, and the sign-off command
+`signoff`, which is the project's sign-off.
 
 The test command is
 
     make ci
 
-It runs the reference model's tests, the top-level bench in the four-state
-simulator, the unit benches, the sign-off command's function checks
-(`signoff run signoff/hatvan_trs.toml --only lock,design,bench,mutants,coverage`), and the
-flow through detailed placement with its floorplan and scan check, the
-equivalence proof of the placed netlist and the early sign-off. It ends with
-one line `N passed, N failed`.
+It runs the reference model's tests, the top-level bench, the unit benches,
+the sign-off command's function checks, and the flow through detailed
+placement with its floorplan and scan check, the equivalence proof of the
+placed netlist and the early sign-off. It ends with one line
+`N passed, N failed`.
 
-`make place` builds the layout through placement. `make signoff` builds
-every stage of A0 to GDS from an empty build folder, runs the B0 ECO on it,
-and runs the whole sign-off and the project's own checks on both revisions
-(`signoff-a0`, `signoff-checks`, `signoff-b0`, `signoff-checks-b0`).
-`make handoff` and `make handoff-b0` write the GDS, abstract LEF, Liberty
-views, netlists, SPEF and constraints of each revision. Build output goes to
-`build/`. The tools that run each step are listed in tools/README.rst.
+`make signoff` builds every stage of A0 to GDS from an empty build folder,
+runs the B0 ECO on it, and runs the sign-off command and the project's own
+checks on both revisions. `make handoff` and `make handoff-b0` then write
+each revision's GDS, abstract, timing views, netlists, parasitics and
+constraints. Build output goes to `build/`.
