@@ -43,3 +43,18 @@ second bad input above was taken on that form of the check.
 
 The dont_touch mark on the SRAM input buffers refused the swap at first
 (``tools/logs/route_runs.txt``), so the bad database clears the mark first.
+
+Reports added at r14
+--------------------
+
+``make cell-account`` fails when an instance of the final database fits no
+class or more than one. With the rule for hold-buffer names taken out of a
+scratch copy of the script, it listed r13's 2,922 hold buffers as
+unclassified and exited 1. On r14 it also stopped at first on a new cell,
+``unclassified scan_en_tree_root BUFx12f_ASAP7_75t_R placed``, until the
+scan enable tree's rule took the root buffer. ``make clock-spread`` exits 1
+when the parasitics are missing, too few clock pins are found, a pair has no
+timed path, or the timer's skew report cannot be parsed; it was seen to stop
+on a missing SPEF. The SRAM lead that ``make check-clocks`` prints is a note,
+not a check, and was corrected at r14 to take the clk_core registers alone
+(runs/r14.rst).
