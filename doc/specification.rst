@@ -305,9 +305,12 @@ RTL freeze
 
 The RTL is frozen as it stands since commit ``8230568``, and the outline is
 fixed with it: a core of 225.99 x 150.66 um and a die of 232.47 x 154.98 um
-(36,028 um2), 3:2. The frozen netlist's cells and SRAMs (18,030 um2 at the
-floorplan) fill 53.0 % of the core, rounded up to whole pairs of rails. A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit, and B0 leaves the RTL unchanged.
+(36,028 um2), 3:2. The netlist at freeze, with its SRAMs (18,030 um2 at the
+floorplan), filled 53.0 % of the core, rounded up to whole pairs of rails.
+Synthesis reads the constraints, so the netlist of release 1.0 is a little
+smaller (18,004 um2, 52.9 %) in the same outline. A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit, and B0
+leaves the RTL unchanged.
 
 .. include:: spec/internal.rst
 

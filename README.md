@@ -86,7 +86,8 @@ Open:
 - The lemma-free crossing proofs `held` (depth 2) and `duplicates` (depth 4)
   stay undecided within their hour, so `tests/unit/cdc/run.sh` with the
   proofs fails on them; both checks are proved at depth 8 with lemmas. 3 of
-  16 crossing fault copies survive the unit's bench and proofs.
+  16 crossing fault copies survived the unit's bench and proofs in their last
+  run, which predates the lemmas.
 - The four-state check starts the reset bridge's two handshake registers in
   each of their four states instead of X, so it cannot catch a missing reset
   on them (runs/r13.rst).
