@@ -571,6 +571,12 @@ cycle by the pointer clear and by ``out_valid`` falling, so it has no effect
 at the ports. Its 20-minute proof was undecided, and it has not been proved
 equivalent.
 
+With the depth-8 lemmas, abc pdr proved each of the 88 assertions of the
+checks ``held`` and ``duplicates`` and the lemmas on each of the three copies
+(192 to 232 s a copy, one property at a time), so none of them breaks those
+two checks at the built depth. Whether they break ``stale``, ``order`` or
+``aborts`` at that depth was not run.
+
 Limits and open points
 ----------------------
 
@@ -580,13 +586,17 @@ Limits and open points
 * Eight entries cover the pointer round trip only when the crossing wires are
   short. With up to 2.0 ns on every crossing and late resolution, a full-rate
   stream saw ``fe_ready`` low in 144 to 160 of 2,000 ``clk_fe`` cycles. The
-  testbench fails on any back-pressure in the plain build only.
+  testbench fails on any back-pressure in the plain build only. The layout
+  holds the pointers to 555.5 ps and the flags to at most 1,017.25 ps
+  (section Crossings), well inside that case.
 * Front-end resets that fall into one clear sequence share one
   ``out_abort``, and a pulse is also sent when no packet is open. The parser
   must count a dropped packet only when one is open.
 * ``rst_core_n`` is both a synchronous reset in ``clk_core`` and the
   asynchronous reset of ``u_core_reset_fe``, which lint reports.
-* The proofs run at a depth of 2 or 4, not 8. They do not show that a
-  sequence ends, and they allow no more than one late edge on a crossing.
+* ``held`` and ``duplicates`` are proved at the built depth of 8 with their
+  lemmas; ``stale``, ``order``, ``aborts`` and ``ready`` are proved at a
+  depth of 2 or 4 only. The proofs do not show that a sequence ends, and they
+  allow no more than one late edge on a crossing.
 * Not run for this unit: gate-level simulation, coverage, and timing of the
   crossing constraints, which wait for the first layout.
