@@ -18,6 +18,23 @@ proc split_sinks {sinks limit} {
   concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_sinks [lrange $sorted $cut end] $limit]
 }
 
+# a placed buffer on net NAME_net that takes over the sinks {x y term} and is fed from source
+proc tree_buffer {name master x y sinks source} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach sink $sinks {
+    set term [lindex $sink 2]
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+  return [$buffer findITerm A]
+}
+
 proc term_place {term} {
   set box [[$term getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -42,20 +59,9 @@ while {[llength $sinks] > $branch_fanout} {
   set group_index 0
   foreach group [split_sinks $sinks $limit] {
     set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach sink $group {
-      set term [lindex $sink 2]
-      $term disconnect
-      $term connect $net
-    }
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $root
-    lappend parents [list $x $y [$buffer findITerm A]]
+    lappend parents [list $x $y [tree_buffer $name $buffer_master $x $y $group $root]]
     lappend tree_cells $name
     lappend tree_nets "${name}_net"
     incr group_index
@@ -69,21 +75,11 @@ while {[llength $sinks] > $branch_fanout} {
 # the top of the tree spreads over the die, so the port drives a single strong buffer by its
 # pin, which drives the top level; from the port alone that net reached 134 ps at SS
 set name scan_en_tree_root
-set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] $name]
-set net [odb::dbNet_create $block "${name}_net"]
 set pin_box [[$block findBTerm scan_en] getBBox]
 set core [$block getCoreArea]
 set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
 set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-foreach sink $sinks {
-  set term [lindex $sink 2]
-  $term disconnect
-  $term connect $net
-}
-[$buffer findITerm Y] connect $net
-[$buffer findITerm A] connect $root
+tree_buffer $name [$db findMaster BUFx12f_ASAP7_75t_R] $x $y $sinks $root
 lappend tree_cells $name
 lappend tree_nets "${name}_net"
 incr buffers
