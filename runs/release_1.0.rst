@@ -111,3 +111,7 @@ Not run or not checked
   corrected script on r14's identical database.
 * No layout picture was drawn from the release build; ``runs/r14_final.png``
   shows the same layout.
+* Commit 27755b6 later folded the scan enable tree's two buffer insertions into
+  one procedure. ``make final`` and ``make b0`` on it gave A0's and B0's
+  final DEFs equal to the release's byte for byte; no sign-off was run on that
+  rebuild.
