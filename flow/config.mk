@@ -6,7 +6,8 @@ export THREADS = 8
 RTL_FILES = rtl/trs_pkg.sv $(filter-out rtl/trs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/hatvan_trs_func.sdc
 SDC_SHIFT = constraints/hatvan_trs_shift.sdc
-SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/hatvan_trs_electrical.sdc constraints/hatvan_trs_crossings.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/hatvan_trs_func_common.sdc constraints/hatvan_trs_electrical.sdc \
+  constraints/hatvan_trs_crossings.sdc
 
 # kit views at the slow corner (SS, 0.63 V, 100 C), macros last
 VT_FLAVORS = R L SL
