@@ -10,6 +10,11 @@ include flow/config.mk
 include tools/tools.mk
 include flow/handoff.mk
 include eco/b0.mk
+include grade/1ghz.mk
+
+# the sign-off configuration of this build, and what it is given on the command line
+SIGNOFF_CONFIG = $(DESIGN_NAME)
+SIGNOFF_VARS =
 
 BUILD = build/flow
 STAMPS = $(BUILD)/stamps
@@ -49,12 +54,18 @@ synth: $(SYNTH_NETLIST)
 $(STAMPS)/synth: FORCE
 	@$(HASH) $@ $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(LIBRARY_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)"
 
+# a build that reuses another build's netlist (SYNTH_FROM, that build's synthesis folder) copies it
+ifdef SYNTH_FROM
+$(SYNTH_NETLIST): $(SYNTH_FROM)/$(DESIGN_NAME).v
+	rm -rf $(SYNTH_DIR) && mkdir -p $(dir $(SYNTH_DIR)) && cp -r $(SYNTH_FROM) $(SYNTH_DIR)
+else
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	start=$$SECONDS; $(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	  echo "synthesis $$((SECONDS - start)) s" > $(SYNTH_DIR)/runtime.txt
 	$(LOG_CHECK) $(SYNTH_DIR)/synth.log
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
+endif
 
 # floorplan, pins, taps, power grid and scan swap
 floorplan: $(FLOORPLAN_DB)
@@ -141,13 +152,19 @@ equivalence: $(PLACED_DB)
 
 # the sign-off command's early checks on the placed layout
 early: $(PLACED_DB)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(PLACED_DEF) $(SIGNOFF_VARS)
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) SIZING=$(FLOORPLAN_DIR)/sizing.tcl $(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
 
 flow-ci: place check-floorplan equivalence early
+
+# the final netlist against the RTL, fill and decap left out
+equivalence-final: $(FINAL_GDS)
+	mkdir -p $(BUILD)/equivalence_in
+	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(FINAL_DIR)/final.v > $(BUILD)/equivalence_in/final.v
+	$(EQUIVALENCE) $(BUILD)/equivalence_final $(BUILD)/equivalence_in/final.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
 
 # model, unit benches, the sign-off function checks and the flow; one summary line
 ci:
@@ -202,8 +219,9 @@ check-area: $(FINAL_GDS)
 
 check-clocks: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
-	status=0; for mode in func shift; do for corner in slow typical fast; do \
-	  $(CHECK_SETTINGS) CHECK_MODE=$$mode CHECK_SDC=constraints/hatvan_trs_$$mode.sdc CORNERS=$$corner \
+	status=0; for pair in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do for corner in slow typical fast; do \
+	  mode=$${pair%%:*}; \
+	  $(CHECK_SETTINGS) CHECK_MODE=$$mode CHECK_SDC=$${pair#*:} CORNERS=$$corner \
 	    $(PLACE_ROUTE) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock_slew|insertion|macro_clock|clock check) ' $(CHECK_DIR)/clocks_$${mode}_$$corner.log \
 	    || { echo "check-clocks: $$mode $$corner gave no result"; status=1; }; \
@@ -248,7 +266,7 @@ clock-spread: $(FINAL_GDS)
 
 # the sign-off command on the final layout; a partial or failing verdict fails the target
 signoff-a0: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log
+	signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log
 	grep -qE '^SIGNOFF (PASS|OPEN) ' $(BUILD)/signoff.log
 
 # a clean rebuild to GDS of A0 and of the B0 ECO, then for each the sign-off command and the own checks,

@@ -1,6 +1,6 @@
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff handoff-b0 loop-timing loop-timing-b0
+.PHONY: handoff handoff-b0 handoff-1ghz loop-timing loop-timing-b0 loop-timing-1ghz
 
 HANDOFF_ROOT = build/handoff
 HANDOFF_THREADS = 3
@@ -19,6 +19,12 @@ HANDOFF_B0_PARASITICS = build/b0/signoff/parasitics
 HANDOFF_B0_SDC = eco/$(DESIGN_NAME)_b0_func.sdc eco/$(DESIGN_NAME)_b0_shift.sdc $(SDC_FILES)
 HANDOFF_B0_FUNC_SDC = eco/$(DESIGN_NAME)_b0_func.sdc
 
+# the 1 GHz speed grade, from its own final database and sign-off extraction, under its own constraints
+HANDOFF_G1_DIR = $(G1_FINAL_DIR)
+HANDOFF_G1_PARASITICS = $(G1)/signoff/parasitics
+HANDOFF_G1_SDC = $(G1_SDC_FILES)
+HANDOFF_G1_FUNC_SDC = $(G1_SDC_FUNC)
+
 handoff loop-timing: HANDOFF_REVISION = a0
 handoff loop-timing: HANDOFF_FROM = $(HANDOFF_A0_DIR)
 handoff loop-timing: HANDOFF_PARASITICS = $(HANDOFF_A0_PARASITICS)
@@ -31,7 +37,13 @@ handoff-b0 loop-timing-b0: HANDOFF_PARASITICS = $(HANDOFF_B0_PARASITICS)
 handoff-b0 loop-timing-b0: HANDOFF_SDC = $(HANDOFF_B0_SDC)
 handoff-b0 loop-timing-b0: HANDOFF_FUNC_SDC = $(HANDOFF_B0_FUNC_SDC)
 
-handoff handoff-b0 loop-timing loop-timing-b0: THREADS = $(HANDOFF_THREADS)
+handoff-1ghz loop-timing-1ghz: HANDOFF_REVISION = 1ghz
+handoff-1ghz loop-timing-1ghz: HANDOFF_FROM = $(HANDOFF_G1_DIR)
+handoff-1ghz loop-timing-1ghz: HANDOFF_PARASITICS = $(HANDOFF_G1_PARASITICS)
+handoff-1ghz loop-timing-1ghz: HANDOFF_SDC = $(HANDOFF_G1_SDC)
+handoff-1ghz loop-timing-1ghz: HANDOFF_FUNC_SDC = $(HANDOFF_G1_FUNC_SDC)
+
+handoff handoff-b0 handoff-1ghz loop-timing loop-timing-b0 loop-timing-1ghz: THREADS = $(HANDOFF_THREADS)
 
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -53,7 +65,7 @@ done
 endef
 
 # gds, abstract, netlists, one timing view and one spef a corner, and the mode constraints
-handoff handoff-b0:
+handoff handoff-b0 handoff-1ghz:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_WORK)/model_sdc $(HANDOFF_OUT)/sdc
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
@@ -82,7 +94,7 @@ handoff handoff-b0:
 	ls -lR $(HANDOFF_OUT)/sdc && ls -l $(HANDOFF_OUT)
 
 # worst setup at the slow corner and hold at the fast one, by stage of the solver's column loop
-loop-timing loop-timing-b0:
+loop-timing loop-timing-b0 loop-timing-1ghz:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_LOOP) && mkdir -p $(HANDOFF_LOOP)
 	for pair in slow:SS fast:FF; do \

@@ -72,5 +72,8 @@ step signoff_function signoff_step build/ci/signoff_function.txt --only lock,des
 # flow through placement with its checks, the proof and the early sign-off
 step flow make flow-ci
 
+# the 1 GHz grade's flow through placement, from the same netlist, with its checks and early sign-off
+step flow_1ghz make flow-ci-1ghz
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
