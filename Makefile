@@ -160,12 +160,6 @@ check-floorplan: $(PLACED_DB)
 
 flow-ci: place check-floorplan equivalence early
 
-# the final netlist against the RTL, fill and decap left out
-equivalence-final: $(FINAL_GDS)
-	mkdir -p $(BUILD)/equivalence_in
-	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(FINAL_DIR)/final.v > $(BUILD)/equivalence_in/final.v
-	$(EQUIVALENCE) $(BUILD)/equivalence_final $(BUILD)/equivalence_in/final.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
-
 # model, unit benches, the sign-off function checks and the flow; one summary line
 ci:
 	scripts/ci.sh

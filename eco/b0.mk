@@ -112,8 +112,9 @@ check-area-b0: $(B0_FINAL_GDS)
 
 check-clocks-b0: $(B0_FINAL_GDS)
 	mkdir -p $(B0_CHECK_DIR)
-	status=0; for mode in func shift; do for corner in slow typical fast; do \
-	  $(B0_CHECK_SETTINGS) CHECK_MODE=$$mode CHECK_SDC=eco/hatvan_trs_b0_$$mode.sdc CORNERS=$$corner \
+	status=0; for pair in func:$(B0_SDC_FUNC) shift:$(B0_SDC_SHIFT); do for corner in slow typical fast; do \
+	  mode=$${pair%%:*}; \
+	  $(B0_CHECK_SETTINGS) CHECK_MODE=$$mode CHECK_SDC=$${pair#*:} CORNERS=$$corner \
 	    $(PLACE_ROUTE) scripts/check_clocks.tcl > $(B0_CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock_slew|insertion|macro_clock|clock check) ' $(B0_CHECK_DIR)/clocks_$${mode}_$$corner.log \
 	    || { echo "check-clocks-b0: $$mode $$corner gave no result"; status=1; }; \
@@ -147,7 +148,7 @@ check-changes-b0: $(B0_FINAL_GDS)
 B0_CHECKS = check-area-b0 check-clocks-b0 check-macro-pins-b0 check-scan-shift-b0 check-xprop-b0 equivalence-b0
 signoff-checks-b0:
 	failed=""; for check in $(B0_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed"; exit 1; fi; echo "B0 own checks: all passed"
+	  if [ -n "$$failed" ]; then echo "own checks of $(B0) failed:$$failed"; exit 1; fi; echo "own checks of $(B0): all passed"
 
 clean-b0:
 	rm -rf $(B0)
@@ -158,4 +159,4 @@ clean-b0:
 equivalence-b0: $(B0_FINAL_GDS)
 	mkdir -p $(B0)/equivalence_in
 	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(B0_FINAL_DIR)/final.v > $(B0)/equivalence_in/final.v
-	$(EQUIVALENCE) $(B0)/equivalence $(B0)/equivalence_in/final.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+	$(EQUIVALENCE) $(B0)/equivalence $(B0)/equivalence_in/final.v $(dir $(A0_SYNTH)) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"

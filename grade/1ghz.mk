@@ -9,10 +9,12 @@ G1 = build/g1ghz
 G1_SDC_FUNC = constraints/hatvan_trs_1ghz_func.sdc
 G1_SDC_SHIFT = constraints/hatvan_trs_1ghz_shift.sdc
 G1_SDC_FILES = $(G1_SDC_FUNC) $(G1_SDC_SHIFT) constraints/hatvan_trs_func_common.sdc constraints/hatvan_trs_electrical.sdc \
-  constraints/hatvan_trs_crossings.sdc $(B0_SDC_SHIFT)
+  constraints/hatvan_trs_crossings.sdc eco/$(DESIGN_NAME)_b0_shift.sdc
 
-# the stage whose database the grade signs off and hands off
-G1_FINAL_DIR = $(G1)/6_final
+# the last violations are fixed on the routed database by the ECO stage of revision B0, run
+# under the grade's constraints; its final database is the one signed off and handed off
+G1_ECO = $(G1)/eco
+G1_FINAL_DIR = $(G1_ECO)/3_final
 
 # release 1.0's synthesized netlist, built by A0's own synthesis stage
 G1_SYNTH_FROM = build/flow/1_synth
@@ -21,11 +23,17 @@ G1_SYNTH_FROM = build/flow/1_synth
 G1_MAKE = $(MAKE) --no-print-directory BUILD=$(G1) SDC_FUNC=$(G1_SDC_FUNC) SDC_SHIFT=$(G1_SDC_SHIFT) \
   SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz
 
+# the ECO's targets on the grade's routed layout
+G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
+  A0_FLOORPLAN_DEF=$(G1)/2_floorplan/floorplan.def A0_CHAINS=$(G1)/3_place/scan_chains.txt \
+  B0_SDC_FUNC=$(G1_SDC_FUNC) B0_SDC_SHIFT=$(G1_SDC_SHIFT) SDC_FILES="$(G1_SDC_FILES)"
+
 place-1ghz: synth
 	$(G1_MAKE) place
 
 final-1ghz: synth
 	$(G1_MAKE) final
+	$(G1_ECO_MAKE) b0
 
 # placement with its floorplan and scan check, the placed netlist's equivalence and the early sign-off
 flow-ci-1ghz: synth
@@ -41,7 +49,7 @@ signoff-run-1ghz: final-1ghz
 
 # the project's own checks on the grade's final layout
 signoff-checks-1ghz: final-1ghz
-	$(G1_MAKE) signoff-checks CHECKS="$(CHECKS) equivalence-final"
+	$(G1_ECO_MAKE) signoff-checks-b0
 
 # from an empty grade folder: the layout, the sign-off command and the own checks, each run
 # whatever the others give
@@ -55,7 +63,7 @@ cell-account-1ghz clock-spread-1ghz final-picture-1ghz: synth
 
 # the grade's final netlist against the RTL, fill and decap left out
 equivalence-1ghz: final-1ghz
-	$(G1_MAKE) equivalence-final
+	$(G1_ECO_MAKE) equivalence-b0
 
 clean-1ghz:
 	rm -rf $(G1)

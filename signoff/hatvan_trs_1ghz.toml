@@ -1,14 +1,15 @@
 include = "signoff/hatvan_trs_1ghz.limits.toml"
 design = "design_1ghz.json"
 
-# the speed grade's own layout, from release 1.0's synthesized netlist (a copy in its folder)
+# the speed grade's own layout, from release 1.0's synthesized netlist (a copy in its folder),
+# after the ECO stage on its routed database
 [vars]
 g1 = "build/g1ghz"
 
 [files]
 synth = "$g1/1_synth/hatvan_trs.v"
-def = "$g1/6_final/final.def"
-gds = "$g1/6_final/final.gds"
+def = "$g1/eco/3_final/final.def"
+gds = "$g1/eco/3_final/final.gds"
 
 [[mode]]
 name = "func"
