@@ -374,6 +374,214 @@ finish within its time limit for any of them.
    * - 94 (control), ``rtl/trs_chol_issue.sv:128``, one input of the solver's choice between its two right-hand-side vectors stuck
      - The choice changes only when vector 0 was picked last and is settled while vector 1 is not, with no job running. A probe on a scratch copy of the RTL saw that state in none of the twelve runs, and with the mutant every coefficient set started and every report packet ended at the same time as without it. If reached, it would change only the order of substitution jobs, which the specification bounds by the 4,000-cycle filter limit alone.
 
+Array index ranges
+------------------
+
+Synthesis warns (SV-276) that nine reads of fixed-size arrays can pass the
+end of the array, where simulation gives X and the netlist any value. Each
+read is held to its range by a proof in ``tests/unit/ranges/run.sh``. A small
+checker is bound into ``trs_corr``, ``trs_corr_lane`` or ``trs_chol`` and
+asserts the bound on the index of the RTL itself. The synthesized read is
+built whether or not its value is used, so the bound is asserted in the
+cycles in which the value is stored: at a symbol's ``start`` for the pair
+reads and the stored-symbol bits, at the operand stage for the stored RB
+records and for the row register, and while ``send_valid`` is high for the
+tap reads, which is when ``cw_data`` takes the word. The slot of a pending
+write is in range in every cycle and is asserted in every cycle. Every proof
+is abc pdr on one thread with a timeout of 20 minutes, and each finished
+within seconds. Every read also has a cover that reaches it, up to its
+highest index, and a negative run that must fail on its own assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 22 24
+
+   * - Read
+     - Index and what bounds it
+     - Proof
+     - Negative run
+   * - ``pair_class`` in ``trs_corr`` (class of each time pair, 12 bits)
+     - ``2 * pair_index(position, d) +: 2`` for distances 1 to 3. For
+       ``d = 1`` at position 0 the index is -2, but the loop takes that
+       distance only when ``d <= position``. Under that condition the pair
+       is 0 to 5, so the field lies within bits 11:0 for every
+       ``position``.
+     - Proved with no assumption, 2 s. A cover reaches a start at position 3
+       in step 3 after a reset, on the model with the lanes cut.
+     - A copy that returns pair 6 for distance 3 fails ``class_index_3`` at
+       once.
+   * - ``pair_valid`` in ``trs_corr`` (valid bit of each time pair, 6 bits)
+     - ``pair_index(position, d)``, the same pair as the class field and
+       under the same condition, so 0 to 5.
+     - Proved with no assumption, 2 s. A cover reaches a start at position 3
+       with ``pair_valid[5]`` high in step 3 on the whole unit.
+     - A copy that returns pair ``position - 2`` for distance 1 fails
+       ``valid_index_1`` at once (pair -1 at position 1).
+   * - ``written`` in ``trs_corr`` (stored positions of the burst, 3 bits)
+     - ``position - d`` under the same condition ``d <= position``, so 0
+       to 2. The index has no signal of its own, so the checker repeats the
+       loop's condition and expression. The same index selects the bit of
+       ``stored_needed`` that the loop writes.
+     - Proved with no assumption, 2 s. A cover reaches a start at position 3
+       with ``written[2]`` set, after a whole position-2 symbol and its
+       flush, in step 55 on the whole unit (18 s).
+     - A copy of the checker in which distance 1 is also taken at position
+       0 fails ``written_index_1`` at once.
+   * - ``stored_needed`` in ``trs_corr`` (slots read by this symbol, 3 bits),
+       at the write arbitration
+     - ``write_slot``, which is ``position`` for positions 0 to 2 and slot 0
+       for position 3, so 0 to 2 in every cycle.
+     - Proved with no assumption, 2 s. A cover reaches the first half of a
+       write into slot 2 in step 5 on the whole unit.
+     - A copy with ``write_slot = position`` fails ``needed_index`` at
+       once.
+   * - ``rb_stored`` in ``trs_corr_lane`` (stored RB records of one RB
+       entry, 3 entries)
+     - ``op_stored``, which is ``position`` minus the step of the operand's
+       slot, while ``op_valid`` and ``op_time`` are high. The step of a time
+       slot is its distance. Its operations are issued only while
+       ``time_enable[d]`` is set, which ``start`` sets only for
+       ``d <= position``. ``position`` changes only in the idle phase,
+       where the lanes have been cleared and do not run, so the index is 0
+       to 2.
+     - Proved, assuming reset in the first cycle only, 6 s, on the whole
+       unit. A cover reaches index 2 in both lanes in step 59 (123 s).
+     - A copy of the lane that issues time operations without
+       ``time_enable`` fails ``stored_index`` in step 7 (index 3 at
+       position 0).
+   * - ``row_re`` and ``row_im`` in ``trs_chol`` (row register, 9 entries)
+     - ``fetch_b_index``, which the issue logic sets to the term index
+       ``slot - 1`` of an off-diagonal job. A job's last slot is its column,
+       at most ``n - 1``, and off-diagonal jobs run in columns 0 to 8, so the
+       index is at most 7.
+     - Proved, index at most 8, assuming reset in the first cycle only, 4 s.
+       A cover reaches a read of entry 1 in step 19.
+     - A copy that indexes the row register by the job's row fails
+       ``row_index`` in step 32.
+   * - ``vec_re`` and ``vec_im`` in ``trs_chol`` at the tap word (10
+       entries), even and odd reads
+     - ``{send_word, 0}`` and ``{send_word, 1}``. The word count of the
+       sending vector is cleared outside the send state and ends the send at
+       the last word (4 for the 10x10, 1 for the 4x4), so the index is at
+       most 9 while the matrix size stays fixed during a send.
+     - Proved, assuming reset in the first cycle and, from the second cycle
+       on, ``mat_go`` only while ``chol_idle`` is high, 1 s. A cover
+       reaches a read of entry 9 in step 9.
+     - Without the ``mat_go`` assumption ``tap_index`` fails in step 12: a
+       4x4 matrix is started while a 10x10 vector sends its second word, the
+       count passes the new last word and reads entries 10 and 11.
+
+The assumptions are the units' environment as the documents state it. The
+core reset is asserted in the first cycle (Hatvan-TRS specification, Resets,
+and Unit interfaces, where every unit takes the synchronized core reset as a
+synchronous reset), and it may be asserted again in any later cycle. After
+the first cycle the bound is asserted in reset cycles too. The four proofs
+in ``trs_corr`` at a symbol's start and at the write arbitration need no
+assumption at all, because their indices are in range for every value of the
+registers behind them. The rule that ``mat_go`` comes only while
+``chol_idle`` is high is proved in the next section.
+
+The proofs do not run the whole design. In ``trs_chol`` the outputs of the
+reciprocal square root unit and of the scaling queue, and the accumulator's
+gated clocks, are cut and become free inputs. For the pair class, pair
+valid, stored-position and write-slot proofs the lane outputs of
+``trs_corr`` are cut in the same way. A free input can take every value that
+the removed logic could drive, so every behaviour of the full unit is also a
+behaviour of the cut model and a proof on the cut model holds for the unit.
+The stored RB record proof and the covers marked as on the whole unit keep
+both lanes and cut only the flush words, the symbol store's write data and,
+through them, the products and accumulators. No logic inside the unit reads
+these outputs, so the control is exactly that of the unit. The two lanes of
+the built configuration (``LANES = 2``) have the same control logic on the
+same inputs, and the model's optimization merges them, so one assertion of
+``stored_index`` stands for both lanes in that proof. The cover is reached
+in both. The units' own assertions are left out of these runs.
+
+The negative run of the stored-position read changes the checker, not the
+RTL. For every position the expression ``position - d`` stays within 0 to 2
+wherever the loop's condition holds, so no edit elsewhere in the RTL can
+break the bound, and an edit of the loop's line itself would not reach the
+checker's copy. The run shows that the assertion fails where the condition
+admits a distance beyond the position. A later change of that line must be
+checked against the copy in ``corr_ranges.sv`` by hand.
+
+Builder and solver rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap proof assumes that ``mat_go`` comes only while ``chol_idle`` is high.
+The rule is proved in two parts, each with the same kind of checker.
+
+The solver part asserts, on the cut model of ``trs_chol``, that a
+``chol_idle`` which is high in one cycle with neither ``mat_go`` nor
+``rhs_go`` stays high in the next cycle. This is the solver's own protocol:
+``chol_idle`` falls only after ``rhs_go`` or ``mat_go``, and a vector that is
+written but not launched does not hold it low (Cholesky solver, Control). It
+is proved with reset in the first cycle only, in 1 s. A copy of the issue
+logic in which a written vector counts as busy fails ``idle_hold`` in step 2.
+
+The builder part runs ``trs_cov`` with ``chol_idle`` as a free input that is
+constrained only by that rule of the solver, and asserts that ``chol_idle``
+is high in every cycle with ``mat_go`` after the first. The builder begins a
+matrix's writes only when ``chol_idle`` is high, and it samples it there only
+after three settling cycles that follow each launch (Covariance builder,
+Order, and Unit interfaces, Builder and solver). From that cycle to the
+matrix's ``mat_go`` it sends no launch, so the solver's rule carries the idle
+state to ``mat_go``. The proof takes under a second. A cover reaches the
+frequency matrix's ``mat_go`` in step 121 (12 s). With ``chol_idle`` left
+free, ``builder_rule`` fails in step 121, and a copy of the builder that
+writes the frequency matrix without waiting for ``chol_idle`` fails in step
+121 too. In this run the entry values and the table address are cut and
+become free outputs, since only the table address's own next value reads
+one of them.
+
+The solver part holds for every sequence of inputs, so it holds for the
+launches that the builder drives. ``hatvan_trs`` connects the builder's
+``mat_go`` and ``rhs_go`` to the solver and the solver's ``chol_idle`` to the
+builder, both on ``clk_core`` with the same synchronized core reset, so the
+builder part then gives the rule in the design, and the tap proof's
+assumption holds there. The two proofs are joined by this argument and not
+by a run of both units together. The specification's further demand that the
+solver drop ``chol_idle`` by the second cycle after a launch is not needed by
+these proofs and is not proved here.
+
+========================= ============ =========== ======================
+Run                       Result       Time        Step
+========================= ============ =========== ======================
+``pair``                  proved       2 s
+``valid``                 proved       2 s
+``written``               proved       2 s
+``needed``                proved       2 s
+``stored``                proved       6 s
+``row``                   proved       4 s
+``tap``                   proved       1 s
+``idle``                  proved       1 s
+``rule``                  proved       0 s
+``pair_reach``            reached      3 s         3
+``valid_reach``           reached      2 s         3
+``written_reach``         reached      18 s        55
+``needed_reach``          reached      3 s         5
+``stored_reach``          reached      123 s       59
+``row_reach``             reached      2 s         19
+``tap_reach``             reached      2 s         9
+``rule_reach``            reached      12 s        121
+``tap_free_mat_go``       fails        1 s         12
+``rule_free_idle``        fails        1 s         121
+``pair`` on a copy        fails        3 s         0
+``valid`` on a copy       fails        2 s         0
+``written`` on a copy     fails        2 s         0
+``needed`` on a copy      fails        3 s         0
+``stored`` on a copy      fails        3 s         7
+``row`` on a copy         fails        2 s         32
+``idle`` on a copy        fails        1 s         2
+``rule`` on a copy        fails        1 s         121
+========================= ============ =========== ======================
+
+The times are the wall times of one run of ``tests/unit/ranges/run.sh``,
+which ran the jobs one after another and took 3 minutes 43 seconds in all. A
+counterexample of abc pdr is not always the shortest one, so the step of a
+failing run can differ by a cycle or two between runs (the row copy has
+failed in step 31 as well as 32).
+
 Gaps
 ----
 

@@ -49,7 +49,7 @@ unit_options() {
 # unit benches, three at a time
 unit_benches() {
   local status=0
-  for unit in cdc control corr spread chol; do
+  for unit in cdc control corr spread chol ranges; do
     tests/unit/$unit/run.sh $(unit_options $unit) > build/ci/unit_$unit.log 2>&1 &
     if [ "$(jobs -rp | wc -l)" -ge 3 ]; then
       wait -n || status=1
@@ -58,7 +58,7 @@ unit_benches() {
   while [ "$(jobs -rp | wc -l)" -gt 0 ]; do
     wait -n || status=1
   done
-  for unit in cdc control corr spread chol; do
+  for unit in cdc control corr spread chol ranges; do
     echo "== $unit"
     tail -n 3 build/ci/unit_$unit.log
   done
