@@ -1,7 +1,7 @@
 # speed grade 1 GHz: clk_core at 1.000 ns under revision B0's bars, laid out in its own build
 # folder from release 1.0's synthesized netlist, with the flow's stages and its own constraints
 .PHONY: place-1ghz final-1ghz flow-ci-1ghz early-1ghz trial-1ghz signoff-1ghz signoff-run-1ghz \
-  signoff-checks-1ghz equivalence-1ghz cell-account-1ghz clock-spread-1ghz final-picture-1ghz clean-1ghz
+  signoff-checks-1ghz equivalence-1ghz record-final-1ghz cell-account-1ghz clock-spread-1ghz final-picture-1ghz clean-1ghz
 
 grade_default_goal := $(.DEFAULT_GOAL)
 
@@ -57,6 +57,10 @@ signoff-1ghz:
 	$(MAKE) clean-1ghz
 	$(MAKE) final-1ghz
 	status=0; $(MAKE) signoff-run-1ghz || status=1; $(MAKE) signoff-checks-1ghz || status=1; exit $$status
+
+# one row of runs/runs.csv from the grade's routed stage (RUN=id)
+record-final-1ghz: synth
+	$(G1_MAKE) record-final RUN=$(RUN)
 
 cell-account-1ghz clock-spread-1ghz final-picture-1ghz: synth
 	$(G1_MAKE) $(@:-1ghz=)
