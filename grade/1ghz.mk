@@ -62,8 +62,14 @@ signoff-1ghz:
 record-final-1ghz: synth
 	$(G1_MAKE) record-final RUN=$(RUN)
 
-cell-account-1ghz clock-spread-1ghz final-picture-1ghz: synth
+cell-account-1ghz clock-spread-1ghz: synth
 	$(G1_MAKE) $(@:-1ghz=)
+
+# the signed-off layout with the supply nets hidden, and a 640 pixel copy for the documents
+final-picture-1ghz: final-1ghz
+	IMAGE_DEF=$(G1_FINAL_DIR)/final.def IMAGE_PNG=$(abspath $(G1_FINAL_DIR))/final.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(G1_FINAL_DIR)/picture.log 2>&1
+	convert $(G1_FINAL_DIR)/final.png -resize 640x -colors 64 $(G1_FINAL_DIR)/final_small.png
 
 # the grade's final netlist against the RTL, fill and decap left out
 equivalence-1ghz: final-1ghz

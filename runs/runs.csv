@@ -19,3 +19,4 @@ b0_r14,2026-12-25,94e0b38,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 
 release_1.0,2026-12-25,f44570b,"final, extracted",32.6,0.0,8.4 (both corners),1,0,16245.4,115245,80579,12392.6,runs/release_1.0.rst
 release_1.0_b0,2026-12-25,f44570b,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 ps)",not kept,0,16247.4,115272,80579,12392.6,runs/release_1.0.rst
 g02,2026-12-25,569f7c7,"final, extracted",12.1,0.0,9.8 (both corners),0,0,17451.1,131998,80579,12392.6,runs/g02.rst
+g03,2026-12-25,a8fa773,"ECO final, extracted",12.1,0.0,"9.8 (both corners, 10 ps)",not kept,0,17451.5,132002,80579,12392.6,runs/g03.rst
