@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. The table lists each fault found, its
 severity, the fix that the specification now carries, and the test or run that
-covers it. A second review of the plan added the cases R2-1 to R2-5. The last
-column says what has been run so far.
+covers it. A second review of the plan added the cases R2-1 to R2-5, and the
+review of the speed grade plan added SG-1 to SG-4 and the lesser points after
+them. The last column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,78 @@ column says what has been run so far.
      - Both sides stop through a synchronized request and acknowledge before
        the pointers are cleared, and the FIFO shows empty until then.
      - The crossing unit's own bench and bench run ``resets``.
+   * - SG-1
+     - At 1 GHz the power scales to about 95 mW at TT with 73 mW in the SRAMs,
+       and the VSS drop from 1.73 % to about 1.92 % before any added SLVT
+       leakage, next to u_matrix_mem1. The estimate at placement models 30 mW
+       of logic and the specification's SRAM power alone, and would pass.
+       Strengthening M9 would change the block's supply pins.
+     - serious
+     - The estimate at placement uses the sign-off's power model at 1.000 ns.
+       The grid is strengthened only on M5 to M8, with its cost in routing
+       tracks stated, and the M9 straps and bumps stay. The SRAM powers
+       scaled by 1000/900 are rounded up.
+     - The grade's drop estimate at placement beside the sign-off's drop
+       figures per rail. Run g03: sign-off VDD 1.68 %, VSS 1.92 %, both
+       within 2 %; the placement estimate beside them is in the Hatvan-TRS
+       specification, Speed grade 1 GHz.
+   * - SG-2
+     - Budgets scaled with the period (coefficient 445 to 400 ps, report 610
+       to 549 ps) are too kind. The channel estimator drives ``coef_ready``
+       445 ps after the edge whatever this block's clock, so a grade signed
+       off at 400 ps fails in the chip by 45 ps (61 ps on the report stream).
+     - serious
+     - The budgets stay as specified (445, 610 and 915 ps). Registered outputs
+       and a ready into one register leave 520 ps (coefficient) and 355 ps
+       (report) after 35 ps of uncertainty.
+     - The grade's sign-off timing and port budget checks with the locked
+       budgets. Run g03: SIGNOFF PASS with the locked budgets; the block's
+       worst setup path is on the report port, +11.0 ps.
+   * - SG-3
+     - At 1,000 ps eight loop stages fail by 30 to 69 ps (Newton multiplies
+       -68.5, scale partial products -62.6 and complex multiply partial
+       products -54.1 ps) in two runs of consecutive stages, so skew given to
+       one stage is taken from the next. Delaying the Newton captures by 68 ps
+       brings them near 371 ps of insertion against 350 ps and costs about
+       42 ps of hold at FF against 24 and 6 ps available (the scan hop into
+       ``u_rsqrt.mantissa[6]``), and the accumulator closes on itself.
+     - serious
+     - The loop closes by threshold voltage, size and placement. A feasibility
+       trial on release 1.0's placed database at 1,000 ps, repaired by
+       threshold voltage and size alone, shows each loop stage and hold at FF
+       before the grade's flow is built. Skew already against a failing path
+       is removed. If the trial fails, the loop's RTL is restructured within
+       its 14 cycles.
+     - The trial's run record g01 with a table per stage, and the grade's loop
+       timing table at 1,000 ps (``make loop-timing-1ghz``). Run g01: the
+       loop from -75.4 to -2.6 ps by threshold voltage and size alone, RTL
+       kept. Run g03: every stage met, the least +18.1 ps at SS (Column loop
+       timing, Speed grade 1 GHz).
+   * - SG-4
+     - The core is 34,047.7 um2 with 5,611.5 um2 of SRAMs, so the starting
+       utilization check allows 12,501.9 um2 of logic, 109 um2 (0.9 %) above
+       release 1.0's netlist. A constraint change alone moved the netlist by
+       25.5 um2, and a netlist synthesized at 1,000 ps or retimed RTL would
+       exceed that.
+     - serious
+     - The outline, not the 53 %, is the grade's bar. The grade starts from
+       release 1.0's synthesized netlist and closes in layout. A new netlist
+       must fit the outline within the final utilization bar.
+     - The grade's utilization report against the frozen outline. Run g03:
+       release 1.0's netlist in the frozen outline, 52.9 % at the start and
+       67.7 % final, against 70 %.
+   * - SG, lesser
+     - The worst path at 1 GHz lies outside the loop
+       (``u_input.u_stream.stage0`` to ``re_square``, +32.6 ps at 1,111 ps
+       with 32.2 ps of skew against it), so the shortfall is about 78 ps. A
+       grade file that created ``clk_core`` again after reading A0's would
+       keep A0's crossing bounds. The synchronizers lose 111 ps of
+       resolution time. The bench and the power workload must run at
+       1.000 ns.
+     - minor
+     - The functional constraints are one body that takes the period from the
+       mode file. The crossing table and the resolution time are restated at
+       1,000 ps (Hatvan-TRS specification, Speed grade 1 GHz). The grade has
+       its own sign-off configuration at 1.000 ns.
+     - The grade's sign-off timing, crossing constraints, bench and power
+       run. Run g03: bench, crossings, slack and power passed at 1.000 ns.

@@ -119,6 +119,16 @@ under zero, so only the endpoints under 5 ps of slack with 10 ps of
 uncertainty are buffered. The uncertainty is set back to 10 ps before the
 reports.
 
+The 1 GHz speed grade runs the same four stages on its own routed layout,
+with ``B0=build/g1ghz/eco``, ``A0_DIR=build/g1ghz/6_final`` and the grade's
+mode constraints in ``B0_SDC_FUNC`` and ``B0_SDC_SHIFT`` (``grade/1ghz.mk``).
+There the ECO is the grade's last stage, and its final database is the one
+signed off: on run g02 it freed the scan enable tree, which the flow keeps out
+of its repairs, and added 4 buffers for the 90 ps limit (run record g03).
+The B0 report's transition figure times the functional mode, where
+``scan_en`` is constant, so it did not show those nets; the repair itself
+runs with ``scan_en`` free and found them.
+
 The repair reads A0's own extraction. That extraction reads data transition a
 few picoseconds higher than the sign-off command's (45 nets over 90 ps against
 25 on r12), so it repairs a superset of the nets that sign-off sees, and the

@@ -60,8 +60,11 @@ the views, and the top applies its own. Every port's arcs refer to a single
 clock, so the path exceptions between the two clocks, which the view writer
 leaves out, touch no arc of the views.
 
-The ``sdc/`` folder keeps the files' relative paths because B0's constraints
-source A0's. Both mode files source ``/opt/signoff/sdc.tcl``, which places
+The ``sdc/`` folder keeps the files' relative paths because B0's and the
+1 GHz grade's constraints source A0's. The functional mode files of A0 and of
+the grade set the ``clk_core`` period and source one shared body,
+``constraints/hatvan_trs_func_common.sdc``. That body and the shift file
+source ``/opt/signoff/sdc.tcl``, which places
 each port budget against the register clock pin nearest the mean clock
 arrival. A chip-level tool that lacks that file must replace those
 references by delays from the mean arrival given under Clocks.
@@ -74,10 +77,14 @@ Variable                    Default
 =========================== ===================================================
 ``HANDOFF_A0_DIR``          ``build/flow/6_final``
 ``HANDOFF_A0_PARASITICS``   ``build/signoff/hatvan_trs/parasitics``
-``HANDOFF_A0_SDC``          the four files in ``constraints/``
+``HANDOFF_A0_SDC``          A0's five files in ``constraints/``
 ``HANDOFF_B0_DIR``          ``build/b0/3_final``
 ``HANDOFF_B0_PARASITICS``   ``build/b0/signoff/parasitics``
 ``HANDOFF_B0_SDC``          B0's two mode files in ``eco/`` and A0's files
+``HANDOFF_G1_DIR``          ``build/g1ghz/eco/3_final``
+``HANDOFF_G1_PARASITICS``   ``build/g1ghz/signoff/parasitics``
+``HANDOFF_G1_SDC``          the grade's two mode files, the shared body and
+                            A0's other files, and B0's shift file
 =========================== ===================================================
 
 The area in the timing views is not the die's (21,707.6 um2 against

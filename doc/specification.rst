@@ -173,6 +173,8 @@ pointer) and the reset bridge. Each class of crossing path is held by
 ``set_max_delay -ignore_clock_latency`` to half of a bound derived from the
 crossing's scheme, from 555.5 ps for the Gray pointers to 1,111 ps for the
 FIFO words, and has ``set_false_path -hold`` (Front-end crossing, section Crossings).
+The bounds that follow ``clk_core`` are shorter in the 1 GHz grade (Speed grade
+1 GHz, Crossings at 1,000 ps).
 
 Each clock has its own tree of LVT buffers on M5 and M6 under a double-width,
 double-spacing rule, with clock gates at the leaf level (ICGx4 or larger, test
@@ -311,6 +313,151 @@ Synthesis reads the constraints, so the netlist of release 1.0 is a little
 smaller (18,004 um2, 52.9 %) in the same outline. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit, and B0
 leaves the RTL unchanged.
+
+Speed grade 1 GHz
+-----------------
+
+``hatvan_trs_1ghz`` is the block with ``clk_core`` at 1,000 ps (1 GHz), signed
+off as a drop-in for revision B0. Only the period of ``clk_core`` changes. The
+functional constraints are ``constraints/hatvan_trs_1ghz_func.sdc``, which sets
+the period, reads the functional body that A0 and B0 share and adds B0's bars.
+Scan shift reads ``constraints/hatvan_trs_1ghz_shift.sdc``, which is B0's. The
+limits are in ``signoff/hatvan_trs_1ghz.limits.toml``.
+
+The RTL function, ports, pins, M9 supply straps, outline (36,028 um2 of die),
+memories and modes are those of B0. Cycle counts, the 14-cycle column loop and
+the throughput and latency bars count cycles and are unchanged. ``clk_fe``
+stays at 491.52 MHz and scan shift at 100 MHz. The port budgets are the
+neighbours' own delays and stay as specified (coefficient 445 ps, report 610
+ps, front end 915 ps). With registered outputs and each ready into one
+register, 520 ps (coefficient) and 355 ps (report) remain in the cycle after 35
+ps of setup uncertainty. B0's bars hold on both clocks: 10 ps of hold
+uncertainty and 90 ps of data transition. Every other target holds as for A0
+and B0. The grade is built in its own folder, so A0 and B0 rebuild as before,
+and has its own sign-off configuration with ``clk_core`` at 1.000 ns, so the
+bench and the power workload run at the grade's clock.
+
+Release 1.0 met 1,111 ps at SS with +40.3 ps of setup slack (run r14), so every
+path with less than 111 ps of slack there fails at 1,000 ps, eight stages of
+the column loop among them (Column loop timing, Setup at SS). The failing
+stages follow one another and the accumulator closes on itself, so useful skew
+cannot close them. The loop closes by threshold voltage, cell size and the
+placement of its registers and of the matrix RAM pins, within the SLVT share. A
+feasibility trial times release 1.0's placed database at 1,000 ps, repaired by
+threshold voltage and size alone, and reports setup per loop stage and hold at
+FF before the grade's flow is built. If it cannot close the loop, the loop's
+RTL is restructured within its 14 cycles, with the trial's report as the
+reason.
+
+Crossings at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossing constraints compute every bound from the two periods, so the
+grade's file sets the period before it reads them and no bound is written
+twice. The classes and bounds are those of Front-end crossing, section
+Crossings, with Tc = 1,000 ps, and each path is held to half of its bound.
+The core reset into ``clk_fe`` runs from ``u_core_reset.stage2`` to
+``u_core_reset_fe``. For the test ports the half period is their input or
+output delay.
+
+============================== ======== ======== ======== ========
+Class                          Bound at Half     Bound at Half
+                               1,111 ps (ps)     1,000 ps (ps)
+============================== ======== ======== ======== ========
+Gray pointers, min(Tc, Tf)     1,111    555.5    1,000    500
+Flags into ``clk_fe``, Tf      2,034.5  1,017.25 2,034.5  1,017.25
+Flags into ``clk_core``, Tc    1,111    555.5    1,000    500
+FIFO words, 2 Tc               2,222    1,111    2,000    1,000
+``rst_core_n`` release, Tc     1,111    555.5    1,000    500
+``rst_fe_n`` release, Tf       2,034.5  1,017.25 2,034.5  1,017.25
+Core reset into ``clk_fe``, Tf 2,034.5  1,017.25 2,034.5  1,017.25
+Test ports on ``clk_core``, Tc 1,111    555.5    1,000    500
+Scan ports of chain 0, Tf      2,034.5  1,017.25 2,034.5  1,017.25
+============================== ======== ======== ======== ========
+
+Scan shift is unchanged. The crossing proofs assume one or two ``clk_core``
+edges in each ``clk_fe`` cycle (Front-end crossing, section Verification).
+At 1,000 ps a ``clk_fe`` cycle of 2,034.5 ps holds two or three, so the proofs
+do not cover the grade until they are run with that ratio. The unit's
+testbench also runs ``clk_core`` at 1,111 ps.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+A first stage that goes metastable has one capture period, less the clock
+uncertainty, its own clock-to-Q, the inverter between its QN and the second
+stage's D and the second stage's setup, to resolve. In the layout this is the
+setup slack of the path between the two stages. In A0's final netlist every
+stage of ``trs_sync`` is an SDFHx1_ASAP7_75t_R and the inverter an
+INVx1_ASAP7_75t_R. The cell figures below are read from the kit's SS Liberty
+(0.63 V, 100 C) at 40 ps of clock slew, 40 ps at D and 1.44 fF on each net (an
+inverter and a scan input), without the wire and the 5 % derate.
+
+============================== ============ ============ ============
+Figure (ps)                    ``clk_core`` ``clk_core`` ``clk_fe``
+                               1,111 ps     1,000 ps     2,034.5 ps
+============================== ============ ============ ============
+Capture period                 1,111        1,000        2,034.5
+Setup uncertainty              35           35           60
+Clock to QN, first stage       92.5         92.5         92.5
+Inverter                       26.8         26.8         26.8
+Setup, second stage            33.2         33.2         33.2
+Resolution time                923.5        812.5        1,822.0
+============================== ============ ============ ============
+
+The grade loses 111 ps of resolution time on the ``clk_core`` synchronizers
+(``u_write_gray_sync``, ``u_fe_stop_sync``, ``u_fe_cut_sync``) and on the
+release through ``u_core_reset``. The ``clk_fe`` synchronizers are unchanged.
+Their mean time between failures falls exponentially with the lost time and a
+further 10 % with the faster sampling clock. The kit gives no resolution time
+constant or metastability window, so the change is not quantified.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Power rises about with the clock. Release 1.0 signed off 85.9 mW at the
+typical corner on the workload, 65.5 mW of it in the SRAMs, with 1.47 % of
+static drop on VDD and 1.73 % on VSS (run r14). Scaled by 1000/900 that is
+about 95 mW, and about 1.63 % and 1.92 % before any leakage that added SLVT
+cells bring. Like the release's, these figures rest on the SRAMs' typical-only
+views and are estimates (Integration notes, SRAM models). The limit stays 2 %
+per rail, and the chip's own grid then has only what remains of it
+(Integration notes, Supplies and power grid).
+
+The grade's SRAM powers are the specification's scaled by 1000/900 and
+rounded up:
+
+============================ ============= ==============
+Macro                        900 MHz (mW)  1 GHz (mW)
+============================ ============= ==============
+fakeram_256x64               2.5           2.78
+fakeregfile_128x64           1.8           2.0
+fakeram7_256x32              1.2           1.34
+fakeregfile_32x46            0.6           0.67
+============================ ============= ==============
+
+The drop is estimated at placement with the sign-off's power model at
+1.000 ns: activity of the workload on the placed netlist, and the SRAMs'
+Liberty power plus the figures above. The release's estimate at placement,
+with 30 mW of logic and the SRAM figures alone, reads too low for this.
+Where the grid must be strengthened, it is done on M5 to M8 by strap width and
+pitch, and the cost in routing tracks is stated. The M9 straps are the block's
+supply pins and stay as they are, and so do the bumps.
+
+.. grade figures: to be filled from run gNN
+
+Outline
+~~~~~~~
+
+The outline, not the 53 % starting utilization, is the grade's bar. The core
+of 34,047.7 um2 holds 5,611.5 um2 of SRAMs, and the starting utilization
+check (at most 53.2 %) leaves 12,501.9 um2 for the synthesized logic, 109 um2
+above the netlist of release 1.0 (12,392.6 um2). The grade therefore starts
+from release 1.0's synthesized netlist and closes in layout. A netlist
+synthesized at 1,000 ps, or an RTL change, must fit the outline with the final
+utilization within the project's own bar (at most 70 %). An RTL change must
+leave A0 and B0 rebuilding to release 1.0's final databases, or both are
+signed off again.
 
 .. include:: spec/internal.rst
 
