@@ -7,6 +7,9 @@ SIMULATOR = poppy
 # four-state simulation of the final netlist from X
 XPROP = tools/xprop.sh
 
+# the bench's workload on a gate netlist, with the toggles and high time of every pin
+ACTIVITY = tools/activity.sh
+
 # a stage log fails on messages that mean a constraint matched nothing or a step gave up
 LOG_CHECK = tools/check_log.sh
 
