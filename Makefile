@@ -3,7 +3,7 @@ PYTHON_EXE ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final equivalence early check-floorplan flow-ci ci congestion record picture \
-  final-picture pad-sources ir-estimate signoff signoff-a0 signoff-checks record-final check-area check-clocks check-macro-pins \
+  final-picture pad-sources ir-estimate power-estimate signoff signoff-a0 signoff-checks record-final check-area check-clocks check-macro-pins \
   check-scan-shift check-xprop clean FORCE
 
 include flow/config.mk
@@ -75,7 +75,8 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN_Y=$(CORE_MARGIN_Y) MACRO_CHANNEL=$(MACRO_CHANNEL) \
 	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) \
-	  M5_STRAP_PITCH=$(M5_STRAP_PITCH) M5_STRAP_OFFSET=$(M5_STRAP_OFFSET)
+	  M5_STRAP_PITCH=$(M5_STRAP_PITCH) M5_STRAP_OFFSET=$(M5_STRAP_OFFSET) M6_STRAP_WIDTH=$(M6_STRAP_WIDTH) \
+	  M8_STRAP_SPACING=$(M8_STRAP_SPACING) M8_STRAP_PITCH=$(M8_STRAP_PITCH)
 
 # the layout runs in func; the shift constraints are checked on the netlist first
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
@@ -176,6 +177,26 @@ pad-sources: $(FLOORPLAN_DB)
 ir-estimate: pad-sources $(PLACED_DB)
 	SOURCE_DB=$(PLACED_DB) VSRC_DIR=$(POWER_DIR) $(PLACE_ROUTE) flow/ir_estimate.tcl 2>&1 | tee $(POWER_DIR)/ir_estimate.log
 	$(LOG_CHECK) $(POWER_DIR)/ir_estimate.log
+
+# static drop at placement with the sign-off's power model: the workload's activity on the placed
+# netlist at the period of the configuration's design file, the typical corner with placement
+# parasitics, and each SRAM's figure from the configuration's limits file
+POWER_EST_DIR = $(BUILD)/power_estimate
+POWER_DESIGN = $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(SIGNOFF_CONFIG).toml)
+POWER_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"])')
+
+power-estimate: pad-sources $(PLACED_DB) $(CHECK_DIR)/cells.v
+	rm -rf $(POWER_EST_DIR) && mkdir -p $(POWER_EST_DIR)
+	SOURCE_DB=$(PLACED_DB) NETLIST=$(POWER_EST_DIR)/placed.v $(PLACE_ROUTE) scripts/power_netlist.tcl \
+	  2>&1 | tee $(POWER_EST_DIR)/netlist.log
+	$(LOG_CHECK) $(POWER_EST_DIR)/netlist.log
+	THREADS=4 $(ACTIVITY) $(POWER_EST_DIR)/activity $(POWER_EST_DIR)/placed.v $(POWER_PERIOD_NS) $(SIM_MODELS)
+	start=$$SECONDS; SOURCE_DB=$(PLACED_DB) POWER_SDC=$(SDC_FUNC) PERIOD_NS=$(POWER_PERIOD_NS) \
+	  ACTIVITY=$(POWER_EST_DIR)/activity/activity.saif LIMITS=signoff/$(SIGNOFF_CONFIG).limits.toml \
+	  VSRC_DIR=$(POWER_DIR) POWER_OUT_DIR=$(POWER_EST_DIR) \
+	  $(PLACE_ROUTE) flow/power_estimate.tcl 2>&1 | tee $(POWER_EST_DIR)/power_estimate.log; \
+	  echo "power and drop $$((SECONDS - start)) s" >> $(POWER_EST_DIR)/activity/runtime.txt
+	$(LOG_CHECK) $(POWER_EST_DIR)/power_estimate.log
 
 # a trial global route of the placed layout, for its overflow
 congestion: $(PLACED_DB)

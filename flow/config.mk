@@ -43,6 +43,11 @@ export TAP_DISTANCE = 25
 export M5_STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.3
 
+# M6 strap width and M8 strap pitch (um); the M9 straps are the block's supply pins and stay
+export M6_STRAP_WIDTH = 0.288
+export M8_STRAP_SPACING = 1.5
+export M8_STRAP_PITCH = 7
+
 # placement
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1

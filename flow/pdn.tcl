@@ -8,9 +8,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.5 -pitch 7 -offset 2.5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing $::env(M8_STRAP_SPACING) -pitch $::env(M8_STRAP_PITCH) -offset 2.5 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.5 -pitch 7 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

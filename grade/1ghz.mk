@@ -1,7 +1,7 @@
 # speed grade 1 GHz: clk_core at 1.000 ns under revision B0's bars, laid out in its own build
 # folder from release 1.0's synthesized netlist, with the flow's stages and its own constraints
 .PHONY: place-1ghz final-1ghz flow-ci-1ghz early-1ghz trial-1ghz signoff-1ghz signoff-run-1ghz \
-  signoff-checks-1ghz equivalence-1ghz record-final-1ghz cell-account-1ghz clock-spread-1ghz final-picture-1ghz clean-1ghz
+  signoff-checks-1ghz equivalence-1ghz record-final-1ghz power-estimate-1ghz cell-account-1ghz clock-spread-1ghz final-picture-1ghz clean-1ghz
 
 grade_default_goal := $(.DEFAULT_GOAL)
 
@@ -19,9 +19,13 @@ G1_FINAL_DIR = $(G1_ECO)/3_final
 # release 1.0's synthesized netlist, built by A0's own synthesis stage
 G1_SYNTH_FROM = build/flow/1_synth
 
+# the grade draws about a ninth more current: M6 straps at the layer's widest width, which
+# costs about a tenth of M6's tracks, and M8 straps, which carry no signals, a pitch closer
+G1_GRID = M6_STRAP_WIDTH=0.544 M8_STRAP_SPACING=1.0 M8_STRAP_PITCH=6
+
 # the flow's targets in the grade's folder
 G1_MAKE = $(MAKE) --no-print-directory BUILD=$(G1) SDC_FUNC=$(G1_SDC_FUNC) SDC_SHIFT=$(G1_SDC_SHIFT) \
-  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz
+  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz $(G1_GRID)
 
 # the ECO's targets on the grade's routed layout
 G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
@@ -57,6 +61,10 @@ signoff-1ghz:
 	$(MAKE) clean-1ghz
 	$(MAKE) final-1ghz
 	status=0; $(MAKE) signoff-run-1ghz || status=1; $(MAKE) signoff-checks-1ghz || status=1; exit $$status
+
+# static drop at placement with the sign-off's power model at 1.000 ns
+power-estimate-1ghz: synth
+	$(G1_MAKE) power-estimate
 
 # one row of runs/runs.csv from the grade's routed stage (RUN=id)
 record-final-1ghz: synth

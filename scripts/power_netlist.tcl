@@ -1,0 +1,2 @@
+read_db $::env(SOURCE_DB)
+write_verilog $::env(NETLIST)
