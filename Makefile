@@ -18,6 +18,7 @@ SIGNOFF_VARS =
 
 BUILD = build/flow
 STAMPS = $(BUILD)/stamps
+CHECK_DIR = $(BUILD)/checks
 HASH = scripts/input_hash.sh
 SYNTH_DIR = $(BUILD)/1_synth
 FLOORPLAN_DIR = $(BUILD)/2_floorplan
@@ -224,7 +225,6 @@ final-picture: $(FINAL_GDS)
 	convert $(FINAL_DIR)/final.png -resize 640x -colors 64 $(FINAL_DIR)/final_small.png
 
 # the project's own sign-off checks on the final layout; each runs, and any failure fails the target
-CHECK_DIR = $(BUILD)/checks
 CHECK_SETTINGS = CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/final.spef
 SIM_MODELS = $(CHECK_DIR)/cells.v sim/cells/ICGx4_ASAP7_75t_R.sv $(sort $(wildcard sim/macros/*.sv))
 
