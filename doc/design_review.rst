@@ -158,9 +158,10 @@ them. The last column says what has been run so far.
        tracks stated, and the M9 straps and bumps stay. The SRAM powers
        scaled by 1000/900 are rounded up.
      - The grade's drop estimate at placement beside the sign-off's drop
-       figures per rail. Run g03: sign-off VDD 1.68 %, VSS 1.92 %, both
-       within 2 %; the placement estimate beside them is in the Hatvan-TRS
-       specification, Speed grade 1 GHz.
+       figures per rail. Run g03: sign-off VDD 1.68 %, VSS 1.92 % on the
+       release's grid; run g04, with wider M6 straps and M8 straps a pitch
+       closer: VDD 1.42 %, VSS 1.70 %. The placement estimates beside them
+       are in the Hatvan-TRS specification, Speed grade 1 GHz.
    * - SG-2
      - Budgets scaled with the period (coefficient 445 to 400 ps, report 610
        to 549 ps) are too kind. The channel estimator drives ``coef_ready``
@@ -171,8 +172,8 @@ them. The last column says what has been run so far.
        and a ready into one register leave 520 ps (coefficient) and 355 ps
        (report) after 35 ps of uncertainty.
      - The grade's sign-off timing and port budget checks with the locked
-       budgets. Run g03: SIGNOFF PASS with the locked budgets; the block's
-       worst setup path is on the report port, +11.0 ps.
+       budgets. Runs g03 and g04: SIGNOFF PASS with the locked budgets; the
+       block's worst setup path is on the report port, +19.1 ps in g04.
    * - SG-3
      - At 1,000 ps eight loop stages fail by 30 to 69 ps (Newton multiplies
        -68.5, scale partial products -62.6 and complex multiply partial
@@ -191,7 +192,7 @@ them. The last column says what has been run so far.
      - The trial's run record g01 with a table per stage, and the grade's loop
        timing table at 1,000 ps (``make loop-timing-1ghz``). Run g01: the
        loop from -75.4 to -2.6 ps by threshold voltage and size alone, RTL
-       kept. Run g03: every stage met, the least +18.1 ps at SS (Column loop
+       kept. Run g04: every stage met, the least +20.5 ps at SS (Column loop
        timing, Speed grade 1 GHz).
    * - SG-4
      - The core is 34,047.7 um2 with 5,611.5 um2 of SRAMs, so the starting
@@ -203,9 +204,9 @@ them. The last column says what has been run so far.
      - The outline, not the 53 %, is the grade's bar. The grade starts from
        release 1.0's synthesized netlist and closes in layout. A new netlist
        must fit the outline within the final utilization bar.
-     - The grade's utilization report against the frozen outline. Run g03:
+     - The grade's utilization report against the frozen outline. Run g04:
        release 1.0's netlist in the frozen outline, 52.9 % at the start and
-       67.7 % final, against 70 %.
+       67.9 % final, against 70 %.
    * - SG, lesser
      - The worst path at 1 GHz lies outside the loop
        (``u_input.u_stream.stage0`` to ``re_square``, +32.6 ps at 1,111 ps
@@ -220,4 +221,5 @@ them. The last column says what has been run so far.
        1,000 ps (Hatvan-TRS specification, Speed grade 1 GHz). The grade has
        its own sign-off configuration at 1.000 ns.
      - The grade's sign-off timing, crossing constraints, bench and power
-       run. Run g03: bench, crossings, slack and power passed at 1.000 ns.
+       run. Runs g03 and g04: bench, crossings, slack and power passed at
+       1.000 ns.

@@ -116,43 +116,45 @@ At 1,000 ps every path with less than 111 ps of slack in A0 would fail, and
 eight of the loop's stages did in the feasibility trial on release 1.0's
 database (run record g01, -38.7 to -75.4 ps before repair). The trial
 brought them to -2.6 ps at worst by threshold voltage and size alone, so the
-loop's RTL is unchanged. The grade's own layout (run g03) meets every stage.
-``make loop-timing-1ghz`` ran the same script on the grade's final database
-with its sign-off parasitics and ``constraints/hatvan_trs_1ghz_func.sdc``
-(10 ps of hold uncertainty). The table sets the grade beside A0's setup above.
+loop's RTL is unchanged. The grade's own layout meets every stage.
+``make loop-timing-1ghz`` ran the same script on the grade's final database of
+run g04 with its sign-off parasitics and
+``constraints/hatvan_trs_1ghz_func.sdc`` (10 ps of hold uncertainty). The
+table sets the grade beside A0's setup above.
 
 ================================== ================ ============ ============ ============
 Stage                              Ends             Setup SS     Setup SS     Hold FF
                                                     A0, 1,111    grade        grade
 ================================== ================ ============ ============ ============
-issue                              X                127.5        76.0         33.9
-register-file read address         X + 1            789.8        652.9        14.7
-register-file read data            X + 2            471.5        366.6        179.9
-complex multiply, partial products X + 3            56.9          18.1         27.5
-complex multiply, final add        X + 4            72.5         38.1         41.3
-accumulator                        X + 5            79.7         34.0         24.5
-job result                         P + 1            75.7         71.7         18.4
-pivot clamp                        P + 2            636.2        560.0        40.8
-normalize                          P + 3            446.3        327.1        47.2
-seed table                         P + 4            247.1        166.2        53.6
-Newton multiplies                  P + 5..10        42.5         34.6         24.6
-Newton round                       P + 11           81.3         81.4         39.8
-scale, partial products            P + 12           48.4         25.4         43.7
-scale, final add                   P + 13           58.3         36.4         29.6
-write back                         P + 14           222.0        121.3        39.0
-register-file write                P + 15           752.2        622.2        17.1
-scan chain hops                    -                808.1        615.7        9.6
+issue                              X                127.5        80.5         33.3
+register-file read address         X + 1            789.8        628.1        13.5
+register-file read data            X + 2            471.5        365.0        169.6
+complex multiply, partial products X + 3            56.9         28.4         36.0
+complex multiply, final add        X + 4            72.5         38.3         38.8
+accumulator                        X + 5            79.7         36.6         30.6
+job result                         P + 1            75.7         102.2        18.4
+pivot clamp                        P + 2            636.2        519.2        41.4
+normalize                          P + 3            446.3        339.7        49.5
+seed table                         P + 4            247.1        163.2        58.1
+Newton multiplies                  P + 5..10        42.5         20.5         23.3
+Newton round                       P + 11           81.3         77.5         44.2
+scale, partial products            P + 12           48.4         28.1         36.1
+scale, final add                   P + 13           58.3         66.7         32.8
+write back                         P + 14           222.0        156.3        32.1
+register-file write                P + 15           752.2        618.4        16.3
+scan chain hops                    -                808.1        674.3        10.1
 ================================== ================ ============ ============ ============
 
-Setup is now tightest in the complex multiply's partial products (X + 3,
-18.1 ps, from ``operand_b_re[2]`` to ``u_cmul.ir_low[34]``), ahead of the
-scaling multiply's partial products (25.4 ps) and the accumulator (34.0 ps);
-the Newton multiplies keep 34.6 ps. The accumulator's one-cycle feedback lost
-45.7 ps against A0, about the 111 ps of period less what the repair won back.
-The block's worst setup path lies outside the loop, on the report port
-(+11.0 ps at sign-off). Hold at FF, with 10 ps of uncertainty, is least on the
-scan chain's hops (9.6 ps, into ``vec_im[0][2][6]``, which is also the
-sign-off's worst hold) and on the register-file read address (14.7 ps).
+Setup is now tightest in the Newton multiplies (P + 5 to P + 10, 20.5 ps,
+from ``u_rsqrt.u_scaled.product[30]`` to ``u_rsqrt.u_correction.high_part``),
+ahead of the scaling multiply's partial products (28.1 ps) and the complex
+multiply's (28.4 ps). The accumulator's one-cycle feedback keeps 36.6 ps, 43.1
+ps less than in A0. On run g03, with the first grid, the complex multiply's
+partial products were least (18.1 ps) and the Newton multiplies kept 34.6 ps:
+the stages move by up to 15 ps between layouts. The block's worst setup path
+lies outside the loop, on the report port (+19.1 ps at sign-off on g04). Hold
+at FF, with 10 ps of uncertainty, is least on the scan chain's hops (10.1 ps,
+into ``vec_re[1][3][0]``) and on the register-file read enable (13.5 ps).
 
 Caveats
 -------

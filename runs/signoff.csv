@@ -21,20 +21,20 @@ hatvan_trs_1ghz,bench_filter_cycles,2403
 hatvan_trs_1ghz,bench_lanes,2
 hatvan_trs_1ghz,bench_reset_recovery_cycles,14
 hatvan_trs_1ghz,bench_symbol_cycles,14904
-hatvan_trs_1ghz,cell_area_um2,17451.5
+hatvan_trs_1ghz,cell_area_um2,17501.4
 hatvan_trs_1ghz,core_area_um2,34047.7
 hatvan_trs_1ghz,die_area_um2,36028.2
 hatvan_trs_1ghz,excepted_endpoints,464
 hatvan_trs_1ghz,exceptions,22
-hatvan_trs_1ghz,hold_slack_ns,0.009551
+hatvan_trs_1ghz,hold_slack_ns,0.009527
 hatvan_trs_1ghz,max_delays_ns,17.5173
 hatvan_trs_1ghz,period_ns,1
-hatvan_trs_1ghz,power_mw,95.8806
-hatvan_trs_1ghz,setup_slack_ns,0.01103
+hatvan_trs_1ghz,power_mw,96.4217
+hatvan_trs_1ghz,setup_slack_ns,0.019061
 hatvan_trs_1ghz,symbol_cycles_times_lanes,29808
 hatvan_trs_1ghz,synth_cells,80579
 hatvan_trs_1ghz,timed_endpoints,79119
-hatvan_trs_1ghz,wire_length_um,677123
+hatvan_trs_1ghz,wire_length_um,673913
 hatvan_trs_b0,bench_filter_cycles,2404
 hatvan_trs_b0,bench_lanes,2
 hatvan_trs_b0,bench_reset_recovery_cycles,14
