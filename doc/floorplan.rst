@@ -147,9 +147,10 @@ M1     horizontal 0.018 um rails      0.54 um  cell rails
 M2     horizontal 0.018 um rails      0.54 um  cell rails, doubled
 M5     vertical   0.12 um  0.072 um   5.4 um   over the rails, 0.54 um over the
                                                SRAMs
-M6     horizontal 0.288 um 0.096 um   5.4 um
+M6     horizontal 0.288 um 0.096 um   5.4 um   0.544 um in the 1 GHz grade
 M7     vertical   0.544 um 0.544 um   5.4 um
-M8     horizontal 2.0 um   1.5 um     7 um     power only
+M8     horizontal 2.0 um   1.5 um     7 um     power only; 1.0 um spacing at a 6 um
+                                               pitch in the 1 GHz grade
 M9     vertical   2.0 um   1.5 um     7 um     power only, block pins
 ====== ========== ======== ========== ======== =====================================
 
@@ -182,13 +183,33 @@ core M5 straps alone over the SRAMs
 r09: M5 at 1.08 um over the SRAMs           2.23 %    2.46 %    r09
 r11 on: M5 at 0.54 um over the SRAMs,       1.47 %    1.73 %    r14
 M7 at 5.4 um, M8 and M9 at 7 um
+1 GHz grade on the same grid, 95.9 mW       1.68 %    1.92 %    g03
+1 GHz grade: M6 at 0.544 um, M8 at 6 um,    1.42 %    1.70 %    g04
+96.4 mW
 Limit                                       2 %       2 %
 =========================================== ========= ========= ============
 
 The runs are compared in runs/r09.rst, with estimates from the layout tool's
 solver for the grids that were not routed. ``make ir-estimate`` still models
 the logic at 30 mW and the SRAMs at the specification's power alone, so it
-reads lower than the sign-off.
+reads lower than the sign-off (0.78 % and 0.57 % at 1.111 ns).
+``make power-estimate`` charges the grid with the sign-off's power model
+instead: the bench's workload on the placed netlist at the period of the
+configuration's design file, its activity read at the typical corner with
+placement parasitics, and each SRAM's Liberty power plus the limits file's
+figure. On release 1.0's placement at 1.111 ns it read 83.8 mW, VDD 1.55 % and
+VSS 1.62 %, against the sign-off's 85.9 mW, 1.47 % and 1.73 %; the 2.1 mW
+short is the clock tree's buffers, which do not exist at placement. The grade's
+figures are in the Hatvan-TRS specification, Speed grade 1 GHz. The
+workload's activity takes about 41 minutes, so the estimate is not part of CI.
+
+The 1 GHz grade draws about a ninth more current (run record g04). M8 was at
+its widest width already and carries no signals, so its straps came a pitch
+closer; M6's straps were widened to the layer's widest, which costs about 9 of
+the 84 M6 tracks under each 5.4 um strap pair. M9, the bumps and M5 stay, and
+A0's and B0's grid is unchanged (``M6_STRAP_WIDTH``, ``M8_STRAP_SPACING`` and
+``M8_STRAP_PITCH`` in ``flow/config.mk``, set for the grade in
+``grade/1ghz.mk``).
 
 Clocks
 ------
