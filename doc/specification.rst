@@ -375,11 +375,13 @@ Test ports on ``clk_core``, Tc 1,111    555.5    1,000    500
 Scan ports of chain 0, Tf      2,034.5  1,017.25 2,034.5  1,017.25
 ============================== ======== ======== ======== ========
 
-Scan shift is unchanged. The crossing proofs assume one or two ``clk_core``
-edges in each ``clk_fe`` cycle (Front-end crossing, section Verification).
-At 1,000 ps a ``clk_fe`` cycle of 2,034.5 ps holds two or three, so the proofs
-do not cover the grade until they are run with that ratio. The unit's
-testbench also runs ``clk_core`` at 1,111 ps.
+Scan shift is unchanged. The crossing proofs of release 1.0 assumed one or
+two ``clk_core`` edges in each ``clk_fe`` cycle. At 1,000 ps a ``clk_fe`` cycle
+of 2,034.5 ps holds two or three, so the harness takes the ratio as a
+parameter and the unit's bench takes the ``clk_core`` period. At the grade's
+ratio every check but ``order`` is proved, and the bench passes its six
+seeds at 1,000 ps; ``order_1ghz`` stayed undecided within its limit and is a
+listed miss (Front-end crossing, section Verification at 1 GHz).
 
 Synchronizers
 ~~~~~~~~~~~~~

@@ -577,6 +577,145 @@ checks ``held`` and ``duplicates`` and the lemmas on each of the three copies
 two checks at the built depth. Whether they break ``stale``, ``order`` or
 ``aborts`` at that depth was not run.
 
+Verification at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade runs ``clk_core`` at 1,000 ps with ``clk_fe`` unchanged at
+2,034.5 ps. The RTL is the same for both grades. The harness takes the clock
+ratio as two parameters of ``cdc_formal``: ``CORE_EDGES_MIN``, the fewest
+``clk_core`` edges strictly between two ``clk_fe`` edges, and
+``CORE_EDGES_MAX``, the most. A ``clk_core`` edge in the same step as the
+later ``clk_fe`` edge counts toward the maximum only.
+
+===== ======== ======= ======================= ====================
+Grade Tc       Tf / Tc clk_core edges per      Tasks assume
+                       clk_fe cycle
+===== ======== ======= ======================= ====================
+900   1,111 ps 1.83    1 or 2                  1 to 2 (defaults)
+1 GHz 1,000 ps 2.03    2 or 3                  1 to 3
+===== ======== ======= ======================= ====================
+
+At 1 GHz a ``clk_fe`` cycle is only 34.5 ps longer than two ``clk_core``
+cycles, less than the 60 ps of setup uncertainty on ``clk_fe``. The 1 GHz
+tasks therefore keep the minimum at one edge rather than two, and also cover
+the 900 MHz ratio.
+
+Every part of the harness that counted on one or two edges follows
+``CORE_EDGES_MAX``:
+
+* The edge counter is wide enough for the maximum, and the harness lemma
+  bounds it by ``CORE_EDGES_MAX``.
+* The fill lemma bounds the read pointer's lead over the last ``clk_fe``
+  sample by the edges counted since that sample, plus one for an edge in the
+  same step. This bound already followed the counter.
+* Between two ``clk_fe`` samples the read pointer advances by at most
+  ``CORE_EDGES_MAX`` + 1 words, 3 at 900 MHz and 4 at 1 GHz.
+* Core reset starts are counted modulo 4 at 1 GHz, where the 900 MHz harness
+  kept a toggle. With three edges in a ``clk_fe`` cycle, two core resets of one
+  edge each can begin and end between two ``clk_fe`` edges, and the toggle
+  then shows no change. Before this change ``order_1ghz`` failed at step 106
+  on that case. The word was dropped within the four ``clk_fe`` edges after a
+  core reset, as the section Reset bridge allows, but the harness had not
+  marked it.
+
+The power-up assumption of 4 ``clk_fe`` edges and 7 ``clk_core`` edges still
+holds, because the minimum reset of 8.2 ns spans 8 ``clk_core`` cycles at
+1 GHz. With the default parameters, yosys writes exactly the same AIGER model
+as before for all ten 900 MHz tasks.
+
+The depth and latency figures of the sections Write side and Read side hold
+at 1 GHz. A word still appears after one more ``clk_fe`` edge and three to
+four ``clk_core`` edges, which now take 3 to 4 ns. The read side does not
+limit the rate, since the core can take a word at every edge. Between two
+``clk_fe`` samples the read pointer can now move by up to four. A correct
+Gray sample is still a past value of the pointer and only overstates the
+fill. The synchronizer model of the proofs is harsher, because every bit that
+changed since the last ``clk_fe`` edge may resolve late. A sample can
+therefore mix two values up to four steps apart. Even so, the fill lemma
+holds at the depth of 8 in ``duplicates_depth8_1ghz``, so the accepted words
+and any word granted at the next edge never exceed ``DEPTH`` words beyond the
+read pointer sampled two edges earlier.
+
+The 1 GHz tasks are in the same task file with the suffix ``_1ghz``. ``run.sh
+--grade 1ghz --jobs 3`` of 2026-12-25 ran them on the RTL of commit
+``a343532``, three at a time, each with a 25-minute limit, on a shared
+machine. It gave 9 passed and 1 failed.
+
+========================== ===== ================ ===============================
+Task                       DEPTH Engine           Result
+========================== ===== ================ ===============================
+``stale_1ghz``             4     abc pdr          proved in 179 s
+``order_1ghz``             2     abc pdr          undecided at the 25-minute
+                                                  limit (frame 61)
+``aborts_1ghz``            2     abc pdr          proved in 496 s
+``ready_1ghz``             2     abc pdr          proved in under a second
+``held_depth8_1ghz``       8     abc orpos; pdr   proved in 14 s (frame 39)
+``duplicates_depth8_1ghz`` 8     abc orpos; pdr   proved in 425 s (frame 79)
+``reach_1ghz``             4     abc bmc3         trace found at step 70 in 36 s
+``ratio_1ghz``             4     abc bmc3         trace found at step 42 in 9 s
+========================== ===== ================ ===============================
+
+``ratio_1ghz`` must find a trace in which a word leaves at the third
+``clk_core`` edge of a ``clk_fe`` cycle, which shows that the assumptions
+allow that case while words move. ``order_1ghz`` counts as undecided, not as
+passed, and ``run.sh`` fails on it. The order check at the depth of 8 with
+all four lemma groups (``abc orpos; pdr``) was also undecided after 25
+minutes, in a run by hand that is not a task. The lemma-free
+``held`` and ``duplicates`` tasks have no 1 GHz version, because at 900 MHz
+they stay undecided within the hour. Their checks are proved at 1 GHz at the
+depth of 8 with the lemmas.
+
+Two lemmas were changed, and each was seen to fail on a harness copy whose
+ratio assumption allows four ``clk_core`` edges while the lemmas stay at
+three. The edge-count bound failed at step 14 (smtbmc with Yices, the
+``duplicates_depth8_1ghz`` setup). The read pointer's step bound failed at
+step 55 (abc bmc3), on the same copy with every other assertion removed.
+``held_depth8`` at 900 MHz was proved again afterwards in 13 s (frame 38).
+
+In the same run both testbench builds passed seeds 1 to 6 with ``clk_core``
+at 1,000 ps (``+core_period_ps=1000``). Without the plusarg the testbench runs
+at 1,111 ps, as before.
+
+==================== ========================== ===============================
+Build                Full-rate stream           Longest release after the
+                                                resets
+==================== ========================== ===============================
+plain synchronizers  ``fe_ready`` never low     13 ``clk_fe`` cycles
+wire delay and late  ``fe_ready`` low in 117 to 17 to 20 ``clk_fe`` cycles
+resolution           138 of 2,000 cycles
+==================== ========================== ===============================
+
+Each seed moved about 13,000 to 14,200 words through 267 to 279 front-end
+resets.
+
+``run.sh --only-mutants --no-proof --grade 1ghz`` of 2026-12-25 ran both
+builds at 1,000 ps on every fault copy. It rejected 10 copies and passed 6,
+the same split as at 900 MHz. The six copies were then run by hand against
+the 1 GHz tasks:
+
+======================= ========================== ============================
+Copy                    Task                       Result
+======================= ========================== ============================
+``no_release_reset``    ``stale_1ghz``             fails at step 47 (word after
+                                                   its abort)
+``stale_cut``           ``aborts_1ghz``            fails at step 59 (abort
+                                                   without reset)
+``ack_reset``           ``duplicates_depth8_1ghz`` fails at step 18, on the
+                                                   stop and acknowledge
+                                                   handshake lemma
+``no_write_zero_wait``  ``held_depth8_1ghz``,      both proved (12 s and 415 s)
+                        ``duplicates_depth8_1ghz``
+``no_read_zero_wait``   ``held_depth8_1ghz``,      both proved (12 s and 425 s)
+                        ``duplicates_depth8_1ghz``
+``read_while_stopping`` ``held_depth8_1ghz``,      both proved (14 s and 397 s)
+                        ``duplicates_depth8_1ghz``
+======================= ========================== ============================
+
+No test rejects at 1 GHz the three copies that survive at 900 MHz, so they
+stay listed as misses. ``ack_reset`` is caught by a lemma rather than by the
+duplicates check itself. The fault copies were not run against
+``order_1ghz`` or ``ready_1ghz``.
+
 Limits and open points
 ----------------------
 
@@ -587,8 +726,8 @@ Limits and open points
   short. With up to 2.0 ns on every crossing and late resolution, a full-rate
   stream saw ``fe_ready`` low in 144 to 160 of 2,000 ``clk_fe`` cycles. The
   testbench fails on any back-pressure in the plain build only. The layout
-  holds the pointers to 555.5 ps and the flags to at most 1,017.25 ps
-  (section Crossings), well inside that case.
+  holds the pointers to 555.5 ps (500 ps in the 1 GHz grade) and the flags to
+  at most 1,017.25 ps (section Crossings), well inside that case.
 * Front-end resets that fall into one clear sequence share one
   ``out_abort``, and a pulse is also sent when no packet is open. The parser
   must count a dropped packet only when one is open.
@@ -598,5 +737,8 @@ Limits and open points
   lemmas; ``stale``, ``order``, ``aborts`` and ``ready`` are proved at a
   depth of 2 or 4 only. The proofs do not show that a sequence ends, and they
   allow no more than one late edge on a crossing.
+* At the 1 GHz grade's clock ratio ``order_1ghz`` stayed undecided within its
+  25 minutes, so the order of words is proved at 900 MHz only; the other
+  checks are proved at both ratios (section Verification at 1 GHz).
 * Not run for this unit: gate-level simulation, coverage, and timing of the
   crossing constraints, which wait for the first layout.

@@ -1,5 +1,7 @@
 module cdc_formal #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int CORE_EDGES_MIN = 1,
+  parameter int CORE_EDGES_MAX = 2
 ) (
   input logic clk_fe,
   input logic clk_core,
@@ -57,9 +59,14 @@ module cdc_formal #(
   logic b_after_reset = 1'b0;
   logic [2:0] fe_reset_starts = 3'd0;
 
+  // core reset starts are counted, since two of them can fall between two
+  // clk_fe edges with the core idle after each when three clk_core edges
+  // fit in a clk_fe cycle. the count only has to tell those apart from none.
+  localparam int RESET_COUNT_BITS = $clog2((CORE_EDGES_MAX + 1) / 2 + 1);
+
   logic fe_accept;
-  logic core_reset_toggle = 1'b0;
-  logic core_reset_toggle_fe = 1'b0;
+  logic [RESET_COUNT_BITS-1:0] core_reset_count = '0;
+  logic [RESET_COUNT_BITS-1:0] core_reset_count_fe = '0;
   logic core_in_reset = 1'b0;
   logic [2:0] fe_edges_since_core_reset = 3'd7;
   logic core_reset_recent;
@@ -69,11 +76,11 @@ module cdc_formal #(
 
   // a word accepted in the four clk_fe edges after a core reset began may
   // still be discarded, since the clear sequence follows the reset
-  assign core_reset_recent = core_in_reset || (core_reset_toggle != core_reset_toggle_fe) || (fe_edges_since_core_reset < 3'd4);
+  assign core_reset_recent = core_in_reset || (core_reset_count != core_reset_count_fe) || (fe_edges_since_core_reset < 3'd4);
 
   always_ff @(posedge clk_fe) begin
-    core_reset_toggle_fe <= core_reset_toggle;
-    if (core_in_reset || core_reset_toggle != core_reset_toggle_fe) begin
+    core_reset_count_fe <= core_reset_count;
+    if (core_in_reset || core_reset_count != core_reset_count_fe) begin
       fe_edges_since_core_reset <= 3'd1;
     end else if (fe_edges_since_core_reset != 3'd7) begin
       fe_edges_since_core_reset <= fe_edges_since_core_reset + 3'd1;
@@ -82,7 +89,7 @@ module cdc_formal #(
       a_doomed <= core_reset_recent;
     end
     // a core reset in the same step as the acceptance shows up one edge later
-    if (a_sent & (core_in_reset | (core_reset_toggle != core_reset_toggle_fe))) begin
+    if (a_sent & (core_in_reset | (core_reset_count != core_reset_count_fe))) begin
       a_doomed <= 1'b1;
     end
   end
@@ -133,7 +140,7 @@ module cdc_formal #(
     core_started <= core_started | ~rst_core_n;
     core_in_reset <= ~rst_core_n;
     if (~rst_core_n & ~core_in_reset) begin
-      core_reset_toggle <= ~core_reset_toggle;
+      core_reset_count <= core_reset_count + RESET_COUNT_BITS'(1);
     end
     if (out_fire & out_data[0]) begin
       a_left <= 1'b1;
@@ -232,9 +239,14 @@ module cdc_formal #(
     end
   end
 
-  // at 900 and 491.52 MHz one or two clk_core edges fall between two clk_fe
-  // edges.
-  logic [1:0] core_edges_in_fe_cycle = 2'd0;
+  // clk_core edges between two clk_fe edges: one or two at 900 MHz, two or
+  // three at 1 GHz. the 1 GHz tasks still allow one, since a clk_fe cycle is
+  // only 34.5 ps longer than two clk_core cycles there. an edge at the same
+  // step as the later clk_fe edge counts toward the maximum but not the
+  // minimum.
+  localparam int EDGE_BITS = $clog2(CORE_EDGES_MAX + 2);
+
+  logic [EDGE_BITS-1:0] core_edges_in_fe_cycle = '0;
   logic fe_edge_parity = 1'b0;
   logic core_edge_parity = 1'b0;
 
@@ -245,21 +257,24 @@ module cdc_formal #(
   always_ff @(posedge clk_core) begin
     core_edge_parity <= fe_edge_parity;
     if (core_edge_parity != fe_edge_parity) begin
-      core_edges_in_fe_cycle <= 2'd1;
-    end else if (core_edges_in_fe_cycle != 2'd3) begin
-      core_edges_in_fe_cycle <= core_edges_in_fe_cycle + 2'd1;
+      core_edges_in_fe_cycle <= EDGE_BITS'(1);
+    end else if (core_edges_in_fe_cycle != '1) begin
+      core_edges_in_fe_cycle <= core_edges_in_fe_cycle + EDGE_BITS'(1);
     end
   end
 
   always @(posedge clk_fe) begin
     if (fe_clocked) begin
       assume (core_edge_parity == fe_edge_parity);
+      if (CORE_EDGES_MIN > 1) begin
+        assume (core_edges_in_fe_cycle >= EDGE_BITS'(CORE_EDGES_MIN));
+      end
     end
   end
 
   always @(posedge clk_core) begin
     if (core_clocked) begin
-      assume (core_edge_parity != fe_edge_parity || core_edges_in_fe_cycle < 2'd2);
+      assume (core_edge_parity != fe_edge_parity || core_edges_in_fe_cycle < EDGE_BITS'(CORE_EDGES_MAX));
     end
   end
 
@@ -276,6 +291,16 @@ module cdc_formal #(
   always @(posedge clk_core) begin
     if (started) begin
       assert (!(out_fire && out_data[1] && b_after_reset && a_left_aborted));
+    end
+  end
+`endif
+
+  // ratio: the ratio task must find a trace that breaks this, a word that
+  // leaves at the last clk_core edge that the ratio allows in a clk_fe cycle
+`ifdef CHECK_RATIO
+  always @(posedge clk_core) begin
+    if (started) begin
+      assert (!(out_fire && core_edge_parity == fe_edge_parity && core_edges_in_fe_cycle == EDGE_BITS'(CORE_EDGES_MAX - 1)));
     end
   end
 `endif
@@ -483,7 +508,7 @@ module cdc_formal #(
 
       // harness
       assert (fe_clocked && core_clocked && fe_started && core_started);
-      assert (core_edges_in_fe_cycle <= 2'd2);
+      assert (core_edges_in_fe_cycle <= EDGE_BITS'(CORE_EDGES_MAX));
       assert (!fe_reset_last || (fe_state == STATE_STOP && dut.fe_cut) || fe_state == STATE_RELEASE_RESET);
     end
   end
@@ -620,7 +645,7 @@ module cdc_formal #(
         // read pointer of two samples ago. a core edge in the same step as
         // a clk_fe edge reads after the sample.
         assert (lag_last <= (core_edge_parity == fe_edge_parity ? int'(core_edges_in_fe_cycle) + 1 : 1));
-        assert (step_last <= 3 && step_prev <= 3);
+        assert (step_last <= CORE_EDGES_MAX + 1 && step_prev <= CORE_EDGES_MAX + 1);
         assert (((read_stages[1] ^ read_stages[2]) & ~(read_stages[2] ^ read_prev)) == '0);
         assert (((read_stages[1] ^ read_stages[2]) & (read_stages[1] ^ read_stages[0])) == '0);
         assert (((read_stages[0] ^ read_prev) & ~(read_prev ^ read_prev2)) == '0);

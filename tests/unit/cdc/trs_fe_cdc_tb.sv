@@ -3,10 +3,12 @@ module trs_fe_cdc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // clocks at their specified frequencies, started at random phases
+  // clocks at their specified frequencies, started at random phases. the
+  // clk_core period is 1,111 ps, or that of +core_period_ps for a speed grade.
   localparam real FE_HALF = 1.01725;
-  localparam real CORE_HALF = 0.5555;
   localparam real RESET_MIN = 8.2;
+
+  int core_period_ps = 1111;
 
   logic clk_fe = 1'b0;
   logic clk_core = 1'b0;
@@ -81,10 +83,14 @@ module trs_fe_cdc_tb;
 
   initial begin
     real phase;
+    real core_half;
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
+    $display("clk_core period %0d ps", core_period_ps);
+    core_half = core_period_ps / 2000.0;
     #0.001;
-    phase = ($urandom % 1111) / 1000.0;
+    phase = ($urandom % core_period_ps) / 1000.0;
     #(phase);
-    forever #(CORE_HALF) clk_core = ~clk_core;
+    forever #(core_half) clk_core = ~clk_core;
   end
 
   // front end: words carry their sequence number in the low 32 bits
