@@ -643,3 +643,11 @@ twelve runs pass in ``signoff run signoff/hatvan_trs.toml --only bench``
 (about 4 s of simulation together) and in the four-state simulator, whose
 runner and name are in tools/. The checks added for the mutants were seen to
 fail on the mutants listed in the section Mutants.
+
+The 1 GHz grade uses the same bench, unchanged, with ``clk_core`` at
+1.000 ns from the grade's design file (``design_1ghz.json``). In the grade's
+sign-off (runs g02 to g04) all twelve runs passed on the RTL and on the
+final netlist, the mutants were caught as at 900 MHz (27 of 30 in all logic,
+18 of 20 in control, the same survivors), and the workload measured 14,904
+cycles a symbol at LANES = 2 and a filter latency of 2,403 cycles. No run of
+the bench failed at the grade's clock, so none is listed as a miss.

@@ -639,14 +639,18 @@ read pointer sampled two edges earlier.
 The 1 GHz tasks are in the same task file with the suffix ``_1ghz``. ``run.sh
 --grade 1ghz --jobs 3`` of 2026-12-25 ran them on the RTL of commit
 ``a343532``, three at a time, each with a 25-minute limit, on a shared
-machine. It gave 9 passed and 1 failed.
+machine. It gave 9 passed and 1 failed. The same ``order_1ghz`` task was
+then run alone with ``sby`` (on the harness of commit f664c0d, with two
+sign-off runs on the machine) and was proved in 1,011 s. ``run.sh`` now gives
+each 1 GHz task an hour, as it gives the 900 MHz tasks.
 
 ========================== ===== ================ ===============================
 Task                       DEPTH Engine           Result
 ========================== ===== ================ ===============================
 ``stale_1ghz``             4     abc pdr          proved in 179 s
 ``order_1ghz``             2     abc pdr          undecided at the 25-minute
-                                                  limit (frame 61)
+                                                  limit (frame 61); proved in
+                                                  1,011 s when run alone
 ``aborts_1ghz``            2     abc pdr          proved in 496 s
 ``ready_1ghz``             2     abc pdr          proved in under a second
 ``held_depth8_1ghz``       8     abc orpos; pdr   proved in 14 s (frame 39)
@@ -657,8 +661,10 @@ Task                       DEPTH Engine           Result
 
 ``ratio_1ghz`` must find a trace in which a word leaves at the third
 ``clk_core`` edge of a ``clk_fe`` cycle, which shows that the assumptions
-allow that case while words move. ``order_1ghz`` counts as undecided, not as
-passed, and ``run.sh`` fails on it. The order check at the depth of 8 with
+allow that case while words move. In ``run.sh`` of 2026-12-25
+``order_1ghz`` counted as undecided, not as passed; its proof came from the
+later run alone, and ``run.sh`` with the hour's limit has not been run again
+in full. The order check at the depth of 8 with
 all four lemma groups (``abc orpos; pdr``) was also undecided after 25
 minutes, in a run by hand that is not a task. The lemma-free
 ``held`` and ``duplicates`` tasks have no 1 GHz version, because at 900 MHz
@@ -737,8 +743,10 @@ Limits and open points
   lemmas; ``stale``, ``order``, ``aborts`` and ``ready`` are proved at a
   depth of 2 or 4 only. The proofs do not show that a sequence ends, and they
   allow no more than one late edge on a crossing.
-* At the 1 GHz grade's clock ratio ``order_1ghz`` stayed undecided within its
-  25 minutes, so the order of words is proved at 900 MHz only; the other
-  checks are proved at both ratios (section Verification at 1 GHz).
+* At the 1 GHz grade's clock ratio ``order_1ghz`` took 1,011 s in a run of
+  its own after it had stayed undecided within 25 minutes three at a time.
+  Its time depends on the machine's load, and ``run.sh`` with the 1 GHz tasks
+  at an hour each has not been run again in full (section Verification at
+  1 GHz).
 * Not run for this unit: gate-level simulation, coverage, and timing of the
   crossing constraints, which wait for the first layout.

@@ -137,7 +137,7 @@ fi
 # stay undecided within the hour
 if [ "$run_1ghz" -eq 1 ]; then
   for group in stale order aborts ready held_depth8 duplicates_depth8 reach ratio; do
-    proofs+=("${group}_1ghz $build_1ghz/proof_${group}_1ghz 1500")
+    proofs+=("${group}_1ghz $build_1ghz/proof_${group}_1ghz 3600")
   done
 fi
 
