@@ -277,10 +277,38 @@ The SRAMs have no layout, so the GDS holds their masters as empty cells. The
 chip's DRC and LVS take them as black boxes with their LEF pins, as the
 block's sign-off does.
 
+Speed grade 1 GHz
+-----------------
+
+``make handoff-1ghz`` writes the grade's views into ``build/handoff/1ghz/``
+from the final database of its ECO stage and its sign-off parasitics, with the
+same files as B0's. The grade is a drop-in for B0: the same outline, pins,
+M9 supply straps and port budgets (445, 610 and 915 ps), so the chip's
+floorplan and constraints need only ``clk_core`` at 1.000 ns. Inside the
+outline the layout is the grade's own, with wider M6 straps and M8 straps a
+pitch closer, so its views, parasitics and GDS replace B0's whole. The views
+of release 1.1 took 1 s for the abstract and 9 to 10 s for each timing view,
+with 3 threads.
+
+========= ========= ================ ================ ================
+Clock     Period    SS (ps)          TT (ps)          FF (ps)
+========= ========= ================ ================ ================
+clk_core  1.000 ns  205.1 to 283.7,  154.6 to 213.5,  125.7 to 174.0,
+                    mean 248.1       mean 186.9       mean 152.6
+clk_fe    2.0345 ns 95.7 to 116.8,   70.6 to 89.1,    56.6 to 73.4,
+                    mean 106.3       mean 80.2        mean 65.5
+========= ========= ================ ================ ================
+
+The grade draws 96.4 mW on the workload at TT (estimate, run g04), 72.6 mW of
+it in the SRAMs, and its static drop is 1.42 % on VDD and 1.70 % on VSS
+against the 2 % limit, so the chip's grid has 0.58 % and 0.30 % of the
+supply left at the block's pins.
+
 Not provided
 ------------
 
 The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
 view. The abstract carries no antenna data on its pins. Both revisions are
-signed off in release 1.0 (run records r14, b0_r14 and release 1.0).
+signed off in release 1.0 (run records r14, b0_r14 and release 1.0), and
+again with the 1 GHz grade in release 1.1 (release 1.1's record).
