@@ -21,3 +21,6 @@ release_1.0_b0,2026-12-25,f44570b,"B0 final, extracted",32.6,0.0,"6.4 (both corn
 g02,2026-12-25,569f7c7,"final, extracted",12.1,0.0,9.8 (both corners),0,0,17451.1,131998,80579,12392.6,runs/g02.rst
 g03,2026-12-25,a8fa773,"ECO final, extracted",12.1,0.0,"9.8 (both corners, 10 ps)",not kept,0,17451.5,132002,80579,12392.6,runs/g03.rst
 g04,2026-12-25,b535554,"ECO final, extracted",16.8,0.0,"10.0 (both corners, 10 ps)",not kept,0,17501.4,132417,80579,12392.6,runs/g04.rst
+release_1.1,2026-12-25,411295d,"final, extracted",32.6,0.0,8.4 (both corners),1,0,16245.4,115245,80579,12392.6,runs/release_1.1.rst
+release_1.1_b0,2026-12-25,411295d,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 ps)",not kept,0,16247.4,115272,80579,12392.6,runs/release_1.1.rst
+release_1.1_1ghz,2026-12-25,411295d,"ECO final, extracted",16.8,0.0,"10.0 (both corners, 10 ps)",not kept,0,17501.4,132417,80579,12392.6,runs/release_1.1.rst

@@ -8,64 +8,81 @@ end on a 96-bit stream at 491.52 MHz, and sends 96 complex filter taps and a
 report after every burst of four TRS symbols, at 900 MHz in ASAP7. The block
 is one flat level, `hatvan_trs`, with 12 SRAMs. Revision A0 is the first
 tapeout; revision B0 is a hold and slew ECO on A0's routed database
-(doc/eco.rst).
+(doc/eco.rst). The speed grade `hatvan_trs_1ghz` is the same block with
+`clk_core` at 1 GHz, laid out anew from release 1.0's synthesized netlist and
+signed off as a drop-in for B0 (Hatvan-TRS specification, Speed grade 1 GHz).
 
-![Routed layout of A0, run r14 (release 1.0)](runs/r14_final.png)
+![Routed layout of A0, run r14 (releases 1.0 and 1.1)](runs/r14_final.png)
 
-## Release 1.0
+![Routed layout of the 1 GHz grade, run g04 (release 1.1)](runs/g04_final.png)
 
-Release 1.0 was built from a fresh clone of commit f44570b with an empty build
-folder (runs/release_1.0.rst). Its layouts are those of runs r14 and b0_r14
-byte for byte, and the figures below come from that build.
+## Release 1.1
 
-- **A0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs.toml`, both as
-  built by `make signoff` and with `--release`, and every own check passed.
-- **B0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs_b0.toml`, which
-  includes B0's own limits file, both as built and with `--release`, and
-  every own check passed, the equivalence of B0's netlist to the RTL among
-  them. B0's sign-off within `make signoff` was stopped by the machine
-  running out of memory beside the release runs, and was run again alone on
-  the same build.
-- The RTL is frozen (as of commit 8230568). The outline is fixed at
-  232.47 x 154.98 um (36,028 um2), and both limits files hold it as a goal.
+Release 1.1 was built from a fresh clone of commit 411295d with an empty
+build folder (runs/release_1.1.rst). A0's and B0's final DEFs and the
+synthesized netlist are those of release 1.0 byte for byte, and the grade's
+final DEF is that of run g04; the figures below come from that build.
 
-| Target (specification) | Limit | A0 | B0 | Judged by |
-|---|---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps (TT +202.1, FF +260.8) | +40.3 ps | sign-off slack |
-| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | sign-off slack |
-| data transition | A0 120 ps, B0 90 ps | 100.3 ps worst | 89.3 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | own check |
-| port budgets and port skew | as specified | met | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.9 % | 4.9 % | own check |
-| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | own check |
-| cells added, resized or moved in B0 | 3 % | | 0.02 % | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | sign-off ir |
-| starting utilization | 53 % | 52.9 % | 52.9 % (A0's) | own check |
-| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | bench workload |
-| LANES | 2 to 6 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | sign-off equiv, rtl; own check (B0) |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | own check |
-| no control output unknown after reset | none | none (4 start states) | none | own check |
+- **A0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs.toml` on the
+  build of `make signoff`, and every own check passed. A0's sign-off inside
+  `make signoff` was stopped by the machine running out of memory beside the
+  grade's runs, and was run again alone on the same build.
+- **B0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs_b0.toml` in
+  `make signoff`, and every own check passed, the equivalence of B0's netlist
+  to the RTL among them.
+- **The 1 GHz grade is signed off:** SIGNOFF PASS with
+  `signoff/hatvan_trs_1ghz.toml` as built by `make signoff-1ghz` and with
+  `--release`, and every own check passed, the equivalence of its final
+  netlist to the RTL among them.
+- The RTL is frozen (as of commit 8230568) and all three share it. The outline
+  is fixed at 232.47 x 154.98 um (36,028 um2), and all three limits files hold
+  it as a goal.
 
-The transition figures are the B0 script's own reports before and after the
-ECO, with A0's extraction; the sign-off command gives only its verdict on
-that bar. Power on the workload is 85.9 mW at the typical corner. It and the
-drop rest on the SRAMs' typical-only views and the specification's macro
-powers, so they are estimates (doc/integration.rst). The design is larger
-than planned: the synthesized logic is 12,393 um2 against the plan's
-7,000 um2, so the core is 226 x 151 um rather than 190 x 127 um
-(doc/floorplan.rst).
+| Target (specification) | Limit | A0 | B0 | 1 GHz grade |  Judged by |
+|---|---|---|---|---|---|
+| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | sign-off slack |
+| data transition | A0 120 ps, B0 and grade 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | own check |
+| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | own check |
+| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | own check |
+| cells added, resized or moved in B0 | 3 % | | 0.02 % | | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | sign-off ir |
+| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | sign-off power |
+| starting utilization | 53 % (A0, B0); the outline (grade) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | own check |
+| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | own check |
+| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | bench workload |
+| LANES | 2 to 6 | 2 | 2 | 2 | bench workload |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | sign-off equiv, rtl; own check (B0, grade) |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | sign-off coverage |
+| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | own check |
+| no control output unknown after reset | none | none (4 start states) | none | none | own check |
+
+The sign-off's size check counts 80,069 cells of the synthesized netlist,
+buffers and ties aside, on all three. The transition figures of A0 and B0 are the B0 script's own
+reports; the grade's is the sign-off command's. Power and drop rest on the
+SRAMs' typical-only views and the specification's macro powers, so they are
+estimates (doc/integration.rst). The design is larger than planned: the
+synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
+226 x 151 um rather than 190 x 127 um (doc/floorplan.rst).
+
+The grade's layout differs from B0's inside the outline: it was placed and
+routed anew at 1,000 ps with the grid's M6 straps widened and its M8 straps a
+pitch closer (M9, the supply pins, unchanged), and B0's ECO stage fixed its
+last transition misses (runs g01 to g04).
 
 ## Closed and open
 
@@ -77,7 +94,15 @@ sign-off of A0 and of B0 under its own limits with every own check, the B0
 ECO script, the crossing proofs of held and duplicates at the built FIFO
 depth, the account of added cells and of clock skew (doc/floorplan.rst), the
 hand-off views of both revisions (`make handoff`, `make handoff-b0`) and the
-note on the Cholesky loop's timing (doc/loop_timing.rst).
+note on the Cholesky loop's timing (doc/loop_timing.rst). For the 1 GHz
+grade: its specification section with the crossing bounds and resolution time
+at 1,000 ps, the feasibility trial (the loop closed by threshold voltage and
+size, RTL kept), its own configuration, design file, constraints and build,
+closure to SIGNOFF PASS with the strengthened grid and B0's ECO stage, the
+placement-stage drop estimate with the sign-off's power model, its own checks,
+loop table and hand-off views (`make handoff-1ghz`), the crossing proofs at
+its clock ratio but one, and unit proofs that all nine array reads that
+synthesis flags stay in range (tests/unit/ranges).
 
 Open:
 
@@ -91,8 +116,19 @@ Open:
 - The four-state check starts the reset bridge's two handshake registers in
   each of their four states instead of X, so it cannot catch a missing reset
   on them (runs/r13.rst).
-- The SRAMs lead their clk_core registers by +4 to +33 ps at SS, less than the
-  plan's one gate delay; hold at every SRAM input holds (doc/floorplan.rst).
+- The SRAMs lead their clk_core registers by +4 to +33 ps at SS in A0 and B0
+  and by +20 to +30 ps in the grade, less than the plan's one gate delay; hold
+  at every SRAM input holds (doc/floorplan.rst).
+- At the 1 GHz grade's clock ratio the crossing check `order_1ghz` was
+  undecided within 25 minutes beside two other proofs, and was proved in
+  1,011 s in a run of its own; `tests/unit/cdc/run.sh --grade 1ghz`, now with
+  an hour a task, has not been run again in full (Front-end crossing,
+  Verification at 1 GHz).
+- The grade's drop passes with 0.30 % to spare on VSS; power and drop rest on
+  the SRAMs' typical-only views and are estimates. The placement estimate
+  leaves out the clock tree's buffers (about 2.6 mW).
+- The grade's worst setup path is a report-port path under the locked 610 ps
+  budget, at +19.1 ps; the grade has less setup margin than A0 (+40.3 ps).
 
 ## Documents
 
@@ -103,9 +139,9 @@ Open:
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/verification.rst | the testbench's plan, runs and checks |
 | doc/floorplan.rst | the floorplan, grid, scan, cell account and clock skew as built |
-| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks |
+| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks, and its use as the 1 GHz grade's last stage |
 | doc/integration.rst | the hand-off views, supplies, pins, clocks and port budgets for chip integration |
-| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage |
+| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage, at 900 MHz and 1 GHz |
 | runs/ | the run table (runs.csv), sign-off figures (signoff.csv) and a record of each decisive run |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
@@ -120,14 +156,21 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the top-level bench, the unit benches,
-the sign-off command's function checks, and the flow through detailed
-placement with its floorplan and scan check, the equivalence proof of the
-placed netlist and the early sign-off. It ends with one line
-`N passed, N failed`.
+It runs the reference model's tests, the top-level bench, the unit benches
+and the array-range proofs, the sign-off command's function checks, and, for
+A0 and for the 1 GHz grade, the flow through detailed placement with its
+floorplan and scan check, the equivalence proof of the placed netlist and the
+early sign-off. It ends with one line `N passed, N failed`.
 
 `make signoff` builds every stage of A0 to GDS from an empty build folder,
 runs the B0 ECO on it, and runs the sign-off command and the project's own
 checks on both revisions. `make handoff` and `make handoff-b0` then write
 each revision's GDS, abstract, timing views, netlists, parasitics and
-constraints. Build output goes to `build/`.
+constraints. `make signoff-1ghz` builds the 1 GHz grade in `build/g1ghz`
+from an empty grade folder, from A0's synthesized netlist, through B0's ECO
+stage, and runs the sign-off command (`signoff/hatvan_trs_1ghz.toml`) and the
+own checks on it; `make handoff-1ghz` and `make loop-timing-1ghz` follow.
+`make trial-1ghz` repeats the grade's feasibility trial and
+`make power-estimate-1ghz` its drop estimate at placement (about 45 minutes).
+A sign-off session holds 10 to 15 GB: run at most two at once. Build output
+goes to `build/`.
