@@ -380,9 +380,7 @@ two ``clk_core`` edges in each ``clk_fe`` cycle. At 1,000 ps a ``clk_fe`` cycle
 of 2,034.5 ps holds two or three, so the harness takes the ratio as a
 parameter and the unit's bench takes the ``clk_core`` period. At the grade's
 ratio every check of the 900 MHz set is proved, and the bench passes its six
-seeds at 1,000 ps; ``order_1ghz`` was undecided within 25 minutes beside
-other proofs and proved in 1,011 s alone (Front-end crossing, section
-Verification at 1 GHz).
+seeds at 1,000 ps (Front-end crossing, section Verification at 1 GHz).
 
 Synchronizers
 ~~~~~~~~~~~~~

@@ -642,7 +642,12 @@ The 1 GHz tasks are in the same task file with the suffix ``_1ghz``. ``run.sh
 machine. It gave 9 passed and 1 failed. The same ``order_1ghz`` task was
 then run alone with ``sby`` (on the harness of commit f664c0d, with two
 sign-off runs on the machine) and was proved in 1,011 s. ``run.sh`` now gives
-each 1 GHz task an hour, as it gives the 900 MHz tasks.
+each 1 GHz task an hour, as it gives the 900 MHz tasks, and ``run.sh --grade
+1ghz --jobs 2`` of commit 05f3ac7 gave 10 passed and 0 failed: ``stale_1ghz``
+in 216 s, ``order_1ghz`` in 963 s, ``aborts_1ghz`` in 878 s, ``ready_1ghz``
+at once, ``held_depth8_1ghz`` in 13 s and ``duplicates_depth8_1ghz`` in 422 s,
+both traces found, and the two bench builds passed their six seeds at
+1,000 ps.
 
 ========================== ===== ================ ===============================
 Task                       DEPTH Engine           Result
@@ -661,10 +666,9 @@ Task                       DEPTH Engine           Result
 
 ``ratio_1ghz`` must find a trace in which a word leaves at the third
 ``clk_core`` edge of a ``clk_fe`` cycle, which shows that the assumptions
-allow that case while words move. In ``run.sh`` of 2026-12-25
-``order_1ghz`` counted as undecided, not as passed; its proof came from the
-later run alone, and ``run.sh`` with the hour's limit has not been run again
-in full. The order check at the depth of 8 with
+allow that case while words move. In the first ``run.sh``
+``order_1ghz`` counted as undecided, not as passed; with an hour it was
+proved in both later runs. The order check at the depth of 8 with
 all four lemma groups (``abc orpos; pdr``) was also undecided after 25
 minutes, in a run by hand that is not a task. The lemma-free
 ``held`` and ``duplicates`` tasks have no 1 GHz version, because at 900 MHz
@@ -743,10 +747,8 @@ Limits and open points
   lemmas; ``stale``, ``order``, ``aborts`` and ``ready`` are proved at a
   depth of 2 or 4 only. The proofs do not show that a sequence ends, and they
   allow no more than one late edge on a crossing.
-* At the 1 GHz grade's clock ratio ``order_1ghz`` took 1,011 s in a run of
-  its own after it had stayed undecided within 25 minutes three at a time.
-  Its time depends on the machine's load, and ``run.sh`` with the 1 GHz tasks
-  at an hour each has not been run again in full (section Verification at
-  1 GHz).
+* At the 1 GHz grade's clock ratio ``order_1ghz`` takes 16 to 17 minutes
+  and stayed undecided within 25 minutes on a loaded machine; its time
+  depends on the load (section Verification at 1 GHz).
 * Not run for this unit: gate-level simulation, coverage, and timing of the
   crossing constraints, which wait for the first layout.

@@ -100,8 +100,9 @@ at 1,000 ps, the feasibility trial (the loop closed by threshold voltage and
 size, RTL kept), its own configuration, design file, constraints and build,
 closure to SIGNOFF PASS with the strengthened grid and B0's ECO stage, the
 placement-stage drop estimate with the sign-off's power model, its own checks,
-loop table and hand-off views (`make handoff-1ghz`), the crossing proofs at
-its clock ratio but one, and unit proofs that all nine array reads that
+loop table and hand-off views (`make handoff-1ghz`), the crossing proofs and
+the unit's bench at its clock ratio (`tests/unit/cdc/run.sh --grade 1ghz`,
+10 passed), and unit proofs that all nine array reads that
 synthesis flags stay in range (tests/unit/ranges).
 
 Open:
@@ -119,11 +120,6 @@ Open:
 - The SRAMs lead their clk_core registers by +4 to +33 ps at SS in A0 and B0
   and by +20 to +30 ps in the grade, less than the plan's one gate delay; hold
   at every SRAM input holds (doc/floorplan.rst).
-- At the 1 GHz grade's clock ratio the crossing check `order_1ghz` was
-  undecided within 25 minutes beside two other proofs, and was proved in
-  1,011 s in a run of its own; `tests/unit/cdc/run.sh --grade 1ghz`, now with
-  an hour a task, has not been run again in full (Front-end crossing,
-  Verification at 1 GHz).
 - The grade's drop passes with 0.30 % to spare on VSS; power and drop rest on
   the SRAMs' typical-only views and are estimates. The placement estimate
   leaves out the clock tree's buffers (about 2.6 mW).
