@@ -643,8 +643,8 @@ machine. It gave 9 passed and 1 failed. The same ``order_1ghz`` task was
 then run alone with ``sby`` (on the harness of commit f664c0d, with two
 sign-off runs on the machine) and was proved in 1,011 s. ``run.sh`` now gives
 each 1 GHz task an hour, as it gives the 900 MHz tasks, and ``run.sh --grade
-1ghz --jobs 2`` of commit 05f3ac7 gave 10 passed and 0 failed: ``stale_1ghz``
-in 216 s, ``order_1ghz`` in 963 s, ``aborts_1ghz`` in 878 s, ``ready_1ghz``
+1ghz --jobs 2`` on the harness of commit 801fdee gave 10 passed and 0
+failed: ``stale_1ghz`` in 216 s, ``order_1ghz`` in 963 s, ``aborts_1ghz`` in 878 s, ``ready_1ghz``
 at once, ``held_depth8_1ghz`` in 13 s and ``duplicates_depth8_1ghz`` in 422 s,
 both traces found, and the two bench builds passed their six seeds at
 1,000 ps.
