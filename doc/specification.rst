@@ -445,7 +445,29 @@ Where the grid must be strengthened, it is done on M5 to M8 by strap width and
 pitch, and the cost in routing tracks is stated. The M9 straps are the block's
 supply pins and stay as they are, and so do the bumps.
 
-.. grade figures: to be filled from run gNN
+The grade's figures, per rail, with each estimate beside the sign-off of the
+same grid (``make power-estimate``, run records g03 and g04):
+
+=============================================== ======== ======= ======= ========
+Case                                            Power    VDD     VSS     Source
+=============================================== ======== ======= ======= ========
+Release 1.0's placement at 1.111 ns             83.8 mW  1.55 %  1.62 %  estimate
+Release 1.0 at 1.111 ns (run r14)               85.9 mW  1.47 %  1.73 %  sign-off
+Release 1.0's placement at 1.000 ns, its grid   92.9 mW  1.72 %  1.80 %  estimate
+Grade on the release's grid (run g03)           95.9 mW  1.68 %  1.92 %  sign-off
+Grade's placement at 1.000 ns, its own grid     93.5 mW  1.56 %  1.57 %  estimate
+Grade on its own grid (run g04, release 1.1)    96.4 mW  1.42 %  1.70 %  sign-off
+=============================================== ======== ======= ======= ========
+
+The estimate reads about 2.5 mW low, the clock tree's buffers that placement
+does not yet have, and its grid model reads VSS about 0.1 to 0.13 point low
+and VDD up to 0.14 point high against the sign-off. On the release's grid it
+foretold the grade's VSS drop within that offset, and the grid was
+strengthened before routing the grade again: M6 straps at 0.544 um, the
+layer's widest, in place of 0.288 um (about 10.6 % of M6's tracks), and M8
+straps at a 6 um pitch in place of 7 um (M8 carries no signals). M9, its
+straps and the bumps are those of B0. The grade's estimate took 36 minutes
+of workload simulation and 8 s of power and drop analysis.
 
 Outline
 ~~~~~~~

@@ -79,6 +79,11 @@ estimates (doc/integration.rst). The design is larger than planned: the
 synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
 226 x 151 um rather than 190 x 127 um (doc/floorplan.rst).
 
+The grade's drop estimate at placement (`make power-estimate-1ghz`, the
+sign-off's power model at 1.000 ns) read 93.5 mW, VDD 1.56 % and VSS 1.57 %,
+beside the sign-off's 96.4 mW, 1.42 % and 1.70 % (Hatvan-TRS specification,
+Speed grade 1 GHz).
+
 The grade's layout differs from B0's inside the outline: it was placed and
 routed anew at 1,000 ps with the grid's M6 straps widened and its M8 straps a
 pitch closer (M9, the supply pins, unchanged), and B0's ECO stage fixed its
