@@ -1,12 +1,4 @@
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(TYPICAL_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(SOURCE_DB)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] typical_db.tcl]
 set out_dir $::env(POWER_OUT_DIR)
 file mkdir $out_dir
 

@@ -81,38 +81,31 @@ record() {
 }
 
 # testbench with plain synchronizers and with delayed, randomly late ones
+# $1 folder, $2 plusargs of the grade, $3 name of the runs
+bench_both() {
+  if build_bench "$1/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
+    run_bench "$1/sim_plain" "$2"
+    record "$3, plain synchronizers, seeds $seeds" $?
+  else
+    record "bench build (see $1/sim_plain/build.log)" 1
+  fi
+  if build_bench "$1/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
+    run_bench "$1/sim_late" "+wire_delay $2"
+    record "$3, synchronizers with wire delay and late resolution, seeds $seeds" $?
+  else
+    record "bench build (see $1/sim_late/build.log)" 1
+  fi
+}
+
 if [ "$main" -eq 0 ]; then
   echo "not run: testbench, proofs and reach runs (--only-mutants)"
 else
   if [ "$run_900" -eq 1 ]; then
-    if build_bench "$build/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
-      run_bench "$build/sim_plain" ""
-      record "bench, plain synchronizers, seeds $seeds" $?
-    else
-      record "bench build (see $build/sim_plain/build.log)" 1
-    fi
-    if build_bench "$build/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
-      run_bench "$build/sim_late" "+wire_delay"
-      record "bench, synchronizers with wire delay and late resolution, seeds $seeds" $?
-    else
-      record "bench build (see $build/sim_late/build.log)" 1
-    fi
+    bench_both "$build" "" "bench"
   fi
-
   # 1 GHz grade: clk_core at 1,000 ps
   if [ "$run_1ghz" -eq 1 ]; then
-    if build_bench "$build_1ghz/sim_plain" rtl/trs_sync.sv rtl/trs_fe_cdc.sv; then
-      run_bench "$build_1ghz/sim_plain" "+core_period_ps=1000"
-      record "bench at 1 GHz, plain synchronizers, seeds $seeds" $?
-    else
-      record "bench build (see $build_1ghz/sim_plain/build.log)" 1
-    fi
-    if build_bench "$build_1ghz/sim_late" tests/unit/cdc/sim_sync.sv rtl/trs_fe_cdc.sv; then
-      run_bench "$build_1ghz/sim_late" "+wire_delay +core_period_ps=1000"
-      record "bench at 1 GHz, synchronizers with wire delay and late resolution, seeds $seeds" $?
-    else
-      record "bench build (see $build_1ghz/sim_late/build.log)" 1
-    fi
+    bench_both "$build_1ghz" "+core_period_ps=1000" "bench at 1 GHz"
   fi
 fi
 

@@ -89,46 +89,45 @@ run_broken() {
   [ "${result%% *}" = "FAIL" ]
 }
 
+# a broken copy must fail on its own assertion
+# $1 file, $2 sed edit, $3 task file, $4 task, $5 assertion, $6 what the copy does
+must_fail() {
+  run_broken "$1" "$2" "$3" "$4" && grep -q "failed assertion .*$5" "$build/$4_broken.log"
+  record "$6 (log $build/$4_broken.log)" $?
+}
+
 # row register indexed by the job's row instead of its term
-run_broken rtl/trs_chol_issue.sv "s/slot_b_index <= first ? current_row : term_index;/slot_b_index <= current_row;/" chol_ranges.sby row \
-  && grep -q 'failed assertion .*row_index' "$build/row_broken.log"
-record "row index fails on a copy that reads the row register by row (log $build/row_broken.log)" $?
+must_fail rtl/trs_chol_issue.sv "s/slot_b_index <= first ? current_row : term_index;/slot_b_index <= current_row;/" chol_ranges.sby row row_index \
+  "row index fails on a copy that reads the row register by row"
 
 # third pair taken as pair 6
-run_broken rtl/trs_corr.sv "s/return 5;/return 6;/" corr_ranges.sby pair \
-  && grep -q 'failed assertion .*class_index_3' "$build/pair_broken.log"
-record "class index fails on a copy with pair 6 for distance 3 (log $build/pair_broken.log)" $?
+must_fail rtl/trs_corr.sv "s/return 5;/return 6;/" corr_ranges.sby pair class_index_3 \
+  "class index fails on a copy with pair 6 for distance 3"
 
 # pair 0 taken as pair -1 for distance 1 at position 1
-run_broken rtl/trs_corr.sv "s/return int'(pos) - 1;/return int'(pos) - 2;/" corr_ranges.sby valid \
-  && grep -q 'failed assertion .*valid_index_1' "$build/valid_broken.log"
-record "valid index fails on a copy with pair -1 for distance 1 (log $build/valid_broken.log)" $?
+must_fail rtl/trs_corr.sv "s/return int'(pos) - 1;/return int'(pos) - 2;/" corr_ranges.sby valid valid_index_1 \
+  "valid index fails on a copy with pair -1 for distance 1"
 
 # the index of written is an expression of the loop, so the checker's own copy
 # of the loop's guard is widened by one distance instead
-run_broken tests/unit/ranges/corr_ranges.sv "s/if (start \&\& 1 <= int'(position))/if (start \&\& 0 <= int'(position))/" corr_ranges.sby written \
-  && grep -q 'failed assertion .*written_index_1' "$build/written_broken.log"
-record "written index fails with distance 1 taken at position 0 (log $build/written_broken.log)" $?
+must_fail tests/unit/ranges/corr_ranges.sv "s/if (start \&\& 1 <= int'(position))/if (start \&\& 0 <= int'(position))/" corr_ranges.sby written written_index_1 \
+  "written index fails with distance 1 taken at position 0"
 
 # position 3 writes its own slot instead of slot 0
-run_broken rtl/trs_corr.sv "s/assign write_slot = (position == 2'd3) ? 2'd0 : position;/assign write_slot = position;/" corr_ranges.sby needed \
-  && grep -q 'failed assertion .*needed_index' "$build/needed_broken.log"
-record "needed index fails on a copy that writes slot 3 (log $build/needed_broken.log)" $?
+must_fail rtl/trs_corr.sv "s/assign write_slot = (position == 2'd3) ? 2'd0 : position;/assign write_slot = position;/" corr_ranges.sby needed needed_index \
+  "needed index fails on a copy that writes slot 3"
 
 # time operations issued whether or not their pair is enabled
-run_broken rtl/trs_corr_lane.sv "s/ \&\& time_enable\[slot_step(s)\];/;/" corr_ranges.sby stored \
-  && grep -q 'failed assertion .*stored_index' "$build/stored_broken.log"
-record "stored index fails on a copy that ignores time_enable (log $build/stored_broken.log)" $?
+must_fail rtl/trs_corr_lane.sv "s/ \&\& time_enable\[slot_step(s)\];/;/" corr_ranges.sby stored stored_index \
+  "stored index fails on a copy that ignores time_enable"
 
 # written vectors hold the solver busy
-run_broken rtl/trs_chol_issue.sv "s/busy\[v\] = vec_state\[v\] != VEC_FREE \&\& vec_state\[v\] != VEC_HELD;/busy[v] = vec_state[v] != VEC_FREE;/" chol_ranges.sby idle \
-  && grep -q 'failed assertion .*idle_hold' "$build/idle_broken.log"
-record "idle hold fails on a copy in which a written vector is busy (log $build/idle_broken.log)" $?
+must_fail rtl/trs_chol_issue.sv "s/busy\[v\] = vec_state\[v\] != VEC_FREE \&\& vec_state\[v\] != VEC_HELD;/busy[v] = vec_state[v] != VEC_FREE;/" chol_ranges.sby idle idle_hold \
+  "idle hold fails on a copy in which a written vector is busy"
 
 # frequency matrix written without waiting for the solver
-run_broken rtl/trs_cov.sv "s/B_FREQ_MATRIX: block_ready = chol_idle;/B_FREQ_MATRIX: block_ready = 1'b1;/" cov_rules.sby rule \
-  && grep -q 'failed assertion .*builder_rule' "$build/rule_broken.log"
-record "builder rule fails on a copy that writes the frequency matrix at once (log $build/rule_broken.log)" $?
+must_fail rtl/trs_cov.sv "s/B_FREQ_MATRIX: block_ready = chol_idle;/B_FREQ_MATRIX: block_ready = 1'b1;/" cov_rules.sby rule builder_rule \
+  "builder rule fails on a copy that writes the frequency matrix at once"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
