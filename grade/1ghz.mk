@@ -90,12 +90,10 @@ clean-1ghz:
 # threshold voltage and size alone
 G1_TRIAL = $(G1)/trial
 G1_TRIAL_MOVES = sizeup,vt_swap
-# clk_core's setup uncertainty in the functional constraints (ps)
-G1_TRIAL_SETUP_UNCERTAINTY = 35
 
 trial-1ghz: $(CTS_DB)
 	rm -rf $(G1_TRIAL) && mkdir -p $(G1_TRIAL)
-	$(CORNER_SETTINGS) TRIAL_DB=$(CTS_DB) TRIAL_MOVES=$(G1_TRIAL_MOVES) TRIAL_SETUP_UNCERTAINTY=$(G1_TRIAL_SETUP_UNCERTAINTY) SDC_FUNC=$(G1_SDC_FUNC) STAGE_DIR=$(G1_TRIAL) \
+	$(CORNER_SETTINGS) TRIAL_DB=$(CTS_DB) TRIAL_MOVES=$(G1_TRIAL_MOVES) SDC_FUNC=$(G1_SDC_FUNC) STAGE_DIR=$(G1_TRIAL) \
 	  $(PLACE_ROUTE) grade/trial.tcl 2>&1 | tee $(G1_TRIAL)/trial.log
 	$(LOG_CHECK) $(G1_TRIAL)/trial.log
 

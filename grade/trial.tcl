@@ -29,20 +29,27 @@ proc in_loop {name} {
   return 0
 }
 
-# skew against a setup path: the launch clock's arrival less the capture clock's, net of the
-# reconvergence credit, so a positive figure is time that the tree takes from the path. the
-# timer's own skew figure also holds the capture clock's setup uncertainty, taken off here.
+# skew against a setup path: the launch register's clock arrival less the capture clock's,
+# net of the reconvergence credit, so a positive figure is time that the tree takes from the path
+proc launch_arrival {end} {
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $end startpoint]]] {
+    if {[get_property $pin is_clock]} {
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  error "no clock pin on the start of [get_full_name [get_property $end endpoint]]"
+}
+
 proc outside_loop {label count} {
-  set uncertainty $::env(TRIAL_SETUP_UNCERTAINTY)
   set ends [find_timing_paths -corner slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   set listed 0
   foreach end $ends {
     set to [get_full_name [get_property $end endpoint]]
     if {[in_loop $to]} continue
-    set from [get_full_name [get_property $end startpoint]]
     if {[get_name [$end target_clk]] ne "clk_core"} continue
-    puts [format "outside\t%s\t%.1f\t%.1f\t%s\t%s" $label [sta::time_sta_ui [$end slack]] \
-      [expr {[sta::time_sta_ui [$end clk_skew]] - $uncertainty}] $from $to]
+    set from [get_full_name [get_property $end startpoint]]
+    set skew [expr {[launch_arrival $end] - [sta::time_sta_ui [$end target_clk_delay]] - [sta::time_sta_ui [$end check_crpr]]}]
+    puts [format "outside\t%s\t%.1f\t%.1f\t%s\t%s" $label [sta::time_sta_ui [$end slack]] $skew $from $to]
     if {[incr listed] == $count} break
   }
 }
