@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: eqcheck.sh WORK_DIR NETLIST SYNTH_DIR "RTL_FILES" "LIB_FILES"
+# usage: eqcheck.sh WORK_DIR NETLIST SYNTH_DIR "RTL_FILES" "LIB_FILES" ["DEFINES"]
 # Proves the last netlist of the flow equal to the RTL in functional mode (scan_en held at 0,
 # scan outputs off both sides). Only exit 0 is a pass.
 set -euo pipefail
@@ -9,6 +9,7 @@ netlist=$(realpath "$2")
 synth_dir=$(realpath "$3")
 read -r -a rtl <<< "$4"
 read -r -a libs <<< "$5"
+read -r -a defines <<< "${6:-}"
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -18,6 +19,9 @@ cd "$work"
 lib_words=()
 for lib in "${libs[@]}"; do
   lib_words+=(--lib "$lib")
+done
+for name in "${defines[@]}"; do
+  lib_words+=(-D "$name")
 done
 gatesyn ref --top hatvan_trs "${lib_words[@]}" --remove-port scan_out --all-boxes \
   -o in/ref.v --findings in/ref.findings "${rtl[@]/#/$root/}"

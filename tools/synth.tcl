@@ -1,4 +1,4 @@
-lassign $argv out_dir sdc_file rtl_list lib_list lef_list threads
+lassign $argv out_dir sdc_file rtl_list lib_list lef_list threads defines
 set top hatvan_trs
 
 set_thread_count $threads
@@ -24,7 +24,12 @@ set_keep_registers
 # enables become leaf clock gates of at least ICGx4, about 24 flops each
 set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4 -max_bits 24
 
-read_rtl -top $top -unit_per_file [split [string trim $rtl_list]]
+# macros that select a revision's RTL, such as TRS_C0
+set define_args {}
+foreach name [split [string trim $defines]] {
+  lappend define_args -define $name
+}
+read_rtl -top $top -unit_per_file {*}$define_args [split [string trim $rtl_list]]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages -removed $out_dir/removed.tsv
