@@ -439,6 +439,9 @@ module hatvan_trs
   trs_spread u_spread (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
+`ifdef TRS_C0
+    .test_enable   (scan_en),
+`endif
     .start         (spread_start),
     .done          (spread_done),
     .low_power     (spread_low_power),
@@ -463,6 +466,9 @@ module hatvan_trs
   trs_cov u_cov (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+`ifdef TRS_C0
+    .test_enable  (scan_en),
+`endif
     .start        (cov_start),
     .done         (cov_done),
     .doppler_code (doppler_code),
@@ -616,6 +622,9 @@ module hatvan_trs
   // memories
   trs_sram_256x64 u_sym_mem0 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[0]),
     .we   (sym_we[0]),
     .addr (sym_addr[7:0]),
@@ -625,6 +634,9 @@ module hatvan_trs
 
   trs_sram_256x64 u_sym_mem1 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[1]),
     .we   (sym_we[1]),
     .addr (sym_addr[15:8]),
@@ -634,6 +646,9 @@ module hatvan_trs
 
   trs_sram_256x64 u_sym_mem2 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[2]),
     .we   (sym_we[2]),
     .addr (sym_addr[23:16]),
@@ -643,6 +658,9 @@ module hatvan_trs
 
   trs_sram_256x64 u_sym_mem3 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[3]),
     .we   (sym_we[3]),
     .addr (sym_addr[31:24]),
@@ -652,6 +670,9 @@ module hatvan_trs
 
   trs_sram_256x64 u_sym_mem4 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[4]),
     .we   (sym_we[4]),
     .addr (sym_addr[39:32]),
@@ -661,6 +682,9 @@ module hatvan_trs
 
   trs_sram_256x64 u_sym_mem5 (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (sym_ce[5]),
     .we   (sym_we[5]),
     .addr (sym_addr[47:40]),
@@ -670,6 +694,9 @@ module hatvan_trs
 
   trs_sram_128x64 u_acc_mem (
     .clk   (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ren   (acc_ren),
     .raddr (acc_raddr),
     .rdata (acc_rdata),
@@ -681,6 +708,9 @@ module hatvan_trs
 
   trs_sram_128x64 u_hist_mem (
     .clk   (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ren   (hist_ren),
     .raddr (hist_raddr),
     .rdata (hist_rdata),
@@ -692,6 +722,9 @@ module hatvan_trs
 
   trs_sram_256x32 u_table_mem (
     .clk  (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ce   (table_ce),
     .we   (table_we),
     .addr (table_addr),
@@ -701,6 +734,9 @@ module hatvan_trs
 
   trs_sram_32x46 u_matrix_mem0 (
     .clk   (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ren   (mtx_ren[0]),
     .raddr (mtx_raddr[4:0]),
     .rdata (mtx_rdata[45:0]),
@@ -712,6 +748,9 @@ module hatvan_trs
 
   trs_sram_32x46 u_matrix_mem1 (
     .clk   (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ren   (mtx_ren[1]),
     .raddr (mtx_raddr[9:5]),
     .rdata (mtx_rdata[91:46]),
@@ -723,6 +762,9 @@ module hatvan_trs
 
   trs_sram_128x64 u_coef_mem (
     .clk   (clk_core),
+`ifdef TRS_C0
+    .test_enable (scan_en),
+`endif
     .ren   (coefm_ren),
     .raddr (coefm_raddr),
     .rdata (coefm_rdata),

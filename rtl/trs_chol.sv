@@ -259,6 +259,27 @@ module trs_chol
     end
   end
 
+`ifdef TRS_C0
+  // revision C0: every stage of the job tag loads only behind a valid job, so it is clock gated
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      multiply_last[0] <= fetch_last;
+      multiply_kind[0] <= fetch_kind;
+      multiply_row[0] <= fetch_row;
+      multiply_col[0] <= fetch_col;
+      multiply_vec[0] <= fetch_vec;
+    end
+    if (multiply_valid[0]) begin
+      multiply_last[1] <= multiply_last[0];
+      multiply_kind[1] <= multiply_kind[0];
+      multiply_row[1] <= multiply_row[0];
+      multiply_col[1] <= multiply_col[0];
+      multiply_vec[1] <= multiply_vec[0];
+      multiply_mantissa[1] <= multiply_mantissa[0];
+      multiply_exponent[1] <= multiply_exponent[0];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     multiply_last[0] <= fetch_last;
     multiply_kind[0] <= fetch_kind;
@@ -273,6 +294,7 @@ module trs_chol
     multiply_mantissa[1] <= multiply_mantissa[0];
     multiply_exponent[1] <= multiply_exponent[0];
   end
+`endif
 
   // the diagonal word read beside a vector entry travels with its job
   always_ff @(posedge clk) begin
@@ -287,6 +309,10 @@ module trs_chol
 
   trs_chol_cmul u_cmul (
     .clk    (clk),
+`ifdef TRS_C0
+    .parts_enable   (multiply_valid[0]),
+    .product_enable (multiply_valid[1]),
+`endif
     .a_re   (operand_a_re),
     .a_im   (operand_a_im),
     .b_re   (operand_b_re),
@@ -315,6 +341,19 @@ module trs_chol
     end
   end
 
+`ifdef TRS_C0
+  always_ff @(posedge clk) begin
+    if (multiply_valid[1]) begin
+      add_last <= multiply_last[1];
+      add_kind <= multiply_kind[1];
+      add_row <= multiply_row[1];
+      add_col <= multiply_col[1];
+      add_vec <= multiply_vec[1];
+      add_mantissa <= multiply_mantissa[1];
+      add_exponent <= multiply_exponent[1];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     add_last <= multiply_last[1];
     add_kind <= multiply_kind[1];
@@ -324,6 +363,7 @@ module trs_chol
     add_mantissa <= multiply_mantissa[1];
     add_exponent <= multiply_exponent[1];
   end
+`endif
 
   // accumulator: a plain adder loop, held by clock gates instead of a multiplexer
   logic        acc_enable;
@@ -429,6 +469,19 @@ module trs_chol
     end
   end
 
+`ifdef TRS_C0
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      result_last <= add_last;
+      result_kind <= add_kind;
+      result_row <= add_row;
+      result_col <= add_col;
+      result_vec <= add_vec;
+      result_mantissa <= add_mantissa;
+      result_exponent <= add_exponent;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     result_last <= add_last;
     result_kind <= add_kind;
@@ -438,9 +491,32 @@ module trs_chol
     result_mantissa <= add_mantissa;
     result_exponent <= add_exponent;
   end
+`endif
 
   assign job_end = result_valid && result_last;
 
+`ifdef TRS_C0
+  // revision C0: gated by hand with the reset in the enable, because synthesis gates no
+  // register whose synchronous reset comes before its enable
+  logic       snap_enable;
+  logic [3:0] snap_clock;
+
+  assign snap_enable = job_end || !rst_n;
+
+  for (genvar q = 0; q < 4; q++) begin : g_snap_gate
+    trs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (snap_enable),
+      .test_enable (test_enable),
+      .gated_clk   (snap_clock[q])
+    );
+  end
+
+  always_ff @(posedge snap_clock[0]) snap_re[23:0] <= rst_n ? acc_re[23:0] : '0;
+  always_ff @(posedge snap_clock[1]) snap_re[47:24] <= rst_n ? acc_re[47:24] : '0;
+  always_ff @(posedge snap_clock[2]) snap_im[23:0] <= rst_n ? acc_im[23:0] : '0;
+  always_ff @(posedge snap_clock[3]) snap_im[47:24] <= rst_n ? acc_im[47:24] : '0;
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_re <= '0;
@@ -450,6 +526,7 @@ module trs_chol
       snap_im <= acc_im;
     end
   end
+`endif
 
   assign difference_re = snap_re - acc_re + 48'd524288;
   assign difference_im = snap_im - acc_im + 48'd524288;

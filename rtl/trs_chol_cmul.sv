@@ -1,5 +1,9 @@
 module trs_chol_cmul (
   input  logic               clk,
+`ifdef TRS_C0
+  input  logic               parts_enable,
+  input  logic               product_enable,
+`endif
   input  logic signed [22:0] a_re,
   input  logic signed [22:0] a_im,
   input  logic signed [22:0] b_re,
@@ -23,6 +27,24 @@ module trs_chol_cmul (
   logic               negate_ir;
 
   // partial products, b split into a signed upper 12 and an unsigned lower 11 bits
+`ifdef TRS_C0
+  // revision C0: both stages load only behind a valid operand pair, so they are clock gated
+  always_ff @(posedge clk) begin
+    if (parts_enable) begin
+      rr_high <= a_re * $signed(b_re[22:11]);
+      rr_low <= a_re * $signed({1'b0, b_re[10:0]});
+      ii_high <= a_im * $signed(b_im[22:11]);
+      ii_low <= a_im * $signed({1'b0, b_im[10:0]});
+      ri_high <= a_re * $signed(b_im[22:11]);
+      ri_low <= a_re * $signed({1'b0, b_im[10:0]});
+      ir_high <= a_im * $signed(b_re[22:11]);
+      ir_low <= a_im * $signed({1'b0, b_re[10:0]});
+      negate_ii <= !(conj_a || conj_b);
+      negate_ri <= conj_b;
+      negate_ir <= conj_a;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     rr_high <= a_re * $signed(b_re[22:11]);
     rr_low <= a_re * $signed({1'b0, b_re[10:0]});
@@ -36,6 +58,7 @@ module trs_chol_cmul (
     negate_ri <= conj_b;
     negate_ir <= conj_a;
   end
+`endif
 
   // aligned terms
   logic [47:0] rr_high_term;
@@ -57,9 +80,18 @@ module trs_chol_cmul (
   assign ir_low_term = {48{negate_ir}} ^ {{13{ir_low[34]}}, ir_low};
 
   // final add, each inverted term pair takes its two carry-ins here
+`ifdef TRS_C0
+  always_ff @(posedge clk) begin
+    if (product_enable) begin
+      p_re <= rr_high_term + rr_low_term + ii_high_term + ii_low_term + {46'd0, negate_ii, 1'b0};
+      p_im <= ri_high_term + ri_low_term + ir_high_term + ir_low_term + {46'd0, negate_ri, 1'b0} + {46'd0, negate_ir, 1'b0};
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     p_re <= rr_high_term + rr_low_term + ii_high_term + ii_low_term + {46'd0, negate_ii, 1'b0};
     p_im <= ri_high_term + ri_low_term + ir_high_term + ir_low_term + {46'd0, negate_ri, 1'b0} + {46'd0, negate_ir, 1'b0};
   end
+`endif
 
 endmodule

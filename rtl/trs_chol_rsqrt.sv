@@ -114,6 +114,10 @@ module trs_chol_rsqrt
 
   trs_chol_mult #(.A_BITS(13), .B_BITS(13)) u_square (
     .clk     (clk),
+`ifdef TRS_C0
+    .parts_enable   (valid[3]),
+    .product_enable (valid[4]),
+`endif
     .a       ({1'b0, seed}),
     .b       ({1'b0, seed}),
     .product (square)
@@ -121,6 +125,10 @@ module trs_chol_rsqrt
 
   trs_chol_mult #(.A_BITS(23), .B_BITS(25)) u_scaled (
     .clk     (clk),
+`ifdef TRS_C0
+    .parts_enable   (valid[5]),
+    .product_enable (valid[6]),
+`endif
     .a       ({1'b0, normalized}),
     .b       ({1'b0, square[23:0]}),
     .product (scaled)
@@ -129,6 +137,10 @@ module trs_chol_rsqrt
   // bits 37:18 hold M y^2 - 1 whole, since the seed keeps it below 2^-7
   trs_chol_mult #(.A_BITS(13), .B_BITS(20)) u_correction (
     .clk     (clk),
+`ifdef TRS_C0
+    .parts_enable   (valid[7]),
+    .product_enable (valid[8]),
+`endif
     .a       ({1'b0, seed}),
     .b       (scaled[37:18]),
     .product (correction)

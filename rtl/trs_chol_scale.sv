@@ -76,6 +76,9 @@ module trs_chol_scale (
   assign pop_vec = queue[0].vec;
 
   // scaling multiply
+`ifdef TRS_C0
+  logic               parts_valid;
+`endif
   logic [23:0]        mantissa;
   logic signed [47:0] product_re;
   logic signed [47:0] product_im;
@@ -84,6 +87,10 @@ module trs_chol_scale (
 
   trs_chol_mult #(.A_BITS(23), .B_BITS(25)) u_scale_re (
     .clk     (clk),
+`ifdef TRS_C0
+    .parts_enable   (pop),
+    .product_enable (parts_valid),
+`endif
     .a       (queue[0].re),
     .b       ({1'b0, mantissa}),
     .product (product_re)
@@ -91,6 +98,10 @@ module trs_chol_scale (
 
   trs_chol_mult #(.A_BITS(23), .B_BITS(25)) u_scale_im (
     .clk     (clk),
+`ifdef TRS_C0
+    .parts_enable   (pop),
+    .product_enable (parts_valid),
+`endif
     .a       (queue[0].im),
     .b       ({1'b0, mantissa}),
     .product (product_im)
@@ -112,6 +123,26 @@ module trs_chol_scale (
     end
   end
 
+`ifdef TRS_C0
+  assign parts_valid = valid[0];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      exponent[0] <= queue[0].kind == KIND_FACTOR ? recip_exponent : queue[0].exponent;
+      kind[0] <= queue[0].kind;
+      vec[0] <= queue[0].vec;
+      row[0] <= queue[0].row;
+      col[0] <= queue[0].col;
+    end
+    if (valid[0]) begin
+      exponent[1] <= exponent[0];
+      kind[1] <= kind[0];
+      vec[1] <= vec[0];
+      row[1] <= row[0];
+      col[1] <= col[0];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     exponent[0] <= queue[0].kind == KIND_FACTOR ? recip_exponent : queue[0].exponent;
     kind[0] <= queue[0].kind;
@@ -124,6 +155,7 @@ module trs_chol_scale (
     row[1] <= row[0];
     col[1] <= col[0];
   end
+`endif
 
   // shift by the exponent, round and saturate
   logic signed [52:0] shifted_re;

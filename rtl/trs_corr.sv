@@ -371,6 +371,9 @@ module trs_corr
       .clk          (clk),
       .rst_n        (rst_n),
       .clear        (lanes_clear),
+`ifdef TRS_C0
+      .test_enable  (test_enable),
+`endif
       .start        (start),
       .num_lags     (lags),
       .time_enable  (time_enable),

@@ -7,6 +7,9 @@ module trs_corr_lane
   input  logic clk,
   input  logic rst_n,
   input  logic clear,
+`ifdef TRS_C0
+  input  logic test_enable,
+`endif
   input  logic start,
   input  logic [3:0] num_lags,
   input  logic [3:1] time_enable,
@@ -273,6 +276,42 @@ module trs_corr_lane
     end
   end
 
+`ifdef TRS_C0
+  // revision C0: each slot's accumulator is written in under 1 % of the cycles, so its clock is
+  // gated by its write enable, which covers the clear; one gate for each half of each rail
+  logic acc_zero;
+  logic [SLOTS-1:0] acc_write;
+  logic [SLOTS-1:0][3:0] acc_clock;
+  logic [SLOTS-1:0][35:0] acc_re_q;
+  logic [SLOTS-1:0][35:0] acc_im_q;
+  logic signed [35:0] new_re;
+  logic signed [35:0] new_im;
+
+  assign acc_zero = !rst_n || clear;
+  assign new_re = acc_zero ? '0 : old_re + 36'(prod_re);
+  assign new_im = acc_zero ? '0 : old_im + 36'(prod_im);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_acc
+    assign acc_write[s] = acc_zero || (s3_valid && (s3_slot == SLOT_BITS'(s)));
+
+    for (genvar q = 0; q < 4; q++) begin : g_gate
+      trs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (acc_write[s]),
+        .test_enable (test_enable),
+        .gated_clk   (acc_clock[s][q])
+      );
+    end
+
+    always_ff @(posedge acc_clock[s][0]) acc_re_q[s][17:0] <= new_re[17:0];
+    always_ff @(posedge acc_clock[s][1]) acc_re_q[s][35:18] <= new_re[35:18];
+    always_ff @(posedge acc_clock[s][2]) acc_im_q[s][17:0] <= new_im[17:0];
+    always_ff @(posedge acc_clock[s][3]) acc_im_q[s][35:18] <= new_im[35:18];
+
+    assign acc_re[s] = acc_re_q[s];
+    assign acc_im[s] = acc_im_q[s];
+  end
+`else
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n || clear) begin
@@ -284,6 +323,7 @@ module trs_corr_lane
       end
     end
   end
+`endif
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

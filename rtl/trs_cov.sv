@@ -3,6 +3,9 @@ module trs_cov
 (
   input  logic clk,
   input  logic rst_n,
+`ifdef TRS_C0
+  input  logic test_enable,
+`endif
   input  logic start,
   output logic done,
   input  logic [7:0] doppler_code,
@@ -333,6 +336,71 @@ module trs_cov
   end
 
   // read pipeline
+`ifdef TRS_C0
+  // revision C0: the valid bits stay on the free clock, and the rest of each stage is gated by
+  // hand behind a valid entry, with the reset in the enable
+  logic [6:1] stage_load;
+  logic [6:1] stage_clock;
+
+  assign stage_load = {stage5.valid, stage4.valid, stage3.valid, stage2.valid, stage1.valid, issue.valid}
+                      | {6{!rst_n}};
+
+  for (genvar n = 1; n <= 6; n++) begin : g_stage_gate
+    trs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[n]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clock[n])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1.valid <= 1'b0;
+      stage2.valid <= 1'b0;
+      stage3.valid <= 1'b0;
+      stage4.valid <= 1'b0;
+      stage5.valid <= 1'b0;
+      stage6.valid <= 1'b0;
+    end else begin
+      stage1.valid <= issue.valid;
+      stage2.valid <= stage1.valid;
+      stage3.valid <= stage2.valid;
+      stage4.valid <= stage3.valid;
+      stage5.valid <= stage4.valid;
+      stage6.valid <= stage5.valid && stage5.upper;
+    end
+  end
+
+  always_ff @(posedge stage_clock[1]) begin
+    stage1[13:0] <= rst_n ? issue[13:0] : '0;
+    stage1_distance <= distance;
+  end
+
+  always_ff @(posedge stage_clock[2]) begin
+    stage2[13:0] <= rst_n ? stage1[13:0] : '0;
+    fraction2 <= fraction;
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    stage3[13:0] <= rst_n ? stage2[13:0] : '0;
+    fraction3 <= fraction2;
+  end
+
+  always_ff @(posedge stage_clock[4]) begin
+    stage4[13:0] <= rst_n ? stage3[13:0] : '0;
+    fraction4 <= fraction3;
+  end
+
+  always_ff @(posedge stage_clock[5]) begin
+    stage5[13:0] <= rst_n ? stage4[13:0] : '0;
+    fraction5 <= fraction4;
+  end
+
+  always_ff @(posedge stage_clock[6]) begin
+    stage6[11:0] <= rst_n ? {stage5.matrix, stage5.diagonal, stage5.conjugate, stage5.vec, stage5.row, stage5.col} : '0;
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1 <= '0;
@@ -364,6 +432,7 @@ module trs_cov
     fraction4 <= fraction3;
     fraction5 <= fraction4;
   end
+`endif
 
   // table position, in 1/16 of an entry for both tables
   assign magnitude = stage1_distance < 0 ? 6'(-stage1_distance) : 6'(stage1_distance);
@@ -376,6 +445,17 @@ module trs_cov
   // the upper read is the next entry; at entry 127 the fraction is 0 and the second word is unused
   assign next_index = tbl_rd_addr[6:0] == 7'd127 ? 7'd127 : tbl_rd_addr[6:0] + 7'd1;
 
+`ifdef TRS_C0
+  always_ff @(posedge clk) begin
+    if (stage1.valid) begin
+      if (stage1.upper) begin
+        tbl_rd_addr <= {tbl_rd_addr[7], next_index};
+      end else begin
+        tbl_rd_addr <= {stage1.freq, entry_index};
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (stage1.upper) begin
       tbl_rd_addr <= {tbl_rd_addr[7], next_index};
@@ -383,6 +463,7 @@ module trs_cov
       tbl_rd_addr <= {stage1.freq, entry_index};
     end
   end
+`endif
 
   assign tbl_rd_valid = stage2.valid;
 

@@ -3,6 +3,9 @@ module trs_spread
 (
   input  logic clk,
   input  logic rst_n,
+`ifdef TRS_C0
+  input  logic test_enable,
+`endif
   input  logic start,
   output logic done,
   output logic low_power,
@@ -631,10 +634,12 @@ module trs_spread
       tbl_rd_addr <= '0;
       done <= 1'b0;
       low_power <= 1'b0;
+`ifndef TRS_C0
       doppler_code <= '0;
       delay_code <= '0;
       mean_doppler <= '0;
       noise_out <= '0;
+`endif
     end else begin
       done <= 1'b0;
       tbl_rd_valid <= 1'b0;
@@ -750,18 +755,49 @@ module trs_spread
         default: begin
           done <= 1'b1;
           low_power <= power_low;
+`ifndef TRS_C0
           if (!power_low) begin
             doppler_code <= doppler_code_work;
             delay_code <= delay_code_work;
             mean_doppler <= phase;
             noise_out <= noise_share;
           end
+`endif
           active <= 1'b0;
           state <= S_IDLE;
         end
       endcase
     end
   end
+
+`ifdef TRS_C0
+  // revision C0: the estimates are gated by hand with the reset in the enable. The data
+  // selects on the update alone, which is low in the cycle that the reset ends, so a reset
+  // that a testbench drives on the clock edge can't load a stale estimate.
+  logic       result_update;
+  logic       result_load;
+  logic [2:0] result_clock;
+
+  assign result_update = rst_n && state == S_FINISH && !power_low;
+  assign result_load = result_update || !rst_n;
+
+  for (genvar g = 0; g < 3; g++) begin : g_result_gate
+    trs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (test_enable),
+      .gated_clk   (result_clock[g])
+    );
+  end
+
+  always_ff @(posedge result_clock[0]) mean_doppler <= result_update ? phase : '0;
+  always_ff @(posedge result_clock[1]) noise_out <= result_update ? noise_share : '0;
+
+  always_ff @(posedge result_clock[2]) begin
+    doppler_code <= result_update ? doppler_code_work : '0;
+    delay_code <= result_update ? delay_code_work : '0;
+  end
+`endif
 
   // arithmetic steps
   always_ff @(posedge clk) begin

@@ -1,5 +1,8 @@
 module trs_sram_32x46 (
   input  logic        clk,
+`ifdef TRS_C0
+  input  logic        test_enable,
+`endif
   input  logic        ren,
   input  logic [4:0]  raddr,
   output logic [45:0] rdata,
@@ -9,6 +12,38 @@ module trs_sram_32x46 (
   input  logic [45:0] wmask
 );
 
+`ifdef TRS_C0
+  // revision C0: each clock of the macro runs only in the cycles that its port is enabled,
+  // and in scan shift
+  logic read_clk;
+  logic write_clk;
+
+  ICGx8DC_ASAP7_75t_L u_read_gate (
+    .CLK  (clk),
+    .ENA  (ren),
+    .SE   (test_enable),
+    .GCLK (read_clk)
+  );
+
+  ICGx8DC_ASAP7_75t_L u_write_gate (
+    .CLK  (clk),
+    .ENA  (wen),
+    .SE   (test_enable),
+    .GCLK (write_clk)
+  );
+
+  fakeregfile_32x46 u_ram (
+    .rclk      (read_clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (write_clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+`else
   fakeregfile_32x46 u_ram (
     .rclk      (clk),
     .ren_in    (ren),
@@ -20,5 +55,6 @@ module trs_sram_32x46 (
     .wdata_in  (wdata),
     .wmask_in  (wmask)
   );
+`endif
 
 endmodule
