@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/handoff.mk
 include eco/b0.mk
 include grade/1ghz.mk
+include c0/c0.mk
 
 # the sign-off configuration of this build, and what it is given on the command line
 SIGNOFF_CONFIG = $(DESIGN_NAME)
@@ -40,7 +41,7 @@ export SDC_FUNC SDC_SHIFT
 
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/place_report.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_feeders.tcl flow/macro_clocks.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/macro_feeders.tcl flow/stage_report.tcl
 FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
@@ -53,7 +54,7 @@ all: final
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth: FORCE
-	@$(HASH) $@ $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(LIBRARY_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)"
+	@$(HASH) $@ $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(LIBRARY_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)" RTL_DEFINES="$(RTL_DEFINES)"
 
 # a build that reuses another build's netlist (SYNTH_FROM, that build's synthesis folder) copies it
 ifdef SYNTH_FROM
@@ -62,7 +63,7 @@ $(SYNTH_NETLIST): $(SYNTH_FROM)/$(DESIGN_NAME).v
 else
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	start=$$SECONDS; $(SYNTHESIS) $(SYNTH_DIR) $(SDC_FUNC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	start=$$SECONDS; $(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_SDC) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(LEF_FILES)" $(THREADS) "$(RTL_DEFINES)" 2>&1 | tee $(SYNTH_DIR)/synth.log; \
 	  echo "synthesis $$((SECONDS - start)) s" > $(SYNTH_DIR)/runtime.txt
 	$(LOG_CHECK) $(SYNTH_DIR)/synth.log
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
@@ -93,7 +94,8 @@ place: $(PLACED_DB)
 
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
 	@$(HASH) $@ $(FLOORPLAN_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(PLACE_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
-	  TOOL_VERSIONS="$(TOOL_VERSIONS)" PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED)
+	  TOOL_VERSIONS="$(TOOL_VERSIONS)" PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) \
+	  SPARE_PITCH=$(SPARE_PITCH) PLACER_REPAIR=$(PLACER_REPAIR)
 
 $(PLACED_DB): $(STAMPS)/place
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
@@ -150,7 +152,7 @@ $(FINAL_GDS): $(STAMPS)/final
 
 # the placed netlist against the RTL
 equivalence: $(PLACED_DB)
-	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACE_DIR)/placed.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+	$(EQUIVALENCE) $(BUILD)/equivalence $(PLACE_DIR)/placed.v $(SYNTH_DIR) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(RTL_DEFINES)"
 
 # the sign-off command's early checks on the placed layout
 early: $(PLACED_DB)
@@ -226,7 +228,7 @@ final-picture: $(FINAL_GDS)
 
 # the project's own sign-off checks on the final layout; each runs, and any failure fails the target
 CHECK_SETTINGS = CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_DIR)/final.spef
-SIM_MODELS = $(CHECK_DIR)/cells.v sim/cells/ICGx4_ASAP7_75t_R.sv $(sort $(wildcard sim/macros/*.sv))
+SIM_MODELS = $(CHECK_DIR)/cells.v $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard sim/macros/*.sv))
 
 check-area: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
@@ -247,7 +249,7 @@ check-macro-pins: $(FINAL_GDS)
 	status=0; for corner in slow fast; do \
 	  $(CHECK_SETTINGS) CHECK_SDC=$(SDC_FUNC) CORNERS=$$corner $(PLACE_ROUTE) scripts/check_macro_pins.tcl \
 	    > $(CHECK_DIR)/macro_pins_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(macro_slew|macro_rvt|macro_hold|macro pin check) ' $(CHECK_DIR)/macro_pins_$$corner.log \
+	  grep -E '^(macro_slew|macro_rvt|macro_hold|macro_gate|macro pin check) ' $(CHECK_DIR)/macro_pins_$$corner.log \
 	    || { echo "check-macro-pins: $$corner gave no result"; status=1; }; \
 	done; exit $$status
 

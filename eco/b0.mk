@@ -104,7 +104,7 @@ signoff-b0: $(B0_FINAL_GDS)
 # the project's own checks on B0, with its constraints; any failure fails the target
 B0_CHECK_DIR = $(B0)/checks
 B0_CHECK_SETTINGS = CHECK_DB=$(B0_FINAL_DIR)/final.odb CHECK_SPEF=$(B0_FINAL_DIR)/final.spef
-B0_SIM_MODELS = $(B0_CHECK_DIR)/cells.v sim/cells/ICGx4_ASAP7_75t_R.sv $(sort $(wildcard sim/macros/*.sv))
+B0_SIM_MODELS = $(B0_CHECK_DIR)/cells.v $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard sim/macros/*.sv))
 
 check-area-b0: $(B0_FINAL_GDS)
 	mkdir -p $(B0_CHECK_DIR)
@@ -125,7 +125,7 @@ check-macro-pins-b0: $(B0_FINAL_GDS)
 	status=0; for corner in slow fast; do \
 	  $(B0_CHECK_SETTINGS) CHECK_SDC=$(B0_SDC_FUNC) CORNERS=$$corner $(PLACE_ROUTE) scripts/check_macro_pins.tcl \
 	    > $(B0_CHECK_DIR)/macro_pins_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(macro_slew|macro_rvt|macro_hold|macro pin check) ' $(B0_CHECK_DIR)/macro_pins_$$corner.log \
+	  grep -E '^(macro_slew|macro_rvt|macro_hold|macro_gate|macro pin check) ' $(B0_CHECK_DIR)/macro_pins_$$corner.log \
 	    || { echo "check-macro-pins-b0: $$corner gave no result"; status=1; }; \
 	done; exit $$status
 
@@ -159,4 +159,4 @@ clean-b0:
 equivalence-b0: $(B0_FINAL_GDS)
 	mkdir -p $(B0)/equivalence_in
 	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(B0_FINAL_DIR)/final.v > $(B0)/equivalence_in/final.v
-	$(EQUIVALENCE) $(B0)/equivalence $(B0)/equivalence_in/final.v $(dir $(A0_SYNTH)) "$(RTL_FILES)" "$(SLOW_LIB_FILES)"
+	$(EQUIVALENCE) $(B0)/equivalence $(B0)/equivalence_in/final.v $(dir $(A0_SYNTH)) "$(RTL_FILES)" "$(SLOW_LIB_FILES)" "$(RTL_DEFINES)"

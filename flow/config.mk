@@ -4,8 +4,13 @@ export THREADS = 8
 
 # sources
 RTL_FILES = rtl/trs_pkg.sv $(filter-out rtl/trs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# macros that select a revision's RTL (revision C0 sets TRS_C0)
+RTL_DEFINES =
 SDC_FUNC = constraints/hatvan_trs_func.sdc
 SDC_SHIFT = constraints/hatvan_trs_shift.sdc
+# synthesis reads the functional constraints of the 900 MHz block, which source only files of
+# their own folder
+SYNTH_SDC = $(SDC_FUNC)
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/hatvan_trs_func_common.sdc constraints/hatvan_trs_electrical.sdc \
   constraints/hatvan_trs_crossings.sdc
 
@@ -76,3 +81,8 @@ export ROUTE_MIN_SLACK = -25
 # fill after routing, in every flavour, since a gap takes the implant of its neighbours
 export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                       DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# revision C0's layout: spare groups on a grid of this pitch (um), none in A0 and the grade; and
+# whether the timing-driven placer adds repair cells of its own (0: repair after it adds them)
+SPARE_PITCH = 0
+PLACER_REPAIR = 1

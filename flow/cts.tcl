@@ -18,13 +18,30 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
-# sram clock pins come off before the tree is built and go back on their own buffers
+# sram clock pins come off before the tree is built and go back on their own buffers; where a
+# clock gate of the RTL drives the pin (revision C0), the gate's clock input comes off instead
+# and the gate takes the buffer's place
 set block [ord::get_db_block]
 set macro_clock_pins {}
+set macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {![$term isInputSignal] || ![get_property [sta_pin $term] is_clock]} continue
+    set net [$term getNet]
+    set gate ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set gate [$load getInst]
+      }
+    }
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      set port [[lindex [[$gate_clock getNet] getBTerms] 0] getName]
+      lappend macro_clock_gates [list [$gate getName] [$inst getName] [[$term getMTerm] getName] $port]
+      $gate_clock disconnect
+      continue
+    }
     set port [[lindex [[$term getNet] getBTerms] 0] getName]
     lappend macro_clock_pins [list [$inst getName] [[$term getMTerm] getName] $port]
     $term disconnect

@@ -116,6 +116,78 @@ foreach entry $macro_clock_pins {
   puts [format "macro clock: %s/%s on %s from %s, %.1f um away" $inst_name $pin_name $name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
+
+# a macro's own clock gates (revision C0) drive its clock pins. Their clock pins take 5.7 fF each,
+# against the 2.3 fF of a macro clock buffer, which the nets one stage above the leaves could not
+# carry within the clock slew limit; so each macro gets one small buffer on the net that feeds
+# the driver of its tap net, standing by that driver, and its gates stand three quarters of the
+# way from there to their pins, so that the gate's own wire stays short. The buffer takes the
+# place of the tree stage that it skips, and the gate that of the macro clock buffer, so the
+# macro keeps about its lead
+set gate_feed_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set gate_feeds {}
+foreach entry $macro_clock_gates {
+  lassign $entry gate_name inst_name pin_name port
+  set gate [$block findInst $gate_name]
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre_of [$term getBBox]] pin_x pin_y
+  if {![dict exists $gate_feeds $inst_name]} {
+    if {![dict exists $candidates $port]} {
+      dict set candidates $port [above_leaves $port]
+    }
+    set best ""
+    set best_distance 0
+    foreach net [dict get $candidates $port] {
+      foreach load [$net getITerms] {
+        lassign [centre_of [[$load getInst] getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no net one stage above the leaves of $port for $gate_name"
+    }
+
+    # the tree buffer that drives the tap net, and the net above it
+    set driver ""
+    foreach load [$best getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "the tap net [$best getName] of $gate_name has no tree buffer as its driver"
+    }
+    set higher [[$driver findITerm A] getNet]
+
+    set name "macro_clock_$index"
+    incr index
+    set buffer [odb::dbInst_create $block $gate_feed_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $higher
+    [$buffer findITerm Y] connect $net
+    lassign [centre_of [$driver getBBox]] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lappend macro_clock_buffers $name
+    lappend macro_clock_nets "${name}_net"
+    dict set gate_feeds $inst_name [list $net $driver_x $driver_y]
+    puts [format "macro clock: %s on %s from %s (above %s), %.1f um away" $inst_name $name [$higher getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+
+  lassign [dict get $gate_feeds $inst_name] net feed_x feed_y
+  [$gate findITerm CLK] connect $net
+  $gate setLocation [expr {($feed_x + 3 * $pin_x) / 4}] [expr {($feed_y + 3 * $pin_y) / 4}]
+  $gate setPlacementStatus PLACED
+  lappend macro_clock_buffers $gate_name
+  lappend macro_clock_nets [[[$gate findITerm GCLK] getNet] getName]
+  puts "macro clock: $inst_name/$pin_name on its gate $gate_name"
+}
 global_connect
 set_dont_touch [get_cells $macro_clock_buffers]
 set_dont_touch [get_nets $macro_clock_nets]

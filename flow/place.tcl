@@ -17,11 +17,26 @@ if {[llength [$test_mode_net getITerms]]} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# revision C0 recovers the placer's surplus repair cells: the placer weights nets by timing but
+# adds no buffers of its own, and repair then puts in those that slew, load and setup need
+set placer_repair [expr {![info exists ::env(PLACER_REPAIR)] || $::env(PLACER_REPAIR)}]
+if {$placer_repair} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+} else {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+if {!$placer_repair} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+
+# revision C0: spare cells, with their flops stitched into the chains
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) > 0} {
+  source $flow_dir/spares.tcl
+}
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -63,10 +63,11 @@ set rules {
   sram_input      cts                {^macro_input\d+$}                  {^BUF}
   sram_clock      cts                {^macro_clock_\d+$}                 {^BUF}
   clock_tree      cts                {^clkbuf_}                          {^(BUF|INV|CKINV)}
-  setup           {cts route}        {^remap\d+$}                        {.}
+  setup           {placed cts route} {^remap\d+$}                        {.}
   setup           {cts route}        {^rebuffer\d+$}                     {^(BUF|INV|CKINV)}
   hold            {cts route}        {^hold\d+$}                         {^(BUF|INV|CKINV|HB)}
   fill            final              {^FILLER_}                          {^(FILLER|DECAP)}
+  spare           placed             {^spare_g\d+_}                      {.}
 }
 
 set class_of {}
@@ -160,14 +161,15 @@ set labels {
   synthesized_resized  "Synthesized, resized"
   synthesized_vt       "Synthesized, threshold voltage only"
   removed              "Synthesized, removed"
-  placement_global     "Repair in global placement"
+  placement_global     "Repair in or right after global placement"
   placement_repair     "Repair for slew, load and fanout"
-  setup                "Setup repair after the tree"
+  setup                "Setup repair (rebuilt logic, and buffers after the tree)"
   hold                 "Hold buffers"
   clock_tree           "Clock tree buffers"
   sram_clock           "SRAM clock buffers"
   sram_input           "SRAM input buffers"
   scan_enable          "Scan enable tree"
+  spare                "Spare cells (revision C0)"
   port                 "Port buffers"
   tie_synthesized      "Tie cells, synthesized"
   tie_copied           "Tie cells, copied by repair"
@@ -176,7 +178,7 @@ set labels {
   sram                 "SRAMs"
 }
 set cell_rows {synthesized_kept synthesized_swapped synthesized_resized synthesized_vt removed placement_global
-  placement_repair setup hold clock_tree sram_clock sram_input scan_enable port tie_synthesized tie_copied}
+  placement_repair setup hold clock_tree sram_clock sram_input scan_enable spare port tie_synthesized tie_copied}
 set other_rows {tap fill sram}
 dict set rows removed [list -$removed [expr {-$removed_area}] [expr {-$removed_area}]]
 

@@ -104,9 +104,16 @@ def main():
     synth_cells = sum(area(cell) for cell in synth if cell not in blocks)
     macros = sum(area(cell) for cell in synth if cell in blocks)
     start = 100 * (synth_cells + macros) / core
-    result("start_util", START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
-           f"{start:.1f} % ({synth_cells:.1f} um2 of cells and {macros:.1f} um2 of SRAMs in {core:.1f} um2), "
-           f"target {START_UTILIZATION[0]:.0f} to {START_UTILIZATION[1]:.1f} %")
+    if os.environ.get("AREA_OUTLINE") == "1":
+        # a drop-in revision keeps the outline; its starting utilization is only a figure
+        outline = float(os.environ["CORE_WIDTH"]) * float(os.environ["CORE_HEIGHT"])
+        result("start_util", abs(core - outline) <= 0.01 * outline,
+               f"{start:.1f} % ({synth_cells:.1f} um2 of cells and {macros:.1f} um2 of SRAMs in {core:.1f} um2); "
+               f"the bar is the outline, core rows within 1 % of {outline:.1f} um2")
+    else:
+        result("start_util", START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
+               f"{start:.1f} % ({synth_cells:.1f} um2 of cells and {macros:.1f} um2 of SRAMs in {core:.1f} um2), "
+               f"target {START_UTILIZATION[0]:.0f} to {START_UTILIZATION[1]:.1f} %")
 
     # final utilization, Vt mix and hold buffers; taps, fill and decap aside
     core, components = def_layout(final_path)

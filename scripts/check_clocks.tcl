@@ -95,11 +95,23 @@ dict for {name pin} $pins {
     incr flop_count
   }
 }
+# the lead is budgeted from revision B0's measured span (+4 to +33 ps at the slow corner, -6 to
+# +18 ps at the fast one) with 10 ps either side; it is judged in func
+set lead_budget {slow {-6.0 43.0} fast {-16.0 28.0}}
 if {$flop_count && [llength $macro_arrivals]} {
   set mean [expr {$flop_sum / $flop_count}]
-  puts [format "%-14s note  %s %s: %d SRAM clock pins at %.1f to %.1f ps, clk_core registers at %.1f ps on average, so the SRAMs lead by %.1f to %.1f ps" \
-    macro_clock $mode $corner [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $mean \
-    [expr {$mean - [tcl::mathfunc::max {*}$macro_arrivals]}] [expr {$mean - [tcl::mathfunc::min {*}$macro_arrivals]}]]
+  set least [expr {$mean - [tcl::mathfunc::max {*}$macro_arrivals]}]
+  set most [expr {$mean - [tcl::mathfunc::min {*}$macro_arrivals]}]
+  set detail [format "%s %s: %d SRAM clock pins at %.1f to %.1f ps, clk_core registers at %.1f ps on average, so the SRAMs lead by %.1f to %.1f ps" \
+    $mode $corner [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $mean $least $most]
+  if {$mode eq "func" && [dict exists $lead_budget $corner]} {
+    lassign [dict get $lead_budget $corner] low high
+    result macro_clock [expr {$least >= $low && $most <= $high}] [format "%s, budget %.0f to %.0f ps" $detail $low $high]
+  } else {
+    puts [format "%-14s note  %s" macro_clock $detail]
+  }
+} elseif {$mode eq "func"} {
+  result macro_clock 0 "$mode $corner: no SRAM clock pin or no clk_core register found"
 }
 
 puts "clock check $mode $corner: $failures failures"

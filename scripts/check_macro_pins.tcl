@@ -107,6 +107,45 @@ if {$corner eq "slow"} {
       [expr {[llength $failing] ? " ([join [lrange $failing 0 9] {, }])" : ""}]]
 }
 
+# the clock gates in front of SRAM clock pins (revision C0): their enables' clock-gating
+# checks, setup and hold at each corner, hold with the 10 ps of uncertainty
+set gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    if {![get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] is_clock]} continue
+    set driver [net_driver [$term getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set gates [[$driver getInst] getName] "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+}
+foreach {property check} {slack_max setup slack_min hold} {
+  if {![dict size $gates]} break
+  set worst ""
+  set worst_pin ""
+  set failing {}
+  dict for {gate macro_pin} $gates {
+    set slack [get_property [get_pins $gate/ENA] $property]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e20} {
+      lappend failing "$gate/ENA untimed"
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_pin $gate/ENA
+    }
+    if {$slack < 0} {
+      lappend failing [format "%s/ENA %.1f" $gate $slack]
+    }
+  }
+  result macro_gate [expr {$worst ne "" && ![llength $failing]}] \
+    [format "%d clock gates of SRAM clock pins, clock-gating %s at the %s corner, worst slack %s ps at %s, %d failing%s" \
+      [dict size $gates] $check $corner [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $worst_pin [llength $failing] \
+      [expr {[llength $failing] ? " ([join [lrange $failing 0 9] {, }])" : ""}]]
+}
+
 puts "macro pin check $corner: $failures failures"
 if {$failures} {
   exit 1
