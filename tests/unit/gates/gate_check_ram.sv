@@ -46,6 +46,10 @@ module gate_check_ram #(
 
   always @(posedge macro_clk) begin
     edges++;
+    if (clk !== 1'b1) begin
+      $display("ERROR edge: %s clock pin rose while clk was low at %0t", SIZE, $time);
+      errors++;
+    end
   end
 
   logic [DATA_BITS-1:0] shadow [2**ADDR_BITS];

@@ -56,10 +56,18 @@ module gate_check_regfile #(
 
   always @(posedge read_pin) begin
     read_edges++;
+    if (clk !== 1'b1) begin
+      $display("ERROR edge: %s read clock pin rose while clk was low at %0t", SIZE, $time);
+      errors++;
+    end
   end
 
   always @(posedge write_pin) begin
     write_edges++;
+    if (clk !== 1'b1) begin
+      $display("ERROR edge: %s write clock pin rose while clk was low at %0t", SIZE, $time);
+      errors++;
+    end
   end
 
   logic [DATA_BITS-1:0] shadow [2**ADDR_BITS];

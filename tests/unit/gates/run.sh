@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 cd "$root"
 
 build=${BUILD_DIR:-build/gates}
-wrappers="trs_sram_256x64.sv trs_sram_256x32.sv trs_sram_128x64.sv trs_sram_32x46.sv"
+wrappers="trs_sram_256x64.sv trs_sram_256x32.sv trs_sram_128x64.sv trs_sram_32x46.sv trs_clock_gate.sv"
 passed=0
 failed=0
 rm -rf "$build"
@@ -37,7 +37,8 @@ build_bench() {
   done
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DTRS_C0 \
     --top-module tb_gates -Mdir "$1/obj" -o sim "${sources[@]}" sim/macros/*.sv \
-    sim/cells/ICGx8DC_ASAP7_75t_L.sv "$here"/gate_check_ram.sv "$here"/gate_check_regfile.sv \
+    sim/cells/ICGx8DC_ASAP7_75t_L.sv sim/cells/ICGx4_ASAP7_75t_R.sv "$here"/gate_check_ram.sv \
+    "$here"/gate_check_regfile.sv "$here"/gate_check_register.sv \
     "$here"/tb_gates.sv > "$1/build.log" 2>&1
 }
 
@@ -52,6 +53,10 @@ broken=(
   "trs_sram_32x46.sv|/u_write_gate/,/);/s/\.SE   (test_enable)/.SE   ()/|ERROR shift: 32x46 write"
   "trs_sram_128x64.sv|/u_read_gate/,/);/s/\.ENA  (ren)/.ENA  (wen)/|ERROR closed: 128x64 read"
   "trs_sram_256x32.sv|s/\.ce_in   (ce),/.ce_in   (1'b1),/|ERROR hold: 256x32"
+  "trs_sram_256x64.sv|s/\.SE   (test_enable),/.SE   (1'b1),/|ERROR closed: 256x64"
+  "trs_sram_128x64.sv|/u_write_gate/,/);/s/\.CLK  (clk),/.CLK  (!clk),/|ERROR edge: 128x64 write"
+  "trs_clock_gate.sv|s/\.CLK  (clk),/.CLK  (!clk),/|ERROR edge: register gate"
+  "trs_clock_gate.sv|s/\.SE   (test_enable),/.SE   (1'b1),/|ERROR closed: register gate"
 )
 
 # wrappers as written, then the broken copies, two builds at a time
@@ -91,7 +96,7 @@ if [ ! -x "$build/rtl/obj/sim" ]; then
 else
   run_bench "$build/rtl"
   status=$?
-  for size in 256x64 256x32 128x64 32x46; do
+  for size in 256x64 256x32 128x64 32x46 "register gate"; do
     line=$(grep -m1 -E "^(pass|FAIL) $size:" "$build/rtl/run.log")
     echo "${line:-$size: no result}"
     [ "${line%% *}" = "pass" ]

@@ -1,8 +1,8 @@
 module tb_gates;
 
   logic clk = 1'b0;
-  logic [3:0] done;
-  int errors [4];
+  logic [4:0] done;
+  int errors [5];
 
   always #0.5 clk = !clk;
 
@@ -30,15 +30,21 @@ module tb_gates;
     .errors (errors[3])
   );
 
+  gate_check_register u_register (
+    .clk    (clk),
+    .done   (done[4]),
+    .errors (errors[4])
+  );
+
   initial begin
     fork
-      wait (done == 4'hf);
+      wait (done == 5'h1f);
       begin
         #100us;
         $display("ERROR watchdog: the checks did not finish");
       end
     join_any
-    if (done == 4'hf && errors[0] + errors[1] + errors[2] + errors[3] == 0) begin
+    if (done == 5'h1f && errors[0] + errors[1] + errors[2] + errors[3] + errors[4] == 0) begin
       $display("tb_gates PASSED");
     end else begin
       $display("tb_gates FAILED");
