@@ -1,6 +1,6 @@
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff handoff-b0 handoff-1ghz loop-timing loop-timing-b0 loop-timing-1ghz
+.PHONY: handoff handoff-b0 handoff-1ghz handoff-c0 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0
 
 HANDOFF_ROOT = build/handoff
 HANDOFF_THREADS = 3
@@ -25,6 +25,12 @@ HANDOFF_G1_PARASITICS = $(G1)/signoff/parasitics
 HANDOFF_G1_SDC = $(G1_SDC_FILES)
 HANDOFF_G1_FUNC_SDC = $(G1_SDC_FUNC)
 
+# revision c0, from its own final database after the ECO stage, under B0's constraints
+HANDOFF_C0_DIR = $(C0_FINAL_DIR)
+HANDOFF_C0_PARASITICS = $(C0)/signoff/parasitics
+HANDOFF_C0_SDC = $(C0_SDC_FILES)
+HANDOFF_C0_FUNC_SDC = $(C0_SDC_FUNC)
+
 handoff loop-timing: HANDOFF_REVISION = a0
 handoff loop-timing: HANDOFF_FROM = $(HANDOFF_A0_DIR)
 handoff loop-timing: HANDOFF_PARASITICS = $(HANDOFF_A0_PARASITICS)
@@ -43,7 +49,13 @@ handoff-1ghz loop-timing-1ghz: HANDOFF_PARASITICS = $(HANDOFF_G1_PARASITICS)
 handoff-1ghz loop-timing-1ghz: HANDOFF_SDC = $(HANDOFF_G1_SDC)
 handoff-1ghz loop-timing-1ghz: HANDOFF_FUNC_SDC = $(HANDOFF_G1_FUNC_SDC)
 
-handoff handoff-b0 handoff-1ghz loop-timing loop-timing-b0 loop-timing-1ghz: THREADS = $(HANDOFF_THREADS)
+handoff-c0 loop-timing-c0: HANDOFF_REVISION = c0
+handoff-c0 loop-timing-c0: HANDOFF_FROM = $(HANDOFF_C0_DIR)
+handoff-c0 loop-timing-c0: HANDOFF_PARASITICS = $(HANDOFF_C0_PARASITICS)
+handoff-c0 loop-timing-c0: HANDOFF_SDC = $(HANDOFF_C0_SDC)
+handoff-c0 loop-timing-c0: HANDOFF_FUNC_SDC = $(HANDOFF_C0_FUNC_SDC)
+
+handoff handoff-b0 handoff-1ghz handoff-c0 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0: THREADS = $(HANDOFF_THREADS)
 
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -65,7 +77,7 @@ done
 endef
 
 # gds, abstract, netlists, one timing view and one spef a corner, and the mode constraints
-handoff handoff-b0 handoff-1ghz:
+handoff handoff-b0 handoff-1ghz handoff-c0:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_WORK)/model_sdc $(HANDOFF_OUT)/sdc
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
@@ -94,7 +106,7 @@ handoff handoff-b0 handoff-1ghz:
 	ls -lR $(HANDOFF_OUT)/sdc && ls -l $(HANDOFF_OUT)
 
 # worst setup at the slow corner and hold at the fast one, by stage of the solver's column loop
-loop-timing loop-timing-b0 loop-timing-1ghz:
+loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_LOOP) && mkdir -p $(HANDOFF_LOOP)
 	for pair in slow:SS fast:FF; do \
