@@ -26,9 +26,17 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.005}] \
   [format "die %.2f x %.2f um, %.4f:1 wide east-west" [um [$die dx]] [um [$die dy]] $aspect]
 set planned [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$planned <= $::env(CORE_UTILIZATION) + 0.002 && $planned >= $::env(CORE_UTILIZATION) - 0.01}] \
-  [format "core %.1f um2 holds %.1f %% of the netlist (cells %.1f, macros %.1f um2)" \
-    $core_area [expr {100 * $planned}] $cell_area $macro_area]
+if {[info exists ::env(AREA_OUTLINE)] && $::env(AREA_OUTLINE) == 1} {
+  # a drop-in revision keeps the outline; its starting utilization is only a figure
+  set outline [expr {$::env(CORE_WIDTH) * $::env(CORE_HEIGHT)}]
+  result utilization [expr {abs($core_area - $outline) <= 0.01 * $outline}] \
+    [format "core %.1f um2 holds %.1f %% of the netlist (cells %.1f, macros %.1f um2); the bar is the outline, %.1f um2" \
+      $core_area [expr {100 * $planned}] $cell_area $macro_area $outline]
+} else {
+  result utilization [expr {$planned <= $::env(CORE_UTILIZATION) + 0.002 && $planned >= $::env(CORE_UTILIZATION) - 0.01}] \
+    [format "core %.1f um2 holds %.1f %% of the netlist (cells %.1f, macros %.1f um2)" \
+      $core_area [expr {100 * $planned}] $cell_area $macro_area]
+}
 
 set placed_area 0.0
 set logic_cells 0
@@ -305,7 +313,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set ends_first 1
     }
   }
-  lappend lengths [llength $order]
+  # spare flops (revision C0) go into the chain of their nearest flop, so the balance is
+  # judged without them
+  lappend lengths [llength [lmap name $order { expr {[string match spare_g* $name] ? [continue] : $name} }]]
   set empty [expr {!$domain_flops ? ", $want has no scan flop and scan_out\[$chain\] stays tied low" : ""}]
   result chain [expr {$fault eq "" && !$foreign && !$ends_first}] \
     "chain $chain on $want: [llength $order] flops, $foreign of another clock$empty[expr {$ends_first ? ", ends on a first synchronizer stage" : ""}][expr {$fault eq "" ? "" : ", $fault"}]"
@@ -313,8 +323,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set core_lengths [lrange $lengths 1 end]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 set missing [expr {[dict size $scan_flops] - [dict size $in_chain]}]
+set spares [llength [lmap name [dict keys $in_chain] { expr {[string match spare_g* $name] ? $name : [continue]} }]]
 result chains [expr {$spread <= 1 && !$missing && [dict size $scan_flops] > 0}] \
-  "[dict size $scan_flops] scan flops, $missing outside every chain, clk_core chains within $spread flop of each other"
+  "[dict size $scan_flops] scan flops, $missing outside every chain, clk_core chains within $spread flop of each other[expr {$spares ? ", $spares spare flops aside" : ""}]"
 
 set unscanned {}
 foreach inst [$block getInsts] {

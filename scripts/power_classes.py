@@ -69,11 +69,10 @@ def read_classes(path):
         rows[(r["class"], r["part"])] = float(r["total_mw"])
     return rows
 
-def write_rst(a, table, summary, spec):
+def write_rst(a, table, summary):
     """Grouped table in mW: each group's total, then its parts."""
     mine = {k: sum(v[1:]) for k, v in table.items() if k[0] != "macro"}
     mine.update(summary)
-    mine[("macro", "the limits' per-macro figures")] = spec
     other = read_classes(os.path.join(a.beside, "classes.tsv")) if a.beside else None
     if other is not None and ("macro", "the limits' per-macro figures") not in other:
         sys.exit("power_classes: the --beside table has no row of the limits' figures")
@@ -267,13 +266,16 @@ def main():
     with open(os.path.join(a.out, "classes.tsv"), "w") as f:
         f.write("class\tpart\tcells\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\n")
         for (c, p), (n, i, s, l) in sorted(table.items()):
+            if c == "macro":
+                continue
             f.write(f"{c}\t{p}\t{n}\t{i:.4f}\t{s:.4f}\t{l:.4f}\t{i+s+l:.4f}\n")
     summary = {("macro", "Liberty energy of the clock pins"): sum(r[3] for r in macro_rows),
-               ("macro", "the rest: other pins and leakage"): sum(r[6] for r in macro_rows) - sum(r[3] for r in macro_rows)}
+               ("macro", "the rest: other pins and leakage"): sum(r[6] for r in macro_rows) - sum(r[3] for r in macro_rows),
+               ("macro", "the limits' per-macro figures"): spec_mw(a, macro_rows)}
     with open(os.path.join(a.out, "classes.tsv"), "a") as f:
         for (c, p), v in summary.items():
             f.write(f"{c}\t{p}\t\t\t\t\t{v:.4f}\n")
-    write_rst(a, table, summary, spec_mw(a, macro_rows))
+    write_rst(a, table, summary)
     with open(os.path.join(a.out, "macros.tsv"), "w") as f:
         f.write("instance\tcell\tclock_pins\tclock_pin_mw\tinternal_mw\tleakage_mw\ttotal_mw\n")
         for r in sorted(macro_rows):
