@@ -54,3 +54,22 @@ hatvan_trs_b0,symbol_cycles_times_lanes,29808
 hatvan_trs_b0,synth_cells,80579
 hatvan_trs_b0,timed_endpoints,79119
 hatvan_trs_b0,wire_length_um,645851
+hatvan_trs_c0,bench_filter_cycles,2404
+hatvan_trs_c0,bench_lanes,2
+hatvan_trs_c0,bench_reset_recovery_cycles,14
+hatvan_trs_c0,bench_symbol_cycles,14904
+hatvan_trs_c0,cell_area_um2,16273
+hatvan_trs_c0,core_area_um2,34047.7
+hatvan_trs_c0,die_area_um2,36028.2
+hatvan_trs_c0,excepted_endpoints,462
+hatvan_trs_c0,exceptions,22
+hatvan_trs_c0,hold_slack_ns,0.007831
+hatvan_trs_c0,logic_power_mw,14.7724
+hatvan_trs_c0,max_delays_ns,17.6837
+hatvan_trs_c0,period_ns,1.111
+hatvan_trs_c0,power_mw,39.3866
+hatvan_trs_c0,setup_slack_ns,0.051315
+hatvan_trs_c0,symbol_cycles_times_lanes,29808
+hatvan_trs_c0,synth_cells,74127
+hatvan_trs_c0,timed_endpoints,79744
+hatvan_trs_c0,wire_length_um,611559
