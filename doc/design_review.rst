@@ -6,7 +6,8 @@ working concrete cases through it. The table lists each fault found, its
 severity, the fix that the specification now carries, and the test or run that
 covers it. A second review of the plan added the cases R2-1 to R2-5, and the
 review of the speed grade plan added SG-1 to SG-4 and the lesser points after
-them. The last column says what has been run so far.
+them, and the review of revision C0's plan C0-1 to C0-5 and theirs. The last
+column says what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,77 @@ them. The last column says what has been run so far.
      - The grade's sign-off timing, crossing constraints, bench and power
        run. Runs g03 and g04: bench, crossings, slack and power passed at
        1.000 ns.
+   * - C0-1
+     - A first power goal of 60 mW was met by gating the 17 macro clock pins
+       alone (about 45 mW), so it asked for no register, tree or layout
+       recovery. The saving rests on the macros' Liberty, which charges every
+       clock edge; without that energy B0 itself is 44.7 mW.
+     - serious
+     - Two goals on the whole workload run at TT: at most 46 mW in all and at
+       most 18.4 mW outside the SRAMs. The specification states C0's power
+       with and without the macro clock pins' energy.
+     - C0's sign-off power and goals, and the power by class of C0 beside B0.
+       Run c03: 39.4 mW in all and 14.8 mW outside the SRAMs (B0 85.9 and
+       20.4), 39.1 mW without the clock pins' energy (B0 44.8); both goals
+       passed.
+   * - C0-2
+     - The ICGx4 gate reaches about 95 ps into a macro clock pin at SS, and a
+       small gate with the buffer behind it adds about 43 ps at SS and 22 ps
+       at FF to the macro clock, which would turn B0's +7.4 ps of macro input
+       hold at FF into about -15 ps.
+     - serious
+     - A strong LVT gate of the ICGx8DC class where the buffer stood, or one
+       tree stage higher with a buffer. The lead and the hold are budgeted
+       from B0's measured figures.
+     - The own checks of clock-pin slew, macro lead and macro input hold on
+       C0's layout. Run c02: ICGx8DC gates on the tap nets broke the 60 ps
+       clock slew (78.2 ps; their clock pins take 5.7 fF). Run c03: the gates
+       fed by one BUFx6f a macro one stage higher, worst clock slew 55.0 ps,
+       lead +20.5 to +37.6 ps at SS and +8.3 to +21.3 ps at FF within the
+       budget, macro input hold +13.4 ps at FF with 10 ps.
+   * - C0-3
+     - Gating lowers the run's average power, so the sign-off's drop reads
+       far under B0's, while the matrix RAMs and the solver run most cycles
+       for 2.7 us during each filter design. A chip share taken from the
+       average could let the two levels pass 2 %.
+     - serious
+     - The drop is also read over a window that covers the last filter
+       design; the chip's share is stated from the larger figure, and the grid
+       is not thinned.
+     - A windowed power and drop run beside the sign-off's. Run c03: 0.87 % /
+       0.77 % on the run, 0.81 % / 0.71 % over the last filter design (the
+       logic outside the SRAMs rests while the solver runs); the chip's share
+       is taken from the run's figure; the grid is B0's.
+   * - C0-4
+     - The plan's power breakdown counted the SRAM leakage twice (87.8 mW
+       against 85.9 mW).
+     - serious
+     - The breakdown is B0's own, from its sign-off's per-instance power.
+     - The power by class of B0. Run c01: SRAMs 65.5 mW (41.2 mW of it the
+       clock pins' Liberty energy, 1.55 mW leakage and other pins), 20.4 mW
+       outside them, 85.9 mW in all.
+   * - C0-5
+     - Spare scan flops kept out of the chains would break full scan and the
+       floorplan check.
+     - serious
+     - Spare flops are stitched into the chains by location, with D tied.
+     - The scan shift check through every chain and the cell account's spare
+       class. Run c03: 56 spare flops in the chains of their nearest flops,
+       shift passed through all eight chains; 392 spare cells in their own
+       class.
+   * - C0, lesser
+     - The 53 % start leaves 109 um2 above B0's netlist. The repair cells sit
+       behind weak drivers with B0's worst transition at 89.3 ps. B0's lead
+       is +4 to +33 ps at SS and -6 to +18 ps at FF. Each gate loads a tree
+       net one stage above the leaves. Gating the solver looks large on the
+       average but says little about the filter design.
+     - minor
+     - The outline and the 70 % final bar are C0's bars. Recovery is bounded
+       by transition and slack, and C0 ends with B0's ECO stage. The lead is
+       budgeted from B0's measured span. The drop is read over the filter
+       design too.
+     - Runs c02 and c03: start 51.4 % against the outline, final 64.3 %; the
+       placer adds no repair cells of its own (about 9,600 fewer buffers
+       than its own repair on the same netlist), worst transition 85.0 ps
+       after the ECO stage; the tree nets' load is kept by a buffer a macro
+       (C0-2).

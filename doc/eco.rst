@@ -182,3 +182,13 @@ B0 on r13 had needed 96 buffers and 23 resized cells, most of them for the
 net from the ``scan_en`` port (``runs/b0_r12.rst``). The first B0 runs were
 judged under A0's limits file, since B0 had none of its own, and a stand-in
 check held the two tighter bars; b0_r14 is the first under B0's own limits.
+
+Revision C0 and the 1 GHz grade
+-------------------------------
+
+The grade and revision C0 end with this stage on their own routed databases,
+under their own constraints (C0's are B0's), through make variables of
+``eco/b0.mk`` that point it at their folders (``grade/1ghz.mk``,
+``c0/c0.mk``). C0 has no A0 to freeze against, so its configuration sets no
+[frozen] section. On C0 (run c03) the stage added 14 hold buffers and resized
+nothing; the worst transition was 85.4 ps before it and after it.

@@ -544,3 +544,64 @@ The pairs with the most skew cost no path its timing. The setup pair ends at
 a clock gate's enable, and both it and the hold flop pair keep more slack
 than their skew. The path with the least setup slack, however, has about as
 much skew against it as the slack that is left.
+
+Revision C0
+-----------
+
+C0 keeps the die, core, macro places, pins, rows, taps and power grid of A0
+and B0, M9 straps and bumps included; its layout inside them is its own
+(``make final-c0``, runs c02 and c03). What differs:
+
+- Placement: the timing-driven placer adds no repair cells of its own
+  (``PLACER_REPAIR = 0``); slew, load and setup repair after it add what the
+  timing and transition need.
+- Spares: 28 groups after global placement, on a 28 um grid at least 6 um
+  from an SRAM (Hatvan-TRS specification, Revision C0, Spare cells), with
+  their 56 flops stitched into the chains after their nearest clk_core flop.
+  The clk_core chains hold 2,601 to 2,609 flops; without the spares they stay
+  within one flop of each other.
+- Macro clocks: each macro's clock pins are driven by its own ICGx8DC gates,
+  and each macro's gates by one BUFx6f on the net that feeds the driver of the
+  macro's tap net (the net one stage above the leaves where B0's BUFx16f
+  hung), by that driver; the gates stand three quarters of the way from the
+  BUFx6f to their pins. Gates straight on the tap nets broke the 60 ps clock
+  slew (78.2 ps in run c02), and gates one stage higher without the buffer
+  overloaded a trunk net (89.9 ps).
+- C0 ends with B0's ECO stage (Revision B0, Flow), which added 14 hold
+  buffers to c03.
+
+The cell account of C0's final stage, before the ECO stage, beside that of
+A0 (B0 before its ECO stage):
+
+========================================== ================== ==================
+Class                                      A0 (r14)           C0 (c03)
+                                           cells    um2       cells    um2
+========================================== ================== ==================
+Synthesized, cell kept                     45,658   5,157.3   38,003   4,378.8
+Synthesized, scan swap or reset bypass     19,098   6,964.9   19,097   6,964.8
+Synthesized, resized                       3,427    325.0     5,584    585.1
+Synthesized, threshold voltage only        9,888    1,152.6   9,831    1,282.5
+Synthesized, removed                       -2,506   -231.7    -1,610   -185.5
+Repair in or right after global placement  25,590   1,476.5   0        0.0
+Repair for slew, load and fanout           157      12.6      13,077   1,401.2
+Setup repair                               4,715    358.9     7,002    646.8
+Hold buffers                               2,382    188.4     3,908    303.8
+Clock tree buffers                         1,016    237.0     981      271.8
+SRAM clock buffers (C0: gate feeders)      17       5.5       12       1.7
+SRAM input buffers                         842      61.4      842      61.4
+Scan enable tree                           1,865    272.0     1,890    275.7
+Spare cells                                \-       \-        392      54.3
+Port buffers                               215      17.0      252      27.7
+Tie cells                                  375      16.4      375      16.4
+Cells                                      115,245  16,245.4  101,246  16,271.9
+Synthesis netlist                          80,579   12,392.6  74,127   11,901.5
+========================================== ================== ==================
+
+The 17 macro gates are synthesized cells of C0 (in the first rows). The
+recovery took 12,670 buffers out of the placement's repair (25,747 to 13,077
+cells) but only 88 um2 of area, since repair after placement buffers the same
+weak drivers with larger cells; setup repair then added 2,287 cells more than
+A0's and hold repair 1,526 more. In all C0
+has 14,000 fewer cells than A0 on 26.5 um2 more, in a netlist 490.1 um2
+smaller. The power of the repair, port and scan enable buffers is about B0's
+(1.82 mW against 1.76 mW, run c03).

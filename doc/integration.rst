@@ -85,6 +85,9 @@ Variable                    Default
 ``HANDOFF_G1_PARASITICS``   ``build/g1ghz/signoff/parasitics``
 ``HANDOFF_G1_SDC``          the grade's two mode files, the shared body and
                             A0's other files, and B0's shift file
+``HANDOFF_C0_DIR``          ``build/c0/eco/3_final``
+``HANDOFF_C0_PARASITICS``   ``build/c0/signoff/parasitics``
+``HANDOFF_C0_SDC``          B0's two mode files in ``eco/`` and A0's files
 =========================== ===================================================
 
 The area in the timing views is not the die's (21,707.6 um2 against
@@ -130,6 +133,23 @@ Block drop, A0              1.47 %       1.73 %       r14
 Block drop, B0              1.47 %       1.73 %       b0_r14
 What the chip may add       0.53 %       0.27 %       r14, b0_r14
 =========================== ============ ============ ====================
+
+Revision C0 draws less on average, and its drop is read twice: over the whole
+workload run, as for A0 and B0, and over the last filter design, when the
+matrix RAMs and the solver run most cycles. The chip's share is taken from
+the larger of the two, which is the run's:
+
+=================================== ============ ============ ============
+Figure (C0)                         VDD          VSS          Run
+=================================== ============ ============ ============
+Block drop, whole workload run      0.87 %       0.77 %       c03
+Block drop, last filter design      0.81 %       0.71 %       c03
+What the chip may add               1.13 %       1.23 %       c03
+=================================== ============ ============ ============
+
+C0's grid is B0's and is not thinned, so a chip planned for B0 keeps its
+margin whichever revision it carries; the larger share above holds only for a
+chip that takes C0 alone.
 
 The sign-off power on the workload is 85.9 mW at the typical corner in both
 runs, about 123 mA at 0.70 V. The power and the drop are estimates (see SRAM
@@ -304,6 +324,45 @@ it in the SRAMs, and its static drop is 1.42 % on VDD and 1.70 % on VSS
 against the 2 % limit, so the chip's grid has 0.58 % and 0.30 % of the
 supply left at the block's pins.
 
+Revision C0
+-----------
+
+``make handoff-c0`` writes C0's views into ``build/handoff/c0/`` from the
+final database of its ECO stage and its sign-off parasitics, with the same
+files as B0's. C0 is a drop-in for B0: the same outline, pins, macro places,
+M9 supply straps, bumps and port budgets, and the same constraints, so the
+chip's floorplan and constraints stay. Inside the outline the layout is C0's
+own, so its views, parasitics and GDS replace B0's whole. The views of run
+c03 took 1 s for the abstract and 8 to 9 s for each timing view, with 3
+threads.
+
+Power. C0 draws 39.4 mW on the workload at TT (estimate, run c03), 24.6 mW of
+it in the SRAMs, 22.8 mW of those the specification's per-macro figures, and
+14.8 mW outside them; B0 drew 85.9 mW. About 41 mW of the saving is the
+Liberty energy of the macro clock pins, which a compiled memory would not
+charge in a deselected cycle, so a chip's power plan should take C0 at about
+39 mW with either kind of memory and B0 at 44.8 mW without that energy.
+
+Gated macro clocks. Each macro clock pin is driven by its own clock gate,
+opened by the macro's ce, ren or wen, and open in scan shift. The macros are
+clocked +20.5 to +37.6 ps ahead of their registers at SS and +8.3 to +21.3 ps
+at FF (B0: +4 to +33 and -6 to +18 ps), within the same clock tree and ports,
+so the chip sees no new clock, pin or constraint. A chip-level clock or test
+tool that models the macros' clocks must see these gates; in shift they are
+open as in B0.
+
+Spare cells for a metal-only fix. C0 carries 28 groups, ``spare_g00`` to
+``spare_g27``, on a 28 um grid over the rows, each 6 um or more from an SRAM
+(the placed coordinates are in the DEF of the final database). Each group
+holds a tie-low cell that drives every input of the group (net
+``spare_gNN_tie_lo``), two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an
+AOI22x1, an OAI22x1, an AO22x1 (with an inverter, a 2:1 multiplexer), an
+XOR2x1 and two SDFHx1 scan flops, all RVT. The flops are clocked by clk_core
+and stitched into the scan chain of their nearest flop, so a fix that uses one
+also changes that chain's order; ``scan_chains.txt`` of the placement lists
+them in place. The gates are dont_touch in the flow, so no repair has used
+them.
+
 Not provided
 ------------
 
@@ -311,4 +370,5 @@ The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
 view. The abstract carries no antenna data on its pins. Both revisions are
 signed off in release 1.0 (run records r14, b0_r14 and release 1.0), and
-again with the 1 GHz grade in release 1.1 (release 1.1's record).
+again with the 1 GHz grade in release 1.1 (release 1.1's record) and with
+revision C0 in release 1.2 (release 1.2's record).

@@ -288,6 +288,9 @@ transition by resizing first and hold by buffers on the short branch of each
 path, and reroutes only the nets that it touched. It changes at most 3 % of the
 instances and is proved equal to the unchanged RTL.
 
+C0 is a new base of the 900 MHz block with less power, a drop-in for B0 under
+B0's bars, with its own RTL change, layout and ECO stage (Revision C0).
+
 Targets
 -------
 
@@ -298,7 +301,11 @@ revisions), insertion delay (at most 350 ps on both clocks), clock-pin slew at
 every corner and mode (at most 60 ps), transition on macro-input nets at the
 slow corner (at most 80 ps), hold at the fast corner on every macro input pin
 with 10 ps of uncertainty, the scan shift through every chain, and a
-four-state simulation in which no control output is unknown after reset.
+four-state simulation in which no control output is unknown after reset. The
+macro lead is held within B0's measured span with 10 ps either side (-6 to
++43 ps at SS, -16 to +28 ps at FF), and in C0 the macro clock gates' enables
+meet their clock-gating setup and hold checks at SS and FF, hold with 10 ps of
+uncertainty.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -481,6 +488,177 @@ synthesized at 1,000 ps, or an RTL change, must fit the outline with the final
 utilization within the project's own bar (at most 70 %). An RTL change must
 leave A0 and B0 rebuilding to release 1.0's final databases, or both are
 signed off again.
+
+Revision C0
+-----------
+
+``hatvan_trs_c0`` is the 900 MHz block again, as a new base with less power,
+signed off as a drop-in for revision B0 under
+``signoff/hatvan_trs_c0.limits.toml``: B0's clocks, modes, port budgets and
+bars (10 ps of hold uncertainty, 90 ps of data transition), the outline of A0
+and B0, and two goals on the whole workload run at TT, at most 46 mW in all and
+at most 18.4 mW outside the SRAMs (clock tree, registers and logic). Function,
+ports and pins, cycle counts (29,808 and 2,404 at LANES = 2), the macros and
+their places, the floorplan, the M9 supply straps and the bumps are B0's. The
+outline and the final utilization bar (70 %) are C0's bars, not the 53 %
+start. The macro ``TRS_C0``, set by C0's design file ``design_c0.json``,
+selects the RTL change, so A0, B0 and the grade rebuild byte for byte. C0 is
+built in its own folder from its own synthesis, laid out by the flow of A0 with
+the changes below, and ends with B0's ECO stage. The baseline for the change
+is B0's sign-off power by class (run c01).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the 17 macro clock pins has its own integrated clock gate,
+``ICGx8DC_ASAP7_75t_L``, enabled by the macro's own enable: ce for a
+single-port macro (``u_clock_gate`` in the wrapper), ren for a register file's
+read clock (``u_read_gate``) and wen for its write clock (``u_write_gate``).
+The enables come from registers. The gate's test enable is ``scan_en``, so in
+scan shift the gates are open, like the registers' gates, and the macros are
+clocked as in B0. A deselected macro does nothing on a clock edge and keeps its
+read data, so the gate changes no result; the coefficient and report streams
+equal A0's on the workload (``tests/probe``). On the workload the macros are
+enabled in 0.08 % to 1.8 % of the cycles (run c01).
+
+The gate's clock pin takes 5.7 fF, against the 2.3 fF of the BUFx16f that
+clocked each macro in B0, and the nets one stage above the leaves, where B0's
+buffers hang, could not carry it within the 60 ps clock slew limit (run c02).
+Each macro therefore has one BUFx6f (1.16 fF) on the net that feeds the driver
+of its tap net, by that driver, and its gates stand three quarters of the way
+from that buffer to their pins. The buffer takes the place of the tree stage
+that it skips and the gate that of B0's macro clock buffer, so the macro keeps
+about its lead. The gates, their buffers and their nets are dont_touch.
+
+The gate's enable is timed by the clock-gating checks at the gate, whose clock
+arrives one buffer stage before the registers'. The enable is a register's
+output, and the checks pass with at least 670 ps of setup at SS and 84 ps of
+hold at FF with 10 ps of uncertainty (run c03).
+
+The macro lead and the hold at the macro inputs are budgeted from B0's measured
+figures: B0 led by +4 to +33 ps at SS and -6 to +18 ps at FF, with +7.4 ps of
+hold at the macro inputs at FF with 10 ps of uncertainty. The own clock check
+holds the lead within B0's span with 10 ps either side (-6 to +43 ps at SS,
+-16 to +28 ps at FF); the macro pin check holds the hold at every macro input
+at FF with 10 ps. C0 reads a lead of +20.5 to +37.6 ps at SS and +8.3 to
++21.3 ps at FF, and +13.4 ps of hold at the macro inputs (run c03). The lead is
+larger than B0's by about 16 ps: the BUFx6f carries less load than the tree
+stage that it skips.
+
+Register and tree gating
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chosen from B0's power per register (run c01), first where registers hold most
+of the workload:
+
+- The correlation accumulators (3,168 bits, 3.3 mW in B0, written in 0.6 % of
+  the cycles). Their clear took priority over their enable, so synthesis kept
+  them on the free clock. Under ``TRS_C0`` each slot's accumulator has four
+  ``trs_clock_gate`` cells, one for each half of each rail, enabled by the
+  slot's write or the clear; the gated halves are packed registers.
+- In the units that idle while symbols are correlated, the pipeline registers
+  that loaded every cycle now load behind their stage's valid, and synthesis
+  gates them: the solver's complex multiply, scale and Newton pipelines and its
+  job tags (1,005 bits), the spread unit's multiplier and estimates (209 bits)
+  and the covariance unit's read pipeline (112 bits), 1,326 bits in all. Where
+  a synchronous clear would keep a register on the free clock, an explicit
+  ``trs_clock_gate`` takes the clear into its enable.
+
+A whole branch of the tree is gated with these registers, since the tree
+builder buffers each gate's fan-out behind the gate. Left ungated: the input
+stream (1.89 mW in B0; it loads on every front-end word) and the clk_fe FIFO
+words (0.43 mW; synthesis reports their enable as late). They are the next
+candidates.
+
+Layout recovery
+~~~~~~~~~~~~~~~
+
+In A0, B0 and the grade the timing-driven placer adds its own repair buffers
+(25,590 cells of 1,476.5 um2 in B0, mostly behind FAx1 and SDFHx1). In C0 the
+placer weights nets by timing but adds none, and slew, load and setup repair
+then put in those that the timing and transition need (``PLACER_REPAIR = 0``).
+That left about 9,600 fewer buffers than the placer's own repair on the same
+netlist; taking the placer's buffers out after placement and repairing again
+gave more cells (run c02). C0 ends with B0's ECO stage, since its worst
+transition stays near the 90 ps bar. SLVT recovery saves under 0.1 mW and is no
+power measure here.
+
+Spare cells
+~~~~~~~~~~~
+
+C0 carries 28 groups of spare cells, one on each point of a 28 um grid over the
+rows that lies 6 um or more from an SRAM, placed after global placement
+(``flow/spares.tcl``). A group ``spare_gNN`` has a tie-low cell
+(``spare_gNN_tie``, net ``spare_gNN_tie_lo``) that holds every input of its
+gates and the D pin of its flops, two INVx2, a BUFx4, two NAND2x1, two NOR2x1,
+an AOI22x1, an OAI22x1, an AO22x1 (with an inverter, the 2:1 multiplexer that
+the library lacks) and an XOR2x1, all RVT, and two SDFHx1 scan flops: 392 cells
+in all. The gates and ties are dont_touch and kept out of repair. The flops are
+left free for the tree builder, sit on clk_core's own net as ungated sinks,
+take the scan enable of their chain neighbour and are stitched into the chain
+of the nearest clk_core scan flop, after it, so full scan holds and the chain
+file lists them in place. A metal-only fix reconnects a spare's inputs from its
+tie net to the logic and its output to the load.
+
+Power
+~~~~~
+
+C0 beside B0 on the whole workload run at TT (sign-off per instance, runs c01
+and c03; mW):
+
+=================================================== ======== ========
+Class                                               B0       C0
+=================================================== ======== ========
+SRAMs, Liberty energy of the 17 clock pins          41.16    0.26
+SRAMs, the limits' per-macro figures                22.80    22.80
+SRAMs, other pins and leakage                       1.55     1.55
+Clock tree                                          6.07     4.16
+Clock gates                                         0.21     0.33
+Registers behind a gate                             1.05     1.80
+Registers on the free clock                         9.37     4.68
+Logic                                               1.95     1.92
+Repair, port and scan enable buffers                1.76     1.82
+Spare cells                                         \-       0.06
+Outside the SRAMs (goal at most 18.4)               20.41    14.77
+In all (goal at most 46)                            85.93    39.39
+In all without the SRAM clock pins' energy          44.77    39.13
+=================================================== ======== ========
+
+The saving of the macro gates rests on the macros' Liberty, which charges each
+clock edge 1.345 pJ whether the macro is enabled or not; a compiled memory
+charges a deselected cycle far less. Without that energy C0 still draws
+5.6 mW less than B0, all of it outside the SRAMs.
+
+Static drop
+~~~~~~~~~~~
+
+The sign-off's drop uses the run's average power, which the gates lower. During
+each filter design the matrix RAMs and the solver run most cycles, so the drop
+is also read over a window that covers the last filter design of the workload
+(185,689.8 to 188,182.8 ns in that run, ``tests/probe``), by a second
+configuration that sets only that window (``signoff/hatvan_trs_c0_window.toml``,
+``make signoff-window-c0``). The grid is B0's and is not thinned.
+
+=============================================== ======== ======= ======= ========
+Case (run c03)                                  Power    VDD     VSS     Window
+=============================================== ======== ======= ======= ========
+B0, whole workload run (release 1.1)            85.9 mW  1.47 %  1.73 %  run
+C0, whole workload run                          39.4 mW  0.87 %  0.77 %  run
+C0, last filter design                          38.7 mW  0.81 %  0.71 %  2.57 us
+=============================================== ======== ======= ======= ========
+
+Over the filter design the SRAMs' clock pins draw 1.90 mW instead of 0.26 mW,
+but correlation rests, so the logic outside the SRAMs draws 12.5 mW instead of
+14.8 mW and the window's power and drop are a little below the run's. The
+worst point is the same in both, by ``clkbuf_leaf_46_clk_core``. The per-macro
+figures of the limits (22.8 mW) are charged whatever the activity and
+dominate the SRAMs' share in both. A static analysis over 2.57 us cannot show
+shorter peaks inside the window; the specification sets no dynamic drop bar.
+
+The chip's share of the drop is taken from the larger figure, the run's: the
+chip's own grid and package may add 1.13 % on VDD and 1.23 % on VSS
+(Integration notes, Supplies and power grid).
+
 
 .. include:: spec/internal.rst
 

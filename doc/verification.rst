@@ -374,6 +374,40 @@ finish within its time limit for any of them.
    * - 94 (control), ``rtl/trs_chol_issue.sv:128``, one input of the solver's choice between its two right-hand-side vectors stuck
      - The choice changes only when vector 0 was picked last and is settled while vector 1 is not, with no job running. A probe on a scratch copy of the RTL saw that state in none of the twelve runs, and with the mutant every coefficient set started and every report packet ended at the same time as without it. If reached, it would change only the order of substitution jobs, which the specification bounds by the 4,000-cycle filter limit alone.
 
+Mutants of revision C0
+~~~~~~~~~~~~~~~~~~~~~~
+
+C0's RTL (``TRS_C0``) gives the draw other mutants where its text differs. On
+C0 (run c03, ``signoff run signoff/hatvan_trs_c0.toml``) the bench caught 24
+of 30 over all modules (80 %, against at least 26) and 17 of 20 in control
+logic. The survivors are 0, 1 and 23 as above; 9, bit 2 of lane 0's
+``ii_low`` partial product stuck at 0, for which every run still passes; 26,
+the clock of one accumulator gate inverted; and 30, the test enable of
+``u_sym_mem4``'s clock gate stuck at 1; and in control logic 91, 93 and 95.
+Mutant 95 is survivor 94's change in C0's numbering.
+
+26 and 30 change nothing at the clock edges: the inverted gate writes its half
+of the accumulator at the falling edge with the value that it would hold at the
+next rising edge, and a macro clocked with its enable low does nothing. 93
+(``s3_valid`` stuck at 1 in an accumulator's write enable) writes a slot in
+cycles without a product; no top-level run fails with it, while the
+correlator's unit bench, which checks every slot at each flush, does. The
+sign-off's proofs that would set 26 and 30 aside stopped at their 20 s limit. The locked bench takes no new run, so their kinds are caught at
+unit level:
+
+* ``tests/unit/gates`` checks each macro gate and the register gate
+  (``trs_clock_gate``): no edge while the enable is low, one a cycle while it
+  is high and in shift, and every gated edge with clk's rising edge. Broken
+  copies with a gate's test enable tied high (30's change) and with a gate's
+  clock inverted (26's) fail, as do three more (15 passed).
+* ``tests/unit/corr`` runs the correlator's bench on C0's RTL too, and a copy
+  whose accumulator gates open whenever their slot is addressed (93's change)
+  fails there (12 passed).
+
+The bar stays open in ``signoff/pending`` (runs/c03.rst lists the attempts).
+``tests/probe`` compares C0's coefficient and report streams with A0's on the
+workload: equal, 144 and 12 words.
+
 Array index ranges
 ------------------
 
