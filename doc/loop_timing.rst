@@ -156,6 +156,41 @@ lies outside the loop, on the report port (+19.1 ps at sign-off on g04). Hold
 at FF, with 10 ps of uncertainty, is least on the scan chain's hops (10.1 ps,
 into ``vec_re[1][3][0]``) and on the register-file read enable (13.5 ps).
 
+Revision C0
+-----------
+
+``make loop-timing-c0`` on run c03's final database and its sign-off
+parasitics, at 1,111 ps under B0's constraints. C0 gates the solver's
+multiply, scale and Newton registers behind their stage's valid, so most of
+the loop's registers now sit behind clock gates:
+
+=================================== ================= ========== ========
+Stage                               Cycle             Setup SS   Hold FF
+=================================== ================= ========== ========
+issue                               X                 +160.0     +33.4
+register-file read address          X + 1             +745.9     +22.0
+register-file read data             X + 2             +500.4     +164.9
+complex multiply, partial products  X + 3             +54.7      +27.9
+complex multiply, final add         X + 4             +87.1      +33.4
+accumulator                         X + 5             +73.3      +35.1
+job result                          P + 1             +80.1      +24.7
+pivot clamp                         P + 2             +668.2     +39.7
+normalize                           P + 3             +530.2     +35.4
+seed table                          P + 4             +258.1     +42.7
+Newton multiplies                   P + 5 to P + 10   +55.6      +19.0
+Newton round                        P + 11            +131.1     +22.2
+scale, partial products             P + 12            +51.1      +40.2
+scale, final add                    P + 13            +57.5      +21.5
+write back                          P + 14            +219.5     +41.8
+register-file write                 P + 15            +718.5     +12.6
+scan chain hops                     \-                +820.6     +7.8
+=================================== ================= ========== ========
+
+The loop's least setup slack is +51.1 ps on the scale's partial products,
+which is also the block's worst path at SS in the sign-off (+51.3 ps). Hold at
+FF is least on a scan chain hop (+7.8 ps, into ``row_im[8][0]``), the block's
+worst hold in the sign-off too.
+
 Caveats
 -------
 
