@@ -85,12 +85,20 @@ final-picture-c0: final-c0
 equivalence-c0: final-c0
 	$(C0_ECO_MAKE) equivalence-b0
 
-# power by class from a sign-off run of C0 (SIGNOFF_DIR, default C0's own) beside B0's
+# power by class from the sign-off runs of B0 and C0 (their own output folders by default),
+# C0's beside B0's in power_classes/c0/classes.rst
+B0_SIGNOFF_DIR = build/b0/signoff
 C0_SIGNOFF_DIR = $(C0)/signoff
 power-classes-c0:
+	rm -rf $(C0)/power_classes && mkdir -p $(C0)/power_classes
+	python3 scripts/power_classes.py $(B0_SIGNOFF_DIR)/power/instances.tsv build/b0/3_final/final.v \
+	  --activity $(B0_SIGNOFF_DIR)/activity/activity.tcl --limits signoff/$(DESIGN_NAME)_b0.limits.toml \
+	  --label B0 --out $(C0)/power_classes/b0 > $(C0)/power_classes/b0.txt
 	python3 scripts/power_classes.py $(C0_SIGNOFF_DIR)/power/instances.tsv $(C0_FINAL_DIR)/final.v \
 	  --activity $(C0_SIGNOFF_DIR)/activity/activity.tcl --limits signoff/$(DESIGN_NAME)_c0.limits.toml \
-	  --label C0 --out $(C0)/power_classes | tee $(C0)/power_classes/summary.txt
+	  --label C0 --out $(C0)/power_classes/c0 --beside $(C0)/power_classes/b0 --beside-label B0 \
+	  > $(C0)/power_classes/c0.txt
+	cat $(C0)/power_classes/c0/classes.rst
 
 clean-c0:
 	rm -rf $(C0)
