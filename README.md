@@ -11,69 +11,91 @@ tapeout; revision B0 is a hold and slew ECO on A0's routed database
 (doc/eco.rst). The speed grade `hatvan_trs_1ghz` is the same block with
 `clk_core` at 1 GHz, laid out anew from release 1.0's synthesized netlist and
 signed off as a drop-in for B0 (Hatvan-TRS specification, Speed grade 1 GHz).
+Revision C0 (`hatvan_trs_c0`) is a new base of the 900 MHz block with gated
+macro clocks, gated registers, recovered placement buffers and spare cells,
+a drop-in for B0 at less than half its power (Hatvan-TRS specification,
+Revision C0).
 
 ![Routed layout of A0, run r14 (releases 1.0 and 1.1)](runs/r14_final.png)
 
 ![Routed layout of the 1 GHz grade, run g04 (release 1.1)](runs/g04_final.png)
 
-## Release 1.1
+![Routed layout of revision C0, run c03 (release 1.2)](runs/c03_final.png)
 
-Release 1.1 was built from a fresh clone of commit 411295d with an empty
-build folder (runs/release_1.1.rst). A0's and B0's final DEFs and the
-synthesized netlist are those of release 1.0 byte for byte, and the grade's
-final DEF is that of run g04; the figures below come from that build.
+## Release 1.2
+
+Release 1.2 was built from a fresh clone of commit 78064f7 with an empty
+build folder (runs/release_1.2.rst). A0's and B0's final DEFs and the
+synthesized netlist are those of releases 1.0 and 1.1 byte for byte, the
+grade's final DEF is that of release 1.1, and C0's is that of run c03; the
+figures below come from that build.
 
 - **A0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs.toml` on the
-  build of `make signoff`, and every own check passed. A0's sign-off inside
-  `make signoff` was stopped by the machine running out of memory beside the
-  grade's runs, and was run again alone on the same build.
+  build of `make signoff`, and every own check passed. Its sign-off inside
+  `make signoff` was stopped by the machine running out of memory, and was
+  run again alone on the same build.
 - **B0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs_b0.toml` in
-  `make signoff`, and every own check passed, the equivalence of B0's netlist
-  to the RTL among them.
+  `make signoff`, and every own check passed.
 - **The 1 GHz grade is signed off:** SIGNOFF PASS with
-  `signoff/hatvan_trs_1ghz.toml` as built by `make signoff-1ghz` and with
-  `--release`, and every own check passed, the equivalence of its final
-  netlist to the RTL among them.
-- The RTL is frozen (as of commit 8230568) and all three share it. The outline
-  is fixed at 232.47 x 154.98 um (36,028 um2), and all three limits files hold
-  it as a goal.
+  `signoff/hatvan_trs_1ghz.toml` as built by `make signoff-1ghz`, and every
+  own check passed.
+- **C0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
+  with `signoff/hatvan_trs_c0.toml` (28 passed, mutants open), and SIGNOFF
+  FAIL with `--release` on the mutants alone: the locked bench catches 24 of
+  30 mutants over all modules (80 %, at least 85 %), and the row stands in
+  `signoff/pending` with its reason. Every other check passed, both power goals
+  among them, and every own check passed, the macro gates' clock-gating checks,
+  the macro lead budget, the scan shift with the spares and the equivalence of
+  C0's final netlist to its RTL among them.
+- The RTL of A0, B0 and the grade is that of commit 8230568; C0's is the same
+  files under the macro `TRS_C0` (design_c0.json), which A0, B0 and the grade
+  do not set. The outline is fixed at 232.47 x 154.98 um (36,028 um2), and all
+  four limits files hold it as a goal.
 
-| Target (specification) | Limit | A0 | B0 | 1 GHz grade |  Judged by |
-|---|---|---|---|---|---|
-| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | sign-off slack |
-| data transition | A0 120 ps, B0 and grade 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | own check |
-| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | own check |
-| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | own check |
-| cells added, resized or moved in B0 | 3 % | | 0.02 % | | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | sign-off ir |
-| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | sign-off power |
-| starting utilization | 53 % (A0, B0); the outline (grade) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | own check |
-| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | own check |
-| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | bench workload |
-| LANES | 2 to 6 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | sign-off equiv, rtl; own check (B0, grade) |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | own check |
-| no control output unknown after reset | none | none (4 start states) | none | none | own check |
+| Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | Judged by |
+|---|---|---|---|---|---|---|
+| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | sign-off slack |
+| data transition | A0 120 ps; B0, grade and C0 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | own check |
+| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | own check |
+| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | own check |
+| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | sign-off ir |
+| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | sign-off power |
+| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | sign-off goals |
+| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | power by class (runs c01, c03) |
+| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | own check |
+| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | own check |
+| spare cells | | | | | 392 in 28 groups | cell account |
+| starting utilization | 53 % (A0, B0); the outline (grade, C0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | own check |
+| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | own check |
+| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | bench workload |
+| LANES | 2 to 6 | 2 | 2 | 2 | 2 | bench workload |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off equiv, rtl; own check (B0, grade, C0) |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | sign-off coverage |
+| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | own check |
+| no control output unknown after reset | none | none (4 start states) | none | none | none | own check |
 
 The sign-off's size check counts 80,069 cells of the synthesized netlist,
-buffers and ties aside, on all three. The transition figures of A0 and B0 are the B0 script's own
-reports; the grade's is the sign-off command's. Power and drop rest on the
+buffers and ties aside, on A0, B0 and the grade, and 73,609 on C0. The
+transition figures of A0 and B0 are the B0 script's own reports; the grade's
+and C0's are the sign-off command's. C0's figures are those of run c03, whose
+final database release 1.2 rebuilt byte for byte; its own checks add the
+macro gates' clock-gating checks and the macro lead budget. Power and drop rest on the
 SRAMs' typical-only views and the specification's macro powers, so they are
 estimates (doc/integration.rst). The design is larger than planned: the
 synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
@@ -108,12 +130,30 @@ placement-stage drop estimate with the sign-off's power model, its own checks,
 loop table and hand-off views (`make handoff-1ghz`), the crossing proofs and
 the unit's bench at its clock ratio (`tests/unit/cdc/run.sh --grade 1ghz`,
 10 passed), and unit proofs that all nine array reads that
-synthesis flags stay in range (tests/unit/ranges).
+synthesis flags stay in range (tests/unit/ranges). For revision C0: B0's
+power by class and the macro enables on the workload (run c01), the RTL
+change under `TRS_C0` (17 macro clock gates, gated correlation accumulators,
+gated solver, spread and covariance pipelines), the gate unit test and the
+enable probe, its specification section and review rows C0-1 to C0-5, its own
+build, layout with spares and without the placer's repair cells, closure under
+B0's bars through B0's ECO stage, both power goals (39.4 mW and 14.8 mW
+against 46 and 18.4), the drop over the last filter design and the chip's
+share, its own checks, hand-off views and loop table, and CI's flow through
+placement (runs c01 to c03, release 1.2).
 
 Open:
 
-- Five mutants survive the design's bench (3 of 30 in all logic, 2 of 20 in
-  control), and the bench gaps listed in doc/verification.rst stand.
+- C0's mutant bar: the locked bench catches 24 of 30 over all modules (80 %,
+  at least 85 %). The survivors are three of B0's (0, 1, 23), a low
+  partial-product bit of lane 0 (9), and two clock-gate changes that change
+  nothing at the clock edges (26, 30), whose kinds tests/unit/gates catches;
+  the bench is locked for C0 and the sign-off's proofs stop at 20 s
+  (signoff/pending, runs/c03.rst). Two attempts were made on the bar (a longer
+  proof budget, which the check does not take, and unit tests, which it does
+  not count).
+- Five mutants survive the design's bench on A0, B0 and the grade (3 of 30 in
+  all logic, 2 of 20 in control), and the bench gaps listed in
+  doc/verification.rst stand.
 - The lemma-free crossing proofs `held` (depth 2) and `duplicates` (depth 4)
   stay undecided within their hour, so `tests/unit/cdc/run.sh` with the
   proofs fails on them; both checks are proved at depth 8 with lemmas. 3 of
@@ -130,19 +170,28 @@ Open:
   leaves out the clock tree's buffers (about 2.6 mW).
 - The grade's worst setup path is a report-port path under the locked 610 ps
   budget, at +19.1 ps; the grade has less setup margin than A0 (+40.3 ps).
+- C0's power and drop rest on the macros' Liberty, which charges every clock
+  edge: 41 mW of the 46.5 mW saved is that energy. Its drop over the last
+  filter design is a static average over 2.57 us; shorter peaks are not
+  analysed. The input stream (1.89 mW) and the clk_fe FIFO words (0.43 mW)
+  stay ungated.
+- C0 leads its macros' clocks by up to +37.6 ps at SS, 4.5 ps more than B0's
+  largest, within the budget that the own check sets (B0's span with 10 ps
+  either side). Its recovered placement has 14,000 fewer cells than A0 but
+  about the same cell area (doc/floorplan.rst, Revision C0).
 
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---|---|---|---|---|---|
 | doc/specification.rst | the specification: data flow, units, memories, budgets, clocks, resets, test, floorplan, power, and each unit's section |
 | doc/interface.rst | everything seen at the ports and registers |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/verification.rst | the testbench's plan, runs and checks |
 | doc/floorplan.rst | the floorplan, grid, scan, cell account and clock skew as built |
-| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks, and its use as the 1 GHz grade's last stage |
+| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks, and its use as the last stage of the 1 GHz grade and of revision C0 |
 | doc/integration.rst | the hand-off views, supplies, pins, clocks and port budgets for chip integration |
-| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage, at 900 MHz and 1 GHz |
+| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage, at 900 MHz, at 1 GHz and in revision C0 |
 | runs/ | the run table (runs.csv), sign-off figures (signoff.csv) and a record of each decisive run |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
@@ -157,11 +206,13 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the top-level bench, the unit benches
-and the array-range proofs, the sign-off command's function checks, and, for
-A0 and for the 1 GHz grade, the flow through detailed placement with its
-floorplan and scan check, the equivalence proof of the placed netlist and the
-early sign-off. It ends with one line `N passed, N failed`.
+It runs the reference model's tests, the top-level bench on A0's and on
+revision C0's RTL, C0's enable probe, the unit benches (the macro and
+register gate test among them) and the array-range proofs, the sign-off
+command's function checks for A0 and for C0, and, for A0, the 1 GHz grade and
+C0, the flow through detailed placement with its floorplan and scan check,
+the equivalence proof of the placed netlist and the early sign-off. It ends
+with one line `N passed, N failed`.
 
 `make signoff` builds every stage of A0 to GDS from an empty build folder,
 runs the B0 ECO on it, and runs the sign-off command and the project's own
@@ -173,5 +224,11 @@ stage, and runs the sign-off command (`signoff/hatvan_trs_1ghz.toml`) and the
 own checks on it; `make handoff-1ghz` and `make loop-timing-1ghz` follow.
 `make trial-1ghz` repeats the grade's feasibility trial and
 `make power-estimate-1ghz` its drop estimate at placement (about 45 minutes).
+`make signoff-c0` builds revision C0 in `build/c0` from an empty folder, from
+its own synthesis (`TRS_C0`), through B0's ECO stage, and runs the sign-off
+command (`signoff/hatvan_trs_c0.toml`) and the own checks on it;
+`make signoff-window-c0` reads its power and drop over the last filter design,
+and `make handoff-c0`, `make loop-timing-c0` and `make power-classes-c0`
+follow.
 A sign-off session holds 10 to 15 GB: run at most two at once. Build output
 goes to `build/`.
