@@ -132,3 +132,11 @@ release build (632 MB with three SPEF files of 163 MB), and ``make
 loop-timing-c0`` its loop table (doc/loop_timing.rst). The views of A0, B0
 and the grade are those of release 1.1 byte for byte, since their databases
 are.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit d74ea81 with an empty HOME, after the
+release's sign-offs had finished: 10 passed, 0 failed, in 1,387 s. The steps
+added for C0 took 4 s (its bench), 38 s (the probe), 224 s (its function
+sign-off checks) and 237 s (its flow through placement).
