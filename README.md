@@ -230,5 +230,6 @@ command (`signoff/hatvan_trs_c0.toml`) and the own checks on it;
 `make signoff-window-c0` reads its power and drop over the last filter design,
 and `make handoff-c0`, `make loop-timing-c0` and `make power-classes-c0`
 follow.
-A sign-off session holds 10 to 15 GB: run at most two at once. Build output
+A sign-off session holds 10 GB and more, and in release 1.2 two at once
+beside other work ran out of the machine's 48 GB: run them one at a time. Build output
 goes to `build/`.
