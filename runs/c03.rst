@@ -145,8 +145,12 @@ Attempts on the bar:
    correlator bench on C0's RTL with a must-fail copy whose accumulator gates
    open whenever a slot is addressed. They catch 26's, 30's and 93's kinds,
    but the sign-off counts only benches of the top.
-3. Not tried: a third attempt needs a run of the top-level bench that sees a
-   partial-product bit of one lane (9) or the three survivors shared with B0,
-   and the bench is locked for C0.
+3. An own bench of the same top (``[[extra_bench]]``) was weighed and not
+   written. It counts for the bar but not at a release, and it could catch at
+   most one more survivor: 1 and 23 change no port output, 0 none in any state
+   that LANES = 2 reaches (doc/verification.rst, Mutants), and 26 and 30 change
+   nothing at the clock edges, so only 9 is left, which would give 25 of 30
+   (83 %), still short of 26. The locked bench itself is not changed in this
+   job.
 
 The bar stays open in ``signoff/pending`` with the figure above.
