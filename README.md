@@ -148,9 +148,10 @@ Open:
   partial-product bit of lane 0 (9), and two clock-gate changes that change
   nothing at the clock edges (26, 30), whose kinds tests/unit/gates catches;
   the bench is locked for C0 and the sign-off's proofs stop at 20 s
-  (signoff/pending, runs/c03.rst). Two attempts were made on the bar (a longer
-  proof budget, which the check does not take, and unit tests, which it does
-  not count).
+  (signoff/pending, runs/c03.rst). Three attempts were made on the bar: a
+  longer proof budget, which the check does not take; unit tests, which it
+  does not count; and an own bench of the top, weighed and not written, since
+  it could catch only survivor 9 (25 of 30) and does not count at a release.
 - Five mutants survive the design's bench on A0, B0 and the grade (3 of 30 in
   all logic, 2 of 20 in control), and the bench gaps listed in
   doc/verification.rst stand.
