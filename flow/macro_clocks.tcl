@@ -74,19 +74,18 @@ proc above_leaves {port} {
 set clock_buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set macro_clock_buffers {}
 set macro_clock_nets {}
-set candidates {}
+set ::tap_candidates {}
 set index 0
-foreach entry $macro_clock_pins {
-  lassign $entry inst_name pin_name port
-  set term [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [centre_of [$term getBBox]] pin_x pin_y
-  if {![dict exists $candidates $port]} {
-    dict set candidates $port [above_leaves $port]
-  }
 
+# the net one stage above the leaves of a clock port with the load nearest to a point: the net,
+# the distance and the load's place, in database units; the first of equals wins
+proc nearest_tap {port pin_x pin_y what} {
+  if {![dict exists $::tap_candidates $port]} {
+    dict set ::tap_candidates $port [above_leaves $port]
+  }
   set best ""
   set best_distance 0
-  foreach net [dict get $candidates $port] {
+  foreach net [dict get $::tap_candidates $port] {
     foreach load [$net getITerms] {
       lassign [centre_of [[$load getInst] getBBox]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -98,8 +97,16 @@ foreach entry $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "no net one stage above the leaves of $port for $inst_name/$pin_name"
+    error "no net one stage above the leaves of $port for $what"
   }
+  list $best $best_distance {*}$best_place
+}
+
+foreach entry $macro_clock_pins {
+  lassign $entry inst_name pin_name port
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre_of [$term getBBox]] pin_x pin_y
+  lassign [nearest_tap $port $pin_x $pin_y $inst_name/$pin_name] best best_distance tap_x tap_y
 
   set name "macro_clock_$index"
   set buffer [odb::dbInst_create $block $clock_buffer_master $name]
@@ -108,7 +115,6 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $term connect $net
-  lassign $best_place tap_x tap_y
   $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   lappend macro_clock_buffers $name
@@ -132,24 +138,7 @@ foreach entry $macro_clock_gates {
   set term [[$block findInst $inst_name] findITerm $pin_name]
   lassign [centre_of [$term getBBox]] pin_x pin_y
   if {![dict exists $gate_feeds $inst_name]} {
-    if {![dict exists $candidates $port]} {
-      dict set candidates $port [above_leaves $port]
-    }
-    set best ""
-    set best_distance 0
-    foreach net [dict get $candidates $port] {
-      foreach load [$net getITerms] {
-        lassign [centre_of [[$load getInst] getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "no net one stage above the leaves of $port for $gate_name"
-    }
+    lassign [nearest_tap $port $pin_x $pin_y $gate_name] best best_distance
 
     # the tree buffer that drives the tap net, and the net above it
     set driver ""
