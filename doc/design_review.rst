@@ -6,8 +6,9 @@ working concrete cases through it. The table lists each fault found, its
 severity, the fix that the specification now carries, and the test or run that
 covers it. A second review of the plan added the cases R2-1 to R2-5, and the
 review of the speed grade plan added SG-1 to SG-4 and the lesser points after
-them, and the review of revision C0's plan C0-1 to C0-5 and theirs. The last
-column says what has been run so far.
+them, the review of revision C0's plan C0-1 to C0-5 and theirs, and the
+review of revision C1's plan C1-1 to C1-5 and theirs. The last column says
+what has been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,78 @@ column says what has been run so far.
        than its own repair on the same netlist), worst transition 85.0 ps
        after the ECO stage; the tree nets' load is kept by a buffer a macro
        (C0-2).
+   * - C1-1
+     - The plan added a run for the flags to the twelve of C0's bench. The
+       sign-off command allows twelve runs, so C1's design check fails, and
+       a thirteenth bench does not count at a release.
+     - serious
+     - The flag steps are added to an existing run other than the workload,
+       whose filter cycles a held design would change.
+     - C1's sign-off design and bench checks with twelve runs, and the flag
+       steps' own lines in the run's log.
+   * - C1-2
+     - The report unit queues two packets and a readback leaves as soon as
+       its one word moves, so rpt_ready low for about six cycles while three
+       or four reads arrive fills the queue. A burst report ready in that
+       window waits, and a condition written from the RTL's queue sets the
+       bit. The planned check (the backpressure run leaves it clear) is
+       empty, since that run's reads come thousands of cycles from any
+       report.
+     - serious
+     - The specification defines the bit before the RTL, on burst reports
+       only (Hatvan-TRS specification, Revision C1). A near-miss step, reads
+       arriving at a burst report under an 8-cycle stall, must leave it
+       clear.
+     - The near-miss step and the flag steps of C1's bench, on the RTL and
+       both netlists.
+   * - C1-3
+     - With both readies held the second design waits for its commit and
+       later bursts wait behind it, so only one report reaches the report
+       unit and REPORT_HELD never sets. A STATUS read while rpt_ready is low
+       cannot come back on the held stream, and the bench's readback
+       watchdog ends the run.
+     - serious
+     - One flag at a time, REPORT_HELD first with coef_ready high, then
+       COEF_HELD, and each ready released before its STATUS read. Both bits
+       are read before and after a core reset.
+     - The flag steps of C1's bench.
+   * - C1-4
+     - The coefficient unit's stream registers lie between the coefficient
+       RAM's pins and the east edge, and the spare grid point near them
+       falls in the RAM's keep-out, so the nearest groups are 20 to 50 um
+       away: 3 to 9 fF of wire, where an SDFHx1 or NAND2x1 reaches 90 ps at
+       SS at about 5.2 to 5.6 fF, with C0's worst data transition at 85 ps.
+     - serious
+     - A report on C0's database of every net that the patch taps or adds,
+       with its driver, length and transition at SS, comes first. Taps come
+       from x2 or buffered drivers or from fewer nets, and a long new net is
+       driven by a group's BUFx4.
+     - The tap report in C1's first run record and the sign-off's
+       electrical check on C1.
+   * - C1-5
+     - The ECO route of B0's stage moves neighbouring nets and clock trunks
+       on every layer and cannot lower the top layer on a routed database,
+       so a changed net on M6 or M7 cannot be rerouted without changing
+       those layers, and the frozen layers check fails.
+     - serious
+     - Held layers: in a session read from C0's DEF every other net, and each
+       changed net's wiring on V5 and above, is held as special wiring, only
+       the changed nets are routed, on M1 to M5, and their wiring is spliced
+       into the patched DEF. Nets are tapped or cut only where their wiring
+       lies on M1 to M5. ``signoff run --only frozen`` shows the layers
+       before the whole run.
+     - The sign-off's frozen check on C1 (layers V5 to M9, base_layers,
+       clock_tree).
+   * - C1, lesser
+     - The plan said two changes and listed three. C1 inherits C0's mutant
+       draw, whose clock-gate survivors no port-level test catches. The
+       flags cover the coefficient and report streams, not the front end.
+       New paths through spare gates take about 730 ps of the 1,076 ps at
+       SS. Exactly as written, REPORT_HELD must also see the last word of a
+       burst report still on the port when the queue's entry that held it
+       has been reused, which C0's registers do not record.
+     - minor
+     - Three changes: two bits and the version. The mutant bar is expected
+       to stay listed as C0's unless the draw moves. A third new register
+       records whether the word on the port belongs to a burst report.
+     - C1's sign-off mutants and slack checks; the flag steps of C1's bench.

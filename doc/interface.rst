@@ -164,7 +164,8 @@ addresses return 0.
 =========== ================ ==== ========================================= ===========
 Address     Name             Kind Fields                                    Reset
 =========== ================ ==== ========================================= ===========
-0x00        ID               RO   31:16 0x4854, 15:8 version 1,             as fields
+0x00        ID               RO   31:16 0x4854, 15:8 version (1 in A0  as fields
+                                  to C0, 2 in C1),
                                   3:0 LANES
 0x01        NUM_RB           RW   8:0 resource blocks a symbol, 1 to 273    273
 0x02        NUM_LAGS         RW   3:0 frequency lags K, 1 to 8              8
@@ -179,7 +180,9 @@ Address     Name             Kind Fields                                    Rese
 0x08        TARGET_START     RW   4:0 OFDM symbol of the first time target  0
 0x10        STATUS           RO   0 table valid, 1 burst open, 2 design     0
                                   running, 3 change pending, 4 history
-                                  valid, 5 filters valid
+                                  valid, 5 filters valid, and in C1 6
+                                  COEF_HELD, 7 REPORT_HELD (sticky; 0 in
+                                  A0 to C0)
 0x11        BURST_COUNT      RO   15:0 bursts ended, cancelled ones too     0
 0x12        DROPPED          RO   15:0 packets dropped                      0
 0x13        SEQUENCE_ERRORS  RO   15:0 symbols out of sequence              0

@@ -660,6 +660,60 @@ chip's own grid and package may add 1.13 % on VDD and 1.23 % on VSS
 (Integration notes, Supplies and power grid).
 
 
+Revision C1
+-----------
+
+``hatvan_trs_c1`` is revision C0 changed in metal alone, as a respin of C0's
+masks would be, and signed off under ``signoff/hatvan_trs_c1.limits.toml``,
+which holds C0's bars, outline and both power goals, so C1 is a drop-in for
+B0 and C0. The register map changes in three fields:
+
+- STATUS bit 6, COEF_HELD: set when a finished coefficient set waits for its
+  commit while words of the earlier set are still on the coefficient stream.
+- STATUS bit 7, REPORT_HELD: set when a burst's report (designed or cancelled)
+  is ready while a word of an earlier burst's report has not left the port.
+  Readback replies do not count.
+- The ID register's version field reads 2.
+
+Both bits are sticky and clear only with the core reset, like the counters.
+Revisions A0 to C0 read 0 in both bits and version 1.
+
+A coefficient set is finished when the solver's last write for it is in, and
+it waits for its commit until the previous set has left the coefficient port
+whole. A set leaves in about 100 cycles and the next design ends more than
+2,000 cycles later, so ordinary stalls of coef_ready never set COEF_HELD; it
+means that the channel estimator held coef_ready low for most of a filter
+design. The bit is set at the end of the first cycle in which a set waits for its commit
+while a word of the earlier set is still held in the coefficient unit (being
+read, in its output or skid register, or on the port with coef_valid high).
+A commit that waits only for the solver's last write does not set it.
+
+A burst's report is ready from the cycle in which the controller offers it to
+the report unit until the unit takes it. A word of an earlier burst's report
+has not left the port while that report is queued in the report unit, or the
+word is in the port's skid register, or on the port with rpt_valid high up to
+the clock edge at which it is taken. REPORT_HELD is set at the end of the
+first cycle in which both hold. Burst
+reports are thousands of cycles apart, so the bit means that the neighbour
+held rpt_ready low for most of a burst. Readback replies neither set the bit
+nor keep it clear: the report unit queues two packets, and a few back-to-back
+reads under an 8-cycle stall fill it, so a burst report may wait behind
+readbacks without setting the bit.
+
+Together the two bits name a hang between the block and either downstream
+neighbour by one register read after the fact. No flag covers the front end,
+whose stalls the counters and the hold rules already show. Cycle counts,
+taps, reports and every other register stay as in C0.
+
+C1's start is C0's final routed database. Every cell of C0 keeps its master
+and place, spares and fill included, and the wires and vias from V5 up stay as
+they are: only M1 to M5 and the vias V1 to V4 change, nine masks. The RTL
+change and the bench change are patches in ``eco/`` that make applies to
+copies in ``build/c1`` (``make c1-sources``), and C1's design file
+``design_c1.json`` names the copies, with C0's macro set. C0's RTL, the
+locked bench and the scripts of A0, B0, the grade and C0 are unchanged.
+
+
 .. include:: spec/internal.rst
 
 .. include:: spec/cdc.rst
