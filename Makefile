@@ -12,6 +12,7 @@ include flow/handoff.mk
 include eco/b0.mk
 include grade/1ghz.mk
 include c0/c0.mk
+include c1/c1.mk
 
 # the sign-off configuration of this build, and what it is given on the command line
 SIGNOFF_CONFIG = $(DESIGN_NAME)
