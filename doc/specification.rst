@@ -683,10 +683,13 @@ it waits for its commit until the previous set has left the coefficient port
 whole. A set leaves in about 100 cycles and the next design ends more than
 2,000 cycles later, so ordinary stalls of coef_ready never set COEF_HELD; it
 means that the channel estimator held coef_ready low for most of a filter
-design. The bit is set at the end of the first cycle in which a set waits for its commit
-while a word of the earlier set is still held in the coefficient unit (being
-read, in its output or skid register, or on the port with coef_valid high).
-A commit that waits only for the solver's last write does not set it.
+design. The bit is set at the end of the first cycle in which a set waits for
+its commit while coef_valid is high. A word on the port in that cycle belongs
+to the earlier set, since the waiting set is sent only after its commit. Every
+word of the earlier set passes the port, and the commit waits until the last
+one has left, so a wait behind words still being read or in the skid register
+sets the bit too, at the latest when the last word is on the port. A commit
+that waits only for the solver's last write does not set it.
 
 A burst's report is ready from the cycle in which the controller offers it to
 the report unit until the unit takes it. A word of an earlier burst's report

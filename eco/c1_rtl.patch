@@ -70,11 +70,11 @@
      end
    end
  
-+  // sticky: a finished set waits behind words of the earlier one
++  // sticky: a finished set waits while a word of the earlier one is on the port
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      coef_held <= 1'b0;
-+    end else if (commit_waiting && !stream_idle) begin
++    end else if (commit_waiting && coef_valid) begin
 +      coef_held <= 1'b1;
 +    end
 +  end
