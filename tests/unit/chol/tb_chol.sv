@@ -71,6 +71,9 @@ module tb_chol;
 
   trs_sram_32x46 u_matrix_mem0 (
     .clk   (clk),
+`ifdef TRS_C0
+    .test_enable (1'b0),
+`endif
     .ren   (mtx_ren[0]),
     .raddr (mtx_raddr[4:0]),
     .rdata (mtx_rdata[45:0]),
@@ -82,6 +85,9 @@ module tb_chol;
 
   trs_sram_32x46 u_matrix_mem1 (
     .clk   (clk),
+`ifdef TRS_C0
+    .test_enable (1'b0),
+`endif
     .ren   (mtx_ren[1]),
     .raddr (mtx_raddr[9:5]),
     .rdata (mtx_rdata[91:46]),

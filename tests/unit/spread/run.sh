@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# unit benches of trs_spread and trs_cov, then the tracking check
+# unit benches of trs_spread and trs_cov on A0's and on revision C0's RTL, then the tracking check
 set -uo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 rtl="${RTL_DIR:-$root/rtl}"
 build="${BUILD_DIR:-$root/build/spread}"
+build_c0="${BUILD_DIR_C0:-$root/build/unit_c0_spread}"
 passed=0
 failed=0
 
@@ -39,28 +40,99 @@ if [ $status -eq 0 ]; then
 fi
 record "vectors match the models" $status
 
-# benches
-for bench in spread cov; do
+# build bench $1 from RTL folder $2 into object folder $3, with any further options
+build_bench() {
+  local bench="$1"
+  local sources="$2"
+  local objects="$3"
+  shift 3
+  local files
   case $bench in
-    spread) sources="$rtl/trs_spread_mul.sv $rtl/trs_spread_div.sv $rtl/trs_spread_cordic.sv $rtl/trs_spread.sv" ;;
-    cov) sources="$rtl/trs_cov.sv" ;;
+    spread) files="$sources/trs_spread_mul.sv $sources/trs_spread_div.sv $sources/trs_spread_cordic.sv $sources/trs_spread.sv" ;;
+    cov) files="$sources/trs_cov.sv" ;;
   esac
-  rm -rf "$build/obj_$bench"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --x-assign unique --x-initial unique \
-    -I"$rtl" --top-module "tb_$bench" \
-    -Mdir "$build/obj_$bench" "$rtl/trs_pkg.sv" $sources "$here/tb_$bench.sv" > "$build/build_$bench.log" 2>&1
+  rm -rf "$objects"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --x-assign unique --x-initial unique "$@" \
+    -I"$sources" --top-module "tb_$bench" \
+    -Mdir "$objects" "$sources/trs_pkg.sv" $files "$here/tb_$bench.sv" > "$objects.log" 2>&1
+}
+
+# one run of bench $1 from object folder $2 with random initial state $3 into log $4;
+# passes only with exit 0 and the pass line
+run_bench() {
+  timeout 120 "$2/Vtb_$1" +vectors="$here/vectors" +verilator+rand+reset+2 +verilator+seed+"$3" > "$4" 2>&1
+  local status=$?
+  grep -q "$1 bench PASSED" "$4" || status=1
+  return $status
+}
+
+# benches on A0's RTL
+for bench in spread cov; do
+  build_bench "$bench" "$rtl" "$build/obj_$bench"
   status=$?
   if [ $status -eq 0 ]; then
-    "$build/obj_$bench/Vtb_$bench" +vectors="$here/vectors" +verilator+rand+reset+2 +verilator+seed+7 \
-      > "$build/run_$bench.log" 2>&1
+    run_bench "$bench" "$build/obj_$bench" 7 "$build/run_$bench.log"
     status=$?
-    grep -q "$bench bench PASSED" "$build/run_$bench.log" || status=1
     grep -E "^ERROR|^$bench:" "$build/run_$bench.log"
   else
-    tail -20 "$build/build_$bench.log"
+    tail -20 "$build/obj_$bench.log"
   fi
   record "$bench bench" $status
 done
+
+# benches on revision C0's RTL, where the benches tie test_enable low. A pin left
+# unconnected is an error here, since as a warning it lets the build go on with the pin
+# undriven. A second seed starts the registers that C0 resets through their clock gates
+# from another random state.
+c0_options=(-DTRS_C0 -Werror-PINMISSING "$rtl/trs_clock_gate.sv" "$root/sim/cells/ICGx4_ASAP7_75t_R.sv")
+mkdir -p "$build_c0"
+for bench in spread cov; do
+  build_bench "$bench" "$rtl" "$build_c0/obj_$bench" "${c0_options[@]}"
+  status=$?
+  record "C0 $bench bench build" $status
+  if [ $status -ne 0 ]; then
+    tail -20 "$build_c0/obj_$bench.log"
+    continue
+  fi
+  for seed in 7 8; do
+    run_bench "$bench" "$build_c0/obj_$bench" $seed "$build_c0/run_${bench}_$seed.log"
+    status=$?
+    grep -E "^ERROR|^$bench:" "$build_c0/run_${bench}_$seed.log"
+    record "C0 $bench bench, seed $seed" $status
+  done
+done
+
+# a broken C0 copy of a bench's RTL, which must fail the bench with an error of its own
+# $1 bench, $2 copy folder, $3 file, $4 sed edit
+must_fail() {
+  local copy="$2"
+  local name
+  name="$(basename "$copy")"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl"/*.sv "$copy/"
+  if ! sed -i "$4" "$copy/$3" || cmp -s "$rtl/$3" "$copy/$3"; then
+    record "the edit of $name applies to $3" 1
+    return
+  fi
+  if ! build_bench "$1" "$copy" "$copy/obj" "${c0_options[@]}"; then
+    record "$name builds" 1
+    return
+  fi
+  run_bench "$1" "$copy/obj" 7 "$copy/run.log"
+  local status=$?
+  grep -m 1 -E "^ERROR" "$copy/run.log"
+  [ $status -ne 0 ] && grep -q "^ERROR" "$copy/run.log"
+  record "C0 $1 bench fails on $name" $?
+}
+
+# estimates loaded on a low-power burst too
+must_fail spread "$build_c0/low_power_update" trs_spread.sv \
+  "s/assign result_update = rst_n \&\& state == S_FINISH \&\& !power_low;/assign result_update = rst_n \&\& state == S_FINISH;/"
+
+# the third read stage's gate opened by its own valid, a cycle late
+must_fail cov "$build_c0/late_stage_gate" trs_cov.sv \
+  "s/stage3.valid, stage2.valid, stage1.valid/stage3.valid, stage3.valid, stage1.valid/"
 
 # estimates against the physical parameters
 python3 "$here/track.py"

@@ -69,6 +69,9 @@ module tb_cov;
   trs_cov dut (
     .clk          (clk),
     .rst_n        (rst_n),
+`ifdef TRS_C0
+    .test_enable  (1'b0),
+`endif
     .start        (start),
     .done         (done),
     .doppler_code (doppler_code),

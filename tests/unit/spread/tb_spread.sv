@@ -54,6 +54,9 @@ module tb_spread #(
   trs_spread dut (
     .clk           (clk),
     .rst_n         (rst_n),
+`ifdef TRS_C0
+    .test_enable   (1'b0),
+`endif
     .start         (start),
     .done          (done),
     .low_power     (low_power),
