@@ -8,12 +8,22 @@ out=${BENCH_OUT:-build/sim}
 mkdir -p "$out"
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 defines=$(python3 -c "import json; print(' '.join('+define+' + d for d in json.load(open('$design')).get('defines') or []))")
-# kit cells that a revision's RTL instantiates beyond those that the bench's file list names
-cells=$(python3 -c "import json; print(' '.join(['sim/cells/ICGx8DC_ASAP7_75t_L.sv'] if json.load(open('$design')).get('defines') else []))")
+# the design file's RTL and bench with the macro models and the kit cells that the RTL
+# instantiates, so that a revision whose sources are patched copies runs those copies
+list=$out/files.f
+python3 - "$design" > "$list" <<'EOF'
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
+lines = list(design['files']) + sorted(glob.glob('sim/macros/*.sv')) + ['sim/cells/ICGx4_ASAP7_75t_R.sv']
+if design.get('defines'):
+    lines.append('sim/cells/ICGx8DC_ASAP7_75t_L.sv')
+lines += ['+incdir+' + folder for folder in design['bench']['inc']] + list(design['bench']['files'])
+print('\n'.join(lines))
+EOF
 status=0
 while read -r args; do
   log=$out/$(echo "$args" | tr -d '+' | tr ' =' '_-').log
-  poppy sim -f tb/bench.f $cells $defines --top hatvan_trs_tb --timescale 1ns/1ps $args +period_ns=$period > "$log" 2>&1
+  poppy sim -f "$list" $defines --top hatvan_trs_tb --timescale 1ns/1ps $args +period_ns=$period > "$log" 2>&1
   code=$?
   last=$(tail -n 1 "$log")
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
