@@ -9,9 +9,10 @@ from model import packets as pk
 from model import tables
 from model.channel import Channel, constant_symbol
 from model.hatvan_model import (ALPHA, BURST_COUNT, CLAMP_COUNT, CLASS_SEP, DOPPLER_NOISE, DROPPED,
-                                FILTER_CYCLES, FULL_MASK, ID, LOW_POWER_COUNT, NOISE_FLOOR, NUM_LAGS,
-                                NUM_RB, POWER_MIN, SEQUENCE_ERRORS, SPREAD, STATUS, SYMBOL_CYCLES,
-                                TARGET_START, TRS_POS, HatvanModel)
+                                FILTER_CYCLES, FULL_MASK, HOLD_COEF, HOLD_REPORT, HOLD_STALLS, ID,
+                                LOW_POWER_COUNT, NOISE_FLOOR, NUM_LAGS, NUM_RB, POWER_MIN,
+                                SEQUENCE_ERRORS, SPREAD, STATUS, SYMBOL_CYCLES, TARGET_START, TRS_POS,
+                                HatvanModel)
 from model.tables import SYMBOL_SECONDS
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -21,10 +22,10 @@ COUNTERS = (STATUS, BURST_COUNT, DROPPED, SEQUENCE_ERRORS, CLAMP_COUNT, LOW_POWE
 
 
 class Case:
-    def __init__(self, name, description):
+    def __init__(self, name, description, c1=False):
         self.name = name
         self.description = description
-        self.model = HatvanModel()
+        self.model = HatvanModel(c1=c1)
         self.lines = []
         self.burst_index = 0
 
@@ -42,6 +43,10 @@ class Case:
     def wait(self):
         self.lines.append(f"R {self.model.packets}")
         self.model.wait(self.model.packets)
+
+    def hold(self, holds):
+        self.lines.append(f"H {holds}")
+        self.model.hold(holds)
 
     def table(self, words=None):
         self.send(pk.table_load(0, tables.table_words() if words is None else words))
@@ -73,14 +78,18 @@ class Case:
         (folder / "stimulus.txt").write_text(header + "\n".join(self.lines) + "\n")
         coef = [f"{word:016x}" for words in self.model.coef_sets for word in words]
         (folder / "expected_coef.txt").write_text(header + "".join(line + "\n" for line in coef))
-        report = []
-        for entry in self.model.reports:
-            for last, word, mask in entry["words"]:
-                line = f"{last} {word:016x}"
-                if mask != FULL_MASK:
-                    line += f" mask {mask:016x}"
-                report.append(line)
-        (folder / "expected_report.txt").write_text(header + "".join(line + "\n" for line in report))
+        (folder / "expected_report.txt").write_text(header + report_text(self.model))
+
+
+def report_text(model):
+    report = []
+    for entry in model.reports:
+        for last, word, mask in entry["words"]:
+            line = f"{last} {word:016x}"
+            if mask != FULL_MASK:
+                line += f" mask {mask:016x}"
+            report.append(line)
+    return "".join(line + "\n" for line in report)
 
 
 def moderate(seed, level=-12.0):
@@ -444,11 +453,164 @@ load, NUM_RB = 20 and NUM_LAGS = 4, two bursts. Channel: Jakes Doppler 300 Hz,
 BUILDERS = [workload, backpressure, config, errors, small, uneven, levels, holds, degenerate, cancel, resets]
 
 
+# revision C1: ID version 2 and the sticky stall flags, read by C1's bench from the folder c1
+C1_FOLDER = "c1"
+FLAG_NUM_RB = 20
+
+# clk_fe cycles: a design ends within 4,000 clk_core cycles (2,200 clk_fe) of its burst's last
+# word, and a coefficient set leaves in about 100 clk_core cycles
+DESIGN_IDLE = 3000
+SET_IDLE = 200
+
+# reads that follow a 20-RB burst's last word by 1,250 to 1,300 clk_fe cycles reach the report
+# unit as its burst report is offered, as C1's bench measured on C1's RTL. Each group of reads
+# starts at another point of that window, and the bench fails when no report falls inside a group
+NEAR_MISS_IDLES = (1255, 1270, 1285)
+NEAR_MISS_READS = 16
+
+
+def report_held():
+    case = Case("report_held", f"""
+rpt_ready held low from before a burst until after the designs of three
+bursts, with coef_ready high, so that the second and third burst reports are
+offered while the first one's words are held: REPORT_HELD is set, COEF_HELD
+stays clear. NUM_RB = {FLAG_NUM_RB}. Channel: Jakes Doppler 300 Hz, 300 ns rms, 20 dB SNR,
+-12 dBFS, seed 1414.
+""", c1=True)
+    case.table()
+    case.write(NUM_RB, FLAG_NUM_RB)
+    case.read(STATUS)
+    case.wait()
+    case.idle(SET_IDLE)
+    case.note("rpt_ready low across three bursts")
+    case.hold(HOLD_REPORT)
+    channel = moderate(1414)
+    for _ in range(3):
+        case.burst(channel, FLAG_NUM_RB)
+    case.idle(DESIGN_IDLE)
+    case.hold(0)
+    case.wait()
+    case.read(STATUS)
+    return case
+
+
+def coef_held():
+    case = Case("coef_held", f"""
+coef_ready held low from before a burst until after the design of the next
+one, with rpt_ready high, so that the second set waits for its commit while
+the first one's words are held: COEF_HELD is set, REPORT_HELD stays clear.
+NUM_RB = {FLAG_NUM_RB}. Channel: Jakes Doppler 300 Hz, 300 ns rms, 20 dB SNR, -12 dBFS,
+seed 1515.
+""", c1=True)
+    case.table()
+    case.write(NUM_RB, FLAG_NUM_RB)
+    case.read(STATUS)
+    case.wait()
+    case.idle(SET_IDLE)
+    case.note("coef_ready low across a design")
+    case.hold(HOLD_COEF)
+    channel = moderate(1515)
+    for _ in range(2):
+        case.burst(channel, FLAG_NUM_RB)
+    case.idle(DESIGN_IDLE)
+    case.hold(0)
+    case.wait()
+    case.read(STATUS)
+    return case
+
+
+def near_miss():
+    case = Case("near_miss", f"""
+rpt_ready low for 8 cycles in every 9 while groups of {NEAR_MISS_READS} STATUS reads arrive
+around each of three burst reports, so that readbacks fill the report unit's
+queue as the burst report is offered: REPORT_HELD stays clear. NUM_RB = {FLAG_NUM_RB}.
+Channel: Jakes Doppler 300 Hz, 300 ns rms, 20 dB SNR, -12 dBFS, seed 1616.
+""", c1=True)
+    case.table()
+    case.write(NUM_RB, FLAG_NUM_RB)
+    case.read(STATUS)
+    case.wait()
+    case.hold(HOLD_STALLS)
+    channel = moderate(1616)
+    for idle in NEAR_MISS_IDLES:
+        case.note(f"reads {idle} clk_fe cycles after the burst")
+        case.burst(channel, FLAG_NUM_RB)
+        case.idle(idle)
+        case.read(*[STATUS] * NEAR_MISS_READS)
+        case.wait()
+    case.hold(0)
+    case.read(STATUS)
+    return case
+
+
+def weak():
+    case = Case("weak", f"""
+Two bursts at -36 dBFS per rail, so that the spread estimator keeps the lowest
+bits of the correlation sums and a bias of a few units in every product of an
+antenna shows in the noise share and the taps. NUM_RB = {FLAG_NUM_RB}. Channel: Jakes
+Doppler 300 Hz, 300 ns rms, 20 dB SNR, seed 1313.
+""", c1=True)
+    case.table()
+    case.write(NUM_RB, FLAG_NUM_RB)
+    channel = moderate(1313, level=-36.0)
+    for _ in range(2):
+        case.burst(channel, FLAG_NUM_RB)
+    case.wait()
+    case.read(*COUNTERS)
+    return case
+
+
+C1_BUILDERS = [report_held, coef_held, near_miss, weak]
+
+
+# the C1 model's report words for a case of the other revisions, or None where they are the same
+def c1_report(folder):
+    text = (folder / "stimulus.txt").read_text()
+    model = HatvanModel(c1=True)
+    for line in text.splitlines():
+        tokens = line.split()
+        if not tokens or tokens[0].startswith("#"):
+            continue
+        if tokens[0] == "W":
+            model.word(int(tokens[1]), int(tokens[2], 16))
+        elif tokens[0] == "R":
+            model.wait(int(tokens[1]))
+        elif tokens[0] != "I":
+            raise ValueError(f"{folder}: stimulus line {line!r}")
+    coef = "".join(f"{word:016x}\n" for words in model.coef_sets for word in words)
+    if not (folder / "expected_coef.txt").read_text().endswith(coef):
+        raise ValueError(f"{folder}: the C1 model gives other coefficient sets")
+    header, _, expected = (folder / "expected_report.txt").read_text().partition("\n")
+    report = report_text(model)
+    return None if report == expected else f"{header}\n{report}"
+
+
+def write_c1(root):
+    out = root / C1_FOLDER
+    for build in C1_BUILDERS:
+        case = build()
+        case.save(out)
+        print(f"{C1_FOLDER}/{case.name}: {len(case.lines)} stimulus lines, {len(case.model.coef_sets)} sets, "
+              f"{case.model.packets} report packets")
+    for folder in sorted(root.iterdir()):
+        if folder.name == C1_FOLDER or not (folder / "stimulus.txt").exists():
+            continue
+        report = c1_report(folder)
+        if report is not None:
+            (out / folder.name).mkdir(parents=True, exist_ok=True)
+            (out / folder.name / "expected_report.txt").write_text(report)
+            print(f"{C1_FOLDER}/{folder.name}: expected reports of C1")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the test cases")
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--c1", action="store_true", help="revision C1's cases and expected reports only")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    if args.c1:
+        write_c1(args.out)
+        return
     for build in BUILDERS:
         if args.cases and build.__name__ not in args.cases:
             continue

@@ -5,6 +5,10 @@ from model import packets as pk
 LANES = 4
 FULL_MASK = (1 << 64) - 1
 
+# ID version field: 1 in A0 to C0, 2 in C1
+VERSION = 1
+VERSION_C1 = 2
+
 # registers
 ID = 0x00
 NUM_RB = 0x01
@@ -53,6 +57,16 @@ DESIGN_REGISTERS = (BURST_COUNT, CLAMP_COUNT, LOW_POWER_COUNT, SPREAD, DOPPLER_N
 # status bits that only settle once every design has ended
 STATUS_TIMED = 0b110110
 
+# C1's sticky stall flags
+STATUS_COEF_HELD = 6
+STATUS_REPORT_HELD = 7
+
+# downstream readies that a stimulus holds low. Stalls of rpt_ready for 8 cycles in 9 hold no
+# word for long and leave the flags as they are
+HOLD_COEF = 1
+HOLD_REPORT = 2
+HOLD_STALLS = 4
+
 
 def bytes_of(value):
     return [(value >> (8 * n)) & 0x1F for n in range(4)]
@@ -97,13 +111,15 @@ def pack_taps(taps):
 
 
 class HatvanModel:
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, c1=False):
         self.lanes = lanes
+        self.c1 = c1
         self.coef_sets = []
         self.reports = []
         self.packets = 0
         self.overflows = []
         self.bursts = []
+        self.holds = 0
         self.reset()
 
     def reset(self):
@@ -125,6 +141,12 @@ class HatvanModel:
         self.state = "header"
         self.packet = None
         self.pending = []
+        self.coef_held = False
+        self.report_held = False
+        self.sets_unsent = 0
+        self.bursts_unsent = 0
+        self.commit_blocked = False
+        self.reports_deferred = 0
 
     # stimulus
 
@@ -149,6 +171,19 @@ class HatvanModel:
             raise ValueError(f"wait for {count} report packets, only {self.packets} will come")
         if count == self.packets:
             self.pending = []
+
+    # a ready is held low from its point in the stimulus until its release, which lets every held
+    # word leave. The stimulus holds a ready only while its stream is quiet
+    def hold(self, holds):
+        self.holds = holds
+        if not holds & HOLD_COEF:
+            self.sets_unsent = 0
+            self.commit_blocked = False
+            for _ in range(self.reports_deferred):
+                self.offer_burst_report()
+            self.reports_deferred = 0
+        if not holds & HOLD_REPORT:
+            self.bursts_unsent = 0
 
     # parser
 
@@ -235,14 +270,22 @@ class HatvanModel:
         in_flight = bool(self.pending)
         counters = self.counters
         if address == ID:
-            return 0x48540100 | (self.lanes & 0xF), 0xFFFFFFF0
+            version = VERSION_C1 if self.c1 else VERSION
+            return 0x48540000 | version << 8 | (self.lanes & 0xF), 0xFFFFFFF0
         if address in WRITABLE:
             return self.shadow[address], 0xFFFFFFFF
         if address == STATUS:
             value = (int(self.table_valid) | int(self.burst_open) << 1
                      | int(self.change_pending) << 3 | int(self.history_valid) << 4
                      | int(self.filters_valid) << 5)
-            return value, 0xFFFFFFFF & ~(STATUS_TIMED if in_flight else 0)
+            mask = 0xFFFFFFFF & ~(STATUS_TIMED if in_flight else 0)
+            if self.c1:
+                value |= int(self.coef_held) << STATUS_COEF_HELD | int(self.report_held) << STATUS_REPORT_HELD
+                if self.holds & HOLD_COEF:
+                    mask &= ~(1 << STATUS_COEF_HELD)
+                if self.holds & HOLD_REPORT:
+                    mask &= ~(1 << STATUS_REPORT_HELD)
+            return value, mask
         if address in (SYMBOL_CYCLES, FILTER_CYCLES):
             return 0, 0xFFFF0000
         values = {
@@ -293,6 +336,20 @@ class HatvanModel:
         entry = self.emit("burst", [[int(n == 2), word, FULL_MASK] for n, word in enumerate(words)])
         entry["flags"] = flags
         self.pending.append(entry)
+
+        # a commit that waits stops the sequencer, so this report and every later one wait for
+        # the coefficient port's release
+        if self.commit_blocked:
+            self.reports_deferred += 1
+        else:
+            self.offer_burst_report()
+
+    # readbacks never set REPORT_HELD, so only burst reports are counted while the port is held
+    def offer_burst_report(self):
+        if self.holds & HOLD_REPORT:
+            if self.bursts_unsent:
+                self.report_held = True
+            self.bursts_unsent += 1
 
     # bursts
 
@@ -385,5 +442,10 @@ class HatvanModel:
             self.count("clamp_count")
         self.coef_sets.append(pack_taps(taps))
         self.filters_valid = True
+        if self.holds & HOLD_COEF:
+            if self.sets_unsent:
+                self.coef_held = True
+                self.commit_blocked = True
+            self.sets_unsent += 1
         flags = DESIGNED | (CLAMPED if clamps else 0)
         return flags, estimate, clamps

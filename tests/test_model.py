@@ -6,11 +6,12 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import chol, cov, fixed
+from model import chol, cov, fixed, gen_cases
 from model.channel import BURST_PERIOD_SECONDS, Channel, constant_symbol
 from model.fixed import PAIRS, WORD_RE_POWER
 from model.gen_cases import Case, moderate, step_table
-from model.hatvan_model import ALPHA, CLAMPED, DESIGNED, LOW_POWER, NOISE_FLOOR, NUM_RB
+from model.hatvan_model import (ALPHA, CLAMPED, DESIGNED, HOLD_COEF, HOLD_REPORT, HOLD_STALLS, ID, LOW_POWER,
+                                NOISE_FLOOR, NUM_RB, STATUS, STATUS_COEF_HELD, STATUS_REPORT_HELD)
 from model.tables import SYMBOL_SECONDS
 
 # test tolerances
@@ -22,6 +23,8 @@ FLAT_DOPPLER_CODE = 15
 FLAT_DELAY_CODE = 3
 FILTER_NMSE_DB = -15
 TAP_LIMIT = 32767 / 8192
+
+PRODUCT_SUM = fixed.product_sum
 
 
 def taps_of(words):
@@ -222,3 +225,153 @@ def test_designed_filters_interpolate(doppler_hz, delay_seconds):
     figures = f"time filters {time_nmse:.1f} dB, frequency filters {freq_nmse:.1f} dB"
     assert time_nmse <= FILTER_NMSE_DB, figures
     assert freq_nmse <= FILTER_NMSE_DB, figures
+
+
+# revision C1
+
+def c1_status(model):
+    word, mask = model.reports[-1]["words"][0][1:]
+    assert word >> 48 == 0x0210, f"last packet {word:016x} is no STATUS readback"
+    return word & 0xFFFFFFFF, mask & 0xFFFFFFFF
+
+
+def held_case(holds, bursts, reads=0):
+    case = Case("test", "", c1=True)
+    case.table()
+    case.write(NUM_RB, 10)
+    case.hold(holds)
+    channel = moderate(21)
+    for _ in range(bursts):
+        case.burst(channel, 10)
+        case.read(*[STATUS] * reads)
+    case.hold(0)
+    case.wait()
+    case.read(STATUS)
+    return case
+
+
+def test_c1_id_reads_version_2():
+    for c1, version in ((False, 1), (True, 2)):
+        case = Case("test", "", c1=c1)
+        case.read(ID)
+        word, mask = case.model.reports[-1]["words"][0][1:]
+        assert (word >> 8) & 0xFFFFFF == 0x485400 | version
+        assert mask & 0xFFFFFF00 == 0xFFFFFF00
+
+
+@pytest.mark.parametrize("holds, bursts, coef_held, report_held", [
+    (HOLD_REPORT, 3, 0, 1),
+    (HOLD_REPORT, 1, 0, 0),
+    (HOLD_COEF, 2, 1, 0),
+    (HOLD_COEF, 1, 0, 0),
+    (HOLD_COEF | HOLD_REPORT, 2, 1, 0),
+    (HOLD_STALLS, 3, 0, 0),
+])
+def test_c1_holds_set_one_flag(holds, bursts, coef_held, report_held):
+    value, mask = c1_status(held_case(holds, bursts).model)
+    assert (value >> STATUS_COEF_HELD) & 1 == coef_held
+    assert (value >> STATUS_REPORT_HELD) & 1 == report_held
+    assert mask == 0xFFFFFFFF
+
+
+# both readies held over two bursts, then coef_ready released alone
+def both_held_case():
+    case = Case("test", "", c1=True)
+    case.table()
+    case.write(NUM_RB, 10)
+    case.hold(HOLD_COEF | HOLD_REPORT)
+    channel = moderate(21)
+    for _ in range(2):
+        case.burst(channel, 10)
+    assert case.model.coef_held and not case.model.report_held
+    case.hold(HOLD_REPORT)
+    return case
+
+
+def test_c1_report_waits_behind_a_held_commit():
+    case = held_case(HOLD_COEF | HOLD_REPORT, 3)
+    assert case.model.coef_held and not case.model.report_held
+    case = both_held_case()
+    assert case.model.coef_held and case.model.report_held
+
+
+def test_c1_readbacks_leave_report_held_clear():
+    case = held_case(HOLD_STALLS, 2, reads=16)
+    readbacks = [entry for entry in case.model.reports if entry["kind"] == "readback"]
+    assert len(readbacks) == 33
+    for entry in readbacks:
+        word, mask = entry["words"][0][1:]
+        assert (word >> STATUS_REPORT_HELD) & 1 == 0
+        assert (mask >> STATUS_REPORT_HELD) & 1 == 1
+
+
+def test_c1_flags_clear_only_with_core_reset():
+    model = both_held_case().model
+    assert model.coef_held and model.report_held
+    model.hold(0)
+    model.reset()
+    assert not model.coef_held and not model.report_held
+    value, _ = model.register(STATUS)
+    assert value >> STATUS_COEF_HELD == 0
+
+
+def test_c1_flags_masked_while_held():
+    case = Case("test", "", c1=True)
+    case.hold(HOLD_COEF)
+    case.read(STATUS)
+    _, mask = c1_status(case.model)
+    assert (mask >> STATUS_COEF_HELD) & 1 == 0
+    assert (mask >> STATUS_REPORT_HELD) & 1 == 1
+
+
+def test_c1_cases_are_current():
+    for build in gen_cases.C1_BUILDERS:
+        case = build()
+        folder = gen_cases.CASES / gen_cases.C1_FOLDER / case.name
+        stimulus = (folder / "stimulus.txt").read_text().splitlines()[1:]
+        assert stimulus == case.lines, f"{folder} is older than its builder"
+        report = (folder / "expected_report.txt").read_text().partition("\n")[2]
+        assert report == gen_cases.report_text(case.model), f"{folder} is older than the model"
+
+
+def test_c1_reports_of_the_other_cases_are_current():
+    written = set()
+    for folder in sorted(gen_cases.CASES.iterdir()):
+        if folder.name == gen_cases.C1_FOLDER or not (folder / "stimulus.txt").exists():
+            continue
+        report = gen_cases.c1_report(folder)
+        own = gen_cases.CASES / gen_cases.C1_FOLDER / folder.name / "expected_report.txt"
+        if report is None:
+            assert not own.exists(), f"{own} is left over"
+        else:
+            assert own.read_text() == report, f"{own} is older than the model"
+            written.add(folder.name)
+    assert written == {"config", "workload"}
+
+
+# C0's mutant 9: bit 2 of lane 0's low partial product xi * yi[5:0] stuck at 0 takes 4 off the real
+# part of about half the products of antennas 0 and 1 (LANES = 2). The estimator scales every sum
+# so that the RE power has 18 bits, which drops that bias at -12 dBFS but not at -36 dBFS
+def lane0_bias(x, y):
+    re, im = PRODUCT_SUM(x, y)
+    bias = ((x[..., 0] * (y[..., 0] & 63)) & 4).sum(axis=0)
+    re = re.copy()
+    re[:2] -= bias[:2]
+    return re, im
+
+
+@pytest.mark.parametrize("level, seen", [(-12.0, False), (-36.0, True)])
+def test_weak_burst_shows_lane0_low_product_bit(monkeypatch, level, seen):
+    def outputs(bias):
+        if bias:
+            monkeypatch.setattr(fixed, "product_sum", lane0_bias)
+        case = Case("test", "")
+        case.table()
+        case.write(NUM_RB, gen_cases.FLAG_NUM_RB)
+        channel = moderate(1313, level=level)
+        for _ in range(2):
+            case.burst(channel, gen_cases.FLAG_NUM_RB)
+        monkeypatch.setattr(fixed, "product_sum", PRODUCT_SUM)
+        return gen_cases.report_text(case.model), case.model.coef_sets
+
+    assert (outputs(False) != outputs(True)) == seen
