@@ -680,16 +680,17 @@ Revisions A0 to C0 read 0 in both bits and version 1.
 
 A coefficient set is finished when the solver's last write for it is in, and
 it waits for its commit until the previous set has left the coefficient port
-whole. A set leaves in about 100 cycles and the next design ends more than
-2,000 cycles later, so ordinary stalls of coef_ready never set COEF_HELD; it
-means that the channel estimator held coef_ready low for most of a filter
-design. The bit is set at the end of the first cycle in which a set waits for
-its commit while coef_valid is high. A word on the port in that cycle belongs
-to the earlier set, since the waiting set is sent only after its commit. Every
-word of the earlier set passes the port, and the commit waits until the last
-one has left, so a wait behind words still being read or in the skid register
-sets the bit too, at the latest when the last word is on the port. A commit
-that waits only for the solver's last write does not set it.
+whole. A word is still on the coefficient stream while it waits on the port,
+coef_valid high and coef_ready low. COEF_HELD is set at the end of the first
+cycle in which a set waits for its commit while a word of the earlier set
+waits on the port; a word on the port in that cycle belongs to the earlier
+set, since the waiting set is sent only after its commit. A set leaves in
+about 100 cycles and the next design ends more than 2,000 cycles later, so
+ordinary stalls of coef_ready never set the bit, and a set waits for its
+commit behind the earlier one only when the channel estimator held coef_ready
+low for most of a filter design. A commit that waits only for the solver's
+last write, or for words that the channel estimator takes as they come, does
+not set it.
 
 A burst's report is ready from the cycle in which the controller offers it to
 the report unit until the unit takes it. A word of an earlier burst's report

@@ -70,11 +70,11 @@
      end
    end
  
-+  // sticky: a finished set waits while a word of the earlier one is on the port
++  // sticky: a finished set waits while a word of the earlier one waits on the port
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      coef_held <= 1'b0;
-+    end else if (commit_waiting && coef_valid) begin
++    end else if (commit_waiting && coef_valid && !coef_ready) begin
 +      coef_held <= 1'b1;
 +    end
 +  end
@@ -105,26 +105,29 @@
  );
  
    localparam int DEPTH = 2;
-@@ -169,4 +170,30 @@
+@@ -169,4 +170,33 @@
      end
    end
  
-+  // the word on the port belongs to a burst report; a skid word is a burst's last only behind
-+  // its middle word, and the flag reads this bit only when the port's word is a last one
++  // the word on the port belongs to a burst report; the flag reads this bit only when that word
++  // is a last one, which is a burst's when it is the third (word_index counts 0 to 2), and a
++  // skid word is a burst's last only behind the burst's middle word
 +  logic port_burst;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rpt_valid || rpt_ready) begin
-+      port_burst <= skid_valid ? !rpt_last : head_entry.is_burst;
++      port_burst <= skid_valid ? !rpt_last : word_index[1];
 +    end
 +  end
 +
-+  // a word of a burst report has not left the port
++  // a word of a burst report has not left the port. count is 0, 1 or 2, and with two packets
++  // both entries are queued. A burst's word in the skid register always sits behind a queued
++  // burst or behind a word of the same burst on the port, so the skid register needs no term
 +  logic burst_word_held;
 +  logic queued_burst;
 +
-+  assign queued_burst = ((count != '0) && head_entry.is_burst) || ((count == (INDEX_BITS+1)'(DEPTH)) && entries[head + 1'b1].is_burst);
-+  assign burst_word_held = queued_burst || (rpt_valid && (!rpt_last || port_burst)) || (skid_valid && !skid_last);
++  assign queued_burst = (count[0] && head_entry.is_burst) || (count[1] && (entries[0].is_burst || entries[1].is_burst));
++  assign burst_word_held = queued_burst || (rpt_valid && (!rpt_last || port_burst));
 +
 +  // sticky: a burst report is offered while an earlier one is still held
 +  always_ff @(posedge clk) begin

@@ -55,6 +55,18 @@ module xprop_tb;
     end
   end
 
+`ifdef XPROP_KNOWN
+  // registers that a revision names, known from the same point
+  always @(posedge clk_core) begin
+    if (checking && $isunknown(`XPROP_KNOWN)) begin
+      unknown++;
+      if (unknown <= 10) begin
+        $display("%t: named registers %b", $realtime, `XPROP_KNOWN);
+      end
+    end
+  end
+`endif
+
   // bridge start state
   initial begin
     repeat (4) @(posedge clk_fe);
