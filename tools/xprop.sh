@@ -26,6 +26,17 @@ for name in core_ack fe_stop; do
 done
 grep -q '^  // bridge start state$' scripts/xprop_tb.sv || { echo "xprop: no start-state mark in scripts/xprop_tb.sv" >&2; exit 1; }
 
+# registers whose output must be known as well (XPROP_KNOWN, instance names of the netlist)
+known=()
+if [ -n "${XPROP_KNOWN:-}" ]; then
+  list=""
+  for instance in $XPROP_KNOWN; do
+    grep -qE "^ *[A-Za-z0-9_]+ $instance " "$work/netlist.v" || { echo "xprop: no instance $instance in $netlist" >&2; exit 1; }
+    list="$list${list:+,}dut.$instance.QN"
+  done
+  known=("+define+XPROP_KNOWN={$list}")
+fi
+
 passed=0
 for start in 00 01 10 11; do
   bench=$work/xprop_tb_$start.sv
@@ -42,7 +53,7 @@ for start in 00 01 10 11; do
       print ""
     }' scripts/xprop_tb.sv > "$bench"
   set +e
-  poppy sim "$work/netlist.v" "$@" "$bench" --top xprop_tb --seed 1 -nospecify --threads "${THREADS:-8}" > "$work/run_$start.log" 2>&1
+  poppy sim "$work/netlist.v" "$@" "${known[@]}" "$bench" --top xprop_tb --seed 1 -nospecify --threads "${THREADS:-8}" > "$work/run_$start.log" 2>&1
   status=$?
   set -e
   echo "start state: core_ack QN ${start:0:1}, fe_stop QN ${start:1:1}"
