@@ -61,7 +61,7 @@ $(C1_START_DIR)/patched.def: $(C1_STAMPS)/start
 	$(LOG_CHECK) $(C1_START_DIR)/start.log
 
 $(C1_STAMPS)/route: $(C1_START_DIR)/patched.def FORCE
-	@$(HASH) $@ $(C1_START_DIR)/patched.def $(C1_START_DIR)/changed_nets.txt $(LAYOUT_SETUP) eco/c1_route.tcl \
+	@$(HASH) $@ $(C1_START_DIR)/patched.def $(C1_START_DIR)/changed_nets.txt $(LAYOUT_SETUP) eco/c1_route.tcl eco/c1_route_faults.py \
 	  $(TOOL_FILES) $(LIBRARY_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)"
 
 $(C1_ROUTE_DIR)/routed.def: $(C1_STAMPS)/route
@@ -70,6 +70,8 @@ $(C1_ROUTE_DIR)/routed.def: $(C1_STAMPS)/route
 	  CHANGED_NETS=$(C1_START_DIR)/changed_nets.txt $(PLACE_ROUTE) eco/c1_route.tcl 2>&1 | tee $(C1_ROUTE_DIR)/route.log; \
 	  echo "routing $$((SECONDS - start)) s" > $(C1_ROUTE_DIR)/runtime.txt
 	$(LOG_CHECK) $(C1_ROUTE_DIR)/route.log
+	python3 eco/c1_route_faults.py $(C1_ROUTE_DIR)/route_drc.rpt $(C1_START_DIR)/changed_nets.txt \
+	  | tee $(C1_ROUTE_DIR)/route_faults.txt
 
 $(C1_STAMPS)/final: $(C1_ROUTE_DIR)/routed.def FORCE
 	@$(HASH) $@ $(C1_START_DIR)/patched.def $(C1_ROUTE_DIR)/routed.def eco/c1_splice.py $(C1_SDC_FUNC) $(LAYOUT_SETUP) \

@@ -717,6 +717,55 @@ copies in ``build/c1`` (``make c1-sources``), and C1's design file
 ``design_c1.json`` names the copies, with C0's macro set. C0's RTL, the
 locked bench and the scripts of A0, B0, the grade and C0 are unchanged.
 
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of C1's RTL (``make synth-c1``) is the reference of the equivalence
+checks; the layout is C0's netlist with 26 of its spare cells connected
+(``eco/c1_patch.tcl``, one line a pin). The flags are spare scan flops, which
+already sit on clk_core's leaf nets and in their chains, so the clock tree and
+the scan chains are unchanged. Where a net of C0 carries a needed function, it
+is named in the table with that function; these were found by evaluating C0's
+netlist against the registers that feed them.
+
+================== ======== =====================================================
+Function           Group    Spare cells
+================== ======== =====================================================
+COEF_HELD          23       flop0, OAI22 set term, AO22 clear, BUFx4 to group 21
+STATUS bits 6, 7   21       AO22 on an input of bit 6's AND gate, NOR2 and XOR2
+                            after bit 7's inverter
+ID bits 8, 9       13       bit 8: its AND gate's decode input takes the gate's
+                            first input; bit 9: NAND2 and INVx2 on an input of
+                            its AND gate
+REPORT_HELD        21, 20   flop0 of group 21 with its OAI22; the queued-burst
+                            term (NOR2, AOI22, two INVx2, NAND2, BUFx4 to group
+                            20) in 21; the REPORT phase and the set term (NAND2,
+                            NOR2, INVx2, NAND2, BUFx4 to group 21) in 20
+port word's bit    20       flop0, AO22, AOI22 and the port-held OAI22
+================== ======== =====================================================
+
+Each term is placed where its inputs can be tapped from strong drivers
+(review item C1-4): the coefficient port's stall term is a BUFx4 and
+commit_waiting a BUFx3, so COEF_HELD takes the port's stall (coef_valid high
+with coef_ready low) rather than coef_valid, whose only driver is a BUFx2 about
+40 um from the nearest group. The queue's full state is taken from the report
+unit's push, a BUFx5, since the flag reads it only in the REPORT phase, where
+the push is low exactly when the queue is full; count[1]'s own driver is an
+INVx1. Long new nets are driven by a group's BUFx4.
+
+A net that loses a pin, is new, or lies on M1 to M5 alone is routed again
+whole on M2 to M5. A net that only gains pins and has wires above M5 keeps all
+its wires and gets one branch on M2 to M5 to its new pins. The routing runs in
+a session read from the patched DEF in which every other wire, and every wire
+and via of a branched net but one, is held as special wiring; that one is the
+branched net's wire on M2 to M5 nearest to the new pins, and it is the pin of a
+scratch net that carries them, so the branch starts on it. The routed wires are
+then spliced into the patched DEF (``eco/c1_splice.py``): a branch's segments
+that run along the start wire are dropped, and the start wire is cut where the
+branch meets it, so each net's wiring stays one tree, which the final stage
+checks (``check_wiring``). The sign-off compares the result with C0's final DEF
+under ``[frozen]``.
+
 
 .. include:: spec/internal.rst
 

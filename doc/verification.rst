@@ -408,6 +408,83 @@ The bar stays open in ``signoff/pending`` (runs/c03.rst lists the attempts).
 ``tests/probe`` compares C0's coefficient and report streams with A0's on the
 workload: equal, 144 and 12 words.
 
+Revision C1 bench
+~~~~~~~~~~~~~~~~~
+
+C1's bench is the locked bench with ``eco/c1_bench.patch`` applied to a copy in
+``build/c1/tb`` (``make c1-sources``), run on C1's RTL, which is C0's with
+``eco/c1_rtl.patch``. It keeps the twelve runs of C0's design file, so the
+sign-off's design and bench checks take it as they are (review item C1-1).
+ID readbacks expect version 2 and STATUS readbacks bits 6 and 7, from the
+model's C1 option (``HatvanModel(c1=True)``). ``model/gen_cases.py --c1``
+writes C1's expected files to ``tests/cases/c1``: the workload's and
+``config``'s report words, where only the ID readback differs, and the cases
+of the new steps. A stimulus line ``H n`` holds the downstream readies as the
+front-end driver reaches it: coef_ready low, rpt_ready low, or rpt_ready low
+for 8 cycles in every 9. The model follows the same line.
+
+The flag steps run after the case of the ``holds`` run, which starts from reset
+without random stalls, so only the stimulus moves the readies. The workload is
+left alone, since a held design would change its filter cycles. Each step
+prints a ``stall flags`` line:
+
+1. STATUS after the holds case reads both bits clear.
+2. After a core reset, rpt_ready is held low across three bursts with
+   coef_ready high, and released before the read: REPORT_HELD alone
+   (``0xb1``).
+3. A front-end reset keeps both bits.
+4. After a core reset, coef_ready is held low across a filter design with
+   rpt_ready high, and released before the read: COEF_HELD alone (``0x71``).
+5. After a core reset, the near miss of review item C1-2: rpt_ready is low 8
+   cycles in every 9 while 16 STATUS reads arrive around each of three burst
+   reports, so that reports are offered while readbacks fill the report unit's
+   queue. REPORT_HELD stays clear (``0x31``).
+6. A last core reset clears both bits.
+
+Each ready is released before its STATUS read, since a reply cannot leave on a
+held report stream (C1-3).
+
+The ``levels`` run also carries a check for C0's survivor 9 (bit 2 of lane
+0's ``ii_low`` stuck at 0). After its case, a core reset is followed by two
+20-RB bursts at -36 dBFS. With two lanes, lane 0 holds antennas 0 and 1, and
+the mutant takes 4 off the real part of about half their products. The spread
+estimator scales every sum so that the resource-element power keeps 18 bits;
+at -12 dBFS and louder, where every earlier case runs, that scaling drops the
+bias, and at -36 dBFS it does not, so the noise share and the taps change
+(noise 0x16c against 0x17a with the mutant). A model test shows the bias
+hidden at -12 dBFS and visible at -36 dBFS.
+
+``tests/c1/run.sh`` runs the twelve runs on C1's RTL and on six faulty copies,
+each of which must fail in its own run (about 30 s):
+
+=============================== ============ =========================================
+Faulty copy                     Fails in     First error
+=============================== ============ =========================================
+COEF_HELD never set             holds        STATUS 0x31, expected 0x71
+COEF_HELD set by any stall      backpressure STATUS 0x71, expected 0x31
+REPORT_HELD never set           holds        STATUS 0x31, expected 0xb1
+REPORT_HELD kept by core reset  holds        0x10 reads 0x80 after the core reset
+REPORT_HELD set by readbacks    holds        the near miss reads 0xb1
+survivor 9 on C1's RTL          levels       the weak burst's first set differs
+=============================== ============ =========================================
+
+The script itself fails when a copy's edit matches nothing or a copy passes.
+Weak points: the near-miss reads start at constant offsets (1,255, 1,270
+and 1,285 clk_fe cycles after a burst's last word) measured on C1's RTL, so a
+change of the design's latency makes the step fail rather than pass silently;
+the step uses repeated 8-cycle stalls rather than one; and the model has no
+timing, so a hold must start on a quiet stream and end 3,000 clk_fe cycles
+after the last burst. The netlist runs are the sign-off's ``gatesim``.
+
+The unit benches of the solver, the spread estimator and the covariance
+builder (``tests/unit/chol``, ``tests/unit/spread``, whose ``tb_cov`` is the
+covariance builder's) run on C0's RTL too, with test_enable tied low and
+``-Werror-PINMISSING``, each with a broken C0 copy that must fail: snapshot
+gates that open at every result, a spread update without ``!power_low``, and
+a covariance stage gate one cycle late. A test enable stuck at 1 is caught only
+by ``tests/unit/gates``, since with every gate open the covariance builder
+behaves as A0's.
+
 Array index ranges
 ------------------
 

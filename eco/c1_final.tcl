@@ -16,6 +16,13 @@ if {$antennas} {
   error "$antennas antenna violations after the patch's routing"
 }
 
+# the spliced wiring forms a tree on every net: no open, dead end, ring or overlap
+set wiring [check_wiring -verbose]
+puts "wiring check: $wiring faults"
+if {$wiring} {
+  error "$wiring wiring faults after the splice"
+}
+
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v

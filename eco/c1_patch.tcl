@@ -31,9 +31,9 @@ set c1_patch [c1_table {
   spare_g23_buf0  Y  c1_coef_held_n
 
   # STATUS bit 6 in group 21: one input of the bit's AND gate (_109248_, readback bit 6
-  # inverted) also falls when STATUS (_040016_, inverted) is read with COEF_HELD set
+  # inverted) also falls when STATUS (net142015, inverted) is read with COEF_HELD set
   spare_g21_mux0  A1 _040025_
-  spare_g21_mux0  A2 _040016_
+  spare_g21_mux0  A2 net142015
   spare_g21_mux0  B1 _040025_
   spare_g21_mux0  B2 c1_coef_held_n
   spare_g21_mux0  Y  c1_status6_term
@@ -61,28 +61,31 @@ set c1_patch [c1_table {
   spare_g13_inv0  Y  c1_id9_term
   _118160_        A  c1_id9_term
 
-  # REPORT_HELD, a burst report queued, in group 21: entries[0] and entries[1] are bursts
-  # (net199837, _011335_, inverted), count[0] (net203486, inverted) with the head entry a burst
-  # (_024694_, inverted), count[1] (_023609_)
-  spare_g21_nand1 A  net199837
-  spare_g21_nand1 B  _011335_
-  spare_g21_nand1 Y  c1_queued_any
+  # REPORT_HELD, a burst report queued, in group 21: count[0] (net203486, inverted) with the
+  # head entry a burst (_024694_, inverted), or a full queue with a burst in either entry
+  # (net199837, _011335_, inverted). The flag takes this term only in the REPORT phase, where
+  # the report unit's push (net141150) is low exactly when the queue is full
   spare_g21_nor1  A  net203486
   spare_g21_nor1  B  _024694_
   spare_g21_nor1  Y  c1_queued_head
-  spare_g21_aoi0  A1 _023609_
-  spare_g21_aoi0  A2 c1_queued_any
-  spare_g21_aoi0  B1 c1_queued_head
-  spare_g21_aoi0  B2 c1_queued_head
-  spare_g21_aoi0  Y  c1_queued_burst_n
-  spare_g21_inv1  A  c1_queued_burst_n
-  spare_g21_inv1  Y  c1_queued_burst
+  spare_g21_aoi0  A1 net141150
+  spare_g21_aoi0  A2 net141150
+  spare_g21_aoi0  B1 net199837
+  spare_g21_aoi0  B2 _011335_
+  spare_g21_aoi0  Y  c1_queued_full
+  spare_g21_inv0  A  c1_queued_head
+  spare_g21_inv0  Y  c1_queued_head_n
+  spare_g21_inv1  A  c1_queued_full
+  spare_g21_inv1  Y  c1_queued_full_n
+  spare_g21_nand1 A  c1_queued_head_n
+  spare_g21_nand1 B  c1_queued_full_n
+  spare_g21_nand1 Y  c1_queued_burst
   spare_g21_buf0  A  c1_queued_burst
   spare_g21_buf0  Y  c1_queued_burst_far
 
   # the port word's burst bit in group 20: rpt_valid (net135802, inverted), rpt_last (net134156),
-  # skid_valid (_023612_ and net202181, inverted), word_index[1] (net134696, inverted), the port
-  # register's load (net139277, and _024692_ inverted)
+  # skid_valid (_023612_, and net202181 inverted), word_index[1] (net134696, inverted), the port
+  # register's load (net202723, after its hold buffer, and _024692_ inverted)
   spare_g20_oai0  A1 net135802
   spare_g20_oai0  A2 net134156
   spare_g20_oai0  B1 net135802
@@ -93,25 +96,25 @@ set c1_patch [c1_table {
   spare_g20_mux0  B1 net202181
   spare_g20_mux0  B2 net134696
   spare_g20_mux0  Y  c1_port_burst_next_n
-  spare_g20_aoi0  A1 net139277
+  spare_g20_aoi0  A1 net202723
   spare_g20_aoi0  A2 c1_port_burst_next_n
   spare_g20_aoi0  B1 _024692_
   spare_g20_aoi0  B2 spare_g20_flop0_qn
   spare_g20_aoi0  Y  c1_port_burst_next
   spare_g20_flop0 D  c1_port_burst_next
 
-  # REPORT_HELD's set in group 20: the controller's REPORT phase, phase 6 (_025051_, _025050_,
-  # _025049_ for phase bits 2, 1 and 0)
+  # REPORT_HELD's set in group 20: the controller's REPORT phase, phase 6 (net135742 for phase
+  # bit 2 inverted, _025050_ for bit 1, net174025 for bit 0 inverted)
   spare_g20_nor0  A  c1_queued_burst_far
   spare_g20_nor0  B  c1_port_burst_held
   spare_g20_nor0  Y  c1_burst_held_n
   spare_g20_inv0  A  c1_burst_held_n
   spare_g20_inv0  Y  c1_burst_held
-  spare_g20_nand0 A  _025051_
+  spare_g20_nand0 A  net174025
   spare_g20_nand0 B  _025050_
   spare_g20_nand0 Y  c1_report_phase_n
   spare_g20_nor1  A  c1_report_phase_n
-  spare_g20_nor1  B  _025049_
+  spare_g20_nor1  B  net135742
   spare_g20_nor1  Y  c1_report_ready
   spare_g20_nand1 A  c1_report_ready
   spare_g20_nand1 B  c1_burst_held

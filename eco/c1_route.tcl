@@ -22,62 +22,89 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
-# moves a net's wires into special wiring, those above M5 only when above_m5 is set
-proc hold_wires {net above_m5} {
+# moves a net's wires and vias into special wiring, but for one wire box if one is given
+proc hold_wires {net {except {}}} {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} {
-    return {}
+    return
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  set lower {}
   set shape [odb::dbShape]
   set itr [odb::dbWireShapeItr]
   $itr begin $wire
   while {[$itr next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set level [[$via getTopLayer] getRoutingLevel]
-      set keep [expr {!$above_m5 || $level > 5}]
-      if {$keep} {
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      }
-    } else {
-      set layer [$shape getTechLayer]
-      set keep [expr {!$above_m5 || [$layer getRoutingLevel] > 5}]
-      if {$keep} {
-        odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      } else {
-        lappend lower [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+      continue
+    }
+    set box [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$box ne $except} {
+      odb::dbSBox_create $swire {*}$box NONE
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  return $lower
 }
 
-# a net that only gains pins keeps its wires; its new pins go on a scratch net whose pin is
-# the net's own wiring on M1 to M5, so the router draws a branch from that wiring to each pin
+# the wire box of a net on M2 to M5 nearest to a point, of a micron or more, so that vias at
+# its ends leave the router room for an access point
+proc nearest_piece {net x y} {
+  set least [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  set best_distance {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin [$net getWire]
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > 5 || max([$shape getDX], [$shape getDY]) < $least} {
+      continue
+    }
+    set box [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set nx [expr {min(max($x, [$shape xMin]), [$shape xMax])}]
+    set ny [expr {min(max($y, [$shape yMin]), [$shape yMax])}]
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best $box
+    }
+  }
+  return $best
+}
+
+# a net that only gains pins keeps its wires, held with the rest but for its wire box on M2 to
+# M5 nearest to its new pins. That box is the pin of a scratch net that takes the new pins, so
+# the router draws one branch from it. The box meets the net's held vias and wires, which the
+# router reports as shorts and spacing faults between the net and its branch: one net once spliced
 dict for {name pins} $branches {
   set net [$block findNet $name]
   set branch [odb::dbNet_create $block "c1_branch_$name"]
+  set sum_x 0
+  set sum_y 0
   foreach pin $pins {
     set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     $iterm disconnect
     $iterm connect $branch
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
   }
-  set lower [hold_wires $net 1]
-  if {$lower eq {}} {
-    error "c1 route: $name has no wires on M1 to M5 to branch from"
+  set piece [nearest_piece $net [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  if {$piece eq {}} {
+    error "c1 route: $name has no wire on M2 to M5 to branch from"
   }
+  hold_wires $net $piece
   set bterm [odb::dbBTerm_create $branch "c1_branch_$name"]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
-  foreach box $lower {
-    odb::dbBox_create $bpin {*}$box
-  }
+  odb::dbBox_create $bpin {*}$piece
   $bpin setPlacementStatus FIRM
 }
 
@@ -87,7 +114,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getName] in $rerouted || [string match c1_branch_* [$net getName]]} {
     continue
   }
-  hold_wires $net 0
+  hold_wires $net
   incr held
 }
 puts "c1 route: $held nets held, [llength $rerouted] routed again, [dict size $branches] branched"
@@ -96,7 +123,7 @@ set_routing_layers -signal M2-M5
 global_route -verbose
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 set report [open $out_dir/route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
+set text [read $report]
 close $report
-puts "c1 routing: $violations violations"
+puts "c1 routing: [regexp -all -line {^violation type:} $text] violations"
 write_def $out_dir/routed.def

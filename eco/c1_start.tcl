@@ -7,8 +7,8 @@ source $eco_dir/c1_patch.tcl
 read_db $::env(C0_DB)
 set block [ord::get_db_block]
 
-# a net that loses a pin, or is new, is routed again whole; a net that only gains pins keeps
-# its wires and gets a branch to each new pin
+# a net that loses a pin, is new, or lies on M1 to M5 alone is routed again whole; a net that
+# only gains pins and has wires above M5 keeps its wires and gets a branch to each new pin
 set losing {}
 set gaining {}
 foreach {inst_name pin net_name} $c1_patch {
@@ -20,17 +20,7 @@ foreach {inst_name pin net_name} $c1_patch {
 }
 set changed [c1_apply_patch $c1_patch]
 
-set rerouted {}
-set branched {}
-foreach name [lsort $changed] {
-  if {[dict exists $losing $name] || [string match c1_* $name]} {
-    lappend rerouted $name
-  } else {
-    lappend branched $name
-  }
-}
-
-# wires above M5 stay as they are, so a net routed again whole must have none there
+# highest routing level of a net's wires and vias
 proc top_level {net} {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} {
@@ -51,6 +41,17 @@ proc top_level {net} {
   return $top
 }
 
+set rerouted {}
+set branched {}
+foreach name [lsort $changed] {
+  if {[dict exists $losing $name] || [string match c1_* $name] || [top_level [$block findNet $name]] <= 5} {
+    lappend rerouted $name
+  } else {
+    lappend branched $name
+  }
+}
+
+# wires above M5 stay as they are, so a net routed again whole must have none there
 set listing [open $out_dir/changed_nets.txt w]
 foreach name $rerouted {
   set net [$block findNet $name]

@@ -1,6 +1,7 @@
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff handoff-b0 handoff-1ghz handoff-c0 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0
+.PHONY: handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 \
+  loop-timing-c1
 
 HANDOFF_ROOT = build/handoff
 HANDOFF_THREADS = 3
@@ -31,6 +32,12 @@ HANDOFF_C0_PARASITICS = $(C0)/signoff/parasitics
 HANDOFF_C0_SDC = $(C0_SDC_FILES)
 HANDOFF_C0_FUNC_SDC = $(C0_SDC_FUNC)
 
+# revision c1, from the final database of its metal-only patch on c0, under c0's constraints
+HANDOFF_C1_DIR = $(C1_FINAL_DIR)
+HANDOFF_C1_PARASITICS = $(C1)/signoff/parasitics
+HANDOFF_C1_SDC = $(C0_SDC_FILES)
+HANDOFF_C1_FUNC_SDC = $(C0_SDC_FUNC)
+
 handoff loop-timing: HANDOFF_REVISION = a0
 handoff loop-timing: HANDOFF_FROM = $(HANDOFF_A0_DIR)
 handoff loop-timing: HANDOFF_PARASITICS = $(HANDOFF_A0_PARASITICS)
@@ -55,7 +62,14 @@ handoff-c0 loop-timing-c0: HANDOFF_PARASITICS = $(HANDOFF_C0_PARASITICS)
 handoff-c0 loop-timing-c0: HANDOFF_SDC = $(HANDOFF_C0_SDC)
 handoff-c0 loop-timing-c0: HANDOFF_FUNC_SDC = $(HANDOFF_C0_FUNC_SDC)
 
-handoff handoff-b0 handoff-1ghz handoff-c0 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0: THREADS = $(HANDOFF_THREADS)
+handoff-c1 loop-timing-c1: HANDOFF_REVISION = c1
+handoff-c1 loop-timing-c1: HANDOFF_FROM = $(HANDOFF_C1_DIR)
+handoff-c1 loop-timing-c1: HANDOFF_PARASITICS = $(HANDOFF_C1_PARASITICS)
+handoff-c1 loop-timing-c1: HANDOFF_SDC = $(HANDOFF_C1_SDC)
+handoff-c1 loop-timing-c1: HANDOFF_FUNC_SDC = $(HANDOFF_C1_FUNC_SDC)
+
+handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 \
+  loop-timing-c1: THREADS = $(HANDOFF_THREADS)
 
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -77,7 +91,7 @@ done
 endef
 
 # gds, abstract, netlists, one timing view and one spef a corner, and the mode constraints
-handoff handoff-b0 handoff-1ghz handoff-c0:
+handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_WORK)/model_sdc $(HANDOFF_OUT)/sdc
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
@@ -106,7 +120,7 @@ handoff handoff-b0 handoff-1ghz handoff-c0:
 	ls -lR $(HANDOFF_OUT)/sdc && ls -l $(HANDOFF_OUT)
 
 # worst setup at the slow corner and hold at the fast one, by stage of the solver's column loop
-loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0:
+loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 loop-timing-c1:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_LOOP) && mkdir -p $(HANDOFF_LOOP)
 	for pair in slow:SS fast:FF; do \

@@ -44,6 +44,11 @@ step bench_c0 env DESIGN=design_c0.json BENCH_OUT=build/sim_c0 tools/bench.sh
 # revision C0's macro enables and its coefficient and report streams against A0's
 step probe tests/probe/run.sh
 
+# revision C1's bench on its RTL, both copies made by applying its patches, and the faulty copies
+# that must fail it
+step bench_c1 bash -c 'make --no-print-directory c1-sources && DESIGN=design_c1.json BENCH_OUT=build/sim_c1 tools/bench.sh'
+step c1_must_fail tests/c1/run.sh
+
 # the crossing unit's proofs take up to an hour each, so CI runs its bench alone
 unit_options() {
   if [ "$1" = cdc ]; then
@@ -74,6 +79,7 @@ step units unit_benches
 # the sign-off command's function checks on the RTL, coverage since RTL freeze
 step signoff_function signoff_step hatvan_trs build/ci/signoff_function.txt --only lock,design,bench,mutants,coverage
 step signoff_function_c0 signoff_step hatvan_trs_c0 build/ci/signoff_function_c0.txt --only lock,design,bench,mutants,coverage
+step signoff_function_c1 signoff_step hatvan_trs_c1 build/ci/signoff_function_c1.txt --only lock,design,bench
 
 # flow through placement with its checks, the proof and the early sign-off
 step flow make flow-ci
