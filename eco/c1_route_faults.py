@@ -1,7 +1,7 @@
 """Sorts the scratch routing session's violations. Those among held wires alone come from their
 special-wiring copies, whose segments each end, and those between a branched net and its own
-branch, or about the pieces of a branch's pin, join one net once spliced. The rest involve a
-routed net of the patch and another net.
+branch, or about the pieces of a branch's pin, join one net once spliced, except cut spacing,
+which holds within a net too. The rest involve a routed net of the patch.
 
 usage: c1_route_faults.py ROUTE_DRC_REPORT CHANGED_NETS
 Prints the three counts and each violation of the last kind. It judges nothing: the router sees
@@ -28,7 +28,7 @@ for kind, sources, box, layer in items:
     branched = any(name.startswith('c1_branch_') for name in nets)
     if not nets & routed:
         held += 1
-    elif branched and (kind == 'Apart' or len(bases) == 1):
+    elif branched and (kind == 'Apart' or len(bases) == 1) and 'Cut' not in kind:
         own += 1
     else:
         others.append(f'{kind} on {layer} at {box}: {sources.strip()}')
