@@ -363,6 +363,31 @@ also changes that chain's order; ``scan_chains.txt`` of the placement lists
 them in place. The gates are dont_touch in the flow, so no repair has used
 them.
 
+Revision C1
+-----------
+
+``make handoff-c1`` writes C1's views into ``build/handoff/c1/`` from its
+final database and sign-off parasitics, with the same files as C0's. C1 is C0
+changed in metal alone: every cell, the fill, the clock tree, the pins and the
+wires and vias from V5 up are C0's, so only the nine masks M1 to M5 and V1 to
+V4 are new. The outline, pins, port budgets, constraints and supply grid are
+C0's and B0's, so the chip needs no change of floorplan or constraints.
+
+Registers. STATUS gains bit 6, COEF_HELD, and bit 7, REPORT_HELD, and the ID
+register's version field reads 2 (Interface, Configuration registers). Both
+bits are sticky and clear only with the core reset. Software that reads
+STATUS after a stall of the channel estimator's coefficient or report port
+learns which neighbour held the block; A0 to C0 read 0 in both bits and
+version 1, so the version tells the revisions apart.
+
+Spare cells left. The patch used 27 of C0's 392 spare cells (24 gates and 3
+scan flops) in groups 13, 20, 21 and 23, and 365 are left. Group 20 keeps an
+INVx2, an XOR2x1 and a scan flop, group 21 a NAND2x1 and a scan flop, group 13
+nine gates and both flops, group 23 eight gates and a flop, and the other 24
+groups are whole. The flags use the flops ``spare_g23_flop0`` (COEF_HELD),
+``spare_g21_flop0`` (REPORT_HELD) and ``spare_g20_flop0`` (the report port
+word's burst bit), which stay in their scan chains in place.
+
 Not provided
 ------------
 
@@ -370,5 +395,6 @@ The hand-off holds no timing view of scan shift, no power or leakage model,
 no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
 view. The abstract carries no antenna data on its pins. Both revisions are
 signed off in release 1.0 (run records r14, b0_r14 and release 1.0), and
-again with the 1 GHz grade in release 1.1 (release 1.1's record) and with
-revision C0 in release 1.2 (release 1.2's record).
+again with the 1 GHz grade in release 1.1 (release 1.1's record), with
+revision C0 in release 1.2 (release 1.2's record) and with revision C1 in
+release 1.3 (release 1.3's record).

@@ -721,7 +721,7 @@ The change in gates
 ~~~~~~~~~~~~~~~~~~~
 
 Synthesis of C1's RTL (``make synth-c1``) is the reference of the equivalence
-checks; the layout is C0's netlist with 26 of its spare cells connected
+checks; the layout is C0's netlist with 27 of its spare cells connected
 (``eco/c1_patch.tcl``, one line a pin). The flags are spare scan flops, which
 already sit on clk_core's leaf nets and in their chains, so the clock tree and
 the scan chains are unchanged. Where a net of C0 carries a needed function, it
