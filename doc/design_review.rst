@@ -307,7 +307,8 @@ what has been run so far.
      - The flag steps are added to an existing run other than the workload,
        whose filter cycles a held design would change.
      - C1's sign-off design and bench checks with twelve runs, and the flag
-       steps' own lines in the run's log.
+       steps' own lines in the run's log. Run c14: design 14 of 14, bench
+       16 of 16; the holds run prints its six ``stall flags`` lines.
    * - C1-2
      - The report unit queues two packets and a readback leaves as soon as
        its one word moves, so rpt_ready low for about six cycles while three
@@ -322,7 +323,9 @@ what has been run so far.
        arriving at a burst report under an 8-cycle stall, must leave it
        clear.
      - The near-miss step and the flag steps of C1's bench, on the RTL and
-       both netlists.
+       both netlists. Run c14: bench and gatesim (24 of 24) passed, and a
+       copy whose REPORT_HELD counts readbacks fails the near miss
+       (``tests/c1/run.sh``).
    * - C1-3
      - With both readies held the second design waits for its commit and
        later bursts wait behind it, so only one report reaches the report
@@ -333,7 +336,9 @@ what has been run so far.
      - One flag at a time, REPORT_HELD first with coef_ready high, then
        COEF_HELD, and each ready released before its STATUS read. Both bits
        are read before and after a core reset.
-     - The flag steps of C1's bench.
+     - The flag steps of C1's bench. Run c14: each bit set alone (0xb1,
+       0x71), kept by a front-end reset, cleared by the core reset; copies
+       that never set or never clear a bit fail.
    * - C1-4
      - The coefficient unit's stream registers lie between the coefficient
        RAM's pins and the east edge, and the spare grid point near them
@@ -346,7 +351,10 @@ what has been run so far.
        from x2 or buffered drivers or from fewer nets, and a long new net is
        driven by a group's BUFx4.
      - The tap report in C1's first run record and the sign-off's
-       electrical check on C1.
+       electrical check on C1. Runs c11 to c14: coef_valid's BUFx2 at about
+       40 um gave 96.3 ps (c11), so COEF_HELD takes the port's stall term (a
+       BUFx4); in c14 the worst of the patch's nets is 87.3 ps (own) and the
+       sign-off's worst data transition is C0's pin at 85.0 ps.
    * - C1-5
      - The ECO route of B0's stage moves neighbouring nets and clock trunks
        on every layer and cannot lower the top layer on a routed database,
@@ -360,7 +368,10 @@ what has been run so far.
        lies on M1 to M5. ``signoff run --only frozen`` shows the layers
        before the whole run.
      - The sign-off's frozen check on C1 (layers V5 to M9, base_layers,
-       clock_tree).
+       clock_tree). Run c14: 15 of 15 items passed, 56 nets rerouted, no cell
+       added, removed, resized or moved; routing passed after runs c12 and
+       c13 showed that branches need their net's vias held and must start at
+       a point of the net's wiring.
    * - C1, lesser
      - The plan said two changes and listed three. C1 inherits C0's mutant
        draw, whose clock-gate survivors no port-level test catches. The
@@ -374,3 +385,5 @@ what has been run so far.
        to stay listed as C0's unless the draw moves. A third new register
        records whether the word on the port belongs to a burst report.
      - C1's sign-off mutants and slack checks; the flag steps of C1's bench.
+       Run c14: mutants 25 of 30 (survivor 9 caught; 0, 1, 23, 26 and 30
+       left), listed in ``signoff/pending``; setup +51.2 ps.
