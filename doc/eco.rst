@@ -192,3 +192,19 @@ under their own constraints (C0's are B0's), through make variables of
 ``c0/c0.mk``). C0 has no A0 to freeze against, so its configuration sets no
 [frozen] section. On C0 (run c03) the stage added 14 hold buffers and resized
 nothing; the worst transition was 85.4 ps before it and after it.
+
+Revision C1
+-----------
+
+Revision C1 is a functional ECO, not a repair, and it does not use this
+stage: its changes are made in metal alone from C0's spare cells, so the
+router of this stage, which moves neighbouring nets and clock trunks on every
+layer, would change V5 and above. C1's stage (``eco/c1_*.tcl``, ``make
+final-c1``) connects spare cells from a table, routes only the changed nets on
+M2 to M5 in a session that holds every other wire as special wiring, and
+splices that wiring into the patched DEF (Hatvan-TRS specification, Revision
+C1). Its configuration freezes C0's final DEF: ports, pins, pin order,
+outline, placement, base layers, clock tree and the layers V5 to M9. On run
+c14 the frozen check passed with no cell added, removed, resized or moved and
+56 nets rerouted.
+

@@ -597,6 +597,9 @@ Cells                                      115,245  16,245.4  101,246  16,271.9
 Synthesis netlist                          80,579   12,392.6  74,127   11,901.5
 ========================================== ================== ==================
 
+Revision C1 keeps every one of these cells; its patch connects 27 of the 392
+spare cells (runs/c14.rst), which stay in the spare row of its account.
+
 The 17 macro gates are synthesized cells of C0 (in the first rows). The
 recovery took 12,670 buffers out of the placement's repair (25,747 to 13,077
 cells) but only 88 um2 of area, since repair after placement buffers the same

@@ -476,6 +476,11 @@ the step uses repeated 8-cycle stalls rather than one; and the model has no
 timing, so a hold must start on a quiet stream and end 3,000 clk_fe cycles
 after the last burst. The netlist runs are the sign-off's ``gatesim``.
 
+On C1's RTL the sign-off draws C0's mutants. C1's bench catches 25 of 30
+over all modules (83.3 %, at least 85 %, run c14): survivor 9 is caught by
+the weak-burst check, and 0, 1, 23, 26 and 30 survive as on C0, none of which
+a port-level check can catch. The bar stays in ``signoff/pending``.
+
 The unit benches of the solver, the spread estimator and the covariance
 builder (``tests/unit/chol``, ``tests/unit/spread``, whose ``tb_cov`` is the
 covariance builder's) run on C0's RTL too, with test_enable tied low and
