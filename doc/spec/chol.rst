@@ -352,7 +352,10 @@ Verification
 table from the model and fails if either differs from the committed file. It
 then runs the model's numerical checks and the unit testbench in Verilator.
 With ``--mutants`` it also runs the testbench on broken copies of the RTL,
-under ``build/chol``, each of which must fail.
+under ``build/chol``, each of which must fail. The testbench's six runs are
+repeated on C0's RTL (``TRS_C0``) with test_enable tied low, and a C0 copy
+whose snapshot gates open at every result, not only at a job's end, must
+fail.
 
 The vectors hold 24 cases: the covariance model's matrices and right-hand
 sides for four sets of estimates, random Toeplitz Hermitian matrices of both

@@ -260,7 +260,7 @@ check below.
 Verification
 ------------
 
-``tests/unit/spread/run.sh`` runs four checks and exits non-zero when one
+``tests/unit/spread/run.sh`` runs five checks and exits non-zero when one
 fails. It uses Verilator with every register started at a random value.
 
 ================================ ==========================================================
@@ -282,6 +282,10 @@ cov bench                        52 cases: the estimates of the spread cases, co
                                  and solve times and ``chol_idle`` one or two cycles late
 tracking check                   the model's estimates on expected correlations of 2,400
                                  channels
+C0 benches                       both benches on C0's RTL (``TRS_C0``) with test_enable
+                                 tied low, at seeds 7 and 8, and two broken C0 copies that
+                                 must fail: a spread update without ``!power_low`` and a
+                                 covariance stage gate one cycle late
 ================================ ==========================================================
 
 The spread bench compares the four estimates and ``low_power`` of every case,
