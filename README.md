@@ -14,13 +14,17 @@ signed off as a drop-in for B0 (Hatvan-TRS specification, Speed grade 1 GHz).
 Revision C0 (`hatvan_trs_c0`) is a new base of the 900 MHz block with gated
 macro clocks, gated registers, recovered placement buffers and spare cells,
 a drop-in for B0 at less than half its power (Hatvan-TRS specification,
-Revision C0).
+Revision C0). Revision C1 (`hatvan_trs_c1`) is C0 changed in metal alone,
+from C0's spare cells: two sticky stall flags in STATUS and ID version 2
+(Hatvan-TRS specification, Revision C1).
 
 ![Routed layout of A0, run r14 (releases 1.0 and 1.1)](runs/r14_final.png)
 
 ![Routed layout of the 1 GHz grade, run g04 (release 1.1)](runs/g04_final.png)
 
 ![Routed layout of revision C0, run c03 (release 1.2)](runs/c03_final.png)
+
+![Revision C1's patch, its 56 nets on M2 to M5 over C0's layout, run c14](runs/c14_patch.png)
 
 ## Release 1.2
 
@@ -52,43 +56,43 @@ figures below come from that build.
   do not set. The outline is fixed at 232.47 x 154.98 um (36,028 um2), and all
   four limits files hold it as a goal.
 
-| Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | Judged by |
-|---|---|---|---|---|---|---|
-| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | sign-off slack |
-| data transition | A0 120 ps; B0, grade and C0 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | own check |
-| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | own check |
-| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | own check |
-| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | sign-off ir |
-| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | sign-off power |
-| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | sign-off goals |
-| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | power by class (runs c01, c03) |
-| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | own check |
-| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | own check |
-| spare cells | | | | | 392 in 28 groups | cell account |
-| starting utilization | 53 % (A0, B0); the outline (grade, C0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | own check |
-| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | own check |
-| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | bench workload |
-| LANES | 2 to 6 | 2 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off equiv, rtl; own check (B0, grade, C0) |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | own check |
-| no control output unknown after reset | none | none (4 start states) | none | none | none | own check |
+| Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | Judged by |
+|---|---|---|---|---|---|---|---|
+| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | +51.2 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | @LOOP@ | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | +4,820 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | met | sign-off slack |
+| data transition | A0 120 ps; B0, grade, C0 and C1 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | 85.0 ps worst (C0's pin); patch nets 87.3 ps (own) | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | 55.0 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | 282 ps, 141 ps | own check |
+| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | met | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | 6.5 % | own check |
+| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | 1.87 % | own check |
+| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | 0 added, removed, resized or moved (metal only) | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | sign-off ir |
+| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | 39.4 mW (+0.6 uW) | sign-off power |
+| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | 14.8 mW | sign-off goals |
+| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | 39.1 mW | power by class (runs c01, c03) |
+| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | same as C0 | own check |
+| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | +670.7 / +84.5 ps | own check |
+| spare cells | | | | | 392 in 28 groups | 27 used, 365 left | cell account |
+| starting utilization | 53 % (A0, B0); the outline (grade, C0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | C0's placement | own check |
+| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | 64.3 % | own check |
+| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | 38.9 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | +13.4 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | 29,808 | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | bench workload |
+| LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | bench workload |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | 74,112 synthesized (reference), 101,260 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off pass (C1's RTL); own eqcheck undecided (signoff/pending) | sign-off equiv, rtl; own check (B0, grade, C0) |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | 98.0 % / 95.8 % | sign-off coverage |
+| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 new flops in their chains | own check |
+| no control output unknown after reset | none | none (4 start states) | none | none | none | none, the 3 new flops known | own check |
 
 The sign-off's size check counts 80,069 cells of the synthesized netlist,
 buffers and ties aside, on A0, B0 and the grade, and 73,609 on C0. The
@@ -139,10 +143,28 @@ build, layout with spares and without the placer's repair cells, closure under
 B0's bars through B0's ECO stage, both power goals (39.4 mW and 14.8 mW
 against 46 and 18.4), the drop over the last filter design and the chip's
 share, its own checks, hand-off views and loop table, and CI's flow through
-placement (runs c01 to c03, release 1.2).
+placement (runs c01 to c03, release 1.2). For revision C1: its register
+fields in the specification and the interface, review rows C1-1 to C1-5, the
+model's C1 option, the RTL and bench patches on copies (`make c1-sources`),
+the flag steps, the near miss and the check that catches C0's survivor 9 in
+C1's bench with six must-fail copies (`tests/c1/run.sh`), the unit benches of
+the solver, spread estimator and covariance builder on C0's RTL, the tap
+report, the metal-only patch of 27 spare cells with the held-layer routing and
+splice, the frozen layers V5 to M9, closure with every other sign-off check
+and every own check but equivalence (run c14), and its hand-off views.
 
 Open:
 
+- C1's mutant bar: C1's bench catches 25 of C0's 30 drawn mutants (83 %, at
+  least 85 %); survivor 9 is caught now, and 0, 1, 23, 26 and 30 remain, none
+  of which a port-level check can catch (signoff/pending, runs/c14.rst).
+- C1's own equivalence check: eqcheck stays undecided (INCONCLUSIVE) on C1's
+  final netlist against C1's RTL in six set-ups, so `make signoff-checks-c1`
+  fails on it (signoff/pending). The sign-off's equiv (against C1's
+  synthesized netlist) and rtl (against its RTL) checks pass.
+- C1's COEF_HELD takes the coefficient port's stall, not coef_valid: a set
+  that waits for its commit while the channel estimator takes every word as
+  it comes does not set it (Hatvan-TRS specification, Revision C1).
 - C0's mutant bar: the locked bench catches 24 of 30 over all modules (80 %,
   at least 85 %). The survivors are three of B0's (0, 1, 23), a low
   partial-product bit of lane 0 (9), and two clock-gate changes that change
@@ -208,11 +230,13 @@ The test command is
     make ci
 
 It runs the reference model's tests, the top-level bench on A0's and on
-revision C0's RTL, C0's enable probe, the unit benches (the macro and
-register gate test among them) and the array-range proofs, the sign-off
-command's function checks for A0 and for C0, and, for A0, the 1 GHz grade and
-C0, the flow through detailed placement with its floorplan and scan check,
-the equivalence proof of the placed netlist and the early sign-off. It ends
+revision C0's RTL, C0's enable probe, C1's bench on C1's patched RTL with its
+must-fail copies, the unit benches (the macro and register gate test among
+them) and the array-range proofs, the sign-off command's function checks for
+A0 and for C0 and its lock, design and bench checks for C1, and, for A0, the
+1 GHz grade and C0, the flow through detailed placement with its floorplan
+and scan check, the equivalence proof of the placed netlist and the early
+sign-off. It ends
 with one line `N passed, N failed`.
 
 `make signoff` builds every stage of A0 to GDS from an empty build folder,
@@ -230,7 +254,13 @@ its own synthesis (`TRS_C0`), through B0's ECO stage, and runs the sign-off
 command (`signoff/hatvan_trs_c0.toml`) and the own checks on it;
 `make signoff-window-c0` reads its power and drop over the last filter design,
 and `make handoff-c0`, `make loop-timing-c0` and `make power-classes-c0`
-follow.
+follow. `make signoff-c1` builds revision C1 in `build/c1` from an empty
+folder: its patched sources and reference synthesis, the tap report, the
+metal-only patch of C0's final database, the held-layer routing, the splice
+and the final views, then the sign-off command (`signoff/hatvan_trs_c1.toml`,
+with `[frozen]` on C0's final DEF) and the own checks; it needs C0's build.
+`make signoff-frozen-c1`, `make handoff-c1`, `make loop-timing-c1` and
+`make patch-picture-c1` follow.
 A sign-off session holds 10 GB and more, and in release 1.2 two at once
 beside other work ran out of the machine's 48 GB: run them one at a time. Build output
 goes to `build/`.
