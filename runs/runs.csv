@@ -25,3 +25,4 @@ release_1.1,2026-12-25,411295d,"final, extracted",32.6,0.0,8.4 (both corners),1,
 release_1.1_b0,2026-12-25,411295d,"B0 final, extracted",32.6,0.0,"6.4 (both corners, 10 ps)",not kept,0,16247.4,115272,80579,12392.6,runs/release_1.1.rst
 release_1.1_1ghz,2026-12-25,411295d,"ECO final, extracted",16.8,0.0,"10.0 (both corners, 10 ps)",not kept,0,17501.4,132417,80579,12392.6,runs/release_1.1.rst
 c03,2026-12-26,1032012,"final, extracted",44.4,0.0,8.0 (both corners),0,0,16271.9,101246,74127,11901.5,runs/c03.rst
+c14,2026-12-26,9ddf00c,"C1 final, extracted",44.4,0.0,8.0 (both corners),"not routed globally, held-layer routing",0,16273.0,101260,74127,11901.5,runs/c14.rst
