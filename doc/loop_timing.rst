@@ -191,6 +191,16 @@ which is also the block's worst path at SS in the sign-off (+51.3 ps). Hold at
 FF is least on a scan chain hop (+7.8 ps, into ``row_im[8][0]``), the block's
 worst hold in the sign-off too.
 
+Revision C1
+-----------
+
+C1's patch moves no cell and reroutes none of the loop's nets, so only the
+coupling of its new wires reaches the loop. ``make loop-timing-c1`` on
+release 1.3's C1 database gives C0's table but for three rows, each within
+0.2 ps: pivot clamp +668.4 ps, Newton multiplies +55.5 ps and Newton round
++131.0 ps at SS. The closest stage is still the scale's partial products
+(+51.1 ps at SS), and the closest hold a scan chain hop (+7.8 ps at FF).
+
 Caveats
 -------
 

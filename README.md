@@ -60,7 +60,7 @@ figures below come from that build.
 |---|---|---|---|---|---|---|---|
 | clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | |
 | clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | +51.2 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | @LOOP@ | loop timing (doc/loop_timing.rst) |
+| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | +51.1 ps, as C0 | loop timing (doc/loop_timing.rst) |
 | hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | sign-off slack |
 | shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | +4,820 ps | sign-off slack |
 | crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | met | sign-off slack |
