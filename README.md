@@ -26,35 +26,35 @@ from C0's spare cells: two sticky stall flags in STATUS and ID version 2
 
 ![Revision C1's patch, its 56 nets on M2 to M5 over C0's layout, run c14](runs/c14_patch.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 was built from a fresh clone of commit 78064f7 with an empty
-build folder (runs/release_1.2.rst). A0's and B0's final DEFs and the
-synthesized netlist are those of releases 1.0 and 1.1 byte for byte, the
-grade's final DEF is that of release 1.1, and C0's is that of run c03; the
-figures below come from that build.
+Release 1.3 was built from a fresh clone of commit e91fba6 with an empty
+build folder (runs/release_1.3.rst). The synthesized netlist and the final
+DEFs of A0, B0, the grade and C0 are those of release 1.2 byte for byte, and
+C1's is that of run c14; the figures below come from that build.
 
-- **A0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs.toml` on the
-  build of `make signoff`, and every own check passed. Its sign-off inside
-  `make signoff` was stopped by the machine running out of memory, and was
-  run again alone on the same build.
-- **B0 is signed off:** SIGNOFF PASS with `signoff/hatvan_trs_b0.toml` in
+- **A0 and B0 are signed off:** SIGNOFF PASS (29 and 30 passed) in
   `make signoff`, and every own check passed.
-- **The 1 GHz grade is signed off:** SIGNOFF PASS with
-  `signoff/hatvan_trs_1ghz.toml` as built by `make signoff-1ghz`, and every
-  own check passed.
+- **The 1 GHz grade is signed off:** SIGNOFF PASS (29 passed) in
+  `make signoff-1ghz`, and every own check passed.
 - **C0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
-  with `signoff/hatvan_trs_c0.toml` (28 passed, mutants open), and SIGNOFF
-  FAIL with `--release` on the mutants alone: the locked bench catches 24 of
-  30 mutants over all modules (80 %, at least 85 %), and the row stands in
-  `signoff/pending` with its reason. Every other check passed, both power goals
-  among them, and every own check passed, the macro gates' clock-gating checks,
-  the macro lead budget, the scan shift with the spares and the equivalence of
-  C0's final netlist to its RTL among them.
+  (28 passed, mutants open) in `make signoff-c0`, and every own check passed.
+- **C1 is not signed off; its open items are the mutant bar and its own
+  equivalence check.** SIGNOFF OPEN (29 passed, mutants open) in
+  `make signoff-c1`, and SIGNOFF FAIL with `--release` on the mutants alone:
+  C1's bench catches 25 of 30 (83 %, at least 85 %). Frozen (V5 to M9, cells,
+  fill, clock tree, pins, outline), routing, DRC, LVS, timing, electrical,
+  power and drop passed. Every own check passed but the equivalence proof of
+  C1's final netlist against its RTL, which eqcheck leaves undecided; the
+  sign-off's equiv and rtl checks passed. Both items stand in
+  `signoff/pending`.
 - The RTL of A0, B0 and the grade is that of commit 8230568; C0's is the same
-  files under the macro `TRS_C0` (design_c0.json), which A0, B0 and the grade
-  do not set. The outline is fixed at 232.47 x 154.98 um (36,028 um2), and all
-  four limits files hold it as a goal.
+  files under the macro `TRS_C0` (design_c0.json), and C1's is C0's with
+  `eco/c1_rtl.patch` applied to copies (design_c1.json). The outline is fixed
+  at 232.47 x 154.98 um (36,028 um2), and all five limits files hold it as a
+  goal.
+- README figures: release 1.3 (commit e91fba6). Later commits change only
+  documents and records.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | Judged by |
 |---|---|---|---|---|---|---|---|
@@ -95,11 +95,13 @@ figures below come from that build.
 | no control output unknown after reset | none | none (4 start states) | none | none | none | none, the 3 new flops known | own check |
 
 The sign-off's size check counts 80,069 cells of the synthesized netlist,
-buffers and ties aside, on A0, B0 and the grade, and 73,609 on C0. The
-transition figures of A0 and B0 are the B0 script's own reports; the grade's
-and C0's are the sign-off command's. C0's figures are those of run c03, whose
-final database release 1.2 rebuilt byte for byte; its own checks add the
-macro gates' clock-gating checks and the macro lead budget. Power and drop rest on the
+buffers and ties aside, on A0, B0 and the grade, 73,609 on C0 and 73,556 on
+C1's reference synthesis. The
+transition figures of A0 and B0 are the B0 script's own reports; the grade's,
+C0's and C1's are the sign-off command's. C0's figures are those of run c03, whose
+final database releases 1.2 and 1.3 rebuilt byte for byte, and C1's those of
+run c14, which release 1.3 rebuilt byte for byte. C0's and C1's own checks
+add the macro gates' clock-gating checks and the macro lead budget. Power and drop rest on the
 SRAMs' typical-only views and the specification's macro powers, so they are
 estimates (doc/integration.rst). The design is larger than planned: the
 synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
@@ -212,9 +214,9 @@ Open:
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/verification.rst | the testbench's plan, runs and checks |
 | doc/floorplan.rst | the floorplan, grid, scan, cell account and clock skew as built |
-| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks, and its use as the last stage of the 1 GHz grade and of revision C0 |
+| doc/eco.rst | revision B0: targets, what is frozen, the ECO script and its checks, its use as the last stage of the 1 GHz grade and of revision C0, and revision C1's metal-only stage beside it |
 | doc/integration.rst | the hand-off views, supplies, pins, clocks and port budgets for chip integration |
-| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage, at 900 MHz, at 1 GHz and in revision C0 |
+| doc/loop_timing.rst | the Cholesky column loop's final timing, stage by stage, at 900 MHz, at 1 GHz and in revisions C0 and C1 |
 | runs/ | the run table (runs.csv), sign-off figures (signoff.csv) and a record of each decisive run |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
