@@ -86,3 +86,12 @@ What the verdicts rest on
   with runs/signoff.csv and passed.
 * Power and drop rest on the SRAMs' typical-only views and the specification's
   macro powers, and are estimates, as for C0.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit dee14e2 with an empty HOME, after the
+release's sign-offs had ended: 13 passed, 0 failed, in 1,467 s (about 24
+minutes), C1's bench, its must-fail copies and its lock, design and bench
+checks among them. The commits after it change only documents and records.
+
