@@ -119,13 +119,12 @@ signoff-checks-c1: final-c1
 	  $(MAKE) --no-print-directory equivalence-c1 || failed="$$failed equivalence-c1"; \
 	  if [ -n "$$failed" ]; then echo "own checks of $(C1) failed:$$failed"; exit 1; fi; echo "own checks of $(C1): all passed"
 
-# C1's final netlist against C1's RTL. Its registers come from C0's synthesis, so the proof
-# takes C0's synthesis stages as hints and starts both designs from the core and front-end resets
-equivalence-c1: final-c1
-	mkdir -p $(C1)/equivalence_in
-	grep -Ev '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(C1_FINAL_DIR)/final.v > $(C1)/equivalence_in/final.v
-	EQUIVALENCE_RESET="rst_core_n rst_fe_n" $(EQUIVALENCE) $(C1)/equivalence $(C1)/equivalence_in/final.v $(C0)/1_synth \
-	  "$(C1_RTL_FILES)" "$(SLOW_LIB_FILES)" TRS_C0
+# C1's equivalence chain has two links. The first, C1's final netlist against C1's synthesized
+# netlist, is the sign-off command's equiv check. The second is this one: C1's synthesized
+# netlist against C1's RTL, with C1's synthesis stages as hints, as the flow's placed-netlist
+# proof takes its own
+equivalence-c1: synth-c1
+	$(EQUIVALENCE) $(C1)/equivalence $(C1)/1_synth/$(DESIGN_NAME).v $(C1)/1_synth "$(C1_RTL_FILES)" "$(SLOW_LIB_FILES)" TRS_C0
 
 # from an empty C1 folder: the layout, the sign-off command and the own checks, each run
 # whatever the others give
