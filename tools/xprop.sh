@@ -26,20 +26,33 @@ for name in core_ack fe_stop; do
 done
 grep -q '^  // bridge start state$' scripts/xprop_tb.sv || { echo "xprop: no start-state mark in scripts/xprop_tb.sv" >&2; exit 1; }
 
-# registers whose output must be known as well (XPROP_KNOWN, instance names of the netlist)
-known=()
+# registers whose output must be known as well (XPROP_KNOWN): instance names of the netlist,
+# or register names of the RTL (u_unit.name), which synthesis keeps as an escaped instance
+# name with a suffix (revision D0's flags); written into each copy of the bench as a define
+known_list=""
 if [ -n "${XPROP_KNOWN:-}" ]; then
-  list=""
-  for instance in $XPROP_KNOWN; do
-    grep -qE "^ *[A-Za-z0-9_]+ $instance " "$work/netlist.v" || { echo "xprop: no instance $instance in $netlist" >&2; exit 1; }
-    list="$list${list:+,}dut.$instance.QN"
+  for name in $XPROP_KNOWN; do
+    if grep -qE "^ *[A-Za-z0-9_]+ $name " "$work/netlist.v"; then
+      instance="$name"
+    else
+      instance=$(grep -oE "\\\\${name//./\\.}\\\$[A-Za-z0-9_]+ " "$work/netlist.v" | sort -u)
+      if [ "$(printf '%s\n' "$instance" | grep -c .)" -ne 1 ]; then
+        echo "xprop: no single instance $name in $netlist" >&2
+        exit 1
+      fi
+    fi
+    known_list="$known_list${known_list:+, }dut.${instance}.QN"
   done
-  known=("+define+XPROP_KNOWN={$list}")
 fi
 
 passed=0
 for start in 00 01 10 11; do
   bench=$work/xprop_tb_$start.sv
+  if [ -n "$known_list" ]; then
+    printf '`define XPROP_KNOWN {%s}\n' "$known_list" > "$bench"
+  else
+    : > "$bench"
+  fi
   awk -v a="${flops[0]}" -v b="${flops[1]}" -v va="${start:0:1}" -v vb="${start:1:1}" '
     { print }
     /^  \/\/ bridge start state$/ {
@@ -51,9 +64,9 @@ for start in 00 01 10 11; do
       print "    release dut." b ".IQN;"
       print "  end"
       print ""
-    }' scripts/xprop_tb.sv > "$bench"
+    }' scripts/xprop_tb.sv >> "$bench"
   set +e
-  poppy sim "$work/netlist.v" "$@" "${known[@]}" "$bench" --top xprop_tb --seed 1 -nospecify --threads "${THREADS:-8}" > "$work/run_$start.log" 2>&1
+  poppy sim "$work/netlist.v" "$@" "$bench" --top xprop_tb --seed 1 -nospecify --threads "${THREADS:-8}" > "$work/run_$start.log" 2>&1
   status=$?
   set -e
   echo "start state: core_ack QN ${start:0:1}, fe_stop QN ${start:1:1}"
