@@ -13,6 +13,7 @@ include eco/b0.mk
 include grade/1ghz.mk
 include c0/c0.mk
 include c1/c1.mk
+include d0/d0.mk
 
 # the sign-off configuration of this build, and what it is given on the command line
 SIGNOFF_CONFIG = $(DESIGN_NAME)
@@ -42,7 +43,7 @@ export SDC_FUNC SDC_SHIFT
 
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/place_report.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/channel_registers.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/place_report.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_feeders.tcl flow/macro_clocks.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/macro_feeders.tcl flow/stage_report.tcl
 FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
@@ -77,7 +78,8 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	@$(HASH) $@ $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SETUP) $(FLOORPLAN_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
 	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_MARGIN_Y=$(CORE_MARGIN_Y) MACRO_CHANNEL=$(MACRO_CHANNEL) \
-	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) \
+	  MACRO_HALO=$(MACRO_HALO) TAP_DISTANCE=$(TAP_DISTANCE) $(if $(MACRO_PIN_TRACK),MACRO_PIN_TRACK=$(MACRO_PIN_TRACK)) \
+	  $(if $(PIN_MIN_DISTANCE),PIN_MIN_DISTANCE=$(PIN_MIN_DISTANCE)) \
 	  M5_STRAP_PITCH=$(M5_STRAP_PITCH) M5_STRAP_OFFSET=$(M5_STRAP_OFFSET) M6_STRAP_WIDTH=$(M6_STRAP_WIDTH) \
 	  M8_STRAP_SPACING=$(M8_STRAP_SPACING) M8_STRAP_PITCH=$(M8_STRAP_PITCH)
 
@@ -96,7 +98,9 @@ place: $(PLACED_DB)
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
 	@$(HASH) $@ $(FLOORPLAN_DB) $(SDC_FILES) $(LAYOUT_SETUP) $(PLACE_SCRIPTS) $(TOOL_FILES) $(LIBRARY_SETTINGS) \
 	  TOOL_VERSIONS="$(TOOL_VERSIONS)" PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) \
-	  SPARE_PITCH=$(SPARE_PITCH) PLACER_REPAIR=$(PLACER_REPAIR)
+	  SPARE_PITCH=$(SPARE_PITCH) PLACER_REPAIR=$(PLACER_REPAIR) \
+	  $(if $(CHANNEL_REGISTERS),CHANNEL_REGISTERS=$(CHANNEL_REGISTERS)) $(if $(PLACE_PADDING),PLACE_PADDING=$(PLACE_PADDING)) $(if $(SPARE_GROUPS),SPARE_GROUPS=$(SPARE_GROUPS)) \
+	  $(if $(SPARE_CLUSTER_FILE),$(SPARE_CLUSTER_FILE))
 
 $(PLACED_DB): $(STAMPS)/place
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
@@ -194,7 +198,7 @@ power-estimate: pad-sources $(PLACED_DB) $(CHECK_DIR)/cells.v
 	SOURCE_DB=$(PLACED_DB) NETLIST=$(POWER_EST_DIR)/placed.v $(PLACE_ROUTE) scripts/power_netlist.tcl \
 	  2>&1 | tee $(POWER_EST_DIR)/netlist.log
 	$(LOG_CHECK) $(POWER_EST_DIR)/netlist.log
-	THREADS=4 $(ACTIVITY) $(POWER_EST_DIR)/activity $(POWER_EST_DIR)/placed.v $(POWER_PERIOD_NS) $(SIM_MODELS)
+	THREADS=4 DESIGN=$(POWER_DESIGN) $(ACTIVITY) $(POWER_EST_DIR)/activity $(POWER_EST_DIR)/placed.v $(POWER_PERIOD_NS) $(SIM_MODELS)
 	start=$$SECONDS; SOURCE_DB=$(PLACED_DB) POWER_SDC=$(SDC_FUNC) PERIOD_NS=$(POWER_PERIOD_NS) \
 	  ACTIVITY=$(POWER_EST_DIR)/activity/activity.saif LIMITS=signoff/$(SIGNOFF_CONFIG).limits.toml \
 	  VSRC_DIR=$(POWER_DIR) POWER_OUT_DIR=$(POWER_EST_DIR) \

@@ -86,3 +86,14 @@ export FILL_CELLS = $(foreach vt,$(VT_FLAVORS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_
 # whether the timing-driven placer adds repair cells of its own (0: repair after it adds them)
 SPARE_PITCH = 0
 PLACER_REPAIR = 1
+
+# revision D0's floorplan and placement (d0/floorplan.mk): each macro's pin edge on a track, the
+# least distance between pins, the symbol store's pin registers fixed in its channels, padding
+# in sites around each cell in global placement, the number of spare groups, and the register
+# clusters that get a group each; empty elsewhere
+PLACE_PADDING =
+SPARE_GROUPS =
+MACRO_PIN_TRACK =
+PIN_MIN_DISTANCE =
+CHANNEL_REGISTERS =
+SPARE_CLUSTER_FILE =

@@ -1,7 +1,7 @@
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 \
-  loop-timing-c1
+.PHONY: handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 handoff-d0 loop-timing loop-timing-b0 loop-timing-1ghz \
+  loop-timing-c0 loop-timing-c1 loop-timing-d0
 
 HANDOFF_ROOT = build/handoff
 HANDOFF_THREADS = 3
@@ -38,6 +38,12 @@ HANDOFF_C1_PARASITICS = $(C1)/signoff/parasitics
 HANDOFF_C1_SDC = $(C0_SDC_FILES)
 HANDOFF_C1_FUNC_SDC = $(C0_SDC_FUNC)
 
+# revision d0, from its own final database after the ECO stage, under c0's constraints
+HANDOFF_D0_DIR = $(D0_FINAL_DIR)
+HANDOFF_D0_PARASITICS = $(D0)/signoff/parasitics
+HANDOFF_D0_SDC = $(C0_SDC_FILES)
+HANDOFF_D0_FUNC_SDC = $(C0_SDC_FUNC)
+
 handoff loop-timing: HANDOFF_REVISION = a0
 handoff loop-timing: HANDOFF_FROM = $(HANDOFF_A0_DIR)
 handoff loop-timing: HANDOFF_PARASITICS = $(HANDOFF_A0_PARASITICS)
@@ -68,8 +74,14 @@ handoff-c1 loop-timing-c1: HANDOFF_PARASITICS = $(HANDOFF_C1_PARASITICS)
 handoff-c1 loop-timing-c1: HANDOFF_SDC = $(HANDOFF_C1_SDC)
 handoff-c1 loop-timing-c1: HANDOFF_FUNC_SDC = $(HANDOFF_C1_FUNC_SDC)
 
-handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 \
-  loop-timing-c1: THREADS = $(HANDOFF_THREADS)
+handoff-d0 loop-timing-d0: HANDOFF_REVISION = d0
+handoff-d0 loop-timing-d0: HANDOFF_FROM = $(HANDOFF_D0_DIR)
+handoff-d0 loop-timing-d0: HANDOFF_PARASITICS = $(HANDOFF_D0_PARASITICS)
+handoff-d0 loop-timing-d0: HANDOFF_SDC = $(HANDOFF_D0_SDC)
+handoff-d0 loop-timing-d0: HANDOFF_FUNC_SDC = $(HANDOFF_D0_FUNC_SDC)
+
+handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 handoff-d0 loop-timing loop-timing-b0 loop-timing-1ghz \
+  loop-timing-c0 loop-timing-c1 loop-timing-d0: THREADS = $(HANDOFF_THREADS)
 
 HANDOFF_OUT = $(HANDOFF_ROOT)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -91,7 +103,7 @@ done
 endef
 
 # gds, abstract, netlists, one timing view and one spef a corner, and the mode constraints
-handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1:
+handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1 handoff-d0:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_WORK)/model_sdc $(HANDOFF_OUT)/sdc
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_OUT)/$(DESIGN_NAME).gds
@@ -120,7 +132,7 @@ handoff handoff-b0 handoff-1ghz handoff-c0 handoff-c1:
 	ls -lR $(HANDOFF_OUT)/sdc && ls -l $(HANDOFF_OUT)
 
 # worst setup at the slow corner and hold at the fast one, by stage of the solver's column loop
-loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 loop-timing-c1:
+loop-timing loop-timing-b0 loop-timing-1ghz loop-timing-c0 loop-timing-c1 loop-timing-d0:
 	$(handoff_inputs)
 	rm -rf $(HANDOFF_LOOP) && mkdir -p $(HANDOFF_LOOP)
 	for pair in slow:SS fast:FF; do \

@@ -69,6 +69,24 @@ proc put_macro {inst x y orient} {
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list [expr {$x0 + $step}] [expr {[$box yMin] / double($dbu)}]] -orientation $orient
   }
+
+  # revision D0 (MACRO_PIN_TRACK = 1): the pin edge on an M5 track, since a track that falls
+  # inside the pins' 24 nm, where their first via's patch reaches the supply pins 48 nm in,
+  # shorted a fakeregfile's pins to its supply in run d01; a macro flush with the west edge stays
+  if {[info exists ::env(MACRO_PIN_TRACK)] && $::env(MACRO_PIN_TRACK) == 1} {
+    set box [$inst getBBox]
+    if {abs([$box xMin] / double($dbu) - $::core_x0) >= 0.01} {
+      set edge [expr {$side eq "east" ? [$box xMax] : [$box xMin]}]
+      set track_offset [expr {round(0.012 * $dbu)}]
+      set track_pitch [expr {round(0.048 * $dbu)}]
+      set off [expr {($edge - $track_offset) % $track_pitch}]
+      set shift [expr {$off <= $track_pitch / 2 ? -$off : $track_pitch - $off}]
+      if {$shift != 0} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
+      }
+    }
+  }
   $inst setPlacementStatus FIRM
   dict set ::pin_side [$inst getName] $side
 }

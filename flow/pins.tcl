@@ -40,4 +40,10 @@ set_io_pin_constraint -pin_names [get_ports {clk_core clk_fe}] -region [edge_spa
 set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*]}] -region [edge_span bottom 0.36 0.47]
 set_io_pin_constraint -pin_names [get_ports {rst_core_n rst_fe_n scan_out[*]}] -region [edge_span bottom 0.53 0.64]
 
-place_pins -hor_layers M4 -ver_layers M5
+# revision D0 (PIN_MIN_DISTANCE, um): every pin at least this far from the next, so that the
+# front-end group fills the band between the symbol-store rows instead of packing at one end
+if {[info exists ::env(PIN_MIN_DISTANCE)] && $::env(PIN_MIN_DISTANCE) ne ""} {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance $::env(PIN_MIN_DISTANCE)
+} else {
+  place_pins -hor_layers M4 -ver_layers M5
+}

@@ -6,6 +6,12 @@ source $flow_dir/checks.tcl
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC_FUNC)
 
+# revision D0: the registers at the symbol store's pins, fixed in its channels
+set channel_registers [expr {[info exists ::env(CHANNEL_REGISTERS)] && $::env(CHANNEL_REGISTERS) == 1}]
+if {$channel_registers} {
+  source $flow_dir/channel_registers.tcl
+}
+
 # a quick placement without timing, for stitching the chains by location
 global_placement -skip_io -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 source $flow_dir/scan_stitch.tcl
@@ -20,12 +26,21 @@ if {[llength [$test_mode_net getITerms]]} {
 # revision C0 recovers the placer's surplus repair cells: the placer weights nets by timing but
 # adds no buffers of its own, and repair then puts in those that slew, load and setup need
 set placer_repair [expr {![info exists ::env(PLACER_REPAIR)] || $::env(PLACER_REPAIR)}]
+# revision D0: padding in sites on each side of every cell reserves room for the cells that
+# repair, the clock tree and hold add later, so that global placement sees the final density
+set padding {}
+if {[info exists ::env(PLACE_PADDING)] && $::env(PLACE_PADDING) > 0} {
+  set padding [list -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)]
+}
 if {$placer_repair} {
-  global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+  global_placement -timing_driven {*}$padding -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 } else {
-  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+  global_placement -timing_driven {*}$padding -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 }
 
+if {$channel_registers} {
+  release_channel_registers
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
@@ -41,6 +56,9 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists ::spare_clusters]} {
+  spare_cluster_report $out_dir/spare_clusters.tsv
+}
 
 check_macros
 check_supplies

@@ -53,41 +53,185 @@ while {[gets $fh line] >= 0} {
 }
 close $fh
 
+# the flops of a register cluster, by glob patterns on instance names
+proc spare_cluster_members {patterns} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  return $members
+}
+
+# after detailed placement: each cluster's centre, its nearest group and that group's
+# distance, and the cluster's farthest flop from the group (um, straight line)
+proc spare_cluster_report {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend centres $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set fh [open $file w]
+  puts $fh "cluster\tflops\tcentre_x_um\tcentre_y_um\tnearest_group\tdistance_um\tfarthest_flop_um"
+  dict for {cluster patterns} $::spare_clusters {
+    set members [spare_cluster_members $patterns]
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    set best ""
+    set best_distance 0
+    dict for {group points} $centres {
+      set gx 0.0
+      set gy 0.0
+      foreach point $points {
+        lassign $point x y
+        set gx [expr {$gx + $x}]
+        set gy [expr {$gy + $y}]
+      }
+      set gx [expr {$gx / [llength $points]}]
+      set gy [expr {$gy / [llength $points]}]
+      set distance [expr {hypot($gx - $cx, $gy - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+        set best_x $gx
+        set best_y $gy
+      }
+    }
+    set farthest 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $best_x, ([$box yMin] + [$box yMax]) / 2.0 - $best_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set line [format "%s\t%d\t%.1f\t%.1f\t%s\t%.1f\t%.1f" $cluster [llength $members] [expr {$cx / $dbu}] \
+      [expr {$cy / $dbu}] $best [expr {$best_distance / $dbu}] [expr {$farthest / $dbu}]]
+    puts $fh $line
+    puts "spare cluster: $line"
+  }
+  close $fh
+}
+
+# group sites: with SPARE_CLUSTER_FILE (revision D0), one group at each named register cluster
+# first, then SPARE_GROUPS in all, the rest on the grid with the pitch lowered in steps of two
+# rows until enough points are free, and the grid points nearest the cluster groups dropped
+# until the count is met. Without it, a group on every free grid point (revision C0)
+set sites {}
+set cluster_sites {}
+if {[info exists ::env(SPARE_CLUSTER_FILE)] && $::env(SPARE_CLUSTER_FILE) ne ""} {
+  source $::env(SPARE_CLUSTER_FILE)
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  dict for {cluster patterns} $::spare_clusters {
+    set members [spare_cluster_members $patterns]
+    if {![llength $members]} {
+      error "spares: cluster $cluster matches no instance"
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set cx [expr {round($sx / [llength $members])}]
+    set cy [expr {round($sy / [llength $members])}]
+    # on a row, clear of the macros' keep-outs
+    set cy [expr {[$core yMin] + round(double($cy - [$core yMin]) / $row_height) * $row_height}]
+    lappend cluster_sites [list $cx $cy $cluster]
+  }
+}
+proc grid_sites {pitch} {
+  set core [[ord::get_db_block] getCoreArea]
+  set found {}
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax] - $pitch / 4} {incr x $pitch} {
+      if {[kept_out $x $y]} continue
+      lappend found [list $x $y grid]
+    }
+  }
+  return $found
+}
+set grid [grid_sites $pitch]
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) > 0} {
+  set wanted [expr {$::env(SPARE_GROUPS) - [llength $cluster_sites]}]
+  set step [expr {round(0.54 * $dbu)}]
+  while {[llength $grid] < $wanted} {
+    set pitch [expr {$pitch - $step}]
+    set grid [grid_sites $pitch]
+  }
+  while {[llength $grid] > $wanted} {
+    set nearest ""
+    set nearest_distance 0
+    foreach site $grid {
+      lassign $site x y
+      foreach cluster $cluster_sites {
+        lassign $cluster cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $site
+          set nearest_distance $distance
+        }
+      }
+    }
+    set grid [lsearch -all -inline -not -exact $grid $nearest]
+  }
+  puts [format "spares: grid pitch %.2f um, %d grid groups and %d cluster groups" [expr {$pitch / double($dbu)}] \
+    [llength $grid] [llength $cluster_sites]]
+}
+set sites [concat $grid $cluster_sites]
+
 set groups 0
 set spare_logic {}
 set spare_ties {}
 set spare_flop_names {}
 set width_of {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax] - $pitch / 4} {incr x $pitch} {
-    if {[kept_out $x $y]} continue
-    set group [format "spare_g%02d" $groups]
-    incr groups
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "${group}_tie"]
-    set tie_net [odb::dbNet_create $block "${group}_tie_lo"]
-    [$tie findITerm L] connect $tie_net
-    set cursor $x
-    $tie setLocation $cursor $y
-    $tie setPlacementStatus PLACED
-    incr cursor [[$tie getMaster] getWidth]
-    lappend spare_ties "${group}_tie"
-    foreach {role cell} [concat $spare_gates $spare_flops] {
-      set master [$db findMaster $cell]
-      set inst [odb::dbInst_create $block $master "${group}_$role"]
-      foreach term [$inst getITerms] {
-        set mterm [$term getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getName] in {CLK SE SI}} continue
-        $term connect $tie_net
-      }
-      $inst setLocation $cursor $y
-      $inst setPlacementStatus PLACED
-      incr cursor [$master getWidth]
-      if {[string match SDFH* $cell]} {
-        lappend spare_flop_names "${group}_$role"
-      } else {
-        lappend spare_logic "${group}_$role"
-      }
+set ::spare_group_of_cluster {}
+foreach site $sites {
+  lassign $site x y kind
+  set group [format "spare_g%02d" $groups]
+  incr groups
+  if {$kind ne "grid"} {
+    dict set ::spare_group_of_cluster $kind $group
+  }
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "${group}_tie"]
+  set tie_net [odb::dbNet_create $block "${group}_tie_lo"]
+  [$tie findITerm L] connect $tie_net
+  set cursor $x
+  $tie setLocation $cursor $y
+  $tie setPlacementStatus PLACED
+  incr cursor [[$tie getMaster] getWidth]
+  lappend spare_ties "${group}_tie"
+  foreach {role cell} [concat $spare_gates $spare_flops] {
+    set master [$db findMaster $cell]
+    set inst [odb::dbInst_create $block $master "${group}_$role"]
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getName] in {CLK SE SI}} continue
+      $term connect $tie_net
+    }
+    $inst setLocation $cursor $y
+    $inst setPlacementStatus PLACED
+    incr cursor [$master getWidth]
+    if {[string match SDFH* $cell]} {
+      lappend spare_flop_names "${group}_$role"
+    } else {
+      lappend spare_logic "${group}_$role"
     }
   }
 }

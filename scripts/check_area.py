@@ -5,7 +5,8 @@ import sys
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 START_UTILIZATION = (52.0, 53.2)
-FINAL_UTILIZATION_MAX = 70.0
+# A0 to C1; revision D0 sets its own bar of 85 % (FINAL_UTILIZATION, from d0/floorplan.mk)
+FINAL_UTILIZATION_MAX = float(os.environ.get("FINAL_UTILIZATION") or 70.0)
 SLVT_SHARE_MAX = 32.0
 HOLD_SHARE_MAX = 8.0
 

@@ -26,7 +26,25 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.005}] \
   [format "die %.2f x %.2f um, %.4f:1 wide east-west" [um [$die dx]] [um [$die dy]] $aspect]
 set planned [expr {($cell_area + $macro_area) / $core_area}]
-if {[info exists ::env(AREA_OUTLINE)] && $::env(AREA_OUTLINE) == 1} {
+
+# revision D0 (FLOORPLAN_FIGURES = d0) has figures of its own, which this check holds against
+# the settings that built the layout: the die under the specification's 29,000 um2 goal, the
+# core of 498 rows, 0.27 um each, and the final utilization bar of 85 %
+set density_bar 0.70
+set figures [expr {[info exists ::env(FLOORPLAN_FIGURES)] ? $::env(FLOORPLAN_FIGURES) : ""}]
+if {$figures eq "d0"} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set rows [expr {round([um [$core dy]] / 0.27)}]
+  result outline [expr {$die_area <= 29000.0}] [format "die area %.1f um2, at most 29,000 um2" $die_area]
+  result outline [expr {$rows == 498 && abs($rows * 0.27 - [um [$core dy]]) < 0.001}] \
+    [format "core %.2f x %.2f um, %d rows of 0.27 um, planned 498 (201.69 x 134.46 um)" [um [$core dx]] [um [$core dy]] $rows]
+  set bar [expr {[info exists ::env(FINAL_UTILIZATION)] ? $::env(FINAL_UTILIZATION) : "unset"}]
+  result bar [expr {[string is double -strict $bar] && $bar <= 85.0}] \
+    "the settings' final utilization bar is $bar %, at most D0's 85 %"
+  set density_bar 0.85
+  result utilization 1 [format "core %.1f um2 holds %.1f %% of the netlist (cells %.1f, macros %.1f um2): a reported figure" \
+    $core_area [expr {100 * $planned}] $cell_area $macro_area]
+} elseif {[info exists ::env(AREA_OUTLINE)] && $::env(AREA_OUTLINE) == 1} {
   # a drop-in revision keeps the outline; its starting utilization is only a figure
   set outline [expr {$::env(CORE_WIDTH) * $::env(CORE_HEIGHT)}]
   result utilization [expr {abs($core_area - $outline) <= 0.01 * $outline}] \
@@ -43,6 +61,8 @@ set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap of a final layout are not utilization
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr logic_cells
@@ -51,8 +71,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result density [expr {$placed_area / $core_area <= 0.70}] \
-  [format "placed cells, taps and macros fill %.1f %% of the core" [expr {100 * $placed_area / $core_area}]]
+result density [expr {$placed_area / $core_area <= $density_bar}] \
+  [format "placed cells, taps and macros fill %.1f %% of the core, at most %.0f %%" [expr {100 * $placed_area / $core_area}] [expr {100 * $density_bar}]]
 result vt_mix [expr {$slvt_cells <= 0.32 * $logic_cells}] \
   [format "%d of %d cells are SLVT (%.1f %%, at most 32 %%)" $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]]
 
@@ -184,6 +204,47 @@ foreach {pattern edge from to} $pin_plan {
   result pins [expr {$count > 0 && ![llength $wrong]}] \
     "$count $pattern pins on the $edge edge between [expr {round(100 * $from)}] and [expr {round(100 * $to)}] %[expr {[llength $wrong] ? ", not: [join [lrange $wrong 0 4] {, }]" : ""}]"
 }
+
+# the front-end pins in the band between the symbol-store rows, clear of the halos
+set band_y0 0
+set band_y1 [$die yMax]
+foreach inst $macros {
+  if {![string match u_sym_mem* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [$die dy] / 2} {
+    set band_y0 [expr {max($band_y0, [$box yMax] + $halo)}]
+  } else {
+    set band_y1 [expr {min($band_y1, [$box yMin] - $halo)}]
+  }
+}
+set outside {}
+set low [$die yMax]
+set high 0
+set count 0
+foreach bterm [$block getBTerms] {
+  if {![string match fe_* [$bterm getName]]} continue
+  incr count
+  set box [$bterm getBBox]
+  set low [expr {min($low, [$box yMin])}]
+  set high [expr {max($high, [$box yMax])}]
+  if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {
+    lappend outside [$bterm getName]
+  }
+}
+# D0 places them by the band: spread over at least nine tenths of it, centred within 2 um
+set spread_ok 1
+set spread_note ""
+if {$figures eq "d0" && $count > 1} {
+  set span [expr {[um $high] - [um $low]}]
+  set width [expr {[um $band_y1] - [um $band_y0]}]
+  set offset [expr {([um $low] + [um $high]) / 2 - ([um $band_y0] + [um $band_y1]) / 2}]
+  set spread_ok [expr {$span >= 0.9 * $width && abs($offset) <= 2.0}]
+  set spread_note [format ", %.2f um a pin over %.0f %% of the band, centre %+.2f um from the band's" \
+    [expr {$span / ($count - 1)}] [expr {100 * $span / $width}] $offset]
+}
+result band [expr {$count > 0 && ![llength $outside] && $spread_ok}] \
+  [format "%d fe_* pins span y %.2f to %.2f um, in the band %.2f to %.2f um between the symbol-store rows less their halos%s" \
+    $count [um $low] [um $high] [um $band_y0] [um $band_y1] [expr {[llength $outside] ? ", not: [join [lrange $outside 0 4] {, }]" : ""}]]$spread_note
 
 # routing layers: signal pins at M7 or below, M8 and M9 hold supply straps only
 set high_pins {}

@@ -80,15 +80,38 @@ step units unit_benches
 step signoff_function signoff_step hatvan_trs build/ci/signoff_function.txt --only lock,design,bench,mutants,coverage
 step signoff_function_c0 signoff_step hatvan_trs_c0 build/ci/signoff_function_c0.txt --only lock,design,bench,mutants,coverage
 step signoff_function_c1 signoff_step hatvan_trs_c1 build/ci/signoff_function_c1.txt --only lock,design,bench
+step signoff_function_d0 signoff_step hatvan_trs_d0 build/ci/signoff_function_d0.txt --only lock,design,bench
 
-# flow through placement with its checks, the proof and the early sign-off
-step flow make flow-ci
+# the levels' flows through placement, each with its floorplan and scan check, the placed
+# netlist's proof and the early sign-off, four side by side on 4 layout threads each once A0's
+# synthesis, which A0 and the 1 GHz grade share, is built: A0, the grade (from A0's netlist),
+# C0 (from its own synthesis) and D0 (from C1's synthesis)
+step synth make --no-print-directory synth
+flows=(flow:flow-ci flow_1ghz:flow-ci-1ghz flow_c0:flow-ci-c0 flow_d0:flow-ci-d0)
+for pair in "${flows[@]}"; do
+  (
+    start=$SECONDS
+    make --no-print-directory "${pair#*:}" THREADS=4 > "build/ci/${pair%%:*}.out" 2>&1
+    status=$?
+    echo "$status $((SECONDS - start))" > "build/ci/${pair%%:*}.status"
+  ) &
+done
+wait
 
-# the 1 GHz grade's flow through placement, from the same netlist, with its checks and early sign-off
-step flow_1ghz make flow-ci-1ghz
+# each flow's result, from its own log and exit status
+flow_result() {
+  local name=$1
+  cat "build/ci/$name.out"
+  read -r status seconds < "build/ci/$name.status" || return 1
+  echo "$name: exit $status after $seconds s, side by side"
+  [ "$status" -eq 0 ]
+}
+for pair in "${flows[@]}"; do
+  step "${pair%%:*}" flow_result "${pair%%:*}"
+done
 
-# revision C0's flow through placement, from its own synthesis, with its checks and early sign-off
-step flow_c0 make flow-ci-c0
+# D0's floorplan check on two bad copies of its settings, which must fail it
+step d0_floorplan_must_fail tests/d0/floorplan_must_fail.sh
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
