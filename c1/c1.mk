@@ -141,9 +141,14 @@ final-picture-c1: final-c1
 
 patch-picture-c1: final-c1
 	python3 scripts/def_nets.py $(C1_FINAL_DIR)/final.def $(C1_START_DIR)/changed_nets.txt $(C1_FINAL_DIR)/patch_view.def
-	IMAGE_DEF=$(C1_FINAL_DIR)/patch_view.def IMAGE_PNG=$(abspath $(C1_FINAL_DIR))/patch.png IMAGE_AREA="120 65 232 150" \
-	  IMAGE_RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/patch_image.tcl \
-	  > $(C1_FINAL_DIR)/patch_picture.log 2>&1
+	for view in patch_view final; do \
+	  IMAGE_DEF=$(C1_FINAL_DIR)/$$view.def IMAGE_PNG=$(abspath $(C1_FINAL_DIR))/$${view}_area.png IMAGE_AREA="120 65 232 150" \
+	    IMAGE_RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/patch_image.tcl \
+	    > $(C1_FINAL_DIR)/patch_picture_$$view.log 2>&1; \
+	done
+	convert $(C1_FINAL_DIR)/final_area.png -fill black -colorize 70% $(C1_FINAL_DIR)/final_area_dim.png
+	convert $(C1_FINAL_DIR)/patch_view_area.png -fuzz 2% -transparent black $(C1_FINAL_DIR)/patch_view_clear.png
+	composite $(C1_FINAL_DIR)/patch_view_clear.png $(C1_FINAL_DIR)/final_area_dim.png $(C1_FINAL_DIR)/patch.png
 	convert $(C1_FINAL_DIR)/patch.png -resize 900x -colors 64 $(C1_FINAL_DIR)/patch_small.png
 
 clean-c1:

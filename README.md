@@ -208,7 +208,7 @@ Open:
 ## Documents
 
 | Document | Contents |
-|---|---|---|---|---|---|---|
+|---|---|
 | doc/specification.rst | the specification: data flow, units, memories, budgets, clocks, resets, test, floorplan, power, and each unit's section |
 | doc/interface.rst | everything seen at the ports and registers |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
