@@ -133,7 +133,8 @@ signoff-c1:
 	$(MAKE) final-c1
 	status=0; $(MAKE) signoff-run-c1 || status=1; $(MAKE) signoff-checks-c1 || status=1; exit $$status
 
-# the layout with the supply nets hidden, a 640 pixel copy, and a close-up of the patch's nets
+# the layout with the supply nets hidden, a 640 pixel copy, and a close-up of the patch's nets,
+# brightened, over the same view of C1's layout, dimmed
 final-picture-c1: final-c1
 	IMAGE_DEF=$(C1_FINAL_DIR)/final.def IMAGE_PNG=$(abspath $(C1_FINAL_DIR))/final.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(C1_FINAL_DIR)/picture.log 2>&1
@@ -146,8 +147,9 @@ patch-picture-c1: final-c1
 	    IMAGE_RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/patch_image.tcl \
 	    > $(C1_FINAL_DIR)/patch_picture_$$view.log 2>&1; \
 	done
-	convert $(C1_FINAL_DIR)/final_area.png -fill black -colorize 70% $(C1_FINAL_DIR)/final_area_dim.png
-	convert $(C1_FINAL_DIR)/patch_view_area.png -fuzz 2% -transparent black $(C1_FINAL_DIR)/patch_view_clear.png
+	convert $(C1_FINAL_DIR)/final_area.png -fill black -colorize 82% $(C1_FINAL_DIR)/final_area_dim.png
+	convert $(C1_FINAL_DIR)/patch_view_area.png -fuzz 2% -transparent black -channel RGB -level 0,45% +channel \
+	  $(C1_FINAL_DIR)/patch_view_clear.png
 	composite $(C1_FINAL_DIR)/patch_view_clear.png $(C1_FINAL_DIR)/final_area_dim.png $(C1_FINAL_DIR)/patch.png
 	convert $(C1_FINAL_DIR)/patch.png -resize 900x -colors 64 $(C1_FINAL_DIR)/patch_small.png
 
