@@ -16,9 +16,20 @@ rm -rf "$work"
 mkdir -p "$work"
 grep -Ev '^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \(\);$' "$netlist" > "$work/netlist.v"
 
+# the bench of the design file DESIGN (design.json by default), so that a revision whose bench
+# is a patched copy (C1 and D0) runs that copy
+design=${DESIGN:-design.json}
+mapfile -t bench < <(python3 -c "import json, sys
+bench = json.load(open(sys.argv[1]))['bench']
+print('\n'.join(['+incdir+' + folder for folder in bench['inc']] + list(bench['files'])))" "$design")
+if [ ${#bench[@]} -eq 0 ]; then
+  echo "activity: no bench in $design" >&2
+  exit 1
+fi
+
 start=$SECONDS
 set +e
-poppy sim "$work/netlist.v" "$@" +incdir+tb tb/hatvan_trs_tb.sv --top hatvan_trs_tb --timescale 1ns/1ps \
+poppy sim "$work/netlist.v" "$@" "${bench[@]}" --top hatvan_trs_tb --timescale 1ns/1ps \
   -nospecify --seed 1 --threads "${THREADS:-4}" --two-state=random:1 --two-state-module hatvan_trs \
   --activity "$work/activity.saif" --activity-scope hatvan_trs_tb.dut \
   +test=workload +period_ns="$period" > "$work/sim.log" 2>&1
