@@ -93,10 +93,12 @@ record-final-d0:
 cell-account-d0 clock-spread-d0:
 	$(D0_MAKE) $(@:-d0=)
 
+# the routed layout with the supply nets hidden, and a copy at the scale of C1's 640 pixel
+# picture of its 232.47 um die: 573 pixels for D0's 208.17 um
 final-picture-d0: final-d0
 	IMAGE_DEF=$(D0_FINAL_DIR)/final.def IMAGE_PNG=$(abspath $(D0_FINAL_DIR))/final.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(D0_FINAL_DIR)/picture.log 2>&1
-	convert $(D0_FINAL_DIR)/final.png -resize 640x -colors 64 $(D0_FINAL_DIR)/final_small.png
+	convert $(D0_FINAL_DIR)/final.png -resize 573x -colors 64 $(D0_FINAL_DIR)/final_small.png
 
 clean-d0:
 	rm -rf $(D0)

@@ -23,12 +23,15 @@ proc pin_point {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 proc inst_of_pin {pin} {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  [ord::get_db_block] findInst $name
+  set cells [get_cells -quiet -of_objects $pin]
+  if {![llength $cells]} {
+    return ""
+  }
+  sta::sta_to_db_inst [lindex $cells 0]
 }
 
 set out [open $::env(HOPS_OUT) w]
-puts $out "macro\thop\tpaths\tlongest_um\tworst_slack_ps"
+puts $out "macro\thop\tpaths\tlongest_um\tworst_slack_ps\tto_ports_or_macros"
 set worst_hop {1 0.0 2 0.0}
 foreach macro [lsort [lmap cell [get_cells u_sym_mem*.u_ram] {get_full_name $cell}]] {
   set firsts {}
@@ -41,10 +44,24 @@ foreach macro [lsort [lmap cell [get_cells u_sym_mem*.u_ram] {get_full_name $cel
     set longest 0.0
     set slack ""
     set count 0
+    set other 0
     foreach path $paths {
       set start [get_property $path startpoint]
-      set end_inst [inst_of_pin [get_property $path endpoint]]
-      if {[[$end_inst getMaster] isBlock]} continue
+      # a path that ends at a port (the last flop of a scan chain) or a macro is no register
+      # hop; it is counted apart
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} {
+        incr other
+        continue
+      }
+      set end_inst [inst_of_pin $end]
+      if {$end_inst eq "" || $end_inst eq "NULL"} {
+        error "hops: no instance in the database for [get_full_name $end]"
+      }
+      if {[[$end_inst getMaster] isBlock]} {
+        incr other
+        continue
+      }
       incr count
       if {$hop == 1} {
         lassign [pin_point [get_full_name $start]] sx sy
@@ -63,7 +80,7 @@ foreach macro [lsort [lmap cell [get_cells u_sym_mem*.u_ram] {get_full_name $cel
     if {!$count} {
       error "hops: no register path of hop $hop from $macro"
     }
-    puts $out [format "%s\t%d\t%d\t%.1f\t%.1f" $macro $hop $count $longest $slack]
+    puts $out [format "%s\t%d\t%d\t%.1f\t%.1f\t%d" $macro $hop $count $longest $slack $other]
     dict set worst_hop $hop [expr {max([dict get $worst_hop $hop], $longest)}]
     set firsts [lsort -unique $firsts]
   }

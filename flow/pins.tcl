@@ -23,7 +23,19 @@ foreach inst [macros_matching u_sym_mem*] {
     set north_row_bottom [expr {min($north_row_bottom, $y0)}]
   }
 }
-set band [format "left:%.3f-%.3f" [expr {$south_row_top + $::env(MACRO_HALO)}] [expr {$north_row_bottom - $::env(MACRO_HALO)}]]
+set band_low [expr {$south_row_top + $::env(MACRO_HALO)}]
+set band_high [expr {$north_row_bottom - $::env(MACRO_HALO)}]
+# revision D0 (PIN_MIN_DISTANCE): the group's own span at that distance, and 1 um on each side,
+# centred in the band, so that the pins fill the band's middle instead of starting at one end
+if {[info exists ::env(PIN_MIN_DISTANCE)] && $::env(PIN_MIN_DISTANCE) ne ""} {
+  set span [expr {([llength [get_ports {fe_valid fe_ready fe_last fe_data[*]}]] - 1) * $::env(PIN_MIN_DISTANCE) + 2.0}]
+  if {$span < $band_high - $band_low} {
+    set middle [expr {($band_low + $band_high) / 2}]
+    set band_low [expr {$middle - $span / 2}]
+    set band_high [expr {$middle + $span / 2}]
+  }
+}
+set band [format "left:%.3f-%.3f" $band_low $band_high]
 set_io_pin_constraint -pin_names [get_ports {fe_valid fe_ready fe_last fe_data[*]}] -region $band
 set_io_pin_constraint -group -order -pin_names [get_ports {fe_data[*]}]
 
