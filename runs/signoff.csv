@@ -92,3 +92,22 @@ hatvan_trs_c1,symbol_cycles_times_lanes,29808
 hatvan_trs_c1,synth_cells,74112
 hatvan_trs_c1,timed_endpoints,79750
 hatvan_trs_c1,wire_length_um,612186
+hatvan_trs_d0,bench_filter_cycles,2404
+hatvan_trs_d0,bench_lanes,2
+hatvan_trs_d0,bench_reset_recovery_cycles,14
+hatvan_trs_d0,bench_symbol_cycles,14904
+hatvan_trs_d0,cell_area_um2,16286.6
+hatvan_trs_d0,core_area_um2,27119.2
+hatvan_trs_d0,die_area_um2,28889.8
+hatvan_trs_d0,excepted_endpoints,464
+hatvan_trs_d0,exceptions,22
+hatvan_trs_d0,hold_slack_ns,0.007581
+hatvan_trs_d0,logic_power_mw,15.5842
+hatvan_trs_d0,max_delays_ns,17.6837
+hatvan_trs_d0,period_ns,1.111
+hatvan_trs_d0,power_mw,40.1983
+hatvan_trs_d0,setup_slack_ns,0.028502
+hatvan_trs_d0,symbol_cycles_times_lanes,29808
+hatvan_trs_d0,synth_cells,74112
+hatvan_trs_d0,timed_endpoints,79757
+hatvan_trs_d0,wire_length_um,610076
