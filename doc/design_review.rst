@@ -7,8 +7,9 @@ severity, the fix that the specification now carries, and the test or run that
 covers it. A second review of the plan added the cases R2-1 to R2-5, and the
 review of the speed grade plan added SG-1 to SG-4 and the lesser points after
 them, the review of revision C0's plan C0-1 to C0-5 and theirs, and the
-review of revision C1's plan C1-1 to C1-5 and theirs. The last column says
-what has been run so far.
+review of revision C1's plan C1-1 to C1-5 and theirs, and the review of
+revision D0's plan D0-1 to D0-5 and theirs. The last column says what has
+been run so far.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +388,85 @@ what has been run so far.
      - C1's sign-off mutants and slack checks; the flag steps of C1's bench.
        Run c14: mutants 25 of 30 (survivor 9 caught; 0, 1, 23, 26 and 30
        left), listed in ``signoff/pending``; setup +51.2 ps.
+   * - D0-1
+     - The limits file holds C1's bars with a new die area, and C0's plan
+       made 70 % final a bar of C0, so D0 would inherit it while its own
+       section left the figure without a number. At 70 % the 498-row core
+       allows 13,372 um2 of cells against C0's 16,272 um2, so the floorplan
+       check would fail on every landing.
+     - serious
+     - D0's final utilization bar is 85 % (17,440 um2 of cells in the 498-row
+       core), and the outline is 498 rows, die 208.17 x 138.78 um
+       (28,890 um2). The starting utilization (64.6 %) is reported, not a
+       bar.
+     - The floorplan check with D0's figures (``FLOORPLAN_FIGURES = d0``) on
+       the placed and final layouts, and ``tests/d0/floorplan_must_fail.sh``,
+       in CI. Run d05: outline, 498 rows and the 85 % bar passed, 80.7 %
+       final; a copy of the settings with 500 rows failed on the die area
+       (29,115.1 um2) and one with a 90 % bar on the bar.
+   * - D0-2
+     - At placement C0 held 11,901 um2 of synthesized cells and 1,476.5 um2 of
+       placement repair, 70.0 % of D0's core, while the final 16,272 um2
+       fills 80.7 %. Setup repair, hold buffers, the trees, spares and
+       upsizing arrive after the no-overflow gate, so a trial judged at
+       placement would pass a layout that congests later.
+     - serious
+     - The trial runs through the clock tree, setup and hold repair and
+       global route, and is judged there. Global placement pads each cell by
+       two sites at a density target of 0.80.
+     - D0's trial record (runs/d01.rst): density maps at placement and after
+       the ECO stage, overflow, cell area at placement and after repair and
+       global route, router violations. Runs d01 to d05: no overflow after
+       global route in any run, 29.5 to 29.9 % of the tracks in use; d01's
+       119 violations at the history RAM's pins were found only by detailed
+       routing and cured by pin edges on M5 tracks (d02).
+   * - D0-3
+     - Three layouts at 29,000 um2 that all overflow never start detailed
+       routing, so there is no database for B0's ECO stage, hand-off or
+       release, and "the smallest outline that closed" invited an outline
+       sweep.
+     - serious
+     - After a third miss the best of the three layouts in the goal's
+       outline is routed, ends with B0's ECO stage and is signed off, handed
+       off and released as it stands, with the miss listed. No larger
+       outline is laid out.
+     - The release record of D0. Release 1.4: no target was missed by three
+       layouts, so the rule did not apply; D0 is routed in the goal's
+       outline and no other outline was laid out.
+   * - D0-4
+     - The plan gave "29,808 and 2,404 at LANES = 2". The bar is 32,000 /
+       LANES = 16,000 cycles a symbol, so a check written from 29,808 as
+       cycles fails by 13,808.
+     - minor
+     - 14,904 cycles a symbol against 16,000, and 2,404 cycles of filter
+       latency, stated once in C0's and D0's sections.
+     - The sign-off's goals on D0. Run d05: symbol_cycles_times_lanes
+       29,808 (at most 31,999), bench_max_filter_cycles 2,404 (at most
+       4,000).
+   * - D0-5
+     - The west edge shrinks by 10.5 % but the band between the
+       symbol-store rows, less the halos, by 26 % (62.7 to 46.5 um), so a
+       group spread over C0's band and scaled by the edge puts pins in front
+       of a macro.
+     - minor
+     - The 99 front-end pins are placed by the band, centred and clear of
+       the halos; the share rule applies to the other groups.
+     - The floorplan check's pin and band items on D0, and the sign-off's
+       placement and routing checks. Run d02 packed the pins at the band's
+       south end (y 46.18 to 55.61 um); with nine M4 tracks between pins
+       (d03) they spread over 91 % of the band, and with the span centred
+       (d05) they span y = 47.38 to 89.74 um, centred within 0.83 um.
+   * - D0, lesser
+     - The drop scales to about 1.08 % VDD and 0.96 % VSS at the same power,
+       and stays near 1.45 % with 9 bumps a rail. The band holds about C0's
+       cell area of the input unit and lanes at D0's density, and the
+       store's hops get shorter. The spare placement and what D0 keeps from
+       C1 showed no fault.
+     - minor
+     - The grid keeps C0's straps; the drop is estimated at placement and
+       read by the sign-off over the run and over the last filter design.
+     - Runs d02 and d05, with 8 bumps a rail: VDD 1.02 % and VSS 1.22 %
+       (d02), 1.15 % and 1.56 % (d05), above the review's scaling on VSS
+       but under 1.6 %. The hops, up to 91.2 and 81.2 um (d05) against
+       C0's 94.8 and 118.4 um, miss the plan's "about 75 um" on the first
+       hop of two south-row macros and the second of one (listed).

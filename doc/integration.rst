@@ -388,6 +388,63 @@ groups are whole. The flags use the flops ``spare_g23_flop0`` (COEF_HELD),
 ``spare_g21_flop0`` (REPORT_HELD) and ``spare_g20_flop0`` (the report port
 word's burst bit), which stay in their scan chains in place.
 
+Revision D0
+-----------
+
+``make handoff-d0`` writes D0's views into ``build/handoff/d0/`` from the final
+database of its ECO stage and its sign-off parasitics, with the same files as
+C0's, each timing view in a session of its own with one corner loaded. D0 is
+C1's function in a new, smaller footprint: it is not a drop-in for B0, C0 or
+C1, and a chip that takes it needs a new place for the block, new pin
+positions and its own bumps over it. Registers, cycle counts, clocks, modes,
+port budgets (445, 610 and 915 ps) and constraints are C1's, so the chip's
+constraints and software stay.
+
+Outline. The die is 208.17 x 138.78 um (28,890 um2, 19.8 % less than
+36,028 um2), the core 201.69 x 134.46 um (498 rows), with C0's margins. The
+M9 supply straps keep C0's width and pitch (2.0 um at 7 um).
+
+Pins. Each group keeps its edge, order and layer. Positions are pin centres
+along the edge from the south-west corner of the die (run d05; the abstract
+and the final DEF give the same places):
+
+========= ===== ================================== ===========================
+Edge      Layer Ports                              Position (um)
+========= ===== ================================== ===========================
+west      M4    ``fe_*`` (99)                      y = 47.39 to 89.72
+east      M4    ``coef_*`` (67)                    y = 97.07 to 125.58
+north     M5    ``rpt_*`` (67)                     x = 141.13 to 169.64
+south     M5    ``scan_in`` (8)                    x = 75.04 to 83.68
+south     M5    ``scan_en``, ``test_mode``         x = 97.07, 97.50
+south     M5    ``clk_fe``, ``clk_core``           x = 100.09, 107.87
+south     M5    ``scan_out`` (8)                   x = 110.46 to 113.48
+south     M5    ``rst_fe_n``, ``rst_core_n``       x = 118.67, 123.85
+========= ===== ================================== ===========================
+
+Pins stand at least 0.432 um apart (nine M4 or M5 tracks), against 0.096 um in
+A0 to C1, so every group is longer than before. The front-end group fills the
+band between the symbol-store rows, centred in it.
+
+Bumps and supplies. The grid is fed, as for C0, from 16 um pads on a 50 um
+grid for each rail, VSS offset by 25 um in both directions from VDD and the
+pattern centred on the die; only pads wholly on the die count, which gives 8
+pads a rail (C0: 12). The source points of each pad lie on the M9 straps under
+it (``signoff/hatvan_trs_d0.toml``, written by ``make pad-sources-d0``).
+
+Power and drop. D0 draws 40.2 mW on the workload at TT (estimate, run d05),
+15.6 mW of it outside the SRAMs (C1: 39.4 and 14.8 mW). Its static drop is
+1.15 % on VDD and 1.56 % on VSS against the 2 % limit (C1: 0.87 % and 0.77 %),
+so the chip's grid and package have 0.85 % and 0.44 % of the supply left at
+the block's pins, about half of what C1 left on VSS. The drop over the last
+filter design is in release 1.4's record.
+
+Spare cells. D0 carries 28 groups of C0's kind, ``spare_g00`` to
+``spare_g27``: 25 on a 24.22 um grid over the rows and one at each of the
+coefficient port's stream registers (``spare_g25``), the report port's
+(``spare_g26``) and the register readback's shadow registers
+(``spare_g27``), each within 2.5 um of its cluster's centre (run d05). None is
+used.
+
 Not provided
 ------------
 
@@ -396,5 +453,6 @@ no UPF, no DEF, no transistor-level netlist and no noise or signal-integrity
 view. The abstract carries no antenna data on its pins. Both revisions are
 signed off in release 1.0 (run records r14, b0_r14 and release 1.0), and
 again with the 1 GHz grade in release 1.1 (release 1.1's record), with
-revision C0 in release 1.2 (release 1.2's record) and with revision C1 in
-release 1.3 (release 1.3's record).
+revision C0 in release 1.2 (release 1.2's record), with revision C1 in
+release 1.3 (release 1.3's record) and with revision D0 in release 1.4
+(release 1.4's record).

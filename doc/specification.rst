@@ -498,7 +498,8 @@ signed off as a drop-in for revision B0 under
 bars (10 ps of hold uncertainty, 90 ps of data transition), the outline of A0
 and B0, and two goals on the whole workload run at TT, at most 46 mW in all and
 at most 18.4 mW outside the SRAMs (clock tree, registers and logic). Function,
-ports and pins, cycle counts (29,808 and 2,404 at LANES = 2), the macros and
+ports and pins, cycle counts (14,904 cycles a symbol at LANES = 2, against
+16,000, and 2,404 cycles of filter latency), the macros and
 their places, the floorplan, the M9 supply straps and the bumps are B0's. The
 outline and the final utilization bar (70 %) are C0's bars, not the 53 %
 start. The macro ``TRS_C0``, set by C0's design file ``design_c0.json``,
@@ -765,6 +766,165 @@ that run along the start wire are dropped, and the start wire is cut where the
 branch meets it, so each net's wiring stays one tree, which the final stage
 checks (``check_wiring``). The sign-off compares the result with C0's final DEF
 under ``[frozen]``.
+
+
+Revision D0
+-----------
+
+``hatvan_trs_d0`` is C1's function laid out anew in a smaller die, signed off
+under ``signoff/hatvan_trs_d0.limits.toml``: C1's bars (B0's 10 ps of hold
+uncertainty and 90 ps of data transition, the clocks, modes and port budgets,
+both power goals of C0 and the cell ceiling) with one change, a die of at most
+29,000 um2 instead of the fixed outline of A0 to C1 (36,028 um2). The outline
+stays a 3:2 rectangle with the same pin sides, pin order and interface groups,
+so D0 is a new footprint of the same block, not a drop-in for B0's.
+
+D0's RTL is C1's exactly: C0's sources with ``eco/c1_rtl.patch`` applied to the
+copies in ``build/c1`` (``make c1-sources``), under the macro ``TRS_C0``.
+Synthesis of those copies (``make synth-c1``) is D0's netlist, so the two flags
+and ID version 2 are ordinary logic and flops. D0's register map, cycle counts
+(14,904 cycles a symbol at LANES = 2, against 16,000, and 2,404 cycles of filter
+latency), memories, macro clock gates, register gates, eight scan chains and
+modes are C1's, and C1's bench and cases judge it. D0's design file
+``design_d0.json`` names the copies, C1's bench and C0's macro set. D0 draws
+C1's mutants and carries C1's listed mutant miss (25 of 30). A0, B0, the grade,
+C0 and C1 rebuild byte for byte: every layout setting of D0 is off in their
+builds.
+
+Outline
+~~~~~~~
+
+=========================== ====================== ======================
+Figure                      A0 to C1               D0
+=========================== ====================== ======================
+Die (um)                    232.47 x 154.98        208.17 x 138.78
+Die area                    36,028 um2             28,890 um2 (19.8 % less)
+Core (um)                   225.99 x 150.66        201.69 x 134.46
+Rows of 0.27 um             558                    498
+Core area                   34,048 um2             27,119 um2
+Margins                     3.24 um east and west, 2.16 um north and south
+Starting utilization        51.4 % (C0), 53 %      64.6 %, reported
+Final utilization bar       70 %                   85 %
+=========================== ====================== ======================
+
+The core is built from whole pairs of rows at 3:2 with C0's margins, and 498
+rows is the largest such core under the goal: 500 rows would give 29,115 um2.
+The trial (runs d01 to d05) routed in 498 rows with no overflow, so it gave no
+reason for fewer. The final utilization bar, 85 % of the core for cells, taps
+and SRAMs (17,440 um2 of cells beside 5,611.5 um2 of SRAMs), is held by the
+project's floorplan check on D0's placed and final layouts, which also holds
+the die under 29,000 um2 and the core at 498 rows; the starting utilization,
+C1's 11,900 um2 of synthesized cells with the SRAMs in the core, is a reported
+figure.
+
+Area budget. C0's final layout holds 16,272 um2 of standard cells (6,965 um2 of
+scan flops, 1,401 um2 of slew repair, 647 um2 of setup repair, 304 um2 of hold
+buffers, 272 um2 of clock tree, 276 um2 of scan enable tree and 54 um2 of
+spares), which would fill 80.7 % of D0's core. A denser placement shortens the
+wires, so slew and setup repair shrink: D0's placement holds 15,453 um2 of
+cells where C0's held 15,539 um2, and D0's final 16,285 um2 carries 49 um2
+less slew repair and 36 um2 less setup repair than C0's, but 29 um2 more
+clock tree (run d05).
+
+Floorplan
+~~~~~~~~~
+
+The macros keep C0's arrangement, with places that follow the core's size:
+
+================ ======================== ================== ========================
+Macros           Place (D0)               Orientation, pins  Place (C0)
+================ ======================== ================== ========================
+u_sym_mem0 to 2  x 3.24, 30.48, 57.69;    MY, east           x 3.24, 30.46, 57.68;
+                 y 2.16                                      y 2.16
+u_sym_mem3 to 5  same x; y 94.61          MY, east           same x; y 110.78
+u_acc_mem        (95.81, 103.01)          MY, east           (109.18, 119.18)
+u_hist_mem       (124.19, 103.01)         R0, west           (137.53, 119.18)
+u_coef_mem       (186.58, 103.01)         MY, east           (210.42, 119.18)
+u_table_mem      (120.20, 2.16)           R0, west           (134.31, 2.16)
+u_matrix_mem0    (154.49, 2.16)           MY, east           (172.73, 2.16)
+u_matrix_mem1    (180.59, 2.16)           R0, west           (198.81, 2.16)
+================ ======================== ================== ========================
+
+Places are lower-left corners in um. The channels stay 10 um wide and the
+halos 2 um. A symbol-store channel holds the macro's 138 pin registers (read
+data, write data, address and enables, 50 um2 of scan flops) and the hold
+buffers that its 74 inputs need (about five each, 22 um2), about 2 um of its
+width at 85 %; the rest carries the wires from 138 pins into the band, and the
+router's tightest spot in every trial run is the mouth of the first channel
+(116 to 118 % of what detailed routing can fill, under 1 % of the die above
+100 %), so a
+narrower channel would crowd it further. The halos keep C0's rules (runs r06
+and r07): rows 0.1 um short of a pin edge, 2 um elsewhere. Each macro not flush
+with the west edge now also stands with its pin edge on an M5 track: in run
+d01 the history RAM's edge fell 18 nm east of a track, and the router's first
+via on each pin reached the RAM's supply pins, 48 nm inside the edge (119
+violations).
+
+Symbol store. The six macros stay in two rows of three, flush with the west,
+north and south edges. The band between the rows is 50.46 um high (C0:
+66.66 um), 46.45 um between the halos. The store's read data is registered
+once after the macros (``u_corr.channel``) and again at the RB-record queue,
+and every hop is planned at about 75 um or less. As placed (run d05, ``make
+hops-d0``), the first hop is 27.0 to 91.2 um and the second 44.2 to 81.2 um:
+the placer pulls the south row's first registers toward the band, 79.6 and
+91.2 um from the first and third macros, and the third macro's second hop is
+81.2 um. These miss the plan's figure; the paths keep about 700 ps of slack
+at SS. Holding those registers in the channels (run d04) made the second hop
+157 um, so it is not done. C0's hops were up to 94.8 and 118.4 um.
+
+East half. The solver, its two matrix RAMs and the table RAM stay together on
+the south edge, the matrix RAMs' pins facing each other across the solver, so
+the column loop keeps its 14 stages beside their pins.
+
+Pins. Each group keeps its edge and order. The 99 front-end pins stand in the
+band between the symbol-store rows, centred and clear of the halos, at nine M4
+tracks (0.432 um) from each other; ten tracks (0.48 um) would leave 97 places
+in the band. Every other group keeps its share of its edge: the coefficient
+port 45 to 95 % of the east edge from the south, the report port 55 to 90 % of
+the north edge from the west, the clocks 48 to 52 % of the south edge with the
+test inputs west of them and the resets and scan outputs east.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps C0's layers and straps: M1 and M2 rails, M5 straps at 5.4 um
+with a macro grid at 0.54 um over every SRAM, M6 straps 0.288 um wide, M7
+0.544 um, M8 and M9 2.0 um at 7 um, and the M9 straps are the block's supply
+pins. The bumps stay 16 um pads on a 50 um grid for each rail, VSS half a pitch
+off VDD, centred on the die: D0 has 8 a rail (C0: 12). The same power on 80 %
+of the area raises the current density by about a quarter; the grid is
+designed for 1.6 % of static drop against the 2 % limit. The drop is estimated
+at placement with the sign-off's power model (``make power-estimate-d0``) and
+read by the sign-off over the whole workload and over the last filter design
+(``signoff/hatvan_trs_d0_window.toml``, ``make signoff-window-d0``), as for C0.
+
+Spare cells
+~~~~~~~~~~~
+
+D0 carries C0's 28 spare groups (eleven gates, two scan flops and a tie cell a
+group, 392 cells), tied off, dont_touch and with their flops in the chains of
+their nearest flops. One group stands at the centre of each of three register
+clusters (``d0/spare_clusters.tcl``): the coefficient port's stream registers,
+the report port's and the register readback's shadow registers. The other 25
+stand on a grid over the rows, its pitch lowered from 28 um until 25 points lie
+clear of the macros' keep-outs (24.22 um in D0). The placement stage reports
+each cluster's distance to its nearest group (run d05: 2.0, 2.5 and 2.5 um).
+
+Flow
+~~~~
+
+D0 has its own design file, configuration (``signoff/hatvan_trs_d0.toml``),
+build folder (``build/d0``) and layout settings (``d0/floorplan.mk``), which
+the flow's stages read from make's command line; ``make signoff-d0`` builds it
+from an empty folder. Global placement pads every cell by two sites on each
+side at a density target of 0.80, so that it sees the final density, since
+repair, the clock tree and hold buffers add about 800 um2 after it. The route
+stage starts detailed routing only with no overflow and setup of -25 ps or
+better on the global routes. D0 ends with B0's ECO stage, as C0 does. The own
+checks are C0's (area and Vt shares, clock slew and insertion, macro lead and
+macro gates, SRAM input slew and hold, scan shift, the four-state check with
+C1's flag registers named), the floorplan check with D0's figures on the final
+layout, and equivalence of the placed and final netlists against C1's RTL.
 
 
 .. include:: spec/internal.rst
