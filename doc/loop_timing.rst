@@ -201,6 +201,45 @@ release 1.3's C1 database gives C0's table but for three rows, each within
 +131.0 ps at SS. The closest stage is still the scale's partial products
 (+51.1 ps at SS), and the closest hold a scan chain hop (+7.8 ps at FF).
 
+Revision D0
+-----------
+
+``make loop-timing-d0`` on run d05's final database and its sign-off
+parasitics, at 1,111 ps under B0's constraints, the RTL being C1's (C0's
+gating):
+
+=================================== ================= ========== ========
+Stage                               Cycle             Setup SS   Hold FF
+=================================== ================= ========== ========
+issue                               X                 +154.9     +23.7
+register-file read address          X + 1             +736.6     +20.4
+register-file read data             X + 2             +437.2     +177.1
+complex multiply, partial products  X + 3             +32.3      +24.5
+complex multiply, final add         X + 4             +61.5      +20.7
+accumulator                         X + 5             +55.3      +31.6
+job result                          P + 1             +97.8      +22.0
+pivot clamp                         P + 2             +552.8     +47.6
+normalize                           P + 3             +561.4     +40.5
+seed table                          P + 4             +229.2     +47.6
+Newton multiplies                   P + 5 to P + 10   +40.1      +21.0
+Newton round                        P + 11            +172.3     +23.0
+scale, partial products             P + 12            +38.2      +49.6
+scale, final add                    P + 13            +28.3      +18.8
+write back                          P + 14            +207.5     +27.7
+register-file write                 P + 15            +729.4     +12.7
+scan chain hops                     \-                +844.6     +9.3
+=================================== ================= ========== ========
+
+The loop's least setup slack is +28.3 ps on the scale's final add, the
+block's worst path at SS in the sign-off (+28.5 ps), and the scale's partial
+products and the complex multiply's follow (+38.2 and +32.3 ps). The plan
+asked the east half to keep C0's +51 ps; D0 keeps 23 ps less, with the same
+macro arrangement on a 10.8 % narrower core. On that path the capture
+register's clock, behind its own register gate, arrives 54 ps before the
+launch register's in the sign-off's report (220.6 against 274.8 ps at SS), and
+that skew takes most of the margin. Hold at FF is least on a scan chain hop (+9.3 ps) and on the
+register-file write (+12.7 ps).
+
 Caveats
 -------
 
