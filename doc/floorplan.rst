@@ -608,3 +608,14 @@ A0's and hold repair 1,526 more. In all C0
 has 14,000 fewer cells than A0 on 26.5 um2 more, in a netlist 490.1 um2
 smaller. The power of the repair, port and scan enable buffers is about B0's
 (1.82 mW against 1.76 mW, run c03).
+
+Revision D0
+-----------
+
+Revision D0 lays out C1's netlist anew in a die of 208.17 x 138.78 um (498
+rows), with the macro places, channels, halos, pins, grid, bumps and spare
+groups that the specification gives (Hatvan-TRS specification, Revision D0).
+Its trial, density maps, hops and spare distances are in runs/d01.rst, and
+its cell account beside C0's, its timing, power and drop beside C1's in
+runs/d05.rst. The layout settings are ``d0/floorplan.mk``; every one of them
+is off in the other levels, whose databases rebuild byte for byte.

@@ -490,6 +490,22 @@ a covariance stage gate one cycle late. A test enable stuck at 1 is caught only
 by ``tests/unit/gates``, since with every gate open the covariance builder
 behaves as A0's.
 
+
+Revision D0
+~~~~~~~~~~~
+
+D0's RTL, bench and cases are C1's, locked for D0 with C1's cases, so D0 adds
+no bench of its own. Its sign-off ran C1's twelve runs on the RTL (bench 16 of
+16) and on both netlists (gatesim 24 of 24), drew C1's mutants (25 of 30, the
+same survivors) and covered the same points as C1 (64 uncovered, run d05).
+The layout-side checks that are new for D0 are the floorplan check with D0's
+figures, run on the placed and final layouts and seen to fail on two bad
+copies of D0's settings (``tests/d0/floorplan_must_fail.sh``: 500 rows,
+failing on the die area, and a 90 % bar, failing on the bar), and the
+four-state check naming C1's flag registers by their RTL names, seen to fail
+on a copy whose REPORT_HELD flop loads its own output. The drop estimate at
+placement runs C1's bench on the placed netlist (``make power-estimate-d0``).
+
 Array index ranges
 ------------------
 

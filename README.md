@@ -56,43 +56,43 @@ C1's is that of run c14; the figures below come from that build.
 - README figures: release 1.3 (commit e91fba6). Later commits change only
   documents and records.
 
-| Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | Judged by |
-|---|---|---|---|---|---|---|---|
-| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | +51.2 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | +51.1 ps, as C0 | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | +4,820 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | met | sign-off slack |
-| data transition | A0 120 ps; B0, grade, C0 and C1 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | 85.0 ps worst (C0's pin); patch nets 87.3 ps (own) | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | 55.0 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | 282 ps, 141 ps | own check |
-| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | 6.5 % | own check |
-| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | 1.87 % | own check |
-| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | 0 added, removed, resized or moved (metal only) | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | sign-off ir |
-| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | 39.4 mW (+0.6 uW) | sign-off power |
-| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | 14.8 mW | sign-off goals |
-| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | 39.1 mW | power by class (runs c01, c03) |
-| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | same as C0 | own check |
-| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | +670.7 / +84.5 ps | own check |
-| spare cells | | | | | 392 in 28 groups | 27 used, 365 left | cell account |
-| starting utilization | 53 % (A0, B0); the outline (grade, C0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | C0's placement | own check |
-| final utilization | 70 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | 64.3 % | own check |
-| die area at RTL freeze | 36,020 to 36,030 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | 38.9 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | +13.4 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | 29,808 | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | bench workload |
-| LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | 74,112 synthesized (reference), 101,260 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off pass (C1's RTL); own eqcheck undecided (signoff/pending) | sign-off equiv, rtl; own check (B0, grade, C0) |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | 98.0 % / 95.8 % | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 new flops in their chains | own check |
-| no control output unknown after reset | none | none (4 start states) | none | none | none | none, the 3 new flops known | own check |
+| Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | Judged by |
+|---|---|---|---|---|---|---|---|---|
+| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | 1,111 ps | |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | +51.2 ps | +28.5 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | +51.1 ps, as C0 | +28.3 ps | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.6 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | +4,820 ps | +4,789 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | met | met | sign-off slack |
+| data transition | A0 120 ps; B0, grade, C0, C1 and D0 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | 85.0 ps worst (C0's pin); patch nets 87.3 ps (own) | 85.5 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | 55.0 ps (SS) | 50.4 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | 282 ps, 141 ps | 290 ps, 142 ps | own check |
+| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | met | met | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | 6.5 % | 5.8 % | own check |
+| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | 1.87 % | 1.83 % | own check |
+| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | 0 added, removed, resized or moved (metal only) | | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | VDD 1.15 %, VSS 1.56 % (run); @WINDOW@ | sign-off ir |
+| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | 39.4 mW (+0.6 uW) | 40.2 mW | sign-off power |
+| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | 14.8 mW | 15.6 mW | sign-off goals |
+| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | 39.1 mW | not computed | power by class (runs c01, c03) |
+| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | same as C0 | +20.3 to +37.8 / +7.4 to +25.1 ps | own check |
+| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | +670.7 / +84.5 ps | +672.6 / +69.3 ps | own check |
+| spare cells | | | | | 392 in 28 groups | 27 used, 365 left | 392 in 28 groups, 2.0 to 2.5 um from 3 register clusters | cell account |
+| starting utilization | 53 % (A0, B0); the outline (grade, C0); reported (D0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | C0's placement | 64.6 %, reported | own check |
+| final utilization | 70 %; D0 85 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | 64.3 % | 80.7 % | own check |
+| die area at RTL freeze | 36,020 to 36,030 um2; D0 at most 29,000 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 28,890 um2 | sign-off goals |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | 38.9 ps | 39.9 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | +13.4 ps | +12.3 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | 29,808 | 29,808 | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | bench workload |
+| LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | 2 | bench workload |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | 74,112 synthesized (reference), 101,260 placed | 74,112 synthesized (C1's), 101,875 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass (run c15) | sign-off pass (C1's RTL); own eqcheck pass, placed and final netlists | sign-off equiv, rtl; own check (B0, grade, C0) |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | 98.0 % / 95.8 % | 98.0 % / 95.8 % (C1's 64 uncovered points) | sign-off coverage |
+| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 new flops in their chains | all 8, 56 spare flops in | own check |
+| no control output unknown after reset | none | none (4 start states) | none | none | none | none, the 3 new flops known | none, the 3 flag registers known | own check |
 
 The sign-off's size check counts 80,069 cells of the synthesized netlist,
 buffers and ties aside, on A0, B0 and the grade, 73,609 on C0 and 73,556 on
