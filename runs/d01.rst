@@ -184,3 +184,22 @@ Drop estimate at placement
 ``make power-estimate-d0`` runs the workload on the placed netlist with the
 sign-off's power model and the 8 bump pads a rail; runs/d05.rst gives its
 result beside the sign-off's.
+
+Rebuilding the runs
+-------------------
+
+The runs were built as the settings were added, with 8 layout threads. The
+overrides below give each run's settings on the flow of commit cbb6302; d05
+was built again from an empty folder and came out alike, the others were not
+repeated from that commit. The run table's rows d01 to d04 are typed in from
+their stage reports.
+
+======= ==========================================================================
+Run     Command
+======= ==========================================================================
+d01     ``make route-d0 D0_MACRO_PIN_TRACK=0 D0_PIN_MIN_DISTANCE=``
+d02     ``make final-d0 D0_PIN_MIN_DISTANCE=``
+d03     ``make final-d0`` at commit cbb6302, before the front-end span was centred
+d04     ``make place-d0 D0_CHANNEL_REGISTERS=1``
+d05     ``make final-d0`` at commit 68bb60e or later
+======= ==========================================================================

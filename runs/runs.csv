@@ -1,4 +1,4 @@
-# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10 and c14 typed in from their stage reports
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14 and d01 to d04 typed in from their stage reports
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
@@ -26,3 +26,8 @@ release_1.1_b0,2026-12-25,411295d,"B0 final, extracted",32.6,0.0,"6.4 (both corn
 release_1.1_1ghz,2026-12-25,411295d,"ECO final, extracted",16.8,0.0,"10.0 (both corners, 10 ps)",not kept,0,17501.4,132417,80579,12392.6,runs/release_1.1.rst
 c03,2026-12-26,1032012,"final, extracted",44.4,0.0,8.0 (both corners),0,0,16271.9,101246,74127,11901.5,runs/c03.rst
 c14,2026-12-26,9ddf00c,"C1 final, extracted",44.4,0.0,8.0 (both corners),"not routed globally, held-layer routing",0,16273.0,101260,74127,11901.5,runs/c14.rst
+d01,2026-12-26,cbb6302,"detailed route, before fill",+0.1 (global route),0.0,5.4 (FF at global route),0,119,15533.5,,74112,11900.2,runs/d01.rst
+d02,2026-12-26,cbb6302,"final, extracted",16.2,0.0,6.5 (both corners),0,0,16097.5,,74112,11900.2,runs/d01.rst
+d03,2026-12-26,cbb6302,"final, extracted",33.8,0.0,7.7 (both corners),0,0,16288.4,,74112,11900.2,runs/d01.rst
+d04,2026-12-26,cbb6302,detailed placement,44.8,0.0,,,not routed,15454.2,,74112,11900.2,runs/d01.rst
+d05,2026-12-26,2a60268,"final, extracted",23.6,0.0,8.3 (both corners),0,0,16285.3,101875,74112,11900.2,runs/d05.rst
