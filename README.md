@@ -16,7 +16,10 @@ macro clocks, gated registers, recovered placement buffers and spare cells,
 a drop-in for B0 at less than half its power (Hatvan-TRS specification,
 Revision C0). Revision C1 (`hatvan_trs_c1`) is C0 changed in metal alone,
 from C0's spare cells: two sticky stall flags in STATUS and ID version 2
-(Hatvan-TRS specification, Revision C1).
+(Hatvan-TRS specification, Revision C1). Revision D0 (`hatvan_trs_d0`) is
+C1's function laid out anew in a smaller 3:2 die, 208.17 x 138.78 um
+(28,890 um2 against 36,028 um2), with the same pin sides and order: a new
+footprint, not a drop-in (Hatvan-TRS specification, Revision D0).
 
 ![Routed layout of A0, run r14 (releases 1.0 and 1.1)](runs/r14_final.png)
 
@@ -24,7 +27,9 @@ from C0's spare cells: two sticky stall flags in STATUS and ID version 2
 
 ![Routed layout of revision C0, run c03 (release 1.2)](runs/c03_final.png)
 
-![Revision C1's patch, its 56 nets on M2 to M5 over C0's layout, run c14](runs/c14_patch.png)
+![Revision C1's patch, its 56 nets on M2 to M5 over C1's layout, dimmed, run c14](runs/c14_patch.png)
+
+![Routed layout of revision D0, run d05, at the scale of C0's picture](runs/d05_final.png)
 
 ## Release 1.3
 
