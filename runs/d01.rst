@@ -182,8 +182,10 @@ Drop estimate at placement
 --------------------------
 
 ``make power-estimate-d0`` runs the workload on the placed netlist with the
-sign-off's power model and the 8 bump pads a rail; runs/d05.rst gives its
-result beside the sign-off's.
+sign-off's power model and the 8 bump pads a rail: d03 read 37.87 mW, VDD
+0.83 % and VSS 1.14 %, and d05 37.92 mW, 0.88 % and 1.09 %, under the grid's
+1.6 % design figure, so routing went ahead. runs/d05.rst sets them beside the
+sign-off's.
 
 Rebuilding the runs
 -------------------

@@ -106,11 +106,21 @@ under the grid's 1.6 % design figure and the 2 % limit.
 Drop estimate at placement
 --------------------------
 
-``make power-estimate-d0`` ran the workload (C1's bench) on run d03's placed
-netlist in 1,378 s: 37.87 mW at 1.111 ns (logic 10.54 mW, clock 2.72 mW on
-ideal nets from the ports, SRAMs 24.61 mW), drop 0.83 % on VDD and 1.14 % on
-VSS. The estimate leaves out the clock tree's buffers and the hold and repair
-cells that come after placement; the sign-off read 1.15 % and 1.56 %.
+``make power-estimate-d0`` runs the workload (C1's bench) on the placed
+netlist with the sign-off's power model, the 8 bump pads a rail as sources:
+
+=================== =========== =========== =========== ========================
+Layout              Power       VDD         VSS         Source
+=================== =========== =========== =========== ========================
+d03, placed         37.87 mW    0.83 %      1.14 %      estimate, 1,378 s
+d05, placed         37.92 mW    0.88 %      1.09 %      estimate, 1,372 s
+d05, final          40.20 mW    1.15 %      1.56 %      sign-off
+=================== =========== =========== =========== ========================
+
+The estimate's 37.9 mW is 10.6 mW of logic, 2.7 mW of clock on ideal nets
+from the ports and 24.6 mW of SRAMs; it leaves out the clock tree's buffers
+and the hold and repair cells that come after placement, so the sign-off's
+drop is 0.3 % higher on VDD and 0.5 % on VSS.
 
 Not run here
 ------------
