@@ -435,8 +435,9 @@ Power and drop. D0 draws 40.2 mW on the workload at TT (estimate, run d05),
 15.6 mW of it outside the SRAMs (C1: 39.4 and 14.8 mW). Its static drop is
 1.15 % on VDD and 1.56 % on VSS against the 2 % limit (C1: 0.87 % and 0.77 %),
 so the chip's grid and package have 0.85 % and 0.44 % of the supply left at
-the block's pins, about half of what C1 left on VSS. The drop over the last
-filter design is in release 1.4's record.
+the block's pins, against 1.13 % and 1.23 % in C1. Over the last filter
+design D0 draws 39.3 mW and drops 0.93 % and 1.18 % (release 1.4), so the
+whole run's figures are the ones to plan with.
 
 Spare cells. D0 carries 28 groups of C0's kind, ``spare_g00`` to
 ``spare_g27``: 25 on a 24.22 um grid over the rows and one at each of the
@@ -455,4 +456,5 @@ signed off in release 1.0 (run records r14, b0_r14 and release 1.0), and
 again with the 1 GHz grade in release 1.1 (release 1.1's record), with
 revision C0 in release 1.2 (release 1.2's record), with revision C1 in
 release 1.3 (release 1.3's record) and with revision D0 in release 1.4
-(release 1.4's record).
+(release 1.4's record); C0, C1 and D0 stay open on their mutant bars
+(``signoff/pending``).

@@ -122,8 +122,9 @@ from the ports and 24.6 mW of SRAMs; it leaves out the clock tree's buffers
 and the hold and repair cells that come after placement, so the sign-off's
 drop is 0.3 % higher on VDD and 0.5 % on VSS.
 
-Not run here
-------------
+Over the last filter design
+---------------------------
 
-The drop over the last filter design (``make signoff-window-d0``) runs in
-release 1.4 (runs/release_1.4.rst).
+``make signoff-window-d0``, run in release 1.4 on the same final DEF: 39.27 mW,
+VDD 0.93 % and VSS 1.18 % over the window of the last filter design, below the
+whole run's figures, as in C0 (runs/release_1.4.rst).

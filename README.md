@@ -31,12 +31,12 @@ footprint, not a drop-in (Hatvan-TRS specification, Revision D0).
 
 ![Routed layout of revision D0, run d05, at the scale of C0's picture](runs/d05_final.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 was built from a fresh clone of commit e91fba6 with an empty
-build folder (runs/release_1.3.rst). The synthesized netlist and the final
-DEFs of A0, B0, the grade and C0 are those of release 1.2 byte for byte, and
-C1's is that of run c14; the figures below come from that build.
+Release 1.4 was built from a fresh clone of commit 1cef529 with an empty
+build folder (runs/release_1.4.rst). The synthesized netlist and the final
+DEFs of A0, B0, the grade, C0 and C1 are those of release 1.3 byte for byte,
+and D0's is that of run d05; the figures below come from that build.
 
 - **A0 and B0 are signed off:** SIGNOFF PASS (29 and 30 passed) in
   `make signoff`, and every own check passed.
@@ -44,21 +44,22 @@ C1's is that of run c14; the figures below come from that build.
   `make signoff-1ghz`, and every own check passed.
 - **C0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
   (28 passed, mutants open) in `make signoff-c0`, and every own check passed.
-- **C1 is not signed off; its open items are the mutant bar and its own
-  equivalence check.** SIGNOFF OPEN (29 passed, mutants open) in
-  `make signoff-c1`, and SIGNOFF FAIL with `--release` on the mutants alone:
-  C1's bench catches 25 of 30 (83 %, at least 85 %). Frozen (V5 to M9, cells,
-  fill, clock tree, pins, outline), routing, DRC, LVS, timing, electrical,
-  power and drop passed. Every own check passed but the equivalence proof of
-  C1's final netlist against its RTL, which eqcheck leaves undecided; the
-  sign-off's equiv and rtl checks passed. Both items stand in
-  `signoff/pending`.
+- **C1 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
+  (29 passed, mutants open) in `make signoff-c1`, and every own check passed,
+  its equivalence chain included: the sign-off's equiv proves C1's final
+  netlist equal to C1's synthesized netlist, and `make equivalence-c1` proves
+  that netlist equal to C1's RTL (run c15).
+- **D0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
+  (27 passed, mutants open) in `make signoff-d0`, and every own check passed:
+  die 28,889.8 um2 (at most 29,000), final utilization 80.7 % (at most 85 %),
+  setup +28.5 ps, hold +7.6 ps, 40.2 mW and 15.6 mW outside the SRAMs. D0's
+  RTL is C1's, so C1's bench catches the same 25 of 30 mutants.
 - The RTL of A0, B0 and the grade is that of commit 8230568; C0's is the same
-  files under the macro `TRS_C0` (design_c0.json), and C1's is C0's with
-  `eco/c1_rtl.patch` applied to copies (design_c1.json). The outline is fixed
-  at 232.47 x 154.98 um (36,028 um2), and all five limits files hold it as a
-  goal.
-- README figures: release 1.3 (commit e91fba6). Later commits change only
+  files under the macro `TRS_C0` (design_c0.json), and C1's and D0's are C0's
+  with `eco/c1_rtl.patch` applied to copies (design_c1.json,
+  design_d0.json). A0 to C1 keep the outline of 232.47 x 154.98 um
+  (36,028 um2) as a goal; D0's goal is a die of at most 29,000 um2.
+- README figures: release 1.4 (commit 1cef529). Later commits change only
   documents and records.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | Judged by |
@@ -76,7 +77,7 @@ C1's is that of run c14; the figures below come from that build.
 | SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | 6.5 % | 5.8 % | own check |
 | hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | 1.87 % | 1.83 % | own check |
 | cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | 0 added, removed, resized or moved (metal only) | | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | VDD 1.15 %, VSS 1.56 % (run); @WINDOW@ | sign-off ir |
+| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | VDD 1.15 %, VSS 1.56 % (run); 0.93 %, 1.18 % (last filter design) | sign-off ir |
 | power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | 39.4 mW (+0.6 uW) | 40.2 mW | sign-off power |
 | power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | 14.8 mW | 15.6 mW | sign-off goals |
 | power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | 39.1 mW | not computed | power by class (runs c01, c03) |
@@ -101,12 +102,14 @@ C1's is that of run c14; the figures below come from that build.
 
 The sign-off's size check counts 80,069 cells of the synthesized netlist,
 buffers and ties aside, on A0, B0 and the grade, 73,609 on C0 and 73,556 on
-C1's reference synthesis. The
-transition figures of A0 and B0 are the B0 script's own reports; the grade's,
-C0's and C1's are the sign-off command's. C0's figures are those of run c03, whose
-final database releases 1.2 and 1.3 rebuilt byte for byte, and C1's those of
-run c14, which release 1.3 rebuilt byte for byte. C0's and C1's own checks
-add the macro gates' clock-gating checks and the macro lead budget. Power and drop rest on the
+C1's synthesis, which is D0's netlist. The transition figures of A0 and B0
+are the B0 script's own reports; the grade's, C0's, C1's and D0's are the
+sign-off command's. C0's figures are those of run c03, whose final database
+releases 1.2 to 1.4 rebuilt byte for byte, C1's those of run c14, which
+releases 1.3 and 1.4 rebuilt byte for byte, and D0's those of run d05, which
+release 1.4 rebuilt byte for byte. C0's, C1's and D0's own checks add the
+macro gates' clock-gating checks and the macro lead budget; D0's add the
+floorplan check with its own figures. Power and drop rest on the
 SRAMs' typical-only views and the specification's macro powers, so they are
 estimates (doc/integration.rst). The design is larger than planned: the
 synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
@@ -158,17 +161,37 @@ C1's bench with six must-fail copies (`tests/c1/run.sh`), the unit benches of
 the solver, spread estimator and covariance builder on C0's RTL, the tap
 report, the metal-only patch of 27 spare cells with the held-layer routing and
 splice, the frozen layers V5 to M9, closure with every other sign-off check
-and every own check but equivalence (run c14), and its hand-off views.
+and every own check (run c14), its hand-off views, and its equivalence chain:
+the sign-off's equiv of the final netlist against C1's synthesized netlist,
+and eqcheck of that netlist against C1's RTL (run c15). For revision D0: its
+specification section and review rows D0-1 to D0-5, its design file,
+configuration, settings and build from C1's synthesized netlist, the
+498-row outline with pin edges on M5 tracks and the front-end pins by the
+band, 28 spare groups with one at each of three register clusters, the trial
+through global route with density maps, hops and drop estimates (runs d01 to
+d05), closure in the goal's outline with every sign-off check but the mutant
+bar and every own check (run d05), the floorplan check with D0's figures and
+its must-fail copies, hand-off views and loop table, and CI's flow through
+placement beside the other levels'.
 
 Open:
 
+- D0's mutant bar: C1's bench on D0's RTL, which is C1's, catches the same 25
+  of 30 (83 %, at least 85 %); the survivors are C1's (signoff/pending,
+  runs/d05.rst).
+- D0's symbol-store hops: the plan's "about 75 um" is missed on the first hop
+  of two south-row macros (79.6 and 91.2 um) and the second of one (81.2 um);
+  holding the first registers in the channels made the second hop 157 um
+  (run d04). The paths keep about 700 ps of slack (runs/d01.rst).
+- D0's setup margin: +28.5 ps at SS against C1's +51.2 ps, on the solver's
+  scale stage, where a 54 ps skew between two gated branches of the tree takes
+  most of it; the plan asked the east half to keep C0's +51 ps
+  (doc/loop_timing.rst).
+- D0's drop on VSS, 1.56 % with 8 bumps a rail, leaves 0.44 % of the 2 %
+  limit to the chip, against 1.23 % in C1 (doc/integration.rst).
 - C1's mutant bar: C1's bench catches 25 of C0's 30 drawn mutants (83 %, at
   least 85 %); survivor 9 is caught now, and 0, 1, 23, 26 and 30 remain, none
   of which a port-level check can catch (signoff/pending, runs/c14.rst).
-- C1's own equivalence check: eqcheck stays undecided (INCONCLUSIVE) on C1's
-  final netlist against C1's RTL in six set-ups, so `make signoff-checks-c1`
-  fails on it (signoff/pending). The sign-off's equiv (against C1's
-  synthesized netlist) and rtl (against its RTL) checks pass.
 - C1's COEF_HELD takes the coefficient port's stall, not coef_valid: a set
   that waits for its commit while the channel estimator takes every word as
   it comes does not set it (Hatvan-TRS specification, Revision C1).
