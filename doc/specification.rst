@@ -810,10 +810,11 @@ Final utilization bar       70 %                   85 %
 The core is built from whole pairs of rows at 3:2 with C0's margins, and 498
 rows is the largest such core under the goal: 500 rows would give 29,115 um2.
 The trial (runs d01 to d05) routed in 498 rows with no overflow, so it gave no
-reason for fewer. The final utilization bar, 85 % of the core for cells, taps
-and SRAMs (17,440 um2 of cells beside 5,611.5 um2 of SRAMs), is held by the
-project's floorplan check on D0's placed and final layouts, which also holds
-the die under 29,000 um2 and the core at 498 rows; the starting utilization,
+reason for fewer. The final utilization bar, 85 % of the core (17,440 um2 of
+cells beside 5,611.5 um2 of SRAMs), is held by the project's area check on
+the final layout and by its floorplan check, which counts the taps too, on
+the placed and final layouts; the floorplan check also holds the die under
+29,000 um2 and the core at 498 rows. The starting utilization,
 C1's 11,900 um2 of synthesized cells with the SRAMs in the core, is a reported
 figure.
 
