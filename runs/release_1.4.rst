@@ -114,7 +114,7 @@ CI
 ``.ci/run`` in a fresh clone of commit 93269cd (this record's first commit),
 with an empty HOME: 17 passed, 0 failed, in 19 min 34 s. The flows of A0, the
 grade, C0 and D0 ran side by side through placement, each with its floorplan
-check, placed-netlist proof and early sign-off, in 258 to 286 s; D0's lock,
+check, placed-netlist proof and early sign-off, in 269 to 294 s; D0's lock,
 design and bench checks and the floorplan check's must-fail copies passed.
 The CI summary lines of those four flows show 0 s, since each only reads its
 flow's result; the flows' own times are in their logs.
