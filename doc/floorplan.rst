@@ -370,10 +370,12 @@ most 350 ps), slew at every pin of both clock trees at every corner and mode
 80 ps, design review DR-11), that the cells driving SRAM inputs and the first
 register or gate behind them are RVT and hold at every SRAM input at the fast
 corner with 10 ps of uncertainty (DR-8), a scan shift through all 8 chains on
-the final netlist, and a four-state run in which no valid, ready or last
-output may be unknown after reset (from X, but for the two handshake registers
-of the front-end reset bridge, which start in each of their four states).
-On r14 every one of them passed (``runs/r14_signoff.txt``), and
+the final netlist, and a four-state run from X, with no register forced, in
+which no valid, ready or last output may be unknown after reset. The four-state
+run fails on every revision, because the front-end reset bridge's
+``core_ack`` and ``fe_stop`` have no unconditional reset (specification,
+Front-end crossing, Reset bridge). On r14 every other one of them passed
+(``runs/r14_signoff.txt``), and
 ``runs/own_checks.rst`` shows each of them failing on a bad input.
 
 Cell account

@@ -261,7 +261,11 @@ Resets and test pins
 
 What each reset does, its minimum length and the behaviour of the ports
 after it are specified in Interface, Resets. The test pins are described in
-Interface, Test pins. ``test_mode`` and ``scan_en`` must be held low in
+Interface, Test pins. A four-state simulation of the chip must set the block's
+``u_fe_cdc.core_ack`` and ``u_fe_cdc.fe_stop`` to known values, since these two
+registers of the front-end reset bridge have no unconditional reset and keep
+the block's control outputs unknown after reset when they start at X (any of
+their four start states works). ``test_mode`` and ``scan_en`` must be held low in
 functional use, because the timing views and the ``func`` constraints take
 them as 0. Scan shift runs both clocks at 10 ns. The block has 8 chains: chain 0
 holds the 910 ``clk_fe`` flops, and chains 1 to 7 hold 2,598 ``clk_core``

@@ -808,11 +808,11 @@ be, with the reason.
   the design.
 * A random start state comes from the simulator (random register contents in
   the netlist runs), not from the bench.
-* The project's four-state check of the final netlist starts the reset
-  bridge's ``core_ack`` and ``fe_stop`` in each of their four states rather
-  than at X, because neither has an unconditional reset. It cannot catch a
-  missing reset on those two registers. Their settling from any start state
-  rests on the crossing unit's proofs and its random-start testbench.
+* The project's four-state check of the final netlist starts every register
+  at X and fails: the reset bridge's ``core_ack`` and ``fe_stop`` have no
+  unconditional reset, so they and every control output stay unknown after
+  reset. Their settling from any known start state rests on the crossing
+  unit's proofs and its random-start testbench.
 
 Status
 ------

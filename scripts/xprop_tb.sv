@@ -67,7 +67,7 @@ module xprop_tb;
   end
 `endif
 
-  // bridge start state
+  // resets, release and the check window
   initial begin
     repeat (4) @(posedge clk_fe);
     checking = 1'b1;

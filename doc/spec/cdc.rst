@@ -221,9 +221,29 @@ synchronizers, whose power-up state is arbitrary, before either side acts on
 them. The first sequence then clears both pointers, and no abort is sent
 because the core was in reset. ``core_ack`` and ``fe_stop`` have no
 unconditional reset, so a four-state simulation from all-X cannot resolve
-them: each side's reset branch chooses by the other's value. The four-state
-check of the final netlist therefore starts these two registers in each of
-their four states, and every other register at X.
+them: each side's reset branch chooses by the other's value. They stay
+unknown after reset, and through ``out_valid`` so do ``fe_ready`` and every
+control output of the coefficient and report streams. The four-state check of
+the final netlist starts every register at X and forces none, so it fails on
+this bridge. A four-state simulation of the block must set
+``u_fe_cdc.core_ack`` and ``u_fe_cdc.fe_stop`` to known values.
+
+The longest recovery comes when a core reset ends while the front end waits
+in FE_RELEASE for the acknowledge of an earlier sequence to fall. A crossing
+is seen within three edges of the receiving clock (one to reach the first
+stage, one more if it resolves late, one for the second stage), and each step
+acts at the edge after its input is seen. From the release of the core reset,
+``core_ack`` falls within 4 ``clk_core`` cycles (two of them in the reset
+synchronizer), the front end sees it and moves to FE_STOP within 4 ``clk_fe``
+cycles, ``core_ack`` rises within 4 ``clk_core`` cycles, the front end enters
+FE_CLEAR within 4 ``clk_fe`` cycles and FE_RELEASE one cycle later, ``core_ack``
+falls within 4 ``clk_core`` cycles, and the front end enters FE_RUN with
+``fe_ready`` high within 4 ``clk_fe`` cycles. That is 13 ``clk_fe`` and 12
+``clk_core`` cycles, 39.8 ns or 19.6 ``clk_fe`` cycles at the rated clocks, so
+``fe_ready`` is high within 20 ``clk_fe`` cycles of the later release
+(Interface, Resets). A front-end reset that waits in FE_RELEASE_RESET takes at
+most 9 ``clk_fe`` and 12 ``clk_core`` cycles by the same count, and a reset
+that finds the bridge running 9 ``clk_fe`` and 8 ``clk_core`` cycles.
 
 In the testbench runs of commit ``777b4e3`` (seeds 1 to 6), ``fe_ready`` rose
 again at most 13 ``clk_fe`` cycles after both synchronized resets had ended,
