@@ -15,7 +15,8 @@ Ports
 Port             Dir   Width Clock      Meaning
 ================ ===== ===== ========== =====================================
 clk_core         in    1                core clock, 900 MHz
-clk_fe           in    1                front-end clock, 491.52 MHz
+clk_fe           in    1                front-end clock, 491.52 MHz; must
+                                        run while rst_fe_n is released
 rst_core_n       in    1     async      core reset, active low
 rst_fe_n         in    1     async      front-end reset, active low
 test_mode        in    1                0 in functional mode
@@ -298,6 +299,9 @@ estimate at burst position ``i`` on the same subcarrier, for OFDM symbol
 tables, in the solver's arithmetic (specification, Cholesky solver), rounded
 to Q2.13 and saturated.
 
+With ``coef_ready`` high, the 48 words of a set leave within 96 cycles of the
+first.
+
 The coefficient RAM has two banks. A design writes the bank that is not being
 sent and commits it when every tap is written. If the other bank's set is still
 being sent, the commit waits until that set's last word has moved, so sets are
@@ -324,13 +328,16 @@ Word         Burst report fields
 
 Flags: bit 0 ``DESIGNED`` (a new coefficient set was committed), bit 1
 ``LOW_POWER``, bit 2 ``CANCELLED``, bit 3 ``TABLE_INVALID``, bit 4 ``CLAMPED``
-(this design clamped a pivot). Other bits are 0.
+(this design clamped a pivot). Other bits are 0. Word 2 counts the event that
+ended the burst.
 
 ============ ===============================================================
 Word         Readback fields
 ============ ===============================================================
 0            63:56 0x02, 55:48 address, 31:0 register value
 ============ ===============================================================
+
+Bits that the tables do not list are 0.
 
 The estimates are codes. Doppler spread is ``10 Hz`` times the Doppler code and
 delay spread ``10 ns`` times the delay code, for tables loaded as in the
@@ -345,8 +352,10 @@ Both resets are asserted asynchronously and released synchronously in their
 own domain. Each must stay low for at least 4 cycles of ``clk_fe`` (8.2 ns).
 ``fe_ready`` is a register: it falls at the first ``clk_fe`` edge after either
 reset is asserted, and stays low while that domain is in reset and until the
-input FIFO is cleared after it. A word that moves at that first edge of a core
-reset is discarded with the rest of the FIFO.
+input FIFO is cleared after it. With both clocks at their rated frequencies,
+``fe_ready`` is high again within 20 cycles of ``clk_fe`` after the later reset
+is released. A word that moves at that first edge of either reset is discarded
+with the rest of the FIFO.
 
 Core reset alone
    Clears every register of the core domain, the counters included, and marks

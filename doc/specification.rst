@@ -685,8 +685,9 @@ whole. A word is still on the coefficient stream while it waits on the port,
 coef_valid high and coef_ready low. COEF_HELD is set at the end of the first
 cycle in which a set waits for its commit while a word of the earlier set
 waits on the port; a word on the port in that cycle belongs to the earlier
-set, since the waiting set is sent only after its commit. A set leaves in
-about 100 cycles and the next design ends more than 2,000 cycles later, so
+set, since the waiting set is sent only after its commit. A set leaves within
+96 cycles (Interface, Coefficient stream) and the next design ends more than
+2,000 cycles later, so
 ordinary stalls of coef_ready never set the bit, and a set waits for its
 commit behind the earlier one only when the channel estimator held coef_ready
 low for most of a filter design. A commit that waits only for the solver's
@@ -698,9 +699,11 @@ the report unit until the unit takes it. A word of an earlier burst's report
 has not left the port while that report is queued in the report unit, or the
 word is in the port's skid register, or on the port with rpt_valid high up to
 the clock edge at which it is taken. REPORT_HELD is set at the end of the
-first cycle in which both hold. Burst
-reports are thousands of cycles apart, so the bit means that the neighbour
-held rpt_ready low for most of a burst. Readback replies neither set the bit
+first cycle in which both hold. Reports of designed bursts are thousands of
+cycles apart, so for them the bit means that the neighbour held rpt_ready low
+for most of a burst. Reports of cancelled bursts can follow each other within
+a few cycles, and back to back they can set the bit with rpt_ready high (four
+bursts cancelled by dropped headers at full rate do). Readback replies neither set the bit
 nor keep it clear: the report unit queues two packets, and a few back-to-back
 reads under an 8-cycle stall fill it, so a burst report may wait behind
 readbacks without setting the bit.

@@ -307,8 +307,9 @@ never cut or mixed.
 The stream reads one word at a time into the ``coef_*`` register or its skid
 register. A read is issued only while at most one word is in those registers
 or on its way, counted from registers alone, so ``coef_ready`` decides
-nothing else. This gives two words in about four cycles: a set of 48 words
-took 94 cycles with ``coef_ready`` high (``tb_coef``, seed 1).
+nothing else. Words therefore leave at most two cycles apart, which keeps the
+interface's bound on a set: a set of 48 words took 94 cycles with
+``coef_ready`` high (``tb_coef``, seed 1).
 
 Second-review cases
 -------------------
