@@ -22,7 +22,7 @@ print('\n'.join(lines))
 EOF
 status=0
 while read -r args; do
-  log=$out/$(echo "$args" | tr -d '+' | tr ' =' '_-').log
+  log=$out/$(echo "$args" | tr -d '+' | tr ' /=' '__-').log
   poppy sim -f "$list" $defines --top hatvan_trs_tb --timescale 1ns/1ps $args +period_ns=$period > "$log" 2>&1
   code=$?
   last=$(tail -n 1 "$log")
