@@ -148,6 +148,13 @@ module trs_spread
   logic [41:0] mul_product;
   logic [1:0] mul_step;
 
+  // results of the rho steps
+  logic quotient_in;
+  logic product_in;
+  logic quotient_ready;
+  logic product_ready;
+  logic [3:0] wait_tag;
+
   // noise and normalization
   logic [21:0] gp;
   logic [25:0] a_lag1;
@@ -591,6 +598,12 @@ module trs_spread
     .out_product (mul_product)
   );
 
+  // a rho step moves on only with both its quotient and its product, because a
+  // division that saturates ends before the product is written
+  assign wait_tag = state == S_WAIT_RF ? TAG_DT : TAG_RF2;
+  assign quotient_ready = div_done || quotient_in;
+  assign product_ready = (mul_out_valid && mul_out_tag == wait_tag) || product_in;
+
   // products
   assign freq_margin = 33'(rho_freq_sq) - 33'(mul_product[31:0]);
   assign freq_final = freq_margin_held - 33'(mul_product[31:0]);
@@ -628,6 +641,8 @@ module trs_spread
       state <= S_IDLE;
       active <= 1'b0;
       mul_step <= '0;
+      quotient_in <= 1'b0;
+      product_in <= 1'b0;
       slot <= '0;
       bit_index <= '0;
       tbl_rd_valid <= 1'b0;
@@ -708,21 +723,29 @@ module trs_spread
         end
 
         S_RHO_F: begin
+          quotient_in <= 1'b0;
+          product_in <= 1'b0;
           state <= S_WAIT_RF;
         end
 
         S_WAIT_RF: begin
-          if (div_done) begin
+          quotient_in <= quotient_ready;
+          product_in <= product_ready;
+          if (quotient_ready && product_ready) begin
             state <= S_RHO_T;
           end
         end
 
         S_RHO_T: begin
+          quotient_in <= 1'b0;
+          product_in <= 1'b0;
           state <= S_WAIT_RT;
         end
 
         S_WAIT_RT: begin
-          if (div_done) begin
+          quotient_in <= quotient_ready;
+          product_in <= product_ready;
+          if (quotient_ready && product_ready) begin
             bit_index <= 3'd7;
             slot <= '0;
             state <= S_SEARCH;

@@ -214,8 +214,12 @@ Bisection, 9 cycles a step, both codes together            157 to 228
 ``done``                                                   230
 ========================================================== ============
 
-A division that overflows ends after its test cycle, so a run with a
-saturated ``ρ`` ends 16 or 32 cycles sooner. In a bisection step the
+The ``ρf`` and ``ρt`` steps each start a division and a multiply in the same
+cycle, and each moves on only when both the quotient and the product are in.
+A division that overflows ends after its test cycle, two cycles after its
+start, while the product arrives after three, so a run with one saturated
+``ρ`` ends 15 cycles sooner and a run with both 30 cycles sooner. In the spread
+bench (seed 7) such runs took 215 and 200 cycles. In a bisection step the
 frequency word is requested in the step's second cycle and the time word in
 its third. The time probe is compared when its word arrives. The frequency
 word's squares enter the multiplier in the fifth and sixth cycles and are
@@ -234,7 +238,8 @@ shift and a saturation). A trial synthesis of the unit alone at the slow
 corner, with RVT and LVT cells, a 1,111 ps clock, 35 ps of uncertainty and
 100 ps at every port, met the clock by the synthesis tool's layout estimate,
 with 7,476 cells, 1,350 of them registers, and 942 um2. That run was made
-outside the flow and its script is not kept.
+outside the flow and its script is not kept. It predates the wait of the
+``ρ`` steps for their products and was not repeated.
 
 Limits
 ------
@@ -276,9 +281,9 @@ spread bench                     43 cases: all-zero history with ``POWER_MIN`` 0
                                  phases near a half turn, a class-0 separation of 0,
                                  random and extreme tables, random history words and
                                  random channels, run back to back
-cov bench                        52 cases: the estimates of the spread cases, codes 0 and
-                                 255, the largest floor, unsorted positions and random
-                                 codes, against a solver model with random factorization
+cov bench                        58 cases: the estimates of the spread cases, codes 0 and
+                                 255, the largest floor, unsorted positions, random codes
+                                 and the time targets past the table, against a solver model with random factorization
                                  and solve times and ``chol_idle`` one or two cycles late
 tracking check                   the model's estimates on expected correlations of 2,400
                                  channels
@@ -348,5 +353,10 @@ class-0 phase conjugated in a copy of the model        tracking check, mean Dopp
 ====================================================== ==========================================
 
 Both benches were also run once in the four-state simulator and passed, the
-spread bench with the same estimates and cycle counts as in Verilator. No
-formal proof covers either unit.
+spread bench with the same estimates and cycle counts as in Verilator. That
+run predates the wait of the ``ρ`` steps for their products and was not
+repeated. No formal proof covers either unit.
+
+The spread bench has four runs with a saturated ``ρ`` (cases 26, 28, 29 and
+32), but it also passes on a copy whose ``ρt`` step does not wait for the
+``DT`` product, so that wait is not checked by this bench.
