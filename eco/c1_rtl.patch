@@ -47,7 +47,7 @@
    input  logic [15:0] burst_count,
    input  logic [15:0] dropped_count,
    input  logic [15:0] sequence_error_count,
-@@ -285,7 +287,7 @@
+@@ -324,7 +326,7 @@
    // readback
    logic [31:0] status_word;
  

@@ -165,6 +165,40 @@ module trs_cfg
     end
   end
 
+  // shadow values after this cycle's write
+  logic [8:0]  written_num_rb;
+  logic [3:0]  written_num_lags;
+  logic [19:0] written_trs_pos;
+  logic [19:0] written_class_sep;
+  logic [8:0]  written_alpha;
+  logic [31:0] written_power_min;
+  logic [15:0] written_noise_floor;
+  logic [4:0]  written_target_start;
+
+  always_comb begin
+    written_num_rb = shadow_num_rb;
+    written_num_lags = shadow_num_lags;
+    written_trs_pos = shadow_trs_pos;
+    written_class_sep = shadow_class_sep;
+    written_alpha = shadow_alpha;
+    written_power_min = shadow_power_min;
+    written_noise_floor = shadow_noise_floor;
+    written_target_start = shadow_target_start;
+    if (cfg_wr_valid) begin
+      case (cfg_wr_addr)
+        REG_NUM_RB: written_num_rb = cfg_wr_data[8:0];
+        REG_NUM_LAGS: written_num_lags = cfg_wr_data[3:0];
+        REG_TRS_POS: written_trs_pos = pack_fields(cfg_wr_data);
+        REG_CLASS_SEP: written_class_sep = pack_fields(cfg_wr_data);
+        REG_ALPHA: written_alpha = cfg_wr_data[8:0];
+        REG_POWER_MIN: written_power_min = cfg_wr_data;
+        REG_NOISE_FLOOR: written_noise_floor = cfg_wr_data[15:0];
+        REG_TARGET_START: written_target_start = cfg_wr_data[4:0];
+        default: ;
+      endcase
+    end
+  end
+
   // shadow values as the active copy would take them
   logic [8:0]  limited_num_rb;
   logic [3:0]  limited_num_lags;
@@ -206,28 +240,33 @@ module trs_cfg
     end
   end
 
-  // pending while an apply would change an active register
+  // pending while an apply would change an active register. The values being
+  // written are compared, so the flag turns in the same cycle as the shadow copy
+  // and a readback right behind a write sees both.
   logic sums_setting_differs;
   logic any_setting_differs;
+  logic sums_pending;
 
-  assign sums_setting_differs = (limited_num_rb != num_rb)
-                              || (limited_num_lags != num_lags)
-                              || (shadow_trs_pos != trs_pos)
-                              || (shadow_class_sep != class_sep);
+  assign sums_setting_differs = (limit_num_rb(written_num_rb) != num_rb)
+                              || (limit_num_lags(written_num_lags) != num_lags)
+                              || (written_trs_pos != trs_pos)
+                              || (written_class_sep != class_sep);
 
   assign any_setting_differs = sums_setting_differs
-                             || (limited_alpha != alpha)
-                             || (shadow_power_min != power_min)
-                             || (limited_noise_floor != noise_floor)
-                             || (shadow_target_start != target_start);
+                             || (limit_alpha(written_alpha) != alpha)
+                             || (written_power_min != power_min)
+                             || (limit_noise_floor(written_noise_floor) != noise_floor)
+                             || (written_target_start != target_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       change_pending <= 1'b0;
+      sums_pending <= 1'b0;
       history_restart <= 1'b0;
     end else begin
       change_pending <= any_setting_differs && !apply_shadow;
-      history_restart <= apply_shadow && sums_setting_differs;
+      sums_pending <= sums_setting_differs && !apply_shadow;
+      history_restart <= apply_shadow && sums_pending;
     end
   end
 

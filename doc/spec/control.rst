@@ -92,10 +92,10 @@ TRS symbol with position 0          ``hold_burst`` is high, or
                                     was high in the cycle before
 =================================== =========================================
 
-The two cycles after a register write cover the time until the write shows
-in ``change_pending`` (a register of ``trs_cfg``) and in ``next_num_rb``.
-``trs_ctrl`` raises ``hold_burst`` from then on. See the sequencer for when
-the holds are high.
+A register write shows in ``next_num_rb`` and in ``change_pending`` (a
+register of ``trs_cfg``) in the cycle after ``cfg_wr_valid``, and ``trs_ctrl``
+raises ``hold_burst`` from then on, so the second cycle of this hold is a
+margin. See the sequencer for when the holds are high.
 
 Resets seen by the parser
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,11 +189,42 @@ difference ``TRS_POS[i] - TRS_POS[j]`` is taken with a sign, so a pair whose
 later position has the smaller OFDM symbol matches no class.
 
 ``change_pending`` is a register that is high while an apply would change an
-active register. It rises two cycles after a write that makes a shadow
-register differ from its active copy, and it is low in the cycle after an
-apply. A write of the active value therefore sets no pending change, and
+active register. It is formed from the shadow values with this cycle's write
+in them, compared with the active copies, so it changes in the cycle after
+``cfg_wr_valid``, together with the shadow copy. It is low in the cycle after
+an apply. A write of the active value therefore sets no pending change, and
 writing back the old value cancels one. ``history_restart`` pulses in the
 cycle after an apply that changed NUM_RB, NUM_LAGS, TRS_POS or CLASS_SEP.
+
+A readback samples ``rd_data`` in the cycle in which its request moves on
+``rb_*``. If the word that causes an event is taken in cycle ``t``, a read
+header behind it is taken in ``t + 1`` at the earliest and its request moves
+in ``t + 2`` at the earliest. Every readback value that follows the stream
+is a register loaded by the event itself, which rises in ``t + 1``, so it
+shows from ``t + 2`` and a readback shows every write and event that comes
+before it in the stream. The other values follow the design steps and show
+their state in the cycle in which the request moves.
+
+================== ======================================== ===================
+Readback           Formed from                              Shows from
+================== ======================================== ===================
+writable registers shadow copy, on ``cfg_wr_valid``         ``t + 2``
+STATUS bit 0       table valid flag, on ``tbl_load_ok`` or  ``t + 2``
+                   ``tbl_load_bad``
+STATUS bit 1       open burst of ``trs_ctrl``, on           ``t + 2``
+                   ``ev_burst_start``, ``ev_symbol_end``
+                   and ``ev_burst_cancel``
+STATUS bit 2       queue of ``trs_ctrl``, on                ``t + 2`` (rise),
+                   ``ev_symbol_end``                        design-done (fall)
+STATUS bit 3       ``change_pending``, on ``cfg_wr_valid``  ``t + 2``
+                   and ``apply_shadow``
+DROPPED,           counters of ``trs_ctrl``, on             ``t + 2``
+SEQUENCE_ERRORS    ``ev_dropped`` and ``ev_sequence_error``
+STATUS bits 4, 5   fold and commit                          design steps
+(6, 7 in C1), the
+other counters and
+the estimates
+================== ======================================== ===================
 
 The table is valid after ``tbl_load_ok`` with ``tbl_load_full``, invalid after
 ``tbl_load_bad`` and after a core reset, and unchanged by other loads. The
@@ -361,9 +392,9 @@ Verification
 ------------
 
 ``tests/unit/control/run.sh`` builds six testbenches in Verilator under
-``build/control``, runs each with seeds 1 and 2, then runs 22 broken copies
-of the RTL, each against the bench that must reject it, and ends with
-``N passed, N failed``. It exits non-zero on any failure, on a broken copy
+``build/control`` (or ``BUILD_DIR``), runs each with seeds 1 and 2, then runs
+22 broken copies of the RTL, each against the bench that must reject it, and
+ends with ``N passed, N failed``. It exits non-zero on any failure, on a broken copy
 that passes, and on an edit that matches nothing.
 
 ========== ===================================================================
@@ -404,6 +435,9 @@ tb_control The five units together with stand-ins for the datapath units,
 
 The run of the current RTL (``tests/unit/control/run.sh``, seeds 1 and 2)
 passed all twelve bench runs and rejected all 22 broken copies.
+``tb_cfg`` checks ``change_pending`` and the STATUS readback one idle cycle
+after the last write, so it does not check that the flag changes in the
+cycle after ``cfg_wr_valid``.
 
 ======================================================= =================================
 Broken copy                                             Rejected by
@@ -438,11 +472,14 @@ from 0, and a 14-bit sum never is. It was replaced by the copy without the
 constant.
 
 Each of the six benches also ran once, with seed 1, in the project's
-four-state simulator, and all six passed.
+four-state simulator, and all six passed. That run predates the forming of
+``change_pending`` from the written values and was not repeated.
 
 A trial synthesis of each unit alone at the slow corner with RVT cells, a
 1,000 ps clock and a fifth of it at the ports (``build/control/synth``) gave
-these figures, each an estimate before layout.
+these figures, each an estimate before layout. The ``trs_cfg`` row predates
+the forming of ``change_pending`` from the written values and was not
+repeated.
 
 =========== ====== ========= ========== =======================================
 Unit        Cells  Registers Area, um2  Closest path, spare

@@ -21,8 +21,8 @@ Configuration and tables
 ------------------------
 
 ``trs_input`` writes a register with one ``cfg_wr_valid`` pulse. ``trs_cfg``
-stores it in the shadow copy and raises ``change_pending`` if the value of a
-writable register changed. ``apply_shadow`` copies shadow to active in the next
+stores it in the shadow copy and, in the same cycle, raises ``change_pending``
+if the value of a writable register changed. ``apply_shadow`` copies shadow to active in the next
 cycle and clears ``change_pending``. ``history_restart`` pulses together with an
 application that changed ``NUM_RB``, ``NUM_LAGS``, ``TRS_POS`` or ``CLASS_SEP``,
 because sums made under other settings must not be smoothed together.

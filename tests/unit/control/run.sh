@@ -10,6 +10,7 @@ seeds=${SEEDS:-"1 2"}
 rtl=$repo/rtl
 macros=$repo/sim/macros
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 
 sources_of() {
   case $1 in
