@@ -56,12 +56,29 @@ def time_entry(table, doppler_code, separation):
     return value << WIDEN, 0
 
 
-def time_load(est, cfg):
+def time_tail(est, cfg):
     positions = cfg["trs_pos"]
-    extent = max(positions) - min(positions)
-    if est["doppler_code"] * extent > TIME_REACH:
+    return est["doppler_code"] * (max(positions) - min(positions)) > TIME_REACH
+
+
+def time_load(est, cfg):
+    if time_tail(est, cfg):
         return max(load(est, cfg), TAIL_LOAD)
     return load(est, cfg)
+
+
+def nearest_symbol(cfg, target):
+    """Burst position nearest to time target, the lowest on a tie."""
+    symbol = cfg["target_start"] + target
+    distances = [abs(symbol - position) for position in cfg["trs_pos"]]
+    return distances.index(min(distances))
+
+
+def target_past(est, cfg, target):
+    """Whether a time target's filter falls back to its nearest TRS symbol."""
+    symbol = cfg["target_start"] + target
+    reach = max(est["doppler_code"] * abs(symbol - position) for position in cfg["trs_pos"])
+    return time_tail(est, cfg) or reach > TIME_REACH
 
 
 def build(est, cfg, table):
@@ -92,10 +109,17 @@ def build(est, cfg, table):
                 re += time_diagonal
             time_matrix[(i, j)] = (re, im)
 
+    # a target past the table copies its nearest symbol's matrix column, so its taps select that symbol
     time_rhs = []
     for target in range(TIME_TARGETS):
-        time_rhs.append([time_entry(table, doppler_code, start + target - positions[i])
-                         for i in range(TIME_SIZE)])
+        if target_past(est, cfg, target):
+            k = nearest_symbol(cfg, target)
+            vector = [time_entry(table, doppler_code, positions[i] - positions[k]) for i in range(TIME_SIZE)]
+            re, im = vector[k]
+            vector[k] = (re + time_diagonal, im)
+        else:
+            vector = [time_entry(table, doppler_code, start + target - positions[i]) for i in range(TIME_SIZE)]
+        time_rhs.append(vector)
 
     return {
         "freq_matrix": freq_matrix,

@@ -43,6 +43,7 @@ module trs_cov
 
   typedef enum logic [2:0] {
     C_IDLE,
+    C_SEARCH,
     C_WAIT,
     C_ISSUE,
     C_DRAIN,
@@ -100,6 +101,18 @@ module trs_cov
   logic [4:0] low_next;
   logic [4:0] extent;
   logic time_tail;
+
+  logic search_valid;
+  logic [1:0] search_row;
+  logic signed [6:0] search_distance;
+  logic span_valid;
+  logic [1:0] span_row;
+  logic [5:0] span;
+  logic [13:0] reach;
+  logic fallback;
+  logic [1:0] nearest;
+  logic [5:0] nearest_span;
+  logic signed [6:0] anchor;
 
   entry_t issue;
   entry_t stage1;
@@ -163,7 +176,7 @@ module trs_cov
       B_FREQ_MATRIX: distance = 7'sd0 - 7'(signed'({1'b0, row - col, 2'b00}));
       B_FREQ_RHS: distance = 7'sd16 + 7'(signed'({1'b0, number})) - 7'(signed'({1'b0, row, 2'b00}));
       B_TIME_MATRIX: distance = 7'(signed'({2'b00, position_row})) - 7'(signed'({2'b00, position_col}));
-      default: distance = 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position_row}));
+      default: distance = anchor - 7'(signed'({2'b00, position_row}));
     endcase
   end
 
@@ -172,7 +185,7 @@ module trs_cov
     issue.upper = half;
     issue.freq = block == B_FREQ_MATRIX || block == B_FREQ_RHS;
     issue.matrix = block == B_FREQ_MATRIX || block == B_TIME_MATRIX;
-    issue.diagonal = issue.matrix && row == col;
+    issue.diagonal = issue.matrix ? row == col : block == B_TIME_RHS && fallback && row[1:0] == nearest;
     issue.conjugate = distance < 0;
     issue.vec = number[0];
     issue.row = row;
@@ -232,6 +245,13 @@ module trs_cov
           end
         end
 
+        C_SEARCH: begin
+          row <= row + 4'd1;
+          if (row == 4'd5) begin
+            state <= C_WAIT;
+          end
+        end
+
         C_WAIT: begin
           row <= '0;
           col <= '0;
@@ -259,6 +279,7 @@ module trs_cov
           if (!pipe_busy) begin
             settle <= 2'd3;
             state <= C_WAIT;
+            row <= '0;
             case (block)
               B_FREQ_MATRIX: begin
                 mat_go <= 1'b1;
@@ -281,12 +302,14 @@ module trs_cov
                 mat_size <= 1'b1;
                 block <= B_TIME_RHS;
                 number <= '0;
+                state <= C_SEARCH;
               end
               default: begin
                 rhs_go <= 1'b1;
                 rhs_go_vec <= number[0];
                 go_tap <= 6'd20 + 6'({number, 1'b0});
                 number <= number + 4'd1;
+                state <= C_SEARCH;
                 if (number == 4'd13) begin
                   state <= C_END;
                 end
@@ -323,6 +346,44 @@ module trs_cov
   always_ff @(posedge clk) begin
     extent <= high_next - low_next;
     time_tail <= 13'(doppler_code) * 13'(extent) > TIME_REACH;
+  end
+
+  // time target search, one burst position a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+      span_valid <= 1'b0;
+    end else begin
+      search_valid <= state == C_SEARCH && !row[2];
+      span_valid <= search_valid;
+    end
+  end
+
+  assign reach = 14'(doppler_code) * 14'(span);
+
+  always_ff @(posedge clk) begin
+    search_row <= row[1:0];
+    search_distance <= 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position_row}));
+    span_row <= search_row;
+    span <= search_distance < 0 ? 6'(-search_distance) : 6'(search_distance);
+    if (span_valid) begin
+      if (span_row == 2'd0) begin
+        fallback <= time_tail || reach > 14'(TIME_REACH);
+      end else if (reach > 14'(TIME_REACH)) begin
+        fallback <= 1'b1;
+      end
+      if (span_row == 2'd0 || span < nearest_span) begin
+        nearest <= span_row;
+        nearest_span <= span;
+      end
+    end
+  end
+
+  // a target past the table reads its nearest symbol's matrix column, so its taps select that symbol
+  always_ff @(posedge clk) begin
+    if (state == C_WAIT) begin
+      anchor <= fallback ? 7'(signed'({2'b00, position[nearest]})) : 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number}));
+    end
   end
 
   // a time matrix that reads past its table gets the larger load

@@ -6,7 +6,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import chol, cov, fixed, gen_cases
+from model import chol, cov, fixed, gen_cases, tables
 from model.channel import BURST_PERIOD_SECONDS, Channel, constant_symbol
 from model.fixed import PAIRS, WORD_RE_POWER
 from model.gen_cases import Case, moderate, step_table
@@ -23,6 +23,8 @@ FLAT_DOPPLER_CODE = 15
 FLAT_DELAY_CODE = 3
 FILTER_NMSE_DB = -15
 TAP_LIMIT = 32767 / 8192
+FALLBACK_LSB = 14
+NOISE_FLOOR_RESET = 0x0040
 
 PRODUCT_SUM = fixed.product_sum
 
@@ -225,6 +227,21 @@ def test_designed_filters_interpolate(doppler_hz, delay_seconds):
     figures = f"time filters {time_nmse:.1f} dB, frequency filters {freq_nmse:.1f} dB"
     assert time_nmse <= FILTER_NMSE_DB, figures
     assert freq_nmse <= FILTER_NMSE_DB, figures
+
+
+@pytest.mark.parametrize("code, start", [(56, 0), (40, 28), (100, 5)])
+def test_targets_past_the_table_select_their_nearest_symbol(code, start):
+    cfg = {"noise_floor": NOISE_FLOOR_RESET, "trs_pos": [4, 8, 18, 22], "target_start": start}
+    est = {"doppler_code": code, "delay_code": 0, "noise": 0x67}
+    built = cov.build(est, cfg, tables.table_words())
+    past = [t for t in range(cov.TIME_TARGETS) if cov.target_past(est, cfg, t)]
+    assert past
+    taps, _ = chol.solve(built["time_matrix"], cov.TIME_SIZE, built["time_rhs"])
+    for target in past:
+        nearest = cov.nearest_symbol(cfg, target)
+        wanted = [(8192 if i == nearest else 0, 0) for i in range(cov.TIME_SIZE)]
+        assert all(abs(got[0] - want[0]) <= FALLBACK_LSB and got[1] == 0
+                   for got, want in zip(taps[target], wanted)), f"target {target}: {taps[target]}"
 
 
 # revision C1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Least eigenvalues of the model matrices over every code, and frequency filter error of both orientations."""
+"""Least eigenvalues of the model matrices over every code, frequency filter error of both orientations,
+and the taps of time targets past the table."""
 
 import os
 import sys
@@ -9,7 +10,7 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path[:0] = [os.path.join(HERE, "..", "..", "..")]
 
-from model import cov, tables  # noqa: E402
+from model import chol, cov, tables  # noqa: E402
 from model.channel import Channel  # noqa: E402
 
 ONE = float(1 << 20)
@@ -74,6 +75,43 @@ def time(table):
     print(f"  time, {len(sets)} sets of positions, without the tail load: {worst(results['every plain'])}")
 
 
+FALLBACK_SETS = [(4, 8, 18, 22), (18, 8, 22, 4), (0, 7, 14, 21), (0, 1, 2, 3), (3, 7, 11, 5), (0, 10, 20, 30),
+                 (4, 4, 18, 22)]
+
+
+def fallback_error(table, positions, start, load):
+    """Largest distance in Q2.13 LSB of any fallback target's taps from its nearest symbol alone."""
+    cfg = {"noise_floor": load, "trs_pos": list(positions), "target_start": start}
+    worst = (0, None)
+    targets = 0
+    for code in CODES:
+        est = {"doppler_code": code, "delay_code": 0, "noise": 0}
+        past = [t for t in range(cov.TIME_TARGETS) if cov.target_past(est, cfg, t)]
+        if not past:
+            continue
+        built = cov.build(est, cfg, table)
+        taps, _ = chol.solve(built["time_matrix"], cov.TIME_SIZE, [built["time_rhs"][t] for t in past])
+        for target, weights in zip(past, taps):
+            targets += 1
+            nearest = cov.nearest_symbol(cfg, target)
+            for i, (re, im) in enumerate(weights):
+                error = max(abs(re - (8192 if i == nearest else 0)), abs(im))
+                if error > worst[0]:
+                    worst = (error, code)
+    return worst, targets
+
+
+def fallback(table):
+    for load in (cov.MIN_LOAD, 0x0040):
+        print(f"taps of targets past the table against their nearest symbol, load 0x{load:04x}, codes 0 to 255")
+        for positions in FALLBACK_SETS:
+            for start in (0, 28):
+                (error, code), targets = fallback_error(table, positions, start, load)
+                where = f" at code {code}" if code is not None else ""
+                print(f"  positions {', '.join(map(str, positions))}, start {start}: {targets} targets, "
+                      f"largest error {error} LSB{where}")
+
+
 def filter_nmse(channel, built, transpose):
     a = matrix(built["freq_matrix"], 10)
     if transpose:
@@ -95,6 +133,7 @@ def main():
     print("least eigenvalue with the least load, standard table, codes 0 to 255")
     frequency(table)
     time(table)
+    fallback(table)
 
     channel = Channel(19, doppler_hz=300, delay_seconds=300e-9, snr_db=20)
     built = cov.build({"doppler_code": 30, "delay_code": 30, "noise": 328}, CFG, table)

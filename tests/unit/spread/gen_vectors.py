@@ -171,6 +171,18 @@ def main():
          synth.config(trs_pos=(3, 7, 11, 5), target_start=2), 0),
         ("noise above the tail load", {"doppler_code": 200, "delay_code": 120, "noise": 0x5000},
          synth.config(noise_floor=0x40, target_start=20), 2),
+        ("targets past by their right-hand sides", {"doppler_code": 56, "delay_code": 30, "noise": 0x60},
+         synth.config(noise_floor=0x20, target_start=0), 0),
+        ("targets past by their right-hand sides, start 28", {"doppler_code": 30, "delay_code": 30, "noise": 0x60},
+         synth.config(noise_floor=0x20, target_start=28), 0),
+        ("nearest symbols tied", {"doppler_code": 100, "delay_code": 20, "noise": 0x200},
+         synth.config(trs_pos=(18, 8, 22, 4), target_start=0), 0),
+        ("time matrix past the table", {"doppler_code": 150, "delay_code": 20, "noise": 0x50},
+         synth.config(noise_floor=0x20, target_start=9), 1),
+        ("target at the reach", {"doppler_code": 127, "delay_code": 10, "noise": 0x80},
+         synth.config(trs_pos=(10, 12, 14, 16), target_start=8), 0),
+        ("target one past the reach", {"doppler_code": 113, "delay_code": 10, "noise": 0x80},
+         synth.config(trs_pos=(10, 12, 14, 16), target_start=7), 0),
     ]
     for name, est, cfg, table in extra:
         cov_lines.extend(cov_record(cov_count, name, est, cfg, table))

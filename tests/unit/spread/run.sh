@@ -134,6 +134,10 @@ must_fail spread "$build_c0/low_power_update" trs_spread.sv \
 must_fail cov "$build_c0/late_stage_gate" trs_cov.sv \
   "s/stage3.valid, stage2.valid, stage1.valid/stage3.valid, stage3.valid, stage1.valid/"
 
+# the later of two tied burst positions taken as a target's nearest symbol
+must_fail cov "$build_c0/tie_later" trs_cov.sv \
+  "s/span_row == 2'd0 || span < nearest_span/span_row == 2'd0 || span <= nearest_span/"
+
 # estimates against the physical parameters
 python3 "$here/track.py"
 record "tracking check" $?
