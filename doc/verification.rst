@@ -776,6 +776,89 @@ that delays class 4k + 2's last write when a read takes the end item's cycle
 since E0's reader always runs ahead of the writer. A copy without that wait
 survives every check above; a copy with a slower reader and no wait is caught.
 
+Repair tests
+------------
+
+Each repaired defect has one test in ``tests/repairs``, and
+``tests/repairs/run.sh`` runs them all (a CI step, about 5 s in the
+four-state simulator). ``RTL_DIR`` and ``MODEL_DIR`` point the script at other
+copies of ``rtl`` and ``model``. Every test was seen to fail on an export of
+both at commit 9faa628 (``git archive 9faa628 rtl model``), whose RTL and model
+are those before the repairs, and to pass on the repaired ones. The cases in
+``tests/cases/repairs`` are written by ``tests/repairs/gen_cases.py`` with the
+reference model, and a first check fails when the committed files differ from
+what the model writes now. The top-level runs use the locked bench's
+``small`` run, each from its own case folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Check
+     - Rule and stimulus
+     - First failing line before the repair
+   * - ``status_after_write``
+     - STATUS bit 3 follows a configuration write in stream order. A unit
+       bench of the five control units stalls the report stream until a
+       readback waits, queues a write of ALPHA and a read of STATUS behind
+       it and releases the stream. The log shows the parser taking the write
+       header in cycle t, its payload in t+1 and the read header in t+2. A
+       new value must read 0x08, and the active value written back 0x00.
+     - ``new value: STATUS read 00000000, expected 00000008``, and the
+       reverse for the value written back.
+   * - ``rho_time_own_dt``
+     - The spread estimator divides ρt by this burst's DT also when the ρf
+       division saturates. ALPHA 256, and for NUM_RB 4, 3 and 2 a clean
+       burst followed by a burst of noise alone. A second case starts with
+       the noise burst as the first after the power-on reset. Report words
+       and coefficient sets are compared with the model's.
+     - ``burst report word 1 is 00ff000000fe7abc, expected
+       00b2000000fe7abc``. After reset, DT is unknown, so the four-state
+       estimator stops and the coefficient watchdog fires.
+   * - ``time_filter_quality``
+     - For every design of the two time cases, every time target's taps (the
+       model's coefficient output) give an NMSE no worse than the nearest TRS
+       symbol's own estimate plus 0.1 dB. The NMSE is taken against the
+       Jakes correlation J0(2π fD τ) of the case's channel and the noise of
+       its 25 dB SNR. A target past the table takes taps that select its
+       nearest symbol only to within the solver's Q2.13 rounding, which costs
+       up to 0.002 dB here, and the allowance covers that.
+     - ``time_targets: design 0 (Doppler code 52), target 0 (OFDM symbol
+       0): NMSE -2.30 dB, nearest TRS symbol 0 alone -9.64 dB``. The largest
+       excess is 13.5 dB.
+   * - ``time_filter_ports``
+     - The RTL's coefficient sets equal the model's in the two time cases.
+       NUM_RB 24, ALPHA 64, 25 dB SNR. Sixteen bursts at 515 Hz and 200 ns,
+       eight with TARGET_START 0 (codes 52 to 56, targets 0 to 3 past the
+       table) and eight with 28 (every target past). Then, from reset, six
+       bursts at 290 Hz and 150 ns with TARGET_START 28 (codes 30 and 32, only
+       the last targets past).
+     - ``coefficient set 0 word 20 is de6a000060670000, expected
+       000300001ffe0000``
+
+The first check passes on the earlier copy, since it reads the checkout's own
+model. The repaired files were also put one at a time into the earlier RTL.
+``status_after_write`` then passes with the configuration unit's repair alone
+and ``time_filter_ports`` with the covariance builder's alone. With the
+spread estimator's repair alone, the report words of ``rho_time_own_dt``
+match, but its coefficient sets still differ. A noise burst gives Doppler
+codes of 68 to 230, so every time target is past the table, and the test
+passes only with the covariance builder's repair as well.
+
+Weak points of these tests:
+
+* The four-state simulator shows the defect after reset as a stopped design,
+  not as the arbitrary codes that the hardware would give. No two-state run
+  was made.
+* The quality check uses the ensemble correlation of the channel model, not
+  the correlation of the 32 sinusoids that one seed draws, and it leaves out
+  the quantization of the estimates.
+* Only one placement of a STATUS read is tested, with its header in the
+  cycle after the write's payload. A read right behind a burst's last
+  payload word, where bits 1 and 2 change, is not tested here. A write in the
+  cycle of a burst's apply cannot happen, because a position-0 header waits
+  two cycles after every write, and this test does not reach that wait.
+
 Gaps
 ----
 

@@ -81,6 +81,9 @@ unit_benches() {
 }
 step units unit_benches
 
+# one test for each repaired defect, at the ports or at the control units
+step repairs tests/repairs/run.sh
+
 # the sign-off command's function checks on the RTL, coverage since RTL freeze
 step signoff_function signoff_step hatvan_trs build/ci/signoff_function.txt --only lock,design,bench,mutants,coverage
 step signoff_function_c0 signoff_step hatvan_trs_c0 build/ci/signoff_function_c0.txt --only lock,design,bench,mutants,coverage
