@@ -1,5 +1,11 @@
 set transition_limit 90.0
 
+# scan_en free, as in the repair (B0_SCAN_ENABLE_SLEW)
+set scan_enable_free [expr {[info exists ::env(B0_SCAN_ENABLE_SLEW)] && $::env(B0_SCAN_ENABLE_SLEW) == 1}]
+if {$scan_enable_free} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # data transition at the slow corner, clock networks aside
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -33,6 +39,9 @@ foreach {pin net} $points {
   if {$slew > $transition_limit} {
     lappend over [list $slew [get_full_name $pin] $net]
   }
+}
+if {$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 dict set figures transition_worst [format %.1f $worst]
 dict set figures transition_worst_pin $worst_pin
