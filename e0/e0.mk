@@ -45,16 +45,15 @@ E0_MAKE = $(MAKE) --no-print-directory BUILD=$(E0) RTL_DEFINES=TRS_C0 RTL_FILES=
   MACROS="$(E0_MACROS)" SYNTH_SDC=$(SDC_FUNC) SDC_FUNC=$(C0_SDC_FUNC) SDC_SHIFT=$(C0_SDC_SHIFT) \
   SDC_FILES="$(C0_SDC_FILES)" SIGNOFF_CONFIG=$(DESIGN_NAME)_e0 AREA_OUTLINE=1 FLOORPLAN_FIGURES=e0 $(E0_LAYOUT)
 
-# B0's ECO stage on E0's routed database, twice, and B0's own checks on its result. The first
-# pass buffers the scan enable tree on global-route estimates, which detailed routing can
-# exceed on a long via-heavy net (run e06), so the second starts from the first's routed
-# extraction
+# B0's ECO stage on E0's routed database, twice, and B0's own checks on its result. The repair
+# buffers on global-route estimates, which detailed routing exceeded on a long via-heavy
+# scan-enable net (run e06), so the second pass starts from the first's routed extraction
 E0_ECO_FIRST = $(E0)/eco_first
 E0_ECO_SETTINGS = A0_SYNTH=$(E0)/1_synth/$(DESIGN_NAME).v \
   A0_FLOORPLAN_DEF=$(E0)/2_floorplan/floorplan.def A0_CHAINS=$(E0)/3_place/scan_chains.txt \
   B0_SDC_FUNC=$(C0_SDC_FUNC) B0_SDC_SHIFT=$(C0_SDC_SHIFT) SDC_FILES="$(C0_SDC_FILES)" RTL_DEFINES=TRS_C0 \
   RTL_FILES="$(E0_RTL_FILES)" MACROS="$(E0_MACROS)" AREA_OUTLINE=1 XPROP_KNOWN="$(E0_FLAG_FLOPS)" B0_LOCK_FROZEN=1 \
-  B0_SCAN_ENABLE_SLEW=1 \
+  B0_REPORT_SCAN_ENABLE=1 \
   $(E0_LAYOUT)
 E0_ECO_FIRST_MAKE = $(MAKE) --no-print-directory B0=$(E0_ECO_FIRST) A0_DIR=$(E0)/6_final $(E0_ECO_SETTINGS)
 E0_ECO_MAKE = $(MAKE) --no-print-directory B0=$(E0_ECO) A0_DIR=$(E0_ECO_FIRST)/3_final $(E0_ECO_SETTINGS)

@@ -36,7 +36,7 @@ B0_A0_INPUTS = $(A0_DIR)/final.odb $(A0_SPEF_SLOW) $(A0_SPEF_FAST)
 B0_SETTINGS = A0_DB=$(A0_DIR)/final.odb A0_SPEF_SLOW=$(A0_SPEF_SLOW) A0_SPEF_FAST=$(A0_SPEF_FAST) \
   B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   B0_MAX_BUFFER_PERCENT=$(B0_MAX_BUFFER_PERCENT) $(if $(B0_LOCK_FROZEN),B0_LOCK_FROZEN=$(B0_LOCK_FROZEN)) \
-  $(if $(B0_SCAN_ENABLE_SLEW),B0_SCAN_ENABLE_SLEW=$(B0_SCAN_ENABLE_SLEW))
+  $(if $(B0_REPORT_SCAN_ENABLE),B0_REPORT_SCAN_ENABLE=$(B0_REPORT_SCAN_ENABLE))
 B0_REPORT = eco/b0_report.tcl eco/transition.tcl
 
 b0: $(B0_START_DIR)/b0_metrics.tsv $(B0_FINAL_GDS)

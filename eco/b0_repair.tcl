@@ -84,18 +84,8 @@ if {[info exists ::env(B0_LOCK_FROZEN)] && $::env(B0_LOCK_FROZEN) == 1} {
 
 global_route -start_incremental
 
-# transition first, by resizing drivers or buffering long nets. The functional case analysis
-# holds scan_en at 0, so the scan enable tree's drivers show no transition and the repair
-# passes its nets by; with B0_SCAN_ENABLE_SLEW = 1 (revision E0) it repairs with scan_en free,
-# as the sign-off judges those nets
-set scan_enable_free [expr {[info exists ::env(B0_SCAN_ENABLE_SLEW)] && $::env(B0_SCAN_ENABLE_SLEW) == 1}]
-if {$scan_enable_free} {
-  unset_case_analysis [get_ports scan_en]
-}
+# transition first, by resizing drivers or buffering long nets
 repair_design -slew_margin $::env(B0_SLEW_MARGIN)
-if {$scan_enable_free} {
-  set_case_analysis 0 [get_ports scan_en]
-}
 
 # then hold, on the short branches; the margin goes on top of the uncertainty and the repair
 # aims just under zero, since with a margin of its own it also pads ends that already meet it

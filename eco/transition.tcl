@@ -1,7 +1,9 @@
 set transition_limit 90.0
 
-# scan_en free, as in the repair (B0_SCAN_ENABLE_SLEW)
-set scan_enable_free [expr {[info exists ::env(B0_SCAN_ENABLE_SLEW)] && $::env(B0_SCAN_ENABLE_SLEW) == 1}]
+# scan_en free, as the repair (flow/layout_modes.tcl) and the sign-off time it, where
+# B0_REPORT_SCAN_ENABLE = 1 (revision E0), since the functional case analysis hides the scan
+# enable tree's transitions; the report is the last timing of each stage
+set scan_enable_free [expr {[info exists ::env(B0_REPORT_SCAN_ENABLE)] && $::env(B0_REPORT_SCAN_ENABLE) == 1}]
 if {$scan_enable_free} {
   unset_case_analysis [get_ports scan_en]
 }
@@ -39,9 +41,6 @@ foreach {pin net} $points {
   if {$slew > $transition_limit} {
     lappend over [list $slew [get_full_name $pin] $net]
   }
-}
-if {$scan_enable_free} {
-  set_case_analysis 0 [get_ports scan_en]
 }
 dict set figures transition_worst [format %.1f $worst]
 dict set figures transition_worst_pin $worst_pin
