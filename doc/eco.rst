@@ -127,7 +127,8 @@ signed off: on run g02 it freed the scan enable tree, which the flow keeps out
 of its repairs, and added 4 buffers for the 90 ps limit (run record g03).
 The B0 report's transition figure times the functional mode, where
 ``scan_en`` is constant, so it did not show those nets; the repair itself
-runs with ``scan_en`` free and found them.
+runs with ``scan_en`` free and found them. With ``B0_REPORT_SCAN_ENABLE=1``
+the report times ``scan_en`` free as well, as the sign-off command does.
 
 The repair reads A0's own extraction. That extraction reads data transition a
 few picoseconds higher than the sign-off command's (45 nets over 90 ps against
@@ -192,6 +193,15 @@ under their own constraints (C0's are B0's), through make variables of
 ``c0/c0.mk``). C0 has no A0 to freeze against, so its configuration sets no
 [frozen] section. On C0 (run c03) the stage added 14 hold buffers and resized
 nothing; the worst transition was 85.4 ps before it and after it.
+
+Revisions D0 and E0 end with the stage as well (``d0/d0.mk``, ``e0/e0.mk``).
+E0 runs it twice and reports with ``scan_en`` free. The repair buffers on
+global-route estimates, and on E0 (run e06) detailed routing took one new net
+of the scan enable tree, about 70 um long with some forty vias, to 112.4 ps at
+its load, which the sign-off command read as 102.9 ps. The second pass starts
+from the first pass's routed layout and its extraction, so it sees that net
+as routed, and buffered it and one other net of the tree (2 buffers, 1
+resized cell, run e07).
 
 Revision C1
 -----------
