@@ -53,6 +53,9 @@ export M6_STRAP_WIDTH = 0.288
 export M8_STRAP_SPACING = 1.5
 export M8_STRAP_PITCH = 7
 
+# macro clock buffers that one net above the leaves may carry (0: any number)
+export MACRO_CLOCK_TAP_LIMIT = 2
+
 # placement
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1

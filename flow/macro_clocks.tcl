@@ -78,14 +78,16 @@ set ::tap_candidates {}
 set index 0
 
 # the net one stage above the leaves of a clock port with the load nearest to a point: the net,
-# the distance and the load's place, in database units; the first of equals wins
-proc nearest_tap {port pin_x pin_y what} {
+# the distance and the load's place, in database units; the first of equals wins. Nets in the
+# dict full are passed by
+proc nearest_tap {port pin_x pin_y what {full {}}} {
   if {![dict exists $::tap_candidates $port]} {
     dict set ::tap_candidates $port [above_leaves $port]
   }
   set best ""
   set best_distance 0
   foreach net [dict get $::tap_candidates $port] {
+    if {[dict exists $full [$net getName]]} continue
     foreach load [$net getITerms] {
       lassign [centre_of [[$load getInst] getBBox]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -102,11 +104,20 @@ proc nearest_tap {port pin_x pin_y what} {
   list $best $best_distance {*}$best_place
 }
 
+# a tap net takes at most MACRO_CLOCK_TAP_LIMIT macro clock buffers (0: any number), since four
+# BUFx16f inputs on one net took its slew to 61.3 ps at SS in run r15
+set tap_limit $::env(MACRO_CLOCK_TAP_LIMIT)
+set tap_count {}
+set full_taps {}
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name port
   set term [[$block findInst $inst_name] findITerm $pin_name]
   lassign [centre_of [$term getBBox]] pin_x pin_y
-  lassign [nearest_tap $port $pin_x $pin_y $inst_name/$pin_name] best best_distance tap_x tap_y
+  lassign [nearest_tap $port $pin_x $pin_y $inst_name/$pin_name $full_taps] best best_distance tap_x tap_y
+  dict incr tap_count [$best getName]
+  if {$tap_limit > 0 && [dict get $tap_count [$best getName]] >= $tap_limit} {
+    dict set full_taps [$best getName] 1
+  }
 
   set name "macro_clock_$index"
   set buffer [odb::dbInst_create $block $clock_buffer_master $name]

@@ -25,7 +25,8 @@ G1_GRID = M6_STRAP_WIDTH=0.544 M8_STRAP_SPACING=1.0 M8_STRAP_PITCH=6
 
 # the flow's targets in the grade's folder
 G1_MAKE = $(MAKE) --no-print-directory BUILD=$(G1) SDC_FUNC=$(G1_SDC_FUNC) SDC_SHIFT=$(G1_SDC_SHIFT) \
-  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz $(G1_GRID)
+  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz $(G1_GRID) \
+  MACRO_CLOCK_TAP_LIMIT=0
 
 # the ECO's targets on the grade's routed layout
 G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
