@@ -112,7 +112,7 @@ signoff-run-c1: final-c1
 # the four-state check also wants the two flags and the port word's bit known after reset.
 # They are B0's targets on C1's final folder, which C1's own stages build, hence -o
 C1_FLAG_FLOPS = spare_g23_flop0 spare_g21_flop0 spare_g26_flop0
-C1_CHECK_MAKE = $(MAKE) --no-print-directory -o $(C1_FINAL_DIR)/final.gds B0=$(C1) A0_DIR=$(C0_FINAL) A0_SYNTH=$(C1)/1_synth/$(DESIGN_NAME).v \
+C1_CHECK_MAKE = $(MAKE) --no-print-directory -o $(C1_FINAL_DIR)/final.gds B0=$(C1) B0_PASSES=1 A0_DIR=$(C0_FINAL) A0_SYNTH=$(C1)/1_synth/$(DESIGN_NAME).v \
   A0_FLOORPLAN_DEF=$(C0)/2_floorplan/floorplan.def A0_CHAINS=$(C0)/3_place/scan_chains.txt \
   B0_SDC_FUNC=$(C0_SDC_FUNC) B0_SDC_SHIFT=$(C0_SDC_SHIFT) SDC_FILES="$(C0_SDC_FILES)" RTL_DEFINES=TRS_C0 \
   RTL_FILES="$(C1_RTL_FILES)" AREA_OUTLINE=1 XPROP_KNOWN="$(C1_FLAG_FLOPS)"

@@ -23,7 +23,7 @@ D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0) RTL_DEFINES=TRS_C0 RTL_FILES=
   SDC_FILES="$(C0_SDC_FILES)" SIGNOFF_CONFIG=$(DESIGN_NAME)_d0 AREA_OUTLINE=1 FLOORPLAN_FIGURES=d0 $(D0_LAYOUT)
 
 # B0's ECO stage on D0's routed database, and B0's own checks on its result
-D0_ECO_MAKE = $(MAKE) --no-print-directory B0=$(D0_ECO) A0_DIR=$(D0)/6_final A0_SYNTH=$(D0)/1_synth/$(DESIGN_NAME).v \
+D0_ECO_MAKE = $(MAKE) --no-print-directory B0=$(D0_ECO) B0_PASSES=1 A0_DIR=$(D0)/6_final A0_SYNTH=$(D0)/1_synth/$(DESIGN_NAME).v \
   A0_FLOORPLAN_DEF=$(D0)/2_floorplan/floorplan.def A0_CHAINS=$(D0)/3_place/scan_chains.txt \
   B0_SDC_FUNC=$(C0_SDC_FUNC) B0_SDC_SHIFT=$(C0_SDC_SHIFT) SDC_FILES="$(C0_SDC_FILES)" RTL_DEFINES=TRS_C0 \
   RTL_FILES="$(C1_RTL_FILES)" AREA_OUTLINE=1 XPROP_KNOWN="$(D0_FLAG_FLOPS)" $(D0_LAYOUT)

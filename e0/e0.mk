@@ -49,7 +49,7 @@ E0_MAKE = $(MAKE) --no-print-directory BUILD=$(E0) RTL_DEFINES=TRS_C0 RTL_FILES=
 # buffers on global-route estimates, which detailed routing exceeded on a long via-heavy
 # scan-enable net (run e06), so the second pass starts from the first's routed extraction
 E0_ECO_FIRST = $(E0)/eco_first
-E0_ECO_SETTINGS = A0_SYNTH=$(E0)/1_synth/$(DESIGN_NAME).v \
+E0_ECO_SETTINGS = B0_PASSES=1 A0_SYNTH=$(E0)/1_synth/$(DESIGN_NAME).v \
   A0_FLOORPLAN_DEF=$(E0)/2_floorplan/floorplan.def A0_CHAINS=$(E0)/3_place/scan_chains.txt \
   B0_SDC_FUNC=$(C0_SDC_FUNC) B0_SDC_SHIFT=$(C0_SDC_SHIFT) SDC_FILES="$(C0_SDC_FILES)" RTL_DEFINES=TRS_C0 \
   RTL_FILES="$(E0_RTL_FILES)" MACROS="$(E0_MACROS)" AREA_OUTLINE=1 XPROP_KNOWN="$(E0_FLAG_FLOPS)" B0_LOCK_FROZEN=1 \

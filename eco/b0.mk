@@ -9,8 +9,15 @@ A0_DIR = build/flow/6_final
 A0_SYNTH = build/flow/1_synth/$(DESIGN_NAME).v
 A0_FLOORPLAN_DEF = build/flow/2_floorplan/floorplan.def
 A0_CHAINS = build/flow/3_place/scan_chains.txt
-A0_SPEF_SLOW = $(A0_DIR)/final.spef
-A0_SPEF_FAST = $(A0_DIR)/final.spef
+
+# passes of the stage. The repair buffers on global-route estimates that detailed routing can
+# exceed (runs e06 and b0_r15), so with 2 a second pass starts from the first's routed database
+# and extraction, in $(B0)_first; A0_DIR stays the layout that B0 is compared with
+B0_PASSES = 2
+B0_FIRST = $(B0)_first
+B0_FROM_DIR = $(if $(filter 2,$(B0_PASSES)),$(B0_FIRST)/3_final,$(A0_DIR))
+A0_SPEF_SLOW = $(B0_FROM_DIR)/final.spef
+A0_SPEF_FAST = $(B0_FROM_DIR)/final.spef
 
 B0 = build/b0
 B0_STAMPS = $(B0)/stamps
@@ -32,8 +39,8 @@ B0_REPAIR_DB = $(B0_REPAIR_DIR)/repair.odb
 B0_ROUTE_DB = $(B0_ROUTE_DIR)/route.odb
 B0_FINAL_GDS = $(B0_FINAL_DIR)/final.gds
 
-B0_A0_INPUTS = $(A0_DIR)/final.odb $(A0_SPEF_SLOW) $(A0_SPEF_FAST)
-B0_SETTINGS = A0_DB=$(A0_DIR)/final.odb A0_SPEF_SLOW=$(A0_SPEF_SLOW) A0_SPEF_FAST=$(A0_SPEF_FAST) \
+B0_A0_INPUTS = $(B0_FROM_DIR)/final.odb $(A0_SPEF_SLOW) $(A0_SPEF_FAST)
+B0_SETTINGS = A0_DB=$(B0_FROM_DIR)/final.odb A0_SPEF_SLOW=$(A0_SPEF_SLOW) A0_SPEF_FAST=$(A0_SPEF_FAST) \
   B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   B0_MAX_BUFFER_PERCENT=$(B0_MAX_BUFFER_PERCENT) $(if $(B0_LOCK_FROZEN),B0_LOCK_FROZEN=$(B0_LOCK_FROZEN)) \
   $(if $(B0_REPORT_SCAN_ENABLE),B0_REPORT_SCAN_ENABLE=$(B0_REPORT_SCAN_ENABLE))
@@ -41,10 +48,14 @@ B0_REPORT = eco/b0_report.tcl eco/transition.tcl
 
 b0: $(B0_START_DIR)/b0_metrics.tsv $(B0_FINAL_GDS)
 
+# the first pass, when there are two
+$(B0_FIRST)/3_final/final.odb: FORCE
+	$(if $(filter 2,$(B0_PASSES)),$(MAKE) --no-print-directory b0 B0=$(B0_FIRST) B0_PASSES=1)
+
 # the A0 layout under the B0 constraints, before any change
 b0-start: $(B0_START_DIR)/b0_metrics.tsv
 
-$(B0_STAMPS)/start: FORCE
+$(B0_STAMPS)/start: $(if $(filter 2,$(B0_PASSES)),$(B0_FIRST)/3_final/final.odb) FORCE
 	@$(HASH) $@ $(B0_A0_INPUTS) $(B0_SDC_FILES) $(LAYOUT_SETUP) eco/b0_start.tcl $(B0_REPORT) $(TOOL_FILES) \
 	  $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)" $(B0_SETTINGS)
 
@@ -57,7 +68,7 @@ $(B0_START_DIR)/b0_metrics.tsv: $(B0_STAMPS)/start
 # and the global routes of the changed nets
 b0-repair: $(B0_REPAIR_DB)
 
-$(B0_STAMPS)/repair: FORCE
+$(B0_STAMPS)/repair: $(if $(filter 2,$(B0_PASSES)),$(B0_FIRST)/3_final/final.odb) FORCE
 	@$(HASH) $@ $(B0_A0_INPUTS) $(B0_SDC_FILES) $(LAYOUT_SETUP) flow/layout_modes.tcl eco/b0_repair.tcl $(B0_REPORT) \
 	  $(TOOL_FILES) $(LIBRARY_SETTINGS) $(CORNER_SETTINGS) TOOL_VERSIONS="$(TOOL_VERSIONS)" $(B0_SETTINGS)
 
@@ -152,7 +163,7 @@ signoff-checks-b0:
 	  if [ -n "$$failed" ]; then echo "own checks of $(B0) failed:$$failed"; exit 1; fi; echo "own checks of $(B0): all passed"
 
 clean-b0:
-	rm -rf $(B0)
+	rm -rf $(B0) $(B0_FIRST)
 
 .DEFAULT_GOAL := $(b0_default_goal)
 

@@ -29,7 +29,7 @@ G1_MAKE = $(MAKE) --no-print-directory BUILD=$(G1) SDC_FUNC=$(G1_SDC_FUNC) SDC_S
   MACRO_CLOCK_TAP_LIMIT=0
 
 # the ECO's targets on the grade's routed layout
-G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
+G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) B0_PASSES=1 A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
   A0_FLOORPLAN_DEF=$(G1)/2_floorplan/floorplan.def A0_CHAINS=$(G1)/3_place/scan_chains.txt \
   B0_SDC_FUNC=$(G1_SDC_FUNC) B0_SDC_SHIFT=$(G1_SDC_SHIFT) SDC_FILES="$(G1_SDC_FILES)"
 
