@@ -98,6 +98,18 @@ foreach inst $locked_frozen {
   $inst setPlacementStatus PLACED
 }
 
+# a cell that the repair moved but kept goes back to its place, since B0's [frozen] table keeps
+# the place of every cell that is not added or resized (one inverter moved a site in run b0_r16)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  lassign [dict get $start_cells $name] master x y orient
+  if {$master eq [[$inst getMaster] getName] && [dict get $start_cells $name] ne [cell_state $inst]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+}
+
 # only new and resized cells are legalized; the rest stay where A0 put them
 set changed_cells {}
 set held {}
