@@ -3,20 +3,20 @@ hatvan_trs,bench_filter_cycles,2404
 hatvan_trs,bench_lanes,2
 hatvan_trs,bench_reset_recovery_cycles,14
 hatvan_trs,bench_symbol_cycles,14904
-hatvan_trs,cell_area_um2,16245.4
+hatvan_trs,cell_area_um2,16433.6
 hatvan_trs,core_area_um2,34047.7
 hatvan_trs,die_area_um2,36028.2
-hatvan_trs,excepted_endpoints,464
+hatvan_trs,excepted_endpoints,466
 hatvan_trs,exceptions,22
-hatvan_trs,hold_slack_ns,0.008199
+hatvan_trs,hold_slack_ns,0.009135
 hatvan_trs,max_delays_ns,17.6837
 hatvan_trs,period_ns,1.111
-hatvan_trs,power_mw,85.9257
-hatvan_trs,setup_slack_ns,0.040256
+hatvan_trs,power_mw,86.0129
+hatvan_trs,setup_slack_ns,0.032611
 hatvan_trs,symbol_cycles_times_lanes,29808
-hatvan_trs,synth_cells,80579
-hatvan_trs,timed_endpoints,79119
-hatvan_trs,wire_length_um,645804
+hatvan_trs,synth_cells,81235
+hatvan_trs,timed_endpoints,79274
+hatvan_trs,wire_length_um,663965
 hatvan_trs_1ghz,bench_filter_cycles,2403
 hatvan_trs_1ghz,bench_lanes,2
 hatvan_trs_1ghz,bench_reset_recovery_cycles,14
@@ -39,21 +39,21 @@ hatvan_trs_b0,bench_filter_cycles,2404
 hatvan_trs_b0,bench_lanes,2
 hatvan_trs_b0,bench_reset_recovery_cycles,14
 hatvan_trs_b0,bench_symbol_cycles,14904
-hatvan_trs_b0,cell_area_um2,16247.4
-hatvan_trs_b0,changed_cells_pct,0.0234283
+hatvan_trs_b0,cell_area_um2,16440.7
+hatvan_trs_b0,changed_cells_pct,0.0907814
 hatvan_trs_b0,core_area_um2,34047.7
 hatvan_trs_b0,die_area_um2,36028.2
-hatvan_trs_b0,excepted_endpoints,464
+hatvan_trs_b0,excepted_endpoints,466
 hatvan_trs_b0,exceptions,22
-hatvan_trs_b0,hold_slack_ns,0.006384
+hatvan_trs_b0,hold_slack_ns,0.005807
 hatvan_trs_b0,max_delays_ns,17.6837
 hatvan_trs_b0,period_ns,1.111
-hatvan_trs_b0,power_mw,85.9262
-hatvan_trs_b0,setup_slack_ns,0.040254
+hatvan_trs_b0,power_mw,86.0152
+hatvan_trs_b0,setup_slack_ns,0.032621
 hatvan_trs_b0,symbol_cycles_times_lanes,29808
-hatvan_trs_b0,synth_cells,80579
-hatvan_trs_b0,timed_endpoints,79119
-hatvan_trs_b0,wire_length_um,645851
+hatvan_trs_b0,synth_cells,81235
+hatvan_trs_b0,timed_endpoints,79274
+hatvan_trs_b0,wire_length_um,664002
 hatvan_trs_c0,bench_filter_cycles,2404
 hatvan_trs_c0,bench_lanes,2
 hatvan_trs_c0,bench_reset_recovery_cycles,14
@@ -115,18 +115,18 @@ hatvan_trs_e0,bench_filter_cycles,2404
 hatvan_trs_e0,bench_lanes,2
 hatvan_trs_e0,bench_reset_recovery_cycles,14
 hatvan_trs_e0,bench_symbol_cycles,14904
-hatvan_trs_e0,cell_area_um2,16049
+hatvan_trs_e0,cell_area_um2,16096.4
 hatvan_trs_e0,core_area_um2,27119.2
 hatvan_trs_e0,die_area_um2,28889.8
-hatvan_trs_e0,excepted_endpoints,462
+hatvan_trs_e0,excepted_endpoints,464
 hatvan_trs_e0,exceptions,22
-hatvan_trs_e0,hold_slack_ns,0.008465
-hatvan_trs_e0,logic_power_mw,15.5343
+hatvan_trs_e0,hold_slack_ns,0.007922
+hatvan_trs_e0,logic_power_mw,15.2655
 hatvan_trs_e0,max_delays_ns,17.6837
 hatvan_trs_e0,period_ns,1.111
-hatvan_trs_e0,power_mw,40.2906
-hatvan_trs_e0,setup_slack_ns,0.07105
+hatvan_trs_e0,power_mw,40.0222
+hatvan_trs_e0,setup_slack_ns,0.064873
 hatvan_trs_e0,symbol_cycles_times_lanes,29808
-hatvan_trs_e0,synth_cells,73273
-hatvan_trs_e0,timed_endpoints,79798
-hatvan_trs_e0,wire_length_um,586599
+hatvan_trs_e0,synth_cells,73825
+hatvan_trs_e0,timed_endpoints,79953
+hatvan_trs_e0,wire_length_um,599659
