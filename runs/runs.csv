@@ -1,4 +1,4 @@
-# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 typed in from its final stage reports
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
@@ -36,6 +36,7 @@ e02,2026-12-26,(interim E0 RTL),detailed placement,49.3,0.0,19.3 (ideal clocks),
 e03,2026-12-26,4758f3c,"final, extracted",31.1,0.0,5.5 (both corners),,0,16079.4,99732,73273,11804.1,runs/e01.rst
 e04,2026-12-26,f03dca8,"final, extracted",58.9,0.0,7.5 (both corners),,0,16087.4,99929,73273,11804.1,runs/e01.rst
 e05,2026-12-26,2948079,"final, extracted",61.8,0.0,8.7 (both corners),1,0,16046.4,99613,73273,11804.1,runs/e05.rst
-r16,2026-12-27,18a0989,"final, extracted",26.9,0.0,9.2 (both corners),0,0,16433.6,116764,81235,12464.2,
-b0_r16,2026-12-27,5893ca6,"B0 final, extracted",26.9,0.0,"6.5 (both corners, 10 ps)",not kept,0,16440.7,116861,81235,12464.2,
-e07,2026-12-27,93ef6ce,"final, extracted",57.0,0.0,7.9 (both corners),2,0,16090.3,100630,73825,11857.5,
+r16,2026-12-27,18a0989,"final, extracted",26.9,0.0,9.2 (both corners),0,0,16433.6,116764,81235,12464.2,runs/r16.rst
+b0_r16,2026-12-27,5893ca6,"B0 final, extracted",26.9,0.0,"6.5 (both corners, 10 ps)",not kept,0,16440.7,116861,81235,12464.2,runs/b0_r16.rst
+e07,2026-12-27,93ef6ce,"final, extracted",57.0,0.0,7.9 (both corners),2,0,16090.3,100630,73825,11857.5,runs/e07.rst
+c16,2026-12-27,d1ad48e,"C1 final, extracted",26.6,0.0,8.4 (both corners),"not routed globally, held-layer routing",0,15779.8,96184,74531,11949.1,runs/c16.rst

@@ -58,40 +58,40 @@ hatvan_trs_c0,bench_filter_cycles,2404
 hatvan_trs_c0,bench_lanes,2
 hatvan_trs_c0,bench_reset_recovery_cycles,14
 hatvan_trs_c0,bench_symbol_cycles,14904
-hatvan_trs_c0,cell_area_um2,16273
+hatvan_trs_c0,cell_area_um2,15779.8
 hatvan_trs_c0,core_area_um2,34047.7
 hatvan_trs_c0,die_area_um2,36028.2
 hatvan_trs_c0,excepted_endpoints,462
 hatvan_trs_c0,exceptions,22
-hatvan_trs_c0,hold_slack_ns,0.007831
-hatvan_trs_c0,logic_power_mw,14.7724
+hatvan_trs_c0,hold_slack_ns,0.008173
+hatvan_trs_c0,logic_power_mw,15.1453
 hatvan_trs_c0,max_delays_ns,17.6837
 hatvan_trs_c0,period_ns,1.111
-hatvan_trs_c0,power_mw,39.3866
-hatvan_trs_c0,setup_slack_ns,0.051315
+hatvan_trs_c0,power_mw,39.7595
+hatvan_trs_c0,setup_slack_ns,0.03236
 hatvan_trs_c0,symbol_cycles_times_lanes,29808
-hatvan_trs_c0,synth_cells,74127
-hatvan_trs_c0,timed_endpoints,79744
-hatvan_trs_c0,wire_length_um,611559
+hatvan_trs_c0,synth_cells,74531
+hatvan_trs_c0,timed_endpoints,79898
+hatvan_trs_c0,wire_length_um,591608
 hatvan_trs_c1,bench_filter_cycles,2404
 hatvan_trs_c1,bench_lanes,2
 hatvan_trs_c1,bench_reset_recovery_cycles,14
 hatvan_trs_c1,bench_symbol_cycles,14904
-hatvan_trs_c1,cell_area_um2,16273
+hatvan_trs_c1,cell_area_um2,15779.8
 hatvan_trs_c1,core_area_um2,34047.7
 hatvan_trs_c1,die_area_um2,36028.2
 hatvan_trs_c1,excepted_endpoints,462
 hatvan_trs_c1,exceptions,22
-hatvan_trs_c1,hold_slack_ns,0.007831
-hatvan_trs_c1,logic_power_mw,14.773
+hatvan_trs_c1,hold_slack_ns,0.008173
+hatvan_trs_c1,logic_power_mw,15.1461
 hatvan_trs_c1,max_delays_ns,17.6837
 hatvan_trs_c1,period_ns,1.111
-hatvan_trs_c1,power_mw,39.3872
-hatvan_trs_c1,setup_slack_ns,0.051245
+hatvan_trs_c1,power_mw,39.7602
+hatvan_trs_c1,setup_slack_ns,0.032359
 hatvan_trs_c1,symbol_cycles_times_lanes,29808
-hatvan_trs_c1,synth_cells,74112
-hatvan_trs_c1,timed_endpoints,79750
-hatvan_trs_c1,wire_length_um,612186
+hatvan_trs_c1,synth_cells,74278
+hatvan_trs_c1,timed_endpoints,79904
+hatvan_trs_c1,wire_length_um,592206
 hatvan_trs_d0,bench_filter_cycles,2404
 hatvan_trs_d0,bench_lanes,2
 hatvan_trs_d0,bench_reset_recovery_cycles,14

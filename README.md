@@ -9,8 +9,8 @@ report after every burst of four TRS symbols, at 900 MHz in ASAP7. The block
 is one flat level, `hatvan_trs`, with 12 SRAMs. Revision A0 is the first
 tapeout; revision B0 is a hold and slew ECO on A0's routed database
 (doc/eco.rst). The speed grade `hatvan_trs_1ghz` is the same block with
-`clk_core` at 1 GHz, laid out anew from release 1.0's synthesized netlist and
-signed off as a drop-in for B0 (Hatvan-TRS specification, Speed grade 1 GHz).
+`clk_core` at 1 GHz, laid out anew from A0's synthesized netlist as a drop-in
+for B0 (Hatvan-TRS specification, Speed grade 1 GHz).
 Revision C0 (`hatvan_trs_c0`) is a new base of the 900 MHz block with gated
 macro clocks, gated registers, recovered placement buffers and spare cells,
 a drop-in for B0 at less than half its power (Hatvan-TRS specification,
@@ -25,123 +25,132 @@ instead of six 256x64, in D0's die: nine SRAMs, C1's behaviour at every port
 in every cycle, the front-end pins moved beside the store (Hatvan-TRS
 specification, Revision E0).
 
-![Routed layout of A0, run r14 (releases 1.0 and 1.1)](runs/r14_final.png)
+![Routed layout of A0, run r16 (release 1.6)](runs/r16_final.png)
 
-![Routed layout of the 1 GHz grade, run g04 (release 1.1)](runs/g04_final.png)
+![Routed layout of revision E0, run e07 (release 1.6), at D0's scale](runs/e07_final.png)
 
-![Routed layout of revision C0, run c03 (release 1.2)](runs/c03_final.png)
+![Routed layout of revision C0, run c04 (release 1.6)](runs/c04_final.png)
 
-![Revision C1's patch, its 56 nets on M2 to M5 over C1's layout, dimmed, run c14](runs/c14_patch.png)
+![Routed layout of revision D0, run d06 (release 1.6), at the scale of C0's picture](runs/d06_final.png)
 
-![Routed layout of revision D0, run d05, at the scale of C0's picture](runs/d05_final.png)
+![Routed layout of the 1 GHz grade, run g05 (release 1.6)](runs/g05_final.png)
 
-![Routed layout of revision E0, run e05 (release 1.5), at D0's scale](runs/e05_final.png)
+![Revision C1's patch on C0's release 1.6 layout, run c16](runs/c16_patch.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 was built from a fresh clone of commit 2948079 with an empty
-build folder and the specification's lock beside the clone
-(runs/release_1.5.rst). It adds revision E0 to the six levels of release 1.4.
-The synthesized netlists and the final DEFs of A0, B0, the grade, C0, C1 and D0
-are those of release 1.4 byte for byte, and E0's is that of run e05; the
-figures below come from that build.
+Release 1.6 carries three RTL repairs into every revision: the spread
+estimator's ρt step waits for this burst's DT product, where a saturating ρf
+division had let it divide by the previous burst's (Hatvan-TRS
+specification, Spread estimator); a time target whose right-hand side reads
+past time-table entry 127, and every target when the time matrix does, takes
+its nearest TRS symbol's taps (Interface, Model tables); and a STATUS readback
+directly behind a configuration write shows change pending as that write left
+it (Interface, Configuration registers). tests/repairs holds one test for
+each, which fails on the RTL before the repairs. The four-state check now runs
+from X with no register forced, as the requirements ask, and fails on every
+level: the reset bridge's `u_fe_cdc.core_ack` and `u_fe_cdc.fe_stop` have no
+unconditional reset, so they and every control output stay unknown after
+reset (signoff/pending, doc/integration.rst).
 
-- **E0 is signed off:** SIGNOFF PASS (28 passed) in `make signoff-run-e0
-  SIGNOFF_ARGS=--record`, after `make signoff-e0` had passed the same 28 and
-  failed only the record check, which had no E0 row yet; every own check
-  passed. Die 28,889.8 um2 (at most 29,000), final utilization 79.9 % (at most
-  85 %), setup +71.1 ps, hold +8.5 ps, 40.3 mW and 15.5 mW outside the SRAMs,
-  mutants 26 of 30 (at least 85 %). E0's ports log equal to C1's in every
-  cycle of 25 runs, on E0's RTL and on its final netlist.
-- **A0 and B0 are signed off:** SIGNOFF PASS (29 and 30 passed) in
-  `make signoff`, and every own check passed.
-- **The 1 GHz grade is signed off:** SIGNOFF PASS (29 passed) in
-  `make signoff-1ghz`, and every own check passed.
-- **C0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
-  (28 passed, mutants open) in `make signoff-c0`, and every own check passed.
-- **C1 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
-  (29 passed, mutants open) in `make signoff-c1`, and every own check passed,
-  its equivalence chain included.
-- **D0 is not signed off; its one open item is the mutant bar.** SIGNOFF OPEN
-  (28 passed, mutants open, its lock compared this time) in `make signoff-d0`,
-  and every own check passed. D0's RTL is C1's, so C1's bench catches the same
-  25 of 30 mutants.
-- The RTL of A0, B0 and the grade is that of commit 8230568; C0's is the same
-  files under the macro `TRS_C0` (design_c0.json), C1's and D0's are C0's
-  with `eco/c1_rtl.patch` applied to copies (design_c1.json,
-  design_d0.json), and E0's is C1's copies with the three files of `e0/rtl`
-  over them (design_e0.json). A0 to C1 keep the outline of 232.47 x 154.98 um
-  (36,028 um2) as a goal; D0 and E0 have a die of at most 29,000 um2.
-- The 256x128's power (5.2 mW) is the specification's estimate, scaled from
-  the requirements' 256x32 and 256x64 figures (Hatvan-TRS specification,
-  Revision E0).
-- README figures: release 1.5 (commit 2948079). Later commits change only
-  documents, tests and records.
+Every level was laid out again in a fresh clone with 8 layout threads, and
+the sign-off sessions ran one at a time with `--record` (runs/release_1.6.rst,
+runs/release_1.6_signoff.txt). Three fixes came out of the first builds and
+went into the scripts: A0's SRAM clock buffers are spread so that no tree net
+carries more than two (run r15 had 61.3 ps of clock-pin slew, runs/r16.rst);
+B0's and E0's ECO stage runs twice, the second pass from the first's routed
+extraction, and puts back any cell that its repair moved (E0's run e06 failed
+on one scan-enable net at 102.9 ps, runs/e07.rst, and B0's frozen placement
+on one inverter, runs/b0_r16.rst); and C1's patch table was written anew for
+C0's new netlist (runs/c16.rst).
+
+- **E0 passes the sign-off command:** SIGNOFF PASS (28 passed) in
+  `make signoff-run-e0 SIGNOFF_ARGS=--record` (run e07); every own check
+  passed but the four-state check. Setup +64.9 ps, hold +7.9 ps, 40.0 mW and
+  15.3 mW outside the SRAMs, mutants 26 of 30 and 17 of 20; its final netlist
+  gives port logs equal to C1's RTL in all 25 runs.
+- **A0 and B0 pass the sign-off command:** SIGNOFF PASS (28 passed, run r16)
+  in `make signoff-a0` and SIGNOFF PASS (29 passed, run b0_r16) in
+  `make signoff-b0`, each with `--record`; every own check passed but the
+  four-state check. B0 added 97 cells and resized 9 (0.09 %), and its worst
+  hold is +5.8 ps with 10 ps of uncertainty (runs/b0_r16.rst).
+- **C0 is open on its mutant bar:** SIGNOFF OPEN (27 passed; open: mutants,
+  24 of 30 as before) in `make signoff-run-c0` (run c04); every own check
+  passed but the four-state check. 39.8 mW and 15.1 mW outside the SRAMs.
+- **C1 is open on its mutant bar:** SIGNOFF OPEN (28 passed; open: mutants,
+  25 of 30 as before) in `make signoff-run-c1` (run c16); its frozen check
+  passed against C0's release 1.6 layout, with no cell added, removed, resized
+  or moved, and every own check passed but the four-state check, its
+  equivalence chain included. C1's table for C0's earlier layout (run c03 of
+  releases 1.2 to 1.5) stays as `eco/c1_patch_c03.tcl`, outside the build and
+  CI; it runs at commit 1430311, where it is `eco/c1_patch.tcl`.
+- **D0 and the grade were laid out (runs d06, g05) but not signed off in this
+  session;** their own checks ran and fail the SRAM clock lead budget as well
+  as the four-state check (Open).
+
+- No level is signed off: the four-state check, one of the project's own
+  checks, fails on every level (listed), so no level passes the sign-off
+  command and every own check.
+- The layouts come from these commits, each in its own fresh clone: A0 and B0
+  from the clone at 5893ca6 (runs r16 and b0_r16), E0 from 93ef6ce (e07), C0, D0 and the
+  grade from c9e2a31 (c04, d06, g05), C1 from d1ad48e (c16). The later
+  commits change only scripts that these layouts do not take (the clock-tap
+  limit applies to A0's SRAM clock buffers, the second ECO pass and the
+  put-back to B0, and no repair of the other levels moved a cell); the
+  layouts were not rebuilt at the README's commit to confirm it.
+- README figures: release 1.6 (the runs above); later commits change only
+  documents and records.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
-|---|---|---|---|---|---|---|---| --- |---|
-| clk_core period | | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | 1,111 ps | 1,111 ps | |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +40.3 ps | +40.3 ps | +19.1 ps | +51.3 ps | +51.2 ps | +28.5 ps | +71.1 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +42.5 ps | +42.5 ps | +20.5 ps | +51.1 ps | +51.1 ps, as C0 | +28.3 ps | +76.5 ps | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +8.2 ps (FF) with 5 ps | +6.4 ps (FF) with 10 ps | +9.5 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.8 ps (FF) with 10 ps | +7.6 ps (FF) with 10 ps | +8.5 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,833 ps | +4,833 ps | +4,810 ps | +4,820 ps | +4,820 ps | +4,789 ps | +4,813 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | met, bounds at 1,000 ps | met | met | met | met | sign-off slack |
-| data transition | A0 120 ps; B0, grade, C0, C1, D0 and E0 90 ps | 100.3 ps worst | 89.3 ps worst | 83.1 ps worst | 85.0 ps worst | 85.0 ps worst (C0's pin); patch nets 87.3 ps (own) | 85.5 ps worst | 84.1 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 49.0 ps (SS) | 49.0 ps (SS) | 49.8 ps (SS) | 55.0 ps (SS) | 55.0 ps (SS) | 50.4 ps (SS) | 50.9 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 303 ps, clk_fe 133 ps | 303 ps, 133 ps | 296 ps, 137 ps | 282 ps, 141 ps | 282 ps, 141 ps | 290 ps, 142 ps | 289 ps, 170 ps | own check |
-| port budgets and port skew | as specified | met | met | met (445, 610, 915 ps kept) | met | met | met | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 4.9 % | 4.9 % | 8.8 % | 6.5 % | 6.5 % | 5.8 % | 7.1 % | own check |
-| hold-buffer share of cell area | 8 % | 1.16 % | 1.16 % | 1.71 % | 1.87 % | 1.87 % | 1.83 % | 1.69 % | own check |
-| cells added, resized or moved in B0 | 3 % | | 0.02 % | |  | 0 added, removed, resized or moved (metal only) | |  | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.47 %, VSS 1.73 % | 1.73 % | VDD 1.42 %, VSS 1.70 % | VDD 0.87 %, VSS 0.77 % (run); 0.81 %, 0.71 % (last filter design) | VDD 0.87 %, VSS 0.77 % (run) | VDD 1.15 %, VSS 1.56 % (run); 0.93 %, 1.18 % (last filter design) | VDD 0.86 %, VSS 0.81 % (run); 0.82 %, 0.79 % (last filter design) | sign-off ir |
-| power on the workload, TT (estimate) | | 85.9 mW | 85.9 mW | 96.4 mW | 39.4 mW | 39.4 mW (+0.6 uW) | 40.2 mW | 40.3 mW (SRAMs: 5.2 mW a 256x128, an estimate) | sign-off power |
-| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.4 mW | 20.4 mW | | 14.8 mW | 14.8 mW | 15.6 mW | 15.5 mW | sign-off goals |
-| power without the SRAM clock pins' Liberty energy | | 44.8 mW | 44.8 mW | | 39.1 mW | 39.1 mW | not computed | not computed | power by class (runs c01, c03) |
-| macro clock lead, SS / FF | B0's span with 10 ps either side | +4 to +33 / -6 to +18 ps | same | +20 to +30 ps (SS) | +20.5 to +37.6 / +8.3 to +21.3 ps | same as C0 | +20.3 to +37.8 / +7.4 to +25.1 ps | +11.5 to +33.7 / +7.8 to +24.1 ps | own check |
-| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps | | | | +670.7 / +84.5 ps | +670.7 / +84.5 ps | +672.6 / +69.3 ps | +695.3 / +68.2 ps | own check |
-| spare cells | | | | | 392 in 28 groups | 27 used, 365 left | 392 in 28 groups, 2.0 to 2.5 um from 3 register clusters | 392 in 28 groups, 1.9 to 2.5 um from 3 register clusters | cell account |
-| starting utilization | 53 % (A0, B0); the outline (grade, C0); reported (D0, E0) | 52.9 % | 52.9 % (A0's) | 52.9 %, same netlist | 51.4 %, the outline is the bar | C0's placement | 64.6 %, reported | 64.2 %, reported | own check |
-| final utilization | 70 %; D0 and E0 85 % | 64.2 % | 64.2 % | 67.9 % | 64.3 % | 64.3 % | 80.7 % | 79.9 % | own check |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core period |  | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | 1,111 ps | 1,111 ps |  |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +32.6 ps | +32.6 ps | not run (flow +13.7 ps) | +32.4 ps | +32.4 ps | not run (flow +20.5 ps) | +64.9 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +32.9 ps | +32.9 ps | g04's +20.5 ps; g05 not timed | +35.2 ps | c14's +51.1 ps; c16 not timed | d05's +28.3 ps; d06 not timed | +64.6 ps | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +9.1 ps (FF) with 5 ps | +5.8 ps (FF) with 10 ps | not run (flow +8.3 ps, 10 ps) | +8.2 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | not run (flow +7.2 ps, 10 ps) | +7.9 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,807 ps | +4,807 ps | not run | +4,821 ps | +4,821 ps | not run | +4,716 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | not run | met | met | not run | met | sign-off slack |
+| data transition | A0 120 ps; B0, grade, C0, C1, D0 and E0 90 ps | 105.4 ps worst | 87.7 ps worst | not run (flow 81.2 ps) | 84.8 ps worst | 84.8 ps worst (C0's pin) | not run (flow 84.4 ps) | 84.7 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 56.7 ps (SS) | 56.7 ps (SS) | 56.5 ps (SS) | 53.0 ps (SS) | 53.0 ps (SS) | 59.4 ps (SS) | 52.7 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 292 ps, clk_fe 133 ps | 292 ps, 133 ps | 277 ps, 132 ps | 284 ps, 130 ps | 284 ps, 130 ps | 292 ps, 141 ps | 284 ps, 219 ps | own check |
+| port budgets and port skew | as specified | met | met | not run | met | met | not run | met | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 6.1 % | 6.1 % | 10.4 % | 8.3 % | 8.3 % | 6.5 % | 6.2 % | own check |
+| hold-buffer share of cell area | 8 % | 1.04 % | 1.05 % | 1.15 % | 1.81 % | 1.81 % | 1.78 % | 1.93 % | own check |
+| cells added, resized or moved in B0 | 3 % |  | 0.09 % (97 added, 9 resized) |  |  | 0 added, removed, resized or moved (metal only) |  |  | sign-off frozen and goals |
+| static IR drop per rail | 2 % | VDD 1.52 %, VSS 1.75 % | VDD 1.52 %, VSS 1.75 % | not run | VDD 0.89 %, VSS 0.77 % (run) | VDD 0.89 %, VSS 0.77 % (run) | not run | VDD 0.99 %, VSS 0.87 % (run) | sign-off ir |
+| power on the workload, TT (estimate) |  | 86.0 mW | 86.0 mW | not run | 39.8 mW | 39.8 mW | not run | 40.0 mW (SRAMs: 5.2 mW a 256x128, an estimate) | sign-off power |
+| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.5 mW | 20.5 mW |  | 15.1 mW | 15.1 mW | not run | 15.3 mW | sign-off goals |
+| macro clock lead, SS / FF | B0's span with 10 ps either side | +13.7 to +33.2 / +2.1 to +19.2 ps | +13.6 to +33.3 / +2.1 to +19.2 ps | **+12.9 to +60.4 / +4.5 to +35.5 ps, over** | +15.6 to +31.3 / +7.9 to +20.5 ps | same as C0 | **+14.2 to +48.0 / +9.0 to +29.2 ps, over** | +3.9 to +22.7 / +6.4 to +14.7 ps | own check |
+| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps |  |  |  | +730.0 / +66.6 ps | same as C0 | +691.8 / +77.5 ps | +740.5 / +72.7 ps | own check |
+| starting utilization | 53 % (A0, B0); the outline (grade, C0); reported (D0, E0) | 53.1 % | 53.1 % (A0's) | 53.1 %, same netlist | 51.6 %, the outline is the bar | C0's placement | 64.7 %, reported | 64.4 %, reported | own check |
+| final utilization | 70 %; D0 and E0 85 % | 64.7 % | 64.8 % | 67.8 % | 62.8 % | 62.8 % | 82.4 % | 80.0 % | own check |
 | die area at RTL freeze | 36,020 to 36,030 um2; D0 and E0 at most 29,000 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 28,890 um2 | 28,890 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.3 ps | 34.3 ps | 37.4 ps | 38.9 ps | 38.9 ps | 39.9 ps | 35.5 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +7.1 ps | +7.4 ps | +12.0 ps | +13.4 ps | +13.4 ps | +12.3 ps | +14.4 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 at 1.000 ns | 29,808 | 29,808 | 29,808 | 29,808 | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | bench workload |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.1 ps | 34.1 ps | 39.8 ps | 34.4 ps | 34.4 ps | 37.2 ps | 34.7 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +10.0 ps | +10.0 ps | +14.7 ps | +14.7 ps | +14.7 ps | +13.9 ps | +12.5 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | not run | 29,808 | 29,808 | not run | 29,808 | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | not run | 2,404 cycles | 2,404 cycles | not run | 2,404 cycles | bench workload |
 | LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 80,579 synthesized, 115,245 placed | 115,272 placed | 132,417 placed | 74,127 synthesized, 101,260 placed | 74,112 synthesized (reference), 101,260 placed | 74,112 synthesized (C1's), 101,875 placed | 73,282 synthesized, 99,641 final | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | same | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass (unchanged RTL) | pass (unchanged RTL) | pass (C0's RTL) | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass (run c15) | sign-off pass (C1's RTL); own eqcheck pass, placed and final netlists | sign-off pass (E0's RTL); own eqcheck pass, placed and final netlists; port logs equal to C1's | sign-off equiv, rtl; own check (B0, grade, C0) |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % at 1.000 ns | 80 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | 83 % / 85 %, all open (signoff/pending) | 87 % / 85 %, both met (E0's own draw) | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.6 % | same RTL | same RTL | 97.6 % / 94.8 % | 98.0 % / 95.8 % | 98.0 % / 95.8 % (C1's 64 uncovered points) | 97.9 % / 95.7 % | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 new flops in their chains | all 8, 56 spare flops in | all 8, 56 spare flops in | own check |
-| no control output unknown after reset | none | none (4 start states) | none | none | none | none, the 3 new flops known | none, the 3 flag registers known | none, the 3 flag registers known | own check |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 81,235 synthesized, 116,764 placed | 116,861 placed | 81,235 synthesized (A0's), 132,222 placed | 74,531 synthesized, 96,184 placed | 74,278 synthesized (reference), 96,184 placed | 74,290 synthesized (C1's), 117,834 placed | 73,825 synthesized, 100,701 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | not run | same | same | not run | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass, own eqcheck pass | own eqcheck pass | pass (C0's RTL), own eqcheck pass | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass | not run | sign-off pass, own eqcheck pass; port logs equal to C1's | sign-off equiv, rtl; own check |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | not run | **80 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | not run | 87 % / 85 % | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.7 % | same RTL | not run | 97.6 % / 94.9 % | 98.1 % / 95.9 % | not run | 97.9 % / 95.8 % | sign-off coverage |
+| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 flag flops in their chains | all 8 | all 8 | own check |
+| no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
 
-The sign-off's size check counts 80,069 cells of the synthesized netlist,
-buffers and ties aside, on A0, B0 and the grade, 73,609 on C0 and 73,556 on
-C1's synthesis, which is D0's netlist, and 72,729 on E0's. The transition figures of A0 and B0
-are the B0 script's own reports; the grade's, C0's, C1's, D0's and E0's are the
-sign-off command's. C0's figures are those of run c03, whose final database
-releases 1.2 to 1.5 rebuilt byte for byte, C1's those of run c14, which
-releases 1.3 to 1.5 rebuilt byte for byte, D0's those of run d05, which
-releases 1.4 and 1.5 rebuilt byte for byte, and E0's those of run e05, which
-is release 1.5's build. C0's, C1's and D0's own checks add the
-macro gates' clock-gating checks and the macro lead budget; D0's and E0's
-add the floorplan check with their own figures, and E0's the port-log
-comparison with C1. Power and drop rest on the
-SRAMs' typical-only views and the specification's macro powers, so they are
-estimates (doc/integration.rst). The design is larger than planned: the
-synthesized logic is 12,393 um2 against the plan's 7,000 um2, so the core is
-226 x 151 um rather than 190 x 127 um (doc/floorplan.rst).
-
-The grade's drop estimate at placement (`make power-estimate-1ghz`, the
-sign-off's power model at 1.000 ns) read 93.5 mW, VDD 1.56 % and VSS 1.57 %,
-beside the sign-off's 96.4 mW, 1.42 % and 1.70 % (Hatvan-TRS specification,
-Speed grade 1 GHz).
+The sign-off's size check counts the synthesized netlist's cells, buffers and
+ties aside. The transition figures are the sign-off command's, and the flow's
+own where the sign-off did not run (marked "not run"). Every level's four-state
+check fails on the reset bridge's two registers, as listed. Power and drop
+rest on the SRAMs' typical-only views and the specification's macro powers,
+so they are estimates (doc/integration.rst). The design is larger than
+planned: the synthesized logic is about 12,400 um2 against the plan's
+7,000 um2, so the core is 226 x 151 um rather than 190 x 127 um
+(doc/floorplan.rst).
 
 The grade's layout differs from B0's inside the outline: it was placed and
 routed anew at 1,000 ps with the grid's M6 straps widened and its M8 straps a
-pitch closer (M9, the supply pins, unchanged), and B0's ECO stage fixed its
-last transition misses (runs g01 to g04).
+pitch closer (M9, the supply pins, unchanged), and ends with B0's ECO stage
+(runs g01 to g05).
 
 ## Closed and open
 
@@ -204,9 +213,47 @@ placement beside the other levels'. The flow clean-ups left by release 1.4
 (the channel-register option, the equivalence script's reset option, the
 spare clusters' centre, the LEF size reader and C1's wire-shape walks) are
 done with every earlier DEF unchanged.
+The closures above, of releases before 1.6, were judged with a four-state
+check that started the reset bridge's two registers in each of their four
+states, and their layout figures are those of the runs they name.
+For release 1.6: the repairs of the spread estimator's ρt step, of the time
+filters whose right-hand sides read past the time table, and of the change
+pending bit in a STATUS readback behind a write, in the RTL of every revision,
+the model and the unit benches, with one test each that fails on the RTL
+before the repairs (tests/repairs, in CI); the four-state check run from X
+with no register forced, as required, and listed where it fails; the eight
+port behaviours that the specification had left open, stated in the
+interface and the specification, fe_ready's recovery bound derived from the
+bridge's handshake among them; A0, B0 and E0 laid out again and passing the
+sign-off command (runs r16, b0_r16, e07), with A0's SRAM clock taps spread,
+B0's and E0's ECO stage run twice and a moved cell put back; C0 and C1 laid
+out again and open on their mutant bars alone (runs c04, c16), with C1's
+patch table written for C0's new netlist; E0's final netlist equal to C1's RTL at the
+ports in 25 runs; the loop note for the new layouts (doc/loop_timing.rst).
 
 Open:
 
+- The four-state check fails on every level: from X, the reset bridge's
+  `u_fe_cdc.core_ack` and `u_fe_cdc.fe_stop` stay unknown, since each side's
+  reset branch chooses by the other's value, and with them `fe_ready`,
+  `rpt_valid` and `rpt_last` (297 unknown samples in 215 on A0, 487 on E0).
+  The RTL keeps the bridge, whose safety in every reset case rests on the
+  crossing proofs; a chip's four-state simulation must set the two registers
+  (doc/integration.rst, signoff/pending). So no level is signed off.
+- D0's and the grade's SRAM clock lead: up to +48.0 ps (D0) and +60.4 ps (the
+  grade) at SS, over the budget of 43 ps, and +29.2 and +35.5 ps at FF, over
+  28 ps; the grade's matrix and symbol memories hang on level-3 nets of the
+  tree. A0's tap rule (at most two buffers a net) is not the cure for a tap
+  that is too early; a tap chosen by arrival is (signoff/pending).
+- D0's and the grade's sign-off sessions did not run in this session: the
+  sign-offs ran one at a time, and the fixes to A0, B0 and E0 and C1's new
+  table took their place in the queue. Their own checks ran (Open above).
+- Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
+  and the specification's revision sections name their runs (r14, g04, c03,
+  c14, d05, e05 and earlier) and were not measured again on release 1.6's
+  layouts; the power windows over the last filter design, the power by class,
+  the cell accounts with the spare distances and E0's hops and density maps
+  were not run in release 1.6 (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
@@ -216,36 +263,36 @@ Open:
   that wait survives every check (doc/verification.rst).
 - E0's store hops: the second hop reaches 113.9 um from the first macro
   against the plan's "about 75 um"; the paths keep about 670 ps of slack
-  (runs/e05.rst).
+  (run e05 of release 1.5; not measured again on e07).
 - E0's route stage left one track of global-route overflow on one gcell edge
   before detailed routing, which then ended with no violation; the plan asks
-  for no overflow (runs/e05.rst).
+  for no overflow (run e05 of release 1.5; e06's route stage not read for it).
 - E0's footprint: the pin placer moved the coefficient, report, reset, clock
   and scan pins along their edges by up to 13.4 um against D0's places, so
   E0 differs from D0 in more than the front-end pins, which the plan asked
   for alone (doc/integration.rst).
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
-- CI took about 28 minutes in a fresh clone (21 passed, 0 failed), 3 minutes
-  over the 25 that E0's work allowed; the function checks with mutants and
-  coverage and the unit benches run one after another (runs/release_1.5.rst).
-- D0's mutant bar: C1's bench on D0's RTL, which is C1's, catches the same 25
+- CI took 37 and 45 minutes in fresh clones of 79ba661 and d1ad48e, each
+  beside a sign-off session (22 passed, 0 failed), against about 28 minutes on
+  a quiet machine in release 1.5; it aims at 20.
+- D0's mutant bar (release 1.5; D0's sign-off did not run in this session): C1's bench on D0's RTL, which is C1's, catches the same 25
   of 30 (83 %, at least 85 %); the survivors are C1's (signoff/pending,
   runs/d05.rst).
 - D0's symbol-store hops: the plan's "about 75 um" is missed on the first hop
   of two south-row macros (79.6 and 91.2 um) and the second of one (81.2 um);
   holding the first registers in the channels made the second hop 157 um
-  (run d04). The paths keep about 700 ps of slack (runs/d01.rst).
-- D0's setup margin: +28.5 ps at SS against C1's +51.2 ps, on the solver's
-  scale stage; the plan asked the east half to keep C0's +51 ps. The 54 ps
-  skew between two gated branches there is C0's too (35 ps after the common
-  path's credit in both); D0's data path on it is 42 ps longer than C0's.
-  E0 gives the stage one clock branch and keeps +71.1 ps (doc/loop_timing.rst).
+  (run d04). The paths keep about 700 ps of slack (runs/d01.rst; not measured again on d06).
+- D0's setup margin: run d06's flow reads +20.5 ps at SS, against d05's
+  signed-off +28.5 ps and E0's +64.9 ps, on the solver's scale stage, whose
+  two gated branches split as in C0; E0 gives the stage one clock branch
+  (doc/loop_timing.rst). D0's sign-off did not run in this session.
 - D0's drop on VSS, 1.56 % with 8 bumps a rail, leaves 0.44 % of the 2 %
-  limit to the chip, against 1.23 % in C1 (doc/integration.rst).
+  limit to the chip, against 1.23 % in C1 (run d05, doc/integration.rst).
 - C1's mutant bar: C1's bench catches 25 of C0's 30 drawn mutants (83 %, at
-  least 85 %); survivor 9 is caught now, and 0, 1, 23, 26 and 30 remain, none
-  of which a port-level check can catch (signoff/pending, runs/c14.rst).
+  least 85 %) in release 1.5 (run c14); survivor 9 is caught, and 0, 1, 23, 26
+  and 30 remain, none of which a port-level check can catch (signoff/pending).
+  Run c16 gives the same 25 of 30.
 - C1's COEF_HELD takes the coefficient port's stall, not coef_valid: a set
   that waits for its commit while the channel estimator takes every word as
   it comes does not set it (Hatvan-TRS specification, Revision C1).
@@ -254,7 +301,7 @@ Open:
   partial-product bit of lane 0 (9), and two clock-gate changes that change
   nothing at the clock edges (26, 30), whose kinds tests/unit/gates catches;
   the bench is locked for C0 and the sign-off's proofs stop at 20 s
-  (signoff/pending, runs/c03.rst). Three attempts were made on the bar: a
+  (signoff/pending, runs/c03.rst; the same 24 in run c04). Three attempts were made on the bar: a
   longer proof budget, which the check does not take; unit tests, which it
   does not count; and an own bench of the top, weighed and not written, since
   it could catch only survivor 9 (25 of 30) and does not count at a release.
@@ -266,26 +313,24 @@ Open:
   proofs fails on them; both checks are proved at depth 8 with lemmas. 3 of
   16 crossing fault copies survived the unit's bench and proofs in their last
   run, which predates the lemmas.
-- The four-state check starts the reset bridge's two handshake registers in
-  each of their four states instead of X, so it cannot catch a missing reset
-  on them (runs/r13.rst).
-- The SRAMs lead their clk_core registers by +4 to +33 ps at SS in A0 and B0
-  and by +20 to +30 ps in the grade, less than the plan's one gate delay; hold
-  at every SRAM input holds (doc/floorplan.rst).
-- The grade's drop passes with 0.30 % to spare on VSS; power and drop rest on
+- The SRAMs lead their clk_core registers by +13.7 to +33.2 ps at SS in A0
+  and B0 (run r16), less than the plan's one gate delay; hold at every SRAM
+  input holds (doc/floorplan.rst).
+- The grade's drop passed with 0.30 % to spare on VSS in run g04; power and drop rest on
   the SRAMs' typical-only views and are estimates. The placement estimate
   leaves out the clock tree's buffers (about 2.6 mW).
-- The grade's worst setup path is a report-port path under the locked 610 ps
-  budget, at +19.1 ps; the grade has less setup margin than A0 (+40.3 ps).
+- The grade's setup margin: run g05's flow reads +13.7 ps at SS; run g04
+  signed off at +19.1 ps on a report-port path under the locked 610 ps
+  budget. The grade's sign-off did not run in this session.
 - C0's power and drop rest on the macros' Liberty, which charges every clock
-  edge: 41 mW of the 46.5 mW saved is that energy. Its drop over the last
+  edge: in run c03, 41 mW of the 46.5 mW saved is that energy. Its drop over the last
   filter design is a static average over 2.57 us; shorter peaks are not
   analysed. The input stream (1.89 mW) and the clk_fe FIFO words (0.43 mW)
   stay ungated.
-- C0 leads its macros' clocks by up to +37.6 ps at SS, 4.5 ps more than B0's
-  largest, within the budget that the own check sets (B0's span with 10 ps
-  either side). Its recovered placement has 14,000 fewer cells than A0 but
-  about the same cell area (doc/floorplan.rst, Revision C0).
+- C0 leads its macros' clocks by up to +31.3 ps at SS in run c04 (+37.6 ps
+  in c03), within the own check's budget. Its recovered placement has about
+  20,000 fewer cells than A0 but about the same cell area (doc/floorplan.rst,
+  Revision C0).
 
 ## Documents
 
@@ -313,8 +358,8 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the top-level bench on A0's and on
-revision C0's RTL, C0's enable probe, C1's bench on C1's patched RTL with its
+It runs the reference model's tests, the repair tests (tests/repairs), the
+top-level bench on A0's and on revision C0's RTL, C0's enable probe, C1's bench on C1's patched RTL with its
 must-fail copies, E0's port logs against C1's on both RTLs with their
 must-fail copies, the unit benches (the macro and register gate test and E0's
 store test among them) and the array-range proofs, the sign-off command's
@@ -326,7 +371,7 @@ E0 on bad copies of their settings, which must fail. It ends with one line
 `N passed, N failed`.
 
 `make signoff` builds every stage of A0 to GDS from an empty build folder,
-runs the B0 ECO on it, and runs the sign-off command and the project's own
+runs the B0 ECO on it (two passes), and runs the sign-off command and the project's own
 checks on both revisions. `make handoff` and `make handoff-b0` then write
 each revision's GDS, abstract, timing views, netlists, parasitics and
 constraints. `make signoff-1ghz` builds the 1 GHz grade in `build/g1ghz`
@@ -356,6 +401,6 @@ writes to `build/e0_sources`; `make signoff-window-e0`, `make handoff-e0`,
 `make loop-timing-e0`, `make hops-e0`, `make density-map-e0` and
 `make power-estimate-e0` follow, and `tests/e0/netlist.sh` compares E0's final
 netlist with C1's RTL at the ports (about 20 minutes).
-A sign-off session holds 10 GB and more, and in release 1.2 two at once
-beside other work ran out of the machine's 48 GB: run them one at a time. Build output
+A sign-off session holds 10 GB and more, and two at once ran out of the
+machine's 47 GB in releases 1.2 and 1.6: run them one at a time. Build output
 goes to `build/`.
