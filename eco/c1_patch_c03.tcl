@@ -1,20 +1,7 @@
-# revision C1's change on C0's final netlist, in C0's spare cells and metal alone. Each line
-# connects one pin: a spare cell's pin, or an existing cell's pin taken to another net. A spare
-# input that no line names stays on its group's tie net. The existing nets are those of C0's
-# final database; the comment above each group gives the function that the net carries there
-# (QN pins hold the complement of their register)
-proc c1_table {text} {
-  set words {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(#|$)} $line]} {
-      lappend words {*}$line
-    }
-  }
-  if {[llength $words] % 3} {
-    error "c1 patch: the table's lines must hold instance, pin and net"
-  }
-  return $words
-}
+# revision C1's table for C0's run c03 (releases 1.2 to 1.5), whose generated net and instance
+# names it holds; no build stage reads it. The procs are those of c1_patch.tcl, whose own table
+# this one replaces when sourced after it
+source [file join [file dirname [info script]] c1_patch.tcl]
 
 set c1_patch [c1_table {
   # COEF_HELD in group 23: commit_waiting (net135861, inverted), the coefficient port's load
@@ -130,45 +117,3 @@ set c1_patch [c1_table {
   spare_g21_oai0  Y  c1_report_held_next
   spare_g21_flop0 D  c1_report_held_next
 }]
-
-# applies the table to the loaded block and returns the changed nets: each net that gains or
-# loses a pin
-proc c1_apply_patch {patch} {
-  set block [ord::get_db_block]
-  set changed {}
-  foreach {inst_name pin net_name} $patch {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || $inst eq ""} {
-      error "c1 patch: no instance $inst_name"
-    }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "c1 patch: no pin $inst_name/$pin"
-    }
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || $net eq ""} {
-      if {![string match c1_* $net_name]} {
-        error "c1 patch: no net $net_name"
-      }
-      set net [odb::dbNet_create $block $net_name]
-    }
-    # spares are dont_touch so that no repair takes them; they stay so once connected
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    set old [$iterm getNet]
-    if {$old ne "NULL" && $old ne ""} {
-      if {[$old getName] eq $net_name} {
-        error "c1 patch: $inst_name/$pin is already on $net_name"
-      }
-      dict set changed [$old getName] 1
-      set old_kept [$old isDoNotTouch]
-      $old setDoNotTouch 0
-      $iterm disconnect
-      $old setDoNotTouch $old_kept
-    }
-    $iterm connect $net
-    $inst setDoNotTouch $kept
-    dict set changed $net_name 1
-  }
-  return [dict keys $changed]
-}
