@@ -45,7 +45,7 @@ export SDC_FUNC SDC_SHIFT
 LAYOUT_SETUP = flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS = flow/sdc_check.tcl flow/floorplan.tcl flow/reset_bypass.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/place_report.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_feeders.tcl flow/macro_clocks.tcl flow/stage_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/layout_modes.tcl flow/macro_inputs.tcl flow/macro_feeders.tcl flow/macro_clocks.tcl flow/macro_clock_leads.tcl flow/stage_report.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/layout_modes.tcl flow/macro_feeders.tcl flow/stage_report.tcl
 FINAL_SCRIPTS = flow/final.tcl flow/stage_report.tcl flow/gds.py
 LIBRARY_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(LEF_FILES)"
@@ -117,7 +117,9 @@ $(STAMPS)/cts: $(PLACED_DB) FORCE
 	  TOOL_VERSIONS="$(TOOL_VERSIONS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
 	  CTS_ARGS="$(CTS_ARGS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	  $(if $(CTS_UNIT_BRANCHES),CTS_UNIT_BRANCHES="$(CTS_UNIT_BRANCHES)") $(if $(MACRO_GATE_FEED),MACRO_GATE_FEED=$(MACRO_GATE_FEED)) \
-	  MACRO_CLOCK_TAP_LIMIT=$(MACRO_CLOCK_TAP_LIMIT)
+	  MACRO_CLOCK_TAP_LIMIT=$(MACRO_CLOCK_TAP_LIMIT) $(if $(MACRO_CLOCK_LEAD_WINDOW),MACRO_CLOCK_LEAD_WINDOW="$(MACRO_CLOCK_LEAD_WINDOW)" \
+	    MACRO_CLOCK_TAP_REACH=$(MACRO_CLOCK_TAP_REACH) MACRO_CLOCK_SLEW_LIMIT=$(MACRO_CLOCK_SLEW_LIMIT) MACRO_CLOCK_DIRECT_CELLS="$(MACRO_CLOCK_DIRECT_CELLS)" \
+	    MACRO_CLOCK_FEED_CELLS="$(MACRO_CLOCK_FEED_CELLS)")
 
 $(CTS_DB): $(STAMPS)/cts
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)

@@ -56,6 +56,16 @@ export M8_STRAP_PITCH = 7
 # macro clock buffers that one net above the leaves may carry (0: any number)
 export MACRO_CLOCK_TAP_LIMIT = 2
 
+# where a revision sets MACRO_CLOCK_LEAD_WINDOW (flow/macro_clock_leads.tcl): how far from its pin
+# (um) an SRAM clock source may move to another tap net, and the cells that it may take, the
+# placed one first (a direct buffer per pin; a feed buffer before an SRAM's own clock gates)
+export MACRO_CLOCK_TAP_REACH = 60
+# and the transition (ps, slow corner, placement parasitics) that a moved source may leave at the
+# pins it drives: 10 ps under the own clock check's 60 ps, which the estimate came within 2.3 ps of
+export MACRO_CLOCK_SLEW_LIMIT = 50
+export MACRO_CLOCK_DIRECT_CELLS = BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R
+export MACRO_CLOCK_FEED_CELLS = BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+
 # placement
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1

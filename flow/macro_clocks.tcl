@@ -74,6 +74,11 @@ proc above_leaves {port} {
 set clock_buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set macro_clock_buffers {}
 set macro_clock_nets {}
+# each source of an SRAM clock: its kind (direct: a buffer per pin; gate: a feed buffer per
+# SRAM before the SRAM's own clock gates), the buffer, the SRAM clock pins, the first pin's
+# place, the clock port, the tap net and the gates
+set lead_sources {}
+set gate_sources {}
 set ::tap_candidates {}
 set index 0
 
@@ -130,6 +135,7 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   lappend macro_clock_buffers $name
   lappend macro_clock_nets "${name}_net"
+  lappend lead_sources [list direct $name [list $inst_name/$pin_name] $pin_x $pin_y $port [$best getName] {}]
   puts [format "macro clock: %s/%s on %s from %s, %.1f um away" $inst_name $pin_name $name [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
@@ -182,6 +188,7 @@ foreach entry $macro_clock_gates {
     lappend macro_clock_buffers $name
     lappend macro_clock_nets "${name}_net"
     dict set gate_feeds $inst_name [list $net $driver_x $driver_y]
+    dict set gate_sources $inst_name [list gate $name {} $pin_x $pin_y $port [$best getName] {}]
     puts [format "macro clock: %s on %s from %s (above %s), %.1f um away" $inst_name $name [$higher getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
   }
@@ -192,7 +199,15 @@ foreach entry $macro_clock_gates {
   $gate setPlacementStatus PLACED
   lappend macro_clock_buffers $gate_name
   lappend macro_clock_nets [[[$gate findITerm GCLK] getNet] getName]
+  dict set gate_sources $inst_name [lreplace [dict get $gate_sources $inst_name] 2 2 \
+    [concat [lindex [dict get $gate_sources $inst_name] 2] [list $inst_name/$pin_name]]]
+  dict set gate_sources $inst_name [lreplace [dict get $gate_sources $inst_name] 7 7 \
+    [concat [lindex [dict get $gate_sources $inst_name] 7] [list $gate_name]]]
   puts "macro clock: $inst_name/$pin_name on its gate $gate_name"
+}
+lappend lead_sources {*}[dict values $gate_sources]
+if {[info exists ::env(MACRO_CLOCK_LEAD_WINDOW)] && $::env(MACRO_CLOCK_LEAD_WINDOW) ne ""} {
+  source $flow_dir/macro_clock_leads.tcl
 }
 global_connect
 set_dont_touch [get_cells $macro_clock_buffers]
