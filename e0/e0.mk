@@ -124,7 +124,9 @@ record-final-e0:
 cell-account-e0 clock-spread-e0:
 	$(E0_MAKE) $(@:-e0=)
 
-# the routed layout with the supply nets hidden, at D0's scale (573 pixels for 208.17 um)
+# the routed layout with the supply nets hidden, at D0's scale (573 pixels for 208.17 um), read
+# with E0's macro views
+final-picture-e0: MACROS = $(E0_MACROS)
 final-picture-e0: final-e0
 	IMAGE_DEF=$(E0_FINAL_DIR)/final.def IMAGE_PNG=$(abspath $(E0_FINAL_DIR))/final.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl > $(E0_FINAL_DIR)/picture.log 2>&1
