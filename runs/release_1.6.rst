@@ -38,14 +38,37 @@ C1           c16        the patch table written anew for C0's new        d1ad48e
                         netlist (runs/c16.rst)
 ============ ========== ================================================ ==========
 
-C0, D0 and the grade are the first clone's layouts (runs c04, d06, g05). The
-later commits change only what those layouts do not take: the tap limit
-applies to A0's SRAM clock buffers (the grade sets no limit, and C0, D0 and E0
-clock their SRAMs through gates), the second ECO pass is set for B0 and E0
-alone, and no repair of the other levels moved a cell. E0's first ECO pass
-gave e06's final DEF byte for byte, and C0's ECO stage rebuilt at d1ad48e gave
-the first clone's C0 byte for byte (4e5e120949b59ea8c6f46eb061553f6c). The
-other layouts were not rebuilt at a later commit.
+C0 is the first clone's layout (run c04). E0's first ECO pass gave e06's
+final DEF byte for byte, and C0's ECO stage rebuilt at d1ad48e gave the first
+clone's C0 byte for byte (4e5e120949b59ea8c6f46eb061553f6c).
+
+D0 and the grade (second session)
+---------------------------------
+
+The first clone's D0 and grade (runs d06, g05) failed their own clock check:
+their SRAMs led the clk_core registers by up to 48.0 and 60.4 ps at SS (budget
+43 ps). The sign-off of d06 ran at c9e2a31 in the second session and gave
+SIGNOFF OPEN, 27 passed, open: mutants. Commit 56f737d chooses those levels'
+SRAM clock sources by arrival as well as by distance (runs/d07.rst,
+runs/g06.rst), and a fresh clone of it (8 layout threads, d06's and g05's
+synthesis, floorplan and placement, whose stamps matched) built runs d07 and
+g06 in 7 minutes each, side by side. Both passed every own check but the
+four-state check.
+
+The first sign-off of d07 ran before the specification's lock stood beside the
+new clone: its lock check was not applicable (SIGNOFF OPEN, 26 passed), so it
+ran again with the lock and gave the same figures (SIGNOFF OPEN, 27 passed);
+the grade's first start was stopped after a minute for the same reason.
+
+The same commit's flow, with nothing else changed, gave the earlier levels'
+layouts again: A0 at 56f737d gave r16's final DEF
+(d59b51807dd2d298a9bf66016919cae9), C0 at 56f737d gave c04's flow and ECO
+DEFs (9255165b48e07986c024be6d7f7e6133, 4e5e120949b59ea8c6f46eb061553f6c),
+and E0 at ee7118d gave e07's first and second ECO passes
+(ec849fa12e9b06e5245ac5eeba52bd04, 60ebcf773308de661dbc3c09d34420d2), each
+byte for byte, from those runs' synthesis, floorplan and placement with 8
+threads. B0's ECO scripts are unchanged since 5893ca6 and C1's patch scripts
+since d1ad48e, so B0 and C1 were not built again.
 
 Verdicts
 --------
@@ -61,8 +84,10 @@ B0      b0_r16 SIGNOFF PASS, 29 passed (an earlier build on r16  four-state
                failed frozen placement on one cell)
 C0      c04    SIGNOFF OPEN, 27 passed; open: mutants (24 of 30) four-state
 C1      c16    SIGNOFF OPEN, 28 passed; open: mutants (25 of 30)   four-state
-D0      d06    not run in this session                           clocks (SRAM lead), four-state
-grade   g05    not run in this session                           clocks (SRAM lead), four-state
+D0      d06    SIGNOFF OPEN, 27 passed; open: mutants (25 of 30) clocks (SRAM lead), four-state
+D0      d07    SIGNOFF OPEN, 27 passed; open: mutants (25 of 30) four-state
+grade   g05    not run                                           clocks (SRAM lead), four-state
+grade   g06    SIGNOFF PASS, 28 passed                           four-state
 ======= ====== ================================================= =================================
 
 Every own-check step failed on the four-state check, which is listed (the
@@ -86,6 +111,11 @@ sign-off B0 on r16, first build     07:00     07:25     stopped
 sign-off B0 (b0_r16)                07:25     07:54     0
 sign-off C0 (c04)                   07:58     08:32     0
 sign-off C1 (c16)                   08:35     09:02     0
+sign-off D0 (d06), second session   09:41     10:12     0
+D0 and grade layouts (d07, g06)     10:02     10:09     0
+sign-off D0 (d07), no lock beside   10:12     10:40     0
+sign-off grade (g06)                10:41     11:10     0
+sign-off D0 (d07)                   11:10     11:38     0
 =================================== ========= ========= ===========
 
 A second sign-off session started beside B0's (D0's, 07:06) left 1.7 GB of
@@ -99,11 +129,17 @@ E0's final netlist (run e07) gave port logs equal to C1's RTL in all 25 runs
 of ``tests/e0/netlist.sh`` (runs/e07_netlist_ports.txt, 29 minutes on 4
 threads).
 
+Loop timing and hand-off views
+------------------------------
+
+``make loop-timing-c1`` on c16 gave C0's c04 table on every row;
+``make loop-timing-d0`` on d07 and ``make loop-timing-1ghz`` on g06 are in
+doc/loop_timing.rst. ``make handoff-c1``, ``make handoff-d0`` and
+``make handoff-1ghz`` wrote the views of c16, d07 and g06 (doc/integration.rst).
+
 Not run
 -------
 
-D0's and the grade's sign-off sessions (their layouts and own checks ran);
-the loop timing of C1, D0 and the grade; the power windows over the last
-filter design (``signoff-window-*``); the power by class; the cell accounts
-with the spare distances; E0's hops and density maps; the hand-off views of
-C1, D0 and the grade. No level ran with ``--release``.
+The power windows over the last filter design (``signoff-window-*``); the
+power by class; the cell accounts with the spare distances; E0's and D0's hops
+and density maps. No level ran with ``--release``.

@@ -1,4 +1,4 @@
-# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports; the record column of g06 and d07 typed in
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
@@ -40,3 +40,5 @@ r16,2026-12-27,18a0989,"final, extracted",26.9,0.0,9.2 (both corners),0,0,16433.
 b0_r16,2026-12-27,5893ca6,"B0 final, extracted",26.9,0.0,"6.5 (both corners, 10 ps)",not kept,0,16440.7,116861,81235,12464.2,runs/b0_r16.rst
 e07,2026-12-27,93ef6ce,"final, extracted",57.0,0.0,7.9 (both corners),2,0,16090.3,100630,73825,11857.5,runs/e07.rst
 c16,2026-12-27,d1ad48e,"C1 final, extracted",26.6,0.0,8.4 (both corners),"not routed globally, held-layer routing",0,15779.8,96184,74531,11949.1,runs/c16.rst
+g06,2026-12-27,56f737d,"final, extracted",11.6,0.0,9.1 (both corners),0,0,17517.7,132639,81235,12464.2,runs/g06.rst
+d07,2026-12-27,56f737d,"final, extracted",14.2,0.0,6.1 (both corners),0,0,16653.2,116813,74278,11936.2,runs/d07.rst

@@ -21,20 +21,20 @@ hatvan_trs_1ghz,bench_filter_cycles,2403
 hatvan_trs_1ghz,bench_lanes,2
 hatvan_trs_1ghz,bench_reset_recovery_cycles,14
 hatvan_trs_1ghz,bench_symbol_cycles,14904
-hatvan_trs_1ghz,cell_area_um2,17501.4
+hatvan_trs_1ghz,cell_area_um2,17518.3
 hatvan_trs_1ghz,core_area_um2,34047.7
 hatvan_trs_1ghz,die_area_um2,36028.2
-hatvan_trs_1ghz,excepted_endpoints,464
+hatvan_trs_1ghz,excepted_endpoints,466
 hatvan_trs_1ghz,exceptions,22
-hatvan_trs_1ghz,hold_slack_ns,0.009527
+hatvan_trs_1ghz,hold_slack_ns,0.008964
 hatvan_trs_1ghz,max_delays_ns,17.5173
 hatvan_trs_1ghz,period_ns,1
-hatvan_trs_1ghz,power_mw,96.4217
-hatvan_trs_1ghz,setup_slack_ns,0.019061
+hatvan_trs_1ghz,power_mw,96.102
+hatvan_trs_1ghz,setup_slack_ns,0.020569
 hatvan_trs_1ghz,symbol_cycles_times_lanes,29808
-hatvan_trs_1ghz,synth_cells,80579
-hatvan_trs_1ghz,timed_endpoints,79119
-hatvan_trs_1ghz,wire_length_um,673913
+hatvan_trs_1ghz,synth_cells,81235
+hatvan_trs_1ghz,timed_endpoints,79274
+hatvan_trs_1ghz,wire_length_um,686795
 hatvan_trs_b0,bench_filter_cycles,2404
 hatvan_trs_b0,bench_lanes,2
 hatvan_trs_b0,bench_reset_recovery_cycles,14
@@ -96,21 +96,21 @@ hatvan_trs_d0,bench_filter_cycles,2404
 hatvan_trs_d0,bench_lanes,2
 hatvan_trs_d0,bench_reset_recovery_cycles,14
 hatvan_trs_d0,bench_symbol_cycles,14904
-hatvan_trs_d0,cell_area_um2,16286.6
+hatvan_trs_d0,cell_area_um2,16653.8
 hatvan_trs_d0,core_area_um2,27119.2
 hatvan_trs_d0,die_area_um2,28889.8
-hatvan_trs_d0,excepted_endpoints,464
+hatvan_trs_d0,excepted_endpoints,466
 hatvan_trs_d0,exceptions,22
-hatvan_trs_d0,hold_slack_ns,0.007581
-hatvan_trs_d0,logic_power_mw,15.5842
+hatvan_trs_d0,hold_slack_ns,0.005941
+hatvan_trs_d0,logic_power_mw,14.9846
 hatvan_trs_d0,max_delays_ns,17.6837
 hatvan_trs_d0,period_ns,1.111
-hatvan_trs_d0,power_mw,40.1983
-hatvan_trs_d0,setup_slack_ns,0.028502
+hatvan_trs_d0,power_mw,39.5984
+hatvan_trs_d0,setup_slack_ns,0.022116
 hatvan_trs_d0,symbol_cycles_times_lanes,29808
-hatvan_trs_d0,synth_cells,74112
-hatvan_trs_d0,timed_endpoints,79757
-hatvan_trs_d0,wire_length_um,610076
+hatvan_trs_d0,synth_cells,74278
+hatvan_trs_d0,timed_endpoints,79912
+hatvan_trs_d0,wire_length_um,602569
 hatvan_trs_e0,bench_filter_cycles,2404
 hatvan_trs_e0,bench_lanes,2
 hatvan_trs_e0,bench_reset_recovery_cycles,14

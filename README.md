@@ -31,9 +31,9 @@ specification, Revision E0).
 
 ![Routed layout of revision C0, run c04 (release 1.6)](runs/c04_final.png)
 
-![Routed layout of revision D0, run d06 (release 1.6), at the scale of C0's picture](runs/d06_final.png)
+![Routed layout of revision D0, run d07 (release 1.6), at the scale of C0's picture](runs/d07_final.png)
 
-![Routed layout of the 1 GHz grade, run g05 (release 1.6)](runs/g05_final.png)
+![Routed layout of the 1 GHz grade, run g06 (release 1.6)](runs/g06_final.png)
 
 ![Revision C1's patch on C0's release 1.6 layout, run c16](runs/c16_patch.png)
 
@@ -62,7 +62,11 @@ B0's and E0's ECO stage runs twice, the second pass from the first's routed
 extraction, and puts back any cell that its repair moved (E0's run e06 failed
 on one scan-enable net at 102.9 ps, runs/e07.rst, and B0's frozen placement
 on one inverter, runs/b0_r16.rst); and C1's patch table was written anew for
-C0's new netlist (runs/c16.rst).
+C0's new netlist (runs/c16.rst). A fourth came from D0's and the grade's own
+clock checks: their SRAMs led their registers by up to 48.0 and 60.4 ps at
+SS against the 43 ps budget, because the tap nets one stage above the leaves
+do not arrive together, and their SRAM clock sources are now chosen by
+arrival as well as by distance (runs/d07.rst, runs/g06.rst, doc/floorplan.rst).
 
 - **E0 passes the sign-off command:** SIGNOFF PASS (28 passed) in
   `make signoff-run-e0 SIGNOFF_ARGS=--record` (run e07); every own check
@@ -84,62 +88,68 @@ C0's new netlist (runs/c16.rst).
   equivalence chain included. C1's table for C0's earlier layout (run c03 of
   releases 1.2 to 1.5) stays as `eco/c1_patch_c03.tcl`, outside the build and
   CI; it runs at commit 1430311, where it is `eco/c1_patch.tcl`.
-- **D0 and the grade were laid out (runs d06, g05) but not signed off in this
-  session;** their own checks ran and fail the SRAM clock lead budget as well
-  as the four-state check (Open).
+- **The grade passes the sign-off command:** SIGNOFF PASS (28 passed) in
+  `make signoff-run-1ghz SIGNOFF_ARGS=--record` (run g06); every own check
+  passed but the four-state check, the SRAM lead now +11.6 to +29.9 ps at SS.
+  Setup +20.6 ps at 1,000 ps, hold +9.0 ps, 96.1 mW (runs/g06.rst).
+- **D0 is open on its mutant bar:** SIGNOFF OPEN (27 passed; open: mutants, 25 of 30 as before) in
+  `make signoff-run-d0 SIGNOFF_ARGS=--record` (run d07); every own check
+  passed but the four-state check, the SRAM lead now +15.5 to +34.8 ps at SS.
+  Setup +22.1 ps, hold +5.9 ps, 39.6 mW and 15.0 mW outside the SRAMs
+  (runs/d07.rst). D0's earlier layout, run d06, gave SIGNOFF OPEN (27 passed,
+  mutants open) and failed its own clock check.
 
 - No level is signed off: the four-state check, one of the project's own
   checks, fails on every level (listed), so no level passes the sign-off
   command and every own check.
 - The layouts come from these commits, each in its own fresh clone: A0 and B0
-  from the clone at 5893ca6 (runs r16 and b0_r16), E0 from 93ef6ce (e07), C0, D0 and the
-  grade from c9e2a31 (c04, d06, g05), C1 from d1ad48e (c16). The later
-  commits change only scripts that these layouts do not take (the clock-tap
-  limit applies to A0's SRAM clock buffers, the second ECO pass and the
-  put-back to B0, and no repair of the other levels moved a cell); the
-  layouts were not rebuilt at the README's commit to confirm it.
+  from the clone at 5893ca6 (runs r16 and b0_r16), E0 from 93ef6ce (e07), C0
+  from c9e2a31 (c04), C1 from d1ad48e (c16), D0 and the grade from 56f737d
+  (d07, g06). A0 and C0 were built again at 56f737d and E0 at ee7118d, and
+  they gave r16's, c04's and e07's final DEFs byte for byte; B0's ECO scripts and C1's
+  patch scripts are unchanged since their runs' commits, so B0 and C1, built
+  on those layouts, were not built again.
 - README figures: release 1.6 (the runs above); later commits change only
   documents and records.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
 | clk_core period |  | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | 1,111 ps | 1,111 ps |  |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +32.6 ps | +32.6 ps | not run (flow +13.7 ps) | +32.4 ps | +32.4 ps | not run (flow +20.5 ps) | +64.9 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +32.9 ps | +32.9 ps | g04's +20.5 ps; g05 not timed | +35.2 ps | c14's +51.1 ps; c16 not timed | d05's +28.3 ps; d06 not timed | +64.6 ps | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +9.1 ps (FF) with 5 ps | +5.8 ps (FF) with 10 ps | not run (flow +8.3 ps, 10 ps) | +8.2 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | not run (flow +7.2 ps, 10 ps) | +7.9 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,807 ps | +4,807 ps | not run | +4,821 ps | +4,821 ps | not run | +4,716 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | not run | met | met | not run | met | sign-off slack |
-| data transition | A0 120 ps; B0, grade, C0, C1, D0 and E0 90 ps | 105.4 ps worst | 87.7 ps worst | not run (flow 81.2 ps) | 84.8 ps worst | 84.8 ps worst (C0's pin) | not run (flow 84.4 ps) | 84.7 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 56.7 ps (SS) | 56.7 ps (SS) | 56.5 ps (SS) | 53.0 ps (SS) | 53.0 ps (SS) | 59.4 ps (SS) | 52.7 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 292 ps, clk_fe 133 ps | 292 ps, 133 ps | 277 ps, 132 ps | 284 ps, 130 ps | 284 ps, 130 ps | 292 ps, 141 ps | 284 ps, 219 ps | own check |
-| port budgets and port skew | as specified | met | met | not run | met | met | not run | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 6.1 % | 6.1 % | 10.4 % | 8.3 % | 8.3 % | 6.5 % | 6.2 % | own check |
-| hold-buffer share of cell area | 8 % | 1.04 % | 1.05 % | 1.15 % | 1.81 % | 1.81 % | 1.78 % | 1.93 % | own check |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +32.6 ps | +32.6 ps | +20.6 ps | +32.4 ps | +32.4 ps | +22.1 ps | +64.9 ps | sign-off slack |
+| worst stage of the column loop, SS | 0 ps | +32.9 ps | +32.9 ps | +20.2 ps | +35.2 ps | +35.2 ps | +29.1 ps | +64.6 ps | loop timing (doc/loop_timing.rst) |
+| hold, every mode and corner | 0 ps | +9.1 ps (FF) with 5 ps | +5.8 ps (FF) with 10 ps | +9.0 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | +5.9 ps (FF) with 10 ps | +7.9 ps (FF) with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,807 ps | +4,807 ps | +4,808 ps | +4,821 ps | +4,821 ps | +4,814 ps | +4,716 ps | sign-off slack |
+| crossing paths, each class within half its bound | met | met | met | met | met | met | met | met | sign-off slack |
+| data transition | A0 120 ps; B0, grade, C0, C1, D0 and E0 90 ps | 105.4 ps worst | 87.7 ps worst | 84.4 ps worst | 84.8 ps worst | 84.8 ps worst (C0's pin) | 80.3 ps worst | 84.7 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 56.7 ps (SS) | 56.7 ps (SS) | 49.2 ps (SS) | 53.0 ps (SS) | 53.0 ps (SS) | 59.9 ps (SS) | 52.7 ps (SS) | own check |
+| insertion delay, slow corner | 350 ps | clk_core 292 ps, clk_fe 133 ps | 292 ps, 133 ps | 279 ps, 131 ps | 284 ps, 130 ps | 284 ps, 130 ps | 290 ps, 142 ps | 284 ps, 219 ps | own check |
+| port budgets and port skew | as specified | met | met | met | met | met | met | met | sign-off sdc and clocks |
+| SLVT share of cells | 32 % | 6.1 % | 6.1 % | 9.3 % | 8.3 % | 8.3 % | 5.3 % | 6.2 % | own check |
+| hold-buffer share of cell area | 8 % | 1.04 % | 1.05 % | 1.32 % | 1.81 % | 1.81 % | 1.84 % | 1.93 % | own check |
 | cells added, resized or moved in B0 | 3 % |  | 0.09 % (97 added, 9 resized) |  |  | 0 added, removed, resized or moved (metal only) |  |  | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.52 %, VSS 1.75 % | VDD 1.52 %, VSS 1.75 % | not run | VDD 0.89 %, VSS 0.77 % (run) | VDD 0.89 %, VSS 0.77 % (run) | not run | VDD 0.99 %, VSS 0.87 % (run) | sign-off ir |
-| power on the workload, TT (estimate) |  | 86.0 mW | 86.0 mW | not run | 39.8 mW | 39.8 mW | not run | 40.0 mW (SRAMs: 5.2 mW a 256x128, an estimate) | sign-off power |
-| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.5 mW | 20.5 mW |  | 15.1 mW | 15.1 mW | not run | 15.3 mW | sign-off goals |
-| macro clock lead, SS / FF | B0's span with 10 ps either side | +13.7 to +33.2 / +2.1 to +19.2 ps | +13.6 to +33.3 / +2.1 to +19.2 ps | **+12.9 to +60.4 / +4.5 to +35.5 ps, over** | +15.6 to +31.3 / +7.9 to +20.5 ps | same as C0 | **+14.2 to +48.0 / +9.0 to +29.2 ps, over** | +3.9 to +22.7 / +6.4 to +14.7 ps | own check |
-| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps |  |  |  | +730.0 / +66.6 ps | same as C0 | +691.8 / +77.5 ps | +740.5 / +72.7 ps | own check |
+| static IR drop per rail | 2 % | VDD 1.52 %, VSS 1.75 % | VDD 1.52 %, VSS 1.75 % | VDD 1.46 %, VSS 1.72 % | VDD 0.89 %, VSS 0.77 % (run) | VDD 0.89 %, VSS 0.77 % (run) | VDD 1.12 %, VSS 1.32 % (run) | VDD 0.99 %, VSS 0.87 % (run) | sign-off ir |
+| power on the workload, TT (estimate) |  | 86.0 mW | 86.0 mW | 96.1 mW | 39.8 mW | 39.8 mW | 39.6 mW | 40.0 mW (SRAMs: 5.2 mW a 256x128, an estimate) | sign-off power |
+| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.5 mW | 20.5 mW |  | 15.1 mW | 15.1 mW | 15.0 mW | 15.3 mW | sign-off goals |
+| macro clock lead, SS / FF | B0's span with 10 ps either side | +13.7 to +33.2 / +2.1 to +19.2 ps | +13.6 to +33.3 / +2.1 to +19.2 ps | +11.6 to +29.9 / +0.2 to +16.2 ps | +15.6 to +31.3 / +7.9 to +20.5 ps | same as C0 | +15.5 to +34.8 / +11.0 to +23.1 ps | +3.9 to +22.7 / +6.4 to +14.7 ps | own check |
+| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps |  |  |  | +730.0 / +66.6 ps | same as C0 | +686.9 / +74.2 ps | +740.5 / +72.7 ps | own check |
 | starting utilization | 53 % (A0, B0); the outline (grade, C0); reported (D0, E0) | 53.1 % | 53.1 % (A0's) | 53.1 %, same netlist | 51.6 %, the outline is the bar | C0's placement | 64.7 %, reported | 64.4 %, reported | own check |
-| final utilization | 70 %; D0 and E0 85 % | 64.7 % | 64.8 % | 67.8 % | 62.8 % | 62.8 % | 82.4 % | 80.0 % | own check |
+| final utilization | 70 %; D0 and E0 85 % | 64.7 % | 64.8 % | 67.9 % | 62.8 % | 62.8 % | 82.1 % | 80.0 % | own check |
 | die area at RTL freeze | 36,020 to 36,030 um2; D0 and E0 at most 29,000 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 28,890 um2 | 28,890 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.1 ps | 34.1 ps | 39.8 ps | 34.4 ps | 34.4 ps | 37.2 ps | 34.7 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +10.0 ps | +10.0 ps | +14.7 ps | +14.7 ps | +14.7 ps | +13.9 ps | +12.5 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | not run | 29,808 | 29,808 | not run | 29,808 | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | not run | 2,404 cycles | 2,404 cycles | not run | 2,404 cycles | bench workload |
+| SRAM input transition, slow corner (DR-11) | 80 ps | 34.1 ps | 34.1 ps | 34.2 ps | 34.4 ps | 34.4 ps | 35.3 ps | 34.7 ps | own check |
+| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +10.0 ps | +10.0 ps | +13.3 ps | +14.7 ps | +14.7 ps | +14.9 ps | +12.5 ps | own check |
+| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 | 29,808 | 29,808 | 29,808 | 29,808 | bench workload |
+| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | bench workload |
 | LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 81,235 synthesized, 116,764 placed | 116,861 placed | 81,235 synthesized (A0's), 132,222 placed | 74,531 synthesized, 96,184 placed | 74,278 synthesized (reference), 96,184 placed | 74,290 synthesized (C1's), 117,834 placed | 73,825 synthesized, 100,701 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | not run | same | same | not run | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass, own eqcheck pass | own eqcheck pass | pass (C0's RTL), own eqcheck pass | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass | not run | sign-off pass, own eqcheck pass; port logs equal to C1's | sign-off equiv, rtl; own check |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | not run | **80 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | not run | 87 % / 85 % | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.7 % | same RTL | not run | 97.6 % / 94.9 % | 98.1 % / 95.9 % | not run | 97.9 % / 95.8 % | sign-off coverage |
+| cells (planned about 50,000, ceiling 100,000) | 100,000 | 81,235 synthesized, 116,764 placed | 116,861 placed | 81,235 synthesized (A0's), 132,645 placed | 74,531 synthesized, 96,184 placed | 74,278 synthesized (reference), 96,184 placed | 74,278 synthesized (C1's), 116,819 placed | 73,825 synthesized, 100,701 placed | sign-off size |
+| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | same | same | sign-off routing, drc, lvs |
+| equivalence to the RTL | proved | pass | pass, own eqcheck pass | sign-off pass, own eqcheck pass | pass (C0's RTL), own eqcheck pass | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass | sign-off pass (C1's RTL), own eqcheck pass | sign-off pass, own eqcheck pass; port logs equal to C1's | sign-off equiv, rtl; own check |
+| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % | **80 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | 87 % / 85 % | sign-off mutants (release bars) |
+| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.7 % | same RTL | 97.6 % / 94.7 % | 97.6 % / 94.9 % | 98.1 % / 95.9 % | 98.1 % / 95.8 % | 97.9 % / 95.8 % | sign-off coverage |
 | scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 flag flops in their chains | all 8 | all 8 | own check |
 | no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
 
 The sign-off's size check counts the synthesized netlist's cells, buffers and
-ties aside. The transition figures are the sign-off command's, and the flow's
-own where the sign-off did not run (marked "not run"). Every level's four-state
+ties aside. The transition figures are the sign-off command's. Every level's four-state
 check fails on the reset bridge's two registers, as listed. Power and drop
 rest on the SRAMs' typical-only views and the specification's macro powers,
 so they are estimates (doc/integration.rst). The design is larger than
@@ -150,7 +160,7 @@ planned: the synthesized logic is about 12,400 um2 against the plan's
 The grade's layout differs from B0's inside the outline: it was placed and
 routed anew at 1,000 ps with the grid's M6 straps widened and its M8 straps a
 pitch closer (M9, the supply pins, unchanged), and ends with B0's ECO stage
-(runs g01 to g05).
+(runs g01 to g06).
 
 ## Closed and open
 
@@ -226,10 +236,15 @@ port behaviours that the specification had left open, stated in the
 interface and the specification, fe_ready's recovery bound derived from the
 bridge's handshake among them; A0, B0 and E0 laid out again and passing the
 sign-off command (runs r16, b0_r16, e07), with A0's SRAM clock taps spread,
-B0's and E0's ECO stage run twice and a moved cell put back; C0 and C1 laid
-out again and open on their mutant bars alone (runs c04, c16), with C1's
-patch table written for C0's new netlist; E0's final netlist equal to C1's RTL at the
-ports in 25 runs; the loop note for the new layouts (doc/loop_timing.rst).
+B0's and E0's ECO stage run twice and a moved cell put back; the 1 GHz grade
+laid out again with its SRAM clock sources chosen by arrival and passing the
+sign-off command (run g06); C0, C1 and D0 laid out again and open on their
+mutant bars alone (runs c04, c16, d07), with C1's patch table written for
+C0's new netlist and D0's SRAM clock sources chosen by arrival; A0, C0 and E0
+built again at the later commits to the same final DEFs; E0's final netlist
+equal to C1's RTL at the ports in 25 runs; the loop note for every level's
+new layout (doc/loop_timing.rst); the hand-off views of C1, D0 and the grade
+on their new layouts (doc/integration.rst).
 
 Open:
 
@@ -240,20 +255,12 @@ Open:
   The RTL keeps the bridge, whose safety in every reset case rests on the
   crossing proofs; a chip's four-state simulation must set the two registers
   (doc/integration.rst, signoff/pending). So no level is signed off.
-- D0's and the grade's SRAM clock lead: up to +48.0 ps (D0) and +60.4 ps (the
-  grade) at SS, over the budget of 43 ps, and +29.2 and +35.5 ps at FF, over
-  28 ps; the grade's matrix and symbol memories hang on level-3 nets of the
-  tree. A0's tap rule (at most two buffers a net) is not the cure for a tap
-  that is too early; a tap chosen by arrival is (signoff/pending).
-- D0's and the grade's sign-off sessions did not run in this session: the
-  sign-offs ran one at a time, and the fixes to A0, B0 and E0 and C1's new
-  table took their place in the queue. Their own checks ran (Open above).
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
   layouts; the power windows over the last filter design, the power by class,
-  the cell accounts with the spare distances and E0's hops and density maps
-  were not run in release 1.6 (runs/release_1.6.rst).
+  the cell accounts with the spare distances and E0's and D0's hops and
+  density maps were not run in release 1.6 (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
@@ -274,21 +281,23 @@ Open:
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
 - CI took 37 and 45 minutes in fresh clones of 79ba661 and d1ad48e, each
-  beside a sign-off session (22 passed, 0 failed), against about 28 minutes on
-  a quiet machine in release 1.5; it aims at 20.
-- D0's mutant bar (release 1.5; D0's sign-off did not run in this session): C1's bench on D0's RTL, which is C1's, catches the same 25
-  of 30 (83 %, at least 85 %); the survivors are C1's (signoff/pending,
-  runs/d05.rst).
+  beside a sign-off session (22 passed, 0 failed), and 31.6 minutes when
+  2ef19d7 landed, against about 28 minutes on a quiet machine in release 1.5;
+  it aims at 20.
+- D0's mutant bar: C1's bench on D0's RTL, which is C1's, catches the same 25
+  of 30 (83 %, at least 85 %) in runs d06 and d07; the survivors are C1's
+  (signoff/pending, runs/d07.rst).
 - D0's symbol-store hops: the plan's "about 75 um" is missed on the first hop
   of two south-row macros (79.6 and 91.2 um) and the second of one (81.2 um);
   holding the first registers in the channels made the second hop 157 um
-  (run d04). The paths keep about 700 ps of slack (runs/d01.rst; not measured again on d06).
-- D0's setup margin: run d06's flow reads +20.5 ps at SS, against d05's
-  signed-off +28.5 ps and E0's +64.9 ps, on the solver's scale stage, whose
-  two gated branches split as in C0; E0 gives the stage one clock branch
-  (doc/loop_timing.rst). D0's sign-off did not run in this session.
-- D0's drop on VSS, 1.56 % with 8 bumps a rail, leaves 0.44 % of the 2 %
-  limit to the chip, against 1.23 % in C1 (run d05, doc/integration.rst).
+  (run d04). The paths keep about 700 ps of slack (runs/d01.rst; not measured again on d07).
+- D0's setup margin: run d07 signs off at +22.1 ps at SS, 8.7 ps less than
+  run d06 (+30.8 ps) and against E0's +64.9 ps; the loop keeps +29.1 ps
+  (doc/loop_timing.rst). D0's worst clock-pin slew, 59.9 ps at SS on a tree
+  buffer's input (`clkbuf_leaf_12`), is 0.1 ps under the 60 ps limit (59.4
+  ps in d06): a net of the tree builder, not an SRAM clock source.
+- D0's drop on VSS, 1.32 % with 8 bumps a rail, leaves 0.68 % of the 2 %
+  limit to the chip, against 1.23 % in C1 (run d07, doc/integration.rst).
 - C1's mutant bar: C1's bench catches 25 of C0's 30 drawn mutants (83 %, at
   least 85 %) in release 1.5 (run c14); survivor 9 is caught, and 0, 1, 23, 26
   and 30 remain, none of which a port-level check can catch (signoff/pending).
@@ -316,12 +325,11 @@ Open:
 - The SRAMs lead their clk_core registers by +13.7 to +33.2 ps at SS in A0
   and B0 (run r16), less than the plan's one gate delay; hold at every SRAM
   input holds (doc/floorplan.rst).
-- The grade's drop passed with 0.30 % to spare on VSS in run g04; power and drop rest on
+- The grade's drop passed with 0.28 % to spare on VSS in run g06; power and drop rest on
   the SRAMs' typical-only views and are estimates. The placement estimate
   leaves out the clock tree's buffers (about 2.6 mW).
-- The grade's setup margin: run g05's flow reads +13.7 ps at SS; run g04
-  signed off at +19.1 ps on a report-port path under the locked 610 ps
-  budget. The grade's sign-off did not run in this session.
+- The grade's setup margin: run g06 signs off at +20.6 ps at 1,000 ps, on the
+  scale's partial products in the column loop (doc/loop_timing.rst).
 - C0's power and drop rest on the macros' Liberty, which charges every clock
   edge: in run c03, 41 mW of the 46.5 mW saved is that energy. Its drop over the last
   filter design is a static average over 2.57 us; shorter peaks are not
