@@ -233,7 +233,23 @@ its own BUFx16f_ASAP7_75t_L, fed from the nearest tree net one stage above
 the leaves (the nets that feed the buffers in front of the leaf gates and leaf
 buffers). The buffer stands halfway between that net's nearest load and the
 pin, since at either end one of the two wires broke the 60 ps slew limit
-(run r11).
+(run r11). A tap net carries at most two of them (``MACRO_CLOCK_TAP_LIMIT``),
+since four on one net took its slew to 61.3 ps at the slow corner (run r15).
+
+The nets one stage above the leaves do not arrive together, since the tree
+builder balances the leaves and not the levels above them. In runs d06 and
+g05 they spread over 21 and 46 ps at the slow corner, and the SRAMs hung on
+the earliest led their registers by up to 48.0 and 60.4 ps, over the 43 ps
+budget of ``make check-clocks``. Revision D0 and the 1 GHz grade therefore set
+a lead window of 5 to 30 ps (``MACRO_CLOCK_LEAD_WINDOW``, at the slow corner
+on placement parasitics). Once every SRAM clock source stands,
+``flow/macro_clock_leads.tcl`` measures each one's lead over the mean
+clk_core register. A source outside the window is tried on its own tap net
+with an RVT cell, and then on the tap nets within 60 um of its pin that move
+its lead the right way, nearest first. Every try is measured, and one
+counts only while the transition at the pins that the source drives stays
+within 50 ps. The first try inside the window stays, or else the closest.
+A0, C0 and E0 do not set the window.
 
 ================================= ============ ============
 Figure (r14, slow corner)         clk_core     clk_fe

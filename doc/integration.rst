@@ -311,21 +311,22 @@ M9 supply straps and port budgets (445, 610 and 915 ps), so the chip's
 floorplan and constraints need only ``clk_core`` at 1.000 ns. Inside the
 outline the layout is the grade's own, with wider M6 straps and M8 straps a
 pitch closer, so its views, parasitics and GDS replace B0's whole. The views
-of release 1.1 took 1 s for the abstract and 9 to 10 s for each timing view,
-with 3 threads.
+of release 1.6's grade (run g06) took 2 s for the abstract and 16 to 21 s for
+each timing view, with 3 threads. Clock insertion from the ports, on the
+sign-off parasitics:
 
 ========= ========= ================ ================ ================
 Clock     Period    SS (ps)          TT (ps)          FF (ps)
 ========= ========= ================ ================ ================
-clk_core  1.000 ns  205.1 to 283.7,  154.6 to 213.5,  125.7 to 174.0,
-                    mean 248.1       mean 186.9       mean 152.6
-clk_fe    2.0345 ns 95.7 to 116.8,   70.6 to 89.1,    56.6 to 73.4,
-                    mean 106.3       mean 80.2        mean 65.5
+clk_core  1.000 ns  187.8 to 267.5,  144.5 to 201.3,  118.9 to 165.8,
+                    mean 227.9       mean 172.7       mean 142.1
+clk_fe    2.0345 ns 87.5 to 117.1,   65.1 to 86.9,    52.3 to 70.8,
+                    mean 99.8        mean 74.3        mean 60.0
 ========= ========= ================ ================ ================
 
-The grade draws 96.4 mW on the workload at TT (estimate, run g04), 72.6 mW of
-it in the SRAMs, and its static drop is 1.42 % on VDD and 1.70 % on VSS
-against the 2 % limit, so the chip's grid has 0.58 % and 0.30 % of the
+The grade draws 96.1 mW on the workload at TT (sign-off estimate, run g06),
+72.6 mW of it in the SRAMs, and its static drop is 1.46 % on VDD and 1.72 % on
+VSS against the 2 % limit, so the chip's grid has 0.54 % and 0.28 % of the
 supply left at the block's pins.
 
 Revision C0
@@ -375,7 +376,12 @@ final database and sign-off parasitics, with the same files as C0's. C1 is C0
 changed in metal alone: every cell, the fill, the clock tree, the pins and the
 wires and vias from V5 up are C0's, so only the nine masks M1 to M5 and V1 to
 V4 are new. The outline, pins, port budgets, constraints and supply grid are
-C0's and B0's, so the chip needs no change of floorplan or constraints.
+C0's and B0's, so the chip needs no change of floorplan or constraints. The
+views of release 1.6's C1 (run c16) took 2 s for the abstract and 15 to 16 s
+for each timing view, with 3 threads. Their clock insertion from the ports,
+on the sign-off parasitics, is 191.5 to 268.4 ps (mean 234.3 ps) for
+``clk_core`` and 81.2 to 114.5 ps (mean 92.3 ps) for ``clk_fe`` at SS, and
+115.3 to 167.5 ps and 49.4 to 69.5 ps at FF.
 
 Registers. STATUS gains bit 6, COEF_HELD, and bit 7, REPORT_HELD, and the ID
 register's version field reads 2 (Interface, Configuration registers). Both
@@ -384,13 +390,14 @@ STATUS after a stall of the channel estimator's coefficient or report port
 learns which neighbour held the block; A0 to C0 read 0 in both bits and
 version 1, so the version tells the revisions apart.
 
-Spare cells left. The patch used 27 of C0's 392 spare cells (24 gates and 3
-scan flops) in groups 13, 20, 21 and 23, and 365 are left. Group 20 keeps an
-INVx2, an XOR2x1 and a scan flop, group 21 a NAND2x1 and a scan flop, group 13
-nine gates and both flops, group 23 eight gates and a flop, and the other 24
-groups are whole. The flags use the flops ``spare_g23_flop0`` (COEF_HELD),
-``spare_g21_flop0`` (REPORT_HELD) and ``spare_g20_flop0`` (the report port
-word's burst bit), which stay in their scan chains in place.
+Spare cells left. The patch of release 1.6 (run c16, on C0's run c04) uses
+29 of C0's 392 spare cells (26 gates and 3 scan flops) in groups 13, 21, 23
+and 26, and 363 are left. Group 13 keeps nine gates and both flops, group 21 a
+NAND2x1 and a scan flop, group 23 seven gates and a scan flop, group 26 an
+XOR2x1 and a scan flop, and the other 24 groups are whole. The flags use the
+flops ``spare_g23_flop0`` (COEF_HELD), ``spare_g21_flop0`` (REPORT_HELD) and
+``spare_g26_flop0`` (the report port word's burst bit), which stay in their
+scan chains in place (runs/c16.rst).
 
 Revision D0
 -----------
@@ -403,6 +410,11 @@ C1, and a chip that takes it needs a new place for the block, new pin
 positions and its own bumps over it. Registers, cycle counts, clocks, modes,
 port budgets (445, 610 and 915 ps) and constraints are C1's, so the chip's
 constraints and software stay.
+The views of release 1.6's D0 (run d07) took 2 s for the abstract and 14 to
+15 s for each timing view, with 3 threads. Their clock insertion from the
+ports, on the sign-off parasitics, is 183.3 to 275.5 ps (mean 230.2 ps) for
+``clk_core`` and 95.3 to 122.6 ps (mean 107.4 ps) for ``clk_fe`` at SS, and
+112.1 to 168.5 ps and 57.2 to 76.3 ps at FF.
 
 Outline. The die is 208.17 x 138.78 um (28,890 um2, 19.8 % less than
 36,028 um2), the core 201.69 x 134.46 um (498 rows), with C0's margins. The
@@ -435,13 +447,14 @@ pattern centred on the die; only pads wholly on the die count, which gives 8
 pads a rail (C0: 12). The source points of each pad lie on the M9 straps under
 it (``signoff/hatvan_trs_d0.toml``, written by ``make pad-sources-d0``).
 
-Power and drop. D0 draws 40.2 mW on the workload at TT (estimate, run d05),
-15.6 mW of it outside the SRAMs (C1: 39.4 and 14.8 mW). Its static drop is
-1.15 % on VDD and 1.56 % on VSS against the 2 % limit (C1: 0.87 % and 0.77 %),
-so the chip's grid and package have 0.85 % and 0.44 % of the supply left at
-the block's pins, against 1.13 % and 1.23 % in C1. Over the last filter
-design D0 draws 39.3 mW and drops 0.93 % and 1.18 % (release 1.4), so the
-whole run's figures are the ones to plan with.
+Power and drop. D0 draws 39.6 mW on the workload at TT (sign-off estimate,
+run d07), 15.0 mW of it outside the SRAMs (C1, run c16: 39.8 and 15.1 mW). Its
+static drop is 1.12 % on VDD and 1.32 % on VSS against the 2 % limit (C1:
+0.89 % and 0.77 %), so the chip's grid and package have 0.88 % and 0.68 % of
+the supply left at the block's pins, against 1.11 % and 1.23 % in C1. Over
+the last filter design D0 drew 39.3 mW and dropped 0.93 % and 1.18 % in
+release 1.4; that window was not run on release 1.6's layouts, so the whole
+run's figures are the ones to plan with.
 
 Spare cells. D0 carries 28 groups of C0's kind, ``spare_g00`` to
 ``spare_g27``: 25 on a 24.22 um grid over the rows and one at each of the

@@ -22,9 +22,8 @@ at their functional data pins. The last row takes the scan inputs of the
 solver's registers instead, because the chain hops share those flops.
 The tables give A0 as laid out in release 1.6 (run r16), on which the target
 took about 7 s a corner with 3 threads. The sections below give release 1.6's
-B0 (run b0_r16), C0 (run c04) and E0 (run e07). C1, D0 and the 1 GHz grade
-were not timed on their release 1.6 layouts, so they keep the figures of runs
-c14, d05 and g04, which do not describe release 1.6's build.
+B0 (run b0_r16), the 1 GHz grade (run g06), C0 (run c04), C1 (run c16), D0
+(run d07) and E0 (run e07).
 Names drop the ``u_chol.`` prefix and the register suffix that synthesis
 adds. The Ends column is the cycle in which the stage's registers hold their
 result. The script stops with an error when a name pattern matches no
@@ -126,46 +125,45 @@ eight of the loop's stages did in the feasibility trial on release 1.0's
 database (run record g01, -38.7 to -75.4 ps before repair). The trial
 brought them to -2.6 ps at worst by threshold voltage and size alone, so the
 loop's RTL is unchanged. The grade's own layout meets every stage.
-``make loop-timing-1ghz`` ran the same script on the grade's final database of
-run g04 with its sign-off parasitics and
-``constraints/hatvan_trs_1ghz_func.sdc`` (10 ps of hold uncertainty). The
-grade's release 1.6 layout (run g05) was not timed, because its sign-off did
-not run, so this section gives g04's figures beside A0's of run r14, and they
-do not describe release 1.6's build.
+``make loop-timing-1ghz`` ran the same script on the grade's release 1.6
+database (run g06) with its sign-off parasitics and
+``constraints/hatvan_trs_1ghz_func.sdc`` (10 ps of hold uncertainty). A0's
+column is run r16's, from the tables above.
 
 ================================== ================ ============ ============ ============
 Stage                              Ends             Setup SS     Setup SS     Hold FF
-                                                    A0 (r14)     grade        grade
+                                                    A0 (r16)     grade (g06)  grade (g06)
 ================================== ================ ============ ============ ============
-issue                              X                127.5        80.5         33.3
-register-file read address         X + 1            789.8        628.1        13.5
-register-file read data            X + 2            471.5        365.0        169.6
-complex multiply, partial products X + 3            56.9         28.4         36.0
-complex multiply, final add        X + 4            72.5         38.3         38.8
-accumulator                        X + 5            79.7         36.6         30.6
-job result                         P + 1            75.7         102.2        18.4
-pivot clamp                        P + 2            636.2        519.2        41.4
-normalize                          P + 3            446.3        339.7        49.5
-seed table                         P + 4            247.1        163.2        58.1
-Newton multiplies                  P + 5..10        42.5         20.5         23.3
-Newton round                       P + 11           81.3         77.5         44.2
-scale, partial products            P + 12           48.4         28.1         36.1
-scale, final add                   P + 13           58.3         66.7         32.8
-write back                         P + 14           222.0        156.3        32.1
-register-file write                P + 15           752.2        618.4        16.3
-scan chain hops                    -                808.1        674.3        10.1
+issue                              X                122.8        69.5         22.7
+register-file read address         X + 1            751.7        633.0        15.0
+register-file read data            X + 2            495.3        369.1        175.9
+complex multiply, partial products X + 3            34.9         30.2         29.6
+complex multiply, final add        X + 4            56.6         22.6         48.0
+accumulator                        X + 5            78.1         33.6         26.8
+job result                         P + 1            103.7        73.5         19.5
+pivot clamp                        P + 2            665.3        510.7        30.5
+normalize                          P + 3            466.5        391.5        47.3
+seed table                         P + 4            247.0        154.2        40.0
+Newton multiplies                  P + 5..10        32.9         26.2         19.9
+Newton round                       P + 11           121.2        59.1         20.9
+scale, partial products            P + 12           35.3         20.2         30.1
+scale, final add                   P + 13           48.7         38.4         22.1
+write back                         P + 14           204.8        141.3        32.8
+register-file write                P + 15           745.7        621.1        12.7
+scan chain hops                    -                658.8        593.0        9.0
 ================================== ================ ============ ============ ============
 
-Setup is now tightest in the Newton multiplies (P + 5 to P + 10, 20.5 ps,
-from ``u_rsqrt.u_scaled.product[30]`` to ``u_rsqrt.u_correction.high_part``),
-ahead of the scaling multiply's partial products (28.1 ps) and the complex
-multiply's (28.4 ps). The accumulator's one-cycle feedback keeps 36.6 ps, 43.1
-ps less than in r14. On run g03, with the first grid, the complex multiply's
-partial products were least (18.1 ps) and the Newton multiplies kept 34.6 ps:
-the stages move by up to 15 ps between layouts. The block's worst setup path
-lies outside the loop, on the report port (+19.1 ps at sign-off on g04). Hold
-at FF, with 10 ps of uncertainty, is least on the scan chain's hops (10.1 ps,
-into ``vec_re[1][3][0]``) and on the register-file read enable (13.5 ps).
+Setup is tightest in the scale's partial products (P + 12, 20.2 ps, from
+``u_scale.queue[0][36]`` to ``u_scale.u_scale_im.low_part[23]``), the block's
+worst path in the grade's sign-off too, which reads it at +20.6 ps. The
+complex multiply's final add (22.6 ps) and the Newton multiplies (26.2 ps)
+come next; the accumulator's one-cycle feedback keeps 33.6 ps, 44.5 ps less
+than in r16. Between the grade's layouts the least stage moves: g04's was the
+Newton multiplies (20.5 ps) and g03's the complex multiply's partial products
+(18.1 ps), so the stages move by some 15 ps from one layout to the next. Hold
+at FF, with 10 ps of uncertainty, is least on a scan chain hop (9.0 ps, into
+``row_im[8][12]``), the grade's worst hold in its sign-off (+9.0 ps), and on
+the register-file write (12.7 ps).
 
 Revision C0
 -----------
@@ -211,58 +209,50 @@ Revision C1
 -----------
 
 C1's patch moves no cell and reroutes none of the loop's nets, so only the
-coupling of its new wires reaches the loop. C1's release 1.6 layout (run
-c16, patched on c04) was not timed, because its sign-off had not ended, so its
-figures are those of run c14 (release 1.3's C1 database, patched on c03) and
-do not describe release 1.6's build. ``make loop-timing-c1`` on c14 came
-within 0.2 ps of c03 on every row. Its closest stage was the scale's partial
-products (+51.1 ps at SS), and its closest hold a scan chain hop (+7.8 ps at
-FF).
+coupling of its new wires reaches the loop. ``make loop-timing-c1`` on
+release 1.6's C1 database (run c16, patched on c04) and its sign-off
+parasitics gave C0's table above on every row, start and end points included
+(the two logs' stage lines compared equal): the closest stage is the scale's
+partial products (+35.2 ps at SS) and the closest hold a scan chain hop
+(+8.2 ps at FF).
 
 Revision D0
 -----------
 
-``make loop-timing-d0`` on run d05's final database and its sign-off
-parasitics, at 1,111 ps under B0's constraints, the RTL being C1's (C0's
-gating). D0's release 1.6 layout (run d06) was not timed, because its
-sign-off did not run, so the figures below are d05's and do not describe
-release 1.6's build:
+``make loop-timing-d0`` on release 1.6's D0 database (run d07) and its
+sign-off parasitics, at 1,111 ps under B0's constraints, the RTL being C1's
+(C0's gating):
 
 =================================== ================= ========== ========
 Stage                               Cycle             Setup SS   Hold FF
 =================================== ================= ========== ========
-issue                               X                 +154.9     +23.7
-register-file read address          X + 1             +736.6     +20.4
-register-file read data             X + 2             +437.2     +177.1
-complex multiply, partial products  X + 3             +32.3      +24.5
-complex multiply, final add         X + 4             +61.5      +20.7
-accumulator                         X + 5             +55.3      +31.6
-job result                          P + 1             +97.8      +22.0
-pivot clamp                         P + 2             +552.8     +47.6
-normalize                           P + 3             +561.4     +40.5
-seed table                          P + 4             +229.2     +47.6
-Newton multiplies                   P + 5 to P + 10   +40.1      +21.0
-Newton round                        P + 11            +172.3     +23.0
-scale, partial products             P + 12            +38.2      +49.6
-scale, final add                    P + 13            +28.3      +18.8
-write back                          P + 14            +207.5     +27.7
-register-file write                 P + 15            +729.4     +12.7
-scan chain hops                     \-                +844.6     +9.3
+issue                               X                 +61.4      +26.0
+register-file read address          X + 1             +747.3     +18.7
+register-file read data             X + 2             +468.9     +168.3
+complex multiply, partial products  X + 3             +40.1      +28.9
+complex multiply, final add         X + 4             +50.8      +27.6
+accumulator                         X + 5             +31.2      +26.4
+job result                          P + 1             +36.5      +22.9
+pivot clamp                         P + 2             +621.9     +46.0
+normalize                           P + 3             +569.0     +43.2
+seed table                          P + 4             +198.3     +84.0
+Newton multiplies                   P + 5 to P + 10   +29.1      +19.0
+Newton round                        P + 11            +47.8      +33.4
+scale, partial products             P + 12            +34.7      +51.1
+scale, final add                    P + 13            +41.9      +20.9
+write back                          P + 14            +204.6     +21.8
+register-file write                 P + 15            +752.1     +15.1
+scan chain hops                     \-                +806.3     +7.9
 =================================== ================= ========== ========
 
-The loop's least setup slack is +28.3 ps on the scale's final add, the
-block's worst path at SS in the sign-off (+28.5 ps), and the scale's partial
-products and the complex multiply's follow (+38.2 and +32.3 ps). The plan
-asked the east half to keep C0's +51 ps; D0 keeps 23 ps less, with the same
-macro arrangement on a 10.8 % narrower core. On that path the capture
-register's clock, behind its own register gate, arrives 54 ps before the
-launch register's in the sign-off's report (220.6 against 274.8 ps at SS),
-36.7 ps after the common path's credit. C0 has the same split between the
-same two gates (35.1 ps), so the skew is not what D0 lost: its data path is
-42 ps longer than C0's (985 against 943 ps), and that is most of the loss.
-Revision E0 gives the stage's gates a branch of their own (Hatvan-TRS
-specification, Revision E0). Hold at FF is least on a scan chain hop (+9.3 ps)
-and on the register-file write (+12.7 ps).
+The loop's least setup slack is +29.1 ps on the Newton multiplies (from
+``u_rsqrt.u_square.product[15]`` to ``u_rsqrt.u_scaled.high_part[25]``), with
+the accumulator's one-cycle feedback and the scale's partial products next
+(+31.2 and +34.7 ps). The block's worst path at SS in the sign-off (+22.1 ps)
+lies outside the loop. Run d05 of release 1.5 had been least on the scale's
+final add (+28.3 ps), which d07 keeps at +41.9 ps: the stages move by some
+15 ps between layouts. Hold at FF is least on a scan chain hop (+7.9 ps, into
+``u_rsqrt.clamped[8]``) and on the register-file write (+15.1 ps).
 
 Revision E0
 -----------
