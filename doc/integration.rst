@@ -420,22 +420,31 @@ Outline. The die is 208.17 x 138.78 um (28,890 um2, 19.8 % less than
 36,028 um2), the core 201.69 x 134.46 um (498 rows), with C0's margins. The
 M9 supply straps keep C0's width and pitch (2.0 um at 7 um).
 
-Pins. Each group keeps its edge, order and layer. Positions are pin centres
-along the edge from the south-west corner of the die (run d05; the abstract
-and the final DEF give the same places):
+Pins. Each group keeps its edge and layer. Positions are pin centres along
+the edge from the south-west corner of the die, read from the final DEF of
+release 1.6's run d07 (run d06 has the same places):
 
 ========= ===== ================================== ===========================
 Edge      Layer Ports                              Position (um)
 ========= ===== ================================== ===========================
 west      M4    ``fe_*`` (99)                      y = 47.39 to 89.72
 east      M4    ``coef_*`` (67)                    y = 97.07 to 125.58
-north     M5    ``rpt_*`` (67)                     x = 141.13 to 169.64
+north     M5    ``rpt_*`` (67)                     x = 144.59 to 173.10
 south     M5    ``scan_in`` (8)                    x = 75.04 to 83.68
 south     M5    ``scan_en``, ``test_mode``         x = 97.07, 97.50
-south     M5    ``clk_fe``, ``clk_core``           x = 100.09, 107.87
-south     M5    ``scan_out`` (8)                   x = 110.46 to 113.48
-south     M5    ``rst_fe_n``, ``rst_core_n``       x = 118.67, 123.85
+south     M5    ``clk_fe``, ``clk_core``           x = 100.09, 105.71
+south     M5    ``rst_core_n``, ``rst_fe_n``       x = 110.46, 110.89
+south     M5    ``scan_out`` (8)                   x = 111.32 to 114.35
 ========= ===== ================================== ===========================
+
+Against release 1.5's run d05 the report group moved 3.46 um east,
+``clk_core`` 2.16 um west, and the resets now stand ahead of ``scan_out``
+(d05: ``scan_out`` at 110.46 to 113.48, ``rst_fe_n`` and ``rst_core_n`` at
+118.67 and 123.85). The pin placer orders pins within a group by itself: in
+d07 ``rpt_last`` stands at the east end of the report group, where C0 and E0
+have it at the west end beside ``rpt_valid`` and ``rpt_ready``, and the south
+edge's order differs from C0's, whose placer interleaved ``scan_en`` with
+``scan_in`` and the resets with ``scan_out``.
 
 Pins stand at least 0.432 um apart (nine M4 or M5 tracks), against 0.096 um in
 A0 to C1, so every group is longer than before. The front-end group fills the
@@ -476,25 +485,27 @@ constraints are C1's, and E0 logs equal to C1 at every functional port in
 every cycle of C1's bench and E0's added runs, so the chip's constraints and
 software stay. E0 is not a drop-in for D0: the front-end pins moved.
 
-Pins. Each group keeps its edge, order, layer and 0.432 um spacing. The 99
+Pins. Each group keeps its edge, layer and 0.432 um spacing. The 99
 front-end pins stand in the band north of the store, between its halo and the
 core's north edge, centred in it. The pin placer also moved the other groups
-along their edges by up to 13.4 um against D0's places (``rst_core_n``),
-within their shares of the edges. Positions are pin
-centres along the edge from the south-west corner of the die (release 1.5,
-equal to run e05):
+along their edges against D0's places of run d07, within their shares of the
+edges: ``rpt_last`` by 32.0 um (to the west end of its group, as in C0),
+``clk_core`` by 5.2 um, the other report pins by up to 4.3 um and the
+coefficient and scan-out pins by less than 1 um. Positions are pin centres
+along the edge from the south-west corner of the die, read from the final DEF
+of release 1.6's run e07:
 
 ========= ===== ================================== ===========================
 Edge      Layer Ports                              Position (um)
 ========= ===== ================================== ===========================
 west      M4    ``fe_*`` (99)                      y = 90.59 to 132.92
-east      M4    ``coef_*`` (67)                    y = 98.36 to 126.88
-north     M5    ``rpt_*`` (67)                     x = 142.43 to 170.94
+east      M4    ``coef_*`` (67)                    y = 97.50 to 126.01
+north     M5    ``rpt_*`` (67)                     x = 140.27 to 168.78
 south     M5    ``scan_in`` (8)                    x = 75.04 to 83.68
 south     M5    ``scan_en``, ``test_mode``         x = 97.07, 97.50
 south     M5    ``clk_fe``, ``clk_core``           x = 100.09, 100.52
 south     M5    ``rst_core_n``, ``rst_fe_n``       x = 110.46, 110.89
-south     M5    ``scan_out`` (8)                   x = 114.78 to 117.80
+south     M5    ``scan_out`` (8)                   x = 111.32 to 114.35
 ========= ===== ================================== ===========================
 
 Memories for the chip's memory test. E0 has nine SRAM instances, three fewer

@@ -1101,9 +1101,11 @@ The 99 front-end pins keep their edge and order and move from the middle of
 the west edge to the band north of the store, between the store's halo and
 the core's north edge (48.46 um), centred in it at nine M4 tracks (42.36 um).
 The other groups keep D0's shares of their edges, but the pin placer moved
-them along the edges by up to 13.4 um (``rst_core_n``), so E0's footprint
-differs from D0's in those positions too (the plan asked for the front-end
-pins alone).
+them along the edges: against release 1.6's D0 (run d07) ``rpt_last`` by
+32.0 um to the west end of its group, ``clk_core`` by 5.2 um and the other
+pins by up to 4.3 um (release 1.5's runs e05 and d05: up to 13.4 um, on
+``rst_core_n``), so E0's footprint differs from D0's in those positions too
+(the plan asked for the front-end pins alone).
 
 Clock tree and margin
 ~~~~~~~~~~~~~~~~~~~~~

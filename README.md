@@ -274,10 +274,17 @@ Open:
 - E0's route stage left one track of global-route overflow on one gcell edge
   before detailed routing, which then ended with no violation; the plan asks
   for no overflow (run e05 of release 1.5; e06's route stage not read for it).
-- E0's footprint: the pin placer moved the coefficient, report, reset, clock
-  and scan pins along their edges by up to 13.4 um against D0's places, so
-  E0 differs from D0 in more than the front-end pins, which the plan asked
-  for alone (doc/integration.rst).
+- E0's footprint: the pin placer moved the report, clock, coefficient and
+  scan-out pins along their edges against D0's places (run e07 against d07:
+  `rpt_last` by 32.0 um, `clk_core` by 5.2 um, the others by up to 4.3 um),
+  so E0 differs from D0 in more than the front-end pins, which the plan
+  asked for alone (doc/integration.rst).
+- D0's pin order: the pin placer orders pins within a group by itself. In
+  release 1.6's D0 (runs d06, d07) `rpt_last` stands at the east end of the
+  report group, where C0 and E0 have it beside `rpt_valid`, and the resets
+  stand ahead of `scan_out`; the report group sits 3.46 um east of release
+  1.5's d05 (doc/integration.rst). The plan's "same pin sides and order" is
+  met by side and group, not pin by pin.
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
 - CI took 37 and 45 minutes in fresh clones of 79ba661 and d1ad48e, each
