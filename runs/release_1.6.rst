@@ -137,9 +137,88 @@ Loop timing and hand-off views
 doc/loop_timing.rst. ``make handoff-c1``, ``make handoff-d0`` and
 ``make handoff-1ghz`` wrote the views of c16, d07 and g06 (doc/integration.rst).
 
+Power by class
+--------------
+
+``make power-classes-c0`` (``scripts/power_classes.py``) on the per-instance
+power and activity of B0's sign-off (run b0_r16) and C0's (run c04), in mW at
+TT over the whole workload run; the table below is the script's output,
+copied as written:
+
+========================================================== ========== ==========
+Class                                                              B0         C0
+========================================================== ========== ==========
+**SRAMs**                                                      65.513     24.614
+  Liberty energy of the clock pins                             41.161      0.262
+  the limits' per-macro figures                                22.800     22.800
+  the rest: other pins and leakage                              1.552      1.552
+**clock tree**                                                  5.818      4.665
+  trunk (several units) (clock tree clk_core)                   2.040      1.837
+  u_corr (clock tree clk_core)                                  1.999      1.250
+  u_input (clock tree clk_core)                                 0.481      0.638
+  u_chol (clock tree clk_core)                                  0.426      0.198
+  macro clock buffers (clock tree clk_core)                     0.318      0.094
+  u_fe_cdc (clock tree clk_fe)                                  0.240      0.185
+  u_acc (clock tree clk_core)                                   0.081      0.128
+  u_coef (clock tree clk_core)                                  0.071      0.093
+  u_spread (clock tree clk_core)                                0.032      0.055
+  u_cfg (clock tree clk_core)                                   0.021      0.052
+  u_ctrl (clock tree clk_core)                                  0.021      0.048
+  u_report (clock tree clk_core)                                0.032      0.045
+  4 smaller parts                                               0.055      0.041
+**clock gates**                                                 0.217      0.339
+  u_corr                                                        0.141      0.230
+  u_chol                                                        0.035      0.051
+  u_spread                                                      0.018      0.021
+  u_acc                                                         0.014      0.014
+  SRAM clock gates                                                  -      0.012
+  3 smaller parts                                               0.009      0.011
+**registers, gated**                                            1.058      1.807
+  u_corr                                                        1.028      1.759
+  u_chol                                                        0.015      0.032
+  u_fe_cdc                                                      0.010      0.010
+  4 smaller parts                                               0.004      0.006
+**registers, ungated**                                          9.389      4.717
+  u_corr                                                        3.551      0.274
+  u_input                                                       2.052      2.060
+  u_chol                                                        1.131      0.071
+  u_fe_cdc                                                      0.576      0.576
+  u_acc                                                         0.415      0.417
+  u_ctrl                                                        0.405      0.406
+  u_cfg                                                         0.355      0.356
+  u_spread                                                      0.318      0.091
+  u_coef                                                        0.241      0.242
+  u_cov                                                         0.190      0.070
+  u_report                                                      0.150      0.150
+  2 smaller parts                                               0.004      0.004
+**logic**                                                       2.053      2.063
+  u_corr                                                        1.854      1.819
+  u_input                                                       0.106      0.123
+  u_chol                                                        0.052      0.070
+  u_fe_cdc                                                      0.017      0.019
+  u_spread                                                      0.008      0.010
+  21 smaller parts                                              0.015      0.022
+**repair, port and scan enable buffers**                        1.967      1.494
+  repair: rebuffer                                              1.907          -
+  repair: slew                                                  0.037      1.456
+  repair: hold                                                  0.017      0.029
+  3 smaller parts                                               0.006      0.009
+**spare cells**                                                 0.000      0.061
+  scan flops                                                        -      0.061
+  1 smaller parts                                               0.000      0.000
+**fill, decap and taps**                                        0.000      0.000
+  1 smaller parts                                               0.000      0.000
+**outside the SRAMs (clock, sequential, logic)**               20.502     15.145
+**in all**                                                     86.015     39.759
+========================================================== ========== ==========
+
+B0 draws 86.0 mW and C0 39.8 mW (release 1.5's runs c01 and c03: 85.9 and
+39.4 mW). Against those runs' tables (runs/c03.rst) the SRAMs are unchanged,
+C0's clock tree rose by 0.51 mW (4.16 to 4.67 mW) and its repair buffers fell
+by 0.33 mW; B0's classes moved by 0.25 mW at most.
+
 Not run
 -------
 
-The power windows over the last filter design (``signoff-window-*``); the
-power by class; the cell accounts with the spare distances; E0's and D0's hops
+The power windows over the last filter design (``signoff-window-*``); the cell accounts with the spare distances; E0's and D0's hops
 and density maps. No level ran with ``--release``.

@@ -258,8 +258,7 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts; the power windows over the last filter design, the power by class,
-  the cell accounts with the spare distances and E0's and D0's hops and
+  layouts; the power windows over the last filter design, the cell accounts with the spare distances and E0's and D0's hops and
   density maps were not run in release 1.6 (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
@@ -287,10 +286,11 @@ Open:
   met by side and group, not pin by pin.
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
-- CI took 37 and 45 minutes in fresh clones of 79ba661 and d1ad48e, each
-  beside a sign-off session (22 passed, 0 failed), and 31.6 minutes when
-  2ef19d7 landed, against about 28 minutes on a quiet machine in release 1.5;
-  it aims at 20.
+- CI time: with its checks before the flows in four groups side by side, a
+  fresh clone of this commit's CI took 21.2 minutes on a quiet machine (23
+  passed, 0 failed), against 33.2 minutes for the same steps one after another
+  at 5783214 and the 20 minutes it aims at; the unit benches' group, whose
+  range proofs take about six minutes alone, sets the groups' time.
 - D0's mutant bar: C1's bench on D0's RTL, which is C1's, catches the same 25
   of 30 (83 %, at least 85 %) in runs d06 and d07; the survivors are C1's
   (signoff/pending, runs/d07.rst).
@@ -382,8 +382,10 @@ function checks for A0 and for C0 and its lock, design and bench checks for
 C1, D0 and E0, and, for A0, the 1 GHz grade, C0, D0 and E0, the flow through
 detailed placement with its floorplan and scan check, the equivalence proof of
 the placed netlist and the early sign-off, and the floorplan checks of D0 and
-E0 on bad copies of their settings, which must fail. It ends with one line
-`N passed, N failed`.
+E0 on bad copies of their settings, which must fail. The checks up to the
+flows run in four groups side by side (benches and port checks, unit benches,
+and two of sign-off function checks), and the five flows side by side after
+them. It ends with one line `N passed, N failed`.
 
 `make signoff` builds every stage of A0 to GDS from an empty build folder,
 runs the B0 ECO on it (two passes), and runs the sign-off command and the project's own
