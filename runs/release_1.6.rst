@@ -129,6 +129,16 @@ E0's final netlist (run e07) gave port logs equal to C1's RTL in all 25 runs
 of ``tests/e0/netlist.sh`` (runs/e07_netlist_ports.txt, 29 minutes on 4
 threads).
 
+Store hops
+----------
+
+``make hops-d0`` and ``make hops-e0`` with ``HOPS_DB`` and ``E0_HOPS_DB`` set
+to the final databases of d07 and e07 (placement estimates): D0's longest
+first hop is 84.3 um (``u_sym_mem2``) and its longest second hop 82.1 um
+(``u_sym_mem5``), with 668 ps of slack or more; E0's longest second hop is
+111.0 um (``u_sym_mem0``), with 670 ps or more. The plan asks for about
+75 um.
+
 Loop timing and hand-off views
 ------------------------------
 
@@ -220,5 +230,6 @@ by 0.33 mW; B0's classes moved by 0.25 mW at most.
 Not run
 -------
 
-The power windows over the last filter design (``signoff-window-*``); the cell accounts with the spare distances; E0's and D0's hops
-and density maps. No level ran with ``--release``.
+The power windows over the last filter design (``signoff-window-*``); the
+cell accounts with the spare distances; E0's and D0's density maps. No level
+ran with ``--release``.

@@ -109,8 +109,9 @@ arrival as well as by distance (runs/d07.rst, runs/g06.rst, doc/floorplan.rst).
   they gave r16's, c04's and e07's final DEFs byte for byte; B0's ECO scripts and C1's
   patch scripts are unchanged since their runs' commits, so B0 and C1, built
   on those layouts, were not built again.
-- README figures: release 1.6 (the runs above); later commits change only
-  documents and records.
+- README figures: release 1.6 (the runs above). The commits after 56f737d
+  change documents, records, CI's order of steps and E0's picture target,
+  none of which a layout takes.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
@@ -258,8 +259,9 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts; the power windows over the last filter design, the cell accounts with the spare distances and E0's and D0's hops and
-  density maps were not run in release 1.6 (runs/release_1.6.rst).
+  layouts; the power windows over the last filter design, the cell accounts
+  with the spare distances and E0's and D0's density maps were not run in
+  release 1.6 (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
@@ -267,9 +269,10 @@ Open:
   are never reached by any stimulus found (the delayed 4k + 2 last write, and
   the phase-0 wait for the read of the overwritten pair), and a copy without
   that wait survives every check (doc/verification.rst).
-- E0's store hops: the second hop reaches 113.9 um from the first macro
-  against the plan's "about 75 um"; the paths keep about 670 ps of slack
-  (run e05 of release 1.5; not measured again on e07).
+- E0's store hops: the second hop reaches 111.0 um from the first macro
+  (`u_sym_mem0`) against the plan's "about 75 um"; the paths keep 670 ps of
+  slack or more (`make hops-e0` on run e07's final database, placement
+  estimates; run e05 had 113.9 um).
 - E0's route stage left one track of global-route overflow on one gcell edge
   before detailed routing, which then ended with no violation; the plan asks
   for no overflow (run e05 of release 1.5; e06's route stage not read for it).
@@ -287,7 +290,7 @@ Open:
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
 - CI time: with its checks before the flows in four groups side by side, a
-  fresh clone of this commit's CI took 21.2 minutes on a quiet machine (23
+  fresh clone with 0f71a5a's CI took 21.2 minutes on a quiet machine (23
   passed, 0 failed), against 33.2 minutes for the same steps one after another
   at 5783214 and the 20 minutes it aims at; the unit benches' group, whose
   range proofs take about six minutes alone, sets the groups' time.
@@ -295,9 +298,10 @@ Open:
   of 30 (83 %, at least 85 %) in runs d06 and d07; the survivors are C1's
   (signoff/pending, runs/d07.rst).
 - D0's symbol-store hops: the plan's "about 75 um" is missed on the first hop
-  of two south-row macros (79.6 and 91.2 um) and the second of one (81.2 um);
-  holding the first registers in the channels made the second hop 157 um
-  (run d04). The paths keep about 700 ps of slack (runs/d01.rst; not measured again on d07).
+  of `u_sym_mem2` (84.3 um) and the second hops of `u_sym_mem4` and
+  `u_sym_mem5` (77.8 and 82.1 um); the paths keep 668 ps of slack or more
+  (`make hops-d0` on run d07's final database, placement estimates). Holding
+  the first registers in the channels made the second hop 157 um (run d04).
 - D0's setup margin: run d07 signs off at +22.1 ps at SS, 8.7 ps less than
   run d06 (+30.8 ps) and against E0's +64.9 ps; the loop keeps +29.1 ps
   (doc/loop_timing.rst). D0's worst clock-pin slew, 59.9 ps at SS on a tree
