@@ -139,6 +139,26 @@ first hop is 84.3 um (``u_sym_mem2``) and its longest second hop 82.1 um
 111.0 um (``u_sym_mem0``), with 670 ps or more. The plan asks for about
 75 um.
 
+Density maps
+------------
+
+``make density-map-d0`` on run d07 and ``make density-map-e0`` on run e07
+(``scripts/density_map.py``, 5 um bins of row area, standard cells only):
+
+=========================== ============= ============= ============= =============
+Figure                      D0 placed     D0 final      E0 placed     E0 final
+=========================== ============= ============= ============= =============
+cells over rows             78.5 %        81.6 %        74.9 %        78.4 %
+bins above 90 %             66            201           14            119
+bins above 100 %            0             1             0             0
+highest bin                 95.9 %        100.0 %       99.7 %        99.9 %
+median bin                  79.5 %        81.9 %        76.1 %        78.9 %
+=========================== ============= ============= ============= =============
+
+The maps are runs/d07_placed_density.png, runs/d07_final_density.png,
+runs/e07_placed_density.png and runs/e07_final_density.png (white is empty,
+red full, blue above 100 %, grey no rows, as in runs/d01.rst).
+
 Loop timing and hand-off views
 ------------------------------
 
@@ -231,5 +251,4 @@ Not run
 -------
 
 The power windows over the last filter design (``signoff-window-*``); the
-cell accounts with the spare distances; E0's and D0's density maps. No level
-ran with ``--release``.
+cell accounts with the spare distances. No level ran with ``--release``.

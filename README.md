@@ -259,9 +259,9 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts; the power windows over the last filter design, the cell accounts
-  with the spare distances and E0's and D0's density maps were not run in
-  release 1.6 (runs/release_1.6.rst).
+  layouts; the power windows over the last filter design and the cell
+  accounts with the spare distances were not run in release 1.6
+  (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
