@@ -139,6 +139,31 @@ first hop is 84.3 um (``u_sym_mem2``) and its longest second hop 82.1 um
 111.0 um (``u_sym_mem0``), with 670 ps or more. The plan asks for about
 75 um.
 
+Cell accounts
+-------------
+
+``make cell-account`` and its ``-1ghz``, ``-c0``, ``-d0`` and ``-e0`` forms
+(``scripts/cell_account.tcl``) on each flow's final stage, before the ECO
+stage, in instances and um2:
+
+================================= ================ ================ ================ ================ ================
+Class (instances, um2)            A0 (r16)         grade (g06)      C0 (c04)         D0 (d07)         E0 (e07)
+================================= ================ ================ ================ ================ ================
+cells                             116,764, 16433.6 132,639, 17517.7 96,174, 15779.1  116,813, 16653.2 100,630, 16090.3
+synthesized cells                 81,235, 12464.2  81,235, 12464.2  74,531, 11949.1  74,278, 11936.2  73,825, 11857.5
+placement-stage repair            29,014, 1771.2   41,501, 2563.4   0, 0.0           22,148, 1112.0   0, 0.0
+slew, load, fanout repair         286, 23.8        371, 32.4        12,994, 1337.2   10,874, 1068.4   12,635, 1286.9
+hold buffers                      2,184, 170.8     2,936, 231.4     3,751, 285.7     3,914, 305.7     3,986, 310.4
+clock tree buffers                962, 225.8       983, 227.7       1,140, 291.5     1,033, 272.9     1,182, 297.8
+spare cells                       0, 0.0           0, 0.0           392, 54.3        392, 54.3        392, 54.3
+cell area over synthesis          +31.8 %          +40.5 %          +32.1 %          +39.5 %          +35.7 %
+================================= ================ ================ ================ ================ ================
+
+D0's placement stage added 22,148 buffers (1,112 um2) in its setup repair,
+which C0 and E0 run too (``PLACER_REPAIR = 0``) without adding any; the
+cause was not looked into. Every run classified all of its instances, none
+unclassified and none in two classes.
+
 Density maps
 ------------
 
@@ -250,5 +275,5 @@ by 0.33 mW; B0's classes moved by 0.25 mW at most.
 Not run
 -------
 
-The power windows over the last filter design (``signoff-window-*``); the
-cell accounts with the spare distances. No level ran with ``--release``.
+The power windows over the last filter design (``signoff-window-*``), unless
+given above. No level ran with ``--release``.

@@ -259,8 +259,8 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts; the power windows over the last filter design and the cell
-  accounts with the spare distances were not run in release 1.6
+  layouts; the power windows over the last filter design were not run in
+  release 1.6, and the cell accounts, store hops and density maps were
   (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
