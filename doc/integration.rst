@@ -142,9 +142,9 @@ the larger of the two, which is the run's:
 =================================== ============ ============ ============
 Figure (C0)                         VDD          VSS          Run
 =================================== ============ ============ ============
-Block drop, whole workload run      0.87 %       0.77 %       c03
-Block drop, last filter design      0.81 %       0.71 %       c03
-What the chip may add               1.13 %       1.23 %       c03
+Block drop, whole workload run      0.89 %       0.77 %       c04
+Block drop, last filter design      0.86 %       0.74 %       c04
+What the chip may add               1.11 %       1.23 %       c04
 =================================== ============ ============ ============
 
 C0's grid is B0's and is not thinned, so a chip planned for B0 keeps its
@@ -458,12 +458,13 @@ it (``signoff/hatvan_trs_d0.toml``, written by ``make pad-sources-d0``).
 
 Power and drop. D0 draws 39.6 mW on the workload at TT (sign-off estimate,
 run d07), 15.0 mW of it outside the SRAMs (C1, run c16: 39.8 and 15.1 mW). Its
-static drop is 1.12 % on VDD and 1.32 % on VSS against the 2 % limit (C1:
-0.89 % and 0.77 %), so the chip's grid and package have 0.88 % and 0.68 % of
-the supply left at the block's pins, against 1.11 % and 1.23 % in C1. Over
-the last filter design D0 drew 39.3 mW and dropped 0.93 % and 1.18 % in
-release 1.4; that window was not run on release 1.6's layouts, so the whole
-run's figures are the ones to plan with.
+static drop is 1.12 % on VDD and 1.32 % on VSS over the whole run against the
+2 % limit (C1: 0.89 % and 0.77 %). Over the last filter design
+(``make signoff-window-d0``) D0 draws 38.7 mW and drops 1.29 % on VDD and
+1.08 % on VSS, so VDD's worst case is the window's, at
+``clkbuf_leaf_55_clk_core`` in both. Planned with the larger of each, the
+chip's grid and package have 0.71 % on VDD and 0.68 % on VSS of the supply
+left at the block's pins, against 1.11 % and 1.23 % in C1.
 
 Spare cells. D0 carries 28 groups of C0's kind, ``spare_g00`` to
 ``spare_g27``: 25 on a 24.22 um grid over the rows and one at each of the
@@ -527,12 +528,12 @@ The 256x128 has no bit mask, and the store writes whole rows. Its power is
 the specification's estimate, 5.2 mW an instance (15.6 mW for the store,
 against 15 mW for D0's six 256x64).
 
-Power and drop. E0 draws 40.3 mW on the workload at TT (estimate, release
-1.5), 15.5 mW of it outside the SRAMs, and its static drop is 0.86 % on VDD
-and 0.81 % on VSS against the 2 % limit (D0: 1.15 % and 1.56 %), so the chip's
-grid and package have 1.14 % and 1.19 % of the supply left at the block's
-pins. Over the last filter design E0 draws 39.3 mW and drops 0.82 % and
-0.79 %.
+Power and drop. E0 draws 40.0 mW on the workload at TT (sign-off estimate,
+run e07), 15.3 mW of it outside the SRAMs, and its static drop is 0.99 % on
+VDD and 0.87 % on VSS against the 2 % limit (D0, run d07: 1.12 % and 1.32 %),
+so the chip's grid and package have 1.01 % and 1.13 % of the supply left at
+the block's pins. Over the last filter design (``make signoff-window-e0``) E0
+draws 39.4 mW and drops 0.98 % and 0.86 %, a little below the run's.
 
 Spare cells. E0 carries D0's 28 groups, ``spare_g00`` to ``spare_g27``, 25 on
 a 25.84 um grid over the rows and one at each of the three register clusters, each

@@ -641,23 +641,25 @@ configuration that sets only that window (``signoff/hatvan_trs_c0_window.toml``,
 ``make signoff-window-c0``). The grid is B0's and is not thinned.
 
 =============================================== ======== ======= ======= ========
-Case (run c03)                                  Power    VDD     VSS     Window
+Case (release 1.6)                              Power    VDD     VSS     Window
 =============================================== ======== ======= ======= ========
-B0, whole workload run (release 1.1)            85.9 mW  1.47 %  1.73 %  run
-C0, whole workload run                          39.4 mW  0.87 %  0.77 %  run
-C0, last filter design                          38.7 mW  0.81 %  0.71 %  2.57 us
+B0, whole workload run (run b0_r16)             86.0 mW  1.52 %  1.75 %  run
+C0, whole workload run (run c04)                39.8 mW  0.89 %  0.77 %  run
+C0, last filter design (run c04)                39.2 mW  0.86 %  0.74 %  2.57 us
 =============================================== ======== ======= ======= ========
 
-Over the filter design the SRAMs' clock pins draw 1.90 mW instead of 0.26 mW,
-but correlation rests, so the logic outside the SRAMs draws 12.5 mW instead of
-14.8 mW and the window's power and drop are a little below the run's. The
-worst point is the same in both, by ``clkbuf_leaf_46_clk_core``. The per-macro
+Over the filter design the SRAMs draw 26.3 mW instead of 24.6 mW, their
+clock pins running more often, but correlation rests, so the logic outside
+the SRAMs draws 12.9 mW instead of 15.1 mW and the window's power and drop
+are a little below the run's. The worst point is the same in both, by
+``clkbuf_leaf_53_clk_core`` (run c03 of release 1.5 had 38.7 mW, 0.81 % and
+0.71 % over the window). The per-macro
 figures of the limits (22.8 mW) are charged whatever the activity and
 dominate the SRAMs' share in both. A static analysis over 2.57 us cannot show
 shorter peaks inside the window; the specification sets no dynamic drop bar.
 
 The chip's share of the drop is taken from the larger figure, the run's: the
-chip's own grid and package may add 1.13 % on VDD and 1.23 % on VSS
+chip's own grid and package may add 1.11 % on VDD and 1.23 % on VSS
 (Integration notes, Supplies and power grid).
 
 

@@ -139,6 +139,29 @@ first hop is 84.3 um (``u_sym_mem2``) and its longest second hop 82.1 um
 111.0 um (``u_sym_mem0``), with 670 ps or more. The plan asks for about
 75 um.
 
+Power windows
+-------------
+
+``make signoff-window-c0``, ``-d0`` and ``-e0`` (the sign-off's power and
+drop checks over the last filter design, 185,650 to 188,220 ns of the
+workload run) on runs c04, d07 and e07, one at a time, 18 to 20 minutes each:
+
+============ =========================== ===========================
+Level (run)  Whole run (sign-off)        Last filter design
+============ =========================== ===========================
+C0 (c04)     39.8 mW, VDD 0.89 %,        39.2 mW, VDD 0.86 %,
+             VSS 0.77 %                  VSS 0.74 %
+D0 (d07)     39.6 mW, VDD 1.12 %,        38.7 mW, VDD 1.29 %,
+             VSS 1.32 %                  VSS 1.08 %
+E0 (e07)     40.0 mW, VDD 0.99 %,        39.4 mW, VDD 0.98 %,
+             VSS 0.87 %                  VSS 0.86 %
+============ =========================== ===========================
+
+Each window run ends SIGNOFF PARTIAL with its two checks passed, as it must
+with ``--only power,ir``. D0's VDD drop is higher over the window than over
+the run, at the same buffer (``clkbuf_leaf_55_clk_core``), so its chip share
+takes the window's figure (doc/integration.rst).
+
 Cell accounts
 -------------
 
@@ -275,5 +298,4 @@ by 0.33 mW; B0's classes moved by 0.25 mW at most.
 Not run
 -------
 
-The power windows over the last filter design (``signoff-window-*``), unless
-given above. No level ran with ``--release``.
+No level ran with ``--release``.

@@ -259,9 +259,9 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts; the power windows over the last filter design were not run in
-  release 1.6, and the cell accounts, store hops and density maps were
-  (runs/release_1.6.rst).
+  layouts. The power windows over the last filter design, the power by
+  class, the cell accounts, store hops and density maps were run on release
+  1.6's layouts (runs/release_1.6.rst).
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
@@ -307,8 +307,9 @@ Open:
   (doc/loop_timing.rst). D0's worst clock-pin slew, 59.9 ps at SS on a tree
   buffer's input (`clkbuf_leaf_12`), is 0.1 ps under the 60 ps limit (59.4
   ps in d06): a net of the tree builder, not an SRAM clock source.
-- D0's drop on VSS, 1.32 % with 8 bumps a rail, leaves 0.68 % of the 2 %
-  limit to the chip, against 1.23 % in C1 (run d07, doc/integration.rst).
+- D0's drop, with 8 bumps a rail: 1.32 % on VSS over the run and 1.29 % on
+  VDD over the last filter design leave 0.68 % and 0.71 % of the 2 % limit to
+  the chip, against 1.23 % and 1.11 % in C1 (run d07, doc/integration.rst).
 - C1's mutant bar: C1's bench catches 25 of C0's 30 drawn mutants (83 %, at
   least 85 %) in release 1.5 (run c14); survivor 9 is caught, and 0, 1, 23, 26
   and 30 remain, none of which a port-level check can catch (signoff/pending).
