@@ -245,7 +245,10 @@ C0's new netlist and D0's SRAM clock sources chosen by arrival; A0, C0 and E0
 built again at the later commits to the same final DEFs; E0's final netlist
 equal to C1's RTL at the ports in 25 runs; the loop note for every level's
 new layout (doc/loop_timing.rst); the hand-off views of C1, D0 and the grade
-on their new layouts (doc/integration.rst).
+on their new layouts (doc/integration.rst); the power over the last filter
+design of C0, D0 and E0, the power by class of B0 and C0, the cell accounts,
+and D0's and E0's store hops and density maps on release 1.6's layouts
+(runs/release_1.6.rst); CI's checks in groups side by side.
 
 Open:
 
@@ -259,9 +262,7 @@ Open:
 - Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
   and the specification's revision sections name their runs (r14, g04, c03,
   c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts. The power windows over the last filter design, the power by
-  class, the cell accounts, store hops and density maps were run on release
-  1.6's layouts (runs/release_1.6.rst).
+  layouts.
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
