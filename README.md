@@ -291,10 +291,11 @@ Open:
 - E0's 256x128 power, 5.2 mW an instance, is an estimate with no basis in the
   kit's Liberty, which gives it the 256x64's access energy.
 - CI time: with its checks before the flows in four groups side by side, a
-  fresh clone with 0f71a5a's CI took 21.2 minutes on a quiet machine (23
-  passed, 0 failed), against 33.2 minutes for the same steps one after another
-  at 5783214 and the 20 minutes it aims at; the unit benches' group, whose
-  range proofs take about six minutes alone, sets the groups' time.
+  fresh clone took 21.2 minutes with 0f71a5a's CI and 20.0 minutes at
+  a8e9219 on a quiet machine (23 passed, 0 failed), against 33.2 minutes for
+  the same steps one after another at 5783214 and the 20 minutes it aims at;
+  the unit benches' group, whose range proofs take about six minutes alone,
+  sets the groups' time.
 - D0's mutant bar: C1's bench on D0's RTL, which is C1's, catches the same 25
   of 30 (83 %, at least 85 %) in runs d06 and d07; the survivors are C1's
   (signoff/pending, runs/d07.rst).
