@@ -56,6 +56,12 @@ export M8_STRAP_PITCH = 7
 # macro clock buffers that one net above the leaves may carry (0: any number)
 export MACRO_CLOCK_TAP_LIMIT = 2
 
+# the SRAM clock lead window (ps, at the slow corner on placement parasitics) for the revisions
+# that set MACRO_CLOCK_LEAD_WINDOW to it (D0 and the 1 GHz grade): the own clock check's budget is
+# -6 to 43 ps on the final layout, and run d06's leads grew by about 5 ps from the clock tree stage
+# to the final layout, so the window's top stays 13 ps under the budget
+MACRO_CLOCK_LEAD_WINDOW_PS = 5 30
+
 # where a revision sets MACRO_CLOCK_LEAD_WINDOW (flow/macro_clock_leads.tcl): how far from its pin
 # (um) an SRAM clock source may move to another tap net, and the cells that it may take, the
 # placed one first (a direct buffer per pin; a feed buffer before an SRAM's own clock gates)

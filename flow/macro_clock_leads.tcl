@@ -60,32 +60,7 @@ proc source_arrival {pins} {
   tcl::mathfunc::min {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
 }
 
-# a net's load nearest to a point: distance and place, in database units
-proc nearest_load {net x y} {
-  set best ""
-  foreach load [$net getITerms] {
-    lassign [centre_of [[$load getInst] getBBox]] load_x load_y
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $load_x $load_y]
-    }
-  }
-  return $best
-}
-
-# the tree buffer that drives a net
-proc tree_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
-# hang a source on another tap net, as macro_clocks.tcl places it: a direct buffer halfway
-# between the tap's nearest load and the pin, a feed buffer beside the tap's driver on the net
-# above it, with the SRAM's gates three quarters of the way from there to their pins
+# hang a source on another tap net, placed as flow/macro_clocks.tcl places it
 proc move_source {source tap} {
   set block [ord::get_db_block]
   lassign $source kind name pins pin_x pin_y port old gates
@@ -95,19 +70,17 @@ proc move_source {source tap} {
   if {$kind eq "direct"} {
     lassign [nearest_load $tap $pin_x $pin_y] distance tap_x tap_y
     $input connect $tap
-    $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+    place_direct $buffer $tap_x $tap_y $pin_x $pin_y
   } else {
     set driver [tree_driver $tap]
     $input connect [[$driver findITerm A] getNet]
-    lassign [centre_of [$driver getBBox]] feed_x feed_y
-    $buffer setLocation $feed_x $feed_y
+    lassign [place_feed $buffer $driver] feed_x feed_y
     foreach gate_name $gates pin $pins {
       regexp {^(.*)/([^/]*)$} $pin -> inst_name pin_name
       lassign [centre_of [[[$block findInst $inst_name] findITerm $pin_name] getBBox]] gate_pin_x gate_pin_y
-      [$block findInst $gate_name] setLocation [expr {($feed_x + 3 * $gate_pin_x) / 4}] [expr {($feed_y + 3 * $gate_pin_y) / 4}]
+      place_gate [$block findInst $gate_name] $feed_x $feed_y $gate_pin_x $gate_pin_y
     }
   }
-  $buffer setPlacementStatus PLACED
 }
 
 set tap_reach [expr {round($::env(MACRO_CLOCK_TAP_REACH) * $dbu)}]

@@ -79,8 +79,24 @@ set macro_clock_nets {}
 # place, the clock port, the tap net and the gates
 set lead_sources {}
 set gate_sources {}
+set gate_pins {}
+set gate_cells {}
 set ::tap_candidates {}
 set index 0
+
+# a net's load nearest to a point: the distance and the load's place, in database units; the
+# first of equals wins
+proc nearest_load {net x y} {
+  set best ""
+  foreach load [$net getITerms] {
+    lassign [centre_of [[$load getInst] getBBox]] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $load_x $load_y]
+    }
+  }
+  return $best
+}
 
 # the net one stage above the leaves of a clock port with the load nearest to a point: the net,
 # the distance and the load's place, in database units; the first of equals wins. Nets in the
@@ -90,23 +106,46 @@ proc nearest_tap {port pin_x pin_y what {full {}}} {
     dict set ::tap_candidates $port [above_leaves $port]
   }
   set best ""
-  set best_distance 0
   foreach net [dict get $::tap_candidates $port] {
     if {[dict exists $full [$net getName]]} continue
-    foreach load [$net getITerms] {
-      lassign [centre_of [[$load getInst] getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-        set best_place [list $x $y]
-      }
+    set nearest [nearest_load $net $pin_x $pin_y]
+    if {$nearest ne "" && ($best eq "" || [lindex $nearest 0] < [lindex $best 1])} {
+      set best [list $net {*}$nearest]
     }
   }
   if {$best eq ""} {
     error "no net one stage above the leaves of $port for $what"
   }
-  list $best $best_distance {*}$best_place
+  return $best
+}
+
+# the tree buffer that drives a net, or nothing
+proc tree_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# where a source's cells stand: a direct buffer halfway between its tap's nearest load and its
+# pin; a feed buffer beside the tree buffer that drives its tap net; a gate three quarters of
+# the way from its feed buffer to its pin
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc place_direct {buffer tap_x tap_y pin_x pin_y} {
+  place_at $buffer [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+}
+proc place_feed {buffer driver} {
+  lassign [centre_of [$driver getBBox]] driver_x driver_y
+  place_at $buffer $driver_x $driver_y
+  list $driver_x $driver_y
+}
+proc place_gate {gate feed_x feed_y pin_x pin_y} {
+  place_at $gate [expr {($feed_x + 3 * $pin_x) / 4}] [expr {($feed_y + 3 * $pin_y) / 4}]
 }
 
 # a tap net takes at most MACRO_CLOCK_TAP_LIMIT macro clock buffers (0: any number), since four
@@ -131,8 +170,7 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $term connect $net
-  $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
+  place_direct $buffer $tap_x $tap_y $pin_x $pin_y
   lappend macro_clock_buffers $name
   lappend macro_clock_nets "${name}_net"
   lappend lead_sources [list direct $name [list $inst_name/$pin_name] $pin_x $pin_y $port [$best getName] {}]
@@ -164,13 +202,8 @@ foreach entry $macro_clock_gates {
     lassign [nearest_tap $port $pin_x $pin_y $gate_name] best best_distance
 
     # the tree buffer that drives the tap net, and the net above it
-    set driver ""
-    foreach load [$best getITerms] {
-      if {[$load isOutputSignal]} {
-        set driver [$load getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [tree_driver $best]
+    if {$driver eq ""} {
       error "the tap net [$best getName] of $gate_name has no tree buffer as its driver"
     }
     set higher [[$driver findITerm A] getNet]
@@ -182,30 +215,29 @@ foreach entry $macro_clock_gates {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $higher
     [$buffer findITerm Y] connect $net
-    lassign [centre_of [$driver getBBox]] driver_x driver_y
-    $buffer setLocation $driver_x $driver_y
-    $buffer setPlacementStatus PLACED
+    lassign [place_feed $buffer $driver] driver_x driver_y
     lappend macro_clock_buffers $name
     lappend macro_clock_nets "${name}_net"
     dict set gate_feeds $inst_name [list $net $driver_x $driver_y]
-    dict set gate_sources $inst_name [list gate $name {} $pin_x $pin_y $port [$best getName] {}]
+    dict set gate_sources $inst_name [list gate $name $pin_x $pin_y $port [$best getName]]
     puts [format "macro clock: %s on %s from %s (above %s), %.1f um away" $inst_name $name [$higher getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
   }
 
   lassign [dict get $gate_feeds $inst_name] net feed_x feed_y
   [$gate findITerm CLK] connect $net
-  $gate setLocation [expr {($feed_x + 3 * $pin_x) / 4}] [expr {($feed_y + 3 * $pin_y) / 4}]
-  $gate setPlacementStatus PLACED
+  place_gate $gate $feed_x $feed_y $pin_x $pin_y
   lappend macro_clock_buffers $gate_name
   lappend macro_clock_nets [[[$gate findITerm GCLK] getNet] getName]
-  dict set gate_sources $inst_name [lreplace [dict get $gate_sources $inst_name] 2 2 \
-    [concat [lindex [dict get $gate_sources $inst_name] 2] [list $inst_name/$pin_name]]]
-  dict set gate_sources $inst_name [lreplace [dict get $gate_sources $inst_name] 7 7 \
-    [concat [lindex [dict get $gate_sources $inst_name] 7] [list $gate_name]]]
+  dict lappend gate_pins $inst_name $inst_name/$pin_name
+  dict lappend gate_cells $inst_name $gate_name
   puts "macro clock: $inst_name/$pin_name on its gate $gate_name"
 }
-lappend lead_sources {*}[dict values $gate_sources]
+dict for {inst_name source} $gate_sources {
+  lassign $source kind name pin_x pin_y port tap_name
+  lappend lead_sources [list $kind $name [dict get $gate_pins $inst_name] $pin_x $pin_y $port $tap_name \
+    [dict get $gate_cells $inst_name]]
+}
 if {[info exists ::env(MACRO_CLOCK_LEAD_WINDOW)] && $::env(MACRO_CLOCK_LEAD_WINDOW) ne ""} {
   source $flow_dir/macro_clock_leads.tcl
 }
