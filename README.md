@@ -110,8 +110,10 @@ arrival as well as by distance (runs/d07.rst, runs/g06.rst, doc/floorplan.rst).
   patch scripts are unchanged since their runs' commits, so B0 and C1, built
   on those layouts, were not built again.
 - README figures: release 1.6 (the runs above). The commits after 56f737d
-  change documents, records, CI's order of steps and E0's picture target,
-  none of which a layout takes.
+  change documents, records, CI's order of steps, E0's picture target and,
+  at ccbdde4, the clock-source scripts' structure; A0, C0, D0 and the grade
+  rebuilt at ccbdde4 gave r16's, c04's, d07's and g06's final DEFs byte for
+  byte. E0, whose sources take C0's path, was not rebuilt after ccbdde4.
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
