@@ -1,7 +1,6 @@
 """Covariance builder: bit-exact model of trs_cov."""
 
 MIN_LOAD = 0x0020
-TAIL_LOAD = 0x1000
 FREQ_SIZE = 10
 TIME_SIZE = 4
 FREQ_PHASES = 4
@@ -56,38 +55,57 @@ def time_entry(table, doppler_code, separation):
     return value << WIDEN, 0
 
 
-def time_tail(est, cfg):
+def time_inside(doppler_code, separation):
+    """Whether a time value at this separation lies inside the table."""
+    return doppler_code * abs(separation) <= TIME_REACH
+
+
+def target_symbols(est, cfg, target):
+    """Burst positions whose time values a target's filter uses.
+
+    Positions are taken nearest first (the lower position on a tie), and each is
+    kept when its separation from the target and from every position kept before
+    it lie inside the table, so every value of the target's system does.
+    """
+    code = est["doppler_code"]
     positions = cfg["trs_pos"]
-    return est["doppler_code"] * (max(positions) - min(positions)) > TIME_REACH
-
-
-def time_load(est, cfg):
-    if time_tail(est, cfg):
-        return max(load(est, cfg), TAIL_LOAD)
-    return load(est, cfg)
-
-
-def nearest_symbol(cfg, target):
-    """Burst position nearest to time target, the lowest on a tie."""
     symbol = cfg["target_start"] + target
-    distances = [abs(symbol - position) for position in cfg["trs_pos"]]
-    return distances.index(min(distances))
+    order = sorted(range(TIME_SIZE), key=lambda i: (abs(symbol - positions[i]), i))
+    kept = []
+    for i in order:
+        if time_inside(code, symbol - positions[i]) and all(time_inside(code, positions[i] - positions[j]) for j in kept):
+            kept.append(i)
+    return tuple(i in kept for i in range(TIME_SIZE))
 
 
-def target_past(est, cfg, target):
-    """Whether a time target's filter falls back to its nearest TRS symbol."""
+def time_matrix(est, cfg, table, used):
+    """Time matrix of the positions marked used; the others keep only their diagonal."""
+    positions = cfg["trs_pos"]
+    diagonal = load(est, cfg) << WIDEN
+    matrix = {}
+    for i in range(TIME_SIZE):
+        for j in range(i + 1):
+            if i == j or (used[i] and used[j]):
+                re, im = time_entry(table, est["doppler_code"], positions[i] - positions[j])
+            else:
+                re, im = 0, 0
+            if i == j:
+                re += diagonal
+            matrix[(i, j)] = (re, im)
+    return matrix
+
+
+def time_rhs(est, cfg, table, target, used):
+    positions = cfg["trs_pos"]
     symbol = cfg["target_start"] + target
-    reach = max(est["doppler_code"] * abs(symbol - position) for position in cfg["trs_pos"])
-    return time_tail(est, cfg) or reach > TIME_REACH
+    return [time_entry(table, est["doppler_code"], symbol - positions[i]) if used[i] else (0, 0)
+            for i in range(TIME_SIZE)]
 
 
 def build(est, cfg, table):
     delay_code = min(est["delay_code"], DELAY_LIMIT)
     doppler_code = est["doppler_code"]
     diagonal = load(est, cfg) << WIDEN
-    time_diagonal = time_load(est, cfg) << WIDEN
-    positions = cfg["trs_pos"]
-    start = cfg["target_start"]
 
     freq_matrix = {}
     for i in range(FREQ_SIZE):
@@ -101,29 +119,18 @@ def build(est, cfg, table):
     for phase in range(FREQ_PHASES):
         freq_rhs.append([freq_entry(table, delay_code, 16 + phase - 4 * i) for i in range(FREQ_SIZE)])
 
-    time_matrix = {}
-    for i in range(TIME_SIZE):
-        for j in range(i + 1):
-            re, im = time_entry(table, doppler_code, positions[i] - positions[j])
-            if i == j:
-                re += time_diagonal
-            time_matrix[(i, j)] = (re, im)
-
-    # a target past the table copies its nearest symbol's matrix column, so its taps select that symbol
-    time_rhs = []
+    # targets in order; a target starts a new time system unless it uses the positions of the
+    # system before it or none at all (its right-hand side is then 0, and so are its taps)
+    time_systems = []
     for target in range(TIME_TARGETS):
-        if target_past(est, cfg, target):
-            k = nearest_symbol(cfg, target)
-            vector = [time_entry(table, doppler_code, positions[i] - positions[k]) for i in range(TIME_SIZE)]
-            re, im = vector[k]
-            vector[k] = (re + time_diagonal, im)
-        else:
-            vector = [time_entry(table, doppler_code, start + target - positions[i]) for i in range(TIME_SIZE)]
-        time_rhs.append(vector)
+        used = target_symbols(est, cfg, target)
+        if not time_systems or (time_systems[-1]["used"] != used and any(used)):
+            time_systems.append({"used": used, "matrix": time_matrix(est, cfg, table, used), "targets": [], "rhs": []})
+        time_systems[-1]["targets"].append(target)
+        time_systems[-1]["rhs"].append(time_rhs(est, cfg, table, target, used))
 
     return {
         "freq_matrix": freq_matrix,
         "freq_rhs": freq_rhs,
-        "time_matrix": time_matrix,
-        "time_rhs": time_rhs,
+        "time_systems": time_systems,
     }

@@ -432,10 +432,13 @@ class HatvanModel:
         for phase, vector in enumerate(freq_taps):
             for i, tap in enumerate(vector):
                 taps[10 * phase + i] = tap
-        time_taps, time_clamps = chol.solve(built["time_matrix"], 4, built["time_rhs"])
-        for target, vector in enumerate(time_taps):
-            for i, tap in enumerate(vector):
-                taps[40 + 4 * target + i] = tap
+        time_clamps = 0
+        for system in built["time_systems"]:
+            time_taps, clamps = chol.solve(system["matrix"], 4, system["rhs"])
+            time_clamps += clamps
+            for target, vector in zip(system["targets"], time_taps):
+                for i, tap in enumerate(vector):
+                    taps[40 + 4 * target + i] = tap
 
         clamps = freq_clamps + time_clamps
         for _ in range(clamps):

@@ -50,9 +50,9 @@ module trs_cov
     C_END
   } state_t;
 
-  localparam logic [15:0] TAIL_LOAD = 16'h1000;
   localparam logic [7:0] DELAY_LIMIT = 8'd56;
   localparam logic [12:0] TIME_REACH = 13'd1016;
+  localparam logic [3:0] SEARCH_LAST = 4'd3;
 
   // one table read in flight, two for each entry
   typedef struct packed {
@@ -62,6 +62,7 @@ module trs_cov
     logic matrix;
     logic diagonal;
     logic conjugate;
+    logic zero;
     logic vec;
     logic [3:0] row;
     logic [3:0] col;
@@ -73,6 +74,7 @@ module trs_cov
     logic matrix;
     logic diagonal;
     logic conjugate;
+    logic zero;
     logic vec;
     logic [3:0] row;
     logic [3:0] col;
@@ -97,21 +99,20 @@ module trs_cov
   logic [4:0] position [4];
   logic [4:0] position_row;
   logic [4:0] position_col;
-  logic [4:0] high_next;
-  logic [4:0] low_next;
-  logic [4:0] extent;
-  logic time_tail;
+  logic [4:0] pair_separation [6];
+  logic [5:0] pair_inside;
+  logic [3:0] pair_row [4];
 
-  logic search_valid;
-  logic [1:0] search_row;
-  logic signed [6:0] search_distance;
-  logic span_valid;
-  logic [1:0] span_row;
-  logic [5:0] span;
-  logic [13:0] reach;
-  logic fallback;
-  logic [1:0] nearest;
-  logic [5:0] nearest_span;
+  logic signed [6:0] target_distance [4];
+  logic [5:0] target_span [4];
+  logic [3:0] target_inside;
+  logic [1:0] rank_next [4];
+  logic [1:0] rank [4];
+  logic [3:0] used_next;
+  logic [3:0] used;
+  logic [3:0] matrix_used;
+  logic matrix_ready;
+  logic new_matrix;
   logic signed [6:0] anchor;
 
   entry_t issue;
@@ -185,8 +186,11 @@ module trs_cov
     issue.upper = half;
     issue.freq = block == B_FREQ_MATRIX || block == B_FREQ_RHS;
     issue.matrix = block == B_FREQ_MATRIX || block == B_TIME_MATRIX;
-    issue.diagonal = issue.matrix ? row == col : block == B_TIME_RHS && fallback && row[1:0] == nearest;
+    issue.diagonal = issue.matrix && row == col;
     issue.conjugate = distance < 0;
+    // a time value between positions that the target does not use is written as 0
+    issue.zero = block == B_TIME_MATRIX ? row != col && !(used[row[1:0]] && used[col[1:0]])
+                                        : block == B_TIME_RHS && !used[row[1:0]];
     issue.vec = number[0];
     issue.row = row;
     issue.col = col;
@@ -229,6 +233,8 @@ module trs_cov
       rhs_go <= 1'b0;
       rhs_go_vec <= 1'b0;
       go_tap <= '0;
+      matrix_used <= '0;
+      matrix_ready <= 1'b0;
     end else begin
       done <= 1'b0;
       mat_go <= 1'b0;
@@ -241,14 +247,18 @@ module trs_cov
           if (start) begin
             block <= B_FREQ_MATRIX;
             number <= '0;
+            matrix_ready <= 1'b0;
             state <= C_WAIT;
           end
         end
 
         C_SEARCH: begin
           row <= row + 4'd1;
-          if (row == 4'd5) begin
+          if (row == SEARCH_LAST) begin
             state <= C_WAIT;
+            if (new_matrix) begin
+              block <= B_TIME_MATRIX;
+            end
           end
         end
 
@@ -293,16 +303,17 @@ module trs_cov
                 go_tap <= 6'({number, 2'b00}) + 6'(number);
                 number <= number + 4'd1;
                 if (number == 4'd3) begin
-                  block <= B_TIME_MATRIX;
+                  block <= B_TIME_RHS;
                   number <= '0;
+                  state <= C_SEARCH;
                 end
               end
               B_TIME_MATRIX: begin
                 mat_go <= 1'b1;
                 mat_size <= 1'b1;
+                matrix_used <= used;
+                matrix_ready <= 1'b1;
                 block <= B_TIME_RHS;
-                number <= '0;
-                state <= C_SEARCH;
               end
               default: begin
                 rhs_go <= 1'b1;
@@ -328,71 +339,94 @@ module trs_cov
     end
   end
 
-  // time matrix reach
+  // separations of the burst positions inside the time table, pairs (1, 0), (2, 0), (2, 1),
+  // (3, 0), (3, 1), (3, 2); these settle a few cycles after start, long before the first time
+  // target, because the inputs hold still
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 6; n++) begin
+      pair_inside[n] <= 13'(doppler_code) * 13'(pair_separation[n]) <= 13'(TIME_REACH);
+    end
+    pair_separation[0] <= position[1] > position[0] ? position[1] - position[0] : position[0] - position[1];
+    pair_separation[1] <= position[2] > position[0] ? position[2] - position[0] : position[0] - position[2];
+    pair_separation[2] <= position[2] > position[1] ? position[2] - position[1] : position[1] - position[2];
+    pair_separation[3] <= position[3] > position[0] ? position[3] - position[0] : position[0] - position[3];
+    pair_separation[4] <= position[3] > position[1] ? position[3] - position[1] : position[1] - position[3];
+    pair_separation[5] <= position[3] > position[2] ? position[3] - position[2] : position[2] - position[3];
+  end
+
+  assign pair_row[0] = {pair_inside[3], pair_inside[1], pair_inside[0], 1'b1};
+  assign pair_row[1] = {pair_inside[4], pair_inside[2], 1'b1, pair_inside[0]};
+  assign pair_row[2] = {pair_inside[5], 1'b1, pair_inside[2], pair_inside[1]};
+  assign pair_row[3] = {1'b1, pair_inside[5], pair_inside[4], pair_inside[3]};
+
+  // time target search: row 0 measures the target's distance to each burst position, row 1
+  // tests them against the table and ranks them nearest first (the lower position on a tie),
+  // row 2 keeps them in that order, and row 3 compares the kept positions with those of the
+  // time matrix in the solver
   always_comb begin
-    high_next = position[0];
-    low_next = position[0];
-    for (int i = 1; i < 4; i++) begin
-      if (position[i] > high_next) begin
-        high_next = position[i];
-      end
-      if (position[i] < low_next) begin
-        low_next = position[i];
+    for (int i = 0; i < 4; i++) begin
+      target_distance[i] = 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position[i]}));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rank_next[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (target_span[j] < target_span[i] || (target_span[j] == target_span[i] && j < i)) begin
+          rank_next[i] = rank_next[i] + 2'd1;
+        end
       end
     end
   end
 
-  // these settle a few cycles after start, long before the time matrix, because the inputs hold still
-  always_ff @(posedge clk) begin
-    extent <= high_next - low_next;
-    time_tail <= 13'(doppler_code) * 13'(extent) > TIME_REACH;
-  end
-
-  // time target search, one burst position a cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      search_valid <= 1'b0;
-      span_valid <= 1'b0;
-    end else begin
-      search_valid <= state == C_SEARCH && !row[2];
-      span_valid <= search_valid;
-    end
-  end
-
-  assign reach = 14'(doppler_code) * 14'(span);
-
-  always_ff @(posedge clk) begin
-    search_row <= row[1:0];
-    search_distance <= 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position_row}));
-    span_row <= search_row;
-    span <= search_distance < 0 ? 6'(-search_distance) : 6'(search_distance);
-    if (span_valid) begin
-      if (span_row == 2'd0) begin
-        fallback <= time_tail || reach > 14'(TIME_REACH);
-      end else if (reach > 14'(TIME_REACH)) begin
-        fallback <= 1'b1;
-      end
-      if (span_row == 2'd0 || span < nearest_span) begin
-        nearest <= span_row;
-        nearest_span <= span;
+  // a position is kept when it is inside the table from the target and from every position
+  // kept before it
+  always_comb begin
+    used_next = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (rank[i] == 2'(q)) begin
+          used_next[i] = target_inside[i] && &(~used_next | pair_row[i]);
+        end
       end
     end
   end
 
-  // a target past the table reads its nearest symbol's matrix column, so its taps select that symbol
+  always_ff @(posedge clk) begin
+    if (state == C_SEARCH) begin
+      case (row)
+        4'd0: begin
+          for (int i = 0; i < 4; i++) begin
+            target_span[i] <= target_distance[i] < 0 ? 6'(-target_distance[i]) : 6'(target_distance[i]);
+          end
+        end
+        4'd1: begin
+          for (int i = 0; i < 4; i++) begin
+            target_inside[i] <= 14'(doppler_code) * 14'(target_span[i]) <= 14'(TIME_REACH);
+          end
+          rank <= rank_next;
+        end
+        4'd2: used <= used_next;
+        default: ;
+      endcase
+    end
+  end
+
+  // a target needs a time matrix of its own unless it uses the positions of the one in the
+  // solver, or none
+  assign new_matrix = !matrix_ready || (used != matrix_used && used != '0);
+
   always_ff @(posedge clk) begin
     if (state == C_WAIT) begin
-      anchor <= fallback ? 7'(signed'({2'b00, position[nearest]})) : 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number}));
+      anchor <= 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number}));
     end
   end
 
-  // a time matrix that reads past its table gets the larger load
   always_ff @(posedge clk) begin
     if (state == C_IDLE && start) begin
       load <= load_next;
       delay_limited <= delay_code > DELAY_LIMIT ? DELAY_LIMIT : delay_code;
-    end else if (block == B_TIME_MATRIX && time_tail && load < TAIL_LOAD) begin
-      load <= TAIL_LOAD;
     end
   end
 
@@ -434,32 +468,32 @@ module trs_cov
   end
 
   always_ff @(posedge stage_clock[1]) begin
-    stage1[13:0] <= rst_n ? issue[13:0] : '0;
+    stage1[14:0] <= rst_n ? issue[14:0] : '0;
     stage1_distance <= distance;
   end
 
   always_ff @(posedge stage_clock[2]) begin
-    stage2[13:0] <= rst_n ? stage1[13:0] : '0;
+    stage2[14:0] <= rst_n ? stage1[14:0] : '0;
     fraction2 <= fraction;
   end
 
   always_ff @(posedge stage_clock[3]) begin
-    stage3[13:0] <= rst_n ? stage2[13:0] : '0;
+    stage3[14:0] <= rst_n ? stage2[14:0] : '0;
     fraction3 <= fraction2;
   end
 
   always_ff @(posedge stage_clock[4]) begin
-    stage4[13:0] <= rst_n ? stage3[13:0] : '0;
+    stage4[14:0] <= rst_n ? stage3[14:0] : '0;
     fraction4 <= fraction3;
   end
 
   always_ff @(posedge stage_clock[5]) begin
-    stage5[13:0] <= rst_n ? stage4[13:0] : '0;
+    stage5[14:0] <= rst_n ? stage4[14:0] : '0;
     fraction5 <= fraction4;
   end
 
   always_ff @(posedge stage_clock[6]) begin
-    stage6[11:0] <= rst_n ? {stage5.matrix, stage5.diagonal, stage5.conjugate, stage5.vec, stage5.row, stage5.col} : '0;
+    stage6[12:0] <= rst_n ? {stage5.matrix, stage5.diagonal, stage5.conjugate, stage5.zero, stage5.vec, stage5.row, stage5.col} : '0;
   end
 `else
   always_ff @(posedge clk) begin
@@ -480,6 +514,7 @@ module trs_cov
       stage6.matrix <= stage5.matrix;
       stage6.diagonal <= stage5.diagonal;
       stage6.conjugate <= stage5.conjugate;
+      stage6.zero <= stage5.zero;
       stage6.vec <= stage5.vec;
       stage6.row <= stage5.row;
       stage6.col <= stage5.col;
@@ -552,6 +587,10 @@ module trs_cov
   always_comb begin
     entry_re = 18'(value_re);
     entry_im = stage6.conjugate ? -18'(value_im) : 18'(value_im);
+    if (stage6.zero) begin
+      entry_re = '0;
+      entry_im = '0;
+    end
     if (stage6.diagonal) begin
       entry_re = 18'(value_re) + 18'(load);
       entry_im = '0;
