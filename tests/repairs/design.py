@@ -5,7 +5,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = "tests/cases/repairs"
-BENCH_TEST = "small"
+BENCH_TESTS = ("small", "workload")
 
 
 def main():
@@ -26,11 +26,13 @@ def main():
         files.append(path)
     design["files"] = files
 
+    # a case runs as the bench run whose folder it holds
     runs = []
     for case in args.cases:
-        if not (ROOT / CASES / case / BENCH_TEST / "stimulus.txt").is_file():
-            raise SystemExit(f"design file: no case {CASES}/{case}/{BENCH_TEST}")
-        runs.append(f"+test={BENCH_TEST} +cases={CASES}/{case}")
+        tests = [test for test in BENCH_TESTS if (ROOT / CASES / case / test / "stimulus.txt").is_file()]
+        if len(tests) != 1:
+            raise SystemExit(f"design file: {CASES}/{case} holds {len(tests)} of the runs {', '.join(BENCH_TESTS)}")
+        runs.append(f"+test={tests[0]} +cases={CASES}/{case}")
     design["bench"]["plusargs"] = runs
     json.dump(design, sys.stdout, indent=2)
     print()

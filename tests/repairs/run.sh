@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# RTL_DIR and MODEL_DIR take other copies of rtl/ and model/, such as an export of the
-# commit before the repairs, on which every check but the first must fail
+# RTL_DIR and MODEL_DIR take other copies of rtl/ and model/, such as an export of a commit before
+# a repair, on which that repair's checks must fail
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/repairs
@@ -56,11 +56,34 @@ status_after_write() {
   [ $status -eq 0 ] && grep -q '^tb_status PASSED' "$out/status.sim.log"
 }
 
+# interpolation cases on the model folder and on the RTL folder; both parts run, and their
+# verdicts lead the log so that the summary below shows each
+time_interpolation() {
+  local cases=(interpolation_627hz interpolation_898hz interpolation_550hz interpolation_460hz interpolation_420hz)
+  local quality_log=$out/time_interpolation_quality.log
+  local ports_log=$out/time_interpolation_ports.log
+  python3 $here/time_interpolation.py --model "$model" > "$quality_log" 2>&1
+  local quality=$?
+  bench_cases time_interpolation "${cases[@]}" > "$ports_log" 2>&1
+  local ports=$?
+  local verdict=PASS
+  [ $quality -eq 0 ] || verdict=FAIL
+  echo "$verdict quality on $model (exit $quality): $(tail -n 1 "$quality_log")"
+  verdict=PASS
+  [ $ports -eq 0 ] || verdict=FAIL
+  echo "$verdict ports on $rtl (exit $ports): $(grep -c '^PASS ' "$ports_log") of ${#cases[@]} bench runs pass"
+  grep -m 2 '^ERROR' "$ports_log"
+  cat "$quality_log" "$ports_log"
+  [ $quality -eq 0 ] && [ $ports -eq 0 ]
+}
+
 check cases_current cases_current
 check status_after_write status_after_write
 check rho_time_own_dt bench_cases rho_time saturating_after_clean saturating_after_reset
 check time_filter_quality python3 $here/time_quality.py --model "$model"
 check time_filter_ports bench_cases time_filters time_targets time_boundary
+check time_filter_interpolation time_interpolation
+check time_systems_latency bench_cases time_latency time_systems_latency
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
