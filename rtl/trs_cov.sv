@@ -52,7 +52,7 @@ module trs_cov
 
   localparam logic [7:0] DELAY_LIMIT = 8'd56;
   localparam logic [12:0] TIME_REACH = 13'd1016;
-  localparam logic [3:0] SEARCH_LAST = 4'd3;
+  localparam logic [3:0] SEARCH_LAST = 4'd2;
 
   // one table read in flight, two for each entry
   typedef struct packed {
@@ -99,6 +99,9 @@ module trs_cov
   logic [4:0] position [4];
   logic [4:0] position_row;
   logic [4:0] position_col;
+  logic [5:0] reach;
+  logic [2:0] reach_step;
+  logic [5:0] reach_trial;
   logic [4:0] pair_separation [6];
   logic [5:0] pair_inside;
   logic [3:0] pair_row [4];
@@ -339,19 +342,37 @@ module trs_cov
     end
   end
 
-  // separations of the burst positions inside the time table, pairs (1, 0), (2, 0), (2, 1),
-  // (3, 0), (3, 1), (3, 2); these settle a few cycles after start, long before the first time
-  // target, because the inputs hold still
+  // reach of the time table in symbols, floor(1016 / D) up to 63, by bisection in the six cycles
+  // after start; a separation s is inside the table exactly when s <= reach
+  assign reach_trial = reach | 6'(6'd32 >> reach_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_step <= 3'd6;
+    end else if (state == C_IDLE && start) begin
+      reach <= '0;
+      reach_step <= '0;
+    end else if (reach_step != 3'd6) begin
+      if (14'(doppler_code) * 14'(reach_trial) <= 14'(TIME_REACH)) begin
+        reach <= reach_trial;
+      end
+      reach_step <= reach_step + 3'd1;
+    end
+  end
+
+  // pairs of burst positions, (1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2); they settle a few
+  // cycles after the reach, long before the first time target, because the inputs hold still
+  assign pair_separation[0] = position[1] > position[0] ? position[1] - position[0] : position[0] - position[1];
+  assign pair_separation[1] = position[2] > position[0] ? position[2] - position[0] : position[0] - position[2];
+  assign pair_separation[2] = position[2] > position[1] ? position[2] - position[1] : position[1] - position[2];
+  assign pair_separation[3] = position[3] > position[0] ? position[3] - position[0] : position[0] - position[3];
+  assign pair_separation[4] = position[3] > position[1] ? position[3] - position[1] : position[1] - position[3];
+  assign pair_separation[5] = position[3] > position[2] ? position[3] - position[2] : position[2] - position[3];
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 6; n++) begin
-      pair_inside[n] <= 13'(doppler_code) * 13'(pair_separation[n]) <= 13'(TIME_REACH);
+      pair_inside[n] <= 6'(pair_separation[n]) <= reach;
     end
-    pair_separation[0] <= position[1] > position[0] ? position[1] - position[0] : position[0] - position[1];
-    pair_separation[1] <= position[2] > position[0] ? position[2] - position[0] : position[0] - position[2];
-    pair_separation[2] <= position[2] > position[1] ? position[2] - position[1] : position[1] - position[2];
-    pair_separation[3] <= position[3] > position[0] ? position[3] - position[0] : position[0] - position[3];
-    pair_separation[4] <= position[3] > position[1] ? position[3] - position[1] : position[1] - position[3];
-    pair_separation[5] <= position[3] > position[2] ? position[3] - position[2] : position[2] - position[3];
   end
 
   assign pair_row[0] = {pair_inside[3], pair_inside[1], pair_inside[0], 1'b1};
@@ -359,13 +380,14 @@ module trs_cov
   assign pair_row[2] = {pair_inside[5], 1'b1, pair_inside[2], pair_inside[1]};
   assign pair_row[3] = {1'b1, pair_inside[5], pair_inside[4], pair_inside[3]};
 
-  // time target search: row 0 measures the target's distance to each burst position, row 1
-  // tests them against the table and ranks them nearest first (the lower position on a tie),
-  // row 2 keeps them in that order, and row 3 compares the kept positions with those of the
-  // time matrix in the solver
+  // time target search: row 0 tests the target's distance to each burst position against the
+  // reach and ranks the positions nearest first (the lower position on a tie), row 1 keeps them
+  // in that order, and row 2 compares the kept positions with those of the time matrix in the
+  // solver
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       target_distance[i] = 7'(signed'({2'b00, target_start})) + 7'(signed'({1'b0, number})) - 7'(signed'({2'b00, position[i]}));
+      target_span[i] = target_distance[i] < 0 ? 6'(-target_distance[i]) : 6'(target_distance[i]);
     end
   end
 
@@ -394,22 +416,14 @@ module trs_cov
   end
 
   always_ff @(posedge clk) begin
-    if (state == C_SEARCH) begin
-      case (row)
-        4'd0: begin
-          for (int i = 0; i < 4; i++) begin
-            target_span[i] <= target_distance[i] < 0 ? 6'(-target_distance[i]) : 6'(target_distance[i]);
-          end
-        end
-        4'd1: begin
-          for (int i = 0; i < 4; i++) begin
-            target_inside[i] <= 14'(doppler_code) * 14'(target_span[i]) <= 14'(TIME_REACH);
-          end
-          rank <= rank_next;
-        end
-        4'd2: used <= used_next;
-        default: ;
-      endcase
+    if (state == C_SEARCH && row == 4'd0) begin
+      for (int i = 0; i < 4; i++) begin
+        target_inside[i] <= target_span[i] <= reach;
+      end
+      rank <= rank_next;
+    end
+    if (state == C_SEARCH && row == 4'd1) begin
+      used <= used_next;
     end
   end
 

@@ -155,6 +155,8 @@ def main():
     extra = [
         ("codes 0, noise below floor", {"doppler_code": 0, "delay_code": 0, "noise": 0x10},
          synth.config(noise_floor=0x20), 0),
+        # every target is 9 or more symbols from the positions, so one time matrix with a zero
+        # off-diagonal and 14 zero right-hand sides
         ("codes 255, noise above floor", {"doppler_code": 255, "delay_code": 255, "noise": 0x7FFF},
          synth.config(noise_floor=0x40, target_start=31), 0),
         ("largest floor", {"doppler_code": 17, "delay_code": 200, "noise": 0x100},
@@ -167,22 +169,63 @@ def main():
          synth.config(noise_floor=0x20), 0),
         ("time positions at entries 126 and 127", {"doppler_code": 46, "delay_code": 55, "noise": 0x400},
          synth.config(trs_pos=(0, 22, 23, 17), target_start=0), 1),
-        ("time matrix reaching the last entry", {"doppler_code": 127, "delay_code": 40, "noise": 0x100},
+        # positions 3 and 11 are kept together at exactly 1016 by targets 1 to 9
+        ("positions 8 symbols apart at code 127", {"doppler_code": 127, "delay_code": 40, "noise": 0x100},
          synth.config(trs_pos=(3, 7, 11, 5), target_start=2), 0),
-        ("noise above the tail load", {"doppler_code": 200, "delay_code": 120, "noise": 0x5000},
+        ("large noise share at code 200", {"doppler_code": 200, "delay_code": 120, "noise": 0x5000},
          synth.config(noise_floor=0x40, target_start=20), 2),
-        ("targets past by their right-hand sides", {"doppler_code": 56, "delay_code": 30, "noise": 0x60},
+        # targets 0 to 3 are more than 18 symbols from position 3
+        ("position 3 dropped by the first targets", {"doppler_code": 56, "delay_code": 30, "noise": 0x60},
          synth.config(noise_floor=0x20, target_start=0), 0),
-        ("targets past by their right-hand sides, start 28", {"doppler_code": 30, "delay_code": 30, "noise": 0x60},
+        ("position 0 dropped by the last targets", {"doppler_code": 30, "delay_code": 30, "noise": 0x60},
          synth.config(noise_floor=0x20, target_start=28), 0),
+        # ties between positions 0 and 1 (target 13) and 1 and 3 (target 6), both kept
         ("nearest symbols tied", {"doppler_code": 100, "delay_code": 20, "noise": 0x200},
          synth.config(trs_pos=(18, 8, 22, 4), target_start=0), 0),
-        ("time matrix past the table", {"doppler_code": 150, "delay_code": 20, "noise": 0x50},
+        ("four systems at code 150", {"doppler_code": 150, "delay_code": 20, "noise": 0x50},
          synth.config(noise_floor=0x20, target_start=9), 1),
+        # targets 0 and 10 reach exactly 1016
         ("target at the reach", {"doppler_code": 127, "delay_code": 10, "noise": 0x80},
          synth.config(trs_pos=(10, 12, 14, 16), target_start=8), 0),
+        # target 0 reaches 1017 from position 3
         ("target one past the reach", {"doppler_code": 113, "delay_code": 10, "noise": 0x80},
          synth.config(trs_pos=(10, 12, 14, 16), target_start=7), 0),
+        ("two systems at code 62", {"doppler_code": 62, "delay_code": 25, "noise": 0x100},
+         synth.config(target_start=7), 0),
+        ("three systems at code 92", {"doppler_code": 92, "delay_code": 45, "noise": 0x300},
+         synth.config(target_start=7), 1),
+        ("three systems at code 46, start 28", {"doppler_code": 46, "delay_code": 12, "noise": 0x40},
+         synth.config(target_start=28), 0),
+        # target 0 keeps position 3 alone, and targets 1 to 13 keep none and take no matrix
+        ("empty targets after a system", {"doppler_code": 169, "delay_code": 30, "noise": 0x200},
+         synth.config(target_start=28), 0),
+        # target 0 keeps none and launches the first time matrix, with a zero off-diagonal
+        ("empty target 0", {"doppler_code": 255, "delay_code": 60, "noise": 0x80},
+         synth.config(target_start=0), 2),
+        # targets 0 to 4 keep none, and target 12 keeps none between two systems
+        ("empty targets before and between systems", {"doppler_code": 255, "delay_code": 20, "noise": 0x300},
+         synth.config(trs_pos=(8, 16, 24, 31), target_start=0), 1),
+        # target 0 (symbol 13) keeps position 1 and drops position 2, 10 symbols from it
+        ("position inside the reach dropped for its pair", {"doppler_code": 113, "delay_code": 30, "noise": 0x100},
+         synth.config(target_start=13), 0),
+        # target 13 ties positions 0 and 1, 10 symbols apart, and keeps position 0 alone
+        ("tie that drops the later position", {"doppler_code": 113, "delay_code": 30, "noise": 0x100},
+         synth.config(trs_pos=(18, 8, 22, 4), target_start=0), 1),
+        ("duplicate positions", {"doppler_code": 113, "delay_code": 30, "noise": 0x100},
+         synth.config(trs_pos=(4, 4, 18, 22), target_start=0), 0),
+        ("duplicate positions at code 47", {"doppler_code": 47, "delay_code": 47, "noise": 0x20},
+         synth.config(trs_pos=(4, 4, 18, 22), target_start=0), 0),
+        # targets 0 to 8 keep positions 0 and 1 at exactly 1016 apart
+        ("positions at exactly 1016", {"doppler_code": 127, "delay_code": 30, "noise": 0x100},
+         synth.config(trs_pos=(0, 8, 30, 31), target_start=0), 0),
+        # targets 0 to 4 drop position 1, 1017 from position 0
+        ("positions at 1017", {"doppler_code": 113, "delay_code": 30, "noise": 0x100},
+         synth.config(trs_pos=(0, 9, 30, 31), target_start=0), 0),
+        ("eight systems", {"doppler_code": 255, "delay_code": 56, "noise": 0x40},
+         synth.config(trs_pos=(4, 5, 6, 7), target_start=0), 0),
+        # positions 5 and 9 are kept together at exactly 1016
+        ("eight systems, unsorted positions", {"doppler_code": 254, "delay_code": 10, "noise": 0x1000},
+         synth.config(trs_pos=(5, 7, 9, 6), target_start=0), 1),
     ]
     for name, est, cfg, table in extra:
         cov_lines.extend(cov_record(cov_count, name, est, cfg, table))
@@ -193,6 +236,17 @@ def main():
         cfg = synth.config(trs_pos=[rng.randrange(32) for _ in range(4)],
                            noise_floor=rng.randrange(0x20, 0x10000), target_start=rng.randrange(32))
         cov_lines.extend(cov_record(cov_count, f"random codes {n}", est, cfg, rng.randrange(3)))
+        cov_count += 1
+
+    # close positions and high codes give several systems
+    rng = random.Random(78)
+    for n in range(8):
+        est = {"doppler_code": rng.randrange(60, 256), "delay_code": rng.randrange(256),
+               "noise": rng.randrange(0x1000)}
+        start = rng.randrange(32)
+        cfg = synth.config(trs_pos=[min(31, max(0, start + rng.randrange(-4, 18))) for _ in range(4)],
+                           noise_floor=rng.randrange(0x20, 0x400), target_start=start)
+        cov_lines.extend(cov_record(cov_count, f"random high codes {n}", est, cfg, rng.randrange(3)))
         cov_count += 1
 
     with open(os.path.join(args.out, "spread.hex"), "w") as f:
@@ -207,7 +261,9 @@ def main():
 
 def cov_record(number, name, est, cfg, table):
     built = cov.build(est, cfg, TABLES[table])
-    lines = [f"// case {number}: {name}\n"]
+    systems = built["time_systems"]
+    firsts = [system["targets"][0] for system in systems]
+    lines = [f"// case {number}: {name}; time matrices before targets {', '.join(map(str, firsts))}\n"]
     head = est["doppler_code"] | est["delay_code"] << 8 | (est["noise"] & 0xFFFF) << 16
     head |= (cfg["noise_floor"] & 0xFFFF) << 32
     lines.append(f"{head:016x}\n")
@@ -215,13 +271,19 @@ def cov_record(number, name, est, cfg, table):
     for i, position in enumerate(cfg["trs_pos"]):
         positions |= (position & 0x1F) << (5 * i)
     lines.append(f"{table << 32 | (cfg['target_start'] & 0x1F) << 20 | positions:016x}\n")
+    lines.append(f"{sum(1 << target for target in firsts):016x}\n")
+
     entries = [built["freq_matrix"][(i, j)] for i in range(10) for j in range(i + 1)]
     entries += [value for vector in built["freq_rhs"] for value in vector]
-    entries += [built["time_matrix"][(i, j)] for i in range(4) for j in range(i + 1)]
-    entries += [value for vector in built["time_rhs"] for value in vector]
+    for system in systems:
+        entries += [system["matrix"][(i, j)] for i in range(4) for j in range(i + 1)]
+    entries += [(0, 0)] * (10 * (cov.TIME_TARGETS - len(systems)))
+    vectors = {}
+    for system in systems:
+        vectors.update(zip(system["targets"], system["rhs"]))
+    entries += [value for target in range(cov.TIME_TARGETS) for value in vectors[target]]
     lines.extend(f"{pack_entry(value):016x}\n" for value in entries)
     return lines
-
 
 if __name__ == "__main__":
     main()

@@ -134,9 +134,69 @@ must_fail spread "$build_c0/low_power_update" trs_spread.sv \
 must_fail cov "$build_c0/late_stage_gate" trs_cov.sv \
   "s/stage3.valid, stage2.valid, stage1.valid/stage3.valid, stage3.valid, stage1.valid/"
 
-# the later of two tied burst positions taken as a target's nearest symbol
+# the later of two tied burst positions ranked first
 must_fail cov "$build_c0/tie_later" trs_cov.sv \
-  "s/span_row == 2'd0 || span < nearest_span/span_row == 2'd0 || span <= nearest_span/"
+  "s/target_span\[j\] == target_span\[i\] \&\& j < i/target_span[j] == target_span[i] \&\& j > i/"
+
+# two positions exactly 1016 apart not kept together
+must_fail cov "$build_c0/pair_strict" trs_cov.sv \
+  "s/pair_inside\[n\] <= 6'(pair_separation\[n\]) <= reach;/pair_inside[n] <= 6'(pair_separation[n]) < reach;/"
+
+# a position exactly 1016 from the target dropped
+must_fail cov "$build_c0/reach_strict" trs_cov.sv \
+  "s/target_inside\[i\] <= target_span\[i\] <= reach;/target_inside[i] <= target_span[i] < reach;/"
+
+# two positions 1017 apart kept together
+must_fail cov "$build_c0/pair_loose" trs_cov.sv \
+  "s/pair_inside\[n\] <= 6'(pair_separation\[n\]) <= reach;/pair_inside[n] <= 6'(pair_separation[n]) <= reach + 6'd1;/"
+
+# a position 1017 from the target kept
+must_fail cov "$build_c0/reach_loose" trs_cov.sv \
+  "s/target_inside\[i\] <= target_span\[i\] <= reach;/target_inside[i] <= target_span[i] <= reach + 6'd1;/"
+
+# the reach's bisection taking a product of exactly 1016 as past the table
+must_fail cov "$build_c0/reach_bisection_strict" trs_cov.sv \
+  "s/14'(reach_trial) <= 14'(TIME_REACH)/14'(reach_trial) < 14'(TIME_REACH)/"
+
+# the reach's bisection one step short
+must_fail cov "$build_c0/reach_bisection_short" trs_cov.sv \
+  "s/end else if (reach_step != 3'd6) begin/end else if (reach_step != 3'd5) begin/"
+
+# positions kept without the test against those kept before
+must_fail cov "$build_c0/pair_ignored" trs_cov.sv \
+  "s/used_next\[i\] = target_inside\[i\] \&\& \&(~used_next | pair_row\[i\]);/used_next[i] = target_inside[i];/"
+
+# pair (3, 0) tested in place of (3, 1) for position 1
+must_fail cov "$build_c0/pair_swapped" trs_cov.sv \
+  "s/assign pair_row\[1\] = {pair_inside\[4\]/assign pair_row[1] = {pair_inside[3]/"
+
+# rank not reloaded for a new target
+must_fail cov "$build_c0/rank_stale" trs_cov.sv \
+  "s/rank <= rank_next;/rank <= rank;/"
+
+# unused entries written with their table values
+must_fail cov "$build_c0/zero_ignored" trs_cov.sv \
+  "s/if (stage6.zero) begin/if (1'b0) begin/"
+
+# time matrix entries zeroed by their row alone
+must_fail cov "$build_c0/zero_by_row" trs_cov.sv \
+  "s/!(used\[row\[1:0\]\] \&\& used\[col\[1:0\]\])/!used[row[1:0]]/"
+
+# a target without positions launching a matrix of its own
+must_fail cov "$build_c0/empty_launch" trs_cov.sv \
+  "s/(used != matrix_used \&\& used != '0)/(used != matrix_used)/"
+
+# a matrix for every target that keeps a position
+must_fail cov "$build_c0/every_target_launch" trs_cov.sv \
+  "s/(used != matrix_used \&\& used != '0)/(used != '0)/"
+
+# the previous design's time matrix taken for target 0
+must_fail cov "$build_c0/ready_kept" trs_cov.sv \
+  "/if (start) begin/,/state <= C_WAIT;/s/matrix_ready <= 1'b0;/matrix_ready <= matrix_ready;/"
+
+# new matrix decided one search cycle early
+must_fail cov "$build_c0/search_short" trs_cov.sv \
+  "s/SEARCH_LAST = 4'd2;/SEARCH_LAST = 4'd1;/"
 
 # estimates against the physical parameters
 python3 "$here/track.py"

@@ -2,9 +2,10 @@
 
 module tb_cov;
 
-  localparam int RECORD = 163;
-  localparam int MAX_CASES = 64;
-  localparam int ENTRIES = 161;
+  localparam int TARGETS = 14;
+  localparam int RECORD = 3 + 95 + 10 * TARGETS + 4 * TARGETS;
+  localparam int MAX_CASES = 96;
+  localparam int ENTRIES = RECORD - 3;
   localparam int TIMEOUT = 40000;
 
   logic clk = 1'b0;
@@ -40,12 +41,14 @@ module tb_cov;
   logic [31:0] tables [3 * 256];
   logic [31:0] table_now [256];
   logic [45:0] expected [ENTRIES];
+  logic [TARGETS-1:0] launch_targets;
 
   logic [2:0] tbl_pending;
   logic [7:0] tbl_address [3];
 
   int errors = 0;
   int cases;
+  int case_number = 0;
   bit running = 0;
 
   // solver model state
@@ -63,6 +66,8 @@ module tb_cov;
   bit solver_idle;
   bit solver_idle_late;
   int writes_checked = 0;
+  int longest = 0;
+  int longest_case = 0;
 
   always #0.5 clk = ~clk;
 
@@ -109,23 +114,45 @@ module tb_cov;
     tbl_rd_data <= tbl_pending[1] ? table_now[tbl_address[1]] : $urandom;
   end
 
+  // one frequency matrix, then up to one time matrix per target
   function automatic int entry_slot(input int matrix, input int row, input int col);
     if (matrix == 0) begin
       return row * (row + 1) / 2 + col;
     end
-    return 95 + row * (row + 1) / 2 + col;
+    if (matrix > $countones(launch_targets)) begin
+      return -1;
+    end
+    return 95 + 10 * (matrix - 1) + row * (row + 1) / 2 + col;
   endfunction
 
   function automatic int rhs_slot(input int tap, input int index);
     if (tap < 40) begin
       return 55 + tap + index;
     end
-    return 105 + (tap - 40) + index;
+    return 95 + 10 * TARGETS + (tap - 40) + index;
+  endfunction
+
+  // target whose right-hand side follows time matrix launch n (from 1), or -1
+  function automatic int launch_target(input int launch);
+    int seen;
+    seen = 0;
+    for (int t = 0; t < TARGETS; t++) begin
+      if (launch_targets[t]) begin
+        seen++;
+        if (seen == launch) begin
+          return t;
+        end
+      end
+    end
+    return -1;
   endfunction
 
   task automatic compare(input int slot, input logic [45:0] got, input string what);
-    if (got !== expected[slot]) begin
-      $display("ERROR: %s: got %h %h, expected %h %h", what, got[45:23], got[22:0],
+    if (slot < 0) begin
+      $display("ERROR: case %0d, %s: no such entry in the model", case_number, what);
+      errors++;
+    end else if (got !== expected[slot]) begin
+      $display("ERROR: case %0d, %s: got %h %h, expected %h %h", case_number, what, got[45:23], got[22:0],
                expected[slot][45:23], expected[slot][22:0]);
       errors++;
     end
@@ -146,20 +173,30 @@ module tb_cov;
       // matrix entries
       if (mat_wr_valid) begin
         if (!solver_idle) begin
-          $display("ERROR: matrix write while the solver is busy");
+          $display("ERROR: case %0d: matrix write while the solver is busy", case_number);
           errors++;
         end
         if (mat_wr_row < mat_wr_col) begin
-          $display("ERROR: matrix write above the diagonal");
+          $display("ERROR: case %0d: matrix write above the diagonal", case_number);
           errors++;
         end
         compare(entry_slot(matrix_number, mat_wr_row, mat_wr_col), mat_wr_data,
-                $sformatf("matrix %0d entry (%0d, %0d)", matrix_number, mat_wr_row, mat_wr_col));
+                matrix_number == 0 ? $sformatf("frequency matrix entry (%0d, %0d)", mat_wr_row, mat_wr_col)
+                                   : $sformatf("time matrix %0d entry (%0d, %0d)", matrix_number, mat_wr_row, mat_wr_col));
         matrix_entries <= matrix_entries + 1;
       end
       if (mat_go) begin
-        if (matrix_entries != (matrix_number == 0 ? 55 : 10) || mat_size != 1'(matrix_number)) begin
-          $display("ERROR: mat_go after %0d entries with size %0d", matrix_entries, mat_size);
+        if (matrix_entries != (matrix_number == 0 ? 55 : 10) || mat_size != (matrix_number != 0)) begin
+          $display("ERROR: case %0d: mat_go after %0d entries with size %0d", case_number, matrix_entries, mat_size);
+          errors++;
+        end
+        if (matrix_number > 0 && launch_target(matrix_number) < 0) begin
+          $display("ERROR: case %0d: time matrix %0d launched before target %0d, the model has %0d",
+                   case_number, matrix_number, launched_tap.size() - 4, $countones(launch_targets));
+          errors++;
+        end else if (matrix_number > 0 && launched_tap.size() - 4 != launch_target(matrix_number)) begin
+          $display("ERROR: case %0d: time matrix %0d launched before target %0d, expected before target %0d",
+                   case_number, matrix_number, launched_tap.size() - 4, launch_target(matrix_number));
           errors++;
         end
         factor_left <= $urandom_range(20, 300);
@@ -170,22 +207,24 @@ module tb_cov;
       // right-hand sides
       if (rhs_wr_valid) begin
         if (vector_state[rhs_wr_vec] == LAUNCHED) begin
-          $display("ERROR: write into launched vector %0d", rhs_wr_vec);
+          $display("ERROR: case %0d: write into launched vector %0d", case_number, rhs_wr_vec);
           errors++;
         end
         vector_state[rhs_wr_vec] <= FILLING;
         rhs_free[rhs_wr_vec] <= 1'b0;
         compare(rhs_slot(launched_tap.size() < 4 ? 10 * launched_tap.size() : 40 + 4 * (launched_tap.size() - 4),
                          rhs_wr_index),
-                rhs_wr_data, $sformatf("right-hand side %0d entry %0d", launched_tap.size(), rhs_wr_index));
+                rhs_wr_data, launched_tap.size() < 4
+                ? $sformatf("frequency right-hand side %0d entry %0d", launched_tap.size(), rhs_wr_index)
+                : $sformatf("time right-hand side %0d entry %0d", launched_tap.size() - 4, rhs_wr_index));
       end
       if (rhs_go) begin
         if (vector_state[rhs_go_vec] != FILLING) begin
-          $display("ERROR: rhs_go for vector %0d that was not filled", rhs_go_vec);
+          $display("ERROR: case %0d: rhs_go for vector %0d that was not filled", case_number, rhs_go_vec);
           errors++;
         end
         if (rhs_go_tap != (launched_tap.size() < 4 ? 10 * launched_tap.size() : 40 + 4 * (launched_tap.size() - 4))) begin
-          $display("ERROR: rhs_go_tap %0d out of order", rhs_go_tap);
+          $display("ERROR: case %0d: rhs_go_tap %0d out of order", case_number, rhs_go_tap);
           errors++;
         end
         vector_state[rhs_go_vec] <= LAUNCHED;
@@ -219,12 +258,14 @@ module tb_cov;
     noise_floor = vectors[base][47:32];
     trs_pos = vectors[base + 1][19:0];
     target_start = vectors[base + 1][24:20];
+    launch_targets = vectors[base + 2][TARGETS-1:0];
     for (int w = 0; w < 256; w++) begin
       table_now[w] = tables[256 * int'(vectors[base + 1][35:32]) + w];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      expected[e] = vectors[base + 2 + e][45:0];
+      expected[e] = vectors[base + 3 + e][45:0];
     end
+    case_number = number;
     matrix_number = 0;
     launched_tap.delete();
     writes_checked = 0;
@@ -242,12 +283,18 @@ module tb_cov;
     if (!done) begin
       $display("ERROR: case %0d: no done after %0d cycles", number, TIMEOUT);
       errors++;
-    end else if (!solver_idle || launched_tap.size() != 18 || matrix_number != 2 || writes_checked != ENTRIES) begin
-      $display("ERROR: case %0d: done with %0d launches, %0d matrices, %0d entries checked, solver idle %0d",
-               number, launched_tap.size(), matrix_number, writes_checked, solver_idle);
+    end else if (!solver_idle || launched_tap.size() != 18 || matrix_number != 1 + $countones(launch_targets)
+                 || writes_checked != 95 + 10 * $countones(launch_targets) + 4 * TARGETS) begin
+      $display("ERROR: case %0d: done with %0d launches, %0d matrices (expected %0d), %0d entries checked, solver idle %0d",
+               number, launched_tap.size(), matrix_number, 1 + $countones(launch_targets), writes_checked,
+               solver_idle);
       errors++;
     end else begin
-      $display("case %0d: %0d cycles, %0d entries", number, cycles, writes_checked);
+      $display("case %0d: %0d cycles, %0d matrices, %0d entries", number, cycles, matrix_number, writes_checked);
+      if (cycles > longest) begin
+        longest = cycles;
+        longest_case = number;
+      end
     end
     @(negedge clk);
     running = 0;
@@ -271,7 +318,7 @@ module tb_cov;
     for (int n = 0; n < cases; n++) begin
       run_case(n);
     end
-    $display("cov: %0d cases, %0d errors", cases, errors);
+    $display("cov: %0d cases, %0d errors, longest design %0d cycles (case %0d)", cases, errors, longest, longest_case);
     if (errors != 0) begin
       $fatal(1, "cov bench FAILED");
     end
