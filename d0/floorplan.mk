@@ -34,14 +34,8 @@ D0_SPARE_GROUPS = 28
 D0_SPARE_PITCH = 28
 D0_SPARE_CLUSTER_FILE = d0/spare_clusters.tcl
 
-# SRAM clock taps chosen by arrival as well: a source whose lead over the mean clk_core register,
-# on placement parasitics at the slow corner, falls outside the flow's window (flow/config.mk)
-# moves to another tap net (flow/macro_clock_leads.tcl). Run d06, built without it, led by up to
-# 48.0 ps at SS (u_matrix_mem0), over the 43 ps budget
-D0_MACRO_CLOCK_LEAD_WINDOW = $(MACRO_CLOCK_LEAD_WINDOW_PS)
-
 D0_LAYOUT = CORE_WIDTH=$(D0_CORE_WIDTH) CORE_HEIGHT=$(D0_CORE_HEIGHT) MACRO_CHANNEL=$(D0_MACRO_CHANNEL) \
   MACRO_HALO=$(D0_MACRO_HALO) MACRO_PIN_TRACK=$(D0_MACRO_PIN_TRACK) PIN_MIN_DISTANCE=$(D0_PIN_MIN_DISTANCE) \
   PLACE_PADDING=$(D0_PLACE_PADDING) PLACE_DENSITY=$(D0_PLACE_DENSITY) \
   SPARE_GROUPS=$(D0_SPARE_GROUPS) SPARE_PITCH=$(D0_SPARE_PITCH) SPARE_CLUSTER_FILE=$(D0_SPARE_CLUSTER_FILE) \
-  FINAL_UTILIZATION=$(D0_FINAL_UTILIZATION) PLACER_REPAIR=0 MACRO_CLOCK_LEAD_WINDOW="$(D0_MACRO_CLOCK_LEAD_WINDOW)"
+  FINAL_UTILIZATION=$(D0_FINAL_UTILIZATION) PLACER_REPAIR=0

@@ -240,16 +240,15 @@ The nets one stage above the leaves do not arrive together, since the tree
 builder balances the leaves and not the levels above them. In runs d06 and
 g05 they spread over 21 and 46 ps at the slow corner, and the SRAMs hung on
 the earliest led their registers by up to 48.0 and 60.4 ps, over the 43 ps
-budget of ``make check-clocks``. Revision D0 and the 1 GHz grade therefore set
-a lead window of 5 to 30 ps (``MACRO_CLOCK_LEAD_WINDOW``, at the slow corner
-on placement parasitics). Once every SRAM clock source stands,
+budget of ``make check-clocks``, and A0's run r17 by 44.3 ps. Every level
+therefore holds its sources to a lead window of 5 to 30 ps
+(``MACRO_CLOCK_LEAD_WINDOW``, at the slow corner on placement parasitics). Once every SRAM clock source stands,
 ``flow/macro_clock_leads.tcl`` measures each one's lead over the mean
 clk_core register. A source outside the window is tried on its own tap net
 with an RVT cell, and then on the tap nets within 60 um of its pin that move
 its lead the right way, nearest first. Every try is measured, and one
 counts only while the transition at the pins that the source drives stays
 within 50 ps. The first try inside the window stays, or else the closest.
-A0, C0 and E0 do not set the window.
 
 ================================= ============ ============
 Figure (r14, slow corner)         clk_core     clk_fe

@@ -56,15 +56,17 @@ export M8_STRAP_PITCH = 7
 # macro clock buffers that one net above the leaves may carry (0: any number)
 export MACRO_CLOCK_TAP_LIMIT = 2
 
-# the SRAM clock lead window (ps, at the slow corner on placement parasitics) for the revisions
-# that set MACRO_CLOCK_LEAD_WINDOW to it (D0 and the 1 GHz grade): the own clock check's budget is
+# SRAM clock taps chosen by arrival as well as by distance (flow/macro_clock_leads.tcl), on every
+# level: a source whose lead over the mean clk_core register (ps, slow corner, placement
+# parasitics) falls outside this window moves to another tap net. The own clock check's budget is
 # -6 to 43 ps on the final layout, and run d06's leads grew by about 5 ps from the clock tree stage
-# to the final layout, so the window's top stays 13 ps under the budget
-MACRO_CLOCK_LEAD_WINDOW_PS = 5 30
+# to the final layout, so the window's top stays 13 ps under the budget. D0's run d06, the grade's
+# g05 and A0's r17, built without it, led by up to 48.0, 60.4 and 44.3 ps
+MACRO_CLOCK_LEAD_WINDOW = 5 30
 
-# where a revision sets MACRO_CLOCK_LEAD_WINDOW (flow/macro_clock_leads.tcl): how far from its pin
-# (um) an SRAM clock source may move to another tap net, and the cells that it may take, the
-# placed one first (a direct buffer per pin; a feed buffer before an SRAM's own clock gates)
+# how far from its pin (um) an SRAM clock source may move to another tap net, and the cells that it
+# may take, the placed one first (a direct buffer per pin; a feed buffer before an SRAM's own clock
+# gates)
 export MACRO_CLOCK_TAP_REACH = 60
 # and the transition (ps, slow corner, placement parasitics) that a moved source may leave at the
 # pins it drives: 10 ps under the own clock check's 60 ps, which the estimate came within 2.3 ps of

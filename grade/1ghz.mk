@@ -23,17 +23,9 @@ G1_SYNTH_FROM = build/flow/1_synth
 # costs about a tenth of M6's tracks, and M8 straps, which carry no signals, a pitch closer
 G1_GRID = M6_STRAP_WIDTH=0.544 M8_STRAP_SPACING=1.0 M8_STRAP_PITCH=6
 
-# SRAM clock taps chosen by arrival as well as by distance, in the flow's window (flow/config.mk)
-# as in D0: run g05, built without it, hung u_sym_mem1 and the matrix memories on
-# level-3 tree nets, 40 ps earlier than the latest tap net, and they led their registers by up to
-# 60.4 ps at SS against the 43 ps budget. The flow's limit of two macro clock buffers a tap net
-# holds here as on A0 (g05 had four on one net, 56.5 ps of clock slew at SS)
-G1_MACRO_CLOCK_LEAD_WINDOW = $(MACRO_CLOCK_LEAD_WINDOW_PS)
-
 # the flow's targets in the grade's folder
 G1_MAKE = $(MAKE) --no-print-directory BUILD=$(G1) SDC_FUNC=$(G1_SDC_FUNC) SDC_SHIFT=$(G1_SDC_SHIFT) \
-  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz $(G1_GRID) \
-  MACRO_CLOCK_LEAD_WINDOW="$(G1_MACRO_CLOCK_LEAD_WINDOW)"
+  SDC_FILES="$(G1_SDC_FILES)" SYNTH_FROM=$(G1_SYNTH_FROM) SIGNOFF_CONFIG=$(DESIGN_NAME)_1ghz $(G1_GRID)
 
 # the ECO's targets on the grade's routed layout
 G1_ECO_MAKE = $(MAKE) --no-print-directory B0=$(G1_ECO) B0_PASSES=1 A0_DIR=$(G1)/6_final A0_SYNTH=$(G1)/1_synth/$(DESIGN_NAME).v \
