@@ -42,19 +42,23 @@ def least_eigenvalue(matrix, size):
     return np.linalg.eigvalsh(full)[0]
 
 
-# least eigenvalue over all codes, with the least load
+# least eigenvalue over all codes and time systems, with the least load
 def matrices():
     shadow = {address: value for address, (_, value) in WRITABLE.items()}
     shadow[NOISE_FLOOR] = 0x0020
     cfg = active_config(shadow)
     table = tables.table_words()
     print(f"{'matrix':9} {'codes':>8} {'least eigenvalue':>17} {'at code':>8}")
-    for name, key, size, code in (("frequency", "freq_matrix", 10, "delay_code"),
-                                  ("time", "time_matrix", 4, "doppler_code")):
+    for name, code in (("frequency", "delay_code"), ("time", "doppler_code")):
         values = []
         for value in range(256):
             est = {"doppler_code": 0, "delay_code": 0, "noise": 0, code: value}
-            values.append((least_eigenvalue(cov.build(est, cfg, table)[key], size), value))
+            built = cov.build(est, cfg, table)
+            if name == "frequency":
+                least = least_eigenvalue(built["freq_matrix"], 10)
+            else:
+                least = min(least_eigenvalue(system["matrix"], 4) for system in built["time_systems"])
+            values.append((least, value))
         for low, high in ((0, 60), (0, 255)):
             worst = min(values[low:high + 1])
             print(f"{name:9} {low:3} {high:3} {worst[0]:17.4f} {worst[1]:8}")

@@ -1,3 +1,4 @@
+import functools
 import sys
 from pathlib import Path
 
@@ -23,7 +24,6 @@ FLAT_DOPPLER_CODE = 15
 FLAT_DELAY_CODE = 3
 FILTER_NMSE_DB = -15
 TAP_LIMIT = 32767 / 8192
-FALLBACK_LSB = 14
 NOISE_FLOOR_RESET = 0x0040
 
 PRODUCT_SUM = fixed.product_sum
@@ -101,7 +101,7 @@ def test_flat_noiseless_keeps_pivots():
     record = model.bursts[-1]
     built = cov.build(record["estimate"], record["cfg"], list(model.table))
     freq_clamps = chol.factor(built["freq_matrix"], 10)[2]
-    time_clamps = chol.factor(built["time_matrix"], 4)[2]
+    time_clamps = sum(chol.factor(system["matrix"], 4)[2] for system in built["time_systems"])
     assert freq_clamps == time_clamps == 0
     assert record["clamps"] == freq_clamps + time_clamps
     assert record["flags"] == DESIGNED
@@ -229,19 +229,153 @@ def test_designed_filters_interpolate(doppler_hz, delay_seconds):
     assert freq_nmse <= FILTER_NMSE_DB, figures
 
 
-@pytest.mark.parametrize("code, start", [(56, 0), (40, 28), (100, 5)])
-def test_targets_past_the_table_select_their_nearest_symbol(code, start):
-    cfg = {"noise_floor": NOISE_FLOOR_RESET, "trs_pos": [4, 8, 18, 22], "target_start": start}
-    est = {"doppler_code": code, "delay_code": 0, "noise": 0x67}
-    built = cov.build(est, cfg, tables.table_words())
-    past = [t for t in range(cov.TIME_TARGETS) if cov.target_past(est, cfg, t)]
-    assert past
-    taps, _ = chol.solve(built["time_matrix"], cov.TIME_SIZE, built["time_rhs"])
-    for target in past:
-        nearest = cov.nearest_symbol(cfg, target)
-        wanted = [(8192 if i == nearest else 0, 0) for i in range(cov.TIME_SIZE)]
-        assert all(abs(got[0] - want[0]) <= FALLBACK_LSB and got[1] == 0
-                   for got, want in zip(taps[target], wanted)), f"target {target}: {taps[target]}"
+# time systems over every Doppler code, each position set at three target starts
+TABLE_REACH = 127 * 8
+POSITION_SETS = [(4, 8, 18, 22), (18, 8, 22, 4), (3, 7, 11, 5), (4, 4, 18, 22), (0, 1, 2, 3), (0, 10, 20, 30)]
+TARGET_STARTS = (0, 7, 28)
+DOPPLER_HZ_PER_CODE = 10
+NOISE_SHARE = 0x0148
+ANGLES = np.arange(128) * 2 * np.pi / 128
+
+# taps are rounded to Q2.13, so a filter may miss its bound by this much
+NMSE_TOLERANCE_DB = 0.01
+
+
+def inside(code, separation):
+    return code * abs(separation) <= TABLE_REACH
+
+
+def used_positions(code, positions, symbol):
+    """Positions nearest first, the lower index on a tie, each kept while all its reads stay inside."""
+    order = sorted(range(4), key=lambda i: (abs(symbol - positions[i]), i))
+    kept = []
+    for i in order:
+        if inside(code, symbol - positions[i]) and all(inside(code, positions[i] - positions[j]) for j in kept):
+            kept.append(i)
+    return tuple(i in kept for i in range(4))
+
+
+def time_value(table, code, separation):
+    position = code * abs(separation)
+    n = min(position >> 3, 127)
+    fraction = 0 if position >> 3 >= 127 else position & 7
+    low = fixed.wrap(table[n], 16)
+    high = fixed.wrap(table[min(n + 1, 127)], 16)
+    return (low + (((high - low) * fraction + 4) >> 3)) << 5, 0
+
+
+@functools.cache
+def time_designs():
+    table = tables.table_words()
+    designs = []
+    for positions in POSITION_SETS:
+        for start in TARGET_STARTS:
+            cfg = {"noise_floor": NOISE_FLOOR_RESET, "trs_pos": list(positions), "target_start": start}
+            for code in range(256):
+                est = {"doppler_code": code, "delay_code": 0, "noise": NOISE_SHARE}
+                designs.append((cfg, est, cov.build(est, cfg, table)["time_systems"]))
+    return designs
+
+
+def test_time_systems_read_inside_the_table():
+    for cfg, est, systems in time_designs():
+        code = est["doppler_code"]
+        positions = cfg["trs_pos"]
+        where = f"code {code}, positions {positions}, start {cfg['target_start']}"
+        for system in systems:
+            for (i, j), value in system["matrix"].items():
+                if i != j and value != (0, 0):
+                    assert inside(code, positions[i] - positions[j]), f"{where}: matrix ({i}, {j})"
+            for target, vector in zip(system["targets"], system["rhs"]):
+                for i, value in enumerate(vector):
+                    if value != (0, 0):
+                        separation = cfg["target_start"] + target - positions[i]
+                        assert inside(code, separation), f"{where}: target {target}, entry {i}"
+
+
+def test_unused_positions_get_zero_taps():
+    targets = empty = 0
+    for cfg, est, systems in time_designs():
+        for system in systems:
+            taps, _ = chol.solve(system["matrix"], cov.TIME_SIZE, system["rhs"])
+            for target, vector in zip(system["targets"], taps):
+                used = used_positions(est["doppler_code"], cfg["trs_pos"], cfg["target_start"] + target)
+                targets += 1
+                empty += not any(used)
+                for i, tap in enumerate(vector):
+                    if not used[i]:
+                        assert tap == (0, 0), f"code {est['doppler_code']}, {cfg}, target {target}: {vector}"
+    assert 0 < empty < targets
+
+
+def test_designs_inside_the_table_are_unchanged():
+    table = tables.table_words()
+    inside_designs = 0
+    for cfg, est, systems in time_designs():
+        code = est["doppler_code"]
+        positions = cfg["trs_pos"]
+        symbols = [cfg["target_start"] + target for target in range(cov.TIME_TARGETS)]
+        reads = [p - q for p in positions for q in positions] + [s - p for s in symbols for p in positions]
+        if not all(inside(code, separation) for separation in reads):
+            continue
+        inside_designs += 1
+        load = max(est["noise"], cfg["noise_floor"], 0x0020) << 5
+        matrix = {}
+        for i in range(4):
+            for j in range(i + 1):
+                re, im = time_value(table, code, positions[i] - positions[j])
+                matrix[(i, j)] = (re + load, im) if i == j else (re, im)
+        rhs = [[time_value(table, code, s - p) for p in positions] for s in symbols]
+        assert len(systems) == 1
+        assert systems[0]["used"] == (True,) * 4
+        assert systems[0]["targets"] == list(range(cov.TIME_TARGETS))
+        assert systems[0]["matrix"] == matrix
+        assert systems[0]["rhs"] == rhs
+    assert inside_designs > 0
+
+
+def test_time_system_count_rule():
+    several = 0
+    for cfg, est, systems in time_designs():
+        expected = []
+        for target in range(cov.TIME_TARGETS):
+            used = used_positions(est["doppler_code"], cfg["trs_pos"], cfg["target_start"] + target)
+            if not expected or (used != expected[-1][0] and any(used)):
+                expected.append((used, []))
+            expected[-1][1].append(target)
+        got = [(system["used"], system["targets"]) for system in systems]
+        assert got == expected, f"code {est['doppler_code']}, {cfg}"
+        several += len(systems) > 1
+    assert several > 0
+
+
+def correlation(code, separation):
+    x = 2 * np.pi * DOPPLER_HZ_PER_CODE * code * separation * SYMBOL_SECONDS
+    return np.mean(np.cos(x * np.sin(ANGLES)))
+
+
+@pytest.mark.parametrize("start", [0, 28])
+def test_time_filters_beat_nearest_symbol(start):
+    positions = [4, 8, 18, 22]
+    cfg = {"noise_floor": NOISE_FLOOR_RESET, "trs_pos": positions, "target_start": start}
+    share = NOISE_SHARE / 32768
+    table = tables.table_words()
+    for code in range(256):
+        est = {"doppler_code": code, "delay_code": 0, "noise": NOISE_SHARE}
+        covariance = np.array([[correlation(code, p - q) for q in positions] for p in positions])
+        covariance += share * np.eye(4)
+        for system in cov.build(est, cfg, table)["time_systems"]:
+            taps, _ = chol.solve(system["matrix"], cov.TIME_SIZE, system["rhs"])
+            for target, vector in zip(system["targets"], taps):
+                symbol = start + target
+                weights = np.array([complex(re, im) / 8192 for re, im in vector])
+                cross = np.array([correlation(code, symbol - p) for p in positions])
+                error = 1 - 2 * np.real(weights @ cross) + np.real(np.conj(weights) @ covariance @ weights)
+                nearest = min(range(4), key=lambda i: (abs(symbol - positions[i]), i))
+                alone = 2 * (1 - cross[nearest]) + share
+                where = f"code {code}, target {target}: {nmse_db(error, 1):+.2f} dB, alone {nmse_db(alone, 1):+.2f} dB"
+                assert nmse_db(error, alone) <= NMSE_TOLERANCE_DB, where
+                assert nmse_db(error, 1) <= NMSE_TOLERANCE_DB, where
 
 
 # revision C1

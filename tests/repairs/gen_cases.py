@@ -224,7 +224,7 @@ towards TRS_POS 4, the later ones towards TRS_POS 8 as well.
 
 # The most time systems that a design can launch is 8 (every set of positions, TARGET_START and
 # reach, counted with the model's rule). TRS_POS 4, 5, 6, 7 at TARGET_START 0 and a Doppler code of
-# 204 or more reach it. The case runs as the bench's workload run, which bounds the filter latency.
+# 255 reach it. The case runs as the bench's workload run, which bounds the filter latency.
 LATENCY_SYSTEMS = 8
 
 

@@ -37,7 +37,8 @@ def designed(doppler_code, delay_code, noise):
     est = {"doppler_code": doppler_code, "delay_code": delay_code, "noise": noise}
     cfg = {"noise_floor": 0x40, "trs_pos": [4, 8, 18, 22], "target_start": 0}
     built = cov.build(est, cfg, tables.table_words())
-    return [(built["freq_matrix"], 10, built["freq_rhs"]), (built["time_matrix"], 4, built["time_rhs"])]
+    return [(built["freq_matrix"], 10, built["freq_rhs"])] + [(system["matrix"], 4, system["rhs"])
+                                                             for system in built["time_systems"]]
 
 
 def toeplitz(rng, size, count):

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Least eigenvalues of the model matrices over every code, frequency filter error of both orientations,
-and the taps of time targets past the table."""
+and the error of the time filters."""
 
+import itertools
 import os
 import sys
 
@@ -12,6 +13,7 @@ sys.path[:0] = [os.path.join(HERE, "..", "..", "..")]
 
 from model import chol, cov, tables  # noqa: E402
 from model.channel import Channel  # noqa: E402
+from model.tables import SYMBOL_SECONDS  # noqa: E402
 
 ONE = float(1 << 20)
 Q15 = float(1 << 15)
@@ -50,66 +52,146 @@ def frequency(table):
     print(f"  frequency, codes past {cov.DELAY_LIMIT} not limited: {worst(unlimited)}, first at or below 0 at code {first}")
 
 
-def time(table):
-    # every set of four positions, the first at 0, in any order
-    sets = np.array([(0, a, b, c) for a in range(32) for b in range(a, 32) for c in range(b, 32)])
+# every sorted set of four positions with the first at 0, and every order of them
+SETS = np.array([(0, a, b, c) for a in range(32) for b in range(a, 32) for c in range(b, 32)])
+ORDERS = np.array(list(itertools.permutations(range(4))))
+SYMBOLS = np.arange(-31, 45)
+BITS = np.array([1, 2, 4, 8], np.uint8)
+LOADS = (cov.MIN_LOAD, 0x0148)
+DOPPLER_HZ_PER_CODE = 10
+ANGLES = np.arange(128) * 2 * np.pi / 128
+
+
+class Sweep:
+    """Used sets, over the sorted positions, that some order, offset and target symbol give."""
+
+    def __init__(self):
+        # positions taken by distance, then by their index in TRS_POS under each order
+        self.distance = np.abs(SYMBOLS[None, :, None] - SETS[:, None, :]).astype(np.int16)
+        index = np.argsort(ORDERS, axis=1).astype(np.int16)
+        key = self.distance[:, :, None, :] * 4 + index[None, None]
+        self.rank = (key[..., None, :] < key[..., :, None]).sum(-1, dtype=np.int8)
+        self.separations = np.abs(SETS[:, :, None] - SETS[:, None, :])
+
+        # a set placed at offset o reaches the symbols from -o on, and o is at most 31 - last
+        valid = SYMBOLS[None, :] >= SETS[:, 3:4] - 31
+        self.valid = np.broadcast_to(valid[:, :, None], self.rank.shape[:3])
+        self.row = np.broadcast_to(np.arange(len(SETS))[:, None, None], self.rank.shape[:3])
+        self.cache = {}
+
+    def masks(self, code):
+        reach = cov.TIME_REACH // code if code else 1 << 10
+        if reach not in self.cache:
+            near = self.distance <= reach
+            inside = ((self.separations <= reach) * BITS).sum(-1, dtype=np.uint8)
+            kept = np.zeros(self.rank.shape[:3], np.uint8)
+            for step in range(4):
+                keep = near[:, :, None, :] & ((kept[..., None] & ~inside[:, None, None, :]) == 0) & (self.rank == step)
+                kept |= (keep * BITS).sum(-1, dtype=np.uint8)
+            found = np.bincount((self.row * 16 + kept)[self.valid], minlength=16 * len(SETS))
+            self.cache[reach] = found.reshape(len(SETS), 16) > 0
+        return self.cache[reach]
+
+
+def masked_least(values, code, sets, masks, load):
     separations = np.abs(sets[:, :, None] - sets[:, None, :])
-    extent = separations.max(axis=(1, 2))
+    used = (masks[:, None] >> np.arange(4)) & 1
+    both = (used[:, :, None] & used[:, None, :]) | np.eye(4, dtype=int)
+    return np.linalg.eigvalsh(values[code * separations] * both + load * np.eye(4))[:, 0]
+
+
+def check_sweep(table, sweep):
+    """Every system that the model builds for random configurations is in the sweep."""
+    rng = np.random.default_rng(11)
+    lookup = {tuple(s): n for n, s in enumerate(SETS)}
+    for _ in range(2000):
+        code = int(rng.integers(256))
+        values = [int(v) for v in rng.integers(0, 32, 4)]
+        cfg = {"noise_floor": cov.MIN_LOAD, "trs_pos": values, "target_start": int(rng.integers(32))}
+        base = min(values)
+        order = sorted(range(4), key=lambda i: (values[i], i))
+        index = lookup[tuple(values[i] - base for i in order)]
+        for system in cov.build({"doppler_code": code, "delay_code": 0, "noise": 0}, cfg, table)["time_systems"]:
+            mask = sum(1 << rank for rank, i in enumerate(order) if system["used"][i])
+            if not sweep.masks(code)[index, mask]:
+                raise SystemExit(f"sweep misses used set {system['used']} of {cfg} at code {code}")
+
+
+def time(table):
     values = np.array([cov.time_entry(table, 1, p)[0] for p in range(256 * 32)]) / ONE
-    default = [i for i, s in enumerate(sets) if tuple(s) == (0, 4, 14, 18)][0]
-    results = {"default built": [], "default plain": [], "every built": [], "every plain": []}
-    for code in CODES:
-        tail = code * extent > cov.TIME_REACH
-        plain_load = cov.MIN_LOAD / Q15
-        built_load = np.where(tail, max(cov.MIN_LOAD, cov.TAIL_LOAD) / Q15, plain_load)
-        base = values[code * separations]
-        plain = np.linalg.eigvalsh(base + plain_load * np.eye(4))[:, 0]
-        built = np.linalg.eigvalsh(base + built_load[:, None, None] * np.eye(4))[:, 0]
-        results["default plain"].append((plain[default], code))
-        results["default built"].append((built[default], code))
-        results["every plain"].append((plain.min(), code))
-        results["every built"].append((built.min(), code))
-    print(f"  time, positions 4, 8, 18, 22, as built: {worst(results['default built'])}")
-    print(f"  time, positions 4, 8, 18, 22, without the tail load: {worst(results['default plain'])}")
-    print(f"  time, {len(sets)} sets of positions, as built: {worst(results['every built'])}")
-    print(f"  time, {len(sets)} sets of positions, without the tail load: {worst(results['every plain'])}")
+    load = cov.MIN_LOAD / Q15
 
-
-FALLBACK_SETS = [(4, 8, 18, 22), (18, 8, 22, 4), (0, 7, 14, 21), (0, 1, 2, 3), (3, 7, 11, 5), (0, 10, 20, 30),
-                 (4, 4, 18, 22)]
-
-
-def fallback_error(table, positions, start, load):
-    """Largest distance in Q2.13 LSB of any fallback target's taps from its nearest symbol alone."""
-    cfg = {"noise_floor": load, "trs_pos": list(positions), "target_start": start}
-    worst = (0, None)
-    targets = 0
+    # default positions in their own order, every target start
+    default = []
     for code in CODES:
         est = {"doppler_code": code, "delay_code": 0, "noise": 0}
-        past = [t for t in range(cov.TIME_TARGETS) if cov.target_past(est, cfg, t)]
-        if not past:
-            continue
-        built = cov.build(est, cfg, table)
-        taps, _ = chol.solve(built["time_matrix"], cov.TIME_SIZE, [built["time_rhs"][t] for t in past])
-        for target, weights in zip(past, taps):
-            targets += 1
-            nearest = cov.nearest_symbol(cfg, target)
-            for i, (re, im) in enumerate(weights):
-                error = max(abs(re - (8192 if i == nearest else 0)), abs(im))
-                if error > worst[0]:
-                    worst = (error, code)
-    return worst, targets
+        for start in range(32):
+            cfg = dict(CFG, target_start=start)
+            for system in cov.build(est, cfg, table)["time_systems"]:
+                default.append((least(matrix(system["matrix"], 4)), code))
+
+    # every sorted set, order, offset and target start
+    every = []
+    sweep = Sweep()
+    for code in CODES:
+        sets, masks = np.nonzero(sweep.masks(code))
+        every.append((masked_least(values, code, SETS[sets], masks, load).min(), code))
+    check_sweep(table, sweep)
+    print(f"  time, positions 4, 8, 18, 22, every system of target starts 0 to 31: {worst(default)}")
+    print(f"  time, {len(SETS)} sets of positions in any order, every system: {worst(every)}")
 
 
-def fallback(table):
-    for load in (cov.MIN_LOAD, 0x0040):
-        print(f"taps of targets past the table against their nearest symbol, load 0x{load:04x}, codes 0 to 255")
-        for positions in FALLBACK_SETS:
-            for start in (0, 28):
-                (error, code), targets = fallback_error(table, positions, start, load)
-                where = f" at code {code}" if code is not None else ""
-                print(f"  positions {', '.join(map(str, positions))}, start {start}: {targets} targets, "
-                      f"largest error {error} LSB{where}")
+def correlation(code, separation):
+    x = 2 * np.pi * DOPPLER_HZ_PER_CODE * code * separation * SYMBOL_SECONDS
+    return np.mean(np.cos(x * np.sin(ANGLES)))
+
+
+def time_filters(table):
+    positions = CFG["trs_pos"]
+    truth = {code: np.array([[correlation(code, p - q) for q in positions] for p in positions]) for code in CODES}
+    for noise in LOADS:
+        for start in (0, 28):
+            cfg = dict(CFG, target_start=start)
+            share = max(noise, cov.MIN_LOAD) / Q15
+            most = (0, None)
+            rounding = []
+            beyond = []
+            for code in CODES:
+                est = {"doppler_code": code, "delay_code": 0, "noise": noise}
+                systems = cov.build(est, cfg, table)["time_systems"]
+                most = max(most, (len(systems), code), key=lambda pair: pair[0])
+                covariance = truth[code] + share * np.eye(4)
+                for system in systems:
+                    a = matrix(system["matrix"], 4)
+                    taps, _ = chol.solve(system["matrix"], cov.TIME_SIZE, system["rhs"])
+                    for target, vector, entries in zip(system["targets"], taps, system["rhs"]):
+                        symbol = start + target
+                        weights = np.array([complex(re, im) / 8192 for re, im in vector])
+
+                        # solver against a floating-point solve, under the model's own correlation
+                        b = np.array([complex(re, im) / ONE for re, im in entries])
+                        if np.any(b):
+                            exact = np.linalg.solve(a, b)
+                            zero = cov.time_entry(table, code, 0)[0] / ONE
+                            model = zero - 2 * np.real(np.conj(weights) @ b) + np.real(np.conj(weights) @ a @ weights)
+                            best = zero - np.real(np.conj(exact) @ b)
+                            rounding.append((10 * np.log10(model / best), code, target))
+
+                        # against the nearest symbol alone, under the true correlation
+                        cross = np.array([correlation(code, symbol - p) for p in positions])
+                        error = 1 - 2 * np.real(weights @ cross) + np.real(np.conj(weights) @ covariance @ weights)
+                        nearest = min(range(4), key=lambda i: (abs(symbol - positions[i]), i))
+                        alone = 2 * (1 - cross[nearest]) + share
+                        beyond.append((10 * np.log10(error / alone), code, target))
+            excess = max(rounding)
+            over = max(beyond)
+            mean = np.mean([value for value, _, _ in rounding])
+            print(f"  load 0x{max(noise, cov.MIN_LOAD):04x}, start {start}: "
+                  f"at most {most[0]} systems (first at code {most[1]}), "
+                  f"excess over a floating-point solve {excess[0]:.5f} dB worst "
+                  f"(code {excess[1]}, target {excess[2]}), "
+                  f"{mean:.5f} dB mean over {len(rounding)} targets, over the nearest symbol alone "
+                  f"{over[0]:+.3f} dB worst (code {over[1]}, target {over[2]})")
 
 
 def filter_nmse(channel, built, transpose):
@@ -133,7 +215,8 @@ def main():
     print("least eigenvalue with the least load, standard table, codes 0 to 255")
     frequency(table)
     time(table)
-    fallback(table)
+    print("time filters at positions 4, 8, 18, 22, codes 0 to 255, noise share equal to the load")
+    time_filters(table)
 
     channel = Channel(19, doppler_hz=300, delay_seconds=300e-9, snr_db=20)
     built = cov.build({"doppler_code": 30, "delay_code": 30, "noise": 328}, CFG, table)
