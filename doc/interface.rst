@@ -236,9 +236,9 @@ time      ``n = p >> 3``,           ``T[n] + (((T[n+1] - T[n]) * f + 4) >>> 3)``
 ========= ========================= ==========================================
 
 with ``>>>`` an arithmetic shift, and ``n >= 127`` gives ``F[127]`` or
-``T[127]``. That constant is not a correlation, so a time target whose
-right-hand side would read it takes another right-hand side (below). A
-frequency value at a negative ``d`` is the complex conjugate of
+``T[127]``. That constant is not a correlation, so no time value past entry
+127 enters a design (below). A time value is inside the table when
+``D * |s| <= 1016``. A frequency value at a negative ``d`` is the complex conjugate of
 the one at ``|d|``, and a time value is real. Pilots are four subcarriers
 apart, so pilot lag ``k`` is a distance of ``4k``. The limit on ``S`` keeps
 every frequency matrix position inside the table, since the largest matrix
@@ -254,34 +254,32 @@ frequency matrix   ``A[i][j]``,          frequency value at ``d = 4(j - i)``,
 frequency phase    ``b[i]``              frequency value at
 ``p``                                    ``d = 16 + p - 4i``
 time matrix        ``A[i][j]``,          time value at
-                   ``i``, ``j`` = 0 to 3 ``s = TRS_POS[i] - TRS_POS[j]``, plus
-                                         ``λt`` on the diagonal
+of target ``t``    ``i``, ``j`` = 0 to 3 ``s = TRS_POS[i] - TRS_POS[j]`` when
+                                         ``i = j`` or both positions are used,
+                                         else 0, plus ``λ`` on the diagonal
 time target ``t``  ``b[i]``              time value at
-inside the table                         ``s = TARGET_START + t - TRS_POS[i]``
-time target ``t``  ``b[i]``              time matrix entry ``A[i][k]``, that
-past the table                           is the time value at
-                                         ``s = TRS_POS[i] - TRS_POS[k]``
-                                         plus ``λt`` when ``i = k``
+                                         ``s = TARGET_START + t - TRS_POS[i]``
+                                         when position ``i`` is used, else 0
 ================== ===================== =====================================
 
 ``A[i][j]`` is ``E[h_j conj(h_i)]`` and ``b[i]`` is ``E[h_target conj(h_i)]``,
 where ``h_i`` is the channel at pilot (or TRS symbol) ``i``, so the solution
 holds the weights of the Coefficient stream. The load is
-``λ = max(noise, NOISE_FLOOR, 0x0020)`` in Q1.15. The time matrix is past the
-table when ``D * (max(TRS_POS) - min(TRS_POS)) > 1016``, so that one of its
-positions passes entry 127. It then takes ``λt = max(λ, 0x1000)``, and
-``λt = λ`` otherwise. A diagonal entry has imaginary part 0. With the
-standard tables both matrices are then positive definite for every code and
-every ``TRS_POS`` (specification, Covariance builder).
+``λ = max(noise, NOISE_FLOOR, 0x0020)`` in Q1.15, and a diagonal entry has
+imaginary part 0.
 
-Time target ``t`` is past the table when the time matrix is, or when
-``D * |TARGET_START + t - TRS_POS[i]| > 1016`` for some ``i``. Its nearest TRS
-symbol ``k`` is the one with the smallest ``|TARGET_START + t - TRS_POS[k]|``,
-the lowest ``k`` on a tie. Its right-hand side is column ``k`` of the time
-matrix, so its taps are 1 at ``k`` and 0 elsewhere to within the solver's
-rounding (specification, Covariance builder, Conditioning), and the target
-takes that symbol's own estimate. Every other target reads the time table
-at its own separations.
+Each time target ``t`` uses the burst positions whose time values its filter
+can read inside the table. The positions are taken in order of their
+distance ``|TARGET_START + t - TRS_POS[i]|``, the lower ``i`` first on a tie,
+and position ``i`` is used when its separation from the target and from
+every position used before it are inside the table. The target's system is
+then the Wiener system of its used positions, and the other positions keep
+only their diagonal, so their taps are exactly 0. A target that uses every
+position solves the full time matrix, which is the case whenever every
+separation of the targets and positions is inside the table. A target that
+uses none has taps of 0. With the standard tables every system is positive
+definite for every code and every ``TRS_POS`` (specification, Covariance
+builder).
 
 The table is valid after a table load with address 0 and length 256 ends
 without error. A table load that is dropped, or cut by a reset of either

@@ -779,12 +779,14 @@ survives every check above; a copy with a slower reader and no wait is caught.
 Repair tests
 ------------
 
-Each repaired defect has one test in ``tests/repairs``, and
-``tests/repairs/run.sh`` runs them all (a CI step, about 5 s in the
+Each repaired defect has a test in ``tests/repairs``, and
+``tests/repairs/run.sh`` runs them all (a CI step, about 20 s in the
 four-state simulator). ``RTL_DIR`` and ``MODEL_DIR`` point the script at other
-copies of ``rtl`` and ``model``. Every test was seen to fail on an export of
-both at commit 9faa628 (``git archive 9faa628 rtl model``), whose RTL and model
-are those before the repairs, and to pass on the repaired ones. The cases in
+copies of ``rtl`` and ``model``. The first four tests were seen to fail on an
+export of both at commit 9faa628 (``git archive 9faa628 rtl model``), whose RTL
+and model are those before release 1.6's repairs, and the last two on an
+export at commit 7f93187, release 1.6, before the covariance builder used the
+positions inside the table. All pass on the repaired ones. The cases in
 ``tests/cases/repairs`` are written by ``tests/repairs/gen_cases.py`` with the
 reference model, and a first check fails when the committed files differ from
 what the model writes now. The top-level runs use the locked bench's
@@ -820,21 +822,45 @@ what the model writes now. The top-level runs use the locked bench's
        model's coefficient output) give an NMSE no worse than the nearest TRS
        symbol's own estimate plus 0.1 dB. The NMSE is taken against the
        Jakes correlation J0(2π fD τ) of the case's channel and the noise of
-       its 25 dB SNR. A target past the table takes taps that select its
-       nearest symbol only to within the solver's Q2.13 rounding, which costs
-       up to 0.002 dB here, and the allowance covers that.
+       its 25 dB SNR. The allowance covers the solver's Q2.13 rounding and
+       the 10 Hz steps of the code. The largest excess is now -0.77 dB
+       (``time_targets``) and -5.84 dB (``time_boundary``).
      - ``time_targets: design 0 (Doppler code 52), target 0 (OFDM symbol
        0): NMSE -2.30 dB, nearest TRS symbol 0 alone -9.64 dB``. The largest
        excess is 13.5 dB.
    * - ``time_filter_ports``
      - The RTL's coefficient sets equal the model's in the two time cases.
        NUM_RB 24, ALPHA 64, 25 dB SNR. Sixteen bursts at 515 Hz and 200 ns,
-       eight with TARGET_START 0 (codes 52 to 56, targets 0 to 3 past the
-       table) and eight with 28 (every target past). Then, from reset, six
-       bursts at 290 Hz and 150 ns with TARGET_START 28 (codes 30 and 32, only
-       the last targets past).
+       eight with TARGET_START 0 (codes 52 to 56, where targets 0 to 3 cannot
+       use position 3) and eight with 28 (where no target uses all four).
+       Then, from reset, six bursts at 290 Hz and 150 ns with TARGET_START 28
+       (codes 30 and 32, where only the last targets drop a position).
      - ``coefficient set 0 word 20 is de6a000060670000, expected
-       000300001ffe0000``
+       000300001ffe0000`` (before release 1.6)
+   * - ``time_filter_interpolation``
+     - Time filters interpolate where the table allows. Five channels from
+       reset, eight bursts each at NUM_RB 24, ALPHA 64 and 25 dB SNR: 627 Hz
+       at TARGET_START 0 (codes 60 to 66, the time matrix past the table),
+       898 Hz at 7 (codes 84 to 92), 550 Hz at 0 (codes 54 and 56, targets 0
+       to 3 past by their right-hand sides), and 460 and 420 Hz at 28 (codes
+       40 to 48). For every target the NMSE must be no worse than the
+       nearest symbol alone and than no estimate (0 dB), plus 0.1 dB, and
+       within 3 dB of the best floating-point Wiener filter over the subsets
+       of positions whose separations lie inside the table (computed
+       independently of the model's rule). Where that reference gains 6 dB or
+       more on the nearest symbols over the 14 targets, the design must gain
+       3 dB. The RTL's coefficient sets must equal the model's.
+     - On release 1.6 every design misses a bar (``interpolation_627hz:
+       design 0 (code 64, TARGET_START 0): FAIL, mean NMSE -11.78 dB, nearest
+       symbols -11.78 dB, reference -22.20 dB``), and no bench run matches.
+       Now the means are -21.9, -17.4, -22.8, -6.6 and -8.2 dB, within
+       1.65 dB of the reference for every target.
+   * - ``time_systems_latency``
+     - A design that writes the most time matrices, 8 (TRS_POS 4, 5, 6, 7
+       at code 255, CLASS_SEP 1, 2, 3, 3), runs as the bench's workload run:
+       three bursts of 273 RBs, whose filter latency the bench holds under
+       the specification's 4,000 cycles. It measures 3,310 cycles.
+     - The coefficient sets differ on release 1.6.
 
 The first check passes on the earlier copy, since it reads the checkout's own
 model. The repaired files were also put one at a time into the earlier RTL.
@@ -846,6 +872,14 @@ codes of 68 to 230, so every time target is past the table, and the test
 passes only with the covariance builder's repair as well.
 
 Weak points of these tests:
+
+* The used positions are taken nearest first, not as the best subset. At
+  627 Hz and code 62, target 10 uses positions 4, 8 and 18 (-23.3 dB), where
+  8, 18 and 22 would give -25.0 dB. The 3 dB bar allows that.
+* At 460 Hz and codes 46 and 48 the reference gains only 4.8 to 5.6 dB on
+  the nearest symbols, so the 3 dB gain bar is not applied to six designs.
+* The latency case holds one configuration of eight time matrices at one
+  code. Latency is measured there, not proved for every configuration.
 
 * The four-state simulator shows the defect after reset as a stopped design,
   not as the arbitrary codes that the hardware would give. No two-state run

@@ -74,25 +74,37 @@ Block               Entry                       Value
 frequency matrix    ``(i, j)``, ``9 >= i >= j``  frequency at ``d = 4(j - i)``
 frequency RHS ``p`` ``i``, 0 to 9               frequency at ``d = 16 + p - 4i``
 time matrix         ``(i, j)``, ``3 >= i >= j``  time at ``s = TRS_POS[i] - TRS_POS[j]``
+                                                when ``i = j`` or both positions
+                                                are used, else 0
 time RHS ``t``      ``i``, 0 to 3               time at
                                                 ``s = TARGET_START + t - TRS_POS[i]``
-time RHS ``t`` past ``i``, 0 to 3               time at
-the table                                       ``s = TRS_POS[i] - TRS_POS[k]``
+                                                when position ``i`` is used,
+                                                else 0
 =================== =========================== ================================
 
 A diagonal entry of either matrix has a load added to its real part, and its
 imaginary part is written as 0, since a Hermitian matrix has a real diagonal.
-The frequency matrix takes ``λ``. The time matrix takes ``max(λ, TAIL_LOAD)``,
-with ``TAIL_LOAD = 0x1000``, when ``D * (max(TRS_POS) - min(TRS_POS)) > 1016``,
-which is when one of its positions passes entry 127, and ``λ`` otherwise. The
-largest diagonal value is ``(32767 + 65535) << 5``, within the 23-bit part.
+Both matrices take ``λ``. The largest diagonal value is
+``(32767 + 65535) << 5``, within the 23-bit part.
 
-A time target is past the table when the time matrix is, or when
-``D * |TARGET_START + t - TRS_POS[i]| > 1016`` for some ``i``, and ``k`` is its
-nearest burst position (the smallest ``|TARGET_START + t - TRS_POS[k]|``, the
-lowest ``k`` on a tie). Its entry ``k`` takes the time matrix's load, so the
-vector equals column ``k`` of the time matrix. Every other time right-hand
-side is read at the target's own separations.
+A time value at ``s`` is inside the table when ``D * |s| <= 1016``. Each time
+target uses the burst positions that it can read inside the table. They are
+taken in order of ``|TARGET_START + t - TRS_POS[i]|``, the lower ``i`` first on
+a tie, and position ``i`` is used when its separation from the target and from
+every position used before it are inside the table. Entries between a
+position that is not used and any other are written as 0, so the target's
+taps are the Wiener filter of its used positions and exactly 0 at the others,
+and no value past entry 127 enters a design. A target that uses no position
+has a right-hand side of 0, so its taps are 0.
+
+The time matrix therefore depends on the target. The builder writes a time
+matrix before target 0 and before every later target whose used positions
+differ from those of the matrix in the solver, unless it uses none. A design
+whose separations all lie inside the table uses every position for every
+target and writes one time matrix, as before. Over every set of positions,
+``TARGET_START`` and code, a design writes at most 8 time matrices (a count
+with the model's rule). Positions 5, 6, 7, 8 at ``TARGET_START`` 0 reach it
+with a code of 204 or more, and 4, 5, 6, 7 with a code of 255.
 
 The frequency matrix holds ``E[h_j conj(h_i)]`` at ``(i, j)``, which is the
 conjugate of the table value at ``4(i - j)``. With the right-hand side
@@ -120,97 +132,103 @@ load of -0.064 for the frequency matrix (``S = 3``) and -0.025 for the time
 matrix (``D = 80``), far below the load, so pivots clamped and taps saturated.
 
 Interpolation alone leaves one cause, the constant value past entry 127. A
-frequency matrix with ``S`` of 57 or more, or a time matrix with
-``D * (max(TRS_POS) - min(TRS_POS)) > 1016``, reads ``F[127]`` or ``T[127]`` at
-its longest lags, and a constant tail is not a correlation. The spread
-estimator produces every code from 0 to 255 (at ``L = 8`` it gives 255 for a
-delay spread above about 630 ns, Spread estimator, Limits), so both cases
-occur. The two matrices are treated differently because the costs differ:
+frequency matrix with ``S`` of 57 or more reads ``F[127]`` at its longest
+lags, a time value with ``D * |s| > 1016`` reads ``T[127]``, and a constant
+tail is not a correlation. The spread estimator produces every code from 0
+to 255 (at ``L = 8`` it gives 255 for a delay spread above about 630 ns,
+Spread estimator, Limits), so both cases occur. The two tables are treated
+differently because the costs differ:
 
 * The delay code is limited to 56 for the design, so every frequency index
   stays inside the table. A channel above 560 ns is then designed as one of
   560 ns. A load that hides the tail instead would have to be 0.25, which
   flattens every such design.
-* The Doppler code is kept. A limit that keeps the time matrix inside the
-  table would depend on the positions and would be 56 at the default ones
-  (560 Hz), a fifth of the range of the code. The load is raised to
-  ``TAIL_LOAD`` (0.125) instead, which covers the worst tail, -0.106.
+* The Doppler code is kept. A limit that keeps every time value inside the
+  table would depend on the positions and on ``TARGET_START``, and would be
+  46 at the default ones (460 Hz, since target 0 lies 22 symbols from
+  position 3), a fifth of the range of the code. Each time target uses the
+  positions that it reads inside the table instead (Entries). The table
+  reaches ``1016 / D`` symbols, 10 or more up to a code of 101.
 
 The spread estimator's bisection keeps its plain index ``n = min(127, (code *
 lag) >> 2)`` or ``n = min(127, (code * CLASS_SEP[0]) >> 3)``, since it needs only
 a key that is monotone in the code.
 
-The least eigenvalue of each matrix, with the least load ``MIN_LOAD``
-(0.00098) and the standard table, over every code from 0 to 255:
+A time matrix is the matrix of its used positions, whose values all lie
+inside the table, with the diagonal entries of the other positions, so it is
+positive semidefinite before the load like the full matrix of a design inside
+the table. The least eigenvalue of each matrix, with the least load
+``MIN_LOAD`` (0.00098) and the standard table, over every code from 0 to 255:
 
-================================================= ==========================
-Matrix                                            Least eigenvalue
-================================================= ==========================
-frequency, as built                               +0.00089 at ``S = 6``
-frequency, ``S`` not limited                      -0.249 at ``S = 255``,
-                                                  first at or below 0 at
-                                                  ``S = 66``
-time, positions 4, 8, 18, 22, as built            +0.00093 at ``D = 20``
-time, positions 4, 8, 18, 22, no ``TAIL_LOAD``    -0.099 at ``D = 72``
-time, all 5,984 sets of positions, as built       +0.00090 at ``D = 18``
-time, all 5,984 sets of positions, no             -0.106 at ``D = 127``
-``TAIL_LOAD``
-================================================= ==========================
+=================================================== ==========================
+Matrix                                              Least eigenvalue
+=================================================== ==========================
+frequency, as built                                 +0.00089 at ``S = 6``
+frequency, ``S`` not limited                        -0.249 at ``S = 255``,
+                                                    first at or below 0 at
+                                                    ``S = 66``
+time, positions 4, 8, 18, 22, every system of       +0.00093 at ``D = 20``
+``TARGET_START`` 0 to 31
+time, all 5,984 sets of positions in any order,     +0.00090 at ``D = 18``
+every system
+=================================================== ==========================
 
 Both matrices are therefore positive definite for every code and
 configuration. A larger load only raises these figures. The least
 eigenvalue lies about 0.0001 below the load because of the Q1.15 rounding of
 the table and of the interpolation, so a pivot can still fall just below the
 clamp level and be clamped by the solver, which then changes it by about
-0.0001 at most, apart from the solver's own rounding. The sets of positions are every sorted set with the first at 0, which
-covers every configuration because the matrix depends only on the
-separations, up to order.
+0.0001 at most, apart from the solver's own rounding. The sets of positions
+are every sorted set with the first at 0, taken in every order and at every
+offset and target symbol, which covers every configuration because the
+matrices depend only on the separations. A sweep of all of them by a faster
+copy of the rule gives the model's systems in 2,000 random configurations,
+and the script stops if it does not.
 
-The right-hand side of a time target needs the same care, because it reads
-the table at separations of up to 44 symbols, far beyond the matrix's own
-spread. A target that reads ``T[127]`` there gets a right-hand side that no
-correlation has, and its solution is not a Wiener filter. At code 56 and the
-default positions the matrix stays inside the table, but target 0 lies 22
-symbols from position 3 and would read ``T[127]`` there, and a solve with
-that vector saturates taps at -4 and +4. The standard time table ends before
-the first zero of ``J0``, so no table that the estimator can search
-describes the correlation there either. Such a target therefore takes column ``k`` of the time matrix as its
-right-hand side (Entries). The exact solution is then 1 at ``k`` and 0
-elsewhere, whatever the matrix, and the target takes the estimate of its
-nearest TRS symbol. The rule changes no design whose reads all stay inside
-the table, and it leaves the time matrix and its load as they were, so the
-least eigenvalues above still hold.
+The right-hand side of a time target reads the table at separations of up to
+44 symbols, far beyond the matrix's own spread. The standard time table ends
+before the first zero of ``J0``, so no table that the estimator can search
+describes the correlation past entry 127, and a target that read ``T[127]``
+there would get a right-hand side that no correlation has. A target that
+uses only positions inside the table solves the Wiener system of those
+positions. With a table that holds the channel's correlation, its error is
+then no larger than that of its nearest position's estimate alone, which is
+one of the filters it chooses among, since the nearest position is the first
+taken and is used whenever it is inside the table. A target whose nearest
+position is past the table uses none and gets taps of 0, the estimate of no
+filter. The time filters at positions 4, 8, 18, 22 over every code from 0 to
+255, against the ``J0`` correlation of the code with a noise share equal to
+the load:
 
-The solver's rounding moves those taps a little from the identity. The
-largest distance of any tap of a target past the table from 8192 (at ``k``)
-or 0, real and imaginary parts, in LSB of Q2.13, over every code from 0 to
-255 with the standard table and ``TARGET_START`` of 0 and 28:
+========== ================== ========== ====================== =====================
+Load       ``TARGET_START``   Systems,   Worst excess over a    Worst excess over the
+                              at most    floating-point solve   nearest symbol alone
+========== ================== ========== ====================== =====================
+0x0020     0                  3          0.0006 dB              -0.004 dB
+0x0020     28                 3          0.203 dB (``D = 35``,  -0.936 dB
+                                         target 9)
+0x0148     0                  3          0.00004 dB             -0.043 dB
+0x0148     28                 3          0.00003 dB             -1.016 dB
+========== ================== ========== ====================== =====================
 
-====================== ============ ==================== ====================
-Positions              Load         ``TARGET_START`` 0   ``TARGET_START`` 28
-====================== ============ ==================== ====================
-4, 8, 18, 22           ``MIN_LOAD`` 14 (``D = 49``)      0
-18, 8, 22, 4           ``MIN_LOAD`` 1 (``D = 67``)       2 (``D = 49``)
-0, 7, 14, 21           ``MIN_LOAD`` 0                    0
-0, 1, 2, 3             ``MIN_LOAD`` 0                    0
-3, 7, 11, 5            ``MIN_LOAD`` 18 (``D = 107``)     5 (``D = 57``)
-0, 10, 20, 30          ``MIN_LOAD`` 0                    0
-4, 4, 18, 22           ``MIN_LOAD`` 28 (``D = 47``)      0
-4, 8, 18, 22           0x0040       4 (``D = 47``)       0
-3, 7, 11, 5            0x0040       5 (``D = 93``)       3 (``D = 63``)
-4, 4, 18, 22           0x0040       6 (``D = 47``)       0
-====================== ============ ==================== ====================
+The 0.203 dB is a tap that the solver saturates: at the least load, code 35
+and ``TARGET_START`` 28, target 9's floating-point tap is +4.80 and the
+solver's Q2.13 limit is +3.9999. Taps saturate more when the positions lie
+close together and the targets far from them. At positions 0, 1, 2, 3,
+``TARGET_START`` 28, the least load and code 14, where every separation is
+inside the table and the rule uses every position as before, the
+floating-point taps reach -6.8 and +7.2, and the design's NMSE is +12 dB,
+11.8 dB worse than the nearest symbol alone. The taps' range, not the table,
+limits that design, and no test holds it.
 
-The other sets give 0 or 1 LSB with a load of 0x0040. A target past the table
-therefore takes its nearest symbol's estimate to within 28 LSB (0.0034) in
-every configuration of these runs, and to within 14 LSB at the default
-positions. The largest errors come where the matrix is inside the table and
-nearly singular at the least load, which magnifies the solver's rounding.
-The runs cover these sets of positions only, not all 5,984.
+The nearest-first order is not the best choice of positions for every
+target. At 627 Hz, code 62, target 10 uses positions 4, 8 and 18 (-23.3 dB),
+where 8, 18 and 22 would give -25.0 dB (Verification).
 
-The figures of this section are printed by ``tests/unit/spread/conditioning.py``
-from the covariance and solver models and the standard table, in the run made
-for this revision.
+The figures of this section are printed by
+``tests/unit/spread/conditioning.py`` from the covariance and solver models
+and the standard table (about five minutes on 4 cores), in the run made for
+this revision.
 
 Order
 -----
@@ -224,12 +242,14 @@ frequency matrix, 55 entries, row by row   ``chol_idle``
 frequency RHS ``p`` = 0 to 3 into vector   ``rhs_free[p mod 2]``
 ``p mod 2``, entries 0 to 9, then
 ``rhs_go`` with ``rhs_go_tap = 10p``
-time matrix, 10 entries row by row, then   ``chol_idle``
+search of target ``t`` = 0 to 13, three    last launch of the previous block
+cycles
+time matrix of target ``t``'s used         ``chol_idle``, search done, when
+positions, 10 entries row by row, then     target ``t`` needs a time matrix
 ``mat_go`` with ``mat_size`` 1
-search of target ``t``, six cycles         last launch of the previous block
-time RHS ``t`` = 0 to 13 into vector       ``rhs_free[t mod 2]``, search done
-``t mod 2``, entries 0 to 3, then
-``rhs_go`` with ``rhs_go_tap = 40 + 4t``
+time RHS ``t`` into vector ``t mod 2``,    ``rhs_free[t mod 2]``, search done
+entries 0 to 3, then ``rhs_go`` with
+``rhs_go_tap = 40 + 4t``
 ``done``                                   ``chol_idle``
 ========================================== =======================================
 
@@ -242,13 +262,22 @@ to convert. ``mat_go`` and ``rhs_go`` follow in the cycle after the block's
 last write. A vector's free bit is tested before its first request, and it
 stays high until the first write because only the builder writes the vector.
 
-The search before each time right-hand side takes one burst position a
-cycle. It forms ``TARGET_START + t - TRS_POS[i]``, then its magnitude, then
-tests ``D`` times the magnitude against 1016 and keeps the smallest magnitude
-and its position. The first position found wins a tie because a later one
-replaces it only when it is strictly nearer. The result sets the anchor of
-the vector's distances, ``TARGET_START + t`` or ``TRS_POS[k]``, in the cycle
-before the first request.
+The reach of the time table, ``R = floor(1016 / D)`` limited to 63, is
+found once a design by a bisection over its six bits in the six cycles after
+``start``, each step one product of ``D`` and a trial value against 1016. A
+separation ``s`` is inside the table exactly when ``s <= R``, and every
+separation of a design is 44 or less, so the limit changes no test. The six
+pairs of burst positions are compared with ``R`` from then on.
+
+The search before each time right-hand side treats the four burst positions
+at once. Its first cycle compares the magnitudes of ``TARGET_START + t -
+TRS_POS[i]`` with ``R`` and ranks the positions by magnitude, a position
+ahead of every later one of the same magnitude. The second takes the
+positions in rank order and marks one used when it is inside the table from
+the target and from every position marked before it. The third compares the
+used positions with those of the time matrix in the solver. Entries of a
+position that is not used, other than its diagonal, pass through the read
+pipeline with a flag that writes them as 0.
 
 The builder never samples ``chol_idle`` in the two cycles after a ``mat_go`` or
 ``rhs_go``. The solver must drop ``chol_idle`` by the second cycle after a
@@ -260,35 +289,35 @@ Timing
 
 In a copy of the unit testbench whose solver model finishes every job at
 once, the builder takes 120 cycles from ``start`` to the frequency
-``mat_go``, 32 cycles for each frequency right-hand side and for the time
-matrix, 23 for each time right-hand side, and 606 cycles to ``done``. The
-search of a time target takes six cycles, three of which overlap the wait
-after a launch, so it adds 3 cycles to each time right-hand side and 42 to
-``done``. Right-hand sides are written while the solver factors or solves, so the builder adds to the design's latency only
-where the solver waits for it: before the first factorization (56 cycles
-more than before), before the time matrix (11 more), and wherever the solver
-finishes a vector in fewer cycles than the builder takes to write the next
-one, which the solver's measured pace of about 32 cycles a 4-entry vector
-does not reach (Cholesky solver, Cycle counts). A block's reads do not start
-until the previous block's last entry has been written and launched, which
-costs 12 cycles a block and is the first thing to overlap if that last case
-arises. The workload run of the top-level bench measures 2,404 ``clk_core``
-cycles of filter latency, against the specification's 4,000, with or without
-the search.
+``mat_go``, 32 cycles for each frequency right-hand side and for each time
+matrix, 23 for each time right-hand side, and 564 cycles to ``done`` with one
+time matrix, 32 more for each further one (788 with eight). The search of a
+time target takes three cycles, which overlap the wait after a launch.
+Right-hand sides are written while the solver factors or solves, so the
+builder adds to the design's latency only where the solver waits for it:
+before the first factorization, before each time matrix, and wherever the
+solver finishes a vector in fewer cycles than the builder takes to write the
+next one, which the solver's measured pace of about 32 cycles a 4-entry vector
+does not reach (Cholesky solver, Cycle counts). A time matrix after the
+first waits for the solver to finish the vectors before it, and the next
+vector for its factorization (78 cycles), so each costs the design about 130
+cycles. The workload run of the top-level bench measures 2,404 ``clk_core``
+cycles of filter latency with one time matrix, against the specification's
+4,000, and the repair test's workload run with eight measures 3,310 cycles.
 
 Each cycle holds one adder or one multiply-add. The deepest are the
 interpolation (two 16 by 5 bit products and the rounding constant summed
 into 22 bits), the table address (an 8 by 6 bit product, a shift and a
 limit), the conversion (sign extension and an 18-bit negation or addition of
-the load), the spread of the positions (the largest and smallest of four
-5-bit positions and their difference) and the search's reach test (an 8 by
-6 bit product and a 14-bit comparison). The spread of the positions and the
-test of ``D`` against it run on registers without an enable. They settle
-within three cycles of the inputs, which hold still from ``start``, and are
-first used by the time matrix more than 200 cycles later. The search's
-registers have no reset apart from their two valid bits. Every search loads
-them before the first request of its vector, and only the time right-hand
-sides read them.
+the load), the reach's bisection step (an 8 by 6 bit product and a 14-bit
+comparison), and the search's first cycle (four 7-bit differences, their
+magnitudes, and the comparisons of the four with ``R`` and with each other
+into 2-bit ranks). The pair tests run on registers without an enable. They
+settle within a cycle of the reach, which ends six cycles after ``start``,
+while the inputs hold still, and the first search reads them more than 200
+cycles later. The reach, the ranks and the used positions have no reset.
+The bisection and every search load them before they are read, and only the
+time blocks read them.
 
 A trial synthesis of the unit alone at the slow corner, with RVT and LVT
 cells, a 1,111 ps clock, 35 ps of uncertainty and 100 ps at every port, met
@@ -297,70 +326,83 @@ them registers, and 245 um2. The same run on the unit before interpolation
 gives 1,012 cells, 177 registers and 132 um2. The tool trades spare time for
 area, so its longest paths are near the period in both runs; its estimate
 for a build for speed leaves about 340 ps to spare. That run was made outside
-the flow and its script is not kept. It predates the search of the time
-targets, which adds 35 registers, a 7-bit adder, a magnitude, an 8 by 6 bit
-product and two comparisons, and it has not been repeated since.
+the flow and its script is not kept. It predates the used positions and has
+not been repeated. In A0's synthesized netlist the builder with the used
+positions (commit 63cf865) takes NN um2 against NN um2 at release 1.6.
 
 Verification
 ------------
 
 The model follows these definitions bit for bit. The cov bench and the
 vector check are described with the spread estimator's (Spread estimator,
-Verification). The bench runs 58 cases. Five cover interpolation: codes of 56 (the last inside both tables at the default
-positions) and 57, a time matrix with positions at entries 126 and 127, a
-time matrix that reaches exactly entry 127 (``D = 127`` with a spread of 8
-symbols), and a noise share above ``TAIL_LOAD`` with the time matrix past
-its table. Six cover the time targets past the table:
+Verification). The bench runs 80 cases, and checks every time matrix against
+the model's matrix of its system, the target before which each is launched
+and the number of launches. Five cover interpolation: codes of 56 (the last
+inside both tables at the default positions) and 57, a time matrix with
+positions at entries 126 and 127, positions 8 apart at code 127 (exactly
+1016), and a large noise share at code 200. These cover the used positions:
 
-* code 56 at the default positions and ``TARGET_START`` 0, where targets 0
-  to 3 pass the table by their right-hand sides alone
-* code 30 at ``TARGET_START`` 28, where targets 10 to 13 do
-* positions 18, 8, 22, 4 at code 100, with ties between positions 0 and 1
-  (target 13) and 1 and 3 (target 6)
-* code 150 with the time matrix past the table
-* code 127 with positions 10, 12, 14, 16 at ``TARGET_START`` 8, where
-  targets 0 and 10 reach exactly 1016 and are inside the table
-* code 113 with the same positions at ``TARGET_START`` 7, where target 0
-  reaches 1017 and is past it
+* positions dropped by the first targets (code 56, ``TARGET_START`` 0) and by
+  the last (code 30, ``TARGET_START`` 28)
+* two, three and three systems at codes 62 and 92 (``TARGET_START`` 7) and 46
+  (``TARGET_START`` 28)
+* targets that use no position after a system, at target 0 and between
+  systems, and a design whose every target uses none
+* a position inside the target's reach dropped because it is too far from
+  a nearer used one, and a tie that drops the later position
+* tied distances (positions 18, 8, 22, 4) and repeated positions (4, 4, 18, 22)
+* a target and a pair of positions at exactly 1016 (inside) and at 1017
+  (outside)
+* eight systems, the most of any design, at positions 4, 5, 6, 7 (code 255)
+  and 5, 7, 9, 6 (code 254)
+* eight random designs at codes of 60 to 255 with close positions, besides
+  the eight at random codes
 
-``tests/unit/spread/run.sh`` passes with them, and it also checks that C0's
-cov bench fails on a copy that takes the later of two tied positions.
+Each broken copy of the unit below was seen to fail C0's cov bench with an
+error of its own (``tests/unit/spread/run.sh`` runs them):
 
-Each broken copy of the unit below was seen to fail the cov bench with an
-entry mismatch:
+=============================================================== ================================
+Broken copy                                                     First error
+=============================================================== ================================
+third read stage's gate opened by its own valid, a cycle late   frequency matrix (0, 0)
+later of two tied positions ranked first                        time matrix 2 launched before
+                                                                target 11, expected 12
+pair test ``<=`` changed to ``<``                               time RHS 1, entry 2
+target test ``<=`` changed to ``<``                             time RHS 1, entry 2
+pair test passing 1017                                          time matrix 2 (1, 0)
+target test passing 1017                                        time matrix 1 (3, 0)
+position used without the test against those used before it    time matrix 2 (1, 0)
+pair (3, 0) tested in place of (3, 1)                           time matrix 1 (3, 1)
+rank not reloaded for a new target                              time RHS 12, entry 0
+entries of unused positions written with their table values     time matrix 1 (3, 0)
+time matrix entries zeroed by their row alone                   time matrix 2 (1, 0)
+a target that uses no position launching a matrix               a launch the model does not have
+a matrix launched for every target                              a launch the model does not have
+the previous design's matrix taken for target 0                 one launch where 2 are expected
+new matrix decided a search cycle early                         time matrix 2 launched before
+                                                                target 3, expected 2
+=============================================================== ================================
 
-=============================================================== =========================
-Broken copy                                                     First mismatch
-=============================================================== =========================
-rounding constant 8 changed to 0                                frequency matrix (1, 0)
-second request reads entry ``n`` again                          frequency matrix (1, 0)
-``TAIL_LOAD`` never applied                                     time matrix (0, 0)
-delay code not limited                                          frequency matrix (1, 0)
-time fraction taken as ``f`` instead of ``2f``                   time matrix (2, 0)
-tail test ``>`` changed to ``>=``                               time matrix (0, 0)
-smallest position never updated                                 time matrix (0, 0)
-``16 - f`` taken from the previous stage's fraction             frequency matrix (0, 0)
-``16 - f`` changed to ``15 - f``                                frequency matrix (0, 0)
-time right-hand sides always read at the target's separations   time RHS 0, entry 0
-reach test of the right-hand sides left out                     time RHS 0, entry 0
-matrix past the table left out of the target's test             time RHS 10, entry 0
-reach test ``>`` changed to ``>=``                              time RHS 1, entry 0
-later position taken on a tie                                   time RHS 6, entry 0
-nearest position never replaced after position 0                time RHS 7, entry 0
-load left out of entry ``k``                                    time RHS 0, entry 0
-search stops after three positions                              time RHS 0, entry 0
-=============================================================== =========================
+One broken copy passes and cannot fail: the diagonal bit of a position's own
+pair row set to 0, since a position's own used bit is still 0 when it is
+tested. The broken copies of the earlier builder (the interpolation, the
+delay limit and the read order, table in this section's previous revision)
+were not run again. The cov bench ran in Verilator for this revision, not in
+the four-state simulator.
 
-The tail test first survived, and the case that reaches exactly entry 127
-was added for it. Two broken copies pass and cannot fail, because they
-compute the same values: the low word also loaded on the second request
-(the interpolation reads it in that same cycle, before the load), and the
-index limit taken at 128 instead of 127 (entry 127 is then read twice and
-the fraction multiplies a difference of 0). The cov bench was also run once
-in the four-state simulator, from unknown register values, and passed all
-58 cases. No formal proof covers the unit.
+``tests/unit/ranges/run.sh`` proves that the builder launches a matrix only
+while the solver is idle (Range proofs). ``tests/unit/spread/time_systems.sh``
+counts the time matrices of every design: a C copy of the rule, which first
+gives the model's count in 20,000 random designs, over every set of positions
+and ``TARGET_START`` for each reach of 3 to 44 symbols (``1016 / D`` for
+``D`` of 23 to 255, a smaller code reaching every separation). Of 1,409,286,144
+designs, 5,568 write 8 time matrices and none more. It is not part of CI.
 
-The top-level bench passed every one of its 12 runs on A0's RTL with the
-regenerated cases, in the four-state simulator. Of the cases' expected files
-only the coefficients of ``holds`` change with the search, and every other
-case regenerates byte for byte.
+The top-level bench passed every one of its 12 runs on A0's and C0's RTL with
+the regenerated cases. Of the cases' expected files only the coefficients of
+``holds`` change with the rule, and every other case regenerates byte for
+byte. The repair tests (Verification plan, repair tests) run the mended
+rule's cases at the ports: five channels of 420 to 898 Hz whose designs use
+fewer than four positions, judged against a floating-point Wiener filter of
+the positions inside the table, and the workload run of a design with eight
+time matrices, which measures 3,310 cycles of filter latency.

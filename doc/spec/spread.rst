@@ -281,10 +281,12 @@ spread bench                     43 cases: all-zero history with ``POWER_MIN`` 0
                                  phases near a half turn, a class-0 separation of 0,
                                  random and extreme tables, random history words and
                                  random channels, run back to back
-cov bench                        58 cases: the estimates of the spread cases, codes 0 and
+cov bench                        80 cases: the estimates of the spread cases, codes 0 and
                                  255, the largest floor, unsorted positions, random codes
-                                 and the time targets past the table, against a solver model with random factorization
-                                 and solve times and ``chol_idle`` one or two cycles late
+                                 and the time targets' used positions (Covariance builder,
+                                 Verification), against a solver model with random
+                                 factorization and solve times and ``chol_idle`` one or
+                                 two cycles late
 tracking check                   the model's estimates on expected correlations of 2,400
                                  channels
 C0 benches                       both benches on C0's RTL (``TRS_C0``) with test_enable
@@ -301,7 +303,9 @@ bench compares every matrix and right-hand-side entry, and fails on a matrix
 write while the solver is busy or above the diagonal, a ``mat_go`` after the
 wrong number of entries or with the wrong size, a write into a launched
 vector, an ``rhs_go`` for a vector that was not written or with a tap out of
-order, and a ``done`` before all 18 launches and an idle solver. Both fail
+order, a time matrix launched before another target than the model's or
+more or fewer time matrices than the model's, and a ``done`` before all
+launches and an idle solver. Both fail
 when ``done`` does not come within their time-out.
 
 The tracking check builds the history of channels with a Jakes time
