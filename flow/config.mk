@@ -62,7 +62,7 @@ export MACRO_CLOCK_TAP_LIMIT = 2
 # -6 to 43 ps on the final layout, and run d06's leads grew by about 5 ps from the clock tree stage
 # to the final layout, so the window's top stays 13 ps under the budget. D0's run d06, the grade's
 # g05 and A0's r17, built without it, led by up to 48.0, 60.4 and 44.3 ps
-MACRO_CLOCK_LEAD_WINDOW = 5 30
+export MACRO_CLOCK_LEAD_WINDOW = 5 30
 
 # how far from its pin (um) an SRAM clock source may move to another tap net, and the cells that it
 # may take, the placed one first (a direct buffer per pin; a feed buffer before an SRAM's own clock
