@@ -327,8 +327,10 @@ gives 1,012 cells, 177 registers and 132 um2. The tool trades spare time for
 area, so its longest paths are near the period in both runs; its estimate
 for a build for speed leaves about 340 ps to spare. That run was made outside
 the flow and its script is not kept. It predates the used positions and has
-not been repeated. In A0's synthesized netlist the builder with the used
-positions (commit 63cf865) takes NN um2 against NN um2 at release 1.6.
+not been repeated. A first version of the used positions, with a product for
+each of the four target tests and the six pair tests, took A0's starting
+utilization from 53.1 % to 53.3 %, over the floorplan's 53.2 % (run r17).
+The reach's bisection leaves it at 53.1 % (release 1.7).
 
 Verification
 ------------
