@@ -727,46 +727,47 @@ The change in gates
 ~~~~~~~~~~~~~~~~~~~
 
 Synthesis of C1's RTL (``make synth-c1``) is the reference of the equivalence
-checks; the layout is C0's netlist with 29 of its spare cells connected
-(``eco/c1_patch.tcl``, one line a pin). The flags are spare scan flops, which
-already sit on clk_core's leaf nets and in their chains, so the clock tree and
-the scan chains are unchanged. Where a net of C0 carries a needed function, it
-is named in the table with that function; these were found by evaluating C0's
-netlist against the registers that feed them.
+checks; the layout is C0's netlist with 27 of its spare cells connected and
+two of its buffers taken to new nets (``eco/c1_patch.tcl``, one line a pin).
+The flags are spare scan flops, which already sit on clk_core's leaf nets and
+in their chains, so the clock tree and the scan chains are unchanged. Where a
+net of C0 carries a needed function, it is named in the table with that
+function; these were found by evaluating C0's netlist against the registers
+that feed them. The table below is that of run c18, on C0's release 1.7
+layout.
 
 ================== ======== =====================================================
 Function           Group    Spare cells
 ================== ======== =====================================================
-COEF_HELD          23       flop0, INVx2 on the port's stall, OAI22 set term,
-                            AO22 clear, BUFx4 to group 21
+COEF_HELD          23       flop0, OAI22 set term on the port's stall (already
+                            inverted by the port's OR2), AO22 clear, BUFx4 to
+                            group 21
 STATUS bits 6, 7   21       AO22 on an input of bit 6's AND gate, NOR2 flag
                             term ORed after bit 7's inverter by NOR2 and INVx2
 ID bits 8, 9       13       bit 8: its AND gate's decode input takes the gate's
                             first input; bit 9: NAND2 and INVx2 on an input of
                             its AND gate
-REPORT_HELD        21, 26   flop0 of group 21 with its AOI22; the queued-burst
-                            term (XOR2, NAND2, INVx2, OAI22, BUFx4 to group 26)
-                            in 21; the REPORT phase and the set term (NAND2,
-                            two NOR2, INVx2, NAND2, BUFx4 to group 21) in 26
-port word's bit    26       flop0, INVx2 on skid_valid, AO22, AOI22 and the
-                            port-held OAI22
+REPORT_HELD        21, 26   flop0 of group 21 with its OAI22; the queued-burst
+                            term (XOR2 of the entries' buffered burst bits,
+                            AOI22, INVx2 to group 26) in 21; the REPORT phase
+                            and the set term (NAND2, two NOR2, INVx2, NAND2) in
+                            26
+port word's bit    26       flop0, AO22, AOI22 and the port-held OAI22, with
+                            skid_valid inverted from an existing hold buffer
 ================== ======== =====================================================
 
 Each term is placed where its inputs can be tapped from strong drivers
-(review item C1-4). The drivers that the port word's bit reads sit 19 to 27 um
-from group 26 and 48 to 78 um from group 20, so that bit and the REPORT_HELD
-set term use group 26. The coefficient port's stall term is a BUFx4 and
-commit_waiting a BUFx2, so COEF_HELD takes the port's stall (coef_valid high
-with coef_ready low), inverted in its group, rather than coef_valid, whose
-drivers are an INVx1 and the port's BUFx2 about 39 um from the nearest group.
-The queue's full state is taken from the report unit's push, a BUFx8, since
-the flag reads it only in the REPORT phase, where the push is low exactly when
-the queue is full. count[1]'s own driver is an INVx1. In that phase a burst is
-queued when the head entry is one and the queue is not empty, or when the
-queue is full and the two entries' burst bits differ. Those bits have only
-weak drivers (the QN of entry 1's flop and an INVx1 for entry 0), so each is
-read once, by the XOR2, the gate of group 21 nearest to them (14 um). Long new
-nets are driven by a group's BUFx4.
+(review item C1-4). The two queue entries' burst bits have only their flops'
+QN pins as drivers, and no spare cell lies within 16 um of either flop, so
+two of C0's buffers beside the flops are taken off their loads, which move to
+those buffers' own drivers (an INVx2 and a BUFx5 of the same functions), and
+buffer the two QN pins instead. Entry 0's logic loads move to its buffered
+copy, whose QN ran at 80.6 ps in C0. No cell is added, removed, resized or
+moved. The REPORT phase is decoded from phase bit 2 and the inverted bit 1,
+both from BUFx2 copies, since bit 1's only true driver is an INVx1. Both of
+the port register's load terms are taken after its hold buffer, since the
+load before it left 3.4 ps of hold slack at FF to the new flop. Long new
+nets are driven by a group's BUFx4 or INVx2.
 
 A net that loses a pin, is new, or lies on M1 to M5 alone is routed again
 whole on M2 to M5. A net that only gains pins and has wires above M5 keeps all
