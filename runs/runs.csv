@@ -1,4 +1,4 @@
-# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports; the record column of g06 and d07 typed in
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports; the record column of g06 and d07 typed in; r19, b0_r19, g07, c05, c18, d08 and e08 typed in from their final metrics files
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
@@ -42,3 +42,10 @@ e07,2026-12-27,93ef6ce,"final, extracted",57.0,0.0,7.9 (both corners),2,0,16090.
 c16,2026-12-27,d1ad48e,"C1 final, extracted",26.6,0.0,8.4 (both corners),"not routed globally, held-layer routing",0,15779.8,96184,74531,11949.1,runs/c16.rst
 g06,2026-12-27,56f737d,"final, extracted",11.6,0.0,9.1 (both corners),0,0,17517.7,132639,81235,12464.2,runs/g06.rst
 d07,2026-12-27,56f737d,"final, extracted",14.2,0.0,6.1 (both corners),0,0,16653.2,116813,74278,11936.2,runs/d07.rst
+r19,2026-12-27,0937131,"final, extracted",34.3,0.0,10.3 (both corners),not kept,0,16302.5,115362,81585,12481.8,runs/release_1.7.rst
+b0_r19,2026-12-27,0937131,"B0 final, extracted",34.3,0.0,6.5 (both corners),not kept,0,16304.5,115390,81585,12481.8,runs/release_1.7.rst
+g07,2026-12-27,0937131,"final, extracted",17.8,0.0,8.2 (both corners),not kept,0,17624.7,133642,81585,12481.8,runs/release_1.7.rst
+c05,2026-12-27,0937131,"final, extracted",27.2,0.0,8.4 (both corners),not kept,0,16214.8,100919,74756,11972.3,runs/release_1.7.rst
+c18,2026-12-27,0937131,"C1 final, extracted",27.2,0.0,8.4 (both corners),not kept,0,16214.8,100919,74756,11972.3,runs/c18.rst
+d08,2026-12-27,0937131,"final, extracted",22.3,0.0,7.2 (both corners),not kept,0,16322.8,102220,74720,11971.7,runs/release_1.7.rst
+e08,2026-12-27,0937131,"final, extracted",68.8,0.0,7.5 (both corners),not kept,0,16098.4,100370,73882,11869.4,runs/release_1.7.rst
