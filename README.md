@@ -25,131 +25,125 @@ instead of six 256x64, in D0's die: nine SRAMs, C1's behaviour at every port
 in every cycle, the front-end pins moved beside the store (Hatvan-TRS
 specification, Revision E0).
 
-![Routed layout of A0, run r16 (release 1.6)](runs/r16_final.png)
+![Routed layout of A0, run r19 (release 1.7)](runs/r19_final.png)
 
-![Routed layout of revision E0, run e07 (release 1.6), at D0's scale](runs/e07_final.png)
+![Routed layout of revision C0, run c05 (release 1.7)](runs/c05_final.png)
 
-![Routed layout of revision C0, run c04 (release 1.6)](runs/c04_final.png)
+![Routed layout of revision D0, run d08 (release 1.7)](runs/d08_final.png)
 
-![Routed layout of revision D0, run d07 (release 1.6), at the scale of C0's picture](runs/d07_final.png)
+![Routed layout of revision E0, run e08 (release 1.7)](runs/e08_final.png)
 
-![Routed layout of the 1 GHz grade, run g06 (release 1.6)](runs/g06_final.png)
+![Routed layout of the 1 GHz grade, run g07 (release 1.7)](runs/g07_final.png)
 
-![Revision C1's patch on C0's release 1.6 layout, run c16](runs/c16_patch.png)
+![Revision C1's patch on C0's release 1.7 layout, run c18](runs/c18_patch.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 carries three RTL repairs into every revision: the spread
-estimator's ρt step waits for this burst's DT product, where a saturating ρf
-division had let it divide by the previous burst's (Hatvan-TRS
-specification, Spread estimator); a time target whose right-hand side reads
-past time-table entry 127, and every target when the time matrix does, takes
-its nearest TRS symbol's taps (Interface, Model tables); and a STATUS readback
-directly behind a configuration write shows change pending as that write left
-it (Interface, Configuration registers). tests/repairs holds one test for
-each, which fails on the RTL before the repairs. The four-state check now runs
-from X with no register forced, as the requirements ask, and fails on every
-level: the reset bridge's `u_fe_cdc.core_ack` and `u_fe_cdc.fe_stop` have no
-unconditional reset, so they and every control output stay unknown after
-reset (signoff/pending, doc/integration.rst).
+Release 1.7 mends how a time value past time-table entry 127 enters a filter
+design. Each time target now uses the TRS symbols whose separations from it
+and from one another lie inside the table, taken nearest first, and its taps
+are the Wiener filter of those symbols and 0 at the others (Hatvan-TRS
+specification, Covariance builder, Entries). Release 1.6 gave such a target
+its nearest symbol's estimate, so no time filter interpolated from about
+570 Hz at the default positions. A target that uses other symbols than the
+one before it launches a time matrix of its own, at most 8 in a design (a
+count over every configuration, `tests/unit/spread/time_systems.sh`), and the
+worst case measures 3,310 cycles of filter latency against 4,000. A design
+whose reads all lie inside the table is unchanged: every locked case but
+`holds` regenerates byte for byte, and the workload's latency stays 2,404
+cycles. `tests/repairs` adds `time_filter_interpolation`, which fails on
+release 1.6's RTL and model (every design of its five channels misses a bar)
+and passes now, and `time_systems_latency`. The cov unit bench checks every
+time matrix and launch against the model in 80 cases, and 21 broken copies
+of the builder fail it (doc/spec/cov.rst, Verification).
 
-Every level was laid out again in a fresh clone with 8 layout threads, and
-the sign-off sessions ran one at a time with `--record` (runs/release_1.6.rst,
-runs/release_1.6_signoff.txt). Three fixes came out of the first builds and
-went into the scripts: A0's SRAM clock buffers are spread so that no tree net
-carries more than two (run r15 had 61.3 ps of clock-pin slew, runs/r16.rst);
-B0's and E0's ECO stage runs twice, the second pass from the first's routed
-extraction, and puts back any cell that its repair moved (E0's run e06 failed
-on one scan-enable net at 102.9 ps, runs/e07.rst, and B0's frozen placement
-on one inverter, runs/b0_r16.rst); and C1's patch table was written anew for
-C0's new netlist (runs/c16.rst). A fourth came from D0's and the grade's own
-clock checks: their SRAMs led their registers by up to 48.0 and 60.4 ps at
-SS against the 43 ps budget, because the tap nets one stage above the leaves
-do not arrive together, and their SRAM clock sources are now chosen by
-arrival as well as by distance (runs/d07.rst, runs/g06.rst, doc/floorplan.rst).
+Every level was laid out again with the mend in a fresh clone of commit
+0937131 with 8 layout threads, and the sign-off sessions ran one at a time
+with `--record` (runs/release_1.7.rst). Two faults came out of the first
+builds (commit 7d7b601, whose A0 layout r17 gave SIGNOFF PASS): A0 started at
+53.3 % utilization against the floorplan's 53.2 %, so the builder's reach
+tests now share one product (63cf865), and A0's SRAMs led their registers by
+44.3 ps at SS, so every level now holds its SRAM clock sources to the lead
+window that D0 and the grade had (9ecdd87, exported to the flow's stages in
+0937131).
 
-- **E0 passes the sign-off command:** SIGNOFF PASS (28 passed) in
-  `make signoff-run-e0 SIGNOFF_ARGS=--record` (run e07); every own check
-  passed but the four-state check. Setup +64.9 ps, hold +7.9 ps, 40.0 mW and
-  15.3 mW outside the SRAMs, mutants 26 of 30 and 17 of 20; its final netlist
-  gives port logs equal to C1's RTL in all 25 runs.
-- **A0 and B0 pass the sign-off command:** SIGNOFF PASS (28 passed, run r16)
-  in `make signoff-a0` and SIGNOFF PASS (29 passed, run b0_r16) in
+- **A0 and B0 pass the sign-off command:** SIGNOFF PASS (28 passed, run r19)
+  in `make signoff-a0` and SIGNOFF PASS (29 passed, run b0_r19) in
   `make signoff-b0`, each with `--record`; every own check passed but the
-  four-state check. B0 added 97 cells and resized 9 (0.09 %), and its worst
-  hold is +5.8 ps with 10 ps of uncertainty (runs/b0_r16.rst).
+  four-state check. A0: setup +38.6 ps, hold +10.2 ps, 85.7 mW, starting
+  utilization 53.1 %, SRAM lead +14.2 to +28.6 ps at SS. B0 changed 0.03 % of
+  A0's cells (26 and 2 added, 1 and 1 resized in its two passes), and its
+  worst hold is +5.9 ps with 10 ps of uncertainty.
 - **C0 is open on its mutant bar:** SIGNOFF OPEN (27 passed; open: mutants,
-  24 of 30 as before) in `make signoff-run-c0` (run c04); every own check
-  passed but the four-state check. 39.8 mW and 15.1 mW outside the SRAMs.
+  24 of 30 as before) in `make signoff-run-c0 SIGNOFF_ARGS=--record` (run
+  c05); every own check passed but the four-state check. Setup +31.8 ps, hold
+  +7.5 ps, 39.8 mW and 15.2 mW outside the SRAMs.
 - **C1 is open on its mutant bar:** SIGNOFF OPEN (28 passed; open: mutants,
-  25 of 30 as before) in `make signoff-run-c1` (run c16); its frozen check
-  passed against C0's release 1.6 layout, with no cell added, removed, resized
-  or moved, and every own check passed but the four-state check, its
-  equivalence chain included. C1's table for C0's earlier layout (run c03 of
-  releases 1.2 to 1.5) stays as `eco/c1_patch_c03.tcl`, outside the build and
-  CI; it runs at commit 1430311, where it is `eco/c1_patch.tcl`.
-- **The grade passes the sign-off command:** SIGNOFF PASS (28 passed) in
-  `make signoff-run-1ghz SIGNOFF_ARGS=--record` (run g06); every own check
-  passed but the four-state check, the SRAM lead now +11.6 to +29.9 ps at SS.
-  Setup +20.6 ps at 1,000 ps, hold +9.0 ps, 96.1 mW (runs/g06.rst).
-- **D0 is open on its mutant bar:** SIGNOFF OPEN (27 passed; open: mutants, 25 of 30 as before) in
-  `make signoff-run-d0 SIGNOFF_ARGS=--record` (run d07); every own check
-  passed but the four-state check, the SRAM lead now +15.5 to +34.8 ps at SS.
-  Setup +22.1 ps, hold +5.9 ps, 39.6 mW and 15.0 mW outside the SRAMs
-  (runs/d07.rst). D0's earlier layout, run d06, gave SIGNOFF OPEN (27 passed,
-  mutants open) and failed its own clock check.
+  25 of 30 as before) in `make signoff-run-c1 SIGNOFF_ARGS=--record` (run
+  c18, C1's table written anew for C0's c05); its frozen check passed against
+  c05 with no cell added, removed, resized or moved, and every own check
+  passed but the four-state check, its equivalence chain included. C1's
+  table for release 1.6's C0 (run c04) stays as `eco/c1_patch_c04.tcl`,
+  outside the build and CI, and runs at commit 0937131, where it is
+  `eco/c1_patch.tcl`; the one for run c03 (releases 1.2 to 1.5) stays as
+  `eco/c1_patch_c03.tcl` and runs at commit 1430311.
+- **D0 is open on its mutant bar:** SIGNOFF OPEN (27 passed; open: mutants,
+  25 of 30 as before) in `make signoff-run-d0 SIGNOFF_ARGS=--record` (run
+  d08); every own check passed but the four-state check, the SRAM lead +17.5
+  to +31.7 ps at SS. Setup +32.9 ps, hold +7.9 ps, 40.4 mW and 15.8 mW
+  outside the SRAMs.
+- **E0 is laid out but not signed off:** run e08 (setup +68.8 ps and hold
+  +7.5 ps at the final stage) failed its own clock check by 0.2 ps, 60.2 ps of
+  slew at SS on the input of a branch buffer of the tree (`clkbuf_branch_u_chol_u_rsqrt_2`),
+  besides the four-state check. Its sign-off session was not run in this
+  release, so E0's last signed layout is release 1.6's e07, on the RTL before
+  the mend (Open).
+- **The 1 GHz grade is laid out but not signed off:** run g07 (setup +17.8 ps
+  at 1,000 ps and hold +8.2 ps at the final stage) passed every own check but
+  the four-state check, the SRAM lead +10.8 to +30.8 ps at SS. Its sign-off
+  session was not run in this release, so the grade's last signed layout is
+  release 1.6's g06, on the RTL before the mend (Open).
 
 - No level is signed off: the four-state check, one of the project's own
   checks, fails on every level (listed), so no level passes the sign-off
   command and every own check.
-- The layouts come from these commits, each in its own fresh clone: A0 and B0
-  from the clone at 5893ca6 (runs r16 and b0_r16), E0 from 93ef6ce (e07), C0
-  from c9e2a31 (c04), C1 from d1ad48e (c16), D0 and the grade from 56f737d
-  (d07, g06). A0 and C0 were built again at 56f737d and E0 at ee7118d, and
-  they gave r16's, c04's and e07's final DEFs byte for byte; B0's ECO scripts and C1's
-  patch scripts are unchanged since their runs' commits, so B0 and C1, built
-  on those layouts, were not built again.
-- README figures: release 1.6 (the runs above). The commits after 56f737d
-  change documents, records, CI's order of steps, E0's picture target and,
-  at ccbdde4, the clock-source scripts' structure; A0, C0, D0 and the grade
-  rebuilt at ccbdde4 gave r16's, c04's, d07's and g06's final DEFs byte for
-  byte. E0, whose sources take C0's path, was not rebuilt after ccbdde4.
+- README figures: release 1.7, the runs above, from commit 0937131; C1's
+  run c18 takes the patch table of commit cab69db. The other later commits
+  change documents and records. Figures of the
+  documents that rest on layouts (loop timing, power over the last filter
+  design, pins, spares, store hops and hand-off) come from release 1.6's
+  layouts and were not measured again (Closed and open).
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core period |  | 1,111 ps | 1,111 ps | 1,000 ps | 1,111 ps | 1,111 ps | 1,111 ps | 1,111 ps |  |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +32.6 ps | +32.6 ps | +20.6 ps | +32.4 ps | +32.4 ps | +22.1 ps | +64.9 ps | sign-off slack |
-| worst stage of the column loop, SS | 0 ps | +32.9 ps | +32.9 ps | +20.2 ps | +35.2 ps | +35.2 ps | +29.1 ps | +64.6 ps | loop timing (doc/loop_timing.rst) |
-| hold, every mode and corner | 0 ps | +9.1 ps (FF) with 5 ps | +5.8 ps (FF) with 10 ps | +9.0 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | +8.2 ps (FF) with 10 ps | +5.9 ps (FF) with 10 ps | +7.9 ps (FF) with 10 ps | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,807 ps | +4,807 ps | +4,808 ps | +4,821 ps | +4,821 ps | +4,814 ps | +4,716 ps | sign-off slack |
-| crossing paths, each class within half its bound | met | met | met | met | met | met | met | met | sign-off slack |
-| data transition | A0 120 ps; B0, grade, C0, C1, D0 and E0 90 ps | 105.4 ps worst | 87.7 ps worst | 84.4 ps worst | 84.8 ps worst | 84.8 ps worst (C0's pin) | 80.3 ps worst | 84.7 ps worst | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 56.7 ps (SS) | 56.7 ps (SS) | 49.2 ps (SS) | 53.0 ps (SS) | 53.0 ps (SS) | 59.9 ps (SS) | 52.7 ps (SS) | own check |
-| insertion delay, slow corner | 350 ps | clk_core 292 ps, clk_fe 133 ps | 292 ps, 133 ps | 279 ps, 131 ps | 284 ps, 130 ps | 284 ps, 130 ps | 290 ps, 142 ps | 284 ps, 219 ps | own check |
-| port budgets and port skew | as specified | met | met | met | met | met | met | met | sign-off sdc and clocks |
-| SLVT share of cells | 32 % | 6.1 % | 6.1 % | 9.3 % | 8.3 % | 8.3 % | 5.3 % | 6.2 % | own check |
-| hold-buffer share of cell area | 8 % | 1.04 % | 1.05 % | 1.32 % | 1.81 % | 1.81 % | 1.84 % | 1.93 % | own check |
-| cells added, resized or moved in B0 | 3 % |  | 0.09 % (97 added, 9 resized) |  |  | 0 added, removed, resized or moved (metal only) |  |  | sign-off frozen and goals |
-| static IR drop per rail | 2 % | VDD 1.52 %, VSS 1.75 % | VDD 1.52 %, VSS 1.75 % | VDD 1.46 %, VSS 1.72 % | VDD 0.89 %, VSS 0.77 % (run) | VDD 0.89 %, VSS 0.77 % (run) | VDD 1.12 %, VSS 1.32 % (run) | VDD 0.99 %, VSS 0.87 % (run) | sign-off ir |
-| power on the workload, TT (estimate) |  | 86.0 mW | 86.0 mW | 96.1 mW | 39.8 mW | 39.8 mW | 39.6 mW | 40.0 mW (SRAMs: 5.2 mW a 256x128, an estimate) | sign-off power |
-| power outside the SRAMs (clock, registers, logic), TT | C0: 18.4 mW | 20.5 mW | 20.5 mW |  | 15.1 mW | 15.1 mW | 15.0 mW | 15.3 mW | sign-off goals |
-| macro clock lead, SS / FF | B0's span with 10 ps either side | +13.7 to +33.2 / +2.1 to +19.2 ps | +13.6 to +33.3 / +2.1 to +19.2 ps | +11.6 to +29.9 / +0.2 to +16.2 ps | +15.6 to +31.3 / +7.9 to +20.5 ps | same as C0 | +15.5 to +34.8 / +11.0 to +23.1 ps | +3.9 to +22.7 / +6.4 to +14.7 ps | own check |
-| macro clock gates' clock-gating setup (SS) / hold (FF, 10 ps) | 0 ps |  |  |  | +730.0 / +66.6 ps | same as C0 | +686.9 / +74.2 ps | +740.5 / +72.7 ps | own check |
-| starting utilization | 53 % (A0, B0); the outline (grade, C0); reported (D0, E0) | 53.1 % | 53.1 % (A0's) | 53.1 %, same netlist | 51.6 %, the outline is the bar | C0's placement | 64.7 %, reported | 64.4 %, reported | own check |
-| final utilization | 70 %; D0 and E0 85 % | 64.7 % | 64.8 % | 67.9 % | 62.8 % | 62.8 % | 82.1 % | 80.0 % | own check |
-| die area at RTL freeze | 36,020 to 36,030 um2; D0 and E0 at most 29,000 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 36,028 um2 | 28,890 um2 | 28,890 um2 | sign-off goals |
-| SRAM input transition, slow corner (DR-11) | 80 ps | 34.1 ps | 34.1 ps | 34.2 ps | 34.4 ps | 34.4 ps | 35.3 ps | 34.7 ps | own check |
-| SRAM input hold at FF with 10 ps (DR-8) | 0 ps | +10.0 ps | +10.0 ps | +13.3 ps | +14.7 ps | +14.7 ps | +14.9 ps | +12.5 ps | own check |
-| symbol cycles x LANES (273 RBs, K = 8) | 31,999 | 14,904 x 2 = 29,808 | same RTL | 29,808 | 29,808 | 29,808 | 29,808 | 29,808 | bench workload |
-| filter latency | 4,000 cycles | 2,404 cycles | same RTL | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles | bench workload |
-| LANES | 2 to 6 | 2 | 2 | 2 | 2 | 2 | 2 | 2 | bench workload |
-| cells (planned about 50,000, ceiling 100,000) | 100,000 | 81,235 synthesized, 116,764 placed | 116,861 placed | 81,235 synthesized (A0's), 132,645 placed | 74,531 synthesized, 96,184 placed | 74,278 synthesized (reference), 96,184 placed | 74,278 synthesized (C1's), 116,819 placed | 73,825 synthesized, 100,701 placed | sign-off size |
-| routing DRC, DRC deck, LVS | 0 | 0, 0 beyond stock rules, pass | same | same | same | same | same | same | sign-off routing, drc, lvs |
-| equivalence to the RTL | proved | pass | pass, own eqcheck pass | sign-off pass, own eqcheck pass | pass (C0's RTL), own eqcheck pass | sign-off equiv against C1's synthesized netlist, own eqcheck of that netlist against C1's RTL: pass | sign-off pass (C1's RTL), own eqcheck pass | sign-off pass, own eqcheck pass; port logs equal to C1's | sign-off equiv, rtl; own check |
-| mutants caught by the design's bench, all / control | 85 % / 70 % | 90 % / 90 % | same RTL | 90 % / 90 % | **80 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | **83 % / 85 %, all open (signoff/pending)** | 87 % / 85 % | sign-off mutants (release bars) |
-| RTL lines / branches covered | 90 % / 90 % | 97.6 % / 94.7 % | same RTL | 97.6 % / 94.7 % | 97.6 % / 94.9 % | 98.1 % / 95.9 % | 98.1 % / 95.8 % | 97.9 % / 95.8 % | sign-off coverage |
-| scan shift through every chain | all 8 | all 8 | all 8 | all 8 | all 8, 56 spare flops in | all 8, the 3 flag flops in their chains | all 8 | all 8 | own check |
-| no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
+| sign-off command (run) |  | SIGNOFF PASS (r19) | SIGNOFF PASS (b0_r19) | not run in 1.7 | **SIGNOFF OPEN** (c05) | **SIGNOFF OPEN** (c18) | **SIGNOFF OPEN** (d08) | not run in 1.7 | sign-off |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +38.6 ps | +38.6 ps |  | +31.8 ps | +31.8 ps | +32.9 ps |  | sign-off slack |
+| hold, every mode and corner | 0 ps | +10.2 ps with 5 ps | +5.9 ps with 10 ps |  | +7.5 ps with 10 ps | +7.5 ps with 10 ps | +7.9 ps with 10 ps |  | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,785 ps | +4,785 ps |  | +4,824 ps | +4,824 ps | +4,818 ps |  | sign-off slack |
+| data transition, SS | A0 120 ps; the others 90 ps | 96.3 ps worst | 83.0 ps worst |  | 84.3 ps worst | 84.3 ps worst | 84.5 ps worst |  | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.3 ps | 53.3 ps | 48.0 ps | 57.6 ps | 57.6 ps | 54.1 ps | **60.2 ps (fails)** | own check |
+| insertion delay, slow corner | 350 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 291.4 ps, clk_fe 152.8 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 280.3 ps, clk_fe 129.3 ps | clk_core 278.2 ps, clk_fe 216.1 ps | own check |
+| macro clock lead, SS / FF | -6 to 43 / -16 to 28 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 10.8 to 30.8 / 0.9 to 18.7 ps | 19.1 to 30.6 / 6.7 to 23.8 ps | 19.2 to 30.7 / 6.7 to 23.9 ps | 17.5 to 31.7 / 6.3 to 25.0 ps | 8.6 to 29.6 / 6.9 to 19.7 ps | own check |
+| starting utilization | 53 % (A0, B0); reported elsewhere | 53.1 % | 53.1 % | 53.1 % | 51.6 % | 51.6 % | 64.8 % | 64.5 % | own check |
+| final utilization | 70 %; D0 and E0 85 % | 64.4 % | 64.4 % | 68.2 % | 64.1 % | 64.1 % | 80.9 % | 80.1 % | own check |
+| SLVT share of cells | 32 % | 4.6 % | 4.6 % | 7.9 % | 6.9 % | 6.9 % | 7.4 % | 8.0 % | own check |
+| hold-buffer share of cell area | 8 % | 0.88 % | 0.88 % | 1.56 % | 1.81 % | 1.81 % | 1.82 % | 2.01 % | own check |
+| SRAM input transition, SS / hold at FF with 10 ps | 80 ps / 0 ps | 34.5 ps / +10.2 ps | 34.5 ps / +10.2 ps | ? / +? | 35.7 ps / +11.0 ps | 35.7 ps / +11.0 ps | 37.8 ps / +14.3 ps | 34.4 ps / +15.3 ps | own check |
+| static IR drop per rail | 2 % | VDD 1.34 %, VSS 1.75 % | VDD 1.34 %, VSS 1.75 % |  | VDD 0.68 %, VSS 0.76 % | VDD 0.68 %, VSS 0.76 % | VDD 0.93 %, VSS 1.39 % |  | sign-off ir |
+| power on the workload, TT (estimate) |  | 85.7 mW | 85.7 mW |  | 39.8 mW | 39.8 mW | 40.4 mW |  | sign-off power |
+| power outside the SRAMs, TT | C0 to E0: 18.4 mW | 20.2 mW | 20.2 mW |  | 15.2 mW | 15.2 mW | 15.8 mW |  | sign-off goals |
+| cells (ceiling 100,000 synthesized) | 100,000 | 81,585 synthesized, 115,362 placed | 81,585 synthesized, 115,390 placed |  | 74,756 synthesized, 100,919 placed | 74,720 synthesized, 100,919 placed | 74,720 synthesized, 102,220 placed |  | sign-off size |
+| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | 90 % / 90 % |  | 80 % / 85 % | 83 % / 85 % | 83 % / 85 % |  | sign-off mutants |
+| RTL lines / branches covered | 90 % / 90 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % |  | 97.7 % / 95.0 % | 98.2 % / 96.0 % | 98.2 % / 96.0 % |  | sign-off coverage |
+| filter latency, longest bench run | 4,000 cycles | 2,404 cycles | 2,404 cycles |  | 2,404 cycles | 2,404 cycles | 2,404 cycles |  | bench |
+| symbol cycles x LANES | 31,999 | 14,904 x 2 | 14,904 x 2 |  | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 |  | bench workload |
+| scan shift through every chain | all 8 | 8 of 8 | 8 of 8 | 0 of 0 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | own check |
+| no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | passed | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
+
+The grade's and E0's sign-off rows are empty: their sessions were not run in
+release 1.7, and their other figures are their own checks' on runs g07 and
+e08. The grade's period is 1,000 ps.
+
 
 The sign-off's size check counts the synthesized netlist's cells, buffers and
 ties aside. The transition figures are the sign-off command's. Every level's four-state
@@ -163,7 +157,7 @@ planned: the synthesized logic is about 12,400 um2 against the plan's
 The grade's layout differs from B0's inside the outline: it was placed and
 routed anew at 1,000 ps with the grid's M6 straps widened and its M8 straps a
 pitch closer (M9, the supply pins, unchanged), and ends with B0's ECO stage
-(runs g01 to g06).
+(runs g01 to g07).
 
 ## Closed and open
 
@@ -250,9 +244,28 @@ new layout (doc/loop_timing.rst); the hand-off views of C1, D0 and the grade
 on their new layouts (doc/integration.rst); the power over the last filter
 design of C0, D0 and E0, the power by class of B0 and C0, the cell accounts,
 and D0's and E0's store hops and density maps on release 1.6's layouts
-(runs/release_1.6.rst); CI's checks in groups side by side.
+(runs/release_1.6.rst); CI's checks in groups side by side. Release 1.7:
+the used time positions in the covariance builder, model and RTL of every
+revision, with the repair test that fails on release 1.6, the latency case of
+eight time matrices, the cov bench's 80 cases and 21 broken copies, the
+model tests, the solver's vectors and the conditioning figures; the lead
+window on every level; the sign-off of A0 (SIGNOFF PASS, run r19) and B0
+(SIGNOFF PASS, b0_r19) and the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
+on their mutant bars, c05, c18 and d08) on release 1.7's layouts, with every own
+check but the four-state check; C1's table for C0's new netlist (runs/c18.rst).
 
 Open:
+
+- E0 and the 1 GHz grade carry the mend in their release 1.7 layouts (runs
+  e08 and g07) but were not signed off in this release: the sign-off
+  sessions, which run one at a time for memory, did not reach them. E0's e08
+  also fails the own clock check by 0.2 ps (60.2 ps of slew at SS on
+  `clkbuf_branch_u_chol_u_rsqrt_2/A`), which needs a change at its clock tree
+  stage. Their signed layouts (e07, g06) are release 1.6's, on the RTL before
+  the mend.
+- C1's table (run c18) reroutes 60 nets, the frozen goal's limit, and reuses
+  two of C0's buffers beside the queue entries' flops, whose loads move to
+  drivers of the same functions (Hatvan-TRS specification, Revision C1).
 
 - The four-state check fails on every level: from X, the reset bridge's
   `u_fe_cdc.core_ack` and `u_fe_cdc.fe_stop` stay unknown, since each side's
@@ -261,10 +274,25 @@ Open:
   The RTL keeps the bridge, whose safety in every reset case rests on the
   crossing proofs; a chip's four-state simulation must set the two registers
   (doc/integration.rst, signoff/pending). So no level is signed off.
-- Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst
-  and the specification's revision sections name their runs (r14, g04, c03,
-  c14, d05, e05 and earlier) and were not measured again on release 1.6's
-  layouts.
+- Layout figures of earlier releases in doc/floorplan.rst, doc/integration.rst,
+  doc/loop_timing.rst and the specification's revision sections name their
+  runs (release 1.6's r16, c04, c16, d07, e07 and g06, and earlier ones) and
+  were not measured again on release 1.7's layouts: loop timing, power and
+  drop over the last filter design, power by class, pins, spares, store hops,
+  density maps and hand-off views.
+- The used time positions are taken nearest first, not as the best subset:
+  at 627 Hz and code 62, target 10 uses positions 4, 8 and 18 (-23.3 dB) where
+  8, 18 and 22 give -25.0 dB (repair test, doc/verification.rst).
+- Taps saturate at +-4 where the positions lie close together and the
+  targets far from them: at positions 0, 1, 2, 3, TARGET_START 28, code 14
+  and the least load, the design's NMSE is +12 dB, 11.8 dB worse than the
+  nearest symbol alone, as in release 1.6, since every separation is inside
+  the table (doc/spec/cov.rst, Conditioning). No test holds it.
+- The latency of eight time matrices is measured in one configuration (3,310
+  cycles), not bounded for all; the count of at most 8 is exhaustive.
+- The cov bench ran in Verilator for release 1.7, not in the four-state
+  simulator, and the broken copies of the builder before the used positions
+  were not run again.
 - E0's surviving mutants: the bar is met (26 of 30, 17 of 20 in control), but
   survivor 0 of E0's draw (the correlator's `stored_limit` condition
   inverted) has no test; by reasoning it changes nothing while the store's
@@ -306,11 +334,8 @@ Open:
   `u_sym_mem5` (77.8 and 82.1 um); the paths keep 668 ps of slack or more
   (`make hops-d0` on run d07's final database, placement estimates). Holding
   the first registers in the channels made the second hop 157 um (run d04).
-- D0's setup margin: run d07 signs off at +22.1 ps at SS, 8.7 ps less than
-  run d06 (+30.8 ps) and against E0's +64.9 ps; the loop keeps +29.1 ps
-  (doc/loop_timing.rst). D0's worst clock-pin slew, 59.9 ps at SS on a tree
-  buffer's input (`clkbuf_leaf_12`), is 0.1 ps under the 60 ps limit (59.4
-  ps in d06): a net of the tree builder, not an SRAM clock source.
+- D0's clock-pin slew was 59.9 ps at SS in release 1.6's d07, 0.1 ps under
+  the limit; run d08 has 54.1 ps, and E0's e08 fails by 0.2 ps (above).
 - D0's drop, with 8 bumps a rail: 1.32 % on VSS over the run and 1.29 % on
   VDD over the last filter design leave 0.68 % and 0.71 % of the 2 % limit to
   the chip, against 1.23 % and 1.11 % in C1 (run d07, doc/integration.rst).
