@@ -369,10 +369,12 @@ Broken copy                                                     First error
 third read stage's gate opened by its own valid, a cycle late   frequency matrix (0, 0)
 later of two tied positions ranked first                        time matrix 2 launched before
                                                                 target 11, expected 12
-pair test ``<=`` changed to ``<``                               time RHS 1, entry 2
-target test ``<=`` changed to ``<``                             time RHS 1, entry 2
-pair test passing 1017                                          time matrix 2 (1, 0)
-target test passing 1017                                        time matrix 1 (3, 0)
+pair test ``<=`` changed to ``<``                               time RHS 12, entry 0
+target test ``<=`` changed to ``<``                             time RHS 2, entry 3
+pair test passing one symbol more                               time matrix 1 (1, 0)
+target test passing one symbol more                             time matrix 1 (1, 0)
+reach's bisection taking a product of 1016 as past the table    time RHS 1, entry 2
+reach's bisection one step short                                time RHS 1, entry 0
 position used without the test against those used before it    time matrix 2 (1, 0)
 pair (3, 0) tested in place of (3, 1)                           time matrix 1 (3, 1)
 rank not reloaded for a new target                              time RHS 12, entry 0

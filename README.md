@@ -54,7 +54,7 @@ whose reads all lie inside the table is unchanged: every locked case but
 cycles. `tests/repairs` adds `time_filter_interpolation`, which fails on
 release 1.6's RTL and model (every design of its five channels misses a bar)
 and passes now, and `time_systems_latency`. The cov unit bench checks every
-time matrix and launch against the model in 80 cases, and 21 broken copies
+time matrix and launch against the model in 80 cases, and 17 broken copies
 of the builder fail it (doc/spec/cov.rst, Verification).
 
 Every level was laid out again with the mend in a fresh clone of commit
@@ -247,7 +247,7 @@ and D0's and E0's store hops and density maps on release 1.6's layouts
 (runs/release_1.6.rst); CI's checks in groups side by side. Release 1.7:
 the used time positions in the covariance builder, model and RTL of every
 revision, with the repair test that fails on release 1.6, the latency case of
-eight time matrices, the cov bench's 80 cases and 21 broken copies, the
+eight time matrices, the cov bench's 80 cases and 17 broken copies, the
 model tests, the solver's vectors and the conditioning figures; the lead
 window on every level; the sign-off of A0 (SIGNOFF PASS, run r19) and B0
 (SIGNOFF PASS, b0_r19) and the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
