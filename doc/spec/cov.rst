@@ -74,12 +74,12 @@ Block               Entry                       Value
 frequency matrix    ``(i, j)``, ``9 >= i >= j``  frequency at ``d = 4(j - i)``
 frequency RHS ``p`` ``i``, 0 to 9               frequency at ``d = 16 + p - 4i``
 time matrix         ``(i, j)``, ``3 >= i >= j``  time at ``s = TRS_POS[i] - TRS_POS[j]``
-                                                when ``i = j`` or both positions
-                                                are used, else 0
-time RHS ``t``      ``i``, 0 to 3               time at
-                                                ``s = TARGET_START + t - TRS_POS[i]``
-                                                when position ``i`` is used,
-                                                else 0
+                                                  when ``i = j`` or both positions
+                                                  are used, else 0
+time RHS ``t``      ``i``, 0 to 3                 time at
+                                                  ``s = TARGET_START + t - TRS_POS[i]``
+                                                  when position ``i`` is used,
+                                                  else 0
 =================== =========================== ================================
 
 A diagonal entry of either matrix has a load added to its real part, and its
@@ -375,7 +375,7 @@ pair test passing one symbol more                               time matrix 1 (1
 target test passing one symbol more                             time matrix 1 (1, 0)
 reach's bisection taking a product of 1016 as past the table    time RHS 1, entry 2
 reach's bisection one step short                                time RHS 1, entry 0
-position used without the test against those used before it    time matrix 2 (1, 0)
+position used without the test against those used before it     time matrix 2 (1, 0)
 pair (3, 0) tested in place of (3, 1)                           time matrix 1 (3, 1)
 rank not reloaded for a new target                              time RHS 12, entry 0
 entries of unused positions written with their table values     time matrix 1 (3, 0)
