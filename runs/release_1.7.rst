@@ -103,14 +103,15 @@ C0      c05    SIGNOFF OPEN, 27 passed; open: mutants (24 of 30) four-state
 C1      c18    SIGNOFF OPEN, 28 passed; open: mutants (25 of 30) four-state
 D0      d08    SIGNOFF OPEN, 27 passed; open: mutants (25 of 30) four-state
 E0      e08    not run                                           clocks (60.2 ps), four-state
-grade   g07    not run                                           four-state
+grade   g07    SIGNOFF PASS, 28 passed                           four-state
 ======= ====== ================================================= =================================
 
 Setup is the sign-off's at SS and hold its worst over every corner: A0
 +38.6 and +10.2 ps (5 ps of hold uncertainty), B0 +38.6 and +5.9 ps, C0
 +31.8 and +7.5 ps (10 ps), C1 the same as C0, D0 +32.9 and +7.9 ps. Power on
 the workload at TT: A0 and B0 85.7 mW, C0 and C1 39.8 mW with 15.2 mW outside
-the SRAMs, D0 40.4 mW with 15.8 mW. The verdict lines are in
+the SRAMs, D0 40.4 mW with 15.8 mW. The grade: +22.5 and +8.7 ps at
+1,000 ps, 96.7 mW. The verdict lines are in
 runs/release_1.7_signoff.txt. The sign-off sessions ran one at a time, each
 beside its level's own checks, and took 38 to 68 minutes on the loaded
 machine (A0's first beside CI and three flows). E0's was not run, since its

@@ -35,24 +35,24 @@ hatvan_trs_b0,b0_r19,symbol_cycles_times_lanes,29808
 hatvan_trs_b0,b0_r19,synth_cells,81585
 hatvan_trs_b0,b0_r19,timed_endpoints,79306
 hatvan_trs_b0,b0_r19,wire_length_um,651690.795
-hatvan_trs_1ghz,g06,g06,bench_filter_cycles,2403
-hatvan_trs_1ghz,g06,g06,bench_lanes,2
-hatvan_trs_1ghz,g06,g06,bench_reset_recovery_cycles,14
-hatvan_trs_1ghz,g06,g06,bench_symbol_cycles,14904
-hatvan_trs_1ghz,g06,g06,cell_area_um2,17518.3
-hatvan_trs_1ghz,g06,g06,core_area_um2,34047.7
-hatvan_trs_1ghz,g06,g06,die_area_um2,36028.2
-hatvan_trs_1ghz,g06,g06,excepted_endpoints,466
-hatvan_trs_1ghz,g06,g06,exceptions,22
-hatvan_trs_1ghz,g06,g06,hold_slack_ns,0.008964
-hatvan_trs_1ghz,g06,g06,max_delays_ns,17.5173
-hatvan_trs_1ghz,g06,g06,period_ns,1
-hatvan_trs_1ghz,g06,g06,power_mw,96.102
-hatvan_trs_1ghz,g06,g06,setup_slack_ns,0.020569
-hatvan_trs_1ghz,g06,g06,symbol_cycles_times_lanes,29808
-hatvan_trs_1ghz,g06,g06,synth_cells,81235
-hatvan_trs_1ghz,g06,g06,timed_endpoints,79274
-hatvan_trs_1ghz,g06,g06,wire_length_um,686795
+hatvan_trs_1ghz,g07,bench_filter_cycles,2403
+hatvan_trs_1ghz,g07,bench_lanes,2
+hatvan_trs_1ghz,g07,bench_reset_recovery_cycles,14
+hatvan_trs_1ghz,g07,bench_symbol_cycles,14904
+hatvan_trs_1ghz,g07,cell_area_um2,17624.7414
+hatvan_trs_1ghz,g07,core_area_um2,34047.6534
+hatvan_trs_1ghz,g07,die_area_um2,36028.2006
+hatvan_trs_1ghz,g07,excepted_endpoints,466
+hatvan_trs_1ghz,g07,exceptions,22
+hatvan_trs_1ghz,g07,hold_slack_ns,0.008685
+hatvan_trs_1ghz,g07,max_delays_ns,17.51725
+hatvan_trs_1ghz,g07,period_ns,1
+hatvan_trs_1ghz,g07,power_mw,96.70985236378434
+hatvan_trs_1ghz,g07,setup_slack_ns,0.02254
+hatvan_trs_1ghz,g07,symbol_cycles_times_lanes,29808
+hatvan_trs_1ghz,g07,synth_cells,81585
+hatvan_trs_1ghz,g07,timed_endpoints,79306
+hatvan_trs_1ghz,g07,wire_length_um,680192.932
 hatvan_trs_c0,c05,bench_filter_cycles,2404
 hatvan_trs_c0,c05,bench_lanes,2
 hatvan_trs_c0,c05,bench_reset_recovery_cycles,14
@@ -107,22 +107,22 @@ hatvan_trs_d0,d08,symbol_cycles_times_lanes,29808
 hatvan_trs_d0,d08,synth_cells,74720
 hatvan_trs_d0,d08,timed_endpoints,79943
 hatvan_trs_d0,d08,wire_length_um,614587.823
-hatvan_trs_e0,e07,e07,bench_filter_cycles,2404
-hatvan_trs_e0,e07,e07,bench_lanes,2
-hatvan_trs_e0,e07,e07,bench_reset_recovery_cycles,14
-hatvan_trs_e0,e07,e07,bench_symbol_cycles,14904
-hatvan_trs_e0,e07,e07,cell_area_um2,16096.4
-hatvan_trs_e0,e07,e07,core_area_um2,27119.2
-hatvan_trs_e0,e07,e07,die_area_um2,28889.8
-hatvan_trs_e0,e07,e07,excepted_endpoints,464
-hatvan_trs_e0,e07,e07,exceptions,22
-hatvan_trs_e0,e07,e07,hold_slack_ns,0.007922
-hatvan_trs_e0,e07,e07,logic_power_mw,15.2655
-hatvan_trs_e0,e07,e07,max_delays_ns,17.6837
-hatvan_trs_e0,e07,e07,period_ns,1.111
-hatvan_trs_e0,e07,e07,power_mw,40.0222
-hatvan_trs_e0,e07,e07,setup_slack_ns,0.064873
-hatvan_trs_e0,e07,e07,symbol_cycles_times_lanes,29808
-hatvan_trs_e0,e07,e07,synth_cells,73825
-hatvan_trs_e0,e07,e07,timed_endpoints,79953
-hatvan_trs_e0,e07,e07,wire_length_um,599659
+hatvan_trs_e0,e07,e07,e07,bench_filter_cycles,2404
+hatvan_trs_e0,e07,e07,e07,bench_lanes,2
+hatvan_trs_e0,e07,e07,e07,bench_reset_recovery_cycles,14
+hatvan_trs_e0,e07,e07,e07,bench_symbol_cycles,14904
+hatvan_trs_e0,e07,e07,e07,cell_area_um2,16096.4
+hatvan_trs_e0,e07,e07,e07,core_area_um2,27119.2
+hatvan_trs_e0,e07,e07,e07,die_area_um2,28889.8
+hatvan_trs_e0,e07,e07,e07,excepted_endpoints,464
+hatvan_trs_e0,e07,e07,e07,exceptions,22
+hatvan_trs_e0,e07,e07,e07,hold_slack_ns,0.007922
+hatvan_trs_e0,e07,e07,e07,logic_power_mw,15.2655
+hatvan_trs_e0,e07,e07,e07,max_delays_ns,17.6837
+hatvan_trs_e0,e07,e07,e07,period_ns,1.111
+hatvan_trs_e0,e07,e07,e07,power_mw,40.0222
+hatvan_trs_e0,e07,e07,e07,setup_slack_ns,0.064873
+hatvan_trs_e0,e07,e07,e07,symbol_cycles_times_lanes,29808
+hatvan_trs_e0,e07,e07,e07,synth_cells,73825
+hatvan_trs_e0,e07,e07,e07,timed_endpoints,79953
+hatvan_trs_e0,e07,e07,e07,wire_length_um,599659

@@ -98,11 +98,10 @@ window that D0 and the grade had (9ecdd87, exported to the flow's stages in
   besides the four-state check. Its sign-off session was not run in this
   release, so E0's last signed layout is release 1.6's e07, on the RTL before
   the mend (Open).
-- **The 1 GHz grade is laid out but not signed off:** run g07 (setup +17.8 ps
-  at 1,000 ps and hold +8.2 ps at the final stage) passed every own check but
-  the four-state check, the SRAM lead +10.8 to +30.8 ps at SS. Its sign-off
-  session was not run in this release, so the grade's last signed layout is
-  release 1.6's g06, on the RTL before the mend (Open).
+- **The grade passes the sign-off command:** SIGNOFF PASS (28 passed) in
+  `make signoff-run-1ghz SIGNOFF_ARGS=--record` (run g07); every own check
+  passed but the four-state check, the SRAM lead +10.8 to +30.8 ps at SS.
+  Setup +22.5 ps at 1,000 ps, hold +8.7 ps, 96.7 mW.
 
 - No level is signed off: the four-state check, one of the project's own
   checks, fails on every level (listed), so no level passes the sign-off
@@ -116,11 +115,11 @@ window that D0 and the grade had (9ecdd87, exported to the flow's stages in
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off command (run) |  | SIGNOFF PASS (r19) | SIGNOFF PASS (b0_r19) | not run in 1.7 | **SIGNOFF OPEN** (c05) | **SIGNOFF OPEN** (c18) | **SIGNOFF OPEN** (d08) | not run in 1.7 | sign-off |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +38.6 ps | +38.6 ps |  | +31.8 ps | +31.8 ps | +32.9 ps |  | sign-off slack |
-| hold, every mode and corner | 0 ps | +10.2 ps with 5 ps | +5.9 ps with 10 ps |  | +7.5 ps with 10 ps | +7.5 ps with 10 ps | +7.9 ps with 10 ps |  | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,785 ps | +4,785 ps |  | +4,824 ps | +4,824 ps | +4,818 ps |  | sign-off slack |
-| data transition, SS | A0 120 ps; the others 90 ps | 96.3 ps worst | 83.0 ps worst |  | 84.3 ps worst | 84.3 ps worst | 84.5 ps worst |  | sign-off electrical |
+| sign-off command (run) |  | SIGNOFF PASS (r19) | SIGNOFF PASS (b0_r19) | SIGNOFF PASS (g07) | **SIGNOFF OPEN** (c05) | **SIGNOFF OPEN** (c18) | **SIGNOFF OPEN** (d08) | not run in 1.7 | sign-off |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +38.6 ps | +38.6 ps | +22.5 ps | +31.8 ps | +31.8 ps | +32.9 ps |  | sign-off slack |
+| hold, every mode and corner | 0 ps | +10.2 ps with 5 ps | +5.9 ps with 10 ps | +8.7 ps with 10 ps | +7.5 ps with 10 ps | +7.5 ps with 10 ps | +7.9 ps with 10 ps |  | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,785 ps | +4,785 ps | +4,766 ps | +4,824 ps | +4,824 ps | +4,818 ps |  | sign-off slack |
+| data transition, SS | A0 120 ps; the others 90 ps | 96.3 ps worst | 83.0 ps worst | 80.0 ps worst | 84.3 ps worst | 84.3 ps worst | 84.5 ps worst |  | sign-off electrical |
 | clock-tree slew, every pin, corner and mode | 60 ps | 53.3 ps | 53.3 ps | 48.0 ps | 57.6 ps | 57.6 ps | 54.1 ps | **60.2 ps (fails)** | own check |
 | insertion delay, slow corner | 350 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 291.4 ps, clk_fe 152.8 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 280.3 ps, clk_fe 129.3 ps | clk_core 278.2 ps, clk_fe 216.1 ps | own check |
 | macro clock lead, SS / FF | -6 to 43 / -16 to 28 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 10.8 to 30.8 / 0.9 to 18.7 ps | 19.1 to 30.6 / 6.7 to 23.8 ps | 19.2 to 30.7 / 6.7 to 23.9 ps | 17.5 to 31.7 / 6.3 to 25.0 ps | 8.6 to 29.6 / 6.9 to 19.7 ps | own check |
@@ -128,21 +127,21 @@ window that D0 and the grade had (9ecdd87, exported to the flow's stages in
 | final utilization | 70 %; D0 and E0 85 % | 64.4 % | 64.4 % | 68.2 % | 64.1 % | 64.1 % | 80.9 % | 80.1 % | own check |
 | SLVT share of cells | 32 % | 4.6 % | 4.6 % | 7.9 % | 6.9 % | 6.9 % | 7.4 % | 8.0 % | own check |
 | hold-buffer share of cell area | 8 % | 0.88 % | 0.88 % | 1.56 % | 1.81 % | 1.81 % | 1.82 % | 2.01 % | own check |
-| SRAM input transition, SS / hold at FF with 10 ps | 80 ps / 0 ps | 34.5 ps / +10.2 ps | 34.5 ps / +10.2 ps | ? / +? | 35.7 ps / +11.0 ps | 35.7 ps / +11.0 ps | 37.8 ps / +14.3 ps | 34.4 ps / +15.3 ps | own check |
-| static IR drop per rail | 2 % | VDD 1.34 %, VSS 1.75 % | VDD 1.34 %, VSS 1.75 % |  | VDD 0.68 %, VSS 0.76 % | VDD 0.68 %, VSS 0.76 % | VDD 0.93 %, VSS 1.39 % |  | sign-off ir |
-| power on the workload, TT (estimate) |  | 85.7 mW | 85.7 mW |  | 39.8 mW | 39.8 mW | 40.4 mW |  | sign-off power |
-| power outside the SRAMs, TT | C0 to E0: 18.4 mW | 20.2 mW | 20.2 mW |  | 15.2 mW | 15.2 mW | 15.8 mW |  | sign-off goals |
-| cells (ceiling 100,000 synthesized) | 100,000 | 81,585 synthesized, 115,362 placed | 81,585 synthesized, 115,390 placed |  | 74,756 synthesized, 100,919 placed | 74,720 synthesized, 100,919 placed | 74,720 synthesized, 102,220 placed |  | sign-off size |
-| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | 90 % / 90 % |  | 80 % / 85 % | 83 % / 85 % | 83 % / 85 % |  | sign-off mutants |
-| RTL lines / branches covered | 90 % / 90 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % |  | 97.7 % / 95.0 % | 98.2 % / 96.0 % | 98.2 % / 96.0 % |  | sign-off coverage |
-| filter latency, longest bench run | 4,000 cycles | 2,404 cycles | 2,404 cycles |  | 2,404 cycles | 2,404 cycles | 2,404 cycles |  | bench |
-| symbol cycles x LANES | 31,999 | 14,904 x 2 | 14,904 x 2 |  | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 |  | bench workload |
-| scan shift through every chain | all 8 | 8 of 8 | 8 of 8 | 0 of 0 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | own check |
-| no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | passed | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
+| SRAM input transition, SS / hold at FF with 10 ps | 80 ps / 0 ps | 34.5 ps / +10.2 ps | 34.5 ps / +10.2 ps | 34.6 ps / +13.1 ps | 35.7 ps / +11.0 ps | 35.7 ps / +11.0 ps | 37.8 ps / +14.3 ps | 34.4 ps / +15.3 ps | own check |
+| static IR drop per rail | 2 % | VDD 1.34 %, VSS 1.75 % | VDD 1.34 %, VSS 1.75 % | VDD 1.36 %, VSS 1.73 % | VDD 0.68 %, VSS 0.76 % | VDD 0.68 %, VSS 0.76 % | VDD 0.93 %, VSS 1.39 % |  | sign-off ir |
+| power on the workload, TT (estimate) |  | 85.7 mW | 85.7 mW | 96.7 mW | 39.8 mW | 39.8 mW | 40.4 mW |  | sign-off power |
+| power outside the SRAMs, TT | C0 to E0: 18.4 mW | 20.2 mW | 20.2 mW | 24.1 mW | 15.2 mW | 15.2 mW | 15.8 mW |  | sign-off goals |
+| cells (ceiling 100,000 synthesized) | 100,000 | 81,585 synthesized, 115,362 placed | 81,585 synthesized, 115,390 placed | 81,585 synthesized, 133,642 placed | 74,756 synthesized, 100,919 placed | 74,720 synthesized, 100,919 placed | 74,720 synthesized, 102,220 placed |  | sign-off size |
+| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | 90 % / 90 % | 90 % / 90 % | 80 % / 85 % | 83 % / 85 % | 83 % / 85 % |  | sign-off mutants |
+| RTL lines / branches covered | 90 % / 90 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 95.0 % | 98.2 % / 96.0 % | 98.2 % / 96.0 % |  | sign-off coverage |
+| filter latency, longest bench run | 4,000 cycles | 2,404 cycles | 2,404 cycles | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles |  | bench |
+| symbol cycles x LANES | 31,999 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 |  | bench workload |
+| scan shift through every chain | all 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | own check |
+| no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
 
-The grade's and E0's sign-off rows are empty: their sessions were not run in
-release 1.7, and their other figures are their own checks' on runs g07 and
-e08. The grade's period is 1,000 ps.
+E0's sign-off rows are empty: its session was not run in release 1.7, and
+its other figures are its own checks' on run e08. The grade's period is
+1,000 ps.
 
 
 The sign-off's size check counts the synthesized netlist's cells, buffers and
@@ -250,19 +249,17 @@ revision, with the repair test that fails on release 1.6, the latency case of
 eight time matrices, the cov bench's 80 cases and 17 broken copies, the
 model tests, the solver's vectors and the conditioning figures; the lead
 window on every level; the sign-off of A0 (SIGNOFF PASS, run r19) and B0
-(SIGNOFF PASS, b0_r19) and the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
+(SIGNOFF PASS, b0_r19) and of the grade (SIGNOFF PASS, g07), and the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
 on their mutant bars, c05, c18 and d08) on release 1.7's layouts, with every own
 check but the four-state check; C1's table for C0's new netlist (runs/c18.rst).
 
 Open:
 
-- E0 and the 1 GHz grade carry the mend in their release 1.7 layouts (runs
-  e08 and g07) but were not signed off in this release: the sign-off
-  sessions, which run one at a time for memory, did not reach them. E0's e08
-  also fails the own clock check by 0.2 ps (60.2 ps of slew at SS on
-  `clkbuf_branch_u_chol_u_rsqrt_2/A`), which needs a change at its clock tree
-  stage. Their signed layouts (e07, g06) are release 1.6's, on the RTL before
-  the mend.
+- E0 carries the mend in its release 1.7 layout (run e08) but was not signed
+  off in this release: e08 fails the own clock check by 0.2 ps (60.2 ps of
+  slew at SS on `clkbuf_branch_u_chol_u_rsqrt_2/A`), which needs a change at
+  its clock tree stage, and its sign-off session was not run. Its signed
+  layout (e07) is release 1.6's, on the RTL before the mend.
 - C1's table (run c18) reroutes 60 nets, the frozen goal's limit, and reuses
   two of C0's buffers beside the queue entries' flops, whose loads move to
   drivers of the same functions (Hatvan-TRS specification, Revision C1).
