@@ -217,8 +217,9 @@ if {[info exists ::env(CTS_UNIT_BRANCHES)]} {
       lappend branch_cells "clkbuf_$leaf_name"
       lappend branch_nets "clknet_$leaf_name"
     }
-    # beside the tree buffer that it stands in for, so that the shared feed net stays short
-    $root setLocation {*}[centre_of_cells [list $parent]]
+    # at the centre of its leaves, so that its net reaches each leaf by the shortest way and the
+    # leaves' input slew stays inside the clock check's 60 ps; the feed net carries the distance
+    $root setLocation {*}[centre_of_cells $leaf_cells]
     $root setPlacementStatus PLACED
 
     # the builder's leaves left without a load go; the others keep their own loads' arrival
@@ -264,6 +265,16 @@ if {[info exists ::env(CTS_UNIT_BRANCHES)]} {
   }
   set_dont_touch [get_cells $branch_cells]
   set_dont_touch [get_nets $branch_nets]
+
+  # the branch nets' worst input slew on the placement estimate, which routing raises
+  foreach net_name $branch_nets {
+    set worst 0.0
+    foreach term [[$block findNet $net_name] getITerms] {
+      if {![$term isInputSignal]} continue
+      set worst [expr {max($worst, [get_property [get_pins [$term getName]] slew_max])}]
+    }
+    puts [format "unit branch: %s, worst input slew %.1f ps on the placement estimate" $net_name $worst]
+  }
 }
 
 detailed_placement
