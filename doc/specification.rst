@@ -138,7 +138,10 @@ At ``LANES = 2`` the drain grows by about 150 cycles. As built, the solver
 takes 415 cycles for both factorizations and 1,130 for the substitutions, and
 the bench's workload measures 2,404 cycles from the last word to the first
 coefficient word at ``LANES = 2``, and 14,904 cycles for a 273-RB symbol
-(the bench figures of the sign-off runs r12 to r14).
+(the bench figures of the sign-off runs r12 to r14). These count one time
+matrix. A design writes up to eight (Covariance builder, Entries), each
+adding about 130 cycles, and a design with eight measures 3,310 cycles at
+``LANES = 2`` (repair test ``time_systems_latency``).
 
 Solver loop
 -----------

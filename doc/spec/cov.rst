@@ -327,10 +327,8 @@ gives 1,012 cells, 177 registers and 132 um2. The tool trades spare time for
 area, so its longest paths are near the period in both runs; its estimate
 for a build for speed leaves about 340 ps to spare. That run was made outside
 the flow and its script is not kept. It predates the used positions and has
-not been repeated. A first version of the used positions, with a product for
-each of the four target tests and the six pair tests, took A0's starting
-utilization from 53.1 % to 53.3 %, over the floorplan's 53.2 % (run r17).
-The reach's bisection leaves it at 53.1 % (release 1.7).
+not been repeated. With the unit as built, A0 starts at 53.1 % utilization,
+inside the floorplan's 53.2 % (run r19).
 
 Verification
 ------------
@@ -403,9 +401,7 @@ and ``TARGET_START`` for each reach of 3 to 44 symbols (``1016 / D`` for
 designs, 5,568 write 8 time matrices and none more. It is not part of CI.
 
 The top-level bench passed every one of its 12 runs on A0's and C0's RTL with
-the regenerated cases. Of the cases' expected files only the coefficients of
-``holds`` change with the rule, and every other case regenerates byte for
-byte. The repair tests (Verification plan, repair tests) run the mended
+the committed cases (release 1.7). The repair tests (Verification plan, repair tests) run the mended
 rule's cases at the ports: five channels of 420 to 898 Hz whose designs use
 fewer than four positions, judged against a floating-point Wiener filter of
 the positions inside the table, and the workload run of a design with eight
