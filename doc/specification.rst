@@ -1132,11 +1132,14 @@ from the data path, not from a new skew.
 E0 removes the cause. ``CTS_UNIT_BRANCHES`` (``flow/cts.tcl``) gives the clock
 gates of named units a branch of their own: after the tree is built, the gates
 whose registers all lie in the units are found by register name, one tree
-buffer is added beside the builder's buffer above most of them, at the same
-depth, with leaves of the builder's own size that drive only those gates, and
-the builder's cells whose loads changed are sized again so that the other
-loads keep their mean arrival. E0 names the reciprocal square root and the
-scale stage together (44 gates on four leaves): the scale alone pulled the
+buffer is added on the net of the builder's buffer above most of them, at the
+same depth, with leaves of the builder's own size that drive only those gates,
+and the builder's cells whose loads changed are sized again so that the other
+loads keep their mean arrival. The branch's buffer stands at the centre of its
+leaves, so that their inputs' slew stays inside the clock check's 60 ps: in
+run e09 they take 40.8 to 46.1 ps at SS after routing, and the branch
+buffer's own input 55.0 ps. E0 names the reciprocal square root and the
+scale stage together (44 gates on eight leaves): the scale alone pulled the
 stage early against the reciprocal square root, whose partial products then
 lost 9 ps. Setup repair aims 45 ps above zero at placement, after the tree and
 after global route (``E0_SETUP_MARGIN``), since the spread of the detailed

@@ -1,4 +1,4 @@
-# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports; the record column of g06 and d07 typed in; r19, b0_r19, g07, c05, c18, d08 and e08 typed in from their final metrics files
+# written by scripts/record_run.py (make record, or make record-final past routing, RUN=id) from build/flow; one row a run; r05 to r10, c14, d01 to d04 and e01 to e04 typed in from their stage reports; b0_r16 and c16 typed in from their final stage reports; the record column of g06 and d07 typed in; r19, b0_r19, g07, c05, c18, d08, e08 and e09 typed in from their final metrics files
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,synth_cells,synth_area_um2,record
 r01,2026-12-25,748a8bb,detailed placement,32.3,0.0,37.5 (ideal clocks),0,not routed,3661.4,25903,19902,2936.7,runs/r01.rst
 r02,2026-12-25,4bc980d,detailed placement,-2.6,-3.2,33.6 (ideal clocks),0,not routed,15683.2,111343,80322,12447.4,runs/r02.rst
@@ -49,3 +49,4 @@ c05,2026-12-27,0937131,"final, extracted",27.2,0.0,8.4 (both corners),not kept,0
 c18,2026-12-27,0937131,"C1 final, extracted",27.2,0.0,8.4 (both corners),not kept,0,16214.8,100919,74756,11972.3,runs/c18.rst
 d08,2026-12-27,0937131,"final, extracted",22.3,0.0,7.2 (both corners),not kept,0,16322.8,102220,74720,11971.7,runs/release_1.7.rst
 e08,2026-12-27,0937131,"final, extracted",68.8,0.0,7.5 (both corners),not kept,0,16098.4,100370,73882,11869.4,runs/release_1.7.rst
+e09,2026-12-28,b6e6fd0,"final, extracted",59.4,0.0,7.0 (both corners),not kept,0,16097.0,100303,73882,11869.4,runs/release_1.7.rst

@@ -31,7 +31,7 @@ specification, Revision E0).
 
 ![Routed layout of revision D0, run d08 (release 1.7)](runs/d08_final.png)
 
-![Routed layout of revision E0, run e08 (release 1.7)](runs/e08_final.png)
+![Routed layout of revision E0, run e09 (release 1.7)](runs/e09_final.png)
 
 ![Routed layout of the 1 GHz grade, run g07 (release 1.7)](runs/g07_final.png)
 
@@ -39,33 +39,25 @@ specification, Revision E0).
 
 ## Release 1.7
 
-Release 1.7 mends how a time value past time-table entry 127 enters a filter
-design. Each time target now uses the TRS symbols whose separations from it
-and from one another lie inside the table, taken nearest first, and its taps
-are the Wiener filter of those symbols and 0 at the others (Hatvan-TRS
-specification, Covariance builder, Entries). Release 1.6 gave such a target
-its nearest symbol's estimate, so no time filter interpolated from about
-570 Hz at the default positions. A target that uses other symbols than the
-one before it launches a time matrix of its own, at most 8 in a design (a
-count over every configuration, `tests/unit/spread/time_systems.sh`), and the
-worst case measures 3,310 cycles of filter latency against 4,000. A design
-whose reads all lie inside the table is unchanged: every locked case but
-`holds` regenerates byte for byte, and the workload's latency stays 2,404
-cycles. `tests/repairs` adds `time_filter_interpolation`, which fails on
-release 1.6's RTL and model (every design of its five channels misses a bar)
-and passes now, and `time_systems_latency`. The cov unit bench checks every
+Each time target uses the TRS symbols whose separations from it and from one
+another lie inside the time table, taken nearest first, and its taps are the
+Wiener filter of those symbols and 0 at the others (Hatvan-TRS
+specification, Covariance builder, Entries). A target that uses other
+symbols than the one before it launches a time matrix of its own, at most 8
+in a design (a count over every configuration,
+`tests/unit/spread/time_systems.sh`). The workload, with one time matrix,
+measures 2,404 cycles of filter latency and a design with eight 3,310 cycles,
+against 4,000. `tests/repairs` holds `time_filter_interpolation`, which
+judges five channels' designs against a floating-point Wiener filter of the
+same symbols, and `time_systems_latency`; the cov unit bench checks every
 time matrix and launch against the model in 80 cases, and 17 broken copies
 of the builder fail it (doc/spec/cov.rst, Verification).
 
-Every level was laid out again with the mend in a fresh clone of commit
-0937131 with 8 layout threads, and the sign-off sessions ran one at a time
-with `--record` (runs/release_1.7.rst). Two faults came out of the first
-builds (commit 7d7b601, whose A0 layout r17 gave SIGNOFF PASS): A0 started at
-53.3 % utilization against the floorplan's 53.2 %, so the builder's reach
-tests now share one product (63cf865), and A0's SRAMs led their registers by
-44.3 ps at SS, so every level now holds its SRAM clock sources to the lead
-window that D0 and the grade had (9ecdd87, exported to the flow's stages in
-0937131).
+Every level carries the rule, holds its SRAM clock sources to the 5 to 30 ps
+lead window at the clock tree stage, and was laid out with 8 layout threads
+in a clone of commit 0937131, E0 from its clock tree stage on at b6e6fd0.
+The sign-off sessions ran one at a time with `--record`
+(runs/release_1.7.rst).
 
 - **A0 and B0 pass the sign-off command:** SIGNOFF PASS (28 passed, run r19)
   in `make signoff-a0` and SIGNOFF PASS (29 passed, run b0_r19) in
@@ -92,12 +84,13 @@ window that D0 and the grade had (9ecdd87, exported to the flow's stages in
   d08); every own check passed but the four-state check, the SRAM lead +17.5
   to +31.7 ps at SS. Setup +32.9 ps, hold +7.9 ps, 40.4 mW and 15.8 mW
   outside the SRAMs.
-- **E0 is laid out but not signed off:** run e08 (setup +68.8 ps and hold
-  +7.5 ps at the final stage) failed its own clock check by 0.2 ps, 60.2 ps of
-  slew at SS on the input of a branch buffer of the tree (`clkbuf_branch_u_chol_u_rsqrt_2`),
-  besides the four-state check. Its sign-off session was not run in this
-  release, so E0's last signed layout is release 1.6's e07, on the RTL before
-  the mend (Open).
+- **E0 passes the sign-off command:** SIGNOFF PASS (28 passed, run e09) with
+  `--record`, by the command of `make signoff-run-e0` run directly; every own
+  check passed but the four-state check, the clock-tree slew 55.4 ps at SS
+  with the branch of the solver's reciprocal square root
+  and scale stages at the centre of its leaves (Hatvan-TRS specification,
+  Revision E0). Setup +66.9 ps, hold +6.4 ps, 39.9 mW and 15.1 mW outside the
+  SRAMs.
 - **The grade passes the sign-off command:** SIGNOFF PASS (28 passed) in
   `make signoff-run-1ghz SIGNOFF_ARGS=--record` (run g07); every own check
   passed but the four-state check, the SRAM lead +10.8 to +30.8 ps at SS.
@@ -107,41 +100,45 @@ window that D0 and the grade had (9ecdd87, exported to the flow's stages in
   checks, fails on every level (listed), so no level passes the sign-off
   command and every own check.
 - README figures: release 1.7, the runs above, from commit 0937131; C1's
-  run c18 takes the patch table of commit cab69db. The other later commits
-  change documents and records. Figures of the
-  documents that rest on layouts (loop timing, power over the last filter
+  run c18 takes the patch table of commit cab69db, and E0's run e09 the
+  clock tree stage of b6e6fd0, its sign-off session at 217ea93. The other
+  later commits change documents and records. Figures of the documents that
+  rest on layouts (loop timing, power over the last filter
   design, pins, spares, store hops and hand-off) come from release 1.6's
   layouts and were not measured again (Closed and open).
 
 | Target (specification) | Limit | A0 | B0 | 1 GHz grade | C0 | C1 | D0 | E0 | Judged by |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off command (run) |  | SIGNOFF PASS (r19) | SIGNOFF PASS (b0_r19) | SIGNOFF PASS (g07) | **SIGNOFF OPEN** (c05) | **SIGNOFF OPEN** (c18) | **SIGNOFF OPEN** (d08) | not run in 1.7 | sign-off |
-| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +38.6 ps | +38.6 ps | +22.5 ps | +31.8 ps | +31.8 ps | +32.9 ps |  | sign-off slack |
-| hold, every mode and corner | 0 ps | +10.2 ps with 5 ps | +5.9 ps with 10 ps | +8.7 ps with 10 ps | +7.5 ps with 10 ps | +7.5 ps with 10 ps | +7.9 ps with 10 ps |  | sign-off slack |
-| shift mode setup at 10 ns | 0 ps | +4,785 ps | +4,785 ps | +4,766 ps | +4,824 ps | +4,824 ps | +4,818 ps |  | sign-off slack |
-| data transition, SS | A0 120 ps; the others 90 ps | 96.3 ps worst | 83.0 ps worst | 80.0 ps worst | 84.3 ps worst | 84.3 ps worst | 84.5 ps worst |  | sign-off electrical |
-| clock-tree slew, every pin, corner and mode | 60 ps | 53.3 ps | 53.3 ps | 48.0 ps | 57.6 ps | 57.6 ps | 54.1 ps | **60.2 ps (fails)** | own check |
-| insertion delay, slow corner | 350 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 291.4 ps, clk_fe 152.8 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 280.3 ps, clk_fe 129.3 ps | clk_core 278.2 ps, clk_fe 216.1 ps | own check |
-| macro clock lead, SS / FF | -6 to 43 / -16 to 28 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 10.8 to 30.8 / 0.9 to 18.7 ps | 19.1 to 30.6 / 6.7 to 23.8 ps | 19.2 to 30.7 / 6.7 to 23.9 ps | 17.5 to 31.7 / 6.3 to 25.0 ps | 8.6 to 29.6 / 6.9 to 19.7 ps | own check |
+| sign-off command (run) |  | SIGNOFF PASS (r19) | SIGNOFF PASS (b0_r19) | SIGNOFF PASS (g07) | **SIGNOFF OPEN** (c05) | **SIGNOFF OPEN** (c18) | **SIGNOFF OPEN** (d08) | SIGNOFF PASS (e09) | sign-off |
+| clk_core setup, SS 0.63 V 100 C, 5 % OCV, 35 ps uncertainty | 0 ps | +38.6 ps | +38.6 ps | +22.5 ps | +31.8 ps | +31.8 ps | +32.9 ps | +66.9 ps | sign-off slack |
+| hold, every mode and corner | 0 ps | +10.2 ps with 5 ps | +5.9 ps with 10 ps | +8.7 ps with 10 ps | +7.5 ps with 10 ps | +7.5 ps with 10 ps | +7.9 ps with 10 ps | +6.4 ps with 10 ps | sign-off slack |
+| shift mode setup at 10 ns | 0 ps | +4,785 ps | +4,785 ps | +4,766 ps | +4,824 ps | +4,824 ps | +4,818 ps | +4,815 ps | sign-off slack |
+| data transition, SS | A0 120 ps; the others 90 ps | 96.3 ps worst | 83.0 ps worst | 80.0 ps worst | 84.3 ps worst | 84.3 ps worst | 84.5 ps worst | 86.9 ps worst | sign-off electrical |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.3 ps | 53.3 ps | 48.0 ps | 57.6 ps | 57.6 ps | 54.1 ps | 55.4 ps | own check |
+| insertion delay, slow corner | 350 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 288.8 ps, clk_fe 129.4 ps | clk_core 291.4 ps, clk_fe 152.8 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 290.9 ps, clk_fe 145.4 ps | clk_core 280.3 ps, clk_fe 129.3 ps | clk_core 278.9 ps, clk_fe 216.1 ps | own check |
+| macro clock lead, SS / FF | -6 to 43 / -16 to 28 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 14.2 to 28.6 / 1.0 to 16.7 ps | 10.8 to 30.8 / 0.9 to 18.7 ps | 19.1 to 30.6 / 6.7 to 23.8 ps | 19.2 to 30.7 / 6.7 to 23.9 ps | 17.5 to 31.7 / 6.3 to 25.0 ps | 9.5 to 30.1 / 7.8 to 19.7 ps | own check |
 | starting utilization | 53 % (A0, B0); reported elsewhere | 53.1 % | 53.1 % | 53.1 % | 51.6 % | 51.6 % | 64.8 % | 64.5 % | own check |
-| final utilization | 70 %; D0 and E0 85 % | 64.4 % | 64.4 % | 68.2 % | 64.1 % | 64.1 % | 80.9 % | 80.1 % | own check |
-| SLVT share of cells | 32 % | 4.6 % | 4.6 % | 7.9 % | 6.9 % | 6.9 % | 7.4 % | 8.0 % | own check |
-| hold-buffer share of cell area | 8 % | 0.88 % | 0.88 % | 1.56 % | 1.81 % | 1.81 % | 1.82 % | 2.01 % | own check |
-| SRAM input transition, SS / hold at FF with 10 ps | 80 ps / 0 ps | 34.5 ps / +10.2 ps | 34.5 ps / +10.2 ps | 34.6 ps / +13.1 ps | 35.7 ps / +11.0 ps | 35.7 ps / +11.0 ps | 37.8 ps / +14.3 ps | 34.4 ps / +15.3 ps | own check |
-| static IR drop per rail | 2 % | VDD 1.34 %, VSS 1.75 % | VDD 1.34 %, VSS 1.75 % | VDD 1.36 %, VSS 1.73 % | VDD 0.68 %, VSS 0.76 % | VDD 0.68 %, VSS 0.76 % | VDD 0.93 %, VSS 1.39 % |  | sign-off ir |
-| power on the workload, TT (estimate) |  | 85.7 mW | 85.7 mW | 96.7 mW | 39.8 mW | 39.8 mW | 40.4 mW |  | sign-off power |
-| power outside the SRAMs, TT | C0 to E0: 18.4 mW | 20.2 mW | 20.2 mW | 24.1 mW | 15.2 mW | 15.2 mW | 15.8 mW |  | sign-off goals |
-| cells (ceiling 100,000 synthesized) | 100,000 | 81,585 synthesized, 115,362 placed | 81,585 synthesized, 115,390 placed | 81,585 synthesized, 133,642 placed | 74,756 synthesized, 100,919 placed | 74,720 synthesized, 100,919 placed | 74,720 synthesized, 102,220 placed |  | sign-off size |
-| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | 90 % / 90 % | 90 % / 90 % | 80 % / 85 % | 83 % / 85 % | 83 % / 85 % |  | sign-off mutants |
-| RTL lines / branches covered | 90 % / 90 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 95.0 % | 98.2 % / 96.0 % | 98.2 % / 96.0 % |  | sign-off coverage |
-| filter latency, longest bench run | 4,000 cycles | 2,404 cycles | 2,404 cycles | 2,403 cycles | 2,404 cycles | 2,404 cycles | 2,404 cycles |  | bench |
-| symbol cycles x LANES | 31,999 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 |  | bench workload |
+| final utilization | 70 %; D0 and E0 85 % | 64.4 % | 64.4 % | 68.2 % | 64.1 % | 64.1 % | 80.9 % | 80.0 % | own check |
+| SLVT share of cells | 32 % | 4.6 % | 4.6 % | 7.9 % | 6.9 % | 6.9 % | 7.4 % | 5.3 % | own check |
+| hold-buffer share of cell area | 8 % | 0.88 % | 0.88 % | 1.56 % | 1.81 % | 1.81 % | 1.82 % | 1.99 % | own check |
+| SRAM input transition, SS / hold at FF with 10 ps | 80 ps / 0 ps | 34.5 ps / +10.2 ps | 34.5 ps / +10.2 ps | 34.6 ps / +13.1 ps | 35.7 ps / +11.0 ps | 35.7 ps / +11.0 ps | 37.8 ps / +14.3 ps | 34.6 ps / +15.4 ps | own check |
+| static IR drop per rail | 2 % | VDD 1.34 %, VSS 1.75 % | VDD 1.34 %, VSS 1.75 % | VDD 1.36 %, VSS 1.73 % | VDD 0.68 %, VSS 0.76 % | VDD 0.68 %, VSS 0.76 % | VDD 0.93 %, VSS 1.39 % | VDD 0.78 %, VSS 0.66 % | sign-off ir |
+| power on the workload, TT (estimate) |  | 85.7 mW | 85.7 mW | 96.7 mW | 39.8 mW | 39.8 mW | 40.4 mW | 39.9 mW | sign-off power |
+| power outside the SRAMs, TT | C0 to E0: 18.4 mW | 20.2 mW | 20.2 mW | 24.1 mW | 15.2 mW | 15.2 mW | 15.8 mW | 15.1 mW | sign-off goals |
+| cells (ceiling 100,000 synthesized) | 100,000 | 81,585 synthesized, 115,362 placed | 81,585 synthesized, 115,390 placed | 81,585 synthesized, 133,642 placed | 74,756 synthesized, 100,919 placed | 74,720 synthesized, 100,919 placed | 74,720 synthesized, 102,220 placed | 73,882 synthesized, 100,303 placed | sign-off size |
+| mutants caught, all / control | 85 % / 70 % | 90 % / 90 % | 90 % / 90 % | 90 % / 90 % | 80 % / 85 % | 83 % / 85 % | 83 % / 85 % | 87 % / 85 % | sign-off mutants |
+| RTL lines / branches covered | 90 % / 90 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 94.8 % | 97.7 % / 95.0 % | 98.2 % / 96.0 % | 98.2 % / 96.0 % | 98.0 % / 95.9 % | sign-off coverage |
+| filter latency: workload (one time matrix) / eight time matrices | 4,000 cycles | 2,404 / 3,310 cycles | 2,404 / 3,310 cycles (A0's RTL) | 2,403 cycles / not run | 2,404 cycles / not run | 2,404 cycles / not run | 2,404 cycles / not run | 2,404 cycles / not run | bench; repair test |
+| symbol cycles x LANES | 31,999 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | 14,904 x 2 | bench workload |
 | scan shift through every chain | all 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | own check |
 | no control output unknown after reset | none | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | **failed (listed)** | own check |
 
-E0's sign-off rows are empty: its session was not run in release 1.7, and
-its other figures are its own checks' on run e08. The grade's period is
-1,000 ps.
+The latency row gives each level's workload run in the sign-off bench (one
+time matrix) and the longest run measured, the repair test
+`time_systems_latency` with eight time matrices, the most that a design
+writes. That run was made on A0's RTL, which B0 shares, at 900 MHz, and not
+on the grade's clock or the other levels' RTL, although every level has the
+same solver and builder. The grade's period is 1,000 ps.
 
 
 The sign-off's size check counts the synthesized netlist's cells, buffers and
@@ -249,17 +246,15 @@ revision, with the repair test that fails on release 1.6, the latency case of
 eight time matrices, the cov bench's 80 cases and 17 broken copies, the
 model tests, the solver's vectors and the conditioning figures; the lead
 window on every level; the sign-off of A0 (SIGNOFF PASS, run r19) and B0
-(SIGNOFF PASS, b0_r19) and of the grade (SIGNOFF PASS, g07), and the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
+(SIGNOFF PASS, b0_r19), of the grade (SIGNOFF PASS, g07) and of E0
+(SIGNOFF PASS, e09, with its clock branch at the centre of its leaves and
+its final netlist equal to C1's RTL at the ports in 25 runs), and
+the sign-off runs of C0, C1 and D0 (SIGNOFF OPEN
 on their mutant bars, c05, c18 and d08) on release 1.7's layouts, with every own
 check but the four-state check; C1's table for C0's new netlist (runs/c18.rst).
 
 Open:
 
-- E0 carries the mend in its release 1.7 layout (run e08) but was not signed
-  off in this release: e08 fails the own clock check by 0.2 ps (60.2 ps of
-  slew at SS on `clkbuf_branch_u_chol_u_rsqrt_2/A`), which needs a change at
-  its clock tree stage, and its sign-off session was not run. Its signed
-  layout (e07) is release 1.6's, on the RTL before the mend.
 - C1's table (run c18) reroutes 60 nets, the frozen goal's limit, and reuses
   two of C0's buffers beside the queue entries' flops, whose loads move to
   drivers of the same functions (Hatvan-TRS specification, Revision C1).
@@ -303,7 +298,10 @@ Open:
   estimates; run e05 had 113.9 um).
 - E0's route stage left one track of global-route overflow on one gcell edge
   before detailed routing, which then ended with no violation; the plan asks
-  for no overflow (run e05 of release 1.5; e06's route stage not read for it).
+  for no overflow (run e05 of release 1.5). In e09 the first global route
+  ends with none, but the incremental route after the stage's repair reports
+  an overflow of 113 before its reroute passes and gives no figure after
+  them; detailed routing ended with no violation.
 - E0's footprint: the pin placer moved the report, clock, coefficient and
   scan-out pins along their edges against D0's places (run e07 against d07:
   `rpt_last` by 32.0 um, `clk_core` by 5.2 um, the others by up to 4.3 um),
@@ -332,7 +330,9 @@ Open:
   (`make hops-d0` on run d07's final database, placement estimates). Holding
   the first registers in the channels made the second hop 157 um (run d04).
 - D0's clock-pin slew was 59.9 ps at SS in release 1.6's d07, 0.1 ps under
-  the limit; run d08 has 54.1 ps, and E0's e08 fails by 0.2 ps (above).
+  the limit; run d08 has 54.1 ps. E0's e09 has 55.4 ps, and its branch
+  buffer's input, on the feed net that now reaches the centre of its leaves,
+  55.0 ps.
 - D0's drop, with 8 bumps a rail: 1.32 % on VSS over the run and 1.29 % on
   VDD over the last filter design leave 0.68 % and 0.71 % of the 2 % limit to
   the chip, against 1.23 % and 1.11 % in C1 (run d07, doc/integration.rst).
