@@ -57,8 +57,8 @@ source $flow_dir/macro_clocks.tcl
 # unit branches (revision E0): the builder groups clock gates by place alone, so the gates of one
 # pipeline can part several levels above their registers, and the derates on the levels that
 # they do not share turn into skew on its paths. Each entry of CTS_UNIT_BRANCHES, one or more
-# units joined by commas, gets a tree buffer of its own beside the one above most of its gates,
-# with leaves of the builder's size that drive its gates alone
+# units joined by commas, gets a tree buffer of its own on the input net of the one above most of
+# its gates, with leaves of the builder's size that drive its gates alone
 if {[info exists ::env(CTS_UNIT_BRANCHES)]} {
   proc driver_of {net} {
     foreach term [$net getITerms] {
