@@ -102,7 +102,8 @@ The sign-off sessions ran one at a time with `--record`
 - README figures: release 1.7, the runs above, from commit 0937131; C1's
   run c18 takes the patch table of commit cab69db, and E0's run e09 the
   clock tree stage of b6e6fd0, its sign-off session at 217ea93. The other
-  later commits change documents and records. Figures of the documents that
+  later commits change documents, records and a comment of the clock tree
+  stage (db81ef7, the same cts.def). Figures of the documents that
   rest on layouts (loop timing, power over the last filter
   design, pins, spares, store hops and hand-off) come from release 1.6's
   layouts and were not measured again (Closed and open).
